@@ -1,0 +1,29 @@
+// State window macro wrapper
+
+module sram_256x64 (
+  input  wire        clk,
+  input  wire        ce,
+  input  wire        we,
+  input  wire [7:0]  addr,
+  input  wire [63:0] wdata,
+  output wire [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+`ifndef SYNTHESIS
+  // check the controls of an access
+  always @(posedge clk) begin
+    if (ce === 1'b1)
+      assert ((^{we, addr}) !== 1'bx);
+  end
+`endif
+
+endmodule
