@@ -111,6 +111,10 @@ Address     Register        Acc   Reset        Fields
 0x040+4i    ``NOISE[i]``    RW    16 + 32i     15:0 noise variance for ``obs >> 8 == i``, i = 0 to 15
 =========  ==============  ====  ===========  ===========================================
 
+``STATUS.apply_busy`` is also 1, and configuration writes are refused, from
+the moment the core asks for its configuration after a core reset until the
+transfer has landed, including the whole time the core is held in reset.
+
 ``STATUS`` bits 1 to 4 come from the core through synchronizers and lag it by
 up to three ``apb_pclk`` cycles.
 

@@ -347,8 +347,8 @@ port's clock after the pin falls. From the third edge on, ``pix_in_ready``,
 is in reset, and ``apb_pready`` is 0 while the APB side is in reset. The first
 transfer is accepted no earlier than the third edge after the pin rises.
 
-A core reset alone clears the pipeline, the rings and the active
-configuration, and sets the core's configuration-needed flag. The APB side
+A core reset alone clears the pipeline and the rings, returns the active
+configuration to the register defaults, and sets the core's configuration-needed flag. The APB side
 sees that flag through a synchronizer and sends its whole configuration again.
 The core keeps ``pix_in_ready`` low until it has landed. After the reset both
 input streams discard beats until their own ``sof``. The memory fabric is
@@ -371,7 +371,10 @@ and changes nothing. The core keeps the transferred set as pending and makes
 it active in the gap before the next frame starts priming, so one frame always
 runs on one configuration. The core captures the data only while it sees the
 APB side out of reset, through its own synchronizer of ``apb_presetn``, which
-acts before the APB side's registers can change.
+acts before the APB side's registers can change. This needs three
+``core_clk`` periods to be shorter than two ``apb_pclk`` periods, which holds
+in ``func`` with a wide margin. A ``cfg_load`` with no pending set changes
+nothing and clears no sticky bits.
 
 Marker errors
 -------------
