@@ -1,0 +1,282 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``tb/ceiba_tnr_tb.sv`` (top module ``ceiba_tnr_tb``), against a reference
+model written from the specification. The model computes every output beat
+of a frame, the generator stores them with the inputs as test cases, and the
+bench drives the inputs, plays the memory fabric and compares every output
+beat and marker with the stored data. The bench instantiates the design once
+as ``dut`` with its default ``LANES = 2`` and never looks inside it, so the
+same runs apply to the RTL and to every netlist.
+
+Running the bench
+-----------------
+
+You run the bench from the repository root.
+
+===========================================  =======================================================
+ Command                                      Result
+===========================================  =======================================================
+``make -f tb/bench.mk bench``                 builds the bench in Verilator and runs every test once
+``make -f tools/sim.mk bench-four-state``     the same runs in the four-state simulator
+``make -f tb/bench.mk cases``                 regenerates ``tests/cases`` from the model
+``make -f tb/bench.mk model-check``           cross-checks the model's arithmetic
+===========================================  =======================================================
+
+A run is selected with ``+test=NAME`` and seeded with ``+seed=N`` (default 1).
+You choose runs and extra plusargs for ``make`` with ``BENCH_TESTS`` and
+``BENCH_PLUSARGS`` (for example ``BENCH_TESTS=stalls BENCH_PLUSARGS=+seed=7``).
+``+period_ns=P`` sets the ``core_clk`` period (default 0.6779 ns).
+``apb_pclk`` runs at 5.0 ns from an offset of 1.37 ns, so its edges never meet
+those of ``core_clk``. Logs go to ``build/bench/logs``. A run passes when its
+last line is ``BENCH PASS``. On a failure it prints the first twelve errors,
+``BENCH FAIL`` and an ``$error``. Each run has a watchdog on its total length
+and a second one that fails after 30,000 cycles without a transfer on any
+stream, printing where every stream stands.
+
+Reference model
+---------------
+
+``model/ceiba_tnr_model.py`` computes a frame from the frame's input pixels,
+the previous estimate and the configuration, in exact integer arithmetic. It
+returns the vectors, best SADs and poor flags of every block, the new estimate,
+the Bayer output stream, the state write stream with the 16 side words of each
+line, the input pixel stream and the state read stream that a fabric with a
+side buffer sends. The read stream is built from the side words of the
+write stream of the stripe before, and the self-check
+(``--self-test``) confirms that it equals the previous estimate everywhere in
+the frame, which is the point of the side buffer. The self-check also
+recomputes 400 random pixels step by step in plain integers and compares
+them with the vector code.
+
+``model/make_cases.py`` writes the cases below into ``tests/cases``. It is
+deterministic (fixed seeds), and ``tests/cases/README.rst`` lists the vector
+ranges and poor blocks of each frame. Pixels of window columns outside the
+frame carry random values, because the block must never use them.
+
+==============  ==========  ======  ==========================================================
+Case            Frame       Frames  Content
+==============  ==========  ======  ==========================================================
+``scene288``    288 x 64    2       textured colour scene, pan of (4, 2) pixels a frame, noise
+``still192``    192 x 64    1       static gray texture, estimate equal to the scene, no noise
+``pan192``      192 x 64    2       pan of (-6, 2) across the stripe edge, other CFA and
+                                    Bayer phases
+``pan288``      288 x 64    3       sharp bars, pan of (10, -2) across both stripe edges
+``apb192``      192 x 64    2       second frame on a second configuration (odd CFA phases,
+                                    other weights, saturated process noise)
+``edges96``     96 x 256    2       ramp moving 24 pixels a frame, beyond the vector range
+==============  ==========  ======  ==========================================================
+
+Testbench
+---------
+
+The bench holds these parts, all at the ports:
+
+- a pixel source that sends the case's beats with ``sof`` and ``eol`` at their
+  positions, with optional gaps, marker errors and beats without ``sof``,
+- a memory fabric that holds the estimate, a pending copy for the frame being
+  written and a side buffer one stripe wide. It sends the read stream from the
+  committed estimate, with the west margin of stripe ``k`` from the side words
+  that stripe ``k - 1`` wrote for the same line, and zeros outside the frame.
+  It waits for those side words before it sends that part of a line. It
+  commits a frame when its last write beat arrives. A read of the next frame
+  waits for that commit. After a core reset it drops the frame in flight and
+  sends it again from the committed estimate,
+- a Bayer sink and a write-stream sink that apply random or long backpressure
+  and compare every beat, ``sof`` and ``eol`` with the expected data, and
+- an APB master that drives at falling edges, samples at rising ones and
+  checks every answer.
+
+The fabric stores what the block wrote, not the expected data, so a wrong side
+word also shows up in the next stripe's reads.
+
+Checks in every run
+-------------------
+
+=========================  ==================================================================
+ Rule                       Check
+=========================  ==================================================================
+Interface, streams          Every Bayer and write beat equals the model's, with ``sof`` on the
+                            first beat of a frame and ``eol`` on the last of every stripe line.
+Interface, transfers        A beat offered on an output is held unchanged until taken.
+Frame start and end         The pixel ``sof`` of a frame is taken only after every output beat
+                            of the frame before has left.
+Clocks, resets and modes    From the third ``core_clk`` edge after ``core_rst_n`` falls,
+                            ``pix_in_ready``, ``st_rd_ready``, ``bay_out_valid`` and
+                            ``st_wr_valid`` are 0, and no transfer happens before the third
+                            edge after it rises.
+Clocks, resets and modes    From the third ``apb_pclk`` edge after ``apb_presetn`` falls,
+                            ``apb_pready`` is 0, and no transfer completes before the third
+                            edge after it rises.
+Configuration               ``pix_in_ready`` stays low after a core reset while an APB reset
+                            that began before the core left reset lasts, because no
+                            configuration can land then.
+Four-state runs             No stream handshake output and no APB answer is unknown once the
+                            reset has acted.
+Registers                   Every APB access takes exactly one wait state (the first after an
+                            APB reset may take up to three).
+Frame start and end         Outputs stay idle for 300 cycles after the last frame.
+Bench                       The number of frames and beats checked is the case's.
+=========================  ==================================================================
+
+The rules are those of the specification and of the interface page, under
+the headings named.
+
+Runs
+----
+
+Each run starts from both resets low at time zero and judges nothing before
+they have acted, so it also serves netlists from a random or all-ones start.
+
+=============  ===========  ====================================================================
+ Run            Case         Stimulus and checks
+=============  ===========  ====================================================================
+``workload``    scene288     Two frames with no gaps and no backpressure. Checks ``frame_active``
+                             in mid-frame. Prints ``FIGURE gpixel_per_s``, own output pixels over
+                             cycles times period from the first Bayer beat of stripe 1 to the first
+                             of stripe 2 in each frame, and ``FIGURE cycles`` from the end of reset
+                             to the end of the run. It gives the activity for full-load power.
+``blanking``    still192     Configured, 4,000 cycles with no pixels between ``FIGURE idle_start_ns``
+                             and ``FIGURE idle_end_ns``: outputs idle, ``pix_in_ready`` low,
+                             ``STATUS`` clear. Then one static frame, in which every block's best
+                             SAD is 0 at vector (0, 0), and 1,000 idle cycles.
+``stalls``      pan192       Two frames. Gaps of 1 to 4 cycles after 6 % of beats on both input
+                             streams, and once every four lines a gap of 1 to 200 cycles, placed so
+                             that the 64 beat positions of a line are all hit. Random backpressure
+                             on both outputs (25 %) with stalls of up to 200 cycles.
+``resets``      pan192       Both resets at their minimum lengths from a random point of frame 0,
+                             the core's inside the APB's, with three pixel beats without ``sof``
+                             offered meanwhile that must wait, an access in the first cycle after
+                             them, defaults read back, the case
+                             configuration applied again and frame 0 run from the committed
+                             estimate. A core reset of minimum length at every core cycle from the
+                             end of a ``CTRL.apply`` write to 8 cycles past the transfer, and an
+                             APB reset at each of 12 ``apb_pclk`` offsets, each followed by an
+                             access in its first cycle. A core reset alone in mid-frame 1 with six
+                             beats without ``sof`` on both inputs: the frame is sent again with the
+                             configuration that the APB side resends by itself. An APB reset alone
+                             later in that frame, with an access held through it: the frame
+                             finishes on the core's set and the registers read their defaults.
+``apb``         apb192       Every register at reset. Refusals with ``pslverr`` of unlisted
+                             addresses, read-only registers and ``FRAME`` out of range. Write and
+                             read-back of every field. Refusals while ``apply_busy``, with the core
+                             held in reset so that the transfer cannot finish, and APB accesses
+                             completing meanwhile. Two applies during frame 0, the later being the
+                             case's second configuration: frame 0 must run on the first and frame 1
+                             on the second.
+``markers``     pan192       Frame 0 with an extra ``eol``, a missing ``eol`` and a ``sof`` in
+                             mid-frame on the pixels, a missing ``eol`` and a ``sof`` in mid-frame
+                             on the read stream: outputs unchanged, both sticky bits set. Then beats
+                             without ``sof`` on both inputs, which must be discarded, an apply, and
+                             a clean frame 1, after which both bits are clear.
+``pan``         pan288       Three frames of motion across two stripe edges, checked against a model
+                             whose west margin holds previous-frame values.
+``edges``       edges96      One stripe, eight block rows. Frame 0 drives vectors of (-16, -4) at
+                             the top and (-16, -16) lower down, frame 1 (16, 14) at the bottom, so
+                             displaced reads and candidates clamp at all four frame edges. 10 %
+                             backpressure on the Bayer output.
+=============  ===========  ====================================================================
+
+Design review findings
+----------------------
+
+The design review numbers its findings R1 to R16. This table gives the run or
+check of this bench that covers each one, or the check elsewhere in the
+project where a bench cannot.
+
+======  ==============================================  =============================================
+ Item    Fault                                           Covered by
+======  ==============================================  =============================================
+R1       last lines of a frame waiting for the next      ``workload`` (two frames, sof check of every
+         frame, first frame on an empty window           run), ``resets`` (frames started right after
+                                                         each reset)
+R2       read-stream stall letting the matcher read      ``stalls`` (read gaps of 1 to 200 cycles at
+         stale reference                                 every line position)
+R3       fixed read slots and beats with gaps            ``stalls`` (pixel gaps of 1 to 200 cycles),
+                                                         RTL assertion at the lanes
+R4       west margin holding this frame's estimate       fabric with side buffer in every run, ``pan``
+R5       matcher reference reads and live sums           RTL assertion on every reference macro,
+                                                         ``edges`` at the largest predictors
+R6       candidates clamped only as a result             ``edges`` (sustained motion past the range)
+R7       clock gates hiding reset and breaking scan      ``resets`` (resets in blanking and from a
+                                                         random point), the gate-level runs from random
+                                                         and all-ones states, the scan shift simulation
+R8       core reset losing the configuration             ``resets`` (core reset at every cycle of a
+                                                         transfer, frame checked afterwards)
+R9       channel rows without taps                       early sign-off on the placed design, floorplan
+                                                         check
+R10      cell count at the sign-off limit                cell counts in the run table
+R11      west band too full                              region utilization in the floorplan check
+R12      three lanes not fed                             elaboration check for ``LANES = 3``
+R13      current and reference binning in different      ``blanking`` (static frame, best SAD 0 at (0, 0)
+         units                                           in every block, no poor flag)
+R14      two clamped columns in one bank                 ``edges``
+R15      transfers after the reset pin falls             reset port checks of every run
+R16      scan ports in ``func``                          early sign-off in CI
+======  ==============================================  =============================================
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+============================================  ==================================================
+ Question                                      Reading checked by the bench
+============================================  ==================================================
+``pix_in_ready`` between frames while no       Low, checked in ``blanking`` only. A pixel beat
+beat is offered                                without ``sof`` offered then is taken (discarded)
+                                               within 5,000 cycles.
+Marker bits after discarded beats              Not checked. Bits are checked only after a frame
+                                               with errors and after an apply.
+When an apply clears the sticky bits           At the apply or when the applied set becomes
+                                               active. The bits are judged after the next frame.
+When the read stream discards beats            At any time before the frame's ``sof`` on that
+without ``sof``                                stream, so the pixel frame may start first.
+``apply_busy`` while the core is in reset      Stays 1, because no handshake can complete.
+Unused register bits                           Read as 0 and are ignored on writes.
+``CTRL.apply`` while ``apply_busy``            Its ``pslverr`` is not checked.
+State read beats before a pixel ``sof``        The fabric offers none, so nothing is checked.
+Configuration after both resets                The APB side resends its defaults, so the sources
+                                               wait until the case's configuration is applied.
+============================================  ==================================================
+
+Note that the specification's remark that every 2 x 2 quad holds two pixels of
+one colour holds only for even CFA phases. The model follows the formulas,
+which the ``apb192`` and ``edges96`` cases exercise with odd phases. At the top
+of a stripe the predictor is zero, so vertical vectors there reach only -4 to
++2 pixels, and the largest vertical vectors can meet only the bottom edge.
+
+Limits
+------
+
+The bench does not cover ``LANES = 1``, frames wider than eight stripes or
+higher than eight block rows, scan, or power. The pixel and read sources
+never offer a beat and withdraw it, except across a core reset.
+
+Results
+-------
+
+All eight runs take about 3 s together in Verilator on the RTL, and the
+four-state runs about 3 s. The runs were also repeated with seeds 2 to 6 and
+with ``core_clk`` periods of 0.4, 0.6779 and 1.5 ns. On the latest RTL they
+give:
+
+=============  ==========================================================================
+ Run            Outcome
+=============  ==========================================================================
+``workload``    passes, ``FIGURE gpixel_per_s 2.2127``, ``FIGURE cycles 31662``
+``pan``         passes
+``blanking``    fails: ``pix_in_ready`` is high in all 4,000 idle cycles between frames
+``stalls``,     fail on the first Bayer and write beat of every frame (frame columns 0 and
+``resets``,     1 of stripe 0, line 0), every other beat matching. In ``edges`` the wrong
+``apb``,        words equal the model's with the poor flag cleared.
+``markers``,
+``edges``
+=============  ==========================================================================
+
+An earlier revision of the RTL passed every run but ``blanking``, with the
+same figures. Each check was seen to fail once, on a behavioural stand-in of
+the block that replays the model's data with one wrong bit, a wrong ``eol``,
+an APB slave without its wait state, or a configuration landing during an
+APB reset.
