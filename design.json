@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/ceiba_tnr.sdc"
     ]

@@ -250,8 +250,11 @@ With these rules the prefetch runs about 20 cycles behind the lanes, a line of
 Frame start and end
 -------------------
 
-Between frames the engine is idle with ``pix_in_ready`` low. When a beat with
-``pix_in_sof`` waits at the input, the sequencer takes any applied
+Between frames the engine is idle, and ``pix_in_ready`` is low while no beat
+is offered. An offered beat without ``pix_in_sof`` is discarded: ``ready``
+rises in the cycle after the intake sees it, and the beat is taken. A beat
+with ``pix_in_sof`` is taken and held in the intake. Once it is held, the
+sequencer takes any applied
 configuration into its active copy, then primes: the prefetch takes state
 lines 0 to 15 of stripe 0 from the read stream (which must start with
 ``st_rd_sof``). Input is then admitted. After the frame's last input line the
@@ -330,8 +333,12 @@ The clocks are asynchronous. Setup uncertainty is 20 ps and hold uncertainty
 200 MHz with ``scan_en`` high. Scan chains never mix the two domains.
 
 Each reset port is active low and asynchronous at the pin. It passes a
-two-stage synchronizer in its own domain, and every register resets
-synchronously, because the kit's scan flip-flops have no reset pin. The
+two-stage synchronizer in its own domain. Every control register (valid
+bits, counters, pointers, states, flags and configuration) resets
+synchronously, because the kit's scan flip-flops have no reset pin. Registers
+that hold only data qualified by a valid bit, skid-buffer and window storage,
+and sums that are loaded before they are used carry no reset, which saves
+about one gate for each of some 20,000 data bits. The
 synchronized reset is ORed into every clock gate's enable.
 
 ==============  ==========================  ===================================
