@@ -1,0 +1,143 @@
+Design review record
+====================
+
+The plan was reviewed against the requirements before design work, and again
+later from the requirements and the plan alone. Each row gives the failing
+case that was shown, its severity, the fix now in the specification and the
+test or run that covers it. Run names are the testbench's ``+test=`` values.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lanes run 32 lines behind the input, so a frame's last 32 lines left only when the next frame arrived, and the first frame after a reset read window slots that were never written.
+     - serious
+     - Prime lines 0 to 15 before a frame, drain 32 lane lines after it, apply configuration in that gap.
+     - ``workload`` (two frames, every pixel of a frame out before the next ``sof`` is taken), ``resets``
+   * - R2
+     - A read-stream stall at the start of an even line let the matcher read reference rows 64 lines old.
+     - serious
+     - The first pair of an odd line waits for ``odd_line_ready``, which waits for the reference rows that its window loads read.
+     - ``stalls`` (read-stream gaps of 1 to 200 cycles at every phase), reference-address assertion in the matcher
+   * - R3
+     - A one-cycle gap on ``pix_in_valid`` shifted the fetch against the fixed raw-pixel delay, and groups taken in arrival order could straddle a block.
+     - serious
+     - The engine advances in column-aligned pairs on the read-slot cycle, the intake holds a lone beat.
+     - ``stalls`` (random input gaps), fetch latency check in the state-path unit test
+   * - R4
+     - The 16 columns west of a stripe held this frame's estimate, so stripe edges compared the frame with itself.
+     - serious
+     - Each write-stream line carries the 16 previous-frame words of the east own columns for the fabric's side buffer.
+     - ``pan`` (motion across stripe edges against the model's previous-frame margins)
+   * - R5
+     - Four single-port reference macros could not serve full-width candidate rows, and three own blocks keep 96 x LANES sums live.
+     - serious
+     - Four consecutive candidate rows at most 16 binned columns wide, window registers loaded on the even line, 32 x LANES adders over 96 x LANES sums.
+     - one-access-per-cycle assertion on every reference macro, matcher unit test at the largest predictors
+   * - R6
+     - Candidates were clamped only as a result, so a large predictor read rows outside the ring.
+     - serious
+     - Every candidate is clamped to dx -16 to 16 and dy -16 to 14 before its SAD.
+     - ``edges``, reference-address assertion
+   * - R7
+     - A closed unit gate kept the synchronous reset from its registers, and an inferred gate had its test pin tied.
+     - serious
+     - The synchronized reset is ORed into every gate's enable, every gate's test pin is on ``scan_en``.
+     - ``resets`` from a random start and in blanking, the scan shift simulation through every chain
+   * - R8
+     - A core reset alone lost the active configuration while the APB registers still showed it.
+     - serious
+     - The core asks for the configuration after its reset and keeps ``pix_in_ready`` low until it has landed.
+     - ``resets`` (core reset in each cycle of a transfer, then a frame checked against the programmed set)
+   * - R9
+     - Rows inside a 10 um macro channel got no taps, and a field had no room for halos.
+     - serious
+     - Fields of about 93 um with 2 um halos, taps placed by script in every channel row segment.
+     - ``signoff run --early`` on the placed design in CI, floorplan check
+   * - R10
+     - SRAM hold buffering could take the cell count past what sign-off fits on the machine.
+     - serious
+     - SRAM clock pins on the register tree about 40 ps early, HB delay cells allowed, counts at every stage.
+     - cell counts in runs/ at synthesis, placement, tree and routing
+   * - R11
+     - The west band was planned at 82 % while the east and south bands were nearly empty.
+     - serious
+     - Wider west band, matcher overflow in the south band, no region above 60 %.
+     - floorplan check (utilization per region)
+   * - R12
+     - LANES = 3 cannot be fed by two-word streams, and six-pixel pairs straddle blocks.
+     - minor
+     - The RTL stops at elaboration for any LANES other than 1 and 2.
+     - elaboration check, seen to fail for 3
+   * - R13
+     - Current and reference binning differed in scale.
+     - minor
+     - The reference sums the W estimates at the quad's two W sites, in the same 13-bit units.
+     - matcher unit test ``flat`` (every block's best SAD is 0; in a flat field every candidate ties and the lowest index wins)
+   * - R14
+     - Clamps at a frame edge can put two columns of one pair in one bank.
+     - minor
+     - Bank and word come from the clamped column, and one read feeds several outputs.
+     - ``edges``, bank assertion in the fetch unit
+   * - R15
+     - Registered ready and valid stay high for up to three cycles after the reset pin falls.
+     - minor
+     - The specification gives the edge after the pin at which each port stops, and each reset's minimum length.
+     - ``resets`` (reset at every offset from a transfer)
+   * - R16
+     - After stitching, ``scan_out`` is driven in ``func`` and has no budget there.
+     - minor
+     - A false path to each ``scan_out`` in ``func`` with its reason, and only ``scan_en`` and the resets as unregistered inputs.
+     - ``signoff run --early`` in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A line-by-line interlock between prefetch and input adds the loop delay to every 64-cycle line, giving 72 cycles and 1.97 Gpixel/s.
+     - serious
+     - The prefetch writes each column group of a slot as soon as the lanes have passed it by 16 columns, and admission waits only on the odd line's window loads, so a line stays 64 cycles.
+     - ``workload`` (``FIGURE gpixel_per_s``), state-path unit test of the lag rules
+   * - S2
+     - Window loads for an odd line could read the ring slot before the newest reference row was written, when the read stream stalled.
+     - serious
+     - Each window load waits for the reference row it reads, and the odd line is admitted only when all its loads are complete.
+     - ``stalls``, matcher unit test with a read-stream stall
+   * - S3
+     - With the core released before the APB side, the APB side could not tell whether to send the configuration.
+     - serious
+     - The core holds a configuration-needed level from its reset until a transfer lands, and the APB side sends whenever it sees that level.
+     - ``resets`` (core released first, APB reset alone in mid-frame)
+   * - S4
+     - Candidate rows that are not consecutive could be clamped into one reference macro.
+     - serious
+     - The candidate table has four consecutive rows.
+     - ``edges``, one-access-per-cycle assertion on the reference macros
+   * - S5
+     - After a core reset in mid-frame the pixel and state streams resumed at different lines.
+     - serious
+     - After a core reset both inputs discard beats until their own ``sof``, and the fabric restarts its frames.
+     - ``resets`` (core reset in mid-frame)
+   * - S6
+     - Configuration applied after priming had already built reference rows with the old settings.
+     - serious
+     - Priming starts only when a ``sof`` beat waits at the input, and any applied configuration becomes active just before it.
+     - ``apb`` (apply in mid-frame and in blanking)
