@@ -80,11 +80,17 @@ module block_matcher #(
   wire [11:0] last_row = half_height - 12'd1;
   wire [6:0]  last_stripe = cfg_stripes - 7'd1;
 
+  // Register the reset next to the unit, so that its net starts at a local
+  // flop and never sets the period. The unit leaves reset one cycle late.
+  reg reset;
+
+  always @(posedge clk)
+    reset <= rst;
+
   // ------------------------------------------------------------------
   // picked vectors, in binned units
   reg [4:0]  pick_x [0:2];
   reg [4:0]  pick_y [0:2];
-  reg [20:0] pick_sad [0:2];
   reg        pick_poor [0:2];
 
   // ------------------------------------------------------------------
@@ -99,7 +105,6 @@ module block_matcher #(
 
   // window contexts of the target and of the streaming line
   reg [4:0] next_vby [0:11];
-  reg [4:0] next_off [0:11];
   reg [4:0] next_slot [0:11];
   reg [3:0] next_base [0:2];
   reg [3:0] next_low [0:2];
@@ -107,14 +112,11 @@ module block_matcher #(
   reg [9:0] next_max [0:2];
 
   reg [4:0] line_vby [0:11];
-  reg [4:0] line_off [0:11];
   reg [4:0] line_slot [0:11];
   reg [3:0] line_base [0:2];
   reg [3:0] line_low [0:2];
   reg [3:0] line_high [0:2];
-  reg [11:0] line_by;
-  reg [6:0]  line_k;
-  reg [9:0]  line_count;
+  reg [6:0] line_k;
 
   reg [2:0] busy;
 
@@ -132,36 +134,23 @@ module block_matcher #(
   // The token comes from across the die, so its decodes are registered.
   wire odd_token = tok_go & tok_in & tok_in_y[0];
 
-  reg        advance;
-  reg [12:0] advance_y;
-  reg [6:0]  advance_k;
-  reg [4:0]  advance_slot;
+  reg advance;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset)
       advance <= 1'b0;
-      advance_y <= 13'd0;
-      advance_k <= 7'd0;
-      advance_slot <= 5'd0;
-    end
-    else begin
+    else
       advance <= odd_token & (tok_j == 6'd0);
-      advance_y <= tok_in_y;
-      advance_k <= tok_in_k;
-      advance_slot <= tok_in_slot[5:1];
-    end
   end
 
   // ------------------------------------------------------------------
   // target position and its distance to the stripe's edges
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       target_by <= 12'd0;
       target_k <= 7'd0;
       target_slot <= 5'd0;
       target_count <= 10'd0;
-      target_top <= 4'd0;
-      target_bottom <= 4'd0;
       target_prepared <= 1'b0;
     end
     else if (advance) begin
@@ -185,6 +174,12 @@ module block_matcher #(
     end
     else if (~target_prepared) begin
       target_prepared <= 1'b1;
+    end
+  end
+
+  // set the edge distances before target_prepared rises
+  always @(posedge clk) begin
+    if (~target_prepared) begin
       target_top <= (target_by < 12'd8) ? target_by[3:0] : 4'd8;
       target_bottom <= (last_row - target_by < 12'd7) ? last_row[3:0] - target_by[3:0] : 4'd7;
     end
@@ -218,20 +213,7 @@ module block_matcher #(
   wire [9:0] row_max = target_count + {{5{row_off[3][4]}}, row_off[3][4:0]};
 
   always @(posedge clk) begin
-    if (rst) begin
-      for (b = 0; b < 3; b = b + 1) begin
-        next_base[b] <= 4'd0;
-        next_low[b] <= 4'd0;
-        next_high[b] <= 4'd0;
-        next_max[b] <= 10'd0;
-      end
-      for (e = 0; e < 12; e = e + 1) begin
-        next_vby[e] <= 5'd0;
-        next_off[e] <= 5'd0;
-        next_slot[e] <= 5'd0;
-      end
-    end
-    else if (load_state == LOAD_PREDICT) begin
+    if (load_state == LOAD_PREDICT) begin
       if (target_prepared & ~busy[load_block]) begin
         next_base[load_block] <= base7[3:0];
         next_low[load_block] <= adder_low[3:0];
@@ -242,10 +224,8 @@ module block_matcher #(
     end
     else if (load_state == LOAD_ROWS) begin
       next_max[load_block] <= row_max;
-      for (q = 0; q < 4; q = q + 1) begin
-        next_off[load_block * 4 + q] <= row_off[q][4:0];
+      for (q = 0; q < 4; q = q + 1)
         next_slot[load_block * 4 + q] <= target_slot + row_off[q][4:0];
-      end
     end
   end
 
@@ -264,13 +244,14 @@ module block_matcher #(
   reg [3:0] stream_step_held;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset)
       stream_read <= 1'b0;
-      stream_block_held <= 2'd0;
-      stream_step_held <= 4'd0;
-    end
-    else if (~phase) begin
+    else if (~phase)
       stream_read <= odd_token & stream_inside;
+  end
+
+  always @(posedge clk) begin
+    if (~phase) begin
       stream_block_held <= stream_block;
       stream_step_held <= stream_step;
     end
@@ -289,7 +270,7 @@ module block_matcher #(
   reg line_high_clamp;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       target_low_clamp <= 1'b0;
       target_high_clamp <= 1'b0;
       line_low_clamp <= 1'b0;
@@ -338,50 +319,48 @@ module block_matcher #(
     end
   end
 
-  // tag of the request, carried to the cycle of the read data
+  // Tag the request and carry the tag to the read data. The mode and the
+  // macro order are needed one cycle before the rest.
+  wire request_now = ~phase & (stream_read | load_read);
+
   reg       tag_valid [0:3];
   reg       tag_stream [0:3];
   reg [1:0] tag_block [0:3];
   reg [3:0] tag_word [0:3];
-  reg [1:0] tag_mode [0:3];
-  reg [7:0] tag_macros [0:3];
+  reg [1:0] tag_mode [0:2];
+  reg [7:0] tag_macros [0:2];
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       ref_rd_en <= 4'd0;
-      ref_rd_addr <= 32'd0;
-      for (e = 0; e < 4; e = e + 1) begin
+      for (e = 0; e < 4; e = e + 1)
         tag_valid[e] <= 1'b0;
-        tag_stream[e] <= 1'b0;
-        tag_block[e] <= 2'd0;
-        tag_word[e] <= 4'd0;
-        tag_mode[e] <= 2'd0;
-        tag_macros[e] <= 8'd0;
-      end
     end
     else begin
-      if (~phase & (stream_read | load_read)) begin
-        ref_rd_en <= request_en;
-        ref_rd_addr <= request_addr;
-        tag_valid[0] <= 1'b1;
-        tag_stream[0] <= stream_read;
-        tag_block[0] <= request_block;
-        tag_word[0] <= load_word;
-        tag_mode[0] <= {above, below};
-        tag_macros[0] <= {request_slot[3][1:0], request_slot[2][1:0], request_slot[1][1:0], request_slot[0][1:0]};
-      end
-      else begin
-        ref_rd_en <= 4'd0;
-        tag_valid[0] <= 1'b0;
-      end
-      for (e = 1; e < 4; e = e + 1) begin
+      ref_rd_en <= request_now ? request_en : 4'd0;
+      tag_valid[0] <= request_now;
+      for (e = 1; e < 4; e = e + 1)
         tag_valid[e] <= tag_valid[e - 1];
-        tag_stream[e] <= tag_stream[e - 1];
-        tag_block[e] <= tag_block[e - 1];
-        tag_word[e] <= tag_word[e - 1];
-        tag_mode[e] <= tag_mode[e - 1];
-        tag_macros[e] <= tag_macros[e - 1];
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (request_now) begin
+      ref_rd_addr <= request_addr;
+      tag_stream[0] <= stream_read;
+      tag_block[0] <= request_block;
+      tag_word[0] <= load_word;
+      tag_mode[0] <= {above, below};
+      tag_macros[0] <= {request_slot[3][1:0], request_slot[2][1:0], request_slot[1][1:0], request_slot[0][1:0]};
+    end
+    for (e = 1; e < 4; e = e + 1) begin
+      tag_stream[e] <= tag_stream[e - 1];
+      tag_block[e] <= tag_block[e - 1];
+      tag_word[e] <= tag_word[e - 1];
+    end
+    for (e = 1; e < 3; e = e + 1) begin
+      tag_mode[e] <= tag_mode[e - 1];
+      tag_macros[e] <= tag_macros[e - 1];
     end
   end
 
@@ -396,17 +375,9 @@ module block_matcher #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      for (q = 0; q < 4; q = q + 1) begin
-        data_even[q] <= 13'd0;
-        data_odd[q] <= 13'd0;
-      end
-    end
-    else if (tag_valid[2]) begin
-      for (q = 0; q < 4; q = q + 1) begin
-        data_even[q] <= tag_mode[2][1] ? read_word[q][28:16] : read_word[q][12:0];
-        data_odd[q] <= tag_mode[2][0] ? read_word[q][12:0] : read_word[q][28:16];
-      end
+    for (q = 0; q < 4; q = q + 1) begin
+      data_even[q] <= tag_mode[2][1] ? read_word[q][28:16] : read_word[q][12:0];
+      data_odd[q] <= tag_mode[2][0] ? read_word[q][12:0] : read_word[q][28:16];
     end
   end
 
@@ -416,7 +387,7 @@ module block_matcher #(
   // ------------------------------------------------------------------
   // load sequence
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       load_state <= LOAD_PREDICT;
       load_block <= 2'd0;
       load_word <= 4'd0;
@@ -473,7 +444,7 @@ module block_matcher #(
   end
 
   always @(posedge clk) begin
-    if (rst | advance)
+    if (reset | advance)
       odd_line_ready <= 1'b0;
     else
       odd_line_ready <= load_landed & (&rows_complete);
@@ -481,25 +452,8 @@ module block_matcher #(
 
   // streaming context
   always @(posedge clk) begin
-    if (rst) begin
-      line_by <= 12'd0;
-      line_k <= 7'd0;
-      line_count <= 10'd0;
-      for (b = 0; b < 3; b = b + 1) begin
-        line_base[b] <= 4'd0;
-        line_low[b] <= 4'd0;
-        line_high[b] <= 4'd0;
-      end
-      for (e = 0; e < 12; e = e + 1) begin
-        line_vby[e] <= 5'd0;
-        line_off[e] <= 5'd0;
-        line_slot[e] <= 5'd0;
-      end
-    end
-    else if (advance) begin
-      line_by <= target_by;
+    if (advance) begin
       line_k <= target_k;
-      line_count <= target_count;
       for (b = 0; b < 3; b = b + 1) begin
         line_base[b] <= next_base[b];
         line_low[b] <= next_low[b];
@@ -507,7 +461,6 @@ module block_matcher #(
       end
       for (e = 0; e < 12; e = e + 1) begin
         line_vby[e] <= next_vby[e];
-        line_off[e] <= next_off[e];
         line_slot[e] <= next_slot[e];
       end
     end
@@ -535,34 +488,26 @@ module block_matcher #(
 
   // The pixel fans out to every adder, so it is registered in copies.
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       pixel_valid <= 1'b0;
       pixel_load <= 1'b0;
-      pixel_block <= 2'd0;
-      pixel_load_block <= 2'd0;
-      pixel_step <= 4'd0;
-      pixel_odd_base <= 1'b0;
-      pixel_load_odd_base <= 1'b0;
-      pixel_first_row <= 1'b0;
-      pixel_last_row <= 1'b0;
-      for (e = 0; e < COPIES; e = e + 1)
-        pixel[e] <= 13'd0;
     end
     else begin
       pixel_valid <= cur_valid & current_inside;
       pixel_load <= cur_valid & current_load;
-      pixel_block <= current_rel[5:4];
-      pixel_load_block <= loading_rel[5:4];
-      pixel_step <= current_rel[3:0];
-      pixel_odd_base <= line_base[current_rel[5:4]][0];
-      pixel_load_odd_base <= line_base[loading_rel[5:4]][0];
-      pixel_first_row <= (cur_by[3:0] == 4'd0);
-      pixel_last_row <= (cur_by[3:0] == 4'd15);
-      if (cur_valid) begin
-        for (e = 0; e < COPIES; e = e + 1)
-          pixel[e] <= cur_pixel;
-      end
     end
+  end
+
+  always @(posedge clk) begin
+    pixel_block <= current_rel[5:4];
+    pixel_load_block <= loading_rel[5:4];
+    pixel_step <= current_rel[3:0];
+    pixel_odd_base <= line_base[current_rel[5:4]][0];
+    pixel_load_odd_base <= line_base[loading_rel[5:4]][0];
+    pixel_first_row <= (cur_by[3:0] == 4'd0);
+    pixel_last_row <= (cur_by[3:0] == 4'd15);
+    for (e = 0; e < COPIES; e = e + 1)
+      pixel[e] <= cur_pixel;
   end
 
   // stream words in order of use
@@ -577,22 +522,24 @@ module block_matcher #(
   wire fifo_pop = pixel_valid & (pixel_step[0] ^ pixel_odd_base) & (pixel_step[3:1] < STREAM[2:0]);
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       fifo_write <= 2'd0;
       fifo_read <= 2'd0;
       fifo_count <= 3'd0;
-      for (e = 0; e < 4 * DEPTH; e = e + 1)
-        fifo[e] <= 26'd0;
     end
     else begin
-      if (capture_stream) begin
-        for (q = 0; q < 4; q = q + 1)
-          fifo[q * DEPTH + {30'd0, fifo_write}] <= {data_odd[q], data_even[q]};
+      if (capture_stream)
         fifo_write <= fifo_write + 2'd1;
-      end
       if (fifo_pop)
         fifo_read <= fifo_read + 2'd1;
       fifo_count <= fifo_count + {2'd0, capture_stream} - {2'd0, fifo_pop};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (capture_stream) begin
+      for (q = 0; q < 4; q = q + 1)
+        fifo[q * DEPTH + {30'd0, fifo_write}] <= {data_odd[q], data_even[q]};
     end
   end
 
@@ -611,11 +558,7 @@ module block_matcher #(
   reg [12:0] window [0:3 * 4 * LENGTH - 1];
 
   always @(posedge clk) begin
-    if (rst) begin
-      for (e = 0; e < 3 * 4 * LENGTH; e = e + 1)
-        window[e] <= 13'd0;
-    end
-    else if (capture_load) begin
+    if (capture_load) begin
       for (b = 0; b < 3; b = b + 1) begin
         for (q = 0; q < 4; q = q + 1) begin
           if (tag_block[3] == b[1:0]) begin
@@ -647,11 +590,7 @@ module block_matcher #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      for (e = 0; e < 4 * LENGTH; e = e + 1)
-        active[e] <= 13'd0;
-    end
-    else if (pixel_load) begin
+    if (pixel_load) begin
       for (e = 0; e < 4 * LENGTH; e = e + 1)
         active[e] <= loaded[e];
     end
@@ -667,7 +606,8 @@ module block_matcher #(
   // ------------------------------------------------------------------
   // Differences against the active window, kept as the sign and the
   // difference's bits inverted when it is negative, so that the adder
-  // needs only a carry in to take the magnitude.
+  // needs only a carry in to take the magnitude. A cycle without a pixel
+  // gives a zero difference, so that the sums never have to hold.
   reg [13:0] difference [0:4 * N - 1];
   reg [13:0] subtracted [0:4 * N - 1];
 
@@ -677,33 +617,32 @@ module block_matcher #(
         subtracted[q * N + d] = {1'b0, pixel[(q * N + d) * COPIES / (4 * N)]} - {1'b0, active[q * LENGTH + d]};
   end
 
-  reg        sum_valid;
-  reg        sum_first_row;
-  reg        sum_last_row;
-  reg        sum_last_step;
+  // decode the rotation a cycle ahead
+  wire pixel_last_step = pixel_valid & (pixel_step == 4'd15);
+  wire pixel_clear = (pixel_block == 2'd2) ? pixel_last_row : pixel_first_row;
+
+  reg        sum_rotate;
+  reg        sum_clear;
+  reg        sum_scan;
   reg [1:0]  sum_block;
 
   always @(posedge clk) begin
-    if (rst) begin
-      sum_valid <= 1'b0;
-      sum_first_row <= 1'b0;
-      sum_last_row <= 1'b0;
-      sum_last_step <= 1'b0;
-      sum_block <= 2'd0;
-      for (e = 0; e < 4 * N; e = e + 1)
-        difference[e] <= 14'd0;
+    if (reset) begin
+      sum_rotate <= 1'b0;
+      sum_clear <= 1'b0;
+      sum_scan <= 1'b0;
     end
     else begin
-      sum_valid <= pixel_valid;
-      sum_first_row <= pixel_first_row;
-      sum_last_row <= pixel_last_row;
-      sum_last_step <= (pixel_step == 4'd15);
-      sum_block <= pixel_block;
-      if (pixel_valid) begin
-        for (e = 0; e < 4 * N; e = e + 1)
-          difference[e] <= {subtracted[e][13], subtracted[e][12:0] ^ {13{subtracted[e][13]}}};
-      end
+      sum_rotate <= pixel_last_step;
+      sum_clear <= pixel_last_step & pixel_clear;
+      sum_scan <= pixel_last_step & pixel_last_row;
     end
+  end
+
+  always @(posedge clk) begin
+    sum_block <= pixel_block;
+    for (e = 0; e < 4 * N; e = e + 1)
+      difference[e] <= pixel_valid ? {subtracted[e][13], subtracted[e][12:0] ^ {13{subtracted[e][13]}}} : 14'd0;
   end
 
   // ------------------------------------------------------------------
@@ -721,40 +660,42 @@ module block_matcher #(
   reg [3:0]  scan_step;
   reg [1:0]  scan_block;
 
-  wire rotate = sum_valid & sum_last_step;
-  wire clear_next = (sum_block == 2'd2) ? sum_last_row : sum_first_row;
+  // Reset also clears the active sums, because block 0 of the first line
+  // after a reset has no rotation before it.
+  wire sum_zero = sum_clear | reset;
+
+  // Add the difference to the low 13 bits and select the high bits by the
+  // carry, so that the carry never ripples through the high bits.
+  reg [13:0] low_sum [0:4 * N - 1];
+  reg [7:0]  high_next [0:4 * N - 1];
 
   always @(*) begin
-    for (e = 0; e < 4 * N; e = e + 1)
-      accumulated[e] = sum_active[e]
-                     + {8'd0, difference[e][12:0]}
-                     + {20'd0, difference[e][13]};
+    for (e = 0; e < 4 * N; e = e + 1) begin
+      low_sum[e] = {1'b0, sum_active[e][12:0]}
+                 + {1'b0, difference[e][12:0]}
+                 + {13'd0, difference[e][13]};
+      high_next[e] = sum_active[e][20:13] + 8'd1;
+      accumulated[e] = {low_sum[e][13] ? high_next[e] : sum_active[e][20:13], low_sum[e][12:0]};
+    end
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      for (e = 0; e < 4 * N; e = e + 1) begin
+    for (e = 0; e < 4 * N; e = e + 1) begin
+      if (sum_zero)
         sum_active[e] <= 21'd0;
-        sum_next[e] <= 21'd0;
-        sum_done[e] <= 21'd0;
-      end
-    end
-    else if (rotate) begin
-      for (e = 0; e < 4 * N; e = e + 1) begin
-        sum_active[e] <= clear_next ? 21'd0 : sum_next[e];
+      else if (sum_rotate)
+        sum_active[e] <= sum_next[e];
+      else
+        sum_active[e] <= accumulated[e];
+      if (sum_rotate)
         sum_next[e] <= sum_done[e];
-        sum_done[e] <= accumulated[e];
-      end
     end
-    else begin
-      if (sum_valid) begin
-        for (e = 0; e < 4 * N; e = e + 1)
-          sum_active[e] <= accumulated[e];
-      end
-      if (scan_active) begin
-        for (q = 0; q < 4; q = q + 1)
-          for (d = 0; d < N - 1; d = d + 1)
-            sum_done[q * N + d] <= sum_done[q * N + d + 1];
+    for (q = 0; q < 4; q = q + 1) begin
+      for (d = 0; d < N; d = d + 1) begin
+        if (sum_rotate)
+          sum_done[q * N + d] <= accumulated[q * N + d];
+        else if (scan_active & (d < N - 1))
+          sum_done[q * N + d] <= sum_done[q * N + (d + 1) % N];
       end
     end
   end
@@ -762,21 +703,24 @@ module block_matcher #(
   // ------------------------------------------------------------------
   // pick: four candidate rows a cycle, lowest sum, lowest index on a tie
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       scan_active <= 1'b0;
       scan_step <= 4'd0;
-      scan_block <= 2'd0;
     end
-    else if (rotate & sum_last_row) begin
+    else if (sum_scan) begin
       scan_active <= 1'b1;
       scan_step <= 4'd0;
-      scan_block <= sum_block;
     end
     else if (scan_active) begin
       scan_step <= scan_step + 4'd1;
       if (scan_step == N[3:0] - 4'd1)
         scan_active <= 1'b0;
     end
+  end
+
+  always @(posedge clk) begin
+    if (sum_scan)
+      scan_block <= sum_block;
   end
 
   wire scan_in_range = (scan_step >= line_low[scan_block]) & (scan_step <= line_high[scan_block]);
@@ -795,30 +739,22 @@ module block_matcher #(
   reg [1:0]  s1_row_b;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset)
       s1_valid <= 1'b0;
-      s1_first <= 1'b0;
-      s1_last <= 1'b0;
-      s1_block <= 2'd0;
-      s1_step <= 4'd0;
-      s1_in_range <= 1'b0;
-      s1_sad_a <= 21'd0;
-      s1_sad_b <= 21'd0;
-      s1_row_a <= 2'd0;
-      s1_row_b <= 2'd0;
-    end
-    else begin
+    else
       s1_valid <= scan_active;
-      s1_first <= (scan_step == 4'd0);
-      s1_last <= (scan_step == N[3:0] - 4'd1);
-      s1_block <= scan_block;
-      s1_step <= scan_step;
-      s1_in_range <= scan_in_range;
-      s1_sad_a <= take_01 ? sum_done[0] : sum_done[N];
-      s1_row_a <= take_01 ? 2'd0 : 2'd1;
-      s1_sad_b <= take_23 ? sum_done[2 * N] : sum_done[3 * N];
-      s1_row_b <= take_23 ? 2'd2 : 2'd3;
-    end
+  end
+
+  always @(posedge clk) begin
+    s1_first <= (scan_step == 4'd0);
+    s1_last <= (scan_step == N[3:0] - 4'd1);
+    s1_block <= scan_block;
+    s1_step <= scan_step;
+    s1_in_range <= scan_in_range;
+    s1_sad_a <= take_01 ? sum_done[0] : sum_done[N];
+    s1_row_a <= take_01 ? 2'd0 : 2'd1;
+    s1_sad_b <= take_23 ? sum_done[2 * N] : sum_done[3 * N];
+    s1_row_b <= take_23 ? 2'd2 : 2'd3;
   end
 
   wire take_a = better(s1_in_range, s1_sad_a, s1_in_range, s1_sad_b);
@@ -833,26 +769,20 @@ module block_matcher #(
   reg [1:0]  s2_row;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset)
       s2_valid <= 1'b0;
-      s2_first <= 1'b0;
-      s2_last <= 1'b0;
-      s2_block <= 2'd0;
-      s2_step <= 4'd0;
-      s2_in_range <= 1'b0;
-      s2_sad <= 21'd0;
-      s2_row <= 2'd0;
-    end
-    else begin
+    else
       s2_valid <= s1_valid;
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_block <= s1_block;
-      s2_step <= s1_step;
-      s2_in_range <= s1_in_range;
-      s2_sad <= take_a ? s1_sad_a : s1_sad_b;
-      s2_row <= take_a ? s1_row_a : s1_row_b;
-    end
+  end
+
+  always @(posedge clk) begin
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_block <= s1_block;
+    s2_step <= s1_step;
+    s2_in_range <= s1_in_range;
+    s2_sad <= take_a ? s1_sad_a : s1_sad_b;
+    s2_row <= take_a ? s1_row_a : s1_row_b;
   end
 
   reg        best_found;
@@ -867,28 +797,27 @@ module block_matcher #(
                                  | ((s2_sad == best_sad) & (s2_row < best_row)));
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       best_found <= 1'b0;
-      best_sad <= 21'd0;
-      best_row <= 2'd0;
-      best_step <= 4'd0;
       best_done <= 1'b0;
-      best_block <= 2'd0;
     end
     else begin
       best_done <= s2_valid & s2_last;
-      best_block <= s2_block;
       if (s2_valid) begin
-        if (take_new) begin
+        if (take_new)
           best_found <= 1'b1;
-          best_sad <= s2_sad;
-          best_row <= s2_row;
-          best_step <= s2_step;
-        end
-        else if (s2_first) begin
+        else if (s2_first)
           best_found <= 1'b0;
-        end
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    best_block <= s2_block;
+    if (s2_valid & take_new) begin
+      best_sad <= s2_sad;
+      best_row <= s2_row;
+      best_step <= s2_step;
     end
   end
 
@@ -898,18 +827,16 @@ module block_matcher #(
   wire [4:0] best_y = line_vby[best_block * 4 + best_row];
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       for (b = 0; b < 3; b = b + 1) begin
         pick_x[b] <= 5'd0;
         pick_y[b] <= 5'd0;
-        pick_sad[b] <= 21'd0;
         pick_poor[b] <= 1'b0;
       end
     end
     else if (best_done) begin
       pick_x[best_block] <= best_x;
       pick_y[best_block] <= best_y;
-      pick_sad[best_block] <= best_sad;
       pick_poor[best_block] <= (best_sad > cfg_sad_thresh);
     end
   end
@@ -917,7 +844,7 @@ module block_matcher #(
   // A block's window is free once the active window has taken it, and its
   // vector at the end of a block row once its pick is done.
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       busy <= 3'd0;
     end
     else if (advance) begin
@@ -950,18 +877,18 @@ module block_matcher #(
   reg [1:0] switch_block;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset)
       switch <= 1'b0;
-      switch_block <= 2'd0;
-    end
-    else begin
+    else
       switch <= lane_switch;
-      switch_block <= lane_switch_block;
-    end
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    switch_block <= lane_switch_block;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
       for (b = 0; b < 3; b = b + 1) begin
         lane_x[b] <= 5'd0;
         lane_y[b] <= 5'd0;
@@ -985,10 +912,34 @@ module block_matcher #(
 
 `ifndef SYNTHESIS
   // ------------------------------------------------------------------
+  // Keep the positions that only the checks read in simulation, so that
+  // they cost no registers in the netlist.
+  reg [12:0] advance_y;
+  reg [6:0]  advance_k;
+  reg [4:0]  advance_slot;
+  reg [4:0]  next_off [0:11];
+  reg [4:0]  line_off [0:11];
+  reg [11:0] line_by;
+  reg [9:0]  line_count;
+
+  always @(posedge clk) begin
+    advance_y <= tok_in_y;
+    advance_k <= tok_in_k;
+    advance_slot <= tok_in_slot[5:1];
+    if (load_state == LOAD_ROWS) begin
+      for (q = 0; q < 4; q = q + 1)
+        next_off[load_block * 4 + q] <= row_off[q][4:0];
+    end
+    if (advance) begin
+      line_by <= target_by;
+      line_count <= target_count;
+      for (e = 0; e < 12; e = e + 1)
+        line_off[e] <= next_off[e];
+    end
+  end
+
   // checks of the schedule and of every reference read
   genvar r;
-
-  wire request_now = ~phase & (stream_read | load_read);
 
   generate
     for (r = 0; r < 4; r = r + 1) begin : read_check
@@ -1002,7 +953,7 @@ module block_matcher #(
                         | (request_slot[r][1:0] == request_slot[3][1:0]) & (request_slot[r] != request_slot[3]);
 
       always @(posedge clk) begin
-        if (~rst & request_now) begin
+        if (~reset & request_now) begin
           assert (~clash);
           assert (($signed(offset) >= -5'sd8) & ($signed(offset) <= 5'sd7));
           assert ($signed(age) < 10'sd32);
@@ -1013,7 +964,7 @@ module block_matcher #(
   endgenerate
 
   always @(posedge clk) begin
-    if (~rst) begin
+    if (~reset) begin
       if (advance) begin
         assert (odd_line_ready);
         assert (advance_y[12:1] == target_by);
@@ -1026,10 +977,11 @@ module block_matcher #(
         assert (fifo_count != 3'd0);
       if (capture_stream)
         assert ((fifo_count < 3'd4) | fifo_pop);
-      if (scan_active & rotate)
+      if (scan_active & sum_rotate)
         assert (scan_step == N[3:0] - 4'd1);
     end
   end
 `endif
 
 endmodule
+

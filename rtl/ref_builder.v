@@ -27,6 +27,13 @@ module ref_builder (
   genvar m;
   integer i;
 
+  // Register the reset next to the unit, so that its net starts at a local
+  // flop and never sets the period. The unit leaves reset one cycle late.
+  reg reset;
+
+  always @(posedge clk)
+    reset <= rst;
+
   // W sites of this line
   wire diagonal = cfg_cfa_x[0] ^ cfg_cfa_y[0];
   wire site = diagonal ^ tap_slot[0];
@@ -43,23 +50,19 @@ module ref_builder (
   reg [47:0]   s1_rgb_odd;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset)
       s1_valid <= 1'b0;
-      s1_odd_line <= 1'b0;
-      s1_row <= 5'd0;
-      s1_group <= 5'd0;
-      s1_rgb_even <= 48'd0;
-      s1_rgb_odd <= 48'd0;
-    end
-    else begin
+    else
       s1_valid <= tap_valid;
-      if (tap_valid) begin
-        s1_odd_line <= tap_slot[0];
-        s1_row <= tap_slot[5:1];
-        s1_group <= tap_group;
-        s1_rgb_even <= state_even[47:0];
-        s1_rgb_odd <= state_odd[47:0];
-      end
+  end
+
+  always @(posedge clk) begin
+    if (tap_valid) begin
+      s1_odd_line <= tap_slot[0];
+      s1_row <= tap_slot[5:1];
+      s1_group <= tap_group;
+      s1_rgb_even <= state_even[47:0];
+      s1_rgb_odd <= state_odd[47:0];
     end
   end
 
@@ -79,34 +82,28 @@ module ref_builder (
   reg [4:0]    s4_group;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
-      s2_odd_line <= 1'b0;
-      s3_odd_line <= 1'b0;
-      s4_odd_line <= 1'b0;
-      s2_row <= 5'd0;
-      s3_row <= 5'd0;
-      s4_row <= 5'd0;
-      s2_group <= 5'd0;
-      s3_group <= 5'd0;
-      s4_group <= 5'd0;
     end
     else begin
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
-      s2_odd_line <= s1_odd_line;
-      s3_odd_line <= s2_odd_line;
-      s4_odd_line <= s3_odd_line;
-      s2_row <= s1_row;
-      s3_row <= s2_row;
-      s4_row <= s3_row;
-      s2_group <= s1_group;
-      s3_group <= s2_group;
-      s4_group <= s3_group;
     end
+  end
+
+  always @(posedge clk) begin
+    s2_odd_line <= s1_odd_line;
+    s3_odd_line <= s2_odd_line;
+    s4_odd_line <= s3_odd_line;
+    s2_row <= s1_row;
+    s3_row <= s2_row;
+    s4_row <= s3_row;
+    s2_group <= s1_group;
+    s3_group <= s2_group;
+    s4_group <= s3_group;
   end
 
   // weighted channels, even site then odd site
@@ -117,16 +114,9 @@ module ref_builder (
   reg [23:0] blue;
 
   always @(posedge clk) begin
-    if (rst) begin
-      red <= 24'd0;
-      green <= 24'd0;
-      blue <= 24'd0;
-    end
-    else if (s1_valid | s2_valid) begin
-      red <= rgb[15:0] * cfg_wr;
-      green <= rgb[31:16] * cfg_wg;
-      blue <= rgb[47:32] * cfg_wb;
-    end
+    red <= rgb[15:0] * cfg_wr;
+    green <= rgb[31:16] * cfg_wg;
+    blue <= rgb[47:32] * cfg_wb;
   end
 
   // west12 = min(sat16(sum >> 8) >> 4, 4095) = min(sum >> 12, 4095)
@@ -140,30 +130,18 @@ module ref_builder (
   reg [11:0] hold_odd;
 
   always @(posedge clk) begin
-    if (rst) begin
-      west_even <= 12'd0;
-      west_odd <= 12'd0;
-      hold_even <= 12'd0;
-      hold_odd <= 12'd0;
+    if (s2_valid) begin
+      west_even <= west;
+      hold_even <= hold[{s2_group, 1'b0}];
+      hold_odd <= hold[{s2_group, 1'b1}];
     end
-    else begin
-      if (s2_valid) begin
-        west_even <= west;
-        hold_even <= hold[{s2_group, 1'b0}];
-        hold_odd <= hold[{s2_group, 1'b1}];
-      end
-      if (s3_valid)
-        west_odd <= west;
-    end
+    if (s3_valid)
+      west_odd <= west;
   end
 
   // keep the even line, or form the binned word of the odd line
   always @(posedge clk) begin
-    if (rst) begin
-      for (i = 0; i < 64; i = i + 1)
-        hold[i] <= 12'd0;
-    end
-    else if (s4_valid & ~s4_odd_line) begin
+    if (s4_valid & ~s4_odd_line) begin
       hold[{s4_group, 1'b0}] <= west_even;
       hold[{s4_group, 1'b1}] <= west_odd;
     end
@@ -175,20 +153,16 @@ module ref_builder (
   reg [31:0] write_data;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset)
       write_now <= 1'b0;
-      write_macro <= 2'd0;
-      write_addr <= 8'd0;
-      write_data <= 32'd0;
-    end
-    else begin
+    else
       write_now <= s4_valid & s4_odd_line;
-      if (s4_valid & s4_odd_line) begin
-        write_macro <= s4_row[1:0];
-        write_addr <= {s4_row[4:2], s4_group};
-        write_data <= {3'b000, {1'b0, hold_odd} + {1'b0, west_odd}, 3'b000, {1'b0, hold_even} + {1'b0, west_even}};
-      end
-    end
+  end
+
+  always @(posedge clk) begin
+    write_macro <= s4_row[1:0];
+    write_addr <= {s4_row[4:2], s4_group};
+    write_data <= {3'b000, {1'b0, hold_odd} + {1'b0, west_odd}, 3'b000, {1'b0, hold_even} + {1'b0, west_even}};
   end
 
   // Macro inputs are loaded every edge: a write for the odd cycle that
@@ -200,27 +174,32 @@ module ref_builder (
   reg [31:0] sram_wdata;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       sram_ce <= 4'd0;
       sram_we <= 4'd0;
-      sram_wdata <= 32'd0;
-      for (i = 0; i < 4; i = i + 1)
-        sram_addr[i] <= 8'd0;
     end
     else if (phase) begin
       sram_ce <= rd_en;
       sram_we <= 4'd0;
-      for (i = 0; i < 4; i = i + 1)
-        if (rd_en[i])
-          sram_addr[i] <= rd_addr[8*i +: 8];
     end
     else begin
       for (i = 0; i < 4; i = i + 1) begin
         sram_ce[i] <= write_now & (write_macro == i[1:0]);
         sram_we[i] <= write_now & (write_macro == i[1:0]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (phase) begin
+      for (i = 0; i < 4; i = i + 1)
+        if (rd_en[i])
+          sram_addr[i] <= rd_addr[8*i +: 8];
+    end
+    else begin
+      for (i = 0; i < 4; i = i + 1)
         if (write_now & (write_macro == i[1:0]))
           sram_addr[i] <= write_addr;
-      end
       if (write_now)
         sram_wdata <= write_data;
     end
@@ -244,15 +223,17 @@ module ref_builder (
   reg [4:0] commit_group;
 
   always @(posedge clk) begin
-    if (rst) begin
+    commit_group <= write_addr[4:0];
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
       commit <= 1'b0;
-      commit_group <= 5'd0;
       rows_done <= 10'd0;
       row_words <= 5'd0;
     end
     else begin
       commit <= write_now & ~phase;
-      commit_group <= write_addr[4:0];
       if (commit) begin
         row_words <= commit_group + 5'd1;
         if (commit_group == 5'd31)
@@ -264,7 +245,7 @@ module ref_builder (
 `ifndef SYNTHESIS
   // check the slot of every access and the order of the words
   always @(posedge clk) begin
-    if (~rst) begin
+    if (~reset) begin
       if (tap_valid)
         assert (phase == 1'b1);
       if (rd_en != 4'd0)

@@ -51,44 +51,46 @@ module w_binning #(
   // Only odd lines complete a binned row.
   wire take = in_valid & in_y[0];
 
+  // Register the reset next to the unit, so that its net starts at a local
+  // flop. The unit leaves reset one cycle late.
+  reg reset;
+
+  always @(posedge clk)
+    reset <= rst;
+
   reg        second_valid;
   reg [12:0] second_pixel;
 
   // send beat 0 now and beat 1 in the next cycle
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       cur_valid <= 1'b0;
-      cur_pixel <= 13'd0;
-      cur_bx <= 6'd0;
-      cur_by <= 12'd0;
-      cur_k <= 7'd0;
       second_valid <= 1'b0;
-      second_pixel <= 13'd0;
     end
     else if (take) begin
       cur_valid <= 1'b1;
-      cur_pixel <= pixel0;
-      cur_bx <= bx0;
-      cur_by <= in_y[12:1];
-      cur_k <= in_k;
       second_valid <= (LANES == 2);
-      second_pixel <= pixel1;
-    end
-    else if (second_valid) begin
-      cur_valid <= 1'b1;
-      cur_pixel <= second_pixel;
-      cur_bx <= cur_bx + 6'd1;
-      second_valid <= 1'b0;
     end
     else begin
-      cur_valid <= 1'b0;
+      cur_valid <= second_valid;
+      second_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cur_pixel <= take ? pixel0 : second_pixel;
+    cur_bx <= take ? bx0 : cur_bx + 6'd1;
+    second_pixel <= pixel1;
+    if (take) begin
+      cur_by <= in_y[12:1];
+      cur_k <= in_k;
     end
   end
 
 `ifndef SYNTHESIS
   // check that pairs come at most every other cycle
   always @(posedge clk) begin
-    if (~rst & take)
+    if (~reset & take)
       assert (~second_valid);
   end
 `endif

@@ -65,7 +65,8 @@ Ports
 -----
 
 All three modules run on ``core_clk`` and reset synchronously with ``rst``
-(active high). ``phase`` is 0 in even cycles.
+(active high), through a local copy described under Reset. ``phase`` is 0
+in even cycles.
 
 ``w_binning``
 
@@ -253,6 +254,40 @@ Every read also checks its row. The row must lie within -8 to +7 of the
 line's binned row, its words must be written (the row is complete, or it is
 the row in progress and the word is below ``row_words``), and it must be
 fewer than 32 rows old, so that the ring still holds it.
+
+Reset
+-----
+
+Each module registers ``rst`` in one flip-flop of its own and resets its
+registers from that copy, so the reset net of a unit starts next to its
+registers and is never part of a critical path. Every unit therefore enters
+and leaves reset one cycle after ``rst``. An input that arrives in the first
+cycle after ``rst`` falls is lost, so the first pair, tap or token must come
+no earlier than the second cycle. In the top the first token comes many
+cycles later, because the pixel stream waits for the configuration after a
+core reset.
+
+Only control registers reset: valid bits, counters, pointers, states, flags,
+the picked and lane vectors and ``odd_line_ready``. Windows, the stream
+queue, differences, sums, scan candidates, window contexts, the holding
+register and the multiplier pipeline of ``ref_builder`` carry no reset,
+because each is loaded before it is read. The active sums are the one
+exception: block 0 of the first odd line after a reset has no rotation that
+clears it, so the reset copy also drives the shared clear of the active sums.
+``vx``, ``vy``, ``poor`` and ``odd_line_ready`` are 0 from the first cycle
+after ``rst`` falls, and the unit test checks that no control output is
+unknown after reset in four-state simulation.
+
+Sum timing
+----------
+
+A cycle without a pixel loads a zero difference, so the active sums add in
+every cycle and need no hold path. The rotation and the clear are decoded a
+cycle ahead into ``sum_rotate`` and ``sum_clear``, so each sum register sees
+only flip-flop outputs on its selects. The adder adds the 13-bit magnitude to
+the low 13 bits of a sum and takes the high 8 bits either as they are or
+incremented, by the carry out of the low part. The carry therefore never
+ripples through the high bits.
 
 Admission and read-stream stalls
 --------------------------------

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/matcher"
-build="$root/build/matcher/unit"
+build=${MATCHER_BUILD:-"$root/build/matcher/unit"}
 threads=${THREADS:-2}
 mkdir -p "$build"
 

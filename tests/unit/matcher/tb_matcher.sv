@@ -510,7 +510,7 @@ module tb_matcher;
                    dut.tag_stream[0] ? 0 : dut.tag_word[0], dut.ref_rd_en);
         if (tap_valid)
           $display("trace: cycle %0d tap line %0d group %0d", cycle - trace_start, tap_line, tap_group);
-        if (dut.rotate)
+        if (dut.sum_rotate)
           $display("trace: cycle %0d block %0d summed", cycle - trace_start, dut.sum_block);
         if (dut.best_done)
           $display("trace: cycle %0d block %0d picked", cycle - trace_start, dut.best_block);
