@@ -1,0 +1,113 @@
+# Synthesis and placement rules
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+FLOW_BUILD ?= build/flow
+FLOW_SDC ?= constraints/ceiba_tnr.sdc
+FLOW_TOP ?= ceiba_tnr
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_LOGS = $(FLOW_BUILD)/logs
+FLOW_HASH = $(FLOW_BUILD)/hash
+FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST))
+
+.PHONY: flow-synth flow-floorplan flow-place flow-report flow-picture flow-check flow-early flow-all flow-clean FORCE
+
+flow-all: flow-report flow-picture flow-check
+flow-synth: $(SYNTH_NETLIST)
+flow-floorplan: $(FLOW_BUILD)/5_power.odb
+flow-place: $(FLOW_BUILD)/8_detail.def
+flow-report: $(FLOW_BUILD)/reports/summary.txt
+flow-picture: $(FLOW_BUILD)/reports/placed.png
+
+$(FLOW_LOGS) $(FLOW_HASH):
+	@mkdir -p $@
+
+# Write a stage's input hash: $(1) stage, $(2) input files, $(3) earlier hash.
+# The file is rewritten only when the hash differs, and a stage's database
+# depends on it alone, so a stage is redone when the content of its inputs
+# changes and never for a date. The database of the stage before need only
+# exist, since its own hash is part of this one.
+define stage_hash
+$(FLOW_HASH)/$(1).sha: FORCE $(3) | $(FLOW_HASH)
+	@cat $(2) $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+endef
+
+# Run one laypnr stage: $(1) stage database name, $(2) script.
+define run_stage
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	$(FLOW_ENV) $(LAYPNR) -exit $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s, $$(grep -o 'peak [0-9]* MB' $(FLOW_LOGS)/$(1).log | sort -k2 -n | tail -1)"
+endef
+
+# synthesis
+$(eval $(call stage_hash,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC),))
+$(SYNTH_NETLIST): $(FLOW_HASH)/synth.sha | $(FLOW_LOGS)
+	@echo "flow: synthesis started"
+	$(GATESYN) tools/synth.tcl $(dir $@) $(FLOW_TOP) $(FLOW_SDC) $(RTL_FILES) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|cpu|peak memory)' $(FLOW_LOGS)/synth.log
+
+# floorplan, macros, pins, taps, power grid, scan swap
+$(eval $(call stage_hash,floorplan,$(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),))
+$(FLOW_HASH)/floorplan.sha: | $(FLOW_NETLIST)
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_HASH)/floorplan.sha | $(FLOW_LOGS)
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+$(eval $(call stage_hash,macros,flow/macros.tcl $(FLOW_COMMON),$(FLOW_HASH)/floorplan.sha))
+$(FLOW_BUILD)/2_macros.odb: $(FLOW_HASH)/macros.sha | $(FLOW_BUILD)/1_floorplan.odb
+	$(call run_stage,2_macros,flow/macros.tcl)
+
+$(eval $(call stage_hash,pins,flow/pins.tcl $(FLOW_COMMON),$(FLOW_HASH)/macros.sha))
+$(FLOW_BUILD)/3_pins.odb: $(FLOW_HASH)/pins.sha | $(FLOW_BUILD)/2_macros.odb
+	$(call run_stage,3_pins,flow/pins.tcl)
+
+$(eval $(call stage_hash,taps,flow/taps.tcl $(FLOW_COMMON),$(FLOW_HASH)/pins.sha))
+$(FLOW_BUILD)/4_taps.odb: $(FLOW_HASH)/taps.sha | $(FLOW_BUILD)/3_pins.odb
+	$(call run_stage,4_taps,flow/taps.tcl)
+
+$(eval $(call stage_hash,power,flow/power.tcl $(FLOW_COMMON),$(FLOW_HASH)/taps.sha))
+$(FLOW_BUILD)/5_power.odb: $(FLOW_HASH)/power.sha | $(FLOW_BUILD)/4_taps.odb
+	$(call run_stage,5_power,flow/power.tcl)
+
+$(eval $(call stage_hash,scan,flow/scan_swap.tcl $(FLOW_COMMON),$(FLOW_HASH)/power.sha))
+$(FLOW_BUILD)/6_scan.odb: $(FLOW_HASH)/scan.sha | $(FLOW_BUILD)/5_power.odb
+	$(call run_stage,6_scan,flow/scan_swap.tcl)
+
+# global placement with scan stitching, then detailed placement
+$(eval $(call stage_hash,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(FLOW_HASH)/scan.sha))
+$(FLOW_BUILD)/7_place.odb: $(FLOW_HASH)/place.sha | $(FLOW_BUILD)/6_scan.odb
+	$(call run_stage,7_place,flow/place.tcl)
+
+$(eval $(call stage_hash,detail,flow/detail.tcl $(FLOW_COMMON),$(FLOW_HASH)/place.sha))
+$(FLOW_BUILD)/8_detail.odb $(FLOW_BUILD)/8_detail.def &: $(FLOW_HASH)/detail.sha | $(FLOW_BUILD)/7_place.odb
+	$(call run_stage,8_detail,flow/detail.tcl)
+
+# reports and picture
+$(eval $(call stage_hash,report,flow/report.tcl $(FLOW_COMMON),$(FLOW_HASH)/detail.sha))
+$(FLOW_BUILD)/reports/summary.txt: $(FLOW_HASH)/report.sha | $(FLOW_BUILD)/8_detail.odb
+	$(call run_stage,report,flow/report.tcl)
+	@cat $(FLOW_BUILD)/reports/regions.txt $@
+
+$(eval $(call stage_hash,picture,flow/picture.tcl flow/settings.tcl,$(FLOW_HASH)/detail.sha))
+$(FLOW_BUILD)/reports/placed.png: $(FLOW_HASH)/picture.sha | $(FLOW_BUILD)/8_detail.def
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+	@echo "flow: picture in $@"
+
+# checks of the placed design
+flow-check: $(FLOW_BUILD)/8_detail.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
+
+flow-early: $(FLOW_BUILD)/8_detail.def
+	$(SIGNOFF) run signoff/ceiba_tnr.toml --early $(FLOW_BUILD)/8_detail.def
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_HASH) $(FLOW_LOGS) $(FLOW_BUILD)/reports

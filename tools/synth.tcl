@@ -1,0 +1,78 @@
+# Ceiba-TNR synthesis
+
+# arguments: output folder, top, constraints, sources
+lassign $argv out_dir top sdc_file
+set rtl_files [lrange $argv 3 end]
+file mkdir $out_dir
+puts "synth: $top from [llength $rtl_files] files into $out_dir"
+
+set_thread_count 8
+
+# slow corner libraries
+# LVT comes first so that flip-flops and clock buffers are LVT. RVT stays in
+# for the port driver that the constraints name. Macro views go last, since
+# the first library sets the time unit.
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
+set lib_dir $platform_dir/lib/NLDM
+set vt_list {LVT RVT SLVT}
+if {[info exists ::env(SYNTH_VT)]} {
+  set vt_list $::env(SYNTH_VT)
+}
+foreach vt $vt_list {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+  }
+}
+if {"RVT" ni $vt_list} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+# technology and cell views for the wire estimate
+read_lef -tech $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt_tag {L R SL} {
+  read_lef -library $platform_dir/lef/asap7sc7p5t_28_${vt_tag}_1x_220121a.lef
+}
+read_lef -library $platform_dir/lef/fakeram_256x64.lef
+read_lef -library $platform_dir/lef/fakeram7_256x32.lef
+
+# barred cells
+# DFFHQx4 and DFFLQx4 have no scan twin, and the scan swap after the
+# floorplan needs DFFHQN everywhere. Scan flops, latches and the small xp
+# sizes are left to the layout, as the platform does. Clock gates are never
+# inferred, so only the ones that clock_gate instantiates appear.
+set_dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# register handling
+# Registers keep their names and polarity so that the netlist can be proved
+# against the RTL register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_clock_gating -off
+
+# The skid buffers are register arrays larger than the default memory limit.
+set_memory_limit 16384
+
+# design and constraints
+read_rtl -top $top {*}$rtl_files
+link_design $top
+set ::MODE func
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# instantiated clock gates
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize
+report_results
+report_cell_usage > $out_dir/cell_usage.rpt
+report_checks -path_count 20 -format end > $out_dir/timing_end.rpt
+report_checks -path_count 5 > $out_dir/timing.rpt
+report_design_area > $out_dir/area.rpt
+write_netlist $out_dir/$top.v
+write_register_record $out_dir/registers.tsv
+puts "synth: wrote $out_dir/$top.v"
