@@ -1,0 +1,65 @@
+# Pin placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 2_macros
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / 1000.0}]
+set die_height [expr {[$die dy] / 1000.0}]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_y [expr {[$core yMin] / 1000.0}]
+
+# Collect the ports whose names start with one of the prefixes.
+proc ports_of {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach prefix $args {
+      if {[string match $prefix* $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# clocks at the south edge, under the spine
+set spine_middle [expr {$core_x + ($west_field_end + $spine_end) / 2.0}]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $spine_middle 0]
+place_pin -pin_name apb_pclk -layer $pin_layer_vertical \
+  -location [list [expr {$spine_middle + $clock_pin_offset}] 0]
+
+# pixel input, west edge along the south band
+set pixel_ports [ports_of pix_in_]
+set_io_pin_constraint -pin_names $pixel_ports \
+  -region [format "left:%.2f-%.2f" [expr {$core_y + 2}] [expr {$core_y + $south_band - 2}]]
+
+# Bayer output, east edge
+set bayer_ports [ports_of bay_out_]
+set_io_pin_constraint -pin_names $bayer_ports \
+  -region [format "right:%.2f-%.2f" [expr {$core_y + $south_band}] [expr {$die_height - $core_y - $north_strip}]]
+
+# state streams, north edge over the fields and the spine
+set state_ports [ports_of st_rd_ st_wr_]
+set_io_pin_constraint -pin_names $state_ports \
+  -region [format "top:%.2f-%.2f" [expr {$core_x + $west_band_end}] [expr {$core_x + $east_field_end}]]
+
+# APB, resets and scan, south edge
+set south_ports [ports_of apb_ core_rst scan_]
+set south_ports [lsearch -all -inline -not -exact $south_ports apb_pclk]
+set_io_pin_constraint -pin_names $south_ports \
+  -region [format "bottom:%.2f-%.2f" [expr {$core_x + $west_band_end}] [expr {$core_x + $east_field_end}]]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# check that every port is placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$bterm getFirstPinPlacementStatus] eq "UNPLACED"} {
+    error "pins: [$bterm getName] is not placed"
+  }
+}
+
+save_stage 3_pins

@@ -1,0 +1,19 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 6_scan
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, for the scan order
+global_placement -density $place_density -skip_io
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# timing-driven placement with the chains in
+global_placement -timing_driven -density $place_density -skip_initial_place
+estimate_parasitics -placement
+repair_design
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
+save_stage 7_place

@@ -1,0 +1,84 @@
+# Layout settings
+
+# kit
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeram7_256x32.lef]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend slow_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+  }
+}
+lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set thread_count 8
+
+# cells kept out of repair and placement
+# The HB delay cells stay allowed for hold at the SRAM inputs.
+set dont_use_cells {*x1p*_ASAP7* *xp33*_ASAP7* *xp5*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
+
+# floorplan
+# Core of 6600 sites by 800 rows (356.4 x 216 um), 2.16 um inside the die.
+set core_sites 6600
+set core_rows 800
+set core_margin 2.16
+
+# regions, x in um from the core's west edge
+set west_band_end 85.0
+set west_field_end 183.88
+set spine_end 242.52
+set east_field_end 341.4
+
+# bands along the fields, y in um from the core's south edge
+set south_band 38.88
+set north_strip 9.12
+
+# macro placement
+set macro_halo 2.0
+set bank_channel 10.0
+set line_buffer_channel 10.0
+set line_buffer_x 2.0
+set reference_gap 0.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_pin_offset 4.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.7}
+set strap_m8 {width 1.6 spacing 0.4 pitch 19.2 offset 4.8}
+set strap_m9 {width 1.6 spacing 0.4 pitch 19.2 offset 4.8}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chains 16
+set scan_flop_map {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+
+# placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed ceiba_tnr."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+# floorplan targets
+REGION_UTIL_MAX = 60.0
+MACRO_HALO = 2.0
+CHANNEL_MIN = 10.0
+MACRO_ORIENTS = {"N", "FN"}
+TOP_SIGNAL_LAYER = 7
+CLOCK_CENTRE_REACH = 30.0
+TAP_REACH = 30.0
+
+# scan targets
+SCAN_CHAINS = 16
+CHAIN_SPREAD = 1.10
+
+PIN_SIDES = [
+    ("pix_in_", "west"),
+    ("bay_out_", "east"),
+    ("st_rd_", "north"),
+    ("st_wr_", "north"),
+    ("apb_", "south"),
+    ("scan_", "south"),
+    ("core_", "south"),
+]
+ASYNC_INPUTS = {"core_rst_n", "apb_presetn"}
+PLATFORM_DIR = "/opt/orfs/flow/platforms/asap7"
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, ok, text):
+        if not ok:
+            self.items.append(text)
+        return ok
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        pin = None
+        layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    cells[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE" and pin is None:
+                    cells[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and pin is None:
+                    cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    cells[name]["pins"][pin] = {"direction": "", "rects": []}
+                elif words[0] == "DIRECTION" and pin is not None:
+                    cells[name]["pins"][pin]["direction"] = words[1]
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    cells[name]["pins"][pin]["rects"].append((layer, [float(w) for w in words[1:5]]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return cells
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "tracks": {}}
+    section = None
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y, count_x, count_y, step_x, _ = match.groups()
+        design["rows"].append((float(x) / units, float(y) / units, int(count_x) * float(step_x) / units))
+    for match in re.finditer(r"^TRACKS (\w) (\S+) DO (\d+) STEP (\S+) LAYER (\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        design["tracks"][(layer, axis)] = (float(start) / units, float(step) / units, int(count))
+
+    statement = []
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and section is None:
+            section = words[0]
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        if section is None:
+            continue
+        statement.extend(words)
+        if words[-1] != ";":
+            continue
+        if section == "COMPONENTS":
+            name, master = statement[1], statement[2]
+            entry = {"master": master, "place": None, "orient": None, "status": None}
+            for index, word in enumerate(statement):
+                if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                    entry["place"] = (float(statement[index + 2]) / units, float(statement[index + 3]) / units)
+                    entry["orient"] = statement[index + 5]
+                    entry["status"] = word
+            design["components"][name] = entry
+        elif section == "PINS":
+            name = statement[1]
+            entry = {"place": None, "layer": None, "direction": None}
+            for index, word in enumerate(statement):
+                if word == "DIRECTION":
+                    entry["direction"] = statement[index + 1]
+                if word in ("PLACED", "FIXED", "FIRM"):
+                    entry["place"] = (float(statement[index + 2]) / units, float(statement[index + 3]) / units)
+                if word == "LAYER":
+                    entry["layer"] = statement[index + 1]
+            design["pins"][name] = entry
+        elif section == "NETS":
+            name = statement[1]
+            connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(statement))
+            design["nets"][name] = connections
+        statement = []
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--flow", default="flow")
+    args = parser.parse_args()
+    failures = Failures()
+
+    print(f"check_floorplan: reading {args.settings} and {args.def_file}")
+    settings = read_settings(args.settings)
+    platform = PLATFORM_DIR
+    cells = read_lef(sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+                     + [f"{platform}/lef/fakeram_256x64.lef", f"{platform}/lef/fakeram7_256x32.lef"])
+    design = read_def(args.def_file)
+    components = design["components"]
+    die = design["die"]
+    margin = float(settings["core_margin"])
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    print(f"check_floorplan: {len(components)} instances, {len(design['nets'])} nets, {len(design['rows'])} rows")
+
+    # every instance placed
+    unplaced = [name for name, entry in components.items() if entry["place"] is None]
+    failures.check(not unplaced, f"{len(unplaced)} instances are not placed, such as {unplaced[:3]}")
+
+    # macros
+    macros = {}
+    for name, entry in components.items():
+        cell = cells.get(entry["master"])
+        failures.check(cell is not None, f"{name}: no LEF for {entry['master']}")
+        if cell and cell["class"].startswith("BLOCK") and entry["place"]:
+            width, height = cell["size"]
+            x, y = entry["place"]
+            macros[name] = {"box": (x, y, x + width, y + height), "orient": entry["orient"], "master": entry["master"]}
+    print(f"check_floorplan: {len(macros)} macros")
+    failures.check(len(macros) == 44, f"{len(macros)} macros placed, expected 44")
+
+    m4_track = design["tracks"].get(("M4", "Y"))
+    for name, macro in macros.items():
+        x0, y0, x1, y1 = macro["box"]
+        label = unescape(name)
+        failures.check(macro["orient"] in MACRO_ORIENTS, f"{label}: orientation {macro['orient']} is neither R0 (N) nor MY (FN)")
+        failures.check(abs(x0 * 1000 - round(x0 * 1000)) < 1e-6 and abs(y0 * 1000 - round(y0 * 1000)) < 1e-6,
+                       f"{label}: origin off the manufacturing grid")
+        failures.check(core[0] <= x0 and x1 <= core[2] and core[1] <= y0 and y1 <= core[3], f"{label}: outside the core")
+        if m4_track:
+            layer, rect = cells[macro["master"]]["pins"]["rd_out[0]"]["rects"][0]
+            centre = y0 + (rect[1] + rect[3]) / 2
+            offset = (centre - m4_track[0]) / m4_track[1]
+            failures.check(abs(offset - round(offset)) < 1e-3, f"{label}: pins off the M4 tracks")
+
+        # The pins are on the west edge in R0 and on the east edge in MY, and
+        # the channel in front of them must hold no macro.
+        if macro["orient"] == "N":
+            front = (x0 - MACRO_HALO - CHANNEL_MIN, y0, x0, y1)
+        else:
+            front = (x1, y0, x1 + MACRO_HALO + CHANNEL_MIN, y1)
+        front = (max(front[0], core[0]), front[1], min(front[2], core[2]), front[3])
+        for other, other_macro in macros.items():
+            if other == name:
+                continue
+            ox0, oy0, ox1, oy1 = other_macro["box"]
+            overlap_x = min(front[2], ox1) - max(front[0], ox0)
+            overlap_y = min(front[3], oy1) - max(front[1], oy0)
+            failures.check(not (overlap_x > 1e-6 and overlap_y > 1e-6),
+                           f"{label}: {unescape(other)} stands in its pin channel")
+        for other, other_macro in macros.items():
+            if other <= name:
+                continue
+            ox0, oy0, ox1, oy1 = other_macro["box"]
+            overlap_x = min(x1, ox1) - max(x0, ox0)
+            overlap_y = min(y1, oy1) - max(y0, oy0)
+            failures.check(not (overlap_x > 1e-6 and overlap_y > 1e-6), f"{label} overlaps {unescape(other)}")
+
+    # keep-outs: no standard cell inside a macro halo
+    halo_boxes = [(m["box"][0] - MACRO_HALO, m["box"][1] - MACRO_HALO, m["box"][2] + MACRO_HALO, m["box"][3] + MACRO_HALO)
+                  for m in macros.values()]
+    intruders = 0
+    standard = []
+    for name, entry in components.items():
+        cell = cells.get(entry["master"])
+        if not cell or cell["class"].startswith("BLOCK") or entry["place"] is None:
+            continue
+        width, height = cell["size"]
+        x, y = entry["place"]
+        box = (x, y, x + width, y + height)
+        standard.append((name, entry["master"], box, cell["class"]))
+        for halo in halo_boxes:
+            if min(box[2], halo[2]) - max(box[0], halo[0]) > 1e-6 and min(box[3], halo[3]) - max(box[1], halo[1]) > 1e-6:
+                intruders += 1
+                break
+    failures.check(intruders == 0, f"{intruders} standard cells inside macro halos")
+
+    # utilisation by region
+    bounds = [0.0, float(settings["west_band_end"]), float(settings["west_field_end"]),
+              float(settings["spine_end"]), float(settings["east_field_end"]), core[2] - core[0]]
+    names = ["west_band", "west_field", "spine", "east_field", "east_band"]
+    row_height = float(settings["row_height"])
+    print("check_floorplan: region        free_um2  cells_um2  util_%")
+    for index, region in enumerate(names):
+        rx0 = core[0] + bounds[index]
+        rx1 = core[0] + bounds[index + 1]
+        free = sum(max(0.0, min(rx1, x + length) - max(rx0, x)) * row_height for x, _, length in design["rows"])
+        used = sum(max(0.0, min(rx1, box[2]) - max(rx0, box[0])) * (box[3] - box[1]) for _, _, box, _ in standard)
+        util = 100.0 * used / free if free else 100.0
+        print(f"check_floorplan: {region:12s} {free:10.1f} {used:10.1f} {util:7.1f}")
+        failures.check(util <= REGION_UTIL_MAX, f"region {region} at {util:.1f}% over {REGION_UTIL_MAX}%")
+
+    # taps within reach of every cell along its row
+    taps_by_row = defaultdict(list)
+    for _, master, box, cell_class in standard:
+        if "WELLTAP" in cell_class:
+            taps_by_row[round(box[1], 3)].append((box[0] + box[2]) / 2)
+    for row in taps_by_row.values():
+        row.sort()
+    far = 0
+    for name, master, box, cell_class in standard:
+        if "WELLTAP" in cell_class:
+            continue
+        centre = (box[0] + box[2]) / 2
+        reach = min((abs(centre - tap) for tap in taps_by_row.get(round(box[1], 3), [])), default=1e9)
+        if reach > TAP_REACH:
+            far += 1
+    failures.check(far == 0, f"{far} cells farther than {TAP_REACH} um from a tap in their row")
+
+    # pin sides
+    def side_of(point):
+        x, y = point
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        return min(distances, key=distances.get)
+
+    for pin, entry in design["pins"].items():
+        if entry["place"] is None or pin in ("VDD", "VSS"):
+            continue
+        side = side_of(entry["place"])
+        for prefix, wanted in PIN_SIDES:
+            if pin.startswith(prefix):
+                failures.check(side == wanted, f"pin {pin} on the {side} edge, expected {wanted}")
+                break
+        layer = entry["layer"] or ""
+        failures.check(layer.startswith("M") and int(layer[1:]) <= TOP_SIGNAL_LAYER, f"pin {pin} on layer {layer}")
+    spine_centre = core[0] + (float(settings["west_field_end"]) + float(settings["spine_end"])) / 2
+    for clock in ("core_clk", "apb_pclk"):
+        entry = design["pins"].get(clock)
+        ok = entry and entry["place"] and side_of(entry["place"]) == "south" and abs(entry["place"][0] - spine_centre) <= CLOCK_CENTRE_REACH
+        failures.check(bool(ok), f"clock pin {clock} is not on the south edge near the spine centre")
+
+    # routing layers in the flow's settings
+    for key in ("signal_layers", "clock_layers"):
+        match = re.match(r"M(\d+)-M(\d+)$", settings.get(key, ""))
+        failures.check(bool(match) and 1 <= int(match.group(1)) and int(match.group(2)) <= TOP_SIGNAL_LAYER,
+                       f"{key} {settings.get(key)} lies outside M1-M7")
+    for path in glob.glob(os.path.join(args.flow, "*.tcl")):
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if re.search(r"set_routing_layers.*-signal\s+M\d+-M([89]|\d\d)", line):
+                    failures.check(False, f"{path}:{number} routes signals above M7")
+
+    # scan chains
+    pin_direction = {}
+    for master, cell in cells.items():
+        for pin, info in cell["pins"].items():
+            pin_direction[(master, pin)] = info["direction"]
+    driver_of = {}
+    readers_of = defaultdict(list)
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver_of[net] = ("PIN", pin)
+                else:
+                    readers_of[net].append(("PIN", pin))
+                continue
+            master = components.get(inst, {}).get("master")
+            if pin_direction.get((master, pin)) == "OUTPUT":
+                driver_of[net] = (inst, pin)
+            else:
+                readers_of[net].append((inst, pin))
+
+    def master_of(inst):
+        return components.get(inst, {}).get("master", "")
+
+    def trace_back(net, through_gates):
+        for _ in range(32):
+            driver = driver_of.get(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "PIN":
+                return ("port", pin)
+            master = master_of(inst)
+            if master.startswith("SDF"):
+                return ("flop", inst)
+            if through_gates and master.startswith("ICG"):
+                net = net_of.get((inst, "CLK"))
+            elif re.match(r"(BUF|HB|INV|CKINV)", master):
+                net = net_of.get((inst, "A"))
+            else:
+                return ("cell", inst)
+            if net is None:
+                return None
+        return None
+
+    flops = [name for name, entry in components.items() if entry["master"].startswith("SDF")]
+    plain = [name for name, entry in components.items() if re.match(r"DFF|DHL|DLL", entry["master"])]
+    failures.check(not plain, f"{len(plain)} flip-flops without scan, such as {[unescape(p) for p in plain[:3]]}")
+    domain = {}
+    for flop in flops:
+        source = trace_back(net_of.get((flop, "CLK")), True)
+        domain[flop] = source[1] if source and source[0] == "port" else None
+        failures.check(domain[flop] is not None, f"{unescape(flop)}: clock traces to no port")
+
+    # scan_en reaches every scan enable and clock gate test pin
+    for inst, entry in components.items():
+        if entry["master"].startswith(("SDF", "ICG")):
+            source = trace_back(net_of.get((inst, "SE")), False)
+            failures.check(source == ("port", "scan_en"), f"{unescape(inst)}: SE is not driven by scan_en")
+
+    next_in_chain = {}
+    for flop in flops:
+        net = net_of.get((flop, "SI"))
+        source = trace_back(net, False) if net else None
+        if source is None:
+            failures.check(False, f"{unescape(flop)}: SI is open")
+            continue
+        next_in_chain.setdefault(source, []).append(flop)
+    chains = []
+    seen = set()
+    for index in range(SCAN_CHAINS):
+        port = ("port", f"scan_in[{index}]")
+        chain = []
+        current = port
+        while current in next_in_chain:
+            followers = next_in_chain[current]
+            failures.check(len(followers) == 1, f"chain {index}: {len(followers)} flip-flops follow {current[1]}")
+            flop = followers[0]
+            if flop in seen:
+                failures.check(False, f"chain {index}: loops at {unescape(flop)}")
+                break
+            seen.add(flop)
+            chain.append(flop)
+            current = ("flop", flop)
+        chains.append(chain)
+        out_net = net_of.get(("PIN", f"scan_out[{index}]"))
+        out_source = trace_back(out_net, False) if out_net else None
+        failures.check(bool(chain) and out_source == ("flop", chain[-1] if chain else None),
+                       f"chain {index}: scan_out[{index}] is not driven by the chain's last flip-flop")
+        if chain:
+            domains = {domain.get(flop) for flop in chain}
+            failures.check(len(domains) == 1, f"chain {index} mixes clock domains {sorted(d or '?' for d in domains)}")
+            last = chain[-1]
+            source = trace_back(net_of.get((last, "D")), False)
+            foreign = source is not None and (source[0] == "port" and source[1] in ASYNC_INPUTS or
+                                              source[0] == "flop" and domain.get(source[1]) != domain.get(last))
+            failures.check(not foreign, f"chain {index} ends on the synchronizer stage {unescape(last)}")
+            print(f"check_floorplan: chain {index}: {len(chain)} flip-flops in {domain.get(chain[0])}")
+    failures.check(len(seen) == len(flops), f"{len(flops) - len(seen)} scan flip-flops are in no chain")
+    by_domain = defaultdict(list)
+    for chain in chains:
+        if chain:
+            by_domain[domain.get(chain[0])].append(len(chain))
+    for name, lengths in by_domain.items():
+        failures.check(max(lengths) <= CHAIN_SPREAD * min(lengths) + 1, f"chains of {name} are unbalanced: {sorted(lengths)}")
+
+    if failures.items:
+        for item in failures.items[:50]:
+            print(f"check_floorplan: FAIL {item}")
+        if len(failures.items) > 50:
+            print(f"check_floorplan: ... and {len(failures.items) - 50} more")
+        print(f"check_floorplan: {len(failures.items)} failed")
+        return 1
+    print("check_floorplan: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
