@@ -1,0 +1,48 @@
+# Ceiba-TNR build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/ceiba_tnr.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all test ci ci-function ci-flow unit signoff clean
+
+all: flow-all
+
+include tools/flow.mk
+include tools/sim.mk
+include tb/bench.mk
+
+# function checks: lock, design, bench and mutants
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+# flow at full size, then the floorplan check and the early sign-off run
+ci-flow: flow-place flow-report
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# unit tests of the blocks
+unit:
+	bash tests/unit/state_path/run.sh
+	bash tests/unit/matcher/run.sh
+	bash tests/unit/pipeline/run.sh
+	$(MAKE) -C tests/unit/lane
+	$(MAKE) -C tests/unit/regs
+
+# every check of a landing, with a count of the steps at the end
+ci:
+	@passed=0; failed=0; \
+	for step in ci-function ci-flow; do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "ci: $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test: ci
+
+clean:
+	rm -rf build/*
