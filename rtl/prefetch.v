@@ -50,12 +50,22 @@ module prefetch #(
     end
   endgenerate
 
+  // local reset
+  // The copy starts the reset tree inside the unit, so the long net from the
+  // synchronizer ends at one flop. st_rd_ready takes rst directly, so that it
+  // falls from the second cycle of a reset as before.
+  reg reset_local;
+
+  always @(posedge clk) begin
+    reset_local <= rst;
+  end
+
   // hold the frame edges
   reg [6:0] last_stripe;
   reg [7:0] last_block_row;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       last_stripe <= 7'd0;
       last_block_row <= 8'd0;
     end
@@ -78,32 +88,31 @@ module prefetch #(
   wire         spare_valid_next = head_free ? (spare_valid & push) : (spare_valid | push);
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      st_rd_ready <= 1'b0;
     end
     else begin
       if (head_free)
         head_valid <= spare_valid | push;
       spare_valid <= spare_valid_next;
-      st_rd_ready <= ~spare_valid_next;
     end
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      head <= 130'd0;
-      spare <= 130'd0;
-    end
-    else begin
-      if (head_free & spare_valid)
-        head <= spare;
-      else if (head_free & push)
-        head <= beat_in;
-      if (push & (spare_valid | ~head_free))
-        spare <= beat_in;
-    end
+    if (rst)
+      st_rd_ready <= 1'b0;
+    else
+      st_rd_ready <= ~spare_valid_next;
+  end
+
+  always @(posedge clk) begin
+    if (head_free & spare_valid)
+      head <= spare;
+    else if (head_free & push)
+      head <= beat_in;
+    if (push & (spare_valid | ~head_free))
+      spare <= beat_in;
   end
 
   wire [127:0] head_data = head[127:0];
@@ -141,7 +150,7 @@ module prefetch #(
   wire       last_line_of_frame = last_line_of_stripe & (line_k == last_stripe);
 
   always @(posedge clk) begin
-    if (rst)
+    if (reset_local)
       prime_pending <= 1'b0;
     else if (start)
       prime_pending <= 1'b0;
@@ -150,7 +159,7 @@ module prefetch #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       frame_run <= 1'b0;
       half_valid <= 1'b0;
       beat <= 6'd0;
@@ -195,9 +204,7 @@ module prefetch #(
   end
 
   always @(posedge clk) begin
-    if (rst)
-      half_data <= 128'd0;
-    else if (start | take_first)
+    if (start | take_first)
       half_data <= head_data;
   end
 
@@ -207,7 +214,7 @@ module prefetch #(
                   | (issue & (head_sof | (head_eol != line_end)));
 
   always @(posedge clk) begin
-    if (rst)
+    if (reset_local)
       st_marker_err <= 1'b0;
     else if (marker_bad)
       st_marker_err <= 1'b1;
@@ -225,20 +232,20 @@ module prefetch #(
   reg [5:0]  lane_pair_q;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       in_begun_q <= 1'b0;
-      in_line_q <= 19'd0;
       lane_issued_q <= 1'b0;
-      lane_line_q <= 19'd0;
-      lane_pair_q <= 6'd0;
     end
     else begin
       in_begun_q <= in_line_begun;
-      in_line_q <= in_line_run;
       lane_issued_q <= lane_issued;
-      lane_line_q <= lane_line_run;
-      lane_pair_q <= lane_pair;
     end
+  end
+
+  always @(posedge clk) begin
+    in_line_q <= in_line_run;
+    lane_line_q <= lane_line_run;
+    lane_pair_q <= lane_pair;
   end
 
   wire [6:0] need_pair = (LANES == 2) ? ({2'b00, group} + 7'd5) : ({1'b0, group, 1'b0} + 7'd10);
@@ -249,7 +256,7 @@ module prefetch #(
   wire       lane_ok = lag_lane[19] | (lane_issued_q & (lane_past | lane_at));
 
   always @(posedge clk) begin
-    if (rst)
+    if (reset_local)
       lag_ok <= 1'b0;
     else
       lag_ok <= input_ok & lane_ok;
@@ -257,22 +264,14 @@ module prefetch #(
 
   // register the group for the write slot
   always @(posedge clk) begin
-    if (rst)
+    if (reset_local)
       wr_valid <= 1'b0;
     else
       wr_valid <= issue;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      wr_data <= 256'd0;
-      wr_slot <= 6'd0;
-      wr_group <= 5'd0;
-      wr_y <= 13'd0;
-      wr_k <= 7'd0;
-      wr_line_end <= 1'b0;
-    end
-    else if (issue) begin
+    if (issue) begin
       wr_data <= {head_data, half_data};
       wr_slot <= line_run[5:0];
       wr_group <= group;
@@ -284,22 +283,14 @@ module prefetch #(
 
   // copy the group to the reference tap
   always @(posedge clk) begin
-    if (rst)
+    if (reset_local)
       tap_valid <= 1'b0;
     else
       tap_valid <= wr_valid;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      tap_data <= 256'd0;
-      tap_slot <= 6'd0;
-      tap_y <= 13'd0;
-      tap_k <= 7'd0;
-      tap_group <= 5'd0;
-      tap_line_end <= 1'b0;
-    end
-    else if (wr_valid) begin
+    if (wr_valid) begin
       tap_data <= wr_data;
       tap_slot <= wr_slot;
       tap_y <= wr_y;
@@ -311,7 +302,7 @@ module prefetch #(
 
   // count the lines written
   always @(posedge clk) begin
-    if (rst | prime_req | start) begin
+    if (reset_local | prime_req | start) begin
       lines_done <= 19'd0;
       primed <= 1'b0;
     end

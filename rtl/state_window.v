@@ -20,6 +20,15 @@ module state_window (
   genvar b;
   genvar m;
 
+  // local reset
+  // The copy starts the reset tree inside the unit, so the long net from the
+  // synchronizer ends at one flop.
+  reg reset_local;
+
+  always @(posedge clk) begin
+    reset_local <= rst;
+  end
+
   generate
     for (b = 0; b < 8; b = b + 1) begin : bank
 
@@ -31,6 +40,7 @@ module state_window (
       reg [7:0]  wr_station_word;
       reg [63:0] wr_station_data;
       reg [3:0]  rd_taken;
+      reg        rd_done;
       reg [63:0] rdata_q;
 
       localparam [0:0] HALF = (b >= 4);
@@ -44,7 +54,7 @@ module state_window (
 
       // load the address station
       always @(posedge clk) begin
-        if (rst) begin
+        if (reset_local) begin
           rd_station_valid <= 1'b0;
           rd_station_ce <= 4'b0000;
         end
@@ -58,15 +68,13 @@ module state_window (
       end
 
       always @(posedge clk) begin
-        if (rst)
-          rd_station_word <= 8'd0;
-        else if (rd_valid[b])
+        if (rd_valid[b])
           rd_station_word <= rd_word[8 * b +: 8];
       end
 
       // load the write station
       always @(posedge clk) begin
-        if (rst) begin
+        if (reset_local) begin
           wr_station_valid <= 1'b0;
           wr_station_ce <= 4'b0000;
         end
@@ -80,11 +88,7 @@ module state_window (
       end
 
       always @(posedge clk) begin
-        if (rst) begin
-          wr_station_word <= 8'd0;
-          wr_station_data <= 64'd0;
-        end
-        else if (wr_hit) begin
+        if (wr_hit) begin
           wr_station_word <= {wr_slot[5:2], wr_group[4:1]};
           wr_station_data <= wr_data[64 * (b % 4) +: 64];
         end
@@ -106,11 +110,17 @@ module state_window (
       end
 
       // select the macro that was read
+      // rd_done is the OR of rd_taken, registered, so that the load enable
+      // of the 64 data bits starts at a flop.
       always @(posedge clk) begin
-        if (rst)
+        if (reset_local) begin
           rd_taken <= 4'b0000;
-        else
+          rd_done <= 1'b0;
+        end
+        else begin
           rd_taken <= rd_station_ce;
+          rd_done <= rd_station_valid;
+        end
       end
 
       assign rdata_select = (macro_rdata[63:0] & {64{rd_taken[0]}})
@@ -119,9 +129,7 @@ module state_window (
                           | (macro_rdata[255:192] & {64{rd_taken[3]}});
 
       always @(posedge clk) begin
-        if (rst)
-          rdata_q <= 64'd0;
-        else if (|rd_taken)
+        if (rd_done)
           rdata_q <= rdata_select;
       end
 

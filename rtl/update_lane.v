@@ -34,8 +34,21 @@ module update_lane (
 
   localparam LATENCY = 13;
 
-  // Local copies of the static configuration. The set changes only between
-  // frames, when the lane is empty, so the extra cycles are never seen.
+  // local reset
+  // The copy starts the reset tree inside the lane, so the long net from the
+  // synchronizer ends at one flop. The lane clock stops right after a reset
+  // with this flop still set, and its first edge after that carries a beat,
+  // so the registers that load a beat or the configuration at that edge
+  // (valid_0, pass_0 and the local copies) take rst directly.
+  reg reset_local;
+
+  always @(posedge clk) begin
+    reset_local <= rst;
+  end
+
+  // Local copies of the static configuration. They load at every edge of the
+  // lane clock, including the edge that takes the first beat after the clock
+  // was stopped, so they are current by stage 1.
   reg [1:0]  cfa_x;
   reg [1:0]  cfa_y;
   reg        bayer_x;
@@ -47,12 +60,12 @@ module update_lane (
   reg [7:0]  spread_g;
   reg [7:0]  spread_b;
   reg [15:0] q_base;
-  reg [15:0] q_poor;
   reg [15:0] q_boost;
 
-  // The sum is taken from the local copies, so that the long wires from the
-  // active set and the adder do not share one cycle.
-  wire [16:0] q_boost_sum = {1'b0, q_base} + {1'b0, q_poor};
+  // Take the sum from the active set, not from the copies. A sum of the
+  // copies would lag them by one edge, and the first beat after the gated
+  // clock restarts would see the sum of the previous set.
+  wire [16:0] q_boost_sum = {1'b0, cfg_q_base} + {1'b0, cfg_q_poor};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -67,7 +80,6 @@ module update_lane (
       spread_g <= 8'd0;
       spread_b <= 8'd0;
       q_base <= 16'd0;
-      q_poor <= 16'd0;
       q_boost <= 16'd0;
     end
     else begin
@@ -82,7 +94,6 @@ module update_lane (
       spread_g <= cfg_sg;
       spread_b <= cfg_sb;
       q_base <= cfg_q_base;
-      q_poor <= cfg_q_poor;
       q_boost <= q_boost_sum[16] ? 16'hffff : q_boost_sum[15:0];
     end
   end
@@ -100,21 +111,19 @@ module update_lane (
     if (rst) begin
       valid_0 <= 1'b0;
       pass_0 <= 1'b0;
-      word_0 <= 64'd0;
-      obs_0 <= 12'd0;
-      x2_0 <= 2'd0;
-      y2_0 <= 2'd0;
-      poor_0 <= 1'b0;
     end
     else begin
       valid_0 <= valid;
       pass_0 <= pass;
-      word_0 <= word;
-      obs_0 <= obs;
-      x2_0 <= x2;
-      y2_0 <= y2;
-      poor_0 <= poor;
     end
+  end
+
+  always @(posedge clk) begin
+    word_0 <= word;
+    obs_0 <= obs;
+    x2_0 <= x2;
+    y2_0 <= y2;
+    poor_0 <= poor;
   end
 
   // Delay lines for fields carried unchanged
@@ -163,46 +172,33 @@ module update_lane (
   reg [19:0] west_low_b_1;
 
   always @(posedge clk) begin
-    if (rst) begin
-      noise_1 <= 16'd0;
-      west_high_r_1 <= 20'd0;
-      west_low_r_1 <= 20'd0;
-      west_high_g_1 <= 20'd0;
-      west_low_g_1 <= 20'd0;
-      west_high_b_1 <= 20'd0;
-      west_low_b_1 <= 20'd0;
-    end
-    else begin
-      noise_1 <= noise_next;
-      west_high_r_1 <= weight_r[7:4] * red_0;
-      west_low_r_1 <= weight_r[3:0] * red_0;
-      west_high_g_1 <= weight_g[7:4] * green_0;
-      west_low_g_1 <= weight_g[3:0] * green_0;
-      west_high_b_1 <= weight_b[7:4] * blue_0;
-      west_low_b_1 <= weight_b[3:0] * blue_0;
-    end
+    noise_1 <= noise_next;
+    west_high_r_1 <= weight_r[7:4] * red_0;
+    west_low_r_1 <= weight_r[3:0] * red_0;
+    west_high_g_1 <= weight_g[7:4] * green_0;
+    west_low_g_1 <= weight_g[3:0] * green_0;
+    west_high_b_1 <= weight_b[7:4] * blue_0;
+    west_low_b_1 <= weight_b[3:0] * blue_0;
   end
 
   // Carry the beat's fields
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       valid_line <= {(LATENCY-2){1'b0}};
       pass_line <= {(LATENCY-2){1'b0}};
-      colour_line <= {48*11{1'b0}};
-      obs_line <= {12*3{1'b0}};
-      channel_line <= {4*10{1'b0}};
-      bayer_line <= {3*10{1'b0}};
-      prior_line <= {16*9{1'b0}};
     end
     else begin
       valid_line <= {valid_line[LATENCY-3:1], valid_0};
       pass_line <= {pass_line[LATENCY-3:1], pass_0};
-      colour_line <= {colour_line[48*10-1:0], word_0[47:0]};
-      obs_line <= {obs_line[12*2-1:0], obs_0};
-      channel_line <= {channel_line[4*9-1:0], white, colour_b, colour_g, colour_r};
-      bayer_line <= {bayer_line[3*9-1:0], bayer_b, bayer_g, bayer_r};
-      prior_line <= {prior_line[16*8-1:0], prior_next};
     end
+  end
+
+  always @(posedge clk) begin
+    colour_line <= {colour_line[48*10-1:0], word_0[47:0]};
+    obs_line <= {obs_line[12*2-1:0], obs_0};
+    channel_line <= {channel_line[4*9-1:0], white, colour_b, colour_g, colour_r};
+    bayer_line <= {bayer_line[3*9-1:0], bayer_b, bayer_g, bayer_r};
+    prior_line <= {prior_line[16*8-1:0], prior_next};
   end
 
   wire [47:0] colour_3 = colour_line[48*2 +: 48];
@@ -229,24 +225,13 @@ module update_lane (
   reg [23:0] west_b_2;
 
   always @(posedge clk) begin
-    if (rst) begin
-      divisor_2 <= 17'd0;
-      divisor3_2 <= 19'd0;
-      remainder_2 <= 16'd0;
-      quotient_2 <= 1'b0;
-      west_r_2 <= 24'd0;
-      west_g_2 <= 24'd0;
-      west_b_2 <= 24'd0;
-    end
-    else begin
-      divisor_2 <= divisor_next;
-      divisor3_2 <= divisor3_next;
-      remainder_2 <= (pass_line[1] || noise_1 == 16'd0) ? 16'd0 : prior_1;
-      quotient_2 <= !pass_line[1] && noise_1 == 16'd0;
-      west_r_2 <= {west_high_r_1, 4'd0} + {4'd0, west_low_r_1};
-      west_g_2 <= {west_high_g_1, 4'd0} + {4'd0, west_low_g_1};
-      west_b_2 <= {west_high_b_1, 4'd0} + {4'd0, west_low_b_1};
-    end
+    divisor_2 <= divisor_next;
+    divisor3_2 <= divisor3_next;
+    remainder_2 <= (pass_line[1] || noise_1 == 16'd0) ? 16'd0 : prior_1;
+    quotient_2 <= !pass_line[1] && noise_1 == 16'd0;
+    west_r_2 <= {west_high_r_1, 4'd0} + {4'd0, west_low_r_1};
+    west_g_2 <= {west_high_g_1, 4'd0} + {4'd0, west_low_g_1};
+    west_b_2 <= {west_high_b_1, 4'd0} + {4'd0, west_low_b_1};
   end
 
   // Stage 3: W estimate
@@ -255,10 +240,7 @@ module update_lane (
   reg [15:0] west_3;
 
   always @(posedge clk) begin
-    if (rst)
-      west_3 <= 16'd0;
-    else
-      west_3 <= (west_sum[25:24] != 2'd0) ? 16'hffff : west_sum[23:8];
+    west_3 <= (west_sum[25:24] != 2'd0) ? 16'hffff : west_sum[23:8];
   end
 
   // Stage 4: prediction error
@@ -268,10 +250,7 @@ module update_lane (
   reg [16:0] error_4;
 
   always @(posedge clk) begin
-    if (rst)
-      error_4 <= 17'd0;
-    else
-      error_4 <= {1'b0, obs_3, 4'd0} - {1'b0, predict};
+    error_4 <= {1'b0, obs_3, 4'd0} - {1'b0, predict};
   end
 
   reg [16:0] error_5;
@@ -280,18 +259,10 @@ module update_lane (
   reg [16:0] error_8;
 
   always @(posedge clk) begin
-    if (rst) begin
-      error_5 <= 17'd0;
-      error_6 <= 17'd0;
-      error_7 <= 17'd0;
-      error_8 <= 17'd0;
-    end
-    else begin
-      error_5 <= error_4;
-      error_6 <= error_5;
-      error_7 <= error_6;
-      error_8 <= error_7;
-    end
+    error_5 <= error_4;
+    error_6 <= error_5;
+    error_7 <= error_6;
+    error_8 <= error_7;
   end
 
   // Stages 3 to 7: gain division, two quotient bits a stage.
@@ -326,18 +297,10 @@ module update_lane (
       reg [2*step+2:0] quotient;
 
       always @(posedge clk) begin
-        if (rst) begin
-          divisor <= 17'd0;
-          divisor3 <= 19'd0;
-          remainder <= 17'd0;
-          quotient <= {(2*step+3){1'b0}};
-        end
-        else begin
-          divisor <= step_divisor[step];
-          divisor3 <= step_divisor3[step];
-          remainder <= remainder_next;
-          quotient <= {step_quotient[step][2*step:0], digit};
-        end
+        divisor <= step_divisor[step];
+        divisor3 <= step_divisor3[step];
+        remainder <= remainder_next;
+        quotient <= {step_quotient[step][2*step:0], digit};
       end
 
       assign step_divisor[step + 1] = divisor;
@@ -362,18 +325,10 @@ module update_lane (
   reg [10:0] keep_8;
 
   always @(posedge clk) begin
-    if (rst) begin
-      gain_high_8 <= 23'd0;
-      gain_low_8 <= 23'd0;
-      gain_full_8 <= 1'b0;
-      keep_8 <= 11'd0;
-    end
-    else begin
-      gain_high_8 <= gain_high_next;
-      gain_low_8 <= gain_low_next;
-      gain_full_8 <= gain_7[10];
-      keep_8 <= 11'd1024 - gain_7;
-    end
+    gain_high_8 <= gain_high_next;
+    gain_low_8 <= gain_low_next;
+    gain_full_8 <= gain_7[10];
+    keep_8 <= 11'd1024 - gain_7;
   end
 
   // Stage 9: correction g, variance products
@@ -385,18 +340,10 @@ module update_lane (
   reg        keep_all_9;
 
   always @(posedge clk) begin
-    if (rst) begin
-      correction_9 <= 18'd0;
-      keep_high_9 <= 21'd0;
-      keep_low_9 <= 21'd0;
-      keep_all_9 <= 1'b0;
-    end
-    else begin
-      correction_9 <= gain_full_8 ? {error_8[16], error_8} : gain_product[27:10];
-      keep_high_9 <= prior_8 * keep_8[9:5];
-      keep_low_9 <= prior_8 * keep_8[4:0];
-      keep_all_9 <= keep_8[10];
-    end
+    correction_9 <= gain_full_8 ? {error_8[16], error_8} : gain_product[27:10];
+    keep_high_9 <= prior_8 * keep_8[9:5];
+    keep_low_9 <= prior_8 * keep_8[4:0];
+    keep_all_9 <= keep_8[10];
   end
 
   // Stage 10: spread products, new variance
@@ -418,26 +365,14 @@ module update_lane (
   reg [15:0] var_10;
 
   always @(posedge clk) begin
-    if (rst) begin
-      spread_high_r_10 <= 23'd0;
-      spread_low_r_10 <= 23'd0;
-      spread_high_g_10 <= 23'd0;
-      spread_low_g_10 <= 23'd0;
-      spread_high_b_10 <= 23'd0;
-      spread_low_b_10 <= 23'd0;
-      correction_10 <= 18'd0;
-      var_10 <= 16'd0;
-    end
-    else begin
-      spread_high_r_10 <= spread_high_r_next;
-      spread_low_r_10 <= spread_low_r_next;
-      spread_high_g_10 <= spread_high_g_next;
-      spread_low_g_10 <= spread_low_g_next;
-      spread_high_b_10 <= spread_high_b_next;
-      spread_low_b_10 <= spread_low_b_next;
-      correction_10 <= correction_9;
-      var_10 <= keep_all_9 ? prior_9 : keep_product[25:10];
-    end
+    spread_high_r_10 <= spread_high_r_next;
+    spread_low_r_10 <= spread_low_r_next;
+    spread_high_g_10 <= spread_high_g_next;
+    spread_low_g_10 <= spread_low_g_next;
+    spread_high_b_10 <= spread_high_b_next;
+    spread_low_b_10 <= spread_low_b_next;
+    correction_10 <= correction_9;
+    var_10 <= keep_all_9 ? prior_9 : keep_product[25:10];
   end
 
   // Stage 11: channel deltas and the Bayer channel
@@ -460,22 +395,12 @@ module update_lane (
   reg [15:0] var_11;
 
   always @(posedge clk) begin
-    if (rst) begin
-      delta_r_11 <= 18'd0;
-      delta_g_11 <= 18'd0;
-      delta_b_11 <= 18'd0;
-      bayer_old_11 <= 17'd0;
-      bayer_delta_11 <= 18'd0;
-      var_11 <= 16'd0;
-    end
-    else begin
-      delta_r_11 <= delta_r_next;
-      delta_g_11 <= delta_g_next;
-      delta_b_11 <= delta_b_next;
-      bayer_old_11 <= {1'b0, bayer_old} + 17'd8;
-      bayer_delta_11 <= bayer_delta;
-      var_11 <= var_10;
-    end
+    delta_r_11 <= delta_r_next;
+    delta_g_11 <= delta_g_next;
+    delta_b_11 <= delta_b_next;
+    bayer_old_11 <= {1'b0, bayer_old} + 17'd8;
+    bayer_delta_11 <= bayer_delta;
+    var_11 <= var_10;
   end
 
   // Stage 12: saturate the channels, round the Bayer pixel
@@ -495,18 +420,19 @@ module update_lane (
   reg [11:0] bayer_12;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       valid_12 <= 1'b0;
       pass_12 <= 1'b0;
-      word_12 <= 64'd0;
-      bayer_12 <= 12'd0;
     end
     else begin
       valid_12 <= valid_line[LATENCY-2];
       pass_12 <= pass_line[LATENCY-2];
-      word_12 <= {var_11, clip_b, clip_g, clip_r};
-      bayer_12 <= clip_bayer;
     end
+  end
+
+  always @(posedge clk) begin
+    word_12 <= {var_11, clip_b, clip_g, clip_r};
+    bayer_12 <= clip_bayer;
   end
 
   assign valid_out = valid_12;

@@ -44,12 +44,21 @@ module warp_fetch #(
   integer p;
   integer q;
 
+  // local reset
+  // The copy starts the reset tree inside the unit, so the long net from the
+  // synchronizer ends at one flop.
+  reg reset_local;
+
+  always @(posedge clk) begin
+    reset_local <= rst;
+  end
+
   // hold the frame edges
   reg [6:0] last_stripe;
   reg [7:0] last_block_row;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       last_stripe <= 7'd0;
       last_block_row <= 8'd0;
     end
@@ -122,7 +131,7 @@ module warp_fetch #(
   reg [3:0]          pass_pipe;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       rd_valid <= 8'd0;
       valid_pipe[0] <= 1'b0;
     end
@@ -133,13 +142,7 @@ module warp_fetch #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      rd_word <= 64'd0;
-      rd_macro <= 16'd0;
-      select_pipe[0] <= {PIXELS*3{1'b0}};
-      pass_pipe[0] <= 1'b0;
-    end
-    else if (fetch) begin
+    if (fetch) begin
       for (q = 0; q < 8; q = q + 1) begin
         rd_word[8 * q +: 8] <= {fetch_slot[5:2], bank_col[4 * q +: 4]};
         rd_macro[2 * q +: 2] <= fetch_slot[1:0];
@@ -153,7 +156,7 @@ module warp_fetch #(
 
   // carry the selects past the banks (edges 1 to 3)
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       valid_pipe[3:1] <= 3'b000;
     end
     else begin
@@ -163,11 +166,7 @@ module warp_fetch #(
 
   always @(posedge clk) begin
     for (q = 1; q < 4; q = q + 1) begin
-      if (rst) begin
-        select_pipe[q] <= {PIXELS*3{1'b0}};
-        pass_pipe[q] <= 1'b0;
-      end
-      else if (valid_pipe[q - 1]) begin
+      if (valid_pipe[q - 1]) begin
         select_pipe[q] <= select_pipe[q - 1];
         pass_pipe[q] <= pass_pipe[q - 1];
       end
@@ -183,14 +182,12 @@ module warp_fetch #(
   reg                pass_hold;
 
   always @(posedge clk) begin
-    if (rst)
-      data_station <= 512'd0;
-    else if (valid_pipe[3])
+    if (valid_pipe[3])
       data_station <= bank_rdata;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       first_beat <= 1'b0;
       second_beat <= 1'b0;
     end
@@ -201,12 +198,7 @@ module warp_fetch #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      beat_select <= {LANES*8{1'b0}};
-      late_select <= {LANES*8{1'b0}};
-      pass_hold <= 1'b0;
-    end
-    else if (valid_pipe[3]) begin
+    if (valid_pipe[3]) begin
       for (p = 0; p < LANES; p = p + 1) begin
         for (q = 0; q < 8; q = q + 1) begin
           beat_select[8 * p + q] <= (select_pipe[3][3 * p +: 3] == q[2:0]);
@@ -233,14 +225,12 @@ module warp_fetch #(
   end
 
   always @(posedge clk) begin
-    if (rst)
-      lane_state <= {LANES*64{1'b0}};
-    else if (first_beat | second_beat)
+    if (first_beat | second_beat)
       lane_state <= crossbar;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       lane_state_valid <= 1'b0;
       lane_state_pass <= 1'b0;
     end

@@ -34,10 +34,13 @@ Port                Dir   Bits   Meaning
 For a pass word the lane forces ``Q = 0`` and ``K = 0``, so the word leaves
 unchanged and ``bayer`` is the rounded pick of the unchanged word. The lane
 keeps its own copy of the small configuration fields (weights, spreads,
-``Q_BASE``, ``Q_POOR`` and their saturated sum, phases), one or two cycles
-behind ``config_cdc``. The set changes only between frames, when the lane is empty,
-so you never see that cycle. The noise table is read straight from
-``cfg_noise``.
+``Q_BASE``, the saturated sum of ``Q_BASE`` and ``Q_POOR``, phases). Every
+copy loads from the active set at every edge of the lane clock. That clock
+is gated, and a new set can arrive while it is stopped, but the edge that
+takes the first beat into the input register loads the copies too, so they
+are current when stage 1 uses them. The sum is taken from the active set for
+the same reason, because a sum of the copies would lag them by one edge.
+The noise table is read straight from ``cfg_noise``.
 
 =======  ===================================================================
  Stage   Work
@@ -69,17 +72,43 @@ remainder and its multiple as two quotient bits. Where ``Pp + Rn = 0`` the
 lane uses ``Rn = 1``, which gives ``K = 0`` as the specification asks and
 keeps the divisor non-zero.
 
+Reset
+~~~~~
+
+Only the control registers of the lane reset. These are the valid and pass
+bits of every stage and the local copies of the configuration. The data
+registers of the stages (``word``, ``obs``, positions, products, divider
+steps, sums and the output word) carry no reset, because they are read only
+where the valid bit beside them is 1. After a reset ``word_out`` and
+``bayer`` are unknown until the first beat leaves, while ``valid_out`` and
+``pass_out`` are 0.
+
+The lane registers ``rst`` once (``reset_local``) and resets the valid and
+pass bits of stages 1 to 12 from that copy, so the reset net from the
+synchronizer ends at one flop in each lane. The copy lags ``rst`` by one
+cycle:
+
+- At the first reset edge the stages behind the input register still move
+  once, so a beat that was due at the outputs in the next cycle leaves
+  normally. The top's output units are in reset by then and drop it.
+- The lane leaves reset one cycle after ``rst`` falls. The lane clock stops
+  right after a reset while ``reset_local`` is still 1, and the first edge
+  that the clock gives after that also loads the first beat. For that
+  reason the input register's valid and pass bits and the configuration
+  copies take ``rst`` directly, and the first beat after any reset is
+  processed in full.
+
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesized alone at 0.6779 ns with SS libraries, one lane has about 12,300
-cells and 2,020 registers with RVT cells only, and 10,100 cells with RVT and
-LVT. With RVT only it meets the clock by the synthesis estimate with almost
-no margin. With LVT allowed it still meets at 0.560 ns. The longest paths are
-the partial products of stages 1, 8, 9 and 10, not the divider. Yosys maps
-the lane to about 12,300 ASAP7 cells. The synchronous reset of the data
-registers costs about 1,300 of those cells (10 %), because every register
-resets.
+Synthesized alone at 0.6779 ns with the SS libraries and the project's
+synthesis settings (LVT, RVT and SLVT, registers kept), one lane has 8,325
+cells and 2,015 registers. Synthesis estimates that it meets the clock with
+about 2 ps to spare after layout. The longest paths run through the first
+divider step and the partial products of stages 1, 8, 9 and 10. The sum of
+``Q_BASE`` and ``Q_POOR`` still meets with 200 ps of wire from the active
+set in front of it. Timed with ideal clocks and before any repair, the worst
+path (that sum) shows -62 ps.
 
 APB registers
 -------------
@@ -239,11 +268,14 @@ progress as they run and end with ``1 passed, 0 failed``.
 
 ``tests/unit/lane`` drives 46,000 beats through the lane over 64 test
 frames, one for each CFA and Bayer phase, with a fresh random configuration
-per frame and a reset in mid-traffic. A golden model written from the
+per frame and a reset in mid-traffic. The lane clock is gated as in the top
+(open in reset, with a beat and for 16 cycles after it), and each new
+configuration arrives while it is stopped. A golden model written from the
 specification's formulas checks every word and Bayer pixel, and the test fails
 unless each corner has been reached: ``K = 0``, ``K = 1024``, ``Pp + Rn = 0``,
 saturation low and high, the Bayer clamp, W and each colour, pass words,
-saturated ``Q``, ``Pp`` and ``west``.
+saturated ``Q``, ``Pp`` and ``west``. It also fails if the clock was never
+stopped, or if ``valid_out`` or ``pass_out`` is unknown out of reset.
 
 ``tests/unit/regs`` runs ``regs_tb`` from three random start states, once
 more with a core clock of 3.2 ns near the limit above, and ``wrappers_tb``. ``regs_tb`` covers the reset values, every register written

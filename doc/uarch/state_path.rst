@@ -14,8 +14,9 @@ lanes. Three units and one wrapper make it up:
   and the crossbar to the lanes.
 - ``sram_256x64`` wraps the ``fakeram_256x64`` macro.
 
-The reset ``rst`` is synchronous and active high in every unit, and every
-register is cleared by it. ``LANES`` may be 1 or 2. Any other value stops
+The reset ``rst`` is synchronous and active high in every unit. It clears
+the control registers only, as the Reset section lists. ``LANES`` may be 1
+or 2. Any other value stops
 elaboration, because a pair of three-pixel beats would straddle a block.
 
 Window layout
@@ -44,17 +45,17 @@ of a read and a later write to one word is the order of their slots.
 Read schedule
 -------------
 
-======  ==================================================  ================
- Edge    Register                                            Unit
-======  ==================================================  ================
- 0       fetch address: valid, macro and word for each bank  ``warp_fetch``
- 1       address station of each bank                        ``state_window``
- 2       macro read                                          ``state_window``
- 3       bank read-data register, after the 4-to-1 select    ``state_window``
- 4       data station of each bank                           ``warp_fetch``
- 5       crossbar output, first beat                         ``warp_fetch``
- 6       crossbar output, second beat                        ``warp_fetch``
-======  ==================================================  ================
+======  ====================================================  ================
+Edge    Register                                              Unit
+======  ====================================================  ================
+0       fetch address: valid, macro and word for each bank    ``warp_fetch``
+1       address station of each bank                          ``state_window``
+2       macro read                                            ``state_window``
+3       bank read-data register, after the 4-to-1 select      ``state_window``
+4       data station of each bank                             ``warp_fetch``
+5       crossbar output, first beat                           ``warp_fetch``
+6       crossbar output, second beat                          ``warp_fetch``
+======  ====================================================  ================
 
 The words of the pair's first beat are on ``lane_state`` in cycle ``T + 6``
 and those of its second beat in cycle ``T + 7``, with ``lane_state_valid``
@@ -66,13 +67,13 @@ two crossbar cycles, so a token can be issued in every even cycle.
 Write schedule
 --------------
 
-======  ===============================================  ================
- Edge    Register                                         Unit
-======  ===============================================  ================
- 0       group register (``wr_*``), loads at an odd edge   ``prefetch``
- 1       write station of each bank, reference tap         ``state_window``, ``prefetch``
- 2       macro write                                       ``state_window``
-======  ===============================================  ================
+======  ==================================================  ==============================
+Edge    Register                                            Unit
+======  ==================================================  ==============================
+0       group register (``wr_*``), loads at an odd edge     ``prefetch``
+1       write station of each bank, reference tap           ``state_window``, ``prefetch``
+2       macro write                                         ``state_window``
+======  ==================================================  ==============================
 
 The write path has two edges from issue to the macro, like the read path, so
 a write issued after a read reaches the macro after it. Group ``g`` covers
@@ -140,6 +141,52 @@ by its position. If both come in one cycle, the error wins.
 from the cycle after that write. ``primed`` is set with the sixteenth line.
 Both clear at the edge that ends a cycle with ``prime_req``, so ``primed``
 is 0 in the cycle after the request.
+
+Reset
+-----
+
+Each unit registers ``rst`` once (``reset_local``) and clears its control
+registers from that copy, so the reset net from the synchronizer ends at one
+flop in each unit. The data registers carry no reset, because every one of
+them is read only under a valid bit, a chip enable or a frame state that the
+reset clears.
+
+================  ==============================================  ==============================================
+Unit              Registers that reset                            Registers without reset
+================  ==============================================  ==============================================
+``prefetch``      ``st_rd_ready`` (from ``rst``), skid-buffer     skid-buffer storage, first beat of a group,
+                  valid bits, frame state, beat and line          registered lane and input positions, group
+                  counters, lag positions, ``prime_pending``,     registers (``wr_*`` but ``wr_valid``), tap
+                  ``lag_ok``, frame edges, ``wr_valid``,          registers (``tap_*`` but ``tap_valid``)
+                  ``tap_valid``, ``lines_done``, ``primed``,
+                  ``st_marker_err``, ``in_begun_q``,
+                  ``lane_issued_q``
+``state_window``  station valid bits and chip enables,            station words and write data, bank read-data
+                  ``rd_taken``, ``rd_done``                       registers
+``warp_fetch``    ``rd_valid``, valid pipe, beat flags,           fetch words and macros, select and pass pipes,
+                  ``lane_state_valid``, ``lane_state_pass``,      data stations, beat selects, ``lane_state``
+                  frame edges
+================  ==============================================  ==============================================
+
+The registers without reset keep their load enables, which synthesis turns
+into clock gates for the wide groups. The load enable of each bank
+read-data register is ``rd_done``, a registered copy of the OR of
+``rd_taken``, so that it starts at a flop.
+
+Every unit enters and leaves reset one cycle after ``rst``. The top closes
+the stream ports from its own copy of the synchronized reset, so this lag
+is not seen at the pins. ``st_rd_ready`` takes ``rst`` directly and is 0
+from the second cycle of a reset, as before. No control output is unknown
+after reset. The valid bits are 0, and the outputs that can be unknown
+(``wr_data``, ``tap_data``, ``rd_word``, ``bank_rdata``, ``lane_state``)
+are read only under their valid bits.
+
+The unit clocks are gated by ``frame_active`` (the prefetch also by each
+beat that it takes), so after a reset the clock stops while ``reset_local``
+is still 1, and the first edge of the next frame clears the unit once more.
+That edge carries no request, because ``frame_active`` rises one cycle
+before ``prime_req`` and long before the first token. The first request
+after any reset is therefore taken.
 
 Ports
 -----

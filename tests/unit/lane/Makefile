@@ -1,7 +1,7 @@
 # Update lane unit test
 
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/lane_regs/lane
+BUILD ?= $(ROOT)/build/lane_regs/lane
 SOURCES := $(ROOT)/tests/unit/lane/update_lane_tb.sv $(ROOT)/rtl/update_lane.v
 THREADS ?= 2
 

@@ -42,8 +42,38 @@ module update_lane_tb;
   wire [63:0] word_out;
   wire [11:0] bayer;
 
+  // Gate the lane clock as the top does: open in reset, with a beat at the
+  // inputs and for HOLD cycles after the last one. The enable is latched
+  // while the clock is low, like the clock-gate cell.
+  localparam HOLD = 16;
+
+  reg [4:0] hold = 5'd0;
+  reg       gate_open = 1'b1;
+  integer   gated_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst)
+      hold <= 5'd0;
+    else if (valid)
+      hold <= HOLD;
+    else if (hold != 5'd0)
+      hold <= hold - 5'd1;
+  end
+
+  always_latch begin
+    if (!clk)
+      gate_open = rst | valid | (hold != 5'd0);
+  end
+
+  always @(posedge clk) begin
+    if (!gate_open)
+      gated_cycles = gated_cycles + 1;
+  end
+
+  wire lane_clk = clk & gate_open;
+
   update_lane dut (
-    .clk         (clk),
+    .clk         (lane_clk),
     .rst         (rst),
     .valid       (valid),
     .pass        (pass),
@@ -294,6 +324,12 @@ module update_lane_tb;
   // compare the outputs of the beat driven LATENCY cycles ago
   task automatic check_outputs();
     int index;
+    // flag an unknown control output out of reset
+    if (!rst && $isunknown({valid_out, pass_out})) begin
+      if (errors < 20)
+        $display("cycle %0d: unknown control output, valid_out %b pass_out %b", cycle, valid_out, pass_out);
+      errors++;
+    end
     index = cycle - LATENCY;
     if (index < 0)
       return;
@@ -317,12 +353,14 @@ module update_lane_tb;
     logic [11:0] bayer_pixel;
     @(negedge clk);
     check_outputs();
-    rst = reset;
-    if (reset) begin
-      for (int i = cycle - LATENCY + 1; i < cycle; i++)
+    // The lane takes its reset through a local flop, so the pipeline moves
+    // once more at the first reset edge and one more beat leaves it.
+    if (reset && !rst) begin
+      for (int i = cycle - LATENCY + 2; i < cycle; i++)
         if (i >= 0)
           expect_valid[i] = 1'b0;
     end
+    rst = reset;
     valid = drive && ($urandom_range(99) < 90);
     pass = ($urandom_range(99) < 5);
     word = {pick16(40), pick16(30), pick16(30), pick16(30)};
@@ -371,8 +409,9 @@ module update_lane_tb;
       step(1'b1, 1'b1);
 
     for (int frame = 0; frame < FRAMES; frame++) begin
-      // drain, then change the configuration as between frames
-      repeat (LATENCY + 2)
+      // drain, then change the configuration as between frames, with the
+      // lane clock stopped
+      repeat (HOLD + 4)
         step(1'b0, 1'b0);
       configure(frame);
       repeat (2)
@@ -409,6 +448,10 @@ module update_lane_tb;
         || hit_bayer_clip == 0 || hit_white == 0 || hit_red == 0 || hit_green == 0 || hit_blue == 0
         || hit_pass == 0 || hit_poor == 0 || hit_q_saturate == 0 || hit_prior_saturate == 0 || hit_west_saturate == 0) begin
       $display("a corner case was never reached");
+      errors++;
+    end
+    if (gated_cycles == 0) begin
+      $display("the lane clock was never stopped");
       errors++;
     end
     if (checked < 40000) begin
