@@ -1,0 +1,164 @@
+# Idle power against full load
+
+# Inputs come as environment variables: DEF_FILE (or NETLIST_FILE and
+# DESIGN_TOP), SPEF_FILE, SDC_FILE, IDLE_SAIF, LOAD_SAIF, ACTIVITY_SCOPE
+# and REPORT_DIR.
+set limit_pct 15.0
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
+foreach name {IDLE_SAIF LOAD_SAIF SDC_FILE REPORT_DIR} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "idle_power: FAIL: $name is not set or names nothing"
+    exit 1
+  }
+}
+if {![info exists ::env(ACTIVITY_SCOPE)]} {
+  puts "idle_power: FAIL: ACTIVITY_SCOPE is not set"
+  exit 1
+}
+set def_file [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : ""}]
+set netlist_file [expr {[info exists ::env(NETLIST_FILE)] ? $::env(NETLIST_FILE) : ""}]
+if {![file exists $def_file] && ![file exists $netlist_file]} {
+  puts "idle_power: FAIL: neither DEF_FILE nor NETLIST_FILE names a file"
+  exit 1
+}
+
+# slow corner views of every flavour and the macros
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+# layout
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt_tag {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt_tag}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram7_256x32.lef
+if {[file exists $def_file]} {
+  read_def $def_file
+} else {
+  read_verilog $netlist_file
+  link_design $::env(DESIGN_TOP)
+}
+
+# functional constraints
+set ::MODE func
+read_sdc $::env(SDC_FILE)
+
+# Parasitics come from the SPEF file when one is named, else they are
+# extracted from a routed layout. A placed layout gets wires estimated from
+# the placement, and a netlist none, and both figures are only estimates.
+set estimate 1
+set routed 0
+if {[file exists $def_file]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+}
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  if {![file exists $::env(SPEF_FILE)]} {
+    puts "idle_power: FAIL: no parasitics file $::env(SPEF_FILE)"
+    exit 1
+  }
+  read_spef $::env(SPEF_FILE)
+  set estimate 0
+  puts "idle_power: parasitics from $::env(SPEF_FILE)"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set estimate 0
+  puts "idle_power: parasitics extracted from the routed layout"
+} elseif {[file exists $def_file]} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  puts "idle_power: layout not routed, wires estimated from the placement"
+} else {
+  puts "idle_power: no layout, wires left out"
+}
+
+# Return the power groups of the design in mW, from report_power.
+proc power_groups {label} {
+  set report [file join $::env(REPORT_DIR) power_$label.rpt]
+  report_power -digits 6 > $report
+  set handle [open $report]
+  set groups [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+      dict set groups $group [expr {$total * 1000.0}]
+    }
+  }
+  close $handle
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![dict exists $groups $group]} {
+      puts "idle_power: FAIL: no $group line in $report"
+      exit 1
+    }
+  }
+  return $groups
+}
+
+# Check that the activity reached the netlist, since a scope that matches
+# nothing leaves every pin at the default activity.
+proc check_annotation {label} {
+  set report [file join $::env(REPORT_DIR) annotation_$label.rpt]
+  report_activity_annotation > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  puts "idle_power: activity of the $label run"
+  foreach line [split $text "\n"] {
+    if {[string trim $line] ne ""} {
+      puts "  $line"
+    }
+  }
+  if {[regexp -line {^vcd\s+(\d+)} $text -> count] || [regexp -line {^saif\s+(\d+)} $text -> count]} {
+    if {$count > 0} {
+      return
+    }
+  }
+  puts "idle_power: FAIL: no pin took its activity from the $label run"
+  exit 1
+}
+
+# blanking run
+read_saif -scope $::env(ACTIVITY_SCOPE) $::env(IDLE_SAIF)
+check_annotation blanking
+set idle [power_groups blanking]
+
+# workload run
+read_saif -scope $::env(ACTIVITY_SCOPE) $::env(LOAD_SAIF)
+check_annotation workload
+set load [power_groups workload]
+
+# Standard-cell power leaves out the macros and pads.
+puts [format "%-14s %12s %12s" group blanking_mW workload_mW]
+foreach group {Sequential Combinational Clock Macro Pad Total} {
+  puts [format "%-14s %12.4f %12.4f" $group [dict get $idle $group] [dict get $load $group]]
+}
+set idle_cells [expr {[dict get $idle Total] - [dict get $idle Macro] - [dict get $idle Pad]}]
+set load_cells [expr {[dict get $load Total] - [dict get $load Macro] - [dict get $load Pad]}]
+puts [format "%-14s %12.4f %12.4f" "cells" $idle_cells $load_cells]
+if {$load_cells <= 0.0} {
+  puts "idle_power: FAIL: no standard-cell power in the workload run"
+  exit 1
+}
+set ratio [expr {100.0 * $idle_cells / $load_cells}]
+set kind [expr {$estimate ? "estimate" : "final"}]
+puts [format "FIGURE idle_power_pct %.2f" $ratio]
+if {$ratio <= $limit_pct} {
+  puts [format "idle_power: PASS: idle standard-cell power %.2f%% of full load against %.0f%% (%s)" $ratio $limit_pct $kind]
+} else {
+  puts [format "idle_power: FAIL: idle standard-cell power %.2f%% of full load against %.0f%% (%s)" $ratio $limit_pct $kind]
+  exit 1
+}

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/own_checks/bad}
+cd "$root"
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+# Run one check on its bad input. It must exit non-zero and print its own
+# verdict line, so that a check that could not run does not count.
+expect_failure() {
+  local label=$1
+  local verdict=$2
+  shift 2
+  local log=$build/$label.log
+  echo "own_checks: $label on its bad input"
+  if "$@" > "$log" 2>&1; then
+    echo "own_checks: $label PASSED a bad input, see $log"
+    failed=$((failed + 1))
+  elif grep -q -- "$verdict" "$log"; then
+    grep -E 'FAIL|FIGURE' "$log" | sed 's/^/  /'
+    echo "own_checks: $label failed as it should"
+    passed=$((passed + 1))
+  else
+    tail -n 15 "$log" | sed 's/^/  /'
+    echo "own_checks: $label failed without its verdict, see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+checks="make --no-print-directory -f tools/checks.mk OWN_BUILD=$build"
+
+# SLVT share: two of five cells are SLVT
+expect_failure slvt "slvt_share: FAIL: SLVT 2 of 5" \
+  $checks check-slvt OWN_SLVT_NETLIST=tests/unit/own_checks/slvt_heavy.v
+
+# four states: a top whose bay_out_valid register has no reset
+expect_failure four_state "four_state: bay_out_valid is x" \
+  $checks check-four-state OWN_FOUR_STATE_FILES=tests/unit/own_checks/unreset_top.v
+
+# fetch latency: one data station too many
+expect_failure fetch_latency "fetch_latency: FAIL: latency 7 cycles against 6" \
+  $checks check-fetch OWN_FETCH_WRAP=warp_fetch:tests/unit/own_checks/late_warp_fetch.v
+
+# scan: one chain with a register off scan_en, one behind a closed clock gate
+expect_failure scan_shift "scan_shift: chain 5 does not shift" \
+  $checks check-scan OWN_SCAN_NETLIST=tests/unit/own_checks/scan_broken.v
+
+# idle power: the idle activity is higher than the busy one
+expect_failure idle_power "idle_power: FAIL: idle standard-cell power" \
+  $checks idle-power-report OWN_POWER_NETLIST=tests/unit/own_checks/power_busy.v OWN_POWER_TOP=power_busy \
+  OWN_POWER_LAYOUT= OWN_SPEF= OWN_POWER_SDC=tests/unit/own_checks/power_busy.sdc OWN_POWER_SCOPE=tb/dut \
+  OWN_POWER_IDLE=tests/unit/own_checks/power_busy_idle.saif OWN_POWER_LOAD=tests/unit/own_checks/power_busy_load.saif
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,96 @@
+// Scan netlist with a stopped chain and a tied clock gate
+
+module ceiba_tnr (core_clk, core_rst_n, pix_in_valid, pix_in_ready, pix_in_data, pix_in_sof, pix_in_eol,
+    bay_out_valid, bay_out_ready, bay_out_data, bay_out_sof, bay_out_eol, st_rd_valid, st_rd_ready,
+    st_rd_data, st_rd_sof, st_rd_eol, st_wr_valid, st_wr_ready, st_wr_data, st_wr_sof, st_wr_eol,
+    apb_pclk, apb_presetn, apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_prdata,
+    apb_pready, apb_pslverr, scan_en, scan_in, scan_out);
+  input core_clk;
+  input core_rst_n;
+  input pix_in_valid;
+  output pix_in_ready;
+  input [23:0] pix_in_data;
+  input pix_in_sof;
+  input pix_in_eol;
+  output bay_out_valid;
+  input bay_out_ready;
+  output [23:0] bay_out_data;
+  output bay_out_sof;
+  output bay_out_eol;
+  input st_rd_valid;
+  output st_rd_ready;
+  input [127:0] st_rd_data;
+  input st_rd_sof;
+  input st_rd_eol;
+  output st_wr_valid;
+  input st_wr_ready;
+  output [127:0] st_wr_data;
+  output st_wr_sof;
+  output st_wr_eol;
+  input apb_pclk;
+  input apb_presetn;
+  input [11:0] apb_paddr;
+  input apb_psel;
+  input apb_penable;
+  input apb_pwrite;
+  input [31:0] apb_pwdata;
+  output [31:0] apb_prdata;
+  output apb_pready;
+  output apb_pslverr;
+  input scan_en;
+  input [15:0] scan_in;
+  output [15:0] scan_out;
+  wire tie_low;
+  wire gated_clk;
+  wire chain0_q0;
+  wire chain1_q0;
+  wire chain2_q0;
+  wire chain3_q0;
+  wire chain4_q0;
+  wire chain5_q0;
+  wire chain6_q0;
+  wire chain7_q0;
+  wire chain8_q0;
+  wire chain9_q0;
+  wire chain10_q0;
+  wire chain11_q0;
+  wire chain12_q0;
+  wire chain13_q0;
+  wire chain14_q0;
+  wire chain15_q0;
+
+  TIELOx1_ASAP7_75t_R tie (.L(tie_low));
+  ICGx1_ASAP7_75t_R gate (.CLK(core_clk), .ENA(tie_low), .SE(tie_low), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_R chain0_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
+  SDFHx1_ASAP7_75t_R chain0_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain0_q0), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_R chain1_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
+  SDFHx1_ASAP7_75t_R chain1_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain1_q0), .QN(scan_out[1]));
+  SDFHx1_ASAP7_75t_R chain2_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_q0));
+  SDFHx1_ASAP7_75t_R chain2_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain2_q0), .QN(scan_out[2]));
+  SDFHx1_ASAP7_75t_R chain3_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_q0));
+  SDFHx1_ASAP7_75t_R chain3_f1 (.CLK(core_clk), .D(tie_low), .SE(tie_low), .SI(chain3_q0), .QN(scan_out[3]));
+  SDFHx1_ASAP7_75t_R chain4_f0 (.CLK(apb_pclk), .D(tie_low), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_q0));
+  SDFHx1_ASAP7_75t_R chain4_f1 (.CLK(apb_pclk), .D(tie_low), .SE(scan_en), .SI(chain4_q0), .QN(scan_out[4]));
+  SDFHx1_ASAP7_75t_R chain5_f0 (.CLK(gated_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q0));
+  SDFHx1_ASAP7_75t_R chain5_f1 (.CLK(gated_clk), .D(tie_low), .SE(scan_en), .SI(chain5_q0), .QN(scan_out[5]));
+  SDFHx1_ASAP7_75t_R chain6_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_q0));
+  SDFHx1_ASAP7_75t_R chain6_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain6_q0), .QN(scan_out[6]));
+  SDFHx1_ASAP7_75t_R chain7_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_q0));
+  SDFHx1_ASAP7_75t_R chain7_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain7_q0), .QN(scan_out[7]));
+  SDFHx1_ASAP7_75t_R chain8_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[8]), .QN(chain8_q0));
+  SDFHx1_ASAP7_75t_R chain8_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain8_q0), .QN(scan_out[8]));
+  SDFHx1_ASAP7_75t_R chain9_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[9]), .QN(chain9_q0));
+  SDFHx1_ASAP7_75t_R chain9_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain9_q0), .QN(scan_out[9]));
+  SDFHx1_ASAP7_75t_R chain10_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[10]), .QN(chain10_q0));
+  SDFHx1_ASAP7_75t_R chain10_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain10_q0), .QN(scan_out[10]));
+  SDFHx1_ASAP7_75t_R chain11_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[11]), .QN(chain11_q0));
+  SDFHx1_ASAP7_75t_R chain11_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain11_q0), .QN(scan_out[11]));
+  SDFHx1_ASAP7_75t_R chain12_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[12]), .QN(chain12_q0));
+  SDFHx1_ASAP7_75t_R chain12_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain12_q0), .QN(scan_out[12]));
+  SDFHx1_ASAP7_75t_R chain13_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[13]), .QN(chain13_q0));
+  SDFHx1_ASAP7_75t_R chain13_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain13_q0), .QN(scan_out[13]));
+  SDFHx1_ASAP7_75t_R chain14_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[14]), .QN(chain14_q0));
+  SDFHx1_ASAP7_75t_R chain14_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain14_q0), .QN(scan_out[14]));
+  SDFHx1_ASAP7_75t_R chain15_f0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[15]), .QN(chain15_q0));
+  SDFHx1_ASAP7_75t_R chain15_f1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain15_q0), .QN(scan_out[15]));
+endmodule
