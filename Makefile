@@ -6,13 +6,14 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/ceiba_tnr.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test ci ci-function ci-flow unit signoff clean
+.PHONY: all test ci ci-function ci-checks ci-flow unit signoff clean
 
 all: flow-all
 
 include tools/flow.mk
 include tools/sim.mk
 include tb/bench.mk
+include tools/checks.mk
 
 # function checks: lock, design, bench and mutants
 ci-function:
@@ -23,6 +24,11 @@ ci-function:
 ci-flow: flow-place flow-report
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# own checks that stand beside the sign-off command, each on its bad input too
+ci-checks:
+	$(MAKE) --no-print-directory own-checks-bad
+	$(MAKE) --no-print-directory check-four-state check-fetch
 
 # unit tests of the blocks
 unit:
@@ -35,7 +41,7 @@ unit:
 # every check of a landing, with a count of the steps at the end
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-flow; do \
+	for step in ci-function ci-checks ci-flow; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "ci: $$step FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
