@@ -3,7 +3,8 @@ Ceiba-TNR micro-architecture
 
 This page gives the units of the RTL, the signals between them and their
 timing, so that each unit can be built and tested alone. The function and the
-memory schedules are in the specification (plan.rst).
+memory schedules are in the specification (plan.rst). Each unit's page under
+``doc/uarch`` lists its full port table and internal stages.
 
 Units
 -----
@@ -12,7 +13,7 @@ Units
 Module                  Job
 =====================  ===========================================================
 ``ceiba_tnr``           Top: ports, resets, unit clock gates, wiring, delay lines
-``pix_intake``          Skid buffer, marker check, discard until sof, pairs beats
+``pix_intake``          Port registers, marker check, discard until sof, pairs beats
 ``line_buffer``         32 raw lines in 8 ``sram_256x32``
 ``w_binning``           Binned current W from the odd line and the line above
 ``ref_builder``         W estimate from prefetched state, binned rows into 4 ``sram_256x32``
@@ -25,14 +26,16 @@ Module                  Job
 ``state_writeback``     Write-stream skid buffer, 128-bit beats north
 ``stripe_sequencer``    Positions, admission, prime and drain, credits
 ``apb_regs``            APB slave, configuration registers, apply
-``config_cdc``          Four-phase transfer of the configuration, reset requests
+``config_cdc``          Four-phase transfer of the configuration, status flags
 ``sram_256x64``         Wrapper of ``fakeram_256x64``
 ``sram_256x32``         Wrapper of ``fakeram7_256x32``
 ``clock_gate``          Wrapper of the integrated clock gate, reset ORed in
 ``sync_2ff``            Two-stage synchronizer
 =====================  ===========================================================
 
-Only the four wrappers name kit cells or macros.
+Only the four wrappers name kit cells or macros. Every unit takes the
+synchronized core reset as ``rst`` (synchronous, active high), and only its
+control registers reset.
 
 Timing reference
 ----------------
@@ -40,7 +43,8 @@ Timing reference
 Every signal below is named by the cycle in which it is valid. The sequencer
 puts a pair's token on its output registers in cycle ``T``, where ``T`` is
 even. Edge ``k`` of the pair is the rising edge at the end of cycle ``T + k``.
-The global ``phase`` bit from the sequencer is 0 in even cycles.
+``phase`` is 0 in even cycles. The sequencer keeps the master copy, and the
+top gives each unit that works in slots its own register copy.
 
 - SRAM reads of the state window and the binned reference happen at edges
   that end an even cycle, and their writes at edges that end an odd cycle.
@@ -54,7 +58,8 @@ Sequencer token
 ---------------
 
 The token is a set of registers in ``stripe_sequencer``, valid in cycle ``T``
-when ``tok_go`` is 1. At most one token is issued every two cycles.
+when ``tok_go`` is 1. At most one token is issued every two cycles. The
+position fields are data and hold their last value between tokens.
 
 ==================  =========  ===================================================
 Signal               Width      Meaning
@@ -71,50 +76,134 @@ Signal               Width      Meaning
 ``tok_j``            6          pair index in the line (both pairs share it)
 ``tok_own``          1          the lane pair holds own pixels
 ``tok_side``         1          the lane pair reads side words
-``tok_lane_sof``     1          first lane pair of a frame
+``tok_lane_sof``     1          first own lane pair of the frame (stripe 0, line 0)
 ``tok_lane_eol``     1          last own pair, and last side pair, of a lane line
-``phase``            1          0 in even cycles
 ==================  =========  ===================================================
 
-Further sequencer outputs: ``frame_run`` (a frame is between its first
-admitted pair and the end of its drain), ``prime_req`` (start the prefetch of
-a new frame), the active configuration, and the running number of the latest
-input line begun (for the prefetch's first lag rule).
+Frame control
+-------------
+
+==================  =====  ===========================  =================================================
+Signal               Width  From, to                     Meaning
+==================  =====  ===========================  =================================================
+``frame_due``        1      sequencer to intake          the intake may seek the next ``sof``
+``cfg_load``         1      sequencer to ``config_cdc``  one-cycle pulse, take the pending set (frame gap)
+                            and prefetch
+``prime_req``        1      sequencer to prefetch        one-cycle pulse, start the frame's prefetch
+``primed``           1      prefetch to sequencer        lines 0 to 15 of the frame are in the window
+``frame_active``     1      sequencer to top, CDC        register, from the frame's start to the end of
+                                                         the flush, for the unit clock gates and
+                                                         ``STATUS.frame_active``
+``cfg_needed``       1      ``config_cdc`` to sequencer  the core waits for a configuration
+``cfg_pending``      1      ``config_cdc`` to sequencer  a transferred set waits for ``cfg_load``
+==================  =====  ===========================  =================================================
+
+The prefetch's lag rules need the sequencer's progress. These registers
+change only when a token is issued and clear when the frame's priming
+starts.
+
+=====================  =====  ==========================  =========================================
+Sequencer output        Width  Prefetch input              Meaning
+=====================  =====  ==========================  =========================================
+``in_begun``            1      ``in_line_begun``           an input line of this frame has begun
+``in_line``             19     ``in_line_run``             running number of the latest input line
+``lane_begun``          1      ``lane_issued``             a lane pair of this frame has been issued
+``lane_line``           19     ``lane_line_run``           running lane line of the latest lane pair
+``lane_pair``           6      ``lane_pair``               pair index of the latest lane pair
+=====================  =====  ==========================  =========================================
 
 Interfaces between units
 ------------------------
 
 Intake to sequencer. ``pix_intake`` offers a complete pair with
-``pair_valid``, the two beats' data and the ``sof`` of the first beat. The
-sequencer takes it with ``pair_take`` in the cycle before ``T`` so that the
-beats are registered with the token.
+``pair_valid``, the two beats (``pair_beat0``, ``pair_beat1``) and
+``pair_sof``, the ``sof`` of the first beat. The sequencer takes it with
+``pair_take`` in the odd cycle before ``T``, and the line buffer registers
+the beats at that edge.
 
-Line buffer. Inputs: the token and the input pair's beats. Outputs: the lane
-pair's raw beats, aligned to the lane input edges 6 and 7, and the line above
-the input pair (for odd lines) with the input pair's beats, to ``w_binning``.
+Line buffer. Inputs: the token and the input pair's beats. Outputs:
+``lane_raw``, the lane pair's raw beats in cycles ``T + 6`` and ``T + 7``,
+and ``bin_valid`` with the input pair's beats and the same beats of the line
+above (``bin_beat0``, ``bin_beat1``, ``bin_above0``, ``bin_above1``) in
+cycle ``T + 4`` of a pair on an odd line.
 
-Binning to matcher. One binned pixel for each input beat of an odd line at
-LANES = 2 (one for each pair at LANES = 1), with its window binned column,
-binned row and stripe.
+Binning to matcher. The top delays the input pair's line, stripe and pair
+index by 4 cycles to ``w_binning``. It gives ``cur_valid`` with one binned
+pixel (``cur_pixel``), its window binned column (``cur_bx``), its
+stripe-local binned row (``cur_by``) and its stripe (``cur_k``) for each beat
+of an odd line at ``LANES = 2``, and for each pair at ``LANES = 1``.
 
-Prefetch to reference builder. Each write slot's four words, with the running
-line number, the stripe-local line, the stripe and the column group.
+Prefetch to state window. ``wr_valid`` with ``wr_slot``, ``wr_group`` and
+the four words of the group (``wr_data``), in an odd cycle.
+
+Prefetch to reference builder. ``tap_valid`` with the same four words
+(``tap_data``), the running line mod 64 (``tap_slot``) and the column group
+(``tap_group``), in the write slot. The stripe-local line and stripe
+(``tap_y``, ``tap_k``) are also given and are not used.
+
+Reference read port. The matcher reads the binned reference rows through
+``ref_builder``, which owns the four macros.
+
+=====================  =====  ===============  ==========================================
+Signal                  Width  Direction        Meaning
+=====================  =====  ===============  ==========================================
+``ref_rd_en``           4      matcher to ref   read of macro ``m`` (bit ``m``), odd cycle
+``ref_rd_addr``         32     matcher to ref   word of macro ``m`` in bits ``8m + 7 : 8m``
+``ref_rd_data``         128    ref to matcher   word of macro ``m`` in bits ``32m + 31 : 32m``,
+                                                two cycles after ``ref_rd_en``
+``ref_rows_done``       10     ref to matcher   complete binned rows since reset, mod 1024
+``ref_row_words``       5      ref to matcher   words written of the row in progress
+=====================  =====  ===============  ==========================================
+
+Reads reach the macros at edges that end an even cycle and the builder's
+writes at edges that end an odd cycle, so the two never meet on one macro. The matcher uses ``ref_rows_done`` and ``ref_row_words`` to
+read only rows that are complete.
 
 Matcher to sequencer. ``odd_line_ready`` is 1 when the window loads for the
 next odd line are complete.
 
 Matcher to fetch. For the lane pair of the current token, the block's vector
-``(vx, vy)`` in pixels and its ``poor`` flag, valid in cycle ``T``. The matcher
-keeps the vectors of the block row that the lanes are in apart from those it
-is building, and switches each block when the lanes reach it.
+``(vx, vy)`` in pixels and its ``poor`` flag, combinational from ``tok_j``
+and valid in cycle ``T``. They are 0 for pairs without own pixels. The
+matcher keeps the vectors of the block row that the lanes are in apart from
+those it is building, and switches each block one pair before its first own
+pair on the first lane line of a block row. The top delays ``poor`` to the
+lanes with the token's other fields.
 
-Fetch to lanes. ``LANES`` state words for each beat, at edges 6 and 7, with
-the pass-through flag for side words.
+Fetch and window. ``warp_fetch`` sends each bank's read (``rd_valid``,
+``rd_macro``, ``rd_word``) and takes the eight bank read words
+(``bank_rdata``) back from ``state_window``.
 
-Lanes to outputs. After a fixed latency, ``LANES`` updated words and
-``LANES`` Bayer pixels for each beat, with the token's flags (``own``,
-``side``, ``sof``, ``eol``) carried alongside in the top.
+Fetch to lanes. ``LANES`` state words (``lane_state``) for each beat, with
+``lane_state_valid`` in cycles ``T + 6`` and ``T + 7``, and
+``lane_state_pass`` for side words, which the lanes pass through unchanged.
 
-Sequencer and outputs. The sequencer counts credits of both skid buffers and
-admits a pair only when both can take its output. ``bayer_out`` and
-``state_writeback`` return a credit for each beat that leaves.
+Lanes to outputs. After 13 cycles, each lane gives ``valid_out``,
+``pass_out``, the updated word and the Bayer pixel. The top carries the
+frame and line markers alongside.
+
+Markers at the outputs
+----------------------
+
+``sof`` of the Bayer and write streams is on beat 0 of the pair that has
+``tok_lane_sof``. ``eol`` is on beat 1 of a pair with ``tok_lane_eol``. The
+top gives it to the Bayer buffer when the beat is an own beat and to the
+write buffer when it is a side beat, so the Bayer ``eol`` marks the last own
+beat of a line and the write ``eol`` the last side beat.
+
+Marker errors
+-------------
+
+``config_cdc`` keeps the sticky ``STATUS`` bits and takes one-cycle pulses.
+The intake's ``marker_error`` is such a pulse for every beat whose ``sof``
+or ``eol`` disagrees with its position. The prefetch's ``st_marker_err`` is
+a level that stays set until ``cfg_load``, so the top passes on only its
+rising edge as ``st_marker_error``.
+
+Credits
+-------
+
+The sequencer counts credits of both skid buffers and admits a pair only
+when both can take its output. ``bayer_out`` and ``state_writeback`` return
+a ``credit`` pulse for each beat that leaves the buffer for the output
+stage, and ``busy`` while they hold anything.

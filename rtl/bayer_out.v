@@ -2,10 +2,12 @@
 
 module bayer_out #(
   parameter LANES = 2,
-  parameter DEPTH = 32
+  parameter DEPTH = 24
 ) (
   input  wire                  clk,
   input  wire                  rst,
+  input  wire                  check_enable,
+  input  wire                  port_open,
 
   input  wire                  in_valid,
   input  wire [LANES*12-1:0]   in_data,
@@ -34,32 +36,30 @@ module bayer_out #(
   reg [PW-1:0]    tail;
   reg [PW:0]      count;
 
-  reg             out_empty;
-  wire            out_valid = bay_out_valid;
   reg             spare_valid;
+  reg             spare_full;
+  reg             out_full;
   reg [WIDTH-1:0] spare;
 
-  // The buffer pops on registered state only. The spare register takes the
-  // beat that the port could not, so bay_out_ready drives nothing but the
-  // output register's select and one valid bit.
+  // The buffer pops on registered state only, and the spare register takes
+  // the beat that the port did not. Both outcomes of the port's ready are
+  // prepared from registers, so bay_out_ready is only the select of one
+  // two-way choice in front of each port register.
+  wire             out_valid = bay_out_valid;
   wire             pop = (count != 0) & ~(out_valid & spare_valid);
-  wire             taken = out_valid & bay_out_ready;
-  wire             advance = out_empty | bay_out_ready;
   wire [WIDTH-1:0] head_entry = entry[head];
-  wire [WIDTH-1:0] next_entry = spare_valid ? spare : head_entry;
+  wire [WIDTH-1:0] next_entry = spare_full ? spare : head_entry;
   wire             next_valid = spare_valid | pop;
+  wire [WIDTH-1:0] out_entry = {bay_out_eol, bay_out_sof, bay_out_data};
+  wire [WIDTH-1:0] held_entry = out_full ? out_entry : next_entry;
+  wire             held_valid = out_valid | next_valid;
+  wire             held_spare = out_valid & (spare_valid | pop);
 
   assign busy = (count != 0) | out_valid | spare_valid | credit;
 
   // store the beat
-  integer i;
-
   always @(posedge clk) begin
-    if (rst) begin
-      for (i = 0; i < DEPTH; i = i + 1)
-        entry[i] <= {WIDTH{1'b0}};
-    end
-    else if (in_valid)
+    if (in_valid)
       entry[tail] <= {in_eol, in_sof, in_data};
   end
 
@@ -82,40 +82,46 @@ module bayer_out #(
   end
 
   // spare register
+  // spare_full and out_full copy the two valid bits for the data selects,
+  // so that the valid bits themselves drive only the control and the port.
   always @(posedge clk) begin
     if (rst) begin
       spare_valid <= 1'b0;
-      spare <= {WIDTH{1'b0}};
+      spare_full <= 1'b0;
     end
     else begin
-      spare_valid <= out_valid & ~taken & (spare_valid | pop);
-      if (pop & out_valid & ~spare_valid)
-        spare <= head_entry;
+      spare_valid <= bay_out_ready ? 1'b0 : held_spare;
+      spare_full <= bay_out_ready ? 1'b0 : held_spare;
     end
   end
 
-  // output register
+  always @(posedge clk) begin
+    if (pop & out_valid & ~spare_valid)
+      spare <= head_entry;
+  end
+
+  // port registers
   always @(posedge clk) begin
     if (rst) begin
       bay_out_valid <= 1'b0;
-      out_empty <= 1'b1;
-      bay_out_data <= {(LANES * 12){1'b0}};
-      bay_out_sof <= 1'b0;
-      bay_out_eol <= 1'b0;
+      out_full <= 1'b0;
     end
-    else if (advance) begin
-      bay_out_valid <= next_valid;
-      out_empty <= ~next_valid;
-      {bay_out_eol, bay_out_sof, bay_out_data} <= next_entry;
+    else begin
+      bay_out_valid <= (bay_out_ready ? next_valid : held_valid) & port_open;
+      out_full <= bay_out_ready ? next_valid : held_valid;
     end
   end
 
-`ifndef SYNTHESIS
-  // check the credits
   always @(posedge clk) begin
-    if (~rst)
-      assert (~(in_valid & (count == FULL)));
+    {bay_out_eol, bay_out_sof, bay_out_data} <= bay_out_ready ? next_entry : held_entry;
   end
-`endif
+
+  // check the credits and the copies
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert ((spare_full == spare_valid) & (out_full == out_valid));
+      assert (~(in_valid & (count == FULL)));
+    end
+  end
 
 endmodule

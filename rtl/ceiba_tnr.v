@@ -58,12 +58,12 @@ module ceiba_tnr #(
 
   // Beat 0 of a pair is at the lane inputs in cycle T + 6 and leaves the
   // lanes 13 cycles later. A credit comes back to the admission 5 cycles
-  // after that, so 24 entries keep one beat a cycle, and 4 more are margin.
+  // after that, so a buffer of 24 entries keeps one beat a cycle.
   localparam LANE_EDGE = 6;
   localparam LANE_LATENCY = 13;
   localparam CREDIT_LOOP = LANE_EDGE + LANE_LATENCY + 5;
-  localparam BAY_DEPTH = CREDIT_LOOP + 4;
-  localparam WR_DEPTH = CREDIT_LOOP + 4;
+  localparam BAY_DEPTH = CREDIT_LOOP;
+  localparam WR_DEPTH = CREDIT_LOOP;
   localparam [4:0] LANE_HOLD = 5'd16;
 
   // Chains are stitched after placement.
@@ -93,46 +93,55 @@ module ceiba_tnr #(
     .q   (apb_rst_n_sync)
   );
 
+  // stream port closing
   // Each edge's stream ports get their own copy of the core reset, placed
-  // beside them. It closes them in the cycle before the first reset edge,
-  // and its small load keeps that path short where the main reset net is a
-  // deep tree.
-  wire west_rst_n_sync;
-  wire east_rst_n_sync;
-  wire north_rst_n_sync;
+  // beside them, which the port registers take into their next value. The
+  // pin drives the copy's synchronous clear, so the copy is 0 from the first
+  // edge after the pin falls and the port registers are 0 from the second.
+  // It is released through both stages, two edges after the pin rises.
+  wire west_open;
+  wire east_open;
+  wire north_open;
 
   sync_2ff #(
-    .WIDTH     (1),
-    .USE_RESET (0)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0),
+    .USE_RESET   (1)
   ) u_west_rst_sync (
     .clk (core_clk),
-    .rst (1'b0),
-    .d   (core_rst_n),
-    .q   (west_rst_n_sync)
+    .rst (~core_rst_n),
+    .d   (1'b1),
+    .q   (west_open)
   );
 
   sync_2ff #(
-    .WIDTH     (1),
-    .USE_RESET (0)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0),
+    .USE_RESET   (1)
   ) u_east_rst_sync (
     .clk (core_clk),
-    .rst (1'b0),
-    .d   (core_rst_n),
-    .q   (east_rst_n_sync)
+    .rst (~core_rst_n),
+    .d   (1'b1),
+    .q   (east_open)
   );
 
   sync_2ff #(
-    .WIDTH     (1),
-    .USE_RESET (0)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0),
+    .USE_RESET   (1)
   ) u_north_rst_sync (
     .clk (core_clk),
-    .rst (1'b0),
-    .d   (core_rst_n),
-    .q   (north_rst_n_sync)
+    .rst (~core_rst_n),
+    .d   (1'b1),
+    .q   (north_open)
   );
 
   wire core_rst = ~core_rst_n_sync;
   wire apb_rst = ~apb_rst_n_sync;
+
+  // The RTL checks wait until the pin and the synchronized reset have both
+  // been released, so that a random start state never trips them.
+  wire check_enable = core_rst_n & core_rst_n_sync;
 
   // configuration, core side
   wire         cfg_needed;
@@ -278,15 +287,15 @@ module ceiba_tnr #(
   wire [5:0]    lane_pair;
   wire          lane_begun;
 
-  wire          intake_ready;
-
   pix_intake #(
     .LANES (LANES)
   ) u_pix_intake (
     .clk            (core_clk),
     .rst            (core_rst),
+    .check_enable   (check_enable),
     .pix_in_valid   (pix_in_valid),
-    .pix_in_ready   (intake_ready),
+    .port_open      (west_open),
+    .pix_in_ready   (pix_in_ready),
     .pix_in_data    (pix_in_data),
     .pix_in_sof     (pix_in_sof),
     .pix_in_eol     (pix_in_eol),
@@ -308,6 +317,7 @@ module ceiba_tnr #(
   ) u_stripe_sequencer (
     .clk            (core_clk),
     .rst            (core_rst),
+    .check_enable   (check_enable),
     .cfg_needed     (cfg_needed),
     .cfg_pending    (cfg_pending),
     .cfg_stripes    (cfg_stripes),
@@ -345,6 +355,33 @@ module ceiba_tnr #(
     .lane_begun     (lane_begun),
     .frame_active   (frame_active)
   );
+
+  // phase copies
+  // Each unit takes its own copy of the phase, because one register cannot
+  // reach every unit across the die within a cycle. The copies reset with
+  // the sequencer's, so they always equal it.
+  reg phase_ref;
+  reg phase_matcher;
+  reg phase_prefetch;
+  reg phase_window;
+  reg phase_fetch;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      phase_ref <= 1'b0;
+      phase_matcher <= 1'b0;
+      phase_prefetch <= 1'b0;
+      phase_window <= 1'b0;
+      phase_fetch <= 1'b0;
+    end
+    else begin
+      phase_ref <= ~phase_ref;
+      phase_matcher <= ~phase_matcher;
+      phase_prefetch <= ~phase_prefetch;
+      phase_window <= ~phase_window;
+      phase_fetch <= ~phase_fetch;
+    end
+  end
 
   // unit clock gates
   wire prefetch_take;
@@ -459,6 +496,7 @@ module ceiba_tnr #(
   ) u_line_buffer (
     .clk           (clk_line_buffer),
     .rst           (core_rst),
+    .check_enable  (check_enable),
     .pair_take     (pair_take),
     .pair_beat0    (pair_beat0),
     .pair_beat1    (pair_beat1),
@@ -481,25 +519,16 @@ module ceiba_tnr #(
   reg [6:0]  bin_k [0:3];
   reg [5:0]  bin_j [0:3];
 
-  integer d;
+  integer bin_stage;
 
   always @(posedge clk_line_buffer) begin
-    if (core_rst) begin
-      for (d = 0; d < 4; d = d + 1) begin
-        bin_y[d] <= 13'd0;
-        bin_k[d] <= 7'd0;
-        bin_j[d] <= 6'd0;
-      end
-    end
-    else begin
-      bin_y[0] <= tok_in_y;
-      bin_k[0] <= tok_in_k;
-      bin_j[0] <= tok_j;
-      for (d = 1; d < 4; d = d + 1) begin
-        bin_y[d] <= bin_y[d - 1];
-        bin_k[d] <= bin_k[d - 1];
-        bin_j[d] <= bin_j[d - 1];
-      end
+    bin_y[0] <= tok_in_y;
+    bin_k[0] <= tok_in_k;
+    bin_j[0] <= tok_j;
+    for (bin_stage = 1; bin_stage < 4; bin_stage = bin_stage + 1) begin
+      bin_y[bin_stage] <= bin_y[bin_stage - 1];
+      bin_k[bin_stage] <= bin_k[bin_stage - 1];
+      bin_j[bin_stage] <= bin_j[bin_stage - 1];
     end
   end
 
@@ -553,7 +582,7 @@ module ceiba_tnr #(
   ref_builder u_ref_builder (
     .clk        (clk_ref_builder),
     .rst        (core_rst),
-    .phase      (phase),
+    .phase      (phase_ref),
     .tap_valid  (tap_valid),
     .tap_data   (tap_data),
     .tap_slot   (tap_slot),
@@ -575,7 +604,7 @@ module ceiba_tnr #(
   ) u_block_matcher (
     .clk            (clk_matcher),
     .rst            (core_rst),
-    .phase          (phase),
+    .phase          (phase_matcher),
     .cfg_stripes    (cfg_stripes),
     .cfg_block_rows (cfg_block_rows),
     .cfg_sad_thresh (cfg_sad_thresh),
@@ -620,7 +649,7 @@ module ceiba_tnr #(
   ) u_prefetch (
     .clk            (clk_prefetch),
     .rst            (core_rst),
-    .phase          (phase),
+    .phase          (phase_prefetch),
     .st_rd_valid    (st_rd_valid),
     .st_rd_ready    (prefetch_take),
     .st_rd_data     (st_rd_data),
@@ -650,11 +679,10 @@ module ceiba_tnr #(
     .st_marker_err  (st_marker_err)
   );
 
-
   state_window u_state_window (
     .clk        (clk_window),
     .rst        (core_rst),
-    .phase      (phase),
+    .phase      (phase_window),
     .rd_valid   (window_rd_valid),
     .rd_macro   (window_rd_macro),
     .rd_word    (window_rd_word),
@@ -670,7 +698,7 @@ module ceiba_tnr #(
   ) u_warp_fetch (
     .clk              (clk_fetch),
     .rst              (core_rst),
-    .phase            (phase),
+    .phase            (phase_fetch),
     .tok_go           (tok_go),
     .tok_lane         (tok_lane),
     .tok_own          (tok_own),
@@ -705,39 +733,31 @@ module ceiba_tnr #(
   reg               eol_hold;
 
   always @(posedge clk_fetch) begin
-    if (core_rst) begin
+    if (core_rst)
       go_line <= {(LANE_EDGE + 1){1'b0}};
-      for (d = 0; d < LANE_EDGE; d = d + 1) begin
-        y2_line[d] <= 2'd0;
-        odd_line[d] <= 1'b0;
-        poor_line[d] <= 1'b0;
-        sof_line[d] <= 1'b0;
-        eol_line[d] <= 1'b0;
-      end
-      y2_hold <= 2'd0;
-      odd_hold <= 1'b0;
-      poor_hold <= 1'b0;
-      eol_hold <= 1'b0;
-    end
-    else begin
+    else
       go_line <= {go_line[LANE_EDGE-1:0], tok_go & tok_lane};
-      y2_line[0] <= tok_lane_y[1:0];
-      odd_line[0] <= tok_j[0];
-      poor_line[0] <= poor;
-      sof_line[0] <= tok_lane_sof;
-      eol_line[0] <= tok_lane_eol;
-      for (d = 1; d < LANE_EDGE; d = d + 1) begin
-        y2_line[d] <= y2_line[d - 1];
-        odd_line[d] <= odd_line[d - 1];
-        poor_line[d] <= poor_line[d - 1];
-        sof_line[d] <= sof_line[d - 1];
-        eol_line[d] <= eol_line[d - 1];
-      end
-      y2_hold <= y2_line[LANE_EDGE-1];
-      odd_hold <= odd_line[LANE_EDGE-1];
-      poor_hold <= poor_line[LANE_EDGE-1];
-      eol_hold <= eol_line[LANE_EDGE-1];
+  end
+
+  integer lane_stage;
+
+  always @(posedge clk_fetch) begin
+    y2_line[0] <= tok_lane_y[1:0];
+    odd_line[0] <= tok_j[0];
+    poor_line[0] <= poor;
+    sof_line[0] <= tok_lane_sof;
+    eol_line[0] <= tok_lane_eol;
+    for (lane_stage = 1; lane_stage < LANE_EDGE; lane_stage = lane_stage + 1) begin
+      y2_line[lane_stage] <= y2_line[lane_stage - 1];
+      odd_line[lane_stage] <= odd_line[lane_stage - 1];
+      poor_line[lane_stage] <= poor_line[lane_stage - 1];
+      sof_line[lane_stage] <= sof_line[lane_stage - 1];
+      eol_line[lane_stage] <= eol_line[lane_stage - 1];
     end
+    y2_hold <= y2_line[LANE_EDGE-1];
+    odd_hold <= odd_line[LANE_EDGE-1];
+    poor_hold <= poor_line[LANE_EDGE-1];
+    eol_hold <= eol_line[LANE_EDGE-1];
   end
 
   // Beat 0 is at the lane inputs in cycle T + 6, beat 1 in T + 7.
@@ -811,14 +831,8 @@ module ceiba_tnr #(
   reg [LANE_LATENCY-1:0] out_eol_line;
 
   always @(posedge clk_lanes) begin
-    if (core_rst) begin
-      out_sof_line <= {LANE_LATENCY{1'b0}};
-      out_eol_line <= {LANE_LATENCY{1'b0}};
-    end
-    else begin
-      out_sof_line <= {out_sof_line[LANE_LATENCY-2:0], beat_sof};
-      out_eol_line <= {out_eol_line[LANE_LATENCY-2:0], beat_eol};
-    end
+    out_sof_line <= {out_sof_line[LANE_LATENCY-2:0], beat_sof};
+    out_eol_line <= {out_eol_line[LANE_LATENCY-2:0], beat_eol};
   end
 
   wire out_sof = out_sof_line[LANE_LATENCY-1];
@@ -828,8 +842,6 @@ module ceiba_tnr #(
   assign lane_out_valid = lane_valid_out[0];
 
   // outputs
-  wire bayer_valid;
-  wire writeback_valid;
 
   bayer_out #(
     .LANES (LANES),
@@ -837,11 +849,13 @@ module ceiba_tnr #(
   ) u_bayer_out (
     .clk           (clk_bayer),
     .rst           (core_rst),
+    .check_enable  (check_enable),
     .in_valid      (lane_out_valid & ~out_side),
     .in_data       (lane_bayer),
     .in_sof        (out_sof),
     .in_eol        (out_eol & ~out_side),
-    .bay_out_valid (bayer_valid),
+    .port_open     (east_open),
+    .bay_out_valid (bay_out_valid),
     .bay_out_ready (bay_out_ready),
     .bay_out_data  (bay_out_data),
     .bay_out_sof   (bay_out_sof),
@@ -854,33 +868,33 @@ module ceiba_tnr #(
     .LANES (LANES),
     .DEPTH (WR_DEPTH)
   ) u_state_writeback (
-    .clk         (clk_writeback),
-    .rst         (core_rst),
-    .in_valid    (lane_out_valid),
-    .in_words    (lane_word_out),
-    .in_sof      (out_sof),
-    .in_eol      (out_eol & out_side),
-    .st_wr_valid (writeback_valid),
-    .st_wr_ready (st_wr_ready),
-    .st_wr_data  (st_wr_data),
-    .st_wr_sof   (st_wr_sof),
-    .st_wr_eol   (st_wr_eol),
-    .credit      (wr_credit),
-    .busy        (wr_busy)
+    .clk          (clk_writeback),
+    .rst          (core_rst),
+    .check_enable (check_enable),
+    .in_valid     (lane_out_valid),
+    .in_words     (lane_word_out),
+    .in_sof       (out_sof),
+    .in_eol       (out_eol & out_side),
+    .port_open    (north_open),
+    .st_wr_valid  (st_wr_valid),
+    .st_wr_ready  (st_wr_ready),
+    .st_wr_data   (st_wr_data),
+    .st_wr_sof    (st_wr_sof),
+    .st_wr_eol    (st_wr_eol),
+    .credit       (wr_credit),
+    .busy         (wr_busy)
   );
 
-  // close the stream ports in reset
-  assign pix_in_ready = intake_ready & west_rst_n_sync;
-  assign bay_out_valid = bayer_valid & east_rst_n_sync;
-  assign st_rd_ready = prefetch_take & north_rst_n_sync;
-  assign st_wr_valid = writeback_valid & north_rst_n_sync;
+  // The prefetch's ready register is the one port register that cannot
+  // take its edge's copy of the reset, so it is gated here.
+  assign st_rd_ready = prefetch_take & north_open;
 
-`ifndef SYNTHESIS
   // check that the raw pixels and state words meet at the lanes
   always @(posedge core_clk) begin
-    if (~core_rst)
+    if (check_enable) begin
       assert (~lane_in_valid | go_line[LANE_EDGE-1] | go_line[LANE_EDGE]);
+      assert ({phase_ref, phase_matcher, phase_prefetch, phase_window, phase_fetch} == {5{phase}});
+    end
   end
-`endif
 
 endmodule

@@ -5,6 +5,7 @@ module line_buffer #(
 ) (
   input  wire                  clk,
   input  wire                  rst,
+  input  wire                  check_enable,
 
   input  wire                  pair_take,
   input  wire [LANES*12-1:0]   pair_beat0,
@@ -100,11 +101,7 @@ module line_buffer #(
 
   // take the input pair with the token
   always @(posedge clk) begin
-    if (rst) begin
-      in_beat0 <= {BW{1'b0}};
-      in_beat1 <= {BW{1'b0}};
-    end
-    else if (pair_take) begin
+    if (pair_take) begin
       in_beat0 <= pair_beat0;
       in_beat1 <= pair_beat1;
     end
@@ -116,30 +113,24 @@ module line_buffer #(
       s0_lane <= 1'b0;
       s0_above <= 1'b0;
       s0_write <= 1'b0;
-      s0_lane_p <= 2'd0;
-      s0_above_p <= 2'd0;
-      s0_write_p <= 2'd0;
-      s0_lane_word <= 8'd0;
-      s0_above_word <= 8'd0;
-      s0_write_word <= 8'd0;
-      s0_odd <= 1'b0;
-      s0_beat0 <= {BW{1'b0}};
-      s0_beat1 <= {BW{1'b0}};
     end
     else begin
       s0_lane <= tok_go & tok_lane;
       s0_above <= tok_go & tok_in & in_slot[0];
       s0_write <= tok_go & tok_in;
-      s0_lane_p <= lane_slot[1:0];
-      s0_above_p <= above_slot[1:0];
-      s0_write_p <= in_slot[1:0];
-      s0_lane_word <= {lane_slot[4:2], word_pair};
-      s0_above_word <= {above_slot[4:2], word_pair};
-      s0_write_word <= {in_slot[4:2], word_pair};
-      s0_odd <= tok_j[0];
-      s0_beat0 <= in_beat0;
-      s0_beat1 <= in_beat1;
     end
+  end
+
+  always @(posedge clk) begin
+    s0_lane_p <= lane_slot[1:0];
+    s0_above_p <= above_slot[1:0];
+    s0_write_p <= in_slot[1:0];
+    s0_lane_word <= {lane_slot[4:2], word_pair};
+    s0_above_word <= {above_slot[4:2], word_pair};
+    s0_write_word <= {in_slot[4:2], word_pair};
+    s0_odd <= tok_j[0];
+    s0_beat0 <= in_beat0;
+    s0_beat1 <= in_beat1;
   end
 
   // macros addressed by each access
@@ -168,26 +159,22 @@ module line_buffer #(
       s1_lane <= 1'b0;
       s1_above <= 1'b0;
       s1_write <= 1'b0;
-      s1_lane_p <= 2'd0;
-      s1_above_p <= 2'd0;
-      s1_write_p <= 2'd0;
-      s1_write_word <= 8'd0;
-      s1_odd <= 1'b0;
-      s1_beat0 <= {BW{1'b0}};
-      s1_beat1 <= {BW{1'b0}};
     end
     else begin
       s1_lane <= s0_lane;
       s1_above <= s0_above;
       s1_write <= s0_write;
-      s1_lane_p <= s0_lane_p;
-      s1_above_p <= s0_above_p;
-      s1_write_p <= s0_write_p;
-      s1_write_word <= s0_write_word;
-      s1_odd <= s0_odd;
-      s1_beat0 <= s0_beat0;
-      s1_beat1 <= s0_beat1;
     end
+  end
+
+  always @(posedge clk) begin
+    s1_lane_p <= s0_lane_p;
+    s1_above_p <= s0_above_p;
+    s1_write_p <= s0_write_p;
+    s1_write_word <= s0_write_word;
+    s1_odd <= s0_odd;
+    s1_beat0 <= s0_beat0;
+    s1_beat1 <= s0_beat1;
   end
 
   // Read pins load at edge 1 and write pins at edge 2, so a macro samples
@@ -199,20 +186,21 @@ module line_buffer #(
     if (rst) begin
       sram_ce <= 8'd0;
       sram_we <= 8'd0;
-      for (i = 0; i < 8; i = i + 1)
-        sram_addr[i] <= 8'd0;
     end
     else begin
       sram_ce <= lane_hit | above_hit | write_hit;
       sram_we <= write_hit;
-      for (i = 0; i < 8; i = i + 1) begin
-        if (lane_hit[i])
-          sram_addr[i] <= s0_lane_word;
-        else if (above_hit[i])
-          sram_addr[i] <= s0_above_word;
-        else if (write_hit[i])
-          sram_addr[i] <= s1_write_word;
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      if (lane_hit[i])
+        sram_addr[i] <= s0_lane_word;
+      else if (above_hit[i])
+        sram_addr[i] <= s0_above_word;
+      else if (write_hit[i])
+        sram_addr[i] <= s1_write_word;
     end
   end
 
@@ -231,11 +219,7 @@ module line_buffer #(
   endgenerate
 
   always @(posedge clk) begin
-    if (rst) begin
-      sram_wdata_even <= 32'd0;
-      sram_wdata_odd <= 32'd0;
-    end
-    else if (s1_write) begin
+    if (s1_write) begin
       sram_wdata_even <= write_word_even;
       sram_wdata_odd <= write_word_odd;
     end
@@ -260,21 +244,19 @@ module line_buffer #(
     if (rst) begin
       s2_lane <= 1'b0;
       s2_above <= 1'b0;
-      s2_lane_p <= 2'd0;
-      s2_above_p <= 2'd0;
-      s2_odd <= 1'b0;
-      s2_beat0 <= {BW{1'b0}};
-      s2_beat1 <= {BW{1'b0}};
     end
     else begin
       s2_lane <= s1_lane;
       s2_above <= s1_above;
-      s2_lane_p <= s1_lane_p;
-      s2_above_p <= s1_above_p;
-      s2_odd <= s1_odd;
-      s2_beat0 <= s1_beat0;
-      s2_beat1 <= s1_beat1;
     end
+  end
+
+  always @(posedge clk) begin
+    s2_lane_p <= s1_lane_p;
+    s2_above_p <= s1_above_p;
+    s2_odd <= s1_odd;
+    s2_beat0 <= s1_beat0;
+    s2_beat1 <= s1_beat1;
   end
 
   // select the macro pair of each read
@@ -308,56 +290,48 @@ module line_buffer #(
   always @(posedge clk) begin
     if (rst) begin
       s3_lane <= 1'b0;
-      s3_raw0 <= {BW{1'b0}};
-      s3_raw1 <= {BW{1'b0}};
       bin_valid <= 1'b0;
-      bin_beat0 <= {BW{1'b0}};
-      bin_beat1 <= {BW{1'b0}};
-      bin_above0 <= {BW{1'b0}};
-      bin_above1 <= {BW{1'b0}};
     end
     else begin
       s3_lane <= s2_lane;
       bin_valid <= s2_above;
-      if (s2_lane) begin
-        s3_raw0 <= lane_beat0;
-        s3_raw1 <= lane_beat1;
-      end
-      if (s2_above) begin
-        bin_beat0 <= s2_beat0;
-        bin_beat1 <= s2_beat1;
-        bin_above0 <= above_beat0;
-        bin_above1 <= above_beat1;
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s2_lane) begin
+      s3_raw0 <= lane_beat0;
+      s3_raw1 <= lane_beat1;
+    end
+    if (s2_above) begin
+      bin_beat0 <= s2_beat0;
+      bin_beat1 <= s2_beat1;
+      bin_above0 <= above_beat0;
+      bin_above1 <= above_beat1;
     end
   end
 
   // edges 4 to 6: serialize the lane pair
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       s4_lane <= 1'b0;
-      s4_raw0 <= {BW{1'b0}};
-      s4_raw1 <= {BW{1'b0}};
-      raw_hold <= {BW{1'b0}};
-      lane_raw <= {BW{1'b0}};
-    end
-    else begin
+    else
       s4_lane <= s3_lane;
-      s4_raw0 <= s3_raw0;
-      s4_raw1 <= s3_raw1;
-      raw_hold <= s4_raw1;
-      lane_raw <= s4_lane ? s4_raw0 : raw_hold;
-    end
   end
 
-`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    s4_raw0 <= s3_raw0;
+    s4_raw1 <= s3_raw1;
+    raw_hold <= s4_raw1;
+    lane_raw <= s4_lane ? s4_raw0 : raw_hold;
+  end
+
   // check one access for each macro and cycle
   always @(posedge clk) begin
-    if (~rst) begin
+    if (check_enable) begin
       assert ((lane_hit & above_hit) == 8'd0);
       assert (((lane_hit | above_hit) & write_hit) == 8'd0);
     end
   end
-`endif
 
 endmodule

@@ -5,6 +5,8 @@ module pix_intake #(
 ) (
   input  wire                  clk,
   input  wire                  rst,
+  input  wire                  check_enable,
+  input  wire                  port_open,
 
   input  wire                  pix_in_valid,
   output reg                   pix_in_ready,
@@ -27,7 +29,7 @@ module pix_intake #(
 
   localparam BW = LANES * 12;
   localparam BEATS = 128 / LANES;
-  localparam [6:0] BEAT_LAST = BEATS[6:0] - 7'd1;
+  localparam [6:0] BEAT_BEFORE_LAST = BEATS[6:0] - 7'd2;
 
   localparam [1:0] M_CLOSED = 2'd0;
   localparam [1:0] M_SEEK = 2'd1;
@@ -45,7 +47,9 @@ module pix_intake #(
   reg          stripe_is_last;
 
   reg          port_valid;
+  reg          port_ready;
   reg          port_sof;
+  reg          port_eol;
   reg [BW-1:0] port_data;
 
   reg [BW-1:0] fifo_data [0:3];
@@ -58,17 +62,34 @@ module pix_intake #(
   reg          half_sof;
   reg [BW-1:0] half_beat;
 
-  wire accept = pix_in_valid & pix_in_ready;
+  // register the port
+  // Every input lands in a register with no logic in front of it. A beat
+  // counts as taken when the copy of ready from the same edge was 1.
+  always @(posedge clk) begin
+    port_valid <= pix_in_valid;
+    port_sof <= pix_in_sof;
+    port_eol <= pix_in_eol;
+    port_data <= pix_in_data;
+  end
 
-  // position of the offered beat
-  wire beat_last = beat_is_last;
-  wire beat_before_last = (beat == BEAT_LAST - 7'd1);
+  always @(posedge clk) begin
+    if (rst)
+      port_ready <= 1'b0;
+    else
+      port_ready <= pix_in_ready;
+  end
+
+  wire taken = port_valid & port_ready;
+
+  // position of the taken beat
   wire frame_last = beat_is_last & line_is_last & stripe_is_last;
-  wire seek_hit = accept & (mode == M_SEEK) & pix_in_sof;
-  wire frame_beat = accept & (mode == M_FRAME);
+  wire frame_before_last = (beat == BEAT_BEFORE_LAST) & line_is_last & stripe_is_last;
+  wire seek_hit = taken & (mode == M_SEEK) & port_sof;
+  wire frame_beat = taken & (mode == M_FRAME);
+  wire push = seek_hit | frame_beat;
 
-  wire sof_wrong = frame_beat & pix_in_sof;
-  wire eol_wrong = (seek_hit & pix_in_eol) | (frame_beat & (pix_in_eol != beat_last));
+  wire sof_wrong = frame_beat & port_sof;
+  wire eol_wrong = (seek_hit & port_eol) | (frame_beat & (port_eol != beat_is_last));
 
   // pairing
   wire head_valid = (fifo_count != 3'd0);
@@ -76,7 +97,12 @@ module pix_intake #(
   wire form = pop & half_valid;
 
   reg [1:0] mode_next;
-  wire [2:0] count_next = fifo_count + {2'd0, port_valid} - {2'd0, pop};
+  wire [2:0] count_next = fifo_count + {2'd0, push} - {2'd0, pop};
+
+  // room for two beats beyond the count, without waiting for count_next
+  wire count_up = push & ~pop;
+  wire count_down = pop & ~push;
+  wire room = count_up ? (fifo_count <= 3'd1) : (count_down ? (fifo_count <= 3'd3) : (fifo_count <= 3'd2));
 
   always @(*) begin
     mode_next = mode;
@@ -96,18 +122,43 @@ module pix_intake #(
     endcase
   end
 
-  // mode and registered ready
-  // A beat taken now reaches the buffer two cycles later, so ready leaves
-  // room for two beats beyond the count.
+  // ready for the next cycle
+  // While a frame is awaited, ready rises only for a beat that was seen
+  // offered and not taken, and falls at once after each take, so it stays
+  // low while nothing is offered. In a frame, a beat taken now reaches the
+  // buffer two edges later, so ready leaves room for two beats beyond the
+  // count. Ready also falls whenever the next beat taken could be the
+  // frame's last, and rises again if it was not taken, so that no beat of
+  // the next frame enters early.
+  wire next_is_last = taken ? frame_before_last : frame_last;
+  wire seek_ready = port_valid & ~port_ready & ~pix_in_ready;
+  wire frame_ready = room & ~(pix_in_ready & (mode == M_FRAME) & next_is_last);
+
+  reg ready_next;
+
+  always @(*) begin
+    case (mode_next)
+      M_SEEK: ready_next = seek_ready;
+      M_FRAME: ready_next = frame_ready;
+      default: ready_next = 1'b0;
+    endcase
+  end
+
+  // mode and ready
+  // port_open is the port's own copy of the core reset. It is 0 from the
+  // first edge after the reset pin falls, before the main reset acts.
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       mode <= M_CLOSED;
-      pix_in_ready <= 1'b0;
-    end
-    else begin
+    else
       mode <= mode_next;
-      pix_in_ready <= (mode_next != M_CLOSED) & (count_next <= 3'd2);
-    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      pix_in_ready <= 1'b0;
+    else
+      pix_in_ready <= ready_next & port_open;
   end
 
   // frame limits
@@ -137,9 +188,9 @@ module pix_intake #(
       stripe <= 7'd0;
     end
     else if (frame_beat) begin
-      beat <= beat_last ? 7'd0 : beat + 7'd1;
-      beat_is_last <= beat_before_last;
-      if (beat_last) begin
+      beat <= beat_is_last ? 7'd0 : beat + 7'd1;
+      beat_is_last <= (beat == BEAT_BEFORE_LAST);
+      if (beat_is_last) begin
         line <= line_is_last ? 13'd0 : line + 13'd1;
         if (line_is_last)
           stripe <= stripe + 7'd1;
@@ -155,104 +206,68 @@ module pix_intake #(
       marker_error <= sof_wrong | eol_wrong;
   end
 
-  // register the port
-  always @(posedge clk) begin
-    if (rst) begin
-      port_valid <= 1'b0;
-      port_sof <= 1'b0;
-      port_data <= {BW{1'b0}};
-    end
-    else begin
-      port_valid <= seek_hit | frame_beat;
-      port_sof <= seek_hit;
-      port_data <= pix_in_data;
-    end
-  end
-
   // skid buffer
-  integer i;
-
   always @(posedge clk) begin
     if (rst) begin
       fifo_head <= 2'd0;
       fifo_tail <= 2'd0;
       fifo_count <= 3'd0;
-      fifo_sof <= 4'd0;
     end
     else begin
       fifo_count <= count_next;
-      if (port_valid) begin
+      if (push)
         fifo_tail <= fifo_tail + 2'd1;
-        fifo_sof[fifo_tail] <= port_sof;
-      end
       if (pop)
         fifo_head <= fifo_head + 2'd1;
     end
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      for (i = 0; i < 4; i = i + 1)
-        fifo_data[i] <= {BW{1'b0}};
-    end
-    else if (port_valid)
+    if (push) begin
       fifo_data[fifo_tail] <= port_data;
+      fifo_sof[fifo_tail] <= seek_hit;
+    end
   end
 
   // hold the first beat of a pair
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       half_valid <= 1'b0;
-      half_sof <= 1'b0;
-    end
-    else if (pop) begin
+    else if (pop)
       half_valid <= ~half_valid;
-      half_sof <= fifo_sof[fifo_head];
-    end
   end
 
   always @(posedge clk) begin
-    if (rst)
-      half_beat <= {BW{1'b0}};
-    else if (pop & ~half_valid)
+    if (pop & ~half_valid) begin
+      half_sof <= fifo_sof[fifo_head];
       half_beat <= fifo_data[fifo_head];
+    end
   end
 
   // offer the pair
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       pair_valid <= 1'b0;
-      pair_sof <= 1'b0;
-    end
-    else if (form) begin
+    else if (form)
       pair_valid <= 1'b1;
-      pair_sof <= half_sof;
-    end
-    else if (pair_take) begin
+    else if (pair_take)
       pair_valid <= 1'b0;
-      pair_sof <= 1'b0;
-    end
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      pair_beat0 <= {BW{1'b0}};
-      pair_beat1 <= {BW{1'b0}};
-    end
-    else if (form) begin
+    if (form) begin
+      pair_sof <= half_sof;
       pair_beat0 <= half_beat;
       pair_beat1 <= fifo_data[fifo_head];
     end
   end
 
-`ifndef SYNTHESIS
   // check the handshake with the sequencer
   always @(posedge clk) begin
-    if (~rst) begin
+    if (check_enable) begin
       assert (~(pair_take & ~pair_valid));
-      assert (~(port_valid & (fifo_count == 3'd4)));
+      assert (~(push & (fifo_count == 3'd4)));
     end
   end
-`endif
 
 endmodule

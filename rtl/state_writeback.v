@@ -2,10 +2,12 @@
 
 module state_writeback #(
   parameter LANES = 2,
-  parameter DEPTH = 32
+  parameter DEPTH = 24
 ) (
   input  wire                  clk,
   input  wire                  rst,
+  input  wire                  check_enable,
+  input  wire                  port_open,
 
   input  wire                  in_valid,
   input  wire [LANES*64-1:0]   in_words,
@@ -28,18 +30,16 @@ module state_writeback #(
   localparam [PW:0] FULL = FULL_INDEX[PW:0];
   localparam LAST_INDEX = DEPTH - 1;
   localparam [PW-1:0] LAST = LAST_INDEX[PW-1:0];
-  localparam GROUPS = 8;
-  localparam GROUP_WIDTH = (WIDTH + GROUPS - 1) / GROUPS;
 
   reg [WIDTH-1:0] entry [0:DEPTH-1];
   reg [PW-1:0]    head;
   reg [PW-1:0]    tail;
   reg [PW:0]      count;
 
-  reg [GROUPS-1:0] out_empty;
-  reg [WIDTH-1:0]  out_entry;
-  wire            out_valid = st_wr_valid;
+  reg [WIDTH-1:0] out_entry;
   reg             spare_valid;
+  reg             spare_full;
+  reg             out_full;
   reg [WIDTH-1:0] spare;
 
   wire             push;
@@ -59,13 +59,14 @@ module state_writeback #(
       reg [63:0] half_word;
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
           half_valid <= 1'b0;
-          half_sof <= 1'b0;
-          half_word <= 64'd0;
-        end
-        else if (in_valid) begin
+        else if (in_valid)
           half_valid <= ~half_valid;
+      end
+
+      always @(posedge clk) begin
+        if (in_valid) begin
           half_sof <= in_sof;
           half_word <= in_words;
         end
@@ -77,30 +78,25 @@ module state_writeback #(
     end
   endgenerate
 
-  // The buffer pops on registered state only. The spare register takes the
-  // beat that the port could not, so st_wr_ready drives nothing but the
-  // output register's select and one valid bit. The select is split into
-  // groups, each with its own copy of the empty flag, to keep the port's
-  // load small.
-  wire              pop = (count != 0) & ~(out_valid & spare_valid);
-  wire              taken = out_valid & st_wr_ready;
-  wire [GROUPS-1:0] advance = out_empty | {GROUPS{st_wr_ready}};
-  wire [WIDTH-1:0]  head_entry = entry[head];
-  wire [WIDTH-1:0]  next_entry = spare_valid ? spare : head_entry;
-  wire              next_valid = spare_valid | pop;
+  // The buffer pops on registered state only, and the spare register takes
+  // the beat that the port did not. Both outcomes of the port's ready are
+  // prepared from registers, so st_wr_ready is only the select of one
+  // two-way choice in front of each port register.
+  wire             out_valid = st_wr_valid;
+  wire             pop = (count != 0) & ~(out_valid & spare_valid);
+  wire [WIDTH-1:0] head_entry = entry[head];
+  wire [WIDTH-1:0] next_entry = spare_full ? spare : head_entry;
+  wire             next_valid = spare_valid | pop;
+  wire [WIDTH-1:0] held_entry = out_full ? out_entry : next_entry;
+  wire             held_valid = out_valid | next_valid;
+  wire             held_spare = out_valid & (spare_valid | pop);
 
   assign busy = (count != 0) | out_valid | spare_valid | credit | packing;
   assign {st_wr_eol, st_wr_sof, st_wr_data} = out_entry;
 
   // store the beat
-  integer i;
-
   always @(posedge clk) begin
-    if (rst) begin
-      for (i = 0; i < DEPTH; i = i + 1)
-        entry[i] <= {WIDTH{1'b0}};
-    end
-    else if (push)
+    if (push)
       entry[tail] <= push_entry;
   end
 
@@ -123,52 +119,46 @@ module state_writeback #(
   end
 
   // spare register
+  // spare_full and out_full copy the two valid bits for the data selects,
+  // so that the valid bits themselves drive only the control and the port.
   always @(posedge clk) begin
     if (rst) begin
       spare_valid <= 1'b0;
-      spare <= {WIDTH{1'b0}};
+      spare_full <= 1'b0;
     end
     else begin
-      spare_valid <= out_valid & ~taken & (spare_valid | pop);
-      if (pop & out_valid & ~spare_valid)
-        spare <= head_entry;
+      spare_valid <= st_wr_ready ? 1'b0 : held_spare;
+      spare_full <= st_wr_ready ? 1'b0 : held_spare;
     end
   end
 
-  // output register
   always @(posedge clk) begin
-    if (rst)
+    if (pop & out_valid & ~spare_valid)
+      spare <= head_entry;
+  end
+
+  // port registers
+  always @(posedge clk) begin
+    if (rst) begin
       st_wr_valid <= 1'b0;
-    else if (advance[0])
-      st_wr_valid <= next_valid;
-  end
-
-  genvar g;
-
-  generate
-    for (g = 0; g < GROUPS; g = g + 1) begin : group
-      localparam LOW = g * GROUP_WIDTH;
-      localparam HIGH = (LOW + GROUP_WIDTH > WIDTH) ? WIDTH - 1 : LOW + GROUP_WIDTH - 1;
-
-      always @(posedge clk) begin
-        if (rst) begin
-          out_empty[g] <= 1'b1;
-          out_entry[HIGH:LOW] <= {(HIGH - LOW + 1){1'b0}};
-        end
-        else if (advance[g]) begin
-          out_empty[g] <= ~next_valid;
-          out_entry[HIGH:LOW] <= next_entry[HIGH:LOW];
-        end
-      end
+      out_full <= 1'b0;
     end
-  endgenerate
-
-`ifndef SYNTHESIS
-  // check the credits
-  always @(posedge clk) begin
-    if (~rst)
-      assert (~(push & (count == FULL)));
+    else begin
+      st_wr_valid <= (st_wr_ready ? next_valid : held_valid) & port_open;
+      out_full <= st_wr_ready ? next_valid : held_valid;
+    end
   end
-`endif
+
+  always @(posedge clk) begin
+    out_entry <= st_wr_ready ? next_entry : held_entry;
+  end
+
+  // check the credits and the copies
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert ((spare_full == spare_valid) & (out_full == out_valid));
+      assert (~(push & (count == FULL)));
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module stripe_sequencer #(
 ) (
   input  wire        clk,
   input  wire        rst,
+  input  wire        check_enable,
 
   input  wire        cfg_needed,
   input  wire        cfg_pending,
@@ -96,26 +97,79 @@ module stripe_sequencer #(
   reg [12:0] last_line;
 
   // position flags
-  wire pair_last = (pair_index == PAIR_LAST);
-  wire in_line_last = (in_y == last_line);
-  wire in_frame_last = in_line_last & (in_k == last_stripe);
-  wire lane_line_last = (lane_y == last_line);
-  wire lane_frame_last = lane_line_last & (lane_k == last_stripe);
-  wire lines_to_lane = (line_count[4:0] == 5'd31) & (line_count[18:5] == 14'd0);
+  // The flags are registered from the positions to keep the compares off
+  // the admission path. Positions move only at an admission, which is in an
+  // odd cycle, so the flags have caught up by the next odd cycle.
+  reg pair_first;
+  reg pair_last;
+  reg in_line_last;
+  reg in_frame_last;
+  reg lane_line_last;
+  reg lane_frame_last;
+  reg lines_to_lane;
+  reg own_pair;
+  reg side_pair;
+  reg first_own;
+  reg eol_pair;
 
-  wire own_pair = lane_on & (pair_index >= OWN_FIRST) & (pair_index < SIDE_FIRST);
-  wire side_pair = lane_on & (pair_index >= SIDE_FIRST);
-  wire first_own = own_pair & (pair_index == OWN_FIRST) & (lane_count == 19'd0);
-  wire eol_pair = (own_pair | side_pair) & ((pair_index == OWN_LAST) | pair_last);
+  wire own_index = (pair_index >= OWN_FIRST) & (pair_index < SIDE_FIRST);
+  wire side_index = (pair_index >= SIDE_FIRST);
+  wire eol_index = (pair_index == OWN_LAST) | (pair_index == PAIR_LAST);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+      in_line_last <= 1'b0;
+      in_frame_last <= 1'b0;
+      lane_line_last <= 1'b0;
+      lane_frame_last <= 1'b0;
+      lines_to_lane <= 1'b0;
+      own_pair <= 1'b0;
+      side_pair <= 1'b0;
+      first_own <= 1'b0;
+      eol_pair <= 1'b0;
+    end
+    else begin
+      pair_first <= (pair_index == 6'd0);
+      pair_last <= (pair_index == PAIR_LAST);
+      in_line_last <= (in_y == last_line);
+      in_frame_last <= (in_y == last_line) & (in_k == last_stripe);
+      lane_line_last <= (lane_y == last_line);
+      lane_frame_last <= (lane_y == last_line) & (lane_k == last_stripe);
+      lines_to_lane <= (line_count[4:0] == 5'd31) & (line_count[18:5] == 14'd0);
+      own_pair <= lane_on & own_index;
+      side_pair <= lane_on & side_index;
+      first_own <= lane_on & (pair_index == OWN_FIRST) & (lane_count == 19'd0);
+      eol_pair <= lane_on & (own_index | side_index) & eol_index;
+    end
+  end
 
   // credit check
   wire bay_ok = ~own_pair | (bay_credits >= 7'd2);
   wire wr_ok = ~(own_pair | side_pair) | (wr_credits >= {5'd0, WR_BEATS});
-  wire odd_ok = (pair_index != 6'd0) | ~in_y[0] | odd_line_ready;
+  wire odd_ok = ~pair_first | ~in_y[0] | odd_line_ready;
 
   // admission
-  wire run_go = (state == S_RUN) & pair_valid & bay_ok & wr_ok & odd_ok;
-  wire drain_go = (state == S_DRAIN) & bay_ok & wr_ok;
+  // The run and drain flags follow the state a cycle late. The state moves
+  // into or out of them only at an admission or while waiting, so they are
+  // current in every odd cycle in which a pair can be admitted.
+  reg run_state;
+  reg drain_state;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      run_state <= 1'b0;
+      drain_state <= 1'b0;
+    end
+    else begin
+      run_state <= (state == S_RUN);
+      drain_state <= (state == S_DRAIN);
+    end
+  end
+
+  wire run_go = run_state & pair_valid & bay_ok & wr_ok & odd_ok;
+  wire drain_go = drain_state & bay_ok & wr_ok;
   wire go = phase & (run_go | drain_go);
 
   assign pair_take = phase & run_go;
@@ -206,6 +260,25 @@ module stripe_sequencer #(
     end
   end
 
+  // next line positions
+  // The line counters move once a line, at least 64 cycles apart, so their
+  // increments are registered ahead of use.
+  reg [18:0] line_count_plus;
+  reg [12:0] in_y_plus;
+  reg [6:0]  in_k_plus;
+  reg [12:0] lane_y_plus;
+  reg [6:0]  lane_k_plus;
+  reg [18:0] lane_count_plus;
+
+  always @(posedge clk) begin
+    line_count_plus <= line_count + 19'd1;
+    in_y_plus <= in_y + 13'd1;
+    in_k_plus <= in_k + 7'd1;
+    lane_y_plus <= lane_y + 13'd1;
+    lane_k_plus <= lane_k + 7'd1;
+    lane_count_plus <= lane_count + 19'd1;
+  end
+
   // positions
   always @(posedge clk) begin
     if (rst | (state == S_PRIME)) begin
@@ -221,19 +294,19 @@ module stripe_sequencer #(
     else if (go) begin
       pair_index <= pair_last ? 6'd0 : pair_index + 6'd1;
       if (pair_last) begin
-        line_count <= line_count + 19'd1;
-        if (state == S_RUN) begin
-          in_y <= in_line_last ? 13'd0 : in_y + 13'd1;
+        line_count <= line_count_plus;
+        if (run_state) begin
+          in_y <= in_line_last ? 13'd0 : in_y_plus;
           if (in_line_last)
-            in_k <= in_k + 7'd1;
+            in_k <= in_k_plus;
         end
         if (lines_to_lane)
           lane_on <= 1'b1;
         if (lane_on) begin
-          lane_y <= lane_line_last ? 13'd0 : lane_y + 13'd1;
+          lane_y <= lane_line_last ? 13'd0 : lane_y_plus;
           if (lane_line_last)
-            lane_k <= lane_k + 7'd1;
-          lane_count <= lane_count + 19'd1;
+            lane_k <= lane_k_plus;
+          lane_count <= lane_count_plus;
         end
       end
     end
@@ -252,7 +325,7 @@ module stripe_sequencer #(
     end
     else begin
       tok_go <= go;
-      tok_in <= go & (state == S_RUN);
+      tok_in <= go & run_state;
       tok_lane <= go & lane_on;
       tok_own <= go & own_pair;
       tok_side <= go & side_pair;
@@ -262,16 +335,7 @@ module stripe_sequencer #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      tok_in_y <= 13'd0;
-      tok_in_k <= 7'd0;
-      tok_in_slot <= 6'd0;
-      tok_lane_y <= 13'd0;
-      tok_lane_k <= 7'd0;
-      tok_lane_slot <= 6'd0;
-      tok_j <= 6'd0;
-    end
-    else if (go) begin
+    if (go) begin
       tok_in_y <= in_y;
       tok_in_k <= in_k;
       tok_in_slot <= line_count[5:0];
@@ -292,7 +356,7 @@ module stripe_sequencer #(
       lane_begun <= 1'b0;
     end
     else if (go) begin
-      if ((state == S_RUN) & (pair_index == 6'd0)) begin
+      if (run_state & pair_first) begin
         in_line <= line_count;
         in_begun <= 1'b1;
       end
@@ -316,15 +380,26 @@ module stripe_sequencer #(
     end
   end
 
-`ifndef SYNTHESIS
-  // check the credit counters
+  // check the credit counters and the position flags
   always @(posedge clk) begin
-    if (~rst) begin
+    if (check_enable & go) begin
+      assert (pair_last == (pair_index == PAIR_LAST));
+      assert (own_pair == (lane_on & own_index));
+      assert (eol_pair == (lane_on & (own_index | side_index) & eol_index));
+      assert (in_frame_last == ((in_y == last_line) & (in_k == last_stripe)));
+      assert (lane_frame_last == ((lane_y == last_line) & (lane_k == last_stripe)));
+      assert (first_own == (lane_on & (pair_index == OWN_FIRST) & (lane_count == 19'd0)));
+      assert (run_state == (state == S_RUN));
+      assert (drain_state == (state == S_DRAIN));
+      assert ((line_count_plus == line_count + 19'd1) & (lane_count_plus == lane_count + 19'd1));
+      assert ((in_y_plus == in_y + 13'd1) & (lane_y_plus == lane_y + 13'd1));
+      assert ((in_k_plus == in_k + 7'd1) & (lane_k_plus == lane_k + 7'd1));
+    end
+    if (check_enable) begin
       assert (bay_credits <= BAY_FULL);
       assert (wr_credits <= WR_FULL);
       assert (~(tok_go & phase));
     end
   end
-`endif
 
 endmodule

@@ -6,8 +6,8 @@ of beats enters the engine and carries everything that the units do not
 carry themselves. ``pix_intake`` pairs the input beats, ``stripe_sequencer``
 admits pairs and sends a token for each, ``line_buffer`` keeps 32 raw
 lines, and ``bayer_out`` and ``state_writeback`` hold the results until the
-two output streams take them. The top holds the delay lines and the unit
-clock gates.
+two output streams take them. The top holds the delay lines, the unit clock
+gates and the per-unit copies of ``phase``.
 
 Token timing
 ------------
@@ -64,16 +64,68 @@ Pair numbers are for ``LANES = 2``. At ``LANES = 1`` they double (0 to 7,
 last side pair, so the top gives it to the Bayer stream for own beats and to
 the write stream for side beats.
 
+The admission is decided in one cycle from registers. The sequencer keeps
+registered flags of its positions (first and last pair, own, side and
+line-end pairs, last line and stripe of both positions, the frame's first
+own pair) and of its run and drain states, and registered increments of its
+line counters. Positions and states move only at an admission, which is in
+an odd cycle, or while the sequencer waits, so these registers follow a
+cycle later and are current in every odd cycle. Assertions compare each of
+them with its source at every admission.
+
+Pixel intake
+------------
+
+Every input port of the pixel stream goes straight into a register
+(``port_valid``, ``port_sof``, ``port_eol``, ``port_data``), with nothing in
+front of it. A copy of ``pix_in_ready`` from the same edge (``port_ready``)
+tells whether the registered beat was taken. The mode, the position
+counters, the marker check and the four-entry buffer all work on these
+registers in the following cycle, so a beat taken at one edge is in the
+buffer after the next.
+
+The intake has three modes:
+
+==========  ================================  ====================================
+ Mode        Entered                           ``pix_in_ready``
+==========  ================================  ====================================
+ closed      after reset and after the         0
+             frame's last beat
+ seek        ``frame_due`` from the sequencer  1 for one cycle after a beat was seen
+                                               offered and not taken
+ frame       a beat with ``sof`` taken         room for two beats beyond the buffer
+                                               count, and not the frame's last
+==========  ================================  ====================================
+
+In seek mode ``pix_in_ready`` is 0 while no beat is offered. An offered beat
+is registered, ``ready`` rises in the cycle after that, and the beat is
+taken. A beat without ``sof`` is then dropped, and ``ready`` falls at once
+so that it is 0 again if nothing else is offered. A beat with ``sof`` goes
+into the buffer and the intake enters frame mode. The sequencer sees it as
+a pair with ``pair_sof`` and starts the frame.
+
+In frame mode ``ready`` leaves room for two beats beyond the buffer's count,
+one in the port register and one that may be taken at the next edge. It
+also falls whenever the next beat taken could be the frame's last, and
+rises again a cycle later if that beat was not taken. Without this, the
+next frame's ``sof`` could be taken in the cycle after the last beat and
+reach the intake after it has closed, where it would be dropped.
+
+The intake counts beats by position (beat, line, stripe) from the active
+``FRAME`` value. A beat whose ``sof`` or ``eol`` disagrees with its position
+gives a one-cycle ``marker_error`` to ``config_cdc``, which keeps the sticky
+``STATUS.pix_marker_err``. The beat is still used by its position.
+
 Frame sequence
 --------------
 
 After a core reset the sequencer waits until ``cfg_needed`` falls. The
 intake is closed until then, so ``pix_in_ready`` is 0. The sequencer then
-raises ``frame_due`` and the intake takes beats, dropping every beat
-without ``sof``. The beat with ``sof`` and its partner stay in the intake as
-the first pair. The sequencer then pulses ``cfg_load`` if a configuration is
-pending, pulses ``prime_req`` and waits for ``primed`` from the prefetch.
-Input pairs are admitted from then on.
+raises ``frame_due`` and the intake seeks the next ``sof``. The beat with
+``sof`` and its partner stay in the intake as the first pair. The sequencer
+then pulses ``cfg_load`` if a configuration is pending, pulses
+``prime_req`` and waits for ``primed`` from the prefetch. Input pairs are
+admitted from then on.
 
 After the last pair of the frame's last input line the intake closes and
 the sequencer sends 32 more lane lines with input closed. It then waits
@@ -81,48 +133,78 @@ until both skid buffers are empty and every credit has come back, and only
 then raises ``frame_due`` for the next frame. Every output beat of a frame
 has therefore left the block before the next ``sof`` is accepted.
 
-The intake counts beats by position (beat, line, stripe) from the active
-``FRAME`` value. A beat whose ``sof`` or ``eol`` disagrees with its position
-gives a one-cycle ``marker_error`` to ``config_cdc``, which keeps the sticky
-``STATUS.pix_marker_err``. The beat is still used by its position.
-
 Credits and skid buffers
 ------------------------
 
-Each skid buffer has 28 entries, and the sequencer starts with 28 credits for
-each. A credit is spent at admission and returned one cycle after the beat
-leaves the buffer for the output stage. The trip from the admission decision
-to the buffer is 21 cycles and the return adds 3, so 24 entries keep one
-beat a cycle with the outputs ready, and the other 4 are margin. Runs of the
-unit test at other depths put the knee there. A 192 x 64 frame takes 10,391
-cycles from ``sof`` to ``sof`` with 24 entries or more and 10,903 with 22.
+Each skid buffer has 24 entries, and the sequencer starts with 24 credits
+for each. A credit is spent at admission and returned one cycle after the
+beat leaves the buffer for the output stage. The trip from the admission
+decision to the buffer is 21 cycles and the return adds 3, so 24 entries
+keep one beat a cycle with the outputs ready. The unit test puts the knee
+there: a 192 x 64 frame takes 10,391 cycles from ``sof`` to ``sof`` with 24
+entries and 10,903 with 22. The whole-top workload gives 2.21
+Gpixel/s at 24 entries.
 
 The output stage is the port register and one spare register. The buffer
 pops on registered state only, whenever the stage holds at most one beat,
-and the spare takes a beat that the port did not. The port's ``ready``
-therefore drives only the load select of the port register and the spare's
-valid bit. ``state_writeback`` splits that select into eight groups, each
-with its own copy of the empty flag, so that ``st_wr_ready`` sees a small
-load within its 370 ps budget.
-
-The intake registers every accepted beat before it reaches its four-entry
-buffer. ``pix_in_ready`` is a register that leaves room for two beats beyond
-the buffer's count, and it falls in the cycle after the frame's last beat is
-taken, so no beat of the next frame enters early.
-
-Three more synchronizers of ``core_rst_n`` (``u_west_rst_sync``,
-``u_east_rst_sync`` and ``u_north_rst_sync``), each placed beside its edge's
-ports, drive only the gating of the stream handshake outputs.
-``pix_in_ready``, ``st_rd_ready``, ``bay_out_valid`` and ``st_wr_valid`` are 0
-from the second edge after the reset pin falls, when the main reset net is
-asserted but has not yet reset any register. The first and second edge can
-still complete a transfer, and the third cannot. The synchronizers can
-resolve a cycle apart, which is harmless because every one of these outputs
-stays 0 for many cycles after the reset ends, and a unit whose port closes a
-cycle early is reset at the next edge.
+and the spare takes a beat that the port did not. Both outcomes of the
+port's ``ready`` are prepared from registers in the cycle before: the next
+beat (from the spare or the buffer head) and the held beat (the port
+register itself, or the next beat when the port is empty). ``bay_out_ready``
+and ``st_wr_ready`` are therefore only the select of one two-way choice in
+front of each port register, of the port's valid bit and of the spare's
+valid bit. Both valid bits have a register copy (``out_full``,
+``spare_full``) that drives the wide data selects, so the valid bits
+themselves drive only the control and the port.
 
 ``state_writeback`` puts two words in each 128-bit beat (``LANES`` words
 arrive with each lane beat), so a stripe line has 56 write beats.
+
+Ports and resets
+----------------
+
+Every data and handshake input of these units goes into a register with at
+most a select in front of it, and every output of these units is driven by
+a register.
+
+=====================  ===================================================
+ Port                   First register
+=====================  ===================================================
+``pix_in_valid``        ``u_pix_intake.port_valid``
+``pix_in_data``,        ``u_pix_intake.port_data``, ``port_sof``,
+``pix_in_sof``,         ``port_eol``
+``pix_in_eol``
+``bay_out_ready``       select of the ``bayer_out`` port registers
+``st_wr_ready``         select of the ``state_writeback`` port registers
+``st_rd_valid``         the prefetch's port register, and the prefetch
+                        clock gate's enable
+=====================  ===================================================
+
+The prefetch is clocked while a frame runs and for every read beat that
+its port takes, because the memory fabric can offer the next frame's first
+beats while the engine is idle. That enable is the one place where an
+input (``st_rd_valid``) reaches logic before a register.
+
+Three more synchronizers of ``core_rst_n`` (``u_west_rst_sync``,
+``u_east_rst_sync`` and ``u_north_rst_sync``), each placed beside its edge's
+ports, give the port registers their own copy of the reset
+(``west_open``, ``east_open``, ``north_open``). The pin drives their
+synchronous clear, so a copy is 0 from the first edge after the pin falls
+and rises two edges after the pin rises. ``pix_in_ready``,
+``bay_out_valid`` and ``st_wr_valid`` are registers that take the copy
+into their next value, so they are 0 from the second edge after the pin
+falls, before the main reset net has reset anything. The first and second
+edge can still complete a transfer, and the third cannot. ``st_rd_ready``
+is the prefetch's register, and the top still gates it with
+``north_open`` by one AND gate.
+
+Only control registers reset: valid bits, pointers, counters, states, flags
+and the active configuration. Data that is qualified by a valid bit carries
+no reset. In these units that is the intake's port, buffer, half and pair
+data, the line buffer's beats, macro addresses and write data, the skid
+buffer entries, spare and port data of both output buffers, the token's
+positions (``tok_in_*``, ``tok_lane_y``, ``tok_lane_k``, ``tok_lane_slot``,
+``tok_j``), and the top's delay lines beside ``go_line``.
 
 Delay lines
 -----------
@@ -145,6 +227,12 @@ top asserts that the fetch never delivers a word without a lane token in
 that slot. Own and side beats are told apart at the outputs by the lanes'
 ``pass_out``.
 
+Every unit that works in slots takes ``phase`` from its own register in the
+top (``phase_ref``, ``phase_matcher``, ``phase_prefetch``, ``phase_window``
+and ``phase_fetch``), because one register cannot reach every unit across
+the die within a cycle. The copies reset with the sequencer's ``phase``, and
+an assertion checks that they always equal it.
+
 Clock gates
 -----------
 
@@ -161,11 +249,23 @@ on ``scan_en`` and the synchronized core reset ORed into the enable.
  Bayer output, state write-back              a lane beat arrives, or the buffer holds one
 ==========================================  =============================================
 
-The prefetch gate also opens for each read beat that the port takes, because
-the memory fabric can offer the next frame's first beats while the engine
-is idle. Only the sequencer, the intake, the gate enables and the APB
-crossing run in blanking. The whole-top test counts the edges of every unit
-clock over 500 cycles of blanking and fails on any.
+The lane gate opens with the first beat of a frame, so the lanes' copies of
+the configuration load at the same edge as that beat and are used one edge
+later. A value that a lane derives from those copies must therefore be taken
+from the incoming configuration, not from the copies.
+
+Only the sequencer, the intake, the gate enables and the APB crossing run
+in blanking. The whole-top test counts the edges of every unit clock over
+500 cycles of blanking and fails on any.
+
+Assertions
+----------
+
+The RTL assertions of these units are guarded by ``check_enable``, which
+the top drives with the reset pin ANDed with the synchronized reset. It is
+0 from time zero until both have been released, so a random or all-ones
+start state never trips an assertion before the reset has acted. Synthesis
+ignores the assertions, and ``check_enable`` has no other load.
 
 Testing
 -------
@@ -178,7 +278,9 @@ every binning pair and the admission rules:
 =========  ==========================================================
  Case       Stimulus
 =========  ==========================================================
- basic      three frames of 192 x 64, no gaps, outputs always ready
+ basic      three frames of 192 x 64, no gaps, outputs always ready,
+            the second frame's ``sof`` offered right after the first
+            frame's last beat
  gaps       random gaps on the input, ``odd_line_ready`` toggling
  stall      as gaps, with random stalls on both outputs
  markers    one misplaced ``eol``, which must set the error flag

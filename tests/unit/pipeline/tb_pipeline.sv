@@ -24,7 +24,7 @@ module tb_pipeline;
   localparam PAIRS = 64 / LANES;
   localparam LANE_EDGE = 6;
   localparam LANE_LATENCY = 13;
-  parameter DEPTH = 28;
+  parameter DEPTH = 24;
   localparam MAX_CYCLES = 400000;
 
   reg clk = 1'b0;
@@ -111,6 +111,8 @@ module tb_pipeline;
   ) u_intake (
     .clk            (clk),
     .rst            (rst),
+    .check_enable   (~rst),
+    .port_open      (~rst),
     .pix_in_valid   (pix_in_valid),
     .pix_in_ready   (pix_in_ready),
     .pix_in_data    (pix_in_data),
@@ -134,6 +136,7 @@ module tb_pipeline;
   ) u_sequencer (
     .clk            (clk),
     .rst            (rst),
+    .check_enable   (~rst),
     .cfg_needed     (1'b0),
     .cfg_pending    (1'b1),
     .cfg_stripes    (7'(STRIPES)),
@@ -184,6 +187,7 @@ module tb_pipeline;
   ) u_line_buffer (
     .clk           (clk),
     .rst           (rst),
+    .check_enable  (~rst),
     .pair_take     (pair_take),
     .pair_beat0    (pair_beat0),
     .pair_beat1    (pair_beat1),
@@ -277,6 +281,8 @@ module tb_pipeline;
   ) u_bayer_out (
     .clk           (clk),
     .rst           (rst),
+    .check_enable  (~rst),
+    .port_open     (~rst),
     .in_valid      (out_valid & ~out_side),
     .in_data       (out_pixels),
     .in_sof        (out_sof),
@@ -296,6 +302,8 @@ module tb_pipeline;
   ) u_writeback (
     .clk         (clk),
     .rst         (rst),
+    .check_enable (~rst),
+    .port_open    (~rst),
     .in_valid    (out_valid),
     .in_words    (out_words),
     .in_sof      (out_sof),
@@ -580,8 +588,10 @@ module tb_pipeline;
 
     for (frame = 0; frame < FRAMES; frame = frame + 1) begin
       // beats ahead of sof are dropped
+      // Frame 1 gets none, so its sof is offered right after the last beat
+      // of frame 0 and must wait in the port until the intake opens.
       rng = next_random(rng);
-      for (junk = 0; junk < rng % 4; junk = junk + 1)
+      for (junk = 0; junk < ((frame == 1) ? 0 : rng % 4); junk = junk + 1)
         send_beat({BW{1'b1}}, 1'b0, junk == 1);
 
       for (stripe = 0; stripe < STRIPES; stripe = stripe + 1) begin
