@@ -5,6 +5,7 @@ module block_matcher #(
 ) (
   input  wire          clk,
   input  wire          rst,
+  input  wire          check_enable,
   input  wire          phase,
 
   input  wire [6:0]    cfg_stripes,
@@ -910,40 +911,21 @@ module block_matcher #(
   assign vy = own ? {lane_y[own_block], 1'b0} : 6'd0;
   assign poor = own & lane_poor[own_block];
 
-`ifndef SYNTHESIS
   // ------------------------------------------------------------------
-  // Keep the positions that only the checks read in simulation, so that
-  // they cost no registers in the netlist.
-  reg [12:0] advance_y;
-  reg [6:0]  advance_k;
-  reg [4:0]  advance_slot;
-  reg [4:0]  next_off [0:11];
-  reg [4:0]  line_off [0:11];
-  reg [11:0] line_by;
-  reg [9:0]  line_count;
-
-  always @(posedge clk) begin
-    advance_y <= tok_in_y;
-    advance_k <= tok_in_k;
-    advance_slot <= tok_in_slot[5:1];
-    if (load_state == LOAD_ROWS) begin
-      for (q = 0; q < 4; q = q + 1)
-        next_off[load_block * 4 + q] <= row_off[q][4:0];
-    end
-    if (advance) begin
-      line_by <= target_by;
-      line_count <= target_count;
-      for (e = 0; e < 12; e = e + 1)
-        line_off[e] <= next_off[e];
-    end
-  end
-
   // checks of the schedule and of every reference read
+  // The streaming line's row, count and slot are derived from the target,
+  // which moves one odd line per advance, so the checks add no registers.
+  // The target slot is the line's place in the frame, modulo 32.
+  wire [11:0] line_by = (target_by == 12'd0) ? last_row : target_by - 12'd1;
+  wire [9:0]  line_count = target_count - 10'd1;
+  wire [4:0]  target_frame_slot = {target_k[0] & cfg_block_rows[0], 4'd0} + target_by[4:0];
+  wire [4:0]  line_target_slot = {line_k[0] & cfg_block_rows[0], 4'd0} + line_by[4:0];
+
   genvar r;
 
   generate
     for (r = 0; r < 4; r = r + 1) begin : read_check
-      wire [4:0] offset = stream_read ? line_off[request_block * 4 + r] : next_off[request_block * 4 + r];
+      wire [4:0] offset = request_slot[r] - (stream_read ? line_target_slot : target_slot);
       wire [9:0] count = stream_read ? line_count : target_count;
       wire [9:0] row = count + {{5{offset[4]}}, offset};
       wire [9:0] age = ref_rows_done - row;
@@ -953,7 +935,7 @@ module block_matcher #(
                         | (request_slot[r][1:0] == request_slot[3][1:0]) & (request_slot[r] != request_slot[3]);
 
       always @(posedge clk) begin
-        if (~reset & request_now) begin
+        if (check_enable & ~reset & request_now) begin
           assert (~clash);
           assert (($signed(offset) >= -5'sd8) & ($signed(offset) <= 5'sd7));
           assert ($signed(age) < 10'sd32);
@@ -963,14 +945,18 @@ module block_matcher #(
     end
   endgenerate
 
+  // The token that raises advance must name the target line, so it is
+  // checked one cycle ahead, while it is still at the inputs.
   always @(posedge clk) begin
-    if (~reset) begin
-      if (advance) begin
-        assert (odd_line_ready);
-        assert (advance_y[12:1] == target_by);
-        assert (advance_k == target_k);
-        assert (advance_slot == target_slot);
+    if (check_enable & ~reset) begin
+      assert (target_slot == target_frame_slot);
+      if (odd_token & (tok_j == 6'd0)) begin
+        assert (tok_in_y[12:1] == target_by);
+        assert (tok_in_k == target_k);
+        assert (tok_in_slot[5:1] == target_slot);
       end
+      if (advance)
+        assert (odd_line_ready);
       if (cur_valid & (cur_bx == 6'd8))
         assert (cur_by == line_by);
       if (fifo_pop | (pixel_load & pixel_load_odd_base))
@@ -981,7 +967,6 @@ module block_matcher #(
         assert (scan_step == N[3:0] - 4'd1);
     end
   end
-`endif
 
 endmodule
 

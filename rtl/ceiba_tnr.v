@@ -383,11 +383,38 @@ module ceiba_tnr #(
     end
   end
 
+  // prefetch gate terms
+  // The read port has most of the cycle as its input budget, so the gate
+  // enable sees the offer only through a register. The gate is open at every
+  // edge after ready rises, because ready rises only on frame_active or an
+  // offer with room in the buffer, and each is registered here. The gate also
+  // opens for cfg_load, which clears the marker flag outside a frame, and
+  // while the port is closed, so that ready falls at the second edge of a
+  // reset from any start state.
+  wire read_buffer_full;
+  reg  frame_active_q;
+  reg  read_offered_q;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      frame_active_q <= 1'b0;
+      read_offered_q <= 1'b0;
+    end
+    else begin
+      frame_active_q <= frame_active;
+      read_offered_q <= st_rd_valid;
+    end
+  end
+
+  wire prefetch_enable = frame_active
+                       | frame_active_q
+                       | (read_offered_q & ~read_buffer_full)
+                       | cfg_load
+                       | ~north_open;
+
   // unit clock gates
-  wire prefetch_take;
   wire lane_in_valid;
   wire lane_out_valid;
-  wire prefetch_enable = frame_active | (st_rd_valid & prefetch_take);
   wire lanes_enable;
 
   wire clk_line_buffer;
@@ -434,7 +461,7 @@ module ceiba_tnr #(
   );
 
   // The read stream can offer the next frame's beats before the sequencer
-  // starts it, so the prefetch is also clocked for every beat it takes.
+  // starts it, so the prefetch is also clocked while beats are offered.
   clock_gate u_gate_prefetch (
     .clk         (core_clk),
     .enable      (prefetch_enable),
@@ -560,43 +587,45 @@ module ceiba_tnr #(
   w_binning #(
     .LANES (LANES)
   ) u_w_binning (
-    .clk        (clk_binning),
-    .rst        (core_rst),
-    .in_valid   (bin_valid),
-    .in_beat0   (bin_beat0),
-    .in_beat1   (bin_beat1),
-    .in_above0  (bin_above0),
-    .in_above1  (bin_above1),
-    .in_y       (bin_y[3]),
-    .in_k       (bin_k[3]),
-    .in_j       (bin_j[3]),
-    .cfg_cfa_x  (cfg_cfa_x),
-    .cfg_cfa_y  (cfg_cfa_y),
-    .cur_valid  (cur_valid),
-    .cur_pixel  (cur_pixel),
-    .cur_bx     (cur_bx),
-    .cur_by     (cur_by),
-    .cur_k      (cur_k)
+    .clk          (clk_binning),
+    .rst          (core_rst),
+    .check_enable (check_enable),
+    .in_valid     (bin_valid),
+    .in_beat0     (bin_beat0),
+    .in_beat1     (bin_beat1),
+    .in_above0    (bin_above0),
+    .in_above1    (bin_above1),
+    .in_y         (bin_y[3]),
+    .in_k         (bin_k[3]),
+    .in_j         (bin_j[3]),
+    .cfg_cfa_x    (cfg_cfa_x),
+    .cfg_cfa_y    (cfg_cfa_y),
+    .cur_valid    (cur_valid),
+    .cur_pixel    (cur_pixel),
+    .cur_bx       (cur_bx),
+    .cur_by       (cur_by),
+    .cur_k        (cur_k)
   );
 
   ref_builder u_ref_builder (
-    .clk        (clk_ref_builder),
-    .rst        (core_rst),
-    .phase      (phase_ref),
-    .tap_valid  (tap_valid),
-    .tap_data   (tap_data),
-    .tap_slot   (tap_slot),
-    .tap_group  (tap_group),
-    .cfg_cfa_x  (cfg_cfa_x),
-    .cfg_cfa_y  (cfg_cfa_y),
-    .cfg_wr     (cfg_wr),
-    .cfg_wg     (cfg_wg),
-    .cfg_wb     (cfg_wb),
-    .rd_en      (ref_rd_en),
-    .rd_addr    (ref_rd_addr),
-    .rd_data    (ref_rd_data),
-    .rows_done  (ref_rows_done),
-    .row_words  (ref_row_words)
+    .clk          (clk_ref_builder),
+    .rst          (core_rst),
+    .check_enable (check_enable),
+    .phase        (phase_ref),
+    .tap_valid    (tap_valid),
+    .tap_data     (tap_data),
+    .tap_slot     (tap_slot),
+    .tap_group    (tap_group),
+    .cfg_cfa_x    (cfg_cfa_x),
+    .cfg_cfa_y    (cfg_cfa_y),
+    .cfg_wr       (cfg_wr),
+    .cfg_wg       (cfg_wg),
+    .cfg_wb       (cfg_wb),
+    .rd_en        (ref_rd_en),
+    .rd_addr      (ref_rd_addr),
+    .rd_data      (ref_rd_data),
+    .rows_done    (ref_rows_done),
+    .row_words    (ref_row_words)
   );
 
   block_matcher #(
@@ -604,6 +633,7 @@ module ceiba_tnr #(
   ) u_block_matcher (
     .clk            (clk_matcher),
     .rst            (core_rst),
+    .check_enable   (check_enable),
     .phase          (phase_matcher),
     .cfg_stripes    (cfg_stripes),
     .cfg_block_rows (cfg_block_rows),
@@ -647,50 +677,55 @@ module ceiba_tnr #(
   prefetch #(
     .LANES (LANES)
   ) u_prefetch (
-    .clk            (clk_prefetch),
-    .rst            (core_rst),
-    .phase          (phase_prefetch),
-    .st_rd_valid    (st_rd_valid),
-    .st_rd_ready    (prefetch_take),
-    .st_rd_data     (st_rd_data),
-    .st_rd_sof      (st_rd_sof),
-    .st_rd_eol      (st_rd_eol),
-    .prime_req      (prime_req),
-    .cfg_load       (cfg_load),
-    .cfg_stripes    (cfg_stripes),
-    .cfg_block_rows (cfg_block_rows),
-    .in_line_begun  (in_begun),
-    .in_line_run    (in_line),
-    .lane_issued    (lane_begun),
-    .lane_line_run  (lane_line),
-    .lane_pair      (lane_pair),
-    .wr_valid       (window_wr_valid),
-    .wr_slot        (window_wr_slot),
-    .wr_group       (window_wr_group),
-    .wr_data        (window_wr_data),
-    .tap_valid      (tap_valid),
-    .tap_data       (tap_data),
-    .tap_slot       (tap_slot),
-    .tap_y          (tap_y),
-    .tap_k          (tap_k),
-    .tap_group      (tap_group),
-    .primed         (primed),
-    .lines_done     (prefetch_lines),
-    .st_marker_err  (st_marker_err)
+    .clk              (clk_prefetch),
+    .rst              (core_rst),
+    .check_enable     (check_enable),
+    .phase            (phase_prefetch),
+    .port_open        (north_open),
+    .frame_active     (frame_active),
+    .st_rd_valid      (st_rd_valid),
+    .st_rd_ready      (st_rd_ready),
+    .st_rd_data       (st_rd_data),
+    .st_rd_sof        (st_rd_sof),
+    .st_rd_eol        (st_rd_eol),
+    .prime_req        (prime_req),
+    .cfg_load         (cfg_load),
+    .cfg_stripes      (cfg_stripes),
+    .cfg_block_rows   (cfg_block_rows),
+    .in_line_begun    (in_begun),
+    .in_line_run      (in_line),
+    .lane_issued      (lane_begun),
+    .lane_line_run    (lane_line),
+    .lane_pair        (lane_pair),
+    .wr_valid         (window_wr_valid),
+    .wr_slot          (window_wr_slot),
+    .wr_group         (window_wr_group),
+    .wr_data          (window_wr_data),
+    .tap_valid        (tap_valid),
+    .tap_data         (tap_data),
+    .tap_slot         (tap_slot),
+    .tap_y            (tap_y),
+    .tap_k            (tap_k),
+    .tap_group        (tap_group),
+    .primed           (primed),
+    .lines_done       (prefetch_lines),
+    .st_marker_err    (st_marker_err),
+    .read_buffer_full (read_buffer_full)
   );
 
   state_window u_state_window (
-    .clk        (clk_window),
-    .rst        (core_rst),
-    .phase      (phase_window),
-    .rd_valid   (window_rd_valid),
-    .rd_macro   (window_rd_macro),
-    .rd_word    (window_rd_word),
-    .wr_valid   (window_wr_valid),
-    .wr_slot    (window_wr_slot),
-    .wr_group   (window_wr_group),
-    .wr_data    (window_wr_data),
-    .bank_rdata (bank_rdata)
+    .clk          (clk_window),
+    .rst          (core_rst),
+    .check_enable (check_enable),
+    .phase        (phase_window),
+    .rd_valid     (window_rd_valid),
+    .rd_macro     (window_rd_macro),
+    .rd_word      (window_rd_word),
+    .wr_valid     (window_wr_valid),
+    .wr_slot      (window_wr_slot),
+    .wr_group     (window_wr_group),
+    .wr_data      (window_wr_data),
+    .bank_rdata   (bank_rdata)
   );
 
   warp_fetch #(
@@ -698,6 +733,7 @@ module ceiba_tnr #(
   ) u_warp_fetch (
     .clk              (clk_fetch),
     .rst              (core_rst),
+    .check_enable     (check_enable),
     .phase            (phase_fetch),
     .tok_go           (tok_go),
     .tok_lane         (tok_lane),
@@ -884,10 +920,6 @@ module ceiba_tnr #(
     .credit       (wr_credit),
     .busy         (wr_busy)
   );
-
-  // The prefetch's ready register is the one port register that cannot
-  // take its edge's copy of the reset, so it is gated here.
-  assign st_rd_ready = prefetch_take & north_open;
 
   // check that the raw pixels and state words meet at the lanes
   always @(posedge core_clk) begin

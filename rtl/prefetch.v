@@ -5,7 +5,10 @@ module prefetch #(
 ) (
   input  wire         clk,
   input  wire         rst,
+  input  wire         check_enable,
   input  wire         phase,
+  input  wire         port_open,
+  input  wire         frame_active,
 
   input  wire         st_rd_valid,
   output reg          st_rd_ready,
@@ -38,7 +41,8 @@ module prefetch #(
 
   output reg          primed,
   output reg  [18:0]  lines_done,
-  output reg          st_marker_err
+  output reg          st_marker_err,
+  output wire         read_buffer_full
 );
 
   localparam [6:0] PAIRS = 7'd64 >> (LANES - 1);
@@ -52,8 +56,7 @@ module prefetch #(
 
   // local reset
   // The copy starts the reset tree inside the unit, so the long net from the
-  // synchronizer ends at one flop. st_rd_ready takes rst directly, so that it
-  // falls from the second cycle of a reset as before.
+  // synchronizer ends at one flop.
   reg reset_local;
 
   always @(posedge clk) begin
@@ -99,11 +102,20 @@ module prefetch #(
     end
   end
 
+  // The clock gate opens for an offered beat only while the spare is empty,
+  // so a fabric that holds its beat in blanking cannot keep the unit clocked.
+  assign read_buffer_full = spare_valid;
+
+  // register ready
+  // port_open is the north edge's copy of the core reset, so ready is 0 from
+  // the second edge after the pin falls. Ready stays low outside a frame
+  // until a beat is offered, and the top keeps the clock running while it
+  // is high.
   always @(posedge clk) begin
     if (rst)
       st_rd_ready <= 1'b0;
     else
-      st_rd_ready <= ~spare_valid_next;
+      st_rd_ready <= ~spare_valid_next & (frame_active | st_rd_valid) & port_open;
   end
 
   always @(posedge clk) begin
@@ -313,16 +325,14 @@ module prefetch #(
     end
   end
 
-`ifndef SYNTHESIS
   // check the write slot
   always @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       if (wr_valid)
         assert (phase == 1'b0);
       if (tap_valid)
         assert (phase == 1'b1);
     end
   end
-`endif
 
 endmodule

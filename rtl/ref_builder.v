@@ -3,6 +3,7 @@
 module ref_builder (
   input  wire          clk,
   input  wire          rst,
+  input  wire          check_enable,
   input  wire          phase,
 
   input  wire          tap_valid,
@@ -242,10 +243,9 @@ module ref_builder (
     end
   end
 
-`ifndef SYNTHESIS
   // check the slot of every access and the order of the words
   always @(posedge clk) begin
-    if (~reset) begin
+    if (check_enable & ~reset) begin
       if (tap_valid)
         assert (phase == 1'b1);
       if (rd_en != 4'd0)
@@ -262,6 +262,5 @@ module ref_builder (
         assert (write_addr[4:0] == row_words);
     end
   end
-`endif
 
 endmodule

@@ -18,12 +18,4 @@ module sram_256x64 (
     .rd_out  (rdata)
   );
 
-`ifndef SYNTHESIS
-  // check the controls of an access
-  always @(posedge clk) begin
-    if (ce === 1'b1)
-      assert ((^{we, addr}) !== 1'bx);
-  end
-`endif
-
 endmodule

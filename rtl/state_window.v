@@ -3,6 +3,7 @@
 module state_window (
   input  wire         clk,
   input  wire         rst,
+  input  wire         check_enable,
   input  wire         phase,
 
   input  wire [7:0]   rd_valid,
@@ -135,10 +136,9 @@ module state_window (
 
       assign bank_rdata[64 * b +: 64] = rdata_q;
 
-`ifndef SYNTHESIS
       // check the bank slots
       always @(posedge clk) begin
-        if (!rst) begin
+        if (check_enable) begin
           assert (!(rd_station_valid && wr_station_valid));
           if (rd_station_valid)
             assert (phase == 1'b0);
@@ -147,9 +147,10 @@ module state_window (
           assert ((rd_station_ce & (rd_station_ce - 4'd1)) == 4'b0000);
           assert ((wr_station_ce & (wr_station_ce - 4'd1)) == 4'b0000);
           assert ((^macro_ce) !== 1'bx);
+          if (macro_ce != 4'b0000)
+            assert ((^{wr_station_ce, macro_addr}) !== 1'bx);
         end
       end
-`endif
 
     end
   endgenerate

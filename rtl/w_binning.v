@@ -5,6 +5,7 @@ module w_binning #(
 ) (
   input  wire                  clk,
   input  wire                  rst,
+  input  wire                  check_enable,
 
   input  wire                  in_valid,
   input  wire [LANES*12-1:0]   in_beat0,
@@ -87,12 +88,10 @@ module w_binning #(
     end
   end
 
-`ifndef SYNTHESIS
   // check that pairs come at most every other cycle
   always @(posedge clk) begin
-    if (~reset & take)
+    if (check_enable & ~reset & take)
       assert (~second_valid);
   end
-`endif
 
 endmodule

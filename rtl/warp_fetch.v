@@ -5,6 +5,7 @@ module warp_fetch #(
 ) (
   input  wire                 clk,
   input  wire                 rst,
+  input  wire                 check_enable,
   input  wire                 phase,
 
   input  wire                 tok_go,
@@ -240,10 +241,9 @@ module warp_fetch #(
     end
   end
 
-`ifndef SYNTHESIS
   // check the read slot
   always @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       if (tok_go)
         assert (phase == 1'b0);
       if (fetch) begin
@@ -256,6 +256,5 @@ module warp_fetch #(
       end
     end
   end
-`endif
 
 endmodule

@@ -66,7 +66,8 @@ Ports
 
 All three modules run on ``core_clk`` and reset synchronously with ``rst``
 (active high), through a local copy described under Reset. ``phase`` is 0
-in even cycles.
+in even cycles. Each module also has a ``check_enable`` input, which enables
+its assertions and has no other load.
 
 ``w_binning``
 
@@ -254,6 +255,16 @@ Every read also checks its row. The row must lie within -8 to +7 of the
 line's binned row, its words must be written (the row is complete, or it is
 the row in progress and the word is below ``row_words``), and it must be
 fewer than 32 rows old, so that the ring still holds it.
+
+The checks of the streaming line take its binned row, its running count and
+its ring slot from the target, which is one odd line ahead. The row before
+``target_by`` is ``target_by - 1``, or the last row of the stripe when
+``target_by`` is 0. The count is ``target_count - 1``, and the slot is the
+line's place in the frame mod 32 (``16 * (k * cfg_block_rows mod 2) + by``
+mod 32). An assertion checks that ``target_slot`` always equals that sum, so
+the checks need no registers that synthesis would keep. The token that
+raises ``advance`` is checked against the target one cycle earlier, while it
+is still at the inputs.
 
 Reset
 -----

@@ -244,10 +244,35 @@ on ``scan_en`` and the synchronized core reset ORed into the enable.
 ==========================================  =============================================
  line buffer, binning, reference builder,    ``frame_active`` (from frame start to the end
  matcher, state window, warp fetch           of the flush)
- prefetch                                    ``frame_active``, or a read beat is taken
+ prefetch                                    see below
  update lanes                                a state word arrives, and 16 cycles after
  Bayer output, state write-back              a lane beat arrives, or the buffer holds one
 ==========================================  =============================================
+
+The prefetch gate enable is built from registers only, because
+``st_rd_valid`` has most of the cycle as its input budget and must not reach
+a gate enable through logic. It is the OR of these terms:
+
+=============================================  =============================================
+ Term                                          Reason
+=============================================  =============================================
+ ``frame_active``                              the frame runs
+ ``frame_active_q`` (``frame_active`` one      ready can rise at the edge where
+ cycle late)                                   ``frame_active`` falls
+ ``read_offered_q & ~read_buffer_full``        a beat was offered (``st_rd_valid`` one
+                                               cycle late) and the skid buffer has room
+ ``cfg_load``                                  the marker flag clears outside a frame
+ ``~north_open``                               ready falls at the second edge of a reset
+                                               from any start state
+=============================================  =============================================
+
+``st_rd_ready`` rises only on ``frame_active`` or an offer with room in the
+buffer, and each is registered into the enable at the same edge, so the gate
+is open at every edge where the port can take a beat. A beat offered in
+blanking is taken at the third edge after it appears, two cycles later than
+in a frame. The gate closes again when the buffer is full, so a fabric that
+holds its next frame's first beats through blanking costs three edges of
+clocking.
 
 The lane gate opens with the first beat of a frame, so the lanes' copies of
 the configuration load at the same edge as that beat and are used one edge
@@ -261,8 +286,9 @@ in blanking. The whole-top test counts the edges of every unit clock over
 Assertions
 ----------
 
-The RTL assertions of these units are guarded by ``check_enable``, which
-the top drives with the reset pin ANDed with the synchronized reset. It is
+The RTL assertions of these units, and those of the binning, reference
+builder, matcher, prefetch, state window and warp fetch, are guarded by
+``check_enable``, which the top drives with the reset pin ANDed with the synchronized reset. It is
 0 from time zero until both have been released, so a random or all-ones
 start state never trips an assertion before the reset has acted. Synthesis
 ignores the assertions, and ``check_enable`` has no other load.

@@ -107,7 +107,10 @@ Prefetch
 
 The read stream enters a two-entry skid buffer, so ``st_rd_ready`` is a
 register and the port takes one beat every cycle while the window can take
-it. Beats are used by position: 64 beats a line (window columns ``2b`` and
+it. The register loads ``~spare_valid_next & (frame_active | st_rd_valid) &
+port_open``, so ready stays low outside a frame until a beat is offered.
+``port_open`` is the north edge's copy of the core reset from the top.
+Beats are used by position: 64 beats a line (window columns ``2b`` and
 ``2b + 1`` in beat ``b``), ``32 * cfg_block_rows`` lines a stripe and
 ``cfg_stripes`` stripes a frame.
 
@@ -174,15 +177,16 @@ read-data register is ``rd_done``, a registered copy of the OR of
 ``rd_taken``, so that it starts at a flop.
 
 Every unit enters and leaves reset one cycle after ``rst``. The top closes
-the stream ports from its own copy of the synchronized reset, so this lag
-is not seen at the pins. ``st_rd_ready`` takes ``rst`` directly and is 0
-from the second cycle of a reset, as before. No control output is unknown
+the stream ports from a copy of the reset pin at each edge, so this lag is
+not seen at the pins. ``st_rd_ready`` takes ``port_open`` into its next
+value and ``rst`` directly, so it is 0 from the second edge after the reset
+pin falls, like the other stream ports. No control output is unknown
 after reset. The valid bits are 0, and the outputs that can be unknown
 (``wr_data``, ``tap_data``, ``rd_word``, ``bank_rdata``, ``lane_state``)
 are read only under their valid bits.
 
-The unit clocks are gated by ``frame_active`` (the prefetch also by each
-beat that it takes), so after a reset the clock stops while ``reset_local``
+The unit clocks are gated by ``frame_active`` (the prefetch's gate is
+described in the pipeline page), so after a reset the clock stops while ``reset_local``
 is still 1, and the first edge of the next frame clears the unit once more.
 That edge carries no request, because ``frame_active`` rises one cycle
 before ``prime_req`` and long before the first token. The first request
@@ -197,6 +201,7 @@ Ports
 Port                   Dir   Width            Meaning
 ====================  ====  ===============  =============================================
 ``clk``, ``rst``       in    1                clock, synchronous reset
+``check_enable``       in    1                enables the assertions
 ``phase``              in    1                0 in even cycles (checks only)
 ``tok_go``             in    1                a pair is issued (cycle ``T``)
 ``tok_lane``           in    1                the pair carries a lane pair
@@ -224,6 +229,7 @@ Port                   Dir   Width            Meaning
 Port                   Dir   Width    Meaning
 ====================  ====  =======  =============================================
 ``clk``, ``rst``       in    1        clock, synchronous reset
+``check_enable``       in    1        enables the assertions
 ``phase``              in    1        0 in even cycles (checks only)
 ``rd_valid``           in    8        from ``warp_fetch``, cycle ``T + 1``
 ``rd_macro``           in    16       from ``warp_fetch``
@@ -241,9 +247,13 @@ Port                   Dir   Width    Meaning
 Port                   Dir   Width    Meaning
 ====================  ====  =======  =============================================
 ``clk``, ``rst``       in    1        clock, synchronous reset
+``check_enable``       in    1        enables the assertions
 ``phase``              in    1        0 in even cycles
+``port_open``          in    1        north edge's reset copy, 0 closes the port
+``frame_active``       in    1        from the sequencer, lets ready rise
 ``st_rd_valid``        in    1        read stream
-``st_rd_ready``        out   1        registered, 0 from the first edge in reset
+``st_rd_ready``        out   1        registered, 0 from the second edge after
+                                      the reset pin falls
 ``st_rd_data``         in    128      lower column in bits 63:0
 ``st_rd_sof``          in    1        first beat of a frame
 ``st_rd_eol``          in    1        last beat of a stripe line
@@ -269,6 +279,7 @@ Port                   Dir   Width    Meaning
 ``primed``             out   1        lines 0 to 15 of the frame are written
 ``lines_done``         out   19       lines of the frame written
 ``st_marker_err``      out   1        sticky marker error
+``read_buffer_full``   out   1        skid buffer full (clock gate term)
 ====================  ====  =======  =============================================
 
 ``sram_256x64`` has ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``
@@ -278,12 +289,14 @@ cycle only.
 Checks in the RTL
 -----------------
 
-Simulation checks, left out of synthesis by ``SYNTHESIS``, guard these rules:
+Immediate assertions, which synthesis ignores, guard these rules while
+``check_enable`` is 1:
 
 - a bank never has a read and a write presented in one cycle,
 - reads are presented only with ``phase = 0`` and writes only with
   ``phase = 1``,
-- at most one macro of a bank is enabled, and its controls are never unknown,
+- at most one macro of a bank is enabled, and the enables, write enables
+  and address of an enabled bank are never unknown,
 - ``tok_go`` comes only with ``phase = 0``,
 - no bank is asked for two different words by one pair.
 

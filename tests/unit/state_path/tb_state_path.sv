@@ -136,6 +136,9 @@ module tb_state_path;
   wire         primed;
   wire [18:0]  lines_done;
   wire         st_marker_err;
+  wire         read_buffer_full;
+  reg          port_open = 1'b0;
+  reg          frame_active = 1'b0;
 
   wire [7:0]   rd_valid;
   wire [15:0]  rd_macro;
@@ -146,55 +149,61 @@ module tb_state_path;
   wire         lane_state_pass;
 
   prefetch #(.LANES(LANES)) u_prefetch (
-    .clk            (clk),
-    .rst            (rst),
-    .phase          (phase),
-    .st_rd_valid    (st_rd_valid),
-    .st_rd_ready    (st_rd_ready),
-    .st_rd_data     (st_rd_data),
-    .st_rd_sof      (st_rd_sof),
-    .st_rd_eol      (st_rd_eol),
-    .prime_req      (prime_req),
-    .cfg_load       (cfg_load),
-    .cfg_stripes    (cfg_stripes),
-    .cfg_block_rows (cfg_block_rows),
-    .in_line_begun  (in_line_begun),
-    .in_line_run    (in_line_run),
-    .lane_issued    (lane_issued),
-    .lane_line_run  (lane_line_run),
-    .lane_pair      (lane_pair),
-    .wr_valid       (wr_valid),
-    .wr_slot        (wr_slot),
-    .wr_group       (wr_group),
-    .wr_data        (wr_data),
-    .tap_valid      (tap_valid),
-    .tap_data       (tap_data),
-    .tap_slot       (tap_slot),
-    .tap_y          (tap_y),
-    .tap_k          (tap_k),
-    .tap_group      (tap_group),
-    .primed         (primed),
-    .lines_done     (lines_done),
-    .st_marker_err  (st_marker_err)
+    .clk              (clk),
+    .rst              (rst),
+    .check_enable     (~rst),
+    .phase            (phase),
+    .port_open        (port_open),
+    .frame_active     (frame_active),
+    .st_rd_valid      (st_rd_valid),
+    .st_rd_ready      (st_rd_ready),
+    .st_rd_data       (st_rd_data),
+    .st_rd_sof        (st_rd_sof),
+    .st_rd_eol        (st_rd_eol),
+    .prime_req        (prime_req),
+    .cfg_load         (cfg_load),
+    .cfg_stripes      (cfg_stripes),
+    .cfg_block_rows   (cfg_block_rows),
+    .in_line_begun    (in_line_begun),
+    .in_line_run      (in_line_run),
+    .lane_issued      (lane_issued),
+    .lane_line_run    (lane_line_run),
+    .lane_pair        (lane_pair),
+    .wr_valid         (wr_valid),
+    .wr_slot          (wr_slot),
+    .wr_group         (wr_group),
+    .wr_data          (wr_data),
+    .tap_valid        (tap_valid),
+    .tap_data         (tap_data),
+    .tap_slot         (tap_slot),
+    .tap_y            (tap_y),
+    .tap_k            (tap_k),
+    .tap_group        (tap_group),
+    .primed           (primed),
+    .lines_done       (lines_done),
+    .st_marker_err    (st_marker_err),
+    .read_buffer_full (read_buffer_full)
   );
 
   state_window u_state_window (
-    .clk        (clk),
-    .rst        (rst),
-    .phase      (phase),
-    .rd_valid   (rd_valid),
-    .rd_macro   (rd_macro),
-    .rd_word    (rd_word),
-    .wr_valid   (wr_valid),
-    .wr_slot    (wr_slot),
-    .wr_group   (wr_group),
-    .wr_data    (wr_data),
-    .bank_rdata (bank_rdata)
+    .clk          (clk),
+    .rst          (rst),
+    .check_enable (~rst),
+    .phase        (phase),
+    .rd_valid     (rd_valid),
+    .rd_macro     (rd_macro),
+    .rd_word      (rd_word),
+    .wr_valid     (wr_valid),
+    .wr_slot      (wr_slot),
+    .wr_group     (wr_group),
+    .wr_data      (wr_data),
+    .bank_rdata   (bank_rdata)
   );
 
   warp_fetch #(.LANES(LANES)) u_warp_fetch (
     .clk              (clk),
     .rst              (rst),
+    .check_enable     (~rst),
     .phase            (phase),
     .tok_go           (tok_go),
     .tok_lane         (tok_lane),
@@ -327,11 +336,22 @@ module tb_state_path;
 
   // drop ready from the second cycle of reset
   reg rst_before = 1'b1;
+  reg offered_before = 1'b0;
+  reg active_before = 1'b0;
 
   always @(posedge clk) begin
     rst_before <= rst;
+    port_open <= ~rst;
+    offered_before <= st_rd_valid;
+    active_before <= frame_active;
     if (rst && rst_before && st_rd_ready) begin
       $display("FAIL cycle %0d: st_rd_ready high in reset", cycle);
+      errors = errors + 1;
+    end
+    // keep ready low outside a frame until a beat is offered
+    if (!rst && !rst_before && st_rd_ready && !offered_before && !active_before) begin
+      if (errors < 10)
+        $display("FAIL cycle %0d: st_rd_ready high with no frame and no offer", cycle);
       errors = errors + 1;
     end
   end
@@ -574,6 +594,9 @@ module tb_state_path;
         end
       endcase
     end
+
+    // mark the frame from priming to the last lane word
+    frame_active <= !rst && (seq_state >= 1) && (seq_state <= 3);
   end
 
   // reference tap and write order checker
