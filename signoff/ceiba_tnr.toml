@@ -35,3 +35,43 @@ reason = "scan flip-flops are swapped in and the 16 chains stitched after placem
 
 [power]
 workload = "test=workload"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "raw core reset pin, synchronized in core_clk by the top's reset synchronizers and seen by the APB side only through the configuration-needed level"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "raw APB reset pin, synchronized in apb_pclk by the top and in core_clk by the configuration crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive during shift, so no reset crosses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request"]
+reason = "four-phase request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge"]
+reason = "four-phase acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.needed", "u_config_cdc.pix_marker_sticky", "u_config_cdc.st_marker_sticky", "u_config_cdc.frame_active_held"]
+reason = "independent STATUS levels, each bit in its own synchronizer stage"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.*"]
+to = ["u_config_cdc.pending*"]
+reason = "the set is held from one APB cycle before request rises until acknowledge returns, and pending loads only on the request seen through u_config_cdc.u_request_sync"

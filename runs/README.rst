@@ -1,0 +1,17 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV and 20 ps setup
+uncertainty. Cells count standard cells without taps and fill.
+
+=====  ==================================  ===========  ========  ==========  =========  ========  =====  ==========  =========
+Run     Stage reached                       Cells        WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)  Record
+=====  ==================================  ===========  ========  ==========  =========  ========  =====  ==========  =========
+r01     synthesis                           103,179      -83       \-          \-         \-        \-     41,602      r01
+r02     detailed placement, no repair       105,582      -98.2     -10,511     +16.5      \-        \-     \-          r02
+r03     synthesis with inferred gates       75,406       \-        \-          \-         \-        \-     38,991      r03
+r04     placement with repair               81,158       0.0       0           -6.0       \-        \-     15,153      r04
+r05     clock tree                          86,301       +2.7      0           +4.3       \-        \-     \-          r05
+r06     detailed route, to GDS              91,198       +6.6      0           +6.6       0         0      16,195      r06
+=====  ==================================  ===========  ========  ==========  =========  ========  =====  ==========  =========
