@@ -50,6 +50,7 @@ module block_matcher #(
   integer q;
   integer d;
   integer e;
+  integer m;
 
   // clamp of small signed values
   function [6:0] clamp;
@@ -310,13 +311,19 @@ module block_matcher #(
   reg  [3:0]  request_en;
   reg  [31:0] request_addr;
 
+  // Route each row to its macro by a decode per macro. Keep the part select
+  // bases constant, because a write at a variable base comes out of netlist
+  // writers as a select with a negative base, which the simulator truncates.
   always @(*) begin
-    request_en = 4'd0;
-    request_addr = 32'd0;
-    for (q = 0; q < 4; q = q + 1) begin
-      request_en[request_slot[q][1:0]] = 1'b1;
-      request_addr[8 * request_slot[q][1:0] +: 8] = request_addr[8 * request_slot[q][1:0] +: 8]
-                                                 | {request_slot[q][4:2], word_effective};
+    for (m = 0; m < 4; m = m + 1) begin
+      request_en[m] = 1'b0;
+      request_addr[8 * m +: 8] = 8'd0;
+      for (q = 0; q < 4; q = q + 1) begin
+        if (request_slot[q][1:0] == m[1:0]) begin
+          request_en[m] = 1'b1;
+          request_addr[8 * m +: 8] = request_addr[8 * m +: 8] | {request_slot[q][4:2], word_effective};
+        end
+      end
     end
   end
 

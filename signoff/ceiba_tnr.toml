@@ -3,10 +3,13 @@ include = "signoff/ceiba_tnr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/ceiba_tnr.v"
-def = "build/flow/final/ceiba_tnr.def"
-gds = "build/flow/final/ceiba_tnr.gds"
+synth = "$layout/synth/ceiba_tnr.v"
+def = "$layout/final/ceiba_tnr.def"
+gds = "$layout/final/ceiba_tnr.gds"
 
 # modes
 [[mode]]

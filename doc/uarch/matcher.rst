@@ -251,6 +251,15 @@ No macro sees two accesses in a cycle:
    the same word. An assertion checks every request for two rows on one
    macro.
 
+The request is built by a decode per macro. Macro ``m`` is enabled when the
+ring slot of any of the four rows is ``m`` mod 4, and its address is the OR
+of the words of those rows, which are all the same word. Keep the bases of
+part selects constant in this decode. A write such as
+``request_addr[8 * slot +: 8]`` with a variable ``slot`` is legal, but Yosys
+writes it out as a select with a negative base, and Verilator cuts that base
+to the width of the vector's index, so in the netlist that the mutant check
+simulates the addresses of macros 1 to 3 are lost.
+
 Every read also checks its row. The row must lie within -8 to +7 of the
 line's binned row, its words must be written (the row is complete, or it is
 the row in progress and the word is below ``row_words``), and it must be
