@@ -1,0 +1,301 @@
+Long-bus plan
+=============
+
+The longest wires of ``ceiba_tnr`` run between the central spine and the
+eight state window banks, from the west band to the spine, and from the
+update lanes to the north and east edges. The core is 356.4 x 216 um, so a
+bus is long when it runs more than 119 um east to west or more than 72 um
+north to south. This page lists every such bus with its stations, its
+latency, the layers it should use and its repeater spacing, and gives the
+figures that the routed layout reached.
+
+The same plan stands in ``scripts/bus_plan/buses.json``, which the check
+below reads. When you move a station, change both.
+
+Buses
+-----
+
+===================  ==================  =========================  ======  ==========  ========  ========
+ Bus                  From                To                         Bits    Edges       Cycles    Layers
+===================  ==================  =========================  ======  ==========  ========  ========
+ Fetch address        warp_fetch          state_window               88      0 to 2      2         M4-M7
+ Bank read data       state_window        update_lane                512     2 to 6      4         M4-M7
+ Prefetch write       prefetch            state_window               256     -1 to 2     3         M4-M7
+ Reference state      prefetch            ref_builder                256     0 to 8      8         M4-M7
+ Raw pixels           line_buffer         update_lane                48      2 to 6      4         M4-M7
+ Reference windows    ref_builder         block_matcher              128     0 to 5      5         M4-M7
+ Vectors              block_matcher       warp_fetch                 30      -1 to 0     1         M4-M7
+ Side words           state_window        state_writeback            128     3 to 20     17        M4-M7
+ Bayer output         update_lane         bayer_out                  24      18 to 20    2         M4-M7
+ Write stream         update_lane         state_writeback            128     18 to 20    2         M4-M7
+ Configuration        config_cdc          every unit                 378     0 to 1      1         M4-M7
+ Token                stripe_sequencer    line_buffer, warp_fetch    56      -1 to 0     1         M4-M7
+===================  ==================  =========================  ======  ==========  ========  ========
+
+Edges are counted as in the micro-architecture. A pair's token is valid in
+cycle ``T`` and edge ``k`` ends cycle ``T + k``, so the warp fetch runs from
+the fetch address at edge 0 to the lane input register at edge 6. The
+reference state and the reference windows count from their own first
+station. The latency is the last edge less the first, and every stage
+between two stations is one register edge, with two exceptions:
+
+- The odd W site's state word waits one cycle in ``s1_rgb_odd``, because
+  one set of multipliers weighs both sites of a tap.
+- A window register is loaded on the even line and copied into the active
+  window on the pixel before its block, so the one cycle counted from
+  ``window`` to ``active`` is the minimum.
+
+The side words travel the fetch path of the bank read data, pass the lane
+unchanged in its 12 register edges and leave on the write stream, so they
+share their stations with those two buses. The token and the configuration
+fan out, and every branch is one cycle long.
+
+Stations
+--------
+
+===================  ======  ==============================================================  =====================================
+ Bus                  Edge    Register                                                        Planned place
+===================  ======  ==============================================================  =====================================
+ Fetch address        0       ``u_warp_fetch.rd_word``                                        central spine
+ Fetch address        1       ``u_state_window.bank[*].rd_station_word``                      foot of the bank channel
+ Fetch address        2       ``u_state_window.bank[*].macro[*].u_sram.u_macro (addr_in)``    bank
+ Bank read data       2       ``u_state_window.bank[*].macro[*].u_sram.u_macro (rd_out)``     bank
+ Bank read data       3       ``u_state_window.bank[*].rdata_q``                              channel beside the bank
+ Bank read data       4       ``u_warp_fetch.data_station``                                   foot of the channel
+ Bank read data       5       ``u_warp_fetch.lane_state``                                     central spine
+ Bank read data       6       ``lane[*].u_update_lane.word_0``                                lane
+ Prefetch write       -1      ``u_prefetch.head``                                             north strip, spine
+ Prefetch write       0       ``u_prefetch.wr_data``                                          north strip, spine
+ Prefetch write       1       ``u_state_window.bank[*].wr_station_data``                      head of the bank channel
+ Prefetch write       2       ``u_state_window.bank[*].macro[*].u_sram.u_macro (wd_in)``      bank
+ Reference state      0       ``u_prefetch.wr_data``                                          north strip, spine
+ Reference state      1       ``u_prefetch.tap_data``                                         north strip, spine
+ Reference state      2       ``u_ref_builder.s1_rgb_odd``                                    west band
+ Reference state      4       ``u_ref_builder.red``                                           west band, waits 1 cycle
+ Reference state      5       ``u_ref_builder.west_odd``                                      west band
+ Reference state      6       ``u_ref_builder.write_data``                                    west band
+ Reference state      7       ``u_ref_builder.sram_wdata``                                    west band
+ Reference state      8       ``u_ref_builder.macro[*].u_sram.u_macro (wd_in)``               binned reference
+ Raw pixels           2       ``u_line_buffer.macro[*].u_sram.u_macro (rd_out)``              west band
+ Raw pixels           3       ``u_line_buffer.s3_raw0``                                       west band
+ Raw pixels           4       ``u_line_buffer.s4_raw0``                                       between the west band and the spine
+ Raw pixels           5       ``u_line_buffer.lane_raw``                                      spine
+ Raw pixels           6       ``lane[*].u_update_lane.obs_0``                                 lane
+ Reference windows    0       ``u_ref_builder.macro[*].u_sram.u_macro (rd_out)``              binned reference
+ Reference windows    1       ``u_block_matcher.data_even``                                   west band
+ Reference windows    2       ``u_block_matcher.window``                                      west band
+ Reference windows    3       ``u_block_matcher.active``                                      west band and south band
+ Reference windows    4       ``u_block_matcher.difference``                                  west band and south band
+ Reference windows    5       ``u_block_matcher.sum_active``                                  west band and south band
+ Vectors              -1      ``u_block_matcher.lane_x``                                      west band
+ Vectors              0       ``u_warp_fetch.rd_word``                                        central spine
+ Side words           3       ``u_state_window.bank[*].rdata_q``                              channel beside the bank
+ Side words           4       ``u_warp_fetch.data_station``                                   foot of the channel
+ Side words           5       ``u_warp_fetch.lane_state``                                     central spine
+ Side words           6       ``lane[*].u_update_lane.word_0``                                lane
+ Side words           18      ``lane[*].u_update_lane.word_12``                               lane
+ Side words           19      ``u_state_writeback.entry``                                     spine, north
+ Side words           20      ``u_state_writeback.out_entry``                                 north strip
+ Bayer output         18      ``lane[*].u_update_lane.bayer_12``                              lane
+ Bayer output         19      ``u_bayer_out.entry``                                           east band
+ Bayer output         20      ``u_bayer_out.bay_out_data``                                    east edge
+ Bayer output         20      ``port bay_out_data``                                           east edge pins
+ Write stream         18      ``lane[*].u_update_lane.word_12``                               lane
+ Write stream         19      ``u_state_writeback.entry``                                     spine, north
+ Write stream         20      ``u_state_writeback.out_entry``                                 north strip
+ Write stream         20      ``port st_wr_data``                                             north edge pins
+ Configuration        0       ``u_config_cdc.active``                                         spine, south
+ Configuration        1       ``u_ref_builder.red``                                           west band
+ Configuration        1       ``u_block_matcher.pick_poor``                                   west band
+ Configuration        1       ``lane[*].u_update_lane.q_base``                                lane
+ Configuration        1       ``u_warp_fetch.last_stripe``                                    central spine
+ Configuration        1       ``u_prefetch.last_stripe``                                      north strip, spine
+ Token                -1      ``u_stripe_sequencer.tok_j``                                    spine, south
+ Token                0       ``u_line_buffer.s0_lane_word``                                  west band
+ Token                0       ``u_warp_fetch.rd_word``                                        central spine
+===================  ======  ==============================================================  =====================================
+
+A station named with ``[*]`` stands for every bank, macro or lane. Ports
+count as stations at the edge of the register that drives them.
+
+Repeater spacing
+----------------
+
+A repeated wire is a chain of stages, each a ``BUFx4_ASAP7_75t_R`` and a
+length ``L`` of wire. At SS (0.63 V, 100 C) the buffer has an intrinsic
+delay ``t0`` of about 34 ps, a drive resistance ``Rd`` of about 1.6 kOhm
+(the slope of its delay table) and an input capacitance ``Cin`` of 0.5 fF.
+The platform gives these wire figures:
+
+=======  ==============  ==============
+ Layer    r (Ohm/um)      c (fF/um)
+=======  ==============  ==============
+ M4       20.3            0.189
+ M5       19.3            0.172
+ M6       11.9            0.176
+ M7       12.5            0.147
+=======  ==============  ==============
+
+A stage then takes
+
+    ``t(L) = t0 + Rd (c L + Cin) + r L (c L / 2 + Cin)``
+
+and its delay per micrometre is lowest at ``L = sqrt(2 t0 / (r c))``, which
+is 134 um on M4 and 181 to 193 um on M6 and M7, at 0.82 and 0.66 ps/um. The
+minimum is flat. At ``L = 100`` um on M4 a stage takes 86 ps (0.86 ps/um,
+5 % above the best), and the slew at its far end stays near 90 ps against
+the library's limit of 320 ps. The plan therefore asks for a repeater at
+least every 100 um on every layer, and for the long runs on M4 to M7, with
+M2 and M3 left to the pin escapes. The check reports the share of each
+stage's wire that lies on M4 to M7.
+
+A cycle of 678 ps, less 20 ps of uncertainty, about 40 ps of setup and
+about 60 ps from clock to output, leaves about 550 ps. A repeated wire at
+0.86 ps/um could cross 600 um in that time, more than the die is wide. The
+stations are therefore set by the logic of each stage and by the fixed read
+and write slots of the SRAMs, not by the length of the wires.
+
+Measured on the routed layout
+-----------------------------
+
+The figures below come from the flow run on commit ``534753b`` (layout
+written on 23 December 2026, 23:34 UTC), timed at SS in the ``func`` mode
+with the extracted parasitics of that run, 5 % on-chip variation and 10 %
+on the SRAMs. Each row is one stage between two stations:
+
+- Slack is the worst setup slack of any path between the two stations, and
+  Delay is that path's data arrival less the arrival of its launching clock,
+  so it includes the clock to output delay.
+- dx, dy, Routed, Rep. and Spacing describe the path whose ends lie
+  farthest apart among the 256 worst endpoints of the stage. Spacing is the
+  routed length divided by the number of repeaters plus one. Hold buffers
+  are not counted as repeaters.
+- Layers names the two layers that carry most of the routed length of the
+  worst and the farthest path.
+- Figures marked (est.) run through an SRAM, whose timing view is typical
+  only, and are estimates.
+
+Stages that two buses share are listed once, under the first bus.
+
+===================  ========================================================  =================  ============  ==========  ========  ======  =========  ========
+ Bus                  Stage                                                     Slack              Delay         dx, dy      Routed    Rep.    Spacing    Layers
+===================  ========================================================  =================  ============  ==========  ========  ======  =========  ========
+ Fetch address        fetch.rd_word to window.bank[*].rd_station_word           262                350           75, 5       80        0       80         M2 M4
+ Fetch address        window.bank[*].rd_station_word to window.bank[*].macro    24 (est.)          619 (est.)    66, 71      136       3       34         M5 M6
+ Bank read data       window.bank[*].macro to window.bank[*].rdata_q            82 (est.)          481 (est.)    59, 149     218       0       218        M3 M5
+ Bank read data       window.bank[*].rdata_q to fetch.data_station              285                257           4, 124      127       1       64         M5 M6
+ Bank read data       fetch.data_station to fetch.lane_state                    120                461           55, 100     155       1       77         M4 M5
+ Bank read data       fetch.lane_state to lane[*].word_0                        393                191           1, 19       26        1       13         M2 M3
+ Prefetch write       prefetch.head to prefetch.wr_data                         383                187           7, 42       49        1       25         M5 M7
+ Prefetch write       prefetch.wr_data to window.bank[*].wr_station_data        257                342           73, 38      172       2       57         M4 M6
+ Prefetch write       window.bank[*].wr_station_data to window.bank[*].macro    67 (est.)          552 (est.)    129, 146    256       3       64         M6 M7
+ Reference state      prefetch.wr_data to prefetch.tap_data                     338                239           18, 12      74        1       37         M4 M6
+ Reference state      prefetch.tap_data to ref.s1_rgb_odd                       360                234           1, 12       16        0       16         M3 M5
+ Reference state      ref.s1_rgb_odd to ref.red                                 74                 542           8, 15       40        3       10         M2 M3
+ Reference state      ref.red to ref.west_odd                                   87                 533           76, 52      155       2       52         M5 M6
+ Reference state      ref.west_odd to ref.write_data                            120                488           34, 5       40        0       40         M4 M6
+ Reference state      ref.write_data to ref.sram_wdata                          398                197           30, 3       32        1       16         M4 M6
+ Reference state      ref.sram_wdata to ref.macro                               273 (est.)         249 (est.)    23, 109     155       1       77         M5 M7
+ Raw pixels           line_buffer.macro to line_buffer.s3_raw0                  272 (est.)         361 (est.)    9, 84       103       0       103        M3 M5
+ Raw pixels           line_buffer.s3_raw0 to line_buffer.s4_raw0                487                122           2, 9        11        1       6          M2 M3
+ Raw pixels           line_buffer.s4_raw0 to line_buffer.lane_raw               293                303           136, 19     166       3       42         M3 M6
+ Raw pixels           line_buffer.lane_raw to lane[*].obs_0                     344                209           25, 96      135       1       68         M3 M5
+ Reference windows    ref.macro to matcher.data_even                            180 (est.)         432 (est.)    15, 32      59        0       59         M3 M5
+ Reference windows    matcher.data_even to matcher.window                       118                470           75, 64      211       2       70         M4 M6
+ Reference windows    matcher.window to matcher.active                          149                447           68, 37      112       1       56         M4 M6
+ Reference windows    matcher.active to matcher.difference                      74                 526           77, 10      114       2       38         M3 M4
+ Reference windows    matcher.difference to matcher.sum_active                  42                 555           46, 19      91        5       15         M3 M6
+ Vectors              matcher.lane_x to fetch.rd_word                           79                 499           108, 3      120       2       40         M4 M6
+ Side words           lane[*].word_0 to lane[*].word_12                         inside the lane
+ Side words           lane[*].word_12 to writeback.entry                        216                366           30, 91      147       2       49         M3 M5
+ Side words           writeback.entry to writeback.out_entry                    174                447           3, 71       76        1       38         M3 M4
+ Bayer output         lane[*].bayer_12 to bayer_out.entry                       203                379           35, 76      125       2       42         M3 M7
+ Bayer output         bayer_out.entry to bayer_out.bay_out_data                 199                419           19, 32      53        0       53         M6 M7
+ Bayer output         bayer_out.bay_out_data to bay_out_data                    132                244           75, 131     205       3       51         M6 M7
+ Write stream         writeback.out_entry to st_wr_data                         81                 197           24, 33      58        1       29         M5 M6
+ Configuration        cdc.active to ref.red                                     60                 536           7, 19       52        3       13         M2 M3
+ Configuration        cdc.active to matcher.pick_poor                           87                 504           69, 96      168       3       42         M6 M7
+ Configuration        cdc.active to lane[*].q_base                              357                223           10, 3       14        2       5          M2 M4
+ Configuration        cdc.active to fetch.last_stripe                           272                310           28, 56      109       0       109        M5 M7
+ Configuration        cdc.active to prefetch.last_stripe                        308                299           2, 78       92        1       46         M5 M7
+ Token                sequencer.tok_j to line_buffer.s0_lane_word               266                320           138, 28     206       3       51         M5 M6
+ Token                sequencer.tok_j to fetch.rd_word                          74                 522           106, 7      140       2       47         M4 M6
+===================  ========================================================  =================  ============  ==========  ========  ======  =========  ========
+
+Every stage meets setup at SS. The tightest is the address station into the
+SRAM address pins (24 ps, est.), whose worst path carries five hold buffers
+in front of the macro and takes 619 ps. The SAD adders (42 ps), the
+configuration into the reference builder's multipliers (60 ps), the token
+and the block vectors into the fetch address (74 and 79 ps) and the write
+stream port (81 ps) follow. Apart from the SRAM address, these stages are
+set by their logic, and their wires are short. The warp fetch keeps its six
+cycles, with the SRAM address as its tightest stage.
+
+The placement differs from the plan in one respect. The address stations
+stand within 75 um east or west of the fetch unit, and not at the foot of
+each bank's channel. The long leg of the fetch address is therefore the net
+from the station to the four macros of its bank column (up to 136 um routed,
+with three repeaters), and the trip from the spine to a station is at most
+80 um.
+
+Three stages run farther than the planned spacing without a repeater:
+
+- the state window's SRAM read data into the bank read-data registers
+  (218 um, 185 ps slack on that path, est.),
+- the line buffer's SRAM read data into ``s3_raw0`` (103 um, est.),
+- the configuration into ``last_stripe`` of the fetch unit (109 um).
+
+All three meet timing, so the check reports them and does not fail.
+
+The plan of the architecture put the longest fetch trip at 220 um and
+425 ps. On the layout the slowest stages of the fetch path are the SRAM
+address (619 ps, est.), the SRAM read (481 ps, est.) and the crossbar from
+the data stations to ``lane_state`` (461 ps over 155 um).
+
+Two listed buses stay under a third of the outline: the block vectors (at
+most 108 um east to west, 30 %) and the spine leg of the fetch address.
+They are kept because they belong to the warp fetch.
+
+Running the check
+-----------------
+
+The check reads the RTL in ``rtl/``, the routed layout in
+``build/flow/final/`` (``ceiba_tnr.def`` and ``ceiba_tnr.spef``) and the
+constraints in ``constraints/ceiba_tnr.sdc``, and writes to
+``build/bus_plan/``. From the project's root::
+
+    make -f scripts/bus_plan/bus_plan.mk bus-plan
+    bash scripts/bus_plan/check.sh --def FILE --spef FILE --plan FILE --out DIR
+
+It takes about three minutes on two threads, in three steps:
+
+1. The RTL is elaborated with the macros and clock gates as black boxes, and
+   the register edges between each station and the one before it are
+   counted along the shortest register path. Each station must exist, must
+   be reached at its planned edge, and the bus must have its planned
+   latency.
+2. The layout is copied, so that a flow run in the meantime cannot mix two
+   layouts, and every one-cycle stage is timed at SS. Stages inside a unit's
+   own pipeline (the lane's 12 edges) are left to that unit.
+3. Each bus is printed with its planned and measured figures, and the
+   result is kept in ``build/bus_plan/bus_plan.txt``.
+
+The check fails when a station is missing from the RTL or the layout, when
+a station's edge or a bus's latency in the RTL differs from the plan, when
+no one-cycle path joins two stations on the layout, when a net of a
+measured path has no routed wire, when a stage has negative slack at SS,
+and when it cannot run (a missing tool or file, an incomplete DEF, a
+measurement that does not finish). It marks a spacing above the plan and
+gives the share of wire on the planned layers without failing.
+
+You see it reject bad inputs with::
+
+    make -f scripts/bus_plan/bus_plan.mk bus-plan-bad
+
+which runs it on a plan whose bank read data are one cycle short and on a
+copy of the DEF in which the data stations of the fetch unit carry another
+name. Both runs must fail with the expected message.
+
+The check does not time hold or the fast corner, which sign-off covers. It
+looks at the 256 worst endpoints of each stage for the distances and the
+layers, and it finds no bus that the plan does not list.

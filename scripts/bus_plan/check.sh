@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Bus plan check
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/scripts/bus_plan
+plan=$here/buses.json
+out=$root/build/bus_plan
+def=$root/build/flow/final/ceiba_tnr.def
+spef=$root/build/flow/final/ceiba_tnr.spef
+sdc=$root/constraints/ceiba_tnr.sdc
+threads=2
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --plan) plan=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --def) def=$2; shift 2 ;;
+    --spef) spef=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    *) echo "bus_plan: unknown option $1" >&2; exit 2 ;;
+  esac
+done
+
+# refuse to run on missing inputs
+status=0
+for tool in yosys openroad python3; do
+  if ! command -v $tool > /dev/null; then
+    echo "bus_plan: FAIL, $tool is not on the path"
+    status=1
+  fi
+done
+for file in "$plan" "$def" "$spef" "$sdc"; do
+  if [ ! -s "$file" ]; then
+    echo "bus_plan: FAIL, $file is missing or empty"
+    status=1
+  fi
+done
+[ $status -eq 0 ] || exit 1
+mkdir -p "$out"
+rm -f "$out/rtl.json" "$out/rtl_stations.json" "$out/layout.tsv" "$out/bus_plan.txt"
+trap 'rm -f "$out/layout.def" "$out/layout.spef"' EXIT
+
+# elaborate the RTL with the macros and clock gates as black boxes
+lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+black_boxes="$lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib $(ls $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib | head -1)"
+echo "bus_plan: elaborating rtl/"
+TMPDIR=/tmp yosys -q -l "$out/rtl.log" -p "
+  read_liberty -lib $black_boxes
+  read_slang -D SYNTHESIS --top ceiba_tnr $root/rtl/*.v
+  hierarchy -top ceiba_tnr
+  proc
+  flatten
+  opt_clean
+  write_json $out/rtl.json" > /dev/null
+if [ ! -s "$out/rtl.json" ]; then
+  echo "bus_plan: FAIL, the RTL did not elaborate (see $out/rtl.log)"
+  exit 1
+fi
+
+# count the register edges between stations in the RTL
+echo "bus_plan: tracing stations in the RTL"
+python3 "$here/rtl_stations.py" --plan "$plan" --rtl-json "$out/rtl.json" --out "$out/rtl_stations.json"
+
+# copy the layout, so that a flow run in the meantime can't mix two
+echo "bus_plan: layout $def of $(date -u -r "$def" '+%Y-%m-%d %H:%M')"
+cp "$def" "$out/layout.def"
+cp "$spef" "$out/layout.spef"
+if [ "$(tail -c 200 "$out/layout.def" | grep -c 'END DESIGN')" -eq 0 ]; then
+  echo "bus_plan: FAIL, $def is incomplete"
+  exit 1
+fi
+
+# time the stages on the routed layout
+echo "bus_plan: timing the stages"
+BUS_PLAN=$plan BUS_OUT=$out/layout.tsv BUS_DEF=$out/layout.def BUS_SPEF=$out/layout.spef BUS_SDC=$sdc \
+  openroad -no_init -exit -threads "$threads" "$here/measure.tcl" > "$out/measure.log" 2>&1
+if [ $? -ne 0 ] || ! grep -q "bus_plan: wrote" "$out/measure.log"; then
+  tail -5 "$out/measure.log"
+  echo "bus_plan: FAIL, the layout measurement did not finish (see $out/measure.log)"
+  exit 1
+fi
+grep "^bus_plan:" "$out/measure.log" | tail -3
+
+# compare and print
+if [ ! -s "$out/rtl_stations.json" ]; then
+  echo "bus_plan: FAIL, no RTL result"
+  exit 1
+fi
+python3 "$here/report.py" --plan "$plan" --rtl "$out/rtl_stations.json" --layout "$out/layout.tsv" --out "$out/bus_plan.txt"

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Bus plan check on bad inputs
+
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/bus_plan
+out=$root/build/bus_plan/bad
+def=$root/build/flow/final/ceiba_tnr.def
+mkdir -p "$out"
+failed=0
+
+# Run the check and require that it fails with the given message.
+expect_failure() {
+  local name=$1
+  local message=$2
+  shift 2
+  echo "bus_plan test: $name"
+  bash "$root/scripts/bus_plan/check.sh" "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    echo "bus_plan test: $name FAILED, the check passed"
+    failed=1
+  elif ! grep -q -- "$message" "$out/$name.log"; then
+    echo "bus_plan test: $name FAILED, exit $status without '$message'"
+    tail -5 "$out/$name.log"
+    failed=1
+  else
+    echo "bus_plan test: $name rejected as expected:"
+    grep -- "$message" "$out/$name.log" | head -2 | sed 's/^/  /'
+  fi
+}
+
+# make a plan whose fetch read path is one cycle short
+python3 - "$root/scripts/bus_plan/buses.json" "$here/short_latency.json" "$out/short_latency_plan.json" <<'PY'
+import json
+import sys
+
+plan = json.load(open(sys.argv[1]))
+change = json.load(open(sys.argv[2]))
+for bus in plan["buses"]:
+    if bus["name"] == change["bus"]:
+        bus["latency"] = change["latency"]
+json.dump(plan, open(sys.argv[3], "w"), indent=1)
+PY
+expect_failure short_latency "latency in the RTL is 4 cycles, the plan says 3" \
+  --plan "$out/short_latency_plan.json" --out "$out/short_latency"
+
+# make a layout whose data stations have lost their names
+if [ ! -s "$def" ]; then
+  echo "bus_plan test: FAILED, no routed layout at $def"
+  exit 1
+fi
+sed 's/u_warp_fetch\.data_station/u_warp_fetch.data_latch/g' "$def" > "$out/no_station.def"
+expect_failure no_station "data_station: missing_sink" \
+  --def "$out/no_station.def" --out "$out/no_station"
+rm -f "$out/no_station.def"
+
+if [ $failed -ne 0 ]; then
+  echo "bus_plan test: FAIL"
+  exit 1
+fi
+echo "bus_plan test: PASS, the check rejected both bad inputs"
