@@ -14,6 +14,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tb/bench.mk
 include tools/checks.mk
+include scripts/bus_plan/bus_plan.mk
 
 # function checks: lock, design, bench and mutants
 ci-function:
@@ -29,6 +30,14 @@ ci-flow: flow-place flow-report
 ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
 	$(MAKE) --no-print-directory check-four-state check-fetch
+
+# whole sign-off from a clean build: layout to GDS, the sign-off command,
+# then the own checks and the bus plan on the final layout
+signoff: flow-gds
+	$(SIGNOFF) lock
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory bus-plan
 
 # unit tests of the blocks
 unit:
