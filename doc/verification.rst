@@ -258,25 +258,31 @@ Results
 -------
 
 All eight runs take about 3 s together in Verilator on the RTL, and the
-four-state runs about 3 s. The runs were also repeated with seeds 2 to 6 and
-with ``core_clk`` periods of 0.4, 0.6779 and 1.5 ns. On the latest RTL they
-give:
+four-state runs about 3 s. On the RTL of the freeze (commit 3078616) every
+run passes, in Verilator and in the four-state simulator, and also from
+three random start states and from all ones:
 
 =============  ==========================================================================
  Run            Outcome
 =============  ==========================================================================
-``workload``    passes, ``FIGURE gpixel_per_s 2.2127``, ``FIGURE cycles 31662``
+``workload``    passes, ``FIGURE gpixel_per_s 2.2127``, ``FIGURE cycles 31672``
+``blanking``    passes
+``stalls``      passes (seeds 1 and 2)
+``resets``      passes (seeds 1 and 3)
+``apb``         passes
+``markers``     passes
 ``pan``         passes
-``blanking``    fails: ``pix_in_ready`` is high in all 4,000 idle cycles between frames
-``stalls``,     fail on the first Bayer and write beat of every frame (frame columns 0 and
-``resets``,     1 of stripe 0, line 0), every other beat matching. In ``edges`` the wrong
-``apb``,        words equal the model's with the poor flag cleared.
-``markers``,
-``edges``
+``edges``       passes
 =============  ==========================================================================
 
-An earlier revision of the RTL passed every run but ``blanking``, with the
-same figures. Each check was seen to fail once, on a behavioural stand-in of
-the block that replays the model's data with one wrong bit, a wrong ``eol``,
-an APB slave without its wait state, or a configuration landing during an
-APB reset.
+Earlier revisions failed ``blanking`` (``pix_in_ready`` high between frames)
+and the first beat of every frame in six runs (the lane's process-noise sum
+lagged its configuration copies behind a gated clock). Both were fixed in
+the RTL. Each check was seen to fail once, on a behavioural stand-in of the
+block that replays the model's data with one wrong bit, a wrong ``eol``, an
+APB slave without its wait state, or a configuration landing during an APB
+reset.
+
+One rule is reasoned and not tested: the prefetch clock gate must open for
+``cfg_load``, or the state marker flag never clears. Removing that term
+passes every run.
