@@ -2,8 +2,9 @@
 
 # mode
 # MODE (func or shift) comes as a Tcl or environment variable. The layout
-# flow also sets sdc_scan_free, which leaves scan_en untied so that the
-# scan paths and the scan_en tree are repaired.
+# flow also sets sdc_scan_free, which leaves scan_en untied and keeps the
+# hold check of scan_in, so that the scan paths, the chain inputs and the
+# scan_en tree are repaired.
 if {[info exists ::MODE]} {
   set sdc_mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
@@ -124,6 +125,13 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
+if {$sdc_scan_free && $sdc_mode eq "func"} {
+  # The layout flow gives the chain inputs their shift hold bound in this
+  # mode too, so that their hold is repaired. Setup stays with the bound
+  # below.
+  set_input_delay {*}$core_outside -min 0 $scan_inputs
+  set_input_delay {*}$apb_outside -min 0 -add_delay $scan_inputs
+}
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 set_output_delay {*}$apb_outside -max $scan_budget -add_delay $scan_outputs
@@ -134,6 +142,8 @@ if {$sdc_mode eq "func"} {
   # In operation the chip holds scan_in static, so it is bounded like the
   # other static inputs, to half a core_clk period.
   set_max_delay $scan_budget -ignore_clock_latency -from $scan_inputs
+}
+if {!$sdc_scan_free && $sdc_mode eq "func"} {
   # It has no clock there, so it has no hold check.
   set_false_path -hold -from $scan_inputs
 }

@@ -15,16 +15,19 @@ Outline
 
 The core is 6600 sites by 800 rows (356.4 x 216.0 um, 1.65 to 1), with a
 margin of 2.16 um (eight rows) to the die, which is 360.72 x 220.32 um.
-The height comes from one bank column of four ``fakeram_256x64`` (168 um)
-plus a band of about 40 um along the south edge for the fetch stations and a
-strip of about 9 um along the north edge for the prefetch write stations.
+The height comes from one bank column of four ``fakeram_256x64`` (168 um
+and three gaps of 0.48 um) plus a band of about 40 um along the south edge
+for the fetch stations and a strip of about 8 um along the north edge for
+the prefetch write stations.
 The width is the sum of the regions below.
 
-Synthesis with registers kept gives about 98,000 cells and 14,300 um2 of
-standard cells. After the scan swap, placement repair and taps there are
-about 17,700 um2 of cells and taps, against 44,000 um2 of rows left between
-the macros and their halos. The placed core is therefore at 58 % with the
-macros (26,685 um2) counted, and the rows at 40 %.
+Synthesis with registers kept and register enables turned into clock gates
+gives about 74,500 cells and 12,000 um2 of standard cells. After the scan
+swap, port buffers, placement repair and taps there are about 15,300 um2 of
+cells and taps, against 43,800 um2 of rows left between the macros and
+their halos. The placed core is therefore at 55 % with the macros
+(26,685 um2) counted, and the rows at 35 %. The clock trees, hold repair
+and routing repair bring the standard cells to about 89,000 and 16,000 um2.
 
 Regions
 -------
@@ -64,23 +67,23 @@ The spine takes what remains, 356.4 - 85.0 - 2 x 98.88 - 15.0 = 58.64 um.
 
 The columns start 38.88 um above the south edge of the core (41.04 um in
 die coordinates is the nearest row edge on which the macro pins fall on M4
-tracks) and end at 206.88 um, which leaves 9.12 um for the north strip.
+tracks) and end at 208.32 um, which leaves 7.68 um for the north strip.
 
 Region utilisation
 ------------------
 
 Utilisation counts standard cells and taps over the area of the rows in a
 region, which leaves out the macros and their halos. No region may exceed
-60 %. The figures after detailed placement of the first full netlist are:
+60 %. The figures after detailed placement of the current netlist are:
 
 ============  =========  ==========  ======
 Region         Rows um2   Cells um2   Use %
 ============  =========  ==========  ======
-West band      12,639      5,471      43.3
-West field      7,748      3,547      45.8
-Spine          12,648      6,146      48.6
-East field      7,748      2,458      31.7
-East band       3,233         47       1.4
+West band      12,594      4,466      35.5
+West field      7,642      3,757      49.2
+Spine          12,648      5,849      46.2
+East field      7,642      1,210      15.8
+East band       3,233         48       1.5
 ============  =========  ==========  ======
 
 Macros
@@ -93,9 +96,18 @@ edge (MY). In each pair the west bank is MY and the east bank R0, so both
 face their channel. The line buffer's west column is MY and its east column
 R0. The binned reference is MY and faces the block matcher.
 
-A macro's origin is on the site grid in x and on a row edge in y at which
-its first pin falls on an M4 track. Macros of one column abut. Macro ``m``
-of a bank and line ``p`` of the line buffer are counted from the south.
+A macro's origin is on the site grid in x, and the lowest macro of a
+column stands on a row edge in y at which its first pin falls on an M4
+track. Macros of one column stand 0.48 um apart (ten M4 tracks), because a
+macro's lowest pin lies 48 nm from its edge, too close to the obstruction
+of the macro below for a wire to reach it. Macro ``m`` of a bank and line
+``p`` of the line buffer are counted from the south.
+
+Columns that stand back to back (the two pairs of a field, and the line
+buffer's east column with the binned reference) abut exactly. The second of
+them is then off the site grid, since the macro widths are no whole number
+of sites, but any sliver between the two would break the spacing rules of
+their obstructions on M1 to M4.
 
 Only wires without repeaters cross a macro, on M5 to M7.
 
@@ -115,7 +127,9 @@ Ports                     Edge     Place
 =======================  =======  ===========================================
 
 Horizontal pins are on M4 and vertical pins on M5. Within its edge range
-each pin is placed for the shortest wires to its logic.
+each pin is placed for the shortest wires to its logic. The two clock pins
+are placed by position and then moved onto the die edge. Every port gets a
+buffer of its own in the placement stage.
 
 Taps
 ----
@@ -139,6 +153,9 @@ M7           Vertical      0.544        10.8       Between M6 and M8
 M8           Horizontal    1.6          19.2       Block supply pins
 M9           Vertical      1.6          19.2       Block supply pins
 ==========  ============  ===========  =========  ====================================
+
+The VDD and VSS straps of M8 and M9 stand 1.0 um apart, which the
+technology asks of wires this wide.
 
 The macros' supply pins are M4 bars across their width. A macro grid joins
 them to the M5 straps that run over every macro. The vias from M6 to M7 and
@@ -174,9 +191,8 @@ Clocking
 ``core_clk`` enters at the south edge under the centre of the spine, where
 the sequencer and the fetch unit sit, and ``apb_pclk`` enters beside it, next
 to the APB registers. The clocks and their modes are in the specification.
-The clock tree is built after placement. The SRAM clock pins are to hang on
-the register tree about 40 ps ahead of the registers that drive them, so
-that their hold needs few buffers.
+The clock trees, the SRAM clocks and the routing are described in
+``clocking.rst``.
 
 Running the flow
 ----------------
@@ -200,11 +216,15 @@ Database      Script                Step
                                     (``scan_stitch.tcl``), timing-driven
                                     placement, repair
 8_detail      ``detail.tcl``        Detailed placement, DEF
+9_cts         ``cts.tcl``           Clock trees, repair at both corners
+10_groute     ``groute.tcl``        Global routing and repair
+11_route      ``route.tcl``         Detailed routing
+12_final      ``final.tcl``         Fill, final views, GDS (``gds.py``)
 ===========  ====================  ==========================================
 
 ``report.tcl`` writes the slack at the slow corner and the region
 utilisation to ``build/flow/reports/``, and ``picture.tcl`` draws the placed
-layout from the DEF.
+and the routed layout from their DEF files.
 
 You check the placed design against this page with
 
@@ -215,4 +235,7 @@ of a tap, a macro that is not R0 or MY, off the grid or with a macro in its
 pin channel, a pin on the wrong edge or above M7, a clock pin away from the
 spine, routing layers outside M1 to M7, and on scan chains that are not 16,
 leave a flip-flop out, mix clock domains, are unbalanced or end on a
-synchronizer's first stage.
+synchronizer's first stage. It also fails on any scan flip-flop or clock
+gate whose ``SE`` pin is not driven by ``scan_en``. The same check runs on
+the routed DEF with ``make flow-check-final``, where the fillers are left
+out of the utilisation.

@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] settings.tcl]
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $thread_count
 
-# Read the technology, cell and macro views, which every stage needs.
-proc read_views {} {
+# Read the technology, cell and macro views, which every stage needs, with
+# the libraries of the slow corner alone or of every corner named.
+proc read_views {{corners slow}} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
@@ -14,8 +15,17 @@ proc read_views {} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [set ::[lindex $corners 0]_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -33,8 +43,8 @@ proc read_constraints {} {
 }
 
 # Start a stage from the database of the stage before.
-proc load_stage {name} {
-  read_views
+proc load_stage {name {corners slow}} {
+  read_views $corners
   read_db $::flow_dir/$name.odb
   read_constraints
   puts "flow: loaded $name"

@@ -20,6 +20,12 @@ proc snap_x {x} {
   return [expr {$::core_x + $sites * $::site_width}]
 }
 
+# Snap a core x up to the site grid, so that a channel keeps its width.
+proc snap_x_up {x} {
+  set sites [expr {int(ceil($x / $::site_width - 1e-6))}]
+  return [expr {$::core_x + $sites * $::site_width}]
+}
+
 # Snap a core y to the nearest row edge whose first pin lands on an M4 track.
 proc snap_y {y pin_offset} {
   set row [expr {round($y / $::row_height)}]
@@ -83,6 +89,10 @@ set pin_offset 0.060
 set column_bottom [snap_y $south_band $pin_offset]
 set gap [expr {2 * $macro_halo + $bank_channel}]
 
+# Macros of a column stand macro_stack_gap apart, a whole number of M4
+# tracks, because the lowest pin of a macro lies 48 nm from its edge, too
+# close to the obstruction of the macro below for a wire to reach it.
+
 # state window banks
 # Each field holds two pairs of banks. In a pair the west bank is mirrored
 # (pins east) and the east bank is not (pins west), so both face their
@@ -93,17 +103,23 @@ set east_field_start [expr {$spine_end + $macro_halo}]
 if {$west_band_end + $field_width > $west_field_end + 0.001 || $spine_end + $field_width > $east_field_end + 0.001} {
   error "macros: a bank field needs $field_width um"
 }
-set column_offsets [list 0.0 \
-  [expr {$bank_width + $gap}] \
-  [expr {2 * $bank_width + $gap}] \
-  [expr {3 * $bank_width + 2 * $gap}]]
+# The back-to-back columns abut exactly, off the site grid if need be,
+# because a sliver between two macros breaks the spacing rules on every
+# layer of their obstructions. No rows fit there anyway.
 set column_orients {MY R0 MY R0}
+foreach field_start [list $west_field_start $east_field_start] {
+  set column_x [snap_x $field_start]
+  lappend column_x [snap_x_up [expr {[lindex $column_x 0] - $core_x + $bank_width + $gap}]]
+  lappend column_x [expr {[lindex $column_x 1] + $bank_width}]
+  lappend column_x [snap_x_up [expr {[lindex $column_x 2] - $core_x + $bank_width + $gap}]]
+  dict set field_columns $field_start $column_x
+}
 foreach entry $window_macros {
   lassign $entry bank macro inst
   set field_start [expr {$bank < 4 ? $west_field_start : $east_field_start}]
   set column [expr {$bank % 4}]
-  set x [snap_x [expr {$field_start + [lindex $column_offsets $column]}]]
-  set y [expr {$column_bottom + $macro * $bank_height}]
+  set x [lindex [dict get $field_columns $field_start] $column]
+  set y [expr {$column_bottom + $macro * ($bank_height + $macro_stack_gap)}]
   put_macro $inst $x $y [lindex $column_orients $column]
 }
 
@@ -114,20 +130,26 @@ set line_gap [expr {2 * $macro_halo + $line_buffer_channel}]
 foreach entry $line_macros {
   lassign $entry macro inst
   set row [expr {$macro / 2}]
-  set y [expr {$column_bottom + $row * $line_height}]
+  set y [expr {$column_bottom + $row * ($line_height + $macro_stack_gap)}]
   if {$macro % 2 == 0} {
     put_macro $inst [snap_x $line_buffer_x] $y MY
   } else {
-    put_macro $inst [snap_x [expr {$line_buffer_x + $line_width + $line_gap}]] $y R0
+    put_macro $inst [snap_x_up [expr {$line_buffer_x + $line_width + $line_gap}]] $y R0
   }
 }
 
 # binned reference
 # One column behind the line buffer, pins east toward the matcher.
-set reference_x [expr {$line_buffer_x + 2 * $line_width + $line_gap + $reference_gap}]
+# It abuts the line buffer's east column exactly unless a gap is set.
+set line_east_x [snap_x_up [expr {$line_buffer_x + $line_width + $line_gap}]]
+if {$reference_gap > 0} {
+  set reference_x [snap_x_up [expr {$line_east_x - $core_x + $line_width + $reference_gap}]]
+} else {
+  set reference_x [expr {$line_east_x + $line_width}]
+}
 foreach entry $reference_macros {
   lassign $entry macro inst
-  put_macro $inst [snap_x $reference_x] [expr {$column_bottom + $macro * $line_height}] MY
+  put_macro $inst $reference_x [expr {$column_bottom + $macro * ($line_height + $macro_stack_gap)}] MY
 }
 
 # report the placement

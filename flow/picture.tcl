@@ -7,7 +7,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $flow_dir/8_detail.def
+read_def $::env(PICTURE_DEF)
 
 # Drop the supply wires in this session only, since the grid would hide the
 # cells. The display controls are not open to a session without a window.
@@ -21,6 +21,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-file mkdir $flow_dir/reports
-save_image -resolution 0.25 $flow_dir/reports/placed.png
-puts "flow: wrote $flow_dir/reports/placed.png"
+
+# size the picture by its width
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[$die dx] / 1000.0 / $picture_width}]
+file mkdir [file dirname $::env(PICTURE_FILE)]
+save_image -resolution $resolution $::env(PICTURE_FILE)
+puts "flow: wrote $::env(PICTURE_FILE)"

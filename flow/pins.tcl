@@ -28,9 +28,9 @@ proc ports_of {args} {
 
 # clocks at the south edge, under the spine
 set spine_middle [expr {$core_x + ($west_field_end + $spine_end) / 2.0}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $spine_middle 0]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $spine_middle 0] -force_to_die_boundary
 place_pin -pin_name apb_pclk -layer $pin_layer_vertical \
-  -location [list [expr {$spine_middle + $clock_pin_offset}] 0]
+  -location [list [expr {$spine_middle + $clock_pin_offset}] 0] -force_to_die_boundary
 
 # pixel input, west edge along the south band
 set pixel_ports [ports_of pix_in_]

@@ -12,7 +12,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # timing-driven placement with the chains in
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
+
+# a buffer at every port, then slew, capacitance and fanout, with the
+# scan_en and reset trees
+buffer_ports
 repair_design
+
+# setup at the slow corner
+repair_timing -setup -setup_margin $place_setup_margin -max_utilization $repair_utilization
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 

@@ -19,6 +19,28 @@ report_checks -path_delay max -group_path_count 300 -slack_max 0 -fields {fanout
 report_checks -path_delay min -group_path_count 10 -format end > $report_dir/hold_end.rpt
 report_design_area > $report_dir/area.rpt
 
+# worst setup slack by unit
+# The unit is the first part of the endpoint's name, so that a miss can be
+# traced to the unit whose RTL or placement owns it.
+set unit_slack [dict create]
+set unit_count [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 50] {
+  set endpoint [get_full_name [$path_end pin]]
+  set unit [lindex [split $endpoint ./] 0]
+  regsub {\[.*$} $unit {} unit
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {![dict exists $unit_slack $unit] || $slack < [dict get $unit_slack $unit]} {
+    dict set unit_slack $unit $slack
+  }
+  dict incr unit_count $unit
+}
+set unit_report [open $report_dir/units.txt w]
+puts $unit_report [format "%-22s %10s %8s" unit worst_ps ends<50ps]
+foreach unit [lsort [dict keys $unit_slack]] {
+  puts $unit_report [format "%-22s %10.1f %8d" $unit [dict get $unit_slack $unit] [dict get $unit_count $unit]]
+}
+close $unit_report
+
 # utilisation by region
 # Each region is a band of the core. Its utilisation counts standard cells,
 # taps included, over the area of its rows, which leave out the macros and

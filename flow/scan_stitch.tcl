@@ -65,7 +65,8 @@ proc data_source {net} {
   return {}
 }
 
-# Return the flip-flops whose D a net reaches, through buffers and inverters.
+# Return the flip-flops whose D a net reaches through a few gates. A second
+# stage with a synchronous reset takes its D through the reset's gate.
 proc data_readers {net {depth 0}} {
   set readers {}
   foreach iterm [$net getITerms] {
@@ -74,12 +75,15 @@ proc data_readers {net {depth 0}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend readers $inst
-    } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} $master]} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        lappend readers {*}[data_readers $out [expr {$depth + 1}]]
+    if {[string match SDF* $master]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend readers $inst
+      }
+    } elseif {$depth < 4 && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+      foreach out_term [$inst getITerms] {
+        if {[$out_term isOutputSignal] && [$out_term getNet] ne "NULL"} {
+          lappend readers {*}[data_readers [$out_term getNet] [expr {$depth + 1}]]
+        }
       }
     }
   }

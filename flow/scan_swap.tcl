@@ -50,7 +50,70 @@ foreach entry $flops {
   [$scan_inst findITerm SE] connect $scan_en_net
   incr swapped
 }
-global_connect
 puts "flow: swapped $swapped flip-flops for scan flip-flops"
+
+# clock gate test enables
+# Synthesis ties SE low on the gates that it infers, which would stop the
+# chains behind them in shift. Every ICG's SE goes on scan_en.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_pin [$inst findITerm SE]
+  if {[$test_pin getNet] ne $scan_en_net} {
+    $test_pin disconnect
+    $test_pin connect $scan_en_net
+    incr moved
+  }
+}
+puts "flow: $gates clock gates, $moved test enables moved to scan_en"
+
+# Return what drives a net through buffers: a port name, a cell or a constant.
+proc net_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return "constant"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      return "constant"
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return "cell [$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "constant"
+}
+
+# check every gate
+set tied 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    set source [expr {$net eq "NULL" ? "constant" : [net_source $net]}]
+    if {$source ne "port scan_en"} {
+      puts "flow: [$inst getName] has SE on $source"
+      incr tied
+    }
+  }
+}
+if {$tied > 0} {
+  error "scan: $tied clock gates have SE off scan_en"
+}
+global_connect
 
 save_stage 6_scan

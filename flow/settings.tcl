@@ -11,13 +11,17 @@ set cell_lefs [list \
 set macro_lefs [list \
   $platform_dir/lef/fakeram_256x64.lef \
   $platform_dir/lef/fakeram7_256x32.lef]
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    lappend slow_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+# corners: slow is SS, fast is FF, and the SRAMs' one view serves both
+foreach {corner process} {slow SS fast FF} {
+  set ${corner}_libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      lappend ${corner}_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] 0]
+    }
   }
+  lappend ${corner}_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
 }
-lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
+set extraction_rules $platform_dir/rcx_patterns.rules
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -41,10 +45,11 @@ set east_field_end 341.4
 
 # bands along the fields, y in um from the core's south edge
 set south_band 38.88
-set north_strip 9.12
+set north_strip 7.68
 
 # macro placement
 set macro_halo 2.0
+set macro_stack_gap 0.48
 set bank_channel 10.0
 set line_buffer_channel 10.0
 set line_buffer_x 2.0
@@ -64,8 +69,8 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.7}
-set strap_m8 {width 1.6 spacing 0.4 pitch 19.2 offset 4.8}
-set strap_m9 {width 1.6 spacing 0.4 pitch 19.2 offset 4.8}
+set strap_m8 {width 1.6 spacing 1.0 pitch 19.2 offset 4.8}
+set strap_m9 {width 1.6 spacing 1.0 pitch 19.2 offset 4.8}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set m8_resistance 8.4e-3
@@ -82,3 +87,37 @@ set scan_flop_map {
 set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
+set place_setup_margin 0
+set repair_utilization 70
+
+# clock tree
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_max_sink_slew 70
+set unit_gate_cell ICGx4_ASAP7_75t_SL
+set unit_gate_pitch 3.0
+set unit_gate_row 2.0
+set sram_clock_pin clk
+set sram_clock_lead 40
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_clock_levels 3
+set cts_setup_margin 5
+set hold_margin 10
+set hold_buffer_percent 8
+
+# routing
+set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set route_setup_limit 60
+set route_setup_margin 5
+set route_limit_margin 10
+
+# fill and final views
+# Each threshold flavour has fillers of its own implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
+set picture_width 800

@@ -233,7 +233,8 @@ def main():
     standard = []
     for name, entry in components.items():
         cell = cells.get(entry["master"])
-        if not cell or cell["class"].startswith("BLOCK") or entry["place"] is None:
+        # fillers of the final layout count neither as cells nor as taps
+        if not cell or cell["class"].startswith("BLOCK") or "SPACER" in cell["class"] or entry["place"] is None:
             continue
         width, height = cell["size"]
         x, y = entry["place"]

@@ -1,0 +1,188 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 8_detail {slow fast}
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires are estimated on M5, where the trunks go, in place of the
+# platform's average, which is more than twice as resistive.
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+
+# SRAM clock buffers
+# Each macro's clock pin takes 25 fF, so it gets a buffer of its own in the
+# channel in front of the pin before the tree is built. The tree builder
+# then balances the macros with the registers, and afterwards each buffer
+# is moved up its branch to come about sram_clock_lead ahead of them.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set halo [dbu $macro_halo]
+set sram_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  set pin_box [$pin getBBox]
+  set macro_box [$inst getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$inst getOrient] eq "MY"} {
+    set buffer_x [expr {[$macro_box xMax] + $halo}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+  }
+  set name "sram_clock_buffer_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $buffer_x [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block "${name}_net"]
+  $buffer_net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  $buffer setDoNotTouch 1
+  lappend sram_buffers [list $inst $buffer]
+}
+global_connect
+puts "flow: [llength $sram_buffers] SRAM clock buffers"
+
+# unit clock gates at the root
+# The ten gates that the RTL instantiates drive whole units. They go next to
+# the clock pin, so that each unit's whole tree, buffers included, stops
+# when its gate closes in idle.
+set clock_box [[[$block findBTerm core_clk] getBPins] getBBox]
+set root_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set root_y [[$block getCoreArea] yMin]
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_gate_*.u_icg [$inst getName]]} {
+    lappend unit_gates $inst
+  }
+}
+# Each drives the root of a whole unit's tree, so it is sized up.
+set unit_gate_master [[ord::get_db] findMaster $unit_gate_cell]
+set column 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates] {
+  $inst swapMaster $unit_gate_master
+  set offset [expr {($column - [llength $unit_gates] / 2) * [dbu $unit_gate_pitch]}]
+  $inst setLocation [expr {$root_x + $offset}] [expr {$root_y + [dbu $unit_gate_row]}]
+  $inst setPlacementStatus PLACED
+  incr column
+}
+detailed_placement
+puts "flow: [llength $unit_gates] unit clock gates placed at the root"
+
+# build the trees
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -no_inverters \
+  -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew
+
+# mean arrival at the registers
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+}
+set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts [format "flow: mean register clock arrival %.1f ps over %d registers" $register_arrival [llength $arrivals]]
+
+# Return the arrival at an instance pin, in ps.
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# Return the tree buffer that drives a net, or nothing.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# move the SRAM clock buffers up their branches
+# Each level up saves the delay of one tree buffer. The level whose saving
+# comes closest to the lead is taken, at most sram_clock_levels up, since
+# the nets further up run far from the macro and their wire eats the gain.
+set target [expr {$register_arrival - $sram_clock_lead}]
+foreach entry $sram_buffers {
+  lassign $entry inst buffer
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set arrival [pin_arrival $inst $sram_clock_pin]
+  set best_net $net
+  set best_error [expr {abs($arrival - $target)}]
+  for {set level 1} {$level <= $sram_clock_levels} {incr level} {
+    set driver [tree_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set arrival [expr {$arrival - [pin_arrival $driver Y] + [pin_arrival $driver A]}]
+    set net [[$driver findITerm A] getNet]
+    if {abs($arrival - $target) < $best_error} {
+      set best_error [expr {abs($arrival - $target)}]
+      set best_net $net
+    }
+  }
+  if {$best_net ne [$input getNet]} {
+    $buffer setDoNotTouch 0
+    $input disconnect
+    $input connect $best_net
+    $buffer setDoNotTouch 1
+  }
+}
+detailed_placement
+
+# report the macro clocks
+estimate_parasitics -placement
+set leads {}
+foreach entry $sram_buffers {
+  lassign $entry inst buffer
+  set lead [expr {$register_arrival - [pin_arrival $inst $sram_clock_pin]}]
+  lappend leads $lead
+  puts [format "flow: %s clock %.1f ps ahead of the registers, fed from %s" \
+    [$inst getName] $lead [[[$buffer findITerm A] getNet] getName]]
+}
+set leads [lsort -real $leads]
+puts [format "flow: SRAM clock lead %.1f to %.1f ps, median %.1f ps" \
+  [lindex $leads 0] [lindex $leads end] [lindex $leads [expr {[llength $leads] / 2}]]]
+
+# time with the built tree
+# The port budgets count from the registers' mean arrival, which the
+# constraints take from the tree once it is built.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $flow_dir/reports/cts_latency.rpt
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -max_buffer_percent $hold_buffer_percent
+
+# A weak delay cell that hold repair puts on a long net can break the slew
+# limit, so the limits are repaired once more.
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+save_stage 9_cts
