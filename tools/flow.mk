@@ -14,16 +14,29 @@ SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_FINAL = $(FLOW_BUILD)/final
+KLAYOUT ?= klayout
+CONVERT ?= convert
+FLOW_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
+FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_HASH = $(FLOW_BUILD)/hash
 FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report flow-picture flow-check flow-early flow-all flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
 
-flow-all: flow-report flow-picture flow-check
+flow-all: flow-report flow-picture flow-check flow-gds flow-check-final
 flow-synth: $(SYNTH_NETLIST)
 flow-floorplan: $(FLOW_BUILD)/5_power.odb
 flow-place: $(FLOW_BUILD)/8_detail.def
+flow-cts: $(FLOW_BUILD)/9_cts.odb
+flow-groute: $(FLOW_BUILD)/10_groute.odb
+flow-route: $(FLOW_BUILD)/11_route.odb
+flow-final: $(FLOW_FINAL)/$(FLOW_TOP).def
+flow-gds: $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_BUILD)/reports/routed.png
 flow-report: $(FLOW_BUILD)/reports/summary.txt
 flow-picture: $(FLOW_BUILD)/reports/placed.png
 
@@ -91,23 +104,65 @@ $(eval $(call stage_hash,detail,flow/detail.tcl $(FLOW_COMMON),$(FLOW_HASH)/plac
 $(FLOW_BUILD)/8_detail.odb $(FLOW_BUILD)/8_detail.def &: $(FLOW_HASH)/detail.sha | $(FLOW_BUILD)/7_place.odb
 	$(call run_stage,8_detail,flow/detail.tcl)
 
+# clock tree with repair at both corners
+$(eval $(call stage_hash,cts,flow/cts.tcl $(FLOW_COMMON),$(FLOW_HASH)/detail.sha))
+$(FLOW_BUILD)/9_cts.odb: $(FLOW_HASH)/cts.sha | $(FLOW_BUILD)/8_detail.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(call run_stage,9_cts,flow/cts.tcl)
+
+# global routing with repair, then detailed routing
+$(eval $(call stage_hash,groute,flow/groute.tcl $(FLOW_COMMON),$(FLOW_HASH)/cts.sha))
+$(FLOW_BUILD)/10_groute.odb: $(FLOW_HASH)/groute.sha | $(FLOW_BUILD)/9_cts.odb
+	$(call run_stage,10_groute,flow/groute.tcl)
+
+$(eval $(call stage_hash,route,flow/route.tcl $(FLOW_COMMON),$(FLOW_HASH)/groute.sha))
+$(FLOW_BUILD)/11_route.odb: $(FLOW_HASH)/route.sha | $(FLOW_BUILD)/10_groute.odb
+	$(call run_stage,11_route,flow/route.tcl)
+
 # reports and picture
 $(eval $(call stage_hash,report,flow/report.tcl $(FLOW_COMMON),$(FLOW_HASH)/detail.sha))
 $(FLOW_BUILD)/reports/summary.txt: $(FLOW_HASH)/report.sha | $(FLOW_BUILD)/8_detail.odb
 	$(call run_stage,report,flow/report.tcl)
-	@cat $(FLOW_BUILD)/reports/regions.txt $@
+	@cat $(FLOW_BUILD)/reports/regions.txt $(FLOW_BUILD)/reports/units.txt $@
 
 $(eval $(call stage_hash,picture,flow/picture.tcl flow/settings.tcl,$(FLOW_HASH)/detail.sha))
 $(FLOW_BUILD)/reports/placed.png: $(FLOW_HASH)/picture.sha | $(FLOW_BUILD)/8_detail.def
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+	$(FLOW_ENV) PICTURE_DEF=$(abspath $(FLOW_BUILD)/8_detail.def) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@echo "flow: picture in $@"
+
+# fill, final database, DEF, netlist and parasitics
+$(eval $(call stage_hash,final,flow/final.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
+$(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).odb &: $(FLOW_HASH)/final.sha | $(FLOW_BUILD)/11_route.odb
+	$(call run_stage,12_final,flow/final.tcl)
+	@cat $(FLOW_BUILD)/reports/final_summary.txt
+
+# GDS merge of the routed DEF with the kit's cell layouts
+$(eval $(call stage_hash,gds,flow/gds.py,$(FLOW_HASH)/final.sha))
+$(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_HASH)/gds.sha | $(FLOW_FINAL)/$(FLOW_TOP).def
+	@echo "flow: GDS merge started"
+	$(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$(FLOW_FINAL)/$(FLOW_TOP).def -rd gds_file=$@ \
+	  -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd black_boxes="fakeram.*" \
+	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_LOGS)/gds.log
+
+$(eval $(call stage_hash,routed_picture,flow/picture.tcl flow/settings.tcl,$(FLOW_HASH)/final.sha))
+$(FLOW_BUILD)/reports/routed.png: $(FLOW_HASH)/routed_picture.sha | $(FLOW_FINAL)/$(FLOW_TOP).def
+	$(FLOW_ENV) PICTURE_DEF=$(abspath $(FLOW_FINAL)/$(FLOW_TOP).def) PICTURE_FILE=$(abspath $@).full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
+	$(CONVERT) $@.full.png -colors 32 PNG8:$@
+	@rm -f $@.full.png
+	@echo "flow: picture in $@, $$(stat -c %s $@) bytes"
 
 # checks of the placed design
 flow-check: $(FLOW_BUILD)/8_detail.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
 
+flow-check-final: $(FLOW_FINAL)/$(FLOW_TOP).def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_FINAL)/$(FLOW_TOP).def --settings flow/settings.tcl --flow flow
+
 flow-early: $(FLOW_BUILD)/8_detail.def
 	$(SIGNOFF) run signoff/ceiba_tnr.toml --early $(FLOW_BUILD)/8_detail.def
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_HASH) $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_HASH) $(FLOW_LOGS) $(FLOW_BUILD)/reports $(FLOW_FINAL)

@@ -43,9 +43,8 @@ read_lef -library $platform_dir/lef/fakeram7_256x32.lef
 # barred cells
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan swap after the
 # floorplan needs DFFHQN everywhere. Scan flops, latches and the small xp
-# sizes are left to the layout, as the platform does. Clock gates are never
-# inferred, so only the ones that clock_gate instantiates appear.
-set_dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# sizes are left to the layout, as the platform does.
+set_dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # register handling
 # Registers keep their names and polarity so that the netlist can be proved
@@ -53,7 +52,16 @@ set_dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *x
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -off
+
+# register enables as clock gates
+# Only enables shared by 16 bits or more get a gate. At 8 bits the gates
+# double to about 2,300 for 1 % fewer cells, and every gated branch is one
+# more leaf that the tree builder must balance against the free registers.
+# The gates come out with SE tied low; the layout puts them on scan_en.
+# The read stream's skid buffer loads on st_rd_valid, which arrives 370 ps
+# into the cycle, and a gate is clocked about 110 ps ahead of its registers
+# and needs 70 ps of setup, so those registers keep their multiplexers.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except {u_prefetch.head* u_prefetch.spare*}
 
 # The skid buffers are register arrays larger than the default memory limit.
 set_memory_limit 16384
@@ -67,7 +75,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # instantiated clock gates
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize
+# The stages and hints guide the equivalence proof of gated registers.
+synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 -format end > $out_dir/timing_end.rpt
