@@ -5,6 +5,7 @@ module warp_fetch #(
 ) (
   input  wire                 clk,
   input  wire                 rst,
+  input  wire                 check_enable,
   input  wire                 phase,
   input  wire                 tok_go,
   input  wire                 tok_lane,
@@ -36,6 +37,7 @@ module warp_fetch #(
   ) u_inner (
     .clk              (clk),
     .rst              (rst),
+    .check_enable     (check_enable),
     .phase            (phase),
     .tok_go           (tok_go),
     .tok_lane         (tok_lane),
