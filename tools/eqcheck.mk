@@ -1,0 +1,34 @@
+# Equivalence of the flow's netlists and the RTL
+#
+# Included by the top Makefile, or run alone: make -f tools/eqcheck.mk eqcheck
+
+PYTHON ?= python3
+
+EQ_RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EQ_FINAL_NETLIST ?= build/flow/final/ceiba_tnr.v
+EQ_SYNTH_NETLIST ?= build/flow/synth/ceiba_tnr.v
+EQ_HINTS ?= build/flow/synth/hints
+EQ_THREADS ?= 4
+EQ_WALL ?= 480
+EQ_NAME ?= netlist
+EQ_NETLIST ?= $(EQ_FINAL_NETLIST)
+
+export EQ_THREADS EQ_WALL
+
+.PHONY: eqcheck eqcheck-synth eqcheck-netlist eqcheck-bad
+
+# the routed netlist, with no fallback to an earlier one
+eqcheck:
+	@bash tools/eqcheck/prove.sh final $(EQ_FINAL_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
+
+# the synthesized netlist
+eqcheck-synth:
+	@bash tools/eqcheck/prove.sh synth $(EQ_SYNTH_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
+
+# any netlist of the flow, in build/eqcheck/$(EQ_NAME)
+eqcheck-netlist:
+	@bash tools/eqcheck/prove.sh $(EQ_NAME) $(EQ_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
+
+# Show that the proof fails on a netlist with one gate changed.
+eqcheck-bad:
+	@bash tests/unit/eqcheck/run.sh $(EQ_FINAL_NETLIST)
