@@ -1,0 +1,128 @@
+Equivalence of netlist and RTL
+==============================
+
+The last netlist of the flow, ``build/flow/final/ceiba_tnr.v``, is proved
+equal to the RTL at every output port. This netlist has the scan flip-flops
+swapped in, 16 stitched chains, the clock trees, the repair and hold buffers
+and the resized cells. Fill, tap and decap cells are not in it. The proof
+runs in CI after the flow, and a landing fails unless it passes.
+
+Running the proof
+-----------------
+
+The commands are in ``tools/eqcheck.mk``, which names the checker. From the
+project's root::
+
+    make -f tools/eqcheck.mk eqcheck          # the final netlist
+    make -f tools/eqcheck.mk eqcheck-synth    # the synthesized netlist
+    make -f tools/eqcheck.mk eqcheck-bad      # a netlist with one gate changed
+
+The proof reads a netlist that the flow has already written, and never
+builds or falls back to an earlier one. A missing netlist or a missing set
+of synthesis hints fails the target. Each run writes a fresh reference from
+the RTL files listed in ``design.json``, copies the netlist and the hints,
+and works in ``build/eqcheck/<run>/`` (``final``, ``synth`` or ``bad``).
+Because of the copies, a flow run that starts in the meantime can't mix two
+netlists. The verdict, the log and a report are in that folder.
+
+Only a proof of equivalence passes. A difference fails, and so does a run
+that ends without an answer, because a real fault can end that way too.
+``EQ_THREADS`` (4) and ``EQ_WALL`` (480 s) set the threads and the time
+limit of the search.
+
+What is proved
+--------------
+
+Every state in which the netlist can power up behaves as some state of the
+RTL, from the first clock edge on, for every sequence of inputs. Registers
+are matched by their behaviour, not one to one, and no reset sequence is
+assumed. Outputs are compared on every cycle of ``core_clk`` and
+``apb_pclk``. The 44 SRAM macros are compared at their pins, so their
+address, data, enable and clock inputs must agree as well.
+
+========================  ======================================================
+Setting                    Value and reason
+========================  ======================================================
+``scan_en``                held at 0, since scan shift is checked by the scan
+                           shift simulation
+``scan_out[15:0]``         removed from the reference and from the netlist copy,
+                           since the RTL ties it low and the chains drive it
+``scan_in[15:0]``          free, and unread in the RTL
+Clocks                     ``core_clk`` and ``apb_pclk``, asynchronous
+Clock gates                a gate inferred by synthesis may stand for the
+                           enable of the registers behind it
+Unknown values of the RTL  may take any value that serves, see below
+========================  ======================================================
+
+The search is guided by the hints and intermediate stages that synthesis
+writes to ``build/flow/synth/hints/``. Nothing in them is trusted, and a
+stale set only makes the search slower.
+
+Results
+-------
+
+Measured with 4 threads on the 75,000-cell design. The outputs compared are
+the 194 bits of the functional output ports and the 2,916 input pins of the
+macros.
+
+===============================  ==============  =========  ==============
+ Netlist                          Result          Wall       Peak memory
+===============================  ==============  =========  ==============
+ Synthesized                      equal           42 s       3.1 GB
+ Final (routed)                   equal           44 s       3.4 GB
+ Final, APB register AND2 as OR2  not equal       276 s      3.7 GB
+ The same after a flow rerun      not equal       325 s      3.5 GB
+ Final, lane AND2 as OR2          no answer       449 s      \-
+===============================  ==============  =========  ==============
+
+A whole ``make -f tools/eqcheck.mk eqcheck`` takes about 45 s, of which
+writing the reference and copying the inputs take 3 s. Expect about 6
+minutes for ``eqcheck-bad``.
+
+What is left out
+----------------
+
+Glitches and crossings
+   With two asynchronous clocks the checker can't rule out pulses on
+   clocks, resets and crossings, so that guard is off. Glitches on the
+   clock gates and resets, and every crossing between ``core_clk`` and
+   ``apb_pclk``, are left to the crossings check of sign-off.
+
+Array reads past the last entry
+   Some arrays of the RTL have a size that is not a power of two (the
+   matcher's line and block tables, and the entries of the Bayer and state
+   write skid buffers), and a read with an index past the end gives an
+   unknown value in the RTL. The proof lets the netlist return any value
+   there. The index registers wrap inside their arrays, so such a read
+   needs an index that only power-up can give, but the proof does not show
+   this. Because of these unknown values, registers can't be paired one to
+   one. Tables of 2^n entries, or a defined value past the end, would
+   remove the exception.
+
+Scan shift
+   With ``scan_en`` held at 0 the chains are not checked. The scan shift
+   simulation of the own checks shifts through every chain.
+
+Timing
+   The proof is purely logical. Timing is checked at sign-off.
+
+A faulty netlist
+----------------
+
+``make -f tools/eqcheck.mk eqcheck-bad`` runs
+``tests/unit/eqcheck/make_bad.tcl`` on the final netlist. It turns the
+first ``AND2x2`` that feeds the D pin of a chosen register into an
+``OR2x2`` with the same pins, and proves the copy. The test passes only if
+the proof ends with a difference. A refused input, a run that can't start
+or a run without an answer fails the test, because none of them shows that
+the proof sees the fault. The register is chosen by the start of its name
+(``EQ_BAD_PREFIX``, by default ``u_apb_regs.``).
+
+With the default, the changed gate feeds one bit of the ``WEST`` register,
+and the proof reports a difference at the matching bit of ``apb_prdata``
+(bit 7 on the first flow run, bit 8 on the second, since the gate chosen
+follows the mapping). With ``EQ_BAD_PREFIX=lane[0].u_update_lane.`` the
+gate computes bit 0 of a product in the lane (``west_low_r_1[0]``). That
+proof found no relation between the registers and gave no answer after
+449 s. The proof on such a netlist fails as well, but it can take most of
+the time limit before it does.
