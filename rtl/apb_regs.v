@@ -66,6 +66,8 @@ module apb_regs #(
   wire hit_noise = (apb_paddr[11:6] == 6'd1) && (apb_paddr[1:0] == 2'd0);
   wire [3:0] noise_index = apb_paddr[5:2];
 
+  integer entry;
+
   wire hit_config = hit_frame | hit_cfa | hit_west | hit_spread | hit_q_base | hit_q_poor | hit_sad | hit_noise;
   wire hit_any = hit_id | hit_ctrl | hit_status | hit_config;
 
@@ -177,8 +179,11 @@ module apb_regs #(
         q_poor <= apb_pwdata[15:0];
       if (hit_sad)
         sad_thresh <= apb_pwdata[20:0];
-      if (hit_noise)
-        noise[{noise_index, 4'd0} +: 16] <= apb_pwdata[15:0];
+      // Each entry is decoded with a constant base: a write to a part-select
+      // with a variable base is read differently by some simulators.
+      for (entry = 0; entry < 16; entry = entry + 1)
+        if (hit_noise && noise_index == entry[3:0])
+          noise[16 * entry +: 16] <= apb_pwdata[15:0];
     end
   end
 
