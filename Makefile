@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/ceiba_tnr.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test ci ci-function ci-checks ci-flow unit signoff clean
+.PHONY: all test ci ci-function ci-checks ci-flow ci-equivalence unit signoff clean
 
 all: flow-all
 
@@ -15,16 +15,21 @@ include tools/sim.mk
 include tb/bench.mk
 include tools/checks.mk
 include scripts/bus_plan/bus_plan.mk
+include tools/eqcheck.mk
 
 # function checks: lock, design, bench and mutants
 ci-function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
-# flow at full size, then the floorplan check and the early sign-off run
-ci-flow: flow-place flow-report
+# flow at full size to GDS, then the floorplan check and the early sign-off run
+ci-flow: flow-gds flow-report
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# the last netlist of the flow proved equal to the RTL
+ci-equivalence:
+	$(MAKE) --no-print-directory eqcheck
 
 # own checks that stand beside the sign-off command, each on its bad input too
 ci-checks:
@@ -50,7 +55,7 @@ unit:
 # every check of a landing, with a count of the steps at the end
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-checks ci-flow; do \
+	for step in ci-function ci-checks ci-flow ci-equivalence; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "ci: $$step FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
