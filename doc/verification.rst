@@ -258,7 +258,7 @@ Results
 -------
 
 All eight runs take about 3 s together in Verilator on the RTL, and the
-four-state runs about 3 s. On the RTL of the freeze (commit 3078616) every
+four-state runs about 3 s. On the RTL of the freeze (commit be15eb2) every
 run passes in Verilator and in the four-state simulator. The runs
 ``workload``, ``resets``, ``blanking`` and ``markers`` also pass in the
 four-state simulator from three random start states and from all ones:
