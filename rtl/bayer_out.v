@@ -112,8 +112,22 @@ module bayer_out #(
     end
   end
 
+  // The markers reset so that no control output is unknown after reset.
+  wire [WIDTH-1:0] port_entry = bay_out_ready ? next_entry : held_entry;
+
   always @(posedge clk) begin
-    {bay_out_eol, bay_out_sof, bay_out_data} <= bay_out_ready ? next_entry : held_entry;
+    if (rst) begin
+      bay_out_eol <= 1'b0;
+      bay_out_sof <= 1'b0;
+    end
+    else begin
+      bay_out_eol <= port_entry[WIDTH-1];
+      bay_out_sof <= port_entry[WIDTH-2];
+    end
+  end
+
+  always @(posedge clk) begin
+    bay_out_data <= port_entry[WIDTH-3:0];
   end
 
   // check the credits and the copies

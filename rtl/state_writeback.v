@@ -149,8 +149,18 @@ module state_writeback #(
     end
   end
 
+  // The markers reset so that no control output is unknown after reset.
+  wire [WIDTH-1:0] port_entry = st_wr_ready ? next_entry : held_entry;
+
   always @(posedge clk) begin
-    out_entry <= st_wr_ready ? next_entry : held_entry;
+    if (rst)
+      out_entry[WIDTH-1:WIDTH-2] <= 2'b00;
+    else
+      out_entry[WIDTH-1:WIDTH-2] <= port_entry[WIDTH-1:WIDTH-2];
+  end
+
+  always @(posedge clk) begin
+    out_entry[WIDTH-3:0] <= port_entry[WIDTH-3:0];
   end
 
   // check the credits and the copies
