@@ -24,6 +24,7 @@ ci-function:
 
 # flow at full size to GDS, then the floorplan check and the early sign-off run
 ci-flow: flow-gds flow-report
+	$(PYTHON) scripts/check_flow_result.py --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
@@ -34,6 +35,7 @@ ci-equivalence:
 # own checks that stand beside the sign-off command, each on its bad input too
 ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
+	bash tests/unit/flow_result/run.sh
 	$(MAKE) --no-print-directory check-four-state check-fetch
 
 # whole sign-off from a clean build: layout to GDS, the sign-off command,
