@@ -14,4 +14,7 @@ r03     synthesis with inferred gates       75,406       \-        \-          \
 r04     placement with repair               81,158       0.0       0           -6.0       \-        \-     15,153      r04
 r05     clock tree                          86,301       +2.7      0           +4.3       \-        \-     \-          r05
 r06     detailed route, to GDS              91,198       +6.6      0           +6.6       0         0      16,195      r06
+r07     sign-off, layout and timing         89,372       +14.6     0           -1.0       0         \-     15,996      r07
+r08     SRAM clocks balanced by the tree    90,045       +7.0      0           +5.1       0         0      15,988      r08
+r09     mutant check reading of the RTL     \-           \-        \-          \-         \-        \-     \-          r09
 =====  ==================================  ===========  ========  ==========  =========  ========  =====  ==========  =========
