@@ -53,12 +53,6 @@ modes = ["func"]
 reason = "raw APB reset pin, synchronized in apb_pclk by the top and in core_clk by the configuration crossing"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive during shift, so no reset crosses"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_cdc.request"]
 reason = "four-phase request, a level held until the acknowledge returns"
@@ -78,3 +72,9 @@ scheme = "qualified"
 from = ["u_apb_regs.*"]
 to = ["u_config_cdc.pending*"]
 reason = "the set is held from one APB cycle before request rises until acknowledge returns, and pending loads only on the request seen through u_config_cdc.u_request_sync"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 23, so the top byte of the APB write data is ignored, as the register map states"
