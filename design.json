@@ -67,7 +67,8 @@
       "+test=apb",
       "+test=markers",
       "+test=pan",
-      "+test=edges"
+      "+test=edges",
+      "+test=exact"
     ]
   },
   "spec": "doc/plan.rst",

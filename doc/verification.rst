@@ -66,7 +66,18 @@ Case            Frame       Frames  Content
 ``apb192``      192 x 64    2       second frame on a second configuration (odd CFA phases,
                                     other weights, saturated process noise)
 ``edges96``     96 x 256    2       ramp moving 24 pixels a frame, beyond the vector range
+``exact192``    192 x 64    8       random gray texture, every block an exact copy of the
+                                    reference at one planned candidate, ``SAD_THRESH`` 0
 ==============  ==========  ======  ==========================================================
+
+In ``exact192`` each frame is built from the estimate that the frame before
+left, so that the best SAD of every block is exactly 0 and every other
+candidate's is far larger. A block in row 1 takes candidate ``63 - i`` below
+candidate ``i`` of row 0, which keeps its vector inside the range without
+clamping. Each of the 64 candidates wins at least once, and some win again at
+another block position. With ``SAD_THRESH`` at 0, any fault that adds to the
+winning candidate's SAD sets the poor flag or moves the vector, and either
+changes the state words that the block writes.
 
 Testbench
 ---------
@@ -137,6 +148,8 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              cycles times period from the first Bayer beat of stripe 1 to the first
                              of stripe 2 in each frame, and ``FIGURE cycles`` from the end of reset
                              to the end of the run. It gives the activity for full-load power.
+                             Fails below 1.356 own pixels a cycle, which is the 2.0 Gpixel/s that
+                             the specification needs at 1.475 GHz.
 ``blanking``    still192     Configured, 4,000 cycles with no pixels between ``FIGURE idle_start_ns``
                              and ``FIGURE idle_end_ns``: outputs idle, ``pix_in_ready`` low,
                              ``STATUS`` clear. Then one static frame, in which every block's best
@@ -162,7 +175,10 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              addresses, read-only registers and ``FRAME`` out of range. Write and
                              read-back of every field. Refusals while ``apply_busy``, with the core
                              held in reset so that the transfer cannot finish, and APB accesses
-                             completing meanwhile. Two applies during frame 0, the later being the
+                             completing meanwhile. In blanking, the time until ``apply_busy``
+                             reads 0 after one apply and after an apply followed by a second one
+                             while busy: the second may add at most 20 ns, which is one access.
+                             Two applies during frame 0, the later being the
                              case's second configuration: frame 0 must run on the first and frame 1
                              on the second.
 ``markers``     pan192       Frame 0 with an extra ``eol``, a missing ``eol`` and a ``sof`` in
@@ -176,6 +192,8 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              the top and (-16, -16) lower down, frame 1 (16, 14) at the bottom, so
                              displaced reads and candidates clamp at all four frame edges. 10 %
                              backpressure on the Bayer output.
+``exact``       exact192     Eight frames with ``SAD_THRESH`` 0, in which every candidate of the
+                             search wins some block with a SAD of 0.
 =============  ===========  ====================================================================
 
 Design review findings
@@ -235,7 +253,9 @@ When the read stream discards beats            At any time before the frame's ``
 without ``sof``                                stream, so the pixel frame may start first.
 ``apply_busy`` while the core is in reset      Stays 1, because no handshake can complete.
 Unused register bits                           Read as 0 and are ignored on writes.
-``CTRL.apply`` while ``apply_busy``            Its ``pslverr`` is not checked.
+``CTRL.apply`` while ``apply_busy``            Its ``pslverr`` is not checked. It must start no
+                                               second transfer, which shows as a longer
+                                               ``apply_busy``.
 State read beats before a pixel ``sof``        The fabric offers none, so nothing is checked.
 Configuration after both resets                The APB side resends its defaults, so the sources
                                                wait until the case's configuration is applied.
@@ -250,14 +270,15 @@ of a stripe the predictor is zero, so vertical vectors there reach only -4 to
 Limits
 ------
 
-The bench does not cover ``LANES = 1``, frames wider than eight stripes or
-higher than eight block rows, scan, or power. The pixel and read sources
+The bench does not cover ``LANES = 1``, frames wider than eight stripes,
+higher than eight block rows or longer than eight frames a case, scan, or
+power. The pixel and read sources
 never offer a beat and withdraw it, except across a core reset.
 
 Results
 -------
 
-All eight runs take about 3 s together in Verilator on the RTL, and the
+All nine runs take about 4 s together in Verilator on the RTL, and the
 four-state runs about 3 s. On the RTL of the freeze (commit be15eb2) every
 run passes in Verilator and in the four-state simulator. The runs
 ``workload``, ``resets``, ``blanking`` and ``markers`` also pass in the
@@ -274,6 +295,7 @@ four-state simulator from three random start states and from all ones:
 ``markers``     passes
 ``pan``         passes
 ``edges``       passes
+``exact``       passes
 =============  ==========================================================================
 
 Earlier revisions failed ``blanking`` (``pix_in_ready`` high between frames)
@@ -287,3 +309,28 @@ reset.
 One rule is reasoned and not tested: the prefetch clock gate must open for
 ``cfg_load``, or the state marker flag never clears. Removing that term
 passes every run.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. The ``exact`` run, the rate check of ``workload`` and the second apply
+of ``apb`` were added for the survivors of the SAD path, of the pixel intake's
+pairing (which only halves the rate) and of the apply while busy. The
+survivors below cannot be shown at the ports, for the reason given.
+
+=================================================  ============================================
+ Mutant                                             Reason
+=================================================  ============================================
+reference builder clock gate enable stuck at 1      changes power only
+``tap_valid`` stuck at 1 as the load enable of      taps come at most every other cycle, so the
+the reference builder's odd-site word               extra load takes the same tap again
+``tap_valid`` stuck at 0 in the prefetch's          the last tap of a frame leaves long before the
+``pipe_empty``                                      next frame's prime request
+lost reset of the write-stream buffer's             both follow the emptied buffer within two
+``out_full`` and ``credit``                         cycles of a reset that lasts at least four
+=================================================  ============================================
+
+The prefetch's first lag rule with ``in_begun_q`` stuck at 1 is not answered.
+It differs only between the prime and the first input pair of a frame, when it
+lets line 16 be prefetched early.

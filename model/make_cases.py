@@ -86,6 +86,79 @@ def fill_values(rng, config):
     return rng.integers(0, 4096, (config.stripes, config.height, model.STRIPE_WIDTH))
 
 
+def candidate_of(offset):
+    """Candidate index of a vector offset (binned pixels) from the block above's vector."""
+    return (offset[1] + 2) * 16 + (offset[0] + 8)
+
+
+def offset_of(index):
+    return index % 16 - 8, index // 16 - 2
+
+
+def plan_candidates(frames, stripes, block_rows):
+    """Winning candidate of every block. Each of the 64 wins once in the first 36 row pairs, and the
+    rest repeat part of them at other block positions. A row takes candidate 63 - i below candidate i,
+    so that its vector stays inside the range."""
+    plan = np.zeros((frames, stripes, block_rows, 3), dtype=np.int64)
+    slot = 0
+    for f in range(frames):
+        for s in range(stripes):
+            for b in range(3):
+                for r in range(0, block_rows, 2):
+                    if slot < 36:
+                        first = (11 * slot) % 32 + 32 * (slot // 32 % 2)
+                    else:
+                        first = (5 * (slot - 12)) % 32 + 32 * ((slot - 12) // 32 % 2)
+                    plan[f, s, r, b] = first
+                    plan[f, s, r + 1, b] = 63 - first
+                    slot += 1
+    return plan
+
+
+def exact_frame(previous, config, winners):
+    """Raw frame whose every block equals the binned reference at the vector of its planned candidate,
+    so that the planned candidate's SAD is 0 and every other one is larger."""
+    height, width = config.height, config.width
+    a = model.binning_offset(config)
+    w12 = model.west12(previous, config)
+    binned_height, binned_width = height // 2, width // 2
+    pixels = np.zeros((height, width), dtype=np.int64)
+    channel = model.cfa_channels(config)
+    for s in range(config.stripes):
+        for b in range(3):
+            predictor = (0, 0)
+            for r in range(config.block_rows):
+                ox, oy = offset_of(int(winners[s, r, b]))
+                vx, vy = predictor[0] + ox, predictor[1] + oy
+                assert -8 <= vx <= 8 and -8 <= vy <= 7
+                predictor = (vx, vy)
+                for by in range(16 * r, 16 * r + 16):
+                    ry = min(max(by + vy, 0), binned_height - 1)
+                    for bx in range(48 * s + 16 * b, 48 * s + 16 * b + 16):
+                        rx = min(max(bx + vx, 0), binned_width - 1)
+                        pixels[2 * by, 2 * bx + a] = w12[2 * ry, 2 * rx + a]
+                        pixels[2 * by + 1, 2 * bx + 1 - a] = w12[2 * ry + 1, 2 * rx + 1 - a]
+                        for y, x in ((2 * by, 2 * bx + 1 - a), (2 * by + 1, 2 * bx + a)):
+                            sy = min(max(y + 2 * vy, 0), height - 1)
+                            sx = min(max(x + 2 * vx, 0), width - 1)
+                            c = min(int(channel[y, x]), 2)
+                            pixels[y, x] = min(int(previous[sy, sx, c]) >> 4, 4095)
+    return pixels
+
+
+def winners_of(result):
+    """Candidate index that won each block, from the model's vectors."""
+    vectors = result.vectors // 2
+    won = np.zeros(vectors.shape[:3], dtype=np.int64)
+    for s in range(vectors.shape[0]):
+        for b in range(3):
+            predictor = np.zeros(2, dtype=np.int64)
+            for r in range(vectors.shape[1]):
+                won[s, r, b] = candidate_of(tuple(int(v) for v in vectors[s, r, b] - predictor))
+                predictor = vectors[s, r, b]
+    return won
+
+
 # Case definitions
 
 def case_scene288(rng):
@@ -152,6 +225,25 @@ def case_edges96(rng):
         estimate, frames
 
 
+def case_exact192(rng):
+    config = model.Config(stripes=2, block_rows=2, x_phase=1, y_phase=0, q_base=0x0040, q_poor=0xF000,
+                          sad_thresh=0)
+    frame_count = 8
+    world = rng.integers(0, 4096, (config.height, config.width))
+    estimate = estimate_from(np.repeat(world[..., None], 3, axis=-1), (0, 0), config, rng, 96, 0)
+    plan = plan_candidates(frame_count, config.stripes, config.block_rows)
+    previous = estimate
+    frames = []
+    for f in range(frame_count):
+        pixels = exact_frame(previous, config, plan[f])
+        result = model.run_frame(pixels, previous, config)
+        assert np.array_equal(winners_of(result), plan[f]) and int(result.best_sad.max()) == 0
+        frames.append((pixels, config))
+        previous = result.new_state
+    return "Random gray texture in which every block matches one planned candidate exactly, each of the 64 " \
+        "candidates at least once, with SAD_THRESH at 0", estimate, frames
+
+
 CASES = {
     "scene288": (case_scene288, 11),
     "still192": (case_still192, 12),
@@ -159,6 +251,7 @@ CASES = {
     "pan288": (case_pan288, 14),
     "apb192": (case_apb192, 15),
     "edges96": (case_edges96, 16),
+    "exact192": (case_exact192, 17),
 }
 
 
