@@ -1,7 +1,7 @@
 # Four-state runs of the testbench in Poppy
 
 POPPY_BUILD ?= build/bench/poppy
-POPPY_TESTS ?= workload blanking stalls resets apb markers pan edges
+POPPY_TESTS ?= workload blanking stalls resets apb markers pan edges exact
 POPPY_SEED ?= 1
 
 .PHONY: bench-four-state
