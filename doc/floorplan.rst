@@ -79,10 +79,10 @@ region, which leaves out the macros and their halos. No region may exceed
 ============  =========  ==========  ======
 Region         Rows um2   Cells um2   Use %
 ============  =========  ==========  ======
-West band      12,594      4,466      35.5
-West field      7,642      3,757      49.2
-Spine          12,648      5,849      46.2
-East field      7,642      1,210      15.8
+West band      12,594      4,531      36.0
+West field      7,642      3,785      49.5
+Spine          12,648      5,859      46.3
+East field      7,642      1,151      15.1
 East band       3,233         48       1.5
 ============  =========  ==========  ======
 

@@ -1,7 +1,4 @@
 # GDS merge
-#
-# Run as: klayout -zz -r flow/gds.py -rd def_file=D -rd gds_file=G
-#   -rd tech_file=LYT -rd lef_files="A B" -rd cell_gds="C D" -rd black_boxes=REGEX
 
 import re
 import sys
@@ -9,6 +6,7 @@ import sys
 import pya
 
 STANDARD_CELL = re.compile(r".*_ASAP7_75t_[A-Z]+")
+
 
 def fail(message):
     print(f"gds: FAIL: {message}")

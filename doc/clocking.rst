@@ -1,0 +1,186 @@
+Ceiba-TNR clock trees and routing
+=================================
+
+``core_clk`` and ``apb_pclk`` each get a buffered tree after placement.
+``core_clk`` enters at the south edge under the spine and first reaches the
+ten unit clock gates, which stand next to the clock pin. Each unit gate
+drives its own tree, and the gates that synthesis infers on register
+enables hang on those trees. The SRAM clock pins hang on the same trees,
+about 40 ps ahead of the registers that drive them. This page also covers global and detailed
+routing, fill and the final views. The floorplan is in ``floorplan.rst``.
+
+Clock gating
+------------
+
+Synthesis turns every register enable shared by at least 16 bits into an
+``ICGx1`` gate. At 8 bits the gates double (2,257 against 1,127) for about
+1 % fewer cells, and each gate is one more branch that the tree builder
+has to balance against the free registers. At 16 bits the 1,127 gates cover
+16,210 of the 25,000 register bits, so most of the tree is already gated.
+
+The read stream's skid buffer in the prefetch (``head`` and ``spare``)
+keeps its multiplexers. Its enable is ``st_rd_valid``, which may arrive
+370 ps into the cycle, and an inferred gate is clocked about 110 ps ahead
+of its registers and needs about 70 ps of setup, which leaves no time for
+the enable logic. The unit gate of the prefetch still shuts these
+registers off in idle.
+
+Synthesis ties the test enable (``SE``) of an inferred gate low. The scan
+stage puts the ``SE`` pin of every ``ICG`` on ``scan_en`` and stops with an
+error if any gate is left on a constant or on another net. The floorplan
+check reads the placed design and fails on the same fault.
+
+Tree structure
+--------------
+
+=====================  ==================================================
+Item                    Setting
+=====================  ==================================================
+Buffers                 ``BUFx4``, ``BUFx8``, ``BUFx12f`` in SLVT, no
+                        inverters
+Root buffer             ``BUFx16f`` in SLVT
+Skew limit              40 ps, a reserve for routing included
+Slew at register pins   70 ps at SS (the tree aims at 4/5 of it)
+Wire estimate           M5 resistance and capacitance
+Unit gates              ``ICGx4`` in SLVT, in a row beside ``core_clk``
+Routing layers          M4 to M7, with the tree's own rules on its upper
+                        levels
+=====================  ==================================================
+
+The unit gates are sized up to ``ICGx4`` because each one drives the root
+of a whole unit's tree. The SLVT buffers keep the insertion delay short,
+which shrinks the part of the tree that on-chip variation acts on.
+
+A gate near the root is clocked well before the registers that launch its
+enable, so a unit gate's enable must come from a register near the spine
+with little logic behind it. The flow times these enables against the
+built tree, and any miss shows at the gate's ``ENA`` pin.
+
+SRAM clocks
+-----------
+
+Every ``fakeram`` input needs 50 ps of hold at every corner, and its clock
+pin takes 25 fF. If a macro is clocked with the registers, each of the
+2,872 macro inputs needs several hold buffers. Before the tree is built,
+the flow therefore gives each of the 44 macros a ``BUFx8`` buffer of its
+own in the channel in front of its clock pin, on the macro's gated net.
+The tree builder balances the macro pins with the registers through these
+buffers. Afterwards each buffer is moved up its branch, one tree buffer at
+a time and at most three levels, to the net whose arrival puts the macro
+closest to 40 ps ahead of the mean register arrival. The buffer never
+leaves its unit's tree, so the macro stays behind its unit gate and never
+goes behind an inferred gate.
+
+Each level up saves one tree buffer's delay, but the nets further up run
+farther from the macro and their wire eats part of the gain, so the lead is
+not exact. In the last two runs it ran from -26 to +88 ps, with medians of
++8 and +25 ps, and the worst hold slack at a macro input after routing was
++15 ps at the fast corner both times. On the latest netlist the tree
+builder left three macros of bank 0 159 ps behind the registers, so the
+method does not yet hold on every netlist. Check the lead that the stage
+log lists for every macro.
+
+Timing after the tree
+---------------------
+
+Once the tree stands, the flow reads the constraints again with
+``clock_tree_built`` set, so that the port budgets count from the
+registers' mean arrival at each corner. It then repairs slew and load,
+setup at both corners and hold at both corners, with a hold margin of
+10 ps on top of the 8 ps of hold uncertainty in the constraints. The
+``HB`` delay cells are allowed for hold. Detailed placement follows.
+
+=========  ==============================  =======================
+Corner      Libraries                       Used for
+=========  ==============================  =======================
+slow        SS, every Vt, SRAM views        setup and hold repair
+fast        FF, every Vt, SRAM views        setup and hold repair
+=========  ==============================  =======================
+
+The SRAMs have one typical view, which both corners read. The constraints
+derate it by 10 % early and late.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only pins and
+rails, and M8 and M9 only the supply straps. Global routing keeps back a
+share of each layer for the router.
+
+=======  ==========
+Layer     Kept back
+=======  ==========
+M2        50 %
+M3        35 %
+M4, M5    20 %
+M6, M7    15 %
+=======  ==========
+
+After global routing the flow times the design on the routes and stops if
+setup misses by more than 60 ps, since repair on routes cannot close a
+miss of that size. Otherwise it repairs setup and hold incrementally,
+legalizes the changed cells and routes the touched nets again. Detailed
+routing runs on 8 threads and fails the stage if any router violation is
+left.
+
+Fill and final views
+--------------------
+
+Every gap in the rows is filled with ``FILLER`` and ``FILLERxp5`` cells of
+the flavour of the neighbouring cells, since each Vt flavour has its own
+implant layer. The database, DEF and netlist are written before extraction.
+The final stage then extracts the wires, reads the parasitics back and
+reports setup and hold at both corners in
+``build/flow/reports/final_summary.txt``.
+
+The GDS is merged with KLayout from the final DEF and the kit's cell
+layouts, with the platform's technology file for the layer map. The SRAMs
+have no layout in the kit and stay as their pin views. The merge fails if a
+standard cell has no layout.
+
+Running the stages
+------------------
+
+================  ==================  ==========================================
+Output             Script              Step
+================  ==================  ==========================================
+9_cts              ``cts.tcl``         Unit gates at the root, trees, SRAM
+                                       clocks, repair at both corners
+10_groute          ``groute.tcl``      Global route, timing check, incremental
+                                       repair
+11_route           ``route.tcl``       Detailed route
+12_final           ``final.tcl``       Fill, final database, DEF, netlist and
+                                       parasitics, slack at both corners
+final GDS          ``gds.py``          GDS merge in KLayout
+================  ==================  ==========================================
+
+You run them with ``make flow-gds``, which also draws
+``build/flow/reports/routed.png``. The outputs that sign-off reads are
+``build/flow/synth/ceiba_tnr.v``, ``build/flow/final/ceiba_tnr.def`` and
+``build/flow/final/ceiba_tnr.gds``.
+
+Results
+-------
+
+The table gives a run of the flow on the full netlist that passed the
+sign-off command's slack, electrical, clock and routing checks on its
+routed DEF. A later run on a newer netlist missed setup by 5 ps. Paths into and out
+of the SRAMs rest on their typical view and are estimates.
+
+================================  ===================  ====================
+Figure                             Flow (extracted)     Sign-off
+================================  ===================  ====================
+Setup, slow corner                 +8.0 ps, TNS 0       +7.6 ps
+Hold, fast corner                  +3.7 ps              +3.5 ps
+Tree latency, ``core_clk``         317 to 344 ps        \-
+Tree skew, ``core_clk``            27 ps                16 of 16 pass
+Standard cells                     89,979               \-
+Hold cells (``HB``)                7,462                \-
+Clock buffers                      2,363                \-
+SLVT share                         12.9 %               \-
+Router violations                  0                    6 of 6 pass
+================================  ===================  ====================
+
+Most of the hold cells sit on scan paths between neighbouring flip-flops,
+whose clock-to-output delay at the fast corner does not cover the 8 ps of
+hold uncertainty and the 10 ps margin.
