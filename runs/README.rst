@@ -17,4 +17,6 @@ r06     detailed route, to GDS              91,198       +6.6      0           +
 r07     sign-off, layout and timing         89,372       +14.6     0           -1.0       0         \-     15,996      r07
 r08     SRAM clocks balanced by the tree    90,045       +7.0      0           +5.1       0         0      15,988      r08
 r09     mutant check reading of the RTL     \-           \-        \-          \-         \-        \-     \-          r09
+r10     whole sign-off, frozen RTL          91,242       -9.4      -137        +8.2       0         0      16,181      r10
+r11     ECO stage after routing             90,930       +11.9     0           +9.4       0         0      \-          r11
 =====  ==================================  ===========  ========  ==========  =========  ========  =====  ==========  =========
