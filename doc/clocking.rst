@@ -6,8 +6,9 @@ Ceiba-TNR clock trees and routing
 ten unit clock gates, which stand next to the clock pin. Each unit gate
 drives its own tree, and the gates that synthesis infers on register
 enables hang on those trees. The SRAM clock pins hang on the same trees,
-about 40 ps ahead of the registers that drive them. This page also covers global and detailed
-routing, fill and the final views. The floorplan is in ``floorplan.rst``.
+about 40 ps ahead of the registers that drive them. This page also covers
+global and detailed routing, the changes made on the routed design, fill and
+the final views. The floorplan is in ``floorplan.rst``.
 
 Clock gating
 ------------
@@ -65,20 +66,26 @@ pin takes 25 fF. If a macro is clocked with the registers, each of the
 the flow therefore gives each of the 44 macros a ``BUFx8`` buffer of its
 own in the channel in front of its clock pin, on the macro's gated net.
 The tree builder balances the macro pins with the registers through these
-buffers. Afterwards each buffer is moved up its branch, one tree buffer at
-a time and at most three levels, to the net whose arrival puts the macro
-closest to 40 ps ahead of the mean register arrival. The buffer never
-leaves its unit's tree, so the macro stays behind its unit gate and never
-goes behind an inferred gate.
+buffers. Afterwards each buffer is moved up its branch, one tree buffer at a
+time and at most three levels, towards the net that puts the macro 40 ps
+ahead of the mean register arrival. The buffer never leaves its unit's tree,
+so the macro stays behind its unit gate and never goes behind an inferred
+gate.
 
-Each level up saves one tree buffer's delay, but the nets further up run
-farther from the macro and their wire eats part of the gain, so the lead is
-not exact. In the last two runs it ran from -26 to +88 ps, with medians of
-+8 and +25 ps, and the worst hold slack at a macro input after routing was
-+15 ps at the fast corner both times. On the latest netlist the tree
-builder left three macros of bank 0 159 ps behind the registers, so the
-method does not yet hold on every netlist. Check the lead that the stage
-log lists for every macro.
+Each step is timed with the buffer already on the new net, because every
+buffer that moves up loads a net that is farther from its macro and shared
+with other macros. A step is kept only if the macro comes closer to the lead
+and every pin of the new net stays within the 70 ps sink slew. A net that a
+clock gate drives is never taken, so each unit gate drives only its tree's
+root buffer. Without these bounds, 20 of the 32 state window buffers once
+went straight onto the window gate's output. That net then carried 104 fF
+against the gate's limit of 92 fF, its far pins saw slews up to 348 ps, and
+the late gate output pushed every window macro up to 159 ps behind the
+registers.
+
+With the bounds, the lead runs from -18 to +41 ps (median +24 ps), and about
+half of the steps tried are refused. The stage log lists the lead of every
+macro and the net that feeds it.
 
 Timing after the tree
 ---------------------
@@ -123,14 +130,32 @@ legalizes the changed cells and routes the touched nets again. Detailed
 routing runs on 8 threads and fails the stage if any router violation is
 left.
 
-Fill and final views
---------------------
+Changes on the routed design
+----------------------------
 
-Every gap in the rows is filled with ``FILLER`` and ``FILLERxp5`` cells of
-the flavour of the neighbouring cells, since each Vt flavour has its own
+The last stage works on the routed database. It extracts the wires, reads
+the parasitics at both corners and writes the routed figures to
+``build/flow/reports/route_summary.txt``. It then mends what the extracted
+wires show, in this order:
+
+#. A clock net with a pin over its slew or capacitance limit gets a
+   ``BUFx16f`` right behind its driver, because the repair of limits leaves
+   clock nets alone.
+#. Slew and load are repaired with a 10 % margin, setup with a 5 ps margin
+   and hold with a 3 ps margin, then slew and load once more. The hold
+   margin is small because most ends that meet hold narrowly are scan paths,
+   which a larger margin fills with delay cells.
+#. Every cell that the repair left alone is locked during legalization, so
+   only new and resized cells move.
+#. The wires of every net on a new, resized or moved cell are removed, and
+   global and detailed routing connect those nets again. The stage fails on
+   any router violation.
+
+Every gap in the rows is then filled with ``FILLER`` and ``FILLERxp5`` cells
+of the flavour of the neighbouring cells, since each Vt flavour has its own
 implant layer. The database, DEF and netlist are written before extraction.
-The final stage then extracts the wires, reads the parasitics back and
-reports setup and hold at both corners in
+The stage then extracts the wires again and writes setup, hold and the
+count of slew and capacitance violations at both corners to
 ``build/flow/reports/final_summary.txt``.
 
 The GDS is merged with KLayout from the final DEF and the kit's cell
@@ -149,8 +174,9 @@ Output             Script              Step
 10_groute          ``groute.tcl``      Global route, timing check, incremental
                                        repair
 11_route           ``route.tcl``       Detailed route
-12_final           ``final.tcl``       Fill, final database, DEF, netlist and
-                                       parasitics, slack at both corners
+12_eco             ``eco.tcl``         Repair on extracted wires, routing of
+                                       the changed nets, fill, final
+                                       database, DEF, netlist and parasitics
 final GDS          ``gds.py``          GDS merge in KLayout
 ================  ==================  ==========================================
 
@@ -162,24 +188,29 @@ You run them with ``make flow-gds``, which also draws
 Results
 -------
 
-The table gives a run of the flow on the full netlist that passed the
-sign-off command's slack, electrical, clock and routing checks on its
-routed DEF. A later run on a newer netlist missed setup by 5 ps. Paths into and out
-of the SRAMs rest on their typical view and are estimates.
+The table gives a run of the flow on the frozen netlist, from synthesis to
+GDS, and the sign-off command's slack, electrical and clock checks on its
+final DEF. Paths into and out of the SRAMs rest on their typical view and
+are estimates.
 
-================================  ===================  ====================
-Figure                             Flow (extracted)     Sign-off
-================================  ===================  ====================
-Setup, slow corner                 +8.0 ps, TNS 0       +7.6 ps
-Hold, fast corner                  +3.7 ps              +3.5 ps
-Tree latency, ``core_clk``         317 to 344 ps        \-
-Tree skew, ``core_clk``            27 ps                16 of 16 pass
-Standard cells                     89,979               \-
-Hold cells (``HB``)                7,462                \-
-Clock buffers                      2,363                \-
-SLVT share                         12.9 %               \-
-Router violations                  0                    6 of 6 pass
-================================  ===================  ====================
+================================  ==============  ==============  ===========
+Figure                             Routed          After changes   Sign-off
+================================  ==============  ==============  ===========
+Setup, slow corner                 -0.7 ps         +5.1 ps         +11.9 ps
+Hold, fast corner                  +5.5 ps         +9.7 ps         +9.4 ps
+Slew and capacitance violations    0               0               none
+Tree latency, ``core_clk``         314 to 342 ps   \-              \-
+Tree skew, ``core_clk``            28 ps           \-              \-
+SRAM clock lead                    -18 to +41 ps   \-              \-
+Standard cells                     \-              90,930          \-
+Hold cells (``HB``)                \-              8,174           \-
+Clock buffers                      \-              2,404           \-
+SLVT share                         \-              13.7 %          \-
+Router violations                  0               0               \-
+================================  ==============  ==============  ===========
+
+On this run the last stage resized 16 cells for setup and added 557 hold
+buffers, and routed 1,154 nets again.
 
 Most of the hold cells sit on scan paths between neighbouring flip-flops,
 whose clock-to-output delay at the fast corner does not cover the 8 ps of

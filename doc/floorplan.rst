@@ -219,7 +219,9 @@ Database      Script                Step
 9_cts         ``cts.tcl``           Clock trees, repair at both corners
 10_groute     ``groute.tcl``        Global routing and repair
 11_route      ``route.tcl``         Detailed routing
-12_final      ``final.tcl``         Fill, final views, GDS (``gds.py``)
+12_eco        ``eco.tcl``           Repair on extracted wires, routing of
+                                    the changed nets, fill, final views,
+                                    GDS (``gds.py``)
 ===========  ====================  ==========================================
 
 ``report.tcl`` writes the slack at the slow corner and the region

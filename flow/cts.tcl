@@ -112,37 +112,75 @@ proc tree_driver {net} {
   return ""
 }
 
+# Return the worst slew, in ps, over the pins of a net.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Return 1 when a clock gate drives the net.
+proc gate_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Connect a buffer's input to a net and time the result.
+proc move_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $buffer setDoNotTouch 1
+  estimate_parasitics -placement
+}
+
 # move the SRAM clock buffers up their branches
-# Each level up saves the delay of one tree buffer. The level whose saving
-# comes closest to the lead is taken, at most sram_clock_levels up, since
-# the nets further up run far from the macro and their wire eats the gain.
+# Each level up saves the delay of one tree buffer, but the macro's buffer
+# and its wire then load a net further from the macro. Every step is
+# therefore measured with the buffer in place, and kept only while the macro
+# comes closer to the lead and every pin of the new net stays within the
+# sink slew limit. Nets that a clock gate drives are never taken, because a
+# unit gate only drives the root buffer of its unit's tree.
 set target [expr {$register_arrival - $sram_clock_lead}]
+set moves 0
+set refused 0
 foreach entry $sram_buffers {
   lassign $entry inst buffer
-  set input [$buffer findITerm A]
-  set net [$input getNet]
-  set arrival [pin_arrival $inst $sram_clock_pin]
-  set best_net $net
-  set best_error [expr {abs($arrival - $target)}]
+  set net [[$buffer findITerm A] getNet]
+  set best_error [expr {abs([pin_arrival $inst $sram_clock_pin] - $target)}]
   for {set level 1} {$level <= $sram_clock_levels} {incr level} {
     set driver [tree_driver $net]
     if {$driver eq ""} {
       break
     }
-    set arrival [expr {$arrival - [pin_arrival $driver Y] + [pin_arrival $driver A]}]
-    set net [[$driver findITerm A] getNet]
-    if {abs($arrival - $target) < $best_error} {
-      set best_error [expr {abs($arrival - $target)}]
-      set best_net $net
+    set upper [[$driver findITerm A] getNet]
+    if {[gate_output $upper]} {
+      break
     }
-  }
-  if {$best_net ne [$input getNet]} {
-    $buffer setDoNotTouch 0
-    $input disconnect
-    $input connect $best_net
-    $buffer setDoNotTouch 1
+    move_buffer $buffer $upper
+    set error [expr {abs([pin_arrival $inst $sram_clock_pin] - $target)}]
+    if {$error >= $best_error || [net_slew $upper] > $clock_max_sink_slew} {
+      move_buffer $buffer $net
+      incr refused
+      break
+    }
+    set best_error $error
+    set net $upper
+    incr moves
   }
 }
+puts "flow: SRAM clock buffers moved $moves levels in all, $refused steps refused"
 detailed_placement
 
 # report the macro clocks

@@ -113,6 +113,12 @@ set route_setup_limit 60
 set route_setup_margin 5
 set route_limit_margin 10
 
+# routed design changes
+set eco_limit_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 3
+set eco_clock_buffer BUFx16f_ASAP7_75t_SL
+
 # fill and final views
 # Each threshold flavour has fillers of its own implant.
 set fill_cells {}
