@@ -26,7 +26,7 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_HASH = $(FLOW_BUILD)/hash
 FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-eco flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
 
 flow-all: flow-report flow-picture flow-check flow-gds flow-check-final
 flow-synth: $(SYNTH_NETLIST)
@@ -35,7 +35,7 @@ flow-place: $(FLOW_BUILD)/8_detail.def
 flow-cts: $(FLOW_BUILD)/9_cts.odb
 flow-groute: $(FLOW_BUILD)/10_groute.odb
 flow-route: $(FLOW_BUILD)/11_route.odb
-flow-final: $(FLOW_FINAL)/$(FLOW_TOP).def
+flow-final flow-eco: $(FLOW_FINAL)/$(FLOW_TOP).def
 flow-gds: $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_BUILD)/reports/routed.png
 flow-report: $(FLOW_BUILD)/reports/summary.txt
 flow-picture: $(FLOW_BUILD)/reports/placed.png
@@ -130,14 +130,14 @@ $(FLOW_BUILD)/reports/placed.png: $(FLOW_HASH)/picture.sha | $(FLOW_BUILD)/8_det
 	$(FLOW_ENV) PICTURE_DEF=$(abspath $(FLOW_BUILD)/8_detail.def) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@echo "flow: picture in $@"
 
-# fill, final database, DEF, netlist and parasitics
-$(eval $(call stage_hash,final,flow/final.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
-$(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).odb &: $(FLOW_HASH)/final.sha | $(FLOW_BUILD)/11_route.odb
-	$(call run_stage,12_final,flow/final.tcl)
-	@cat $(FLOW_BUILD)/reports/final_summary.txt
+# changes on the routed design, fill, final database, DEF, netlist and parasitics
+$(eval $(call stage_hash,eco,flow/eco.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
+$(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).odb &: $(FLOW_HASH)/eco.sha | $(FLOW_BUILD)/11_route.odb
+	$(call run_stage,12_eco,flow/eco.tcl)
+	@cat $(FLOW_BUILD)/reports/route_summary.txt $(FLOW_BUILD)/reports/final_summary.txt
 
 # GDS merge of the routed DEF with the kit's cell layouts
-$(eval $(call stage_hash,gds,flow/gds.py,$(FLOW_HASH)/final.sha))
+$(eval $(call stage_hash,gds,flow/gds.py,$(FLOW_HASH)/eco.sha))
 $(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_HASH)/gds.sha | $(FLOW_FINAL)/$(FLOW_TOP).def
 	@echo "flow: GDS merge started"
 	$(KLAYOUT) -zz -r flow/gds.py \
@@ -147,7 +147,7 @@ $(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_HASH)/gds.sha | $(FLOW_FINAL)/$(FLOW_TOP).
 	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 	@grep '^gds:' $(FLOW_LOGS)/gds.log
 
-$(eval $(call stage_hash,routed_picture,flow/picture.tcl flow/settings.tcl,$(FLOW_HASH)/final.sha))
+$(eval $(call stage_hash,routed_picture,flow/picture.tcl flow/settings.tcl,$(FLOW_HASH)/eco.sha))
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_HASH)/routed_picture.sha | $(FLOW_FINAL)/$(FLOW_TOP).def
 	$(FLOW_ENV) PICTURE_DEF=$(abspath $(FLOW_FINAL)/$(FLOW_TOP).def) PICTURE_FILE=$(abspath $@).full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 	$(CONVERT) $@.full.png -colors 32 PNG8:$@
