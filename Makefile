@@ -20,7 +20,7 @@ include tools/eqcheck.mk
 # function checks: lock, design, bench and mutants
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 # flow at full size to GDS, then the floorplan check and the early sign-off run
 ci-flow: flow-gds flow-report flow-check-final
