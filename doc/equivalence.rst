@@ -40,9 +40,9 @@ assumed. Outputs are compared on every cycle of ``core_clk`` and
 ``apb_pclk``. The 44 SRAM macros are compared at their pins, so their
 address, data, enable and clock inputs must agree as well.
 
-========================  ======================================================
+=========================  =====================================================
 Setting                    Value and reason
-========================  ======================================================
+=========================  =====================================================
 ``scan_en``                held at 0, since scan shift is checked by the scan
                            shift simulation
 ``scan_out[15:0]``         removed from the reference and from the netlist copy,
@@ -52,7 +52,7 @@ Clocks                     ``core_clk`` and ``apb_pclk``, asynchronous
 Clock gates                a gate inferred by synthesis may stand for the
                            enable of the registers behind it
 Unknown values of the RTL  may take any value that serves, see below
-========================  ======================================================
+=========================  =====================================================
 
 The search is guided by the hints and intermediate stages that synthesis
 writes to ``build/flow/synth/hints/``. Nothing in them is trusted, and a
@@ -65,15 +65,15 @@ Measured with 4 threads on the 75,000-cell design. The outputs compared are
 the 194 bits of the functional output ports and the 2,916 input pins of the
 macros.
 
-===============================  ==============  =========  ==============
- Netlist                          Result          Wall       Peak memory
-===============================  ==============  =========  ==============
- Synthesized                      equal           42 s       3.1 GB
- Final (routed)                   equal           44 s       3.4 GB
- Final, APB register AND2 as OR2  not equal       276 s      3.7 GB
- The same after a flow rerun      not equal       325 s      3.5 GB
- Final, lane AND2 as OR2          no answer       449 s      \-
-===============================  ==============  =========  ==============
+===============================  =========  =====  ===========
+Netlist                          Result     Wall   Peak memory
+===============================  =========  =====  ===========
+Synthesized                      equal      42 s   3.1 GB
+Final (routed)                   equal      44 s   3.4 GB
+Final, APB register AND2 as OR2  not equal  276 s  3.7 GB
+The same after a flow rerun      not equal  325 s  3.5 GB
+Final, lane AND2 as OR2          no answer  449 s  \-
+===============================  =========  =====  ===========
 
 A whole ``make -f tools/eqcheck.mk eqcheck`` takes about 45 s, of which
 writing the reference and copying the inputs take 3 s. Expect about 6

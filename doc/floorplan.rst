@@ -32,19 +32,19 @@ and routing repair bring the standard cells to about 89,000 and 16,000 um2.
 Regions
 -------
 
-=============  ===============  ===========================================================
-Region          x (um)           Contents
-=============  ===============  ===========================================================
-West band       0 to 85.00       Pixel intake, raw line buffer (8 macros), binning, binned
-                                 reference (4 macros), block matcher
-West field      85.00 to 183.88  State window banks 0 to 3, stations in the channels
-Spine           183.88 to        Prefetch intake (north), fetch unit and crossbar, update
-                242.52           lanes, sequencer and APB (south)
-East field      242.52 to        State window banks 4 to 7
-                341.40
-East band       341.40 to        Bayer output staging
-                356.40
-=============  ===============  ===========================================================
+==========  ===============  =========================================================
+Region      x (um)           Contents
+==========  ===============  =========================================================
+West band   0 to 85.00       Pixel intake, raw line buffer (8 macros), binning, binned
+                             reference (4 macros), block matcher
+West field  85.00 to 183.88  State window banks 0 to 3, stations in the channels
+Spine       183.88 to        Prefetch intake (north), fetch unit and crossbar, update
+            242.52           lanes, sequencer and APB (south)
+East field  242.52 to        State window banks 4 to 7
+            341.40
+East band   341.40 to        Bayer output staging
+            356.40
+==========  ===============  =========================================================
 
 A bank field holds two pairs of banks. Each bank is one column of four
 ``fakeram_256x64`` (16.72 x 42.00 um each). The two banks of a pair face each
@@ -76,15 +76,15 @@ Utilisation counts standard cells and taps over the area of the rows in a
 region, which leaves out the macros and their halos. No region may exceed
 60 %. The figures after detailed placement of the current netlist are:
 
-============  =========  ==========  ======
-Region         Rows um2   Cells um2   Use %
-============  =========  ==========  ======
-West band      12,594      4,531      36.0
-West field      7,642      3,785      49.5
-Spine          12,648      5,859      46.3
-East field      7,642      1,151      15.1
-East band       3,233         48       1.5
-============  =========  ==========  ======
+==========  ========  =========  =====
+Region      Rows um2  Cells um2  Use %
+==========  ========  =========  =====
+West band   12,594    4,531      36.0
+West field  7,642     3,785      49.5
+Spine       12,648    5,859      46.3
+East field  7,642     1,151      15.1
+East band   3,233     48         1.5
+==========  ========  =========  =====
 
 Macros
 ------
@@ -114,17 +114,17 @@ Only wires without repeaters cross a macro, on M5 to M7.
 Pins
 ----
 
-=======================  =======  ===========================================
-Ports                     Edge     Place
-=======================  =======  ===========================================
-``pix_in_*``              West     Along the south band
-``bay_out_*``             East     Between the south band and the north strip
-``st_rd_*``, ``st_wr_*``  North    Over the bank fields and the spine
-``apb_*``, ``scan_*``,    South    Over the bank fields and the spine
+========================  =====  ==========================================
+Ports                     Edge   Place
+========================  =====  ==========================================
+``pix_in_*``              West   Along the south band
+``bay_out_*``             East   Between the south band and the north strip
+``st_rd_*``, ``st_wr_*``  North  Over the bank fields and the spine
+``apb_*``, ``scan_*``,    South  Over the bank fields and the spine
 ``core_rst_n``
-``core_clk``              South    Under the centre of the spine
-``apb_pclk``              South    4 um east of ``core_clk``
-=======================  =======  ===========================================
+``core_clk``              South  Under the centre of the spine
+``apb_pclk``              South  4 um east of ``core_clk``
+========================  =====  ==========================================
 
 Horizontal pins are on M4 and vertical pins on M5. Within its edge range
 each pin is placed for the shortest wires to its logic. The two clock pins
@@ -143,16 +143,16 @@ is out of reach.
 Power grid
 ----------
 
-==========  ============  ===========  =========  ====================================
-Layer        Direction     Width (um)   Pitch      Use
-==========  ============  ===========  =========  ====================================
-M1, M2       Horizontal    0.018        row        Rails along the rows
-M5           Vertical      0.12         5.4        Over the core and the macros
-M6           Horizontal    0.288        5.4        Over the core and the macros
-M7           Vertical      0.544        10.8       Between M6 and M8
-M8           Horizontal    1.6          19.2       Block supply pins
-M9           Vertical      1.6          19.2       Block supply pins
-==========  ============  ===========  =========  ====================================
+======  ==========  ==========  =====  ============================
+Layer   Direction   Width (um)  Pitch  Use
+======  ==========  ==========  =====  ============================
+M1, M2  Horizontal  0.018       row    Rails along the rows
+M5      Vertical    0.12        5.4    Over the core and the macros
+M6      Horizontal  0.288       5.4    Over the core and the macros
+M7      Vertical    0.544       10.8   Between M6 and M8
+M8      Horizontal  1.6         19.2   Block supply pins
+M9      Vertical    1.6         19.2   Block supply pins
+======  ==========  ==========  =====  ============================
 
 The VDD and VSS straps of M8 and M9 stand 1.0 um apart, which the
 technology asks of wires this wide.
@@ -203,26 +203,26 @@ before saved in ``build/flow/`` and saves its own. A stage is run again only
 when the content of its inputs changes. The rules are in the make include
 of the tools folder (see ``tools/``).
 
-===========  ====================  ==========================================
-Database      Script                Step
-===========  ====================  ==========================================
-1_floorplan   ``floorplan.tcl``     Netlist, outline, rows and tracks
-2_macros      ``macros.tcl``        Macro placement by query
-3_pins        ``pins.tcl``          Pins by edge, clocks by position
-4_taps        ``taps.tcl``          Row cuts, taps and the channel taps
-5_power       ``power.tcl``         Power grid
-6_scan        ``scan_swap.tcl``     Scan flip-flop swap
-7_place       ``place.tcl``         First placement, chains
-                                    (``scan_stitch.tcl``), timing-driven
-                                    placement, repair
-8_detail      ``detail.tcl``        Detailed placement, DEF
-9_cts         ``cts.tcl``           Clock trees, repair at both corners
-10_groute     ``groute.tcl``        Global routing and repair
-11_route      ``route.tcl``         Detailed routing
-12_eco        ``eco.tcl``           Repair on extracted wires, routing of
-                                    the changed nets, fill, final views,
-                                    GDS (``gds.py``)
-===========  ====================  ==========================================
+===========  =================  =====================================
+Database     Script             Step
+===========  =================  =====================================
+1_floorplan  ``floorplan.tcl``  Netlist, outline, rows and tracks
+2_macros     ``macros.tcl``     Macro placement by query
+3_pins       ``pins.tcl``       Pins by edge, clocks by position
+4_taps       ``taps.tcl``       Row cuts, taps and the channel taps
+5_power      ``power.tcl``      Power grid
+6_scan       ``scan_swap.tcl``  Scan flip-flop swap
+7_place      ``place.tcl``      First placement, chains
+                                (``scan_stitch.tcl``), timing-driven
+                                placement, repair
+8_detail     ``detail.tcl``     Detailed placement, DEF
+9_cts        ``cts.tcl``        Clock trees, repair at both corners
+10_groute    ``groute.tcl``     Global routing and repair
+11_route     ``route.tcl``      Detailed routing
+12_eco       ``eco.tcl``        Repair on extracted wires, routing of
+                                the changed nets, fill, final views,
+                                GDS (``gds.py``)
+===========  =================  =====================================
 
 ``report.tcl`` writes the slack at the slow corner and the region
 utilisation to ``build/flow/reports/``, and ``picture.tcl`` draws the placed

@@ -11,45 +11,45 @@ Every data and handshake port is registered inside the block, and no path
 runs combinationally from an input port to an output port. Only ``scan_en``
 and the two resets are unregistered inputs.
 
-=====================  ====  =================  =========  ==================================
-Port                    Dir   Width              Clock      Meaning
-=====================  ====  =================  =========  ==================================
-``core_clk``            in    1                  \-         core clock, 1.475 GHz
-``core_rst_n``          in    1                  async      core reset, active low
-``pix_in_valid``        in    1                  core_clk   pixel beat offered
-``pix_in_ready``        out   1                  core_clk   pixel beat taken
-``pix_in_data``         in    ``LANES*12``       core_clk   pixels, lowest column in bits 11:0
-``pix_in_sof``          in    1                  core_clk   first beat of a frame
-``pix_in_eol``          in    1                  core_clk   last beat of a stripe line
-``bay_out_valid``       out   1                  core_clk   Bayer beat offered
-``bay_out_ready``       in    1                  core_clk   Bayer beat taken
-``bay_out_data``        out   ``LANES*12``       core_clk   Bayer pixels, lowest column in 11:0
-``bay_out_sof``         out   1                  core_clk   first beat of a frame
-``bay_out_eol``         out   1                  core_clk   last beat of a stripe line
-``st_rd_valid``         in    1                  core_clk   state read beat offered
-``st_rd_ready``         out   1                  core_clk   state read beat taken
-``st_rd_data``          in    128                core_clk   two state words, lower column in 63:0
-``st_rd_sof``           in    1                  core_clk   first beat of a frame
-``st_rd_eol``           in    1                  core_clk   last beat of a stripe line
-``st_wr_valid``         out   1                  core_clk   state write beat offered
-``st_wr_ready``         in    1                  core_clk   state write beat taken
-``st_wr_data``          out   128                core_clk   two state words, first in 63:0
-``st_wr_sof``           out   1                  core_clk   first beat of a frame
-``st_wr_eol``           out   1                  core_clk   last beat of a stripe line
-``apb_pclk``            in    1                  \-         APB clock, 200 MHz
-``apb_presetn``         in    1                  async      APB reset, active low
-``apb_paddr``           in    12                 apb_pclk   byte address
-``apb_psel``            in    1                  apb_pclk   select
-``apb_penable``         in    1                  apb_pclk   access phase
-``apb_pwrite``          in    1                  apb_pclk   write
-``apb_pwdata``          in    32                 apb_pclk   write data
-``apb_prdata``          out   32                 apb_pclk   read data
-``apb_pready``          out   1                  apb_pclk   transfer complete
-``apb_pslverr``         out   1                  apb_pclk   transfer refused
-``scan_en``             in    1                  \-         scan shift enable
-``scan_in``             in    16                 \-         scan chain inputs
-``scan_out``            out   16                 \-         scan chain outputs
-=====================  ====  =================  =========  ==================================
+=================  ===  ============  ========  =====================================
+Port               Dir  Width         Clock     Meaning
+=================  ===  ============  ========  =====================================
+``core_clk``       in   1             \-        core clock, 1.475 GHz
+``core_rst_n``     in   1             async     core reset, active low
+``pix_in_valid``   in   1             core_clk  pixel beat offered
+``pix_in_ready``   out  1             core_clk  pixel beat taken
+``pix_in_data``    in   ``LANES*12``  core_clk  pixels, lowest column in bits 11:0
+``pix_in_sof``     in   1             core_clk  first beat of a frame
+``pix_in_eol``     in   1             core_clk  last beat of a stripe line
+``bay_out_valid``  out  1             core_clk  Bayer beat offered
+``bay_out_ready``  in   1             core_clk  Bayer beat taken
+``bay_out_data``   out  ``LANES*12``  core_clk  Bayer pixels, lowest column in 11:0
+``bay_out_sof``    out  1             core_clk  first beat of a frame
+``bay_out_eol``    out  1             core_clk  last beat of a stripe line
+``st_rd_valid``    in   1             core_clk  state read beat offered
+``st_rd_ready``    out  1             core_clk  state read beat taken
+``st_rd_data``     in   128           core_clk  two state words, lower column in 63:0
+``st_rd_sof``      in   1             core_clk  first beat of a frame
+``st_rd_eol``      in   1             core_clk  last beat of a stripe line
+``st_wr_valid``    out  1             core_clk  state write beat offered
+``st_wr_ready``    in   1             core_clk  state write beat taken
+``st_wr_data``     out  128           core_clk  two state words, first in 63:0
+``st_wr_sof``      out  1             core_clk  first beat of a frame
+``st_wr_eol``      out  1             core_clk  last beat of a stripe line
+``apb_pclk``       in   1             \-        APB clock, 200 MHz
+``apb_presetn``    in   1             async     APB reset, active low
+``apb_paddr``      in   12            apb_pclk  byte address
+``apb_psel``       in   1             apb_pclk  select
+``apb_penable``    in   1             apb_pclk  access phase
+``apb_pwrite``     in   1             apb_pclk  write
+``apb_pwdata``     in   32            apb_pclk  write data
+``apb_prdata``     out  32            apb_pclk  read data
+``apb_pready``     out  1             apb_pclk  transfer complete
+``apb_pslverr``    out  1             apb_pclk  transfer refused
+``scan_en``        in   1             \-        scan shift enable
+``scan_in``        in   16            \-        scan chain inputs
+``scan_out``       out  16            \-        scan chain outputs
+=================  ===  ============  ========  =====================================
 
 A transfer happens on a rising edge of ``core_clk`` at which both ``valid``
 and ``ready`` are 1. A source holds its beat until it is taken.
@@ -61,14 +61,14 @@ All four streams carry stripe lines in order: stripe 0 lines 0 to ``H - 1``,
 then stripe 1, and so on. ``sof`` marks the first beat of a frame and ``eol``
 the last beat of every stripe line.
 
-==============  ===============  =================================================
-Stream           Beats a line     Content of a line
-==============  ===============  =================================================
-pixel input      ``128/LANES``    window columns 0 to 127 of the stripe line
-state read       64               previous-frame words of window columns 0 to 127
-Bayer output     ``96/LANES``     Bayer pixels of the own columns (window 16 to 111)
-state write      56               96 updated own words, then 16 side words
-==============  ===============  =================================================
+============  =============  ==================================================
+Stream        Beats a line   Content of a line
+============  =============  ==================================================
+pixel input   ``128/LANES``  window columns 0 to 127 of the stripe line
+state read    64             previous-frame words of window columns 0 to 127
+Bayer output  ``96/LANES``   Bayer pixels of the own columns (window 16 to 111)
+state write   56             96 updated own words, then 16 side words
+============  =============  ==================================================
 
 The state read line of stripe ``k`` must hold previous-frame values at every
 column. Window columns 16 to 127 come from the estimate in DRAM (frame columns
@@ -95,21 +95,21 @@ read 0 and answer with ``pslverr``. Writes to read-only registers, writes to a
 configuration register while ``STATUS.apply_busy`` is 1, and writes of a
 ``FRAME`` value out of range are refused with ``pslverr`` and change nothing.
 
-=========  ==============  ====  ===========  ===========================================
-Address     Register        Acc   Reset        Fields
-=========  ==============  ====  ===========  ===========================================
-0x000       ``ID``          RO    0xCE1B01nn   31:16 0xCE1B, 15:8 version 1, 7:0 LANES
-0x004       ``CTRL``        RW    0            0 ``apply``: write 1 to send the configuration; reads as ``apply_busy``
-0x008       ``STATUS``      RO    \-           0 ``apply_busy``, 1 ``config_needed``, 2 ``pix_marker_err``, 3 ``st_marker_err``, 4 ``frame_active``
-0x010       ``FRAME``       RW    0x00870050   6:0 ``stripes`` (1 to 80), 23:16 ``block_rows`` (2 to 135)
-0x014       ``CFA``         RW    0            1:0 ``x_phase``, 3:2 ``y_phase``, 4 ``bayer_x``, 5 ``bayer_y``
-0x018       ``WEST``        RW    0x00555655   7:0 ``wr``, 15:8 ``wg``, 23:16 ``wb``
-0x01C       ``SPREAD``      RW    0x00808080   7:0 ``sr``, 15:8 ``sg``, 23:16 ``sb``
-0x020       ``Q_BASE``      RW    0x0010       15:0 process noise
-0x024       ``Q_POOR``      RW    0x0100       15:0 extra process noise on a poor match
-0x028       ``SAD_THRESH``  RW    0x1000       20:0 best SAD above which a block is poor
-0x040+4i    ``NOISE[i]``    RW    16 + 32i     15:0 noise variance for ``obs >> 8 == i``, i = 0 to 15
-=========  ==============  ====  ===========  ===========================================
+========  ==============  ===  ==========  ====================================================================================================
+Address   Register        Acc  Reset       Fields
+========  ==============  ===  ==========  ====================================================================================================
+0x000     ``ID``          RO   0xCE1B01nn  31:16 0xCE1B, 15:8 version 1, 7:0 LANES
+0x004     ``CTRL``        RW   0           0 ``apply``: write 1 to send the configuration; reads as ``apply_busy``
+0x008     ``STATUS``      RO   \-          0 ``apply_busy``, 1 ``config_needed``, 2 ``pix_marker_err``, 3 ``st_marker_err``, 4 ``frame_active``
+0x010     ``FRAME``       RW   0x00870050  6:0 ``stripes`` (1 to 80), 23:16 ``block_rows`` (2 to 135)
+0x014     ``CFA``         RW   0           1:0 ``x_phase``, 3:2 ``y_phase``, 4 ``bayer_x``, 5 ``bayer_y``
+0x018     ``WEST``        RW   0x00555655  7:0 ``wr``, 15:8 ``wg``, 23:16 ``wb``
+0x01C     ``SPREAD``      RW   0x00808080  7:0 ``sr``, 15:8 ``sg``, 23:16 ``sb``
+0x020     ``Q_BASE``      RW   0x0010      15:0 process noise
+0x024     ``Q_POOR``      RW   0x0100      15:0 extra process noise on a poor match
+0x028     ``SAD_THRESH``  RW   0x1000      20:0 best SAD above which a block is poor
+0x040+4i  ``NOISE[i]``    RW   16 + 32i    15:0 noise variance for ``obs >> 8 == i``, i = 0 to 15
+========  ==============  ===  ==========  ====================================================================================================
 
 ``STATUS.apply_busy`` is also 1, and configuration writes are refused, from
 the moment the core asks for its configuration after a core reset until the
@@ -121,21 +121,21 @@ up to three ``apb_pclk`` cycles.
 Where requests meet
 -------------------
 
-============================================  =============================================
-Case                                           Outcome
-============================================  =============================================
-APB write to a configuration register          refused with ``pslverr``, register unchanged
+============================================  ============================================
+Case                                          Outcome
+============================================  ============================================
+APB write to a configuration register         refused with ``pslverr``, register unchanged
 while ``apply_busy``
-``CTRL.apply`` written while ``apply_busy``    no effect, the transfer in flight completes
-Apply set during a frame                       the set becomes active before the next frame
-                                               primes, never inside a frame
-Two applies before a frame starts              the later set is active
-Prefetch write and warp read in one bank       never in one cycle (odd and even cycles)
-Prefetch write to a slot that the lanes read   held until the last lane read of that slot
-``sof`` or ``eol`` at the wrong position       sticky error bit, beat used by its position
-Beat without ``sof`` when a frame is due       discarded
-Core reset in mid-frame                        frame lost, inputs discard until ``sof``,
-                                               configuration sent again
-APB reset in mid-frame                         core finishes the frame on its active set
-Core reset during a configuration transfer     transfer repeated after the reset
-============================================  =============================================
+``CTRL.apply`` written while ``apply_busy``   no effect, the transfer in flight completes
+Apply set during a frame                      the set becomes active before the next frame
+                                              primes, never inside a frame
+Two applies before a frame starts             the later set is active
+Prefetch write and warp read in one bank      never in one cycle (odd and even cycles)
+Prefetch write to a slot that the lanes read  held until the last lane read of that slot
+``sof`` or ``eol`` at the wrong position      sticky error bit, beat used by its position
+Beat without ``sof`` when a frame is due      discarded
+Core reset in mid-frame                       frame lost, inputs discard until ``sof``,
+                                              configuration sent again
+APB reset in mid-frame                        core finishes the frame on its active set
+Core reset during a configuration transfer    transfer repeated after the reset
+============================================  ============================================

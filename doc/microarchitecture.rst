@@ -9,29 +9,29 @@ memory schedules are in the specification (plan.rst). Each unit's page under
 Units
 -----
 
-=====================  ===========================================================
-Module                  Job
-=====================  ===========================================================
-``ceiba_tnr``           Top: ports, resets, unit clock gates, wiring, delay lines
-``pix_intake``          Port registers, marker check, discard until sof, pairs beats
-``line_buffer``         32 raw lines in 8 ``sram_256x32``
-``w_binning``           Binned current W from the odd line and the line above
-``ref_builder``         W estimate from prefetched state, binned rows into 4 ``sram_256x32``
-``block_matcher``       Window loads, SAD array, pick, predictors, lane vectors
-``prefetch``            Read stream into the window's write slots, lag rules
-``state_window``        8 banks of 4 ``sram_256x64``, slot control, bank registers
-``warp_fetch``          Displaced addresses, stations, crossbar to the lanes
-``update_lane``         Per-pixel Kalman update and Bayer pick (LANES copies)
-``bayer_out``           Bayer skid buffer and stream east
-``state_writeback``     Write-stream skid buffer, 128-bit beats north
-``stripe_sequencer``    Positions, admission, prime and drain, credits
-``apb_regs``            APB slave, configuration registers, apply
-``config_cdc``          Four-phase transfer of the configuration, status flags
-``sram_256x64``         Wrapper of ``fakeram_256x64``
-``sram_256x32``         Wrapper of ``fakeram7_256x32``
-``clock_gate``          Wrapper of the integrated clock gate, reset ORed in
-``sync_2ff``            Two-stage synchronizer
-=====================  ===========================================================
+====================  ====================================================================
+Module                Job
+====================  ====================================================================
+``ceiba_tnr``         Top: ports, resets, unit clock gates, wiring, delay lines
+``pix_intake``        Port registers, marker check, discard until sof, pairs beats
+``line_buffer``       32 raw lines in 8 ``sram_256x32``
+``w_binning``         Binned current W from the odd line and the line above
+``ref_builder``       W estimate from prefetched state, binned rows into 4 ``sram_256x32``
+``block_matcher``     Window loads, SAD array, pick, predictors, lane vectors
+``prefetch``          Read stream into the window's write slots, lag rules
+``state_window``      8 banks of 4 ``sram_256x64``, slot control, bank registers
+``warp_fetch``        Displaced addresses, stations, crossbar to the lanes
+``update_lane``       Per-pixel Kalman update and Bayer pick (LANES copies)
+``bayer_out``         Bayer skid buffer and stream east
+``state_writeback``   Write-stream skid buffer, 128-bit beats north
+``stripe_sequencer``  Positions, admission, prime and drain, credits
+``apb_regs``          APB slave, configuration registers, apply
+``config_cdc``        Four-phase transfer of the configuration, status flags
+``sram_256x64``       Wrapper of ``fakeram_256x64``
+``sram_256x32``       Wrapper of ``fakeram7_256x32``
+``clock_gate``        Wrapper of the integrated clock gate, reset ORed in
+``sync_2ff``          Two-stage synchronizer
+====================  ====================================================================
 
 Only the four wrappers name kit cells or macros. Every unit takes the
 synchronized core reset as ``rst`` (synchronous, active high), and only its
@@ -61,56 +61,56 @@ The token is a set of registers in ``stripe_sequencer``, valid in cycle ``T``
 when ``tok_go`` is 1. At most one token is issued every two cycles. The
 position fields are data and hold their last value between tokens.
 
-==================  =========  ===================================================
-Signal               Width      Meaning
-==================  =========  ===================================================
-``tok_go``           1          a pair is issued in this cycle (even cycles only)
-``tok_in``           1          the pair carries an input pair
-``tok_in_y``         13         stripe-local line of the input pair
-``tok_in_k``         7          stripe of the input pair
-``tok_in_slot``      6          running line number of the input pair, mod 64
-``tok_lane``         1          the pair carries a lane pair
-``tok_lane_y``       13         stripe-local line of the lane pair
-``tok_lane_k``       7          stripe of the lane pair
-``tok_lane_slot``    6          running line number of the lane pair, mod 64
-``tok_j``            6          pair index in the line (both pairs share it)
-``tok_own``          1          the lane pair holds own pixels
-``tok_side``         1          the lane pair reads side words
-``tok_lane_sof``     1          first own lane pair of the frame (stripe 0, line 0)
-``tok_lane_eol``     1          last own pair, and last side pair, of a lane line
-==================  =========  ===================================================
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+``tok_go``         1      a pair is issued in this cycle (even cycles only)
+``tok_in``         1      the pair carries an input pair
+``tok_in_y``       13     stripe-local line of the input pair
+``tok_in_k``       7      stripe of the input pair
+``tok_in_slot``    6      running line number of the input pair, mod 64
+``tok_lane``       1      the pair carries a lane pair
+``tok_lane_y``     13     stripe-local line of the lane pair
+``tok_lane_k``     7      stripe of the lane pair
+``tok_lane_slot``  6      running line number of the lane pair, mod 64
+``tok_j``          6      pair index in the line (both pairs share it)
+``tok_own``        1      the lane pair holds own pixels
+``tok_side``       1      the lane pair reads side words
+``tok_lane_sof``   1      first own lane pair of the frame (stripe 0, line 0)
+``tok_lane_eol``   1      last own pair, and last side pair, of a lane line
+=================  =====  ===================================================
 
 Frame control
 -------------
 
-==================  =====  ===========================  =================================================
-Signal               Width  From, to                     Meaning
-==================  =====  ===========================  =================================================
-``frame_due``        1      sequencer to intake          the intake may seek the next ``sof``
-``cfg_load``         1      sequencer to ``config_cdc``  one-cycle pulse, take the pending set (frame gap)
-                            and prefetch
-``prime_req``        1      sequencer to prefetch        one-cycle pulse, start the frame's prefetch
-``primed``           1      prefetch to sequencer        lines 0 to 15 of the frame are in the window
-``frame_active``     1      sequencer to top, CDC        register, from the frame's start to the end of
-                                                         the flush, for the unit clock gates and
-                                                         ``STATUS.frame_active``
-``cfg_needed``       1      ``config_cdc`` to sequencer  the core waits for a configuration
-``cfg_pending``      1      ``config_cdc`` to sequencer  a transferred set waits for ``cfg_load``
-==================  =====  ===========================  =================================================
+================  =====  ===========================  =================================================
+Signal            Width  From, to                     Meaning
+================  =====  ===========================  =================================================
+``frame_due``     1      sequencer to intake          the intake may seek the next ``sof``
+``cfg_load``      1      sequencer to ``config_cdc``  one-cycle pulse, take the pending set (frame gap)
+                         and prefetch
+``prime_req``     1      sequencer to prefetch        one-cycle pulse, start the frame's prefetch
+``primed``        1      prefetch to sequencer        lines 0 to 15 of the frame are in the window
+``frame_active``  1      sequencer to top, CDC        register, from the frame's start to the end of
+                                                      the flush, for the unit clock gates and
+                                                      ``STATUS.frame_active``
+``cfg_needed``    1      ``config_cdc`` to sequencer  the core waits for a configuration
+``cfg_pending``   1      ``config_cdc`` to sequencer  a transferred set waits for ``cfg_load``
+================  =====  ===========================  =================================================
 
 The prefetch's lag rules need the sequencer's progress. These registers
 change only when a token is issued and clear when the frame's priming
 starts.
 
-=====================  =====  ==========================  =========================================
-Sequencer output        Width  Prefetch input              Meaning
-=====================  =====  ==========================  =========================================
-``in_begun``            1      ``in_line_begun``           an input line of this frame has begun
-``in_line``             19     ``in_line_run``             running number of the latest input line
-``lane_begun``          1      ``lane_issued``             a lane pair of this frame has been issued
-``lane_line``           19     ``lane_line_run``           running lane line of the latest lane pair
-``lane_pair``           6      ``lane_pair``               pair index of the latest lane pair
-=====================  =====  ==========================  =========================================
+================  =====  =================  =========================================
+Sequencer output  Width  Prefetch input     Meaning
+================  =====  =================  =========================================
+``in_begun``      1      ``in_line_begun``  an input line of this frame has begun
+``in_line``       19     ``in_line_run``    running number of the latest input line
+``lane_begun``    1      ``lane_issued``    a lane pair of this frame has been issued
+``lane_line``     19     ``lane_line_run``  running lane line of the latest lane pair
+``lane_pair``     6      ``lane_pair``      pair index of the latest lane pair
+================  =====  =================  =========================================
 
 Interfaces between units
 ------------------------
@@ -144,16 +144,16 @@ Prefetch to reference builder. ``tap_valid`` with the same four words
 Reference read port. The matcher reads the binned reference rows through
 ``ref_builder``, which owns the four macros.
 
-=====================  =====  ===============  ==========================================
-Signal                  Width  Direction        Meaning
-=====================  =====  ===============  ==========================================
-``ref_rd_en``           4      matcher to ref   read of macro ``m`` (bit ``m``), odd cycle
-``ref_rd_addr``         32     matcher to ref   word of macro ``m`` in bits ``8m + 7 : 8m``
-``ref_rd_data``         128    ref to matcher   word of macro ``m`` in bits ``32m + 31 : 32m``,
-                                                two cycles after ``ref_rd_en``
-``ref_rows_done``       10     ref to matcher   complete binned rows since reset, mod 1024
-``ref_row_words``       5      ref to matcher   words written of the row in progress
-=====================  =====  ===============  ==========================================
+=================  =====  ==============  ===============================================
+Signal             Width  Direction       Meaning
+=================  =====  ==============  ===============================================
+``ref_rd_en``      4      matcher to ref  read of macro ``m`` (bit ``m``), odd cycle
+``ref_rd_addr``    32     matcher to ref  word of macro ``m`` in bits ``8m + 7 : 8m``
+``ref_rd_data``    128    ref to matcher  word of macro ``m`` in bits ``32m + 31 : 32m``,
+                                          two cycles after ``ref_rd_en``
+``ref_rows_done``  10     ref to matcher  complete binned rows since reset, mod 1024
+``ref_row_words``  5      ref to matcher  words written of the row in progress
+=================  =====  ==============  ===============================================
 
 Reads reach the macros at edges that end an even cycle and the builder's
 writes at edges that end an odd cycle, so the two never meet on one macro. The matcher uses ``ref_rows_done`` and ``ref_row_words`` to

@@ -13,12 +13,12 @@ the macro closest to 40 ps ahead. A second round of moves was tried and
 rejected: the upper nets run far from the macros and the leads fell to
 -116 ps.
 
-===========================================  =================  =================
-Figure                                        hung on the tree    buffered first
-===========================================  =================  =================
-Lead, min / median / max                      -66 / +3 / +77 ps   +5 / +25 / +88 ps
-Worst macro-input hold, FF, routed            +1.7 ps             +15.4 ps
-===========================================  =================  =================
+==================================  =================  =================
+Figure                              hung on the tree   buffered first
+==================================  =================  =================
+Lead, min / median / max            -66 / +3 / +77 ps  +5 / +25 / +88 ps
+Worst macro-input hold, FF, routed  +1.7 ps            +15.4 ps
+==================================  =================  =================
 
 On the next whole run, sign-off's slack, electrical, clocks and routing
 checks all passed (setup +7.0 ps, hold +5.1 ps).

@@ -71,85 +71,85 @@ its assertions and has no other load.
 
 ``w_binning``
 
-=====================  ====  ===========  =================================================
-Port                    Dir   Width        Meaning
-=====================  ====  ===========  =================================================
-``in_valid``            in    1            a pair of the input line, with the line above
-``in_beat0``            in    LANES*12     beat 0 of the pair, lowest column in bits 11:0
-``in_beat1``            in    LANES*12     beat 1 of the pair
-``in_above0``           in    LANES*12     line above, columns of beat 0
-``in_above1``           in    LANES*12     line above, columns of beat 1
-``in_y``                in    13           stripe-local line of the pair
-``in_k``                in    7            stripe of the pair
-``in_j``                in    6            pair index in the line
-``cfg_cfa_x``           in    2            ``CFA.x_phase``
-``cfg_cfa_y``           in    2            ``CFA.y_phase``
-``cur_valid``           out   1            binned current pixel
-``cur_pixel``           out   13           ``cur(bx, by)``
-``cur_bx``              out   6            window binned column
-``cur_by``              out   12           stripe-local binned row, ``y / 2``
-``cur_k``               out   7            stripe
-=====================  ====  ===========  =================================================
+=============  ===  ========  ==============================================
+Port           Dir  Width     Meaning
+=============  ===  ========  ==============================================
+``in_valid``   in   1         a pair of the input line, with the line above
+``in_beat0``   in   LANES*12  beat 0 of the pair, lowest column in bits 11:0
+``in_beat1``   in   LANES*12  beat 1 of the pair
+``in_above0``  in   LANES*12  line above, columns of beat 0
+``in_above1``  in   LANES*12  line above, columns of beat 1
+``in_y``       in   13        stripe-local line of the pair
+``in_k``       in   7         stripe of the pair
+``in_j``       in   6         pair index in the line
+``cfg_cfa_x``  in   2         ``CFA.x_phase``
+``cfg_cfa_y``  in   2         ``CFA.y_phase``
+``cur_valid``  out  1         binned current pixel
+``cur_pixel``  out  13        ``cur(bx, by)``
+``cur_bx``     out  6         window binned column
+``cur_by``     out  12        stripe-local binned row, ``y / 2``
+``cur_k``      out  7         stripe
+=============  ===  ========  ==============================================
 
 Pairs of even lines are ignored. Pairs must come at least two cycles apart.
 
 ``ref_builder``
 
-=====================  ====  ===========  =================================================
-Port                    Dir   Width        Meaning
-=====================  ====  ===========  =================================================
-``phase``               in    1            0 in even cycles
-``tap_valid``           in    1            prefetch write slot, odd cycles only
-``tap_data``            in    256          state words of window columns ``4g`` to ``4g + 3``,
-                                           column ``4g + i`` in bits ``64i + 63 : 64i``
-``tap_slot``            in    6            running line number mod 64
-``tap_group``           in    5            column group ``g``
-``cfg_cfa_x``           in    2            ``CFA.x_phase``
-``cfg_cfa_y``           in    2            ``CFA.y_phase``
-``cfg_wr``              in    8            ``WEST.wr``
-``cfg_wg``              in    8            ``WEST.wg``
-``cfg_wb``              in    8            ``WEST.wb``
-``rd_en``               in    4            read of macro ``m`` (bit ``m``), odd cycles only
-``rd_addr``             in    32           word of macro ``m`` in bits ``8m + 7 : 8m``
-``rd_data``             out   128          read word of macro ``m`` in bits ``32m + 31 : 32m``
-``rows_done``           out   10           complete binned rows since reset, mod 1024
-``row_words``           out   5            words written of the binned row in progress
-=====================  ====  ===========  =================================================
+=============  ===  =====  ===================================================
+Port           Dir  Width  Meaning
+=============  ===  =====  ===================================================
+``phase``      in   1      0 in even cycles
+``tap_valid``  in   1      prefetch write slot, odd cycles only
+``tap_data``   in   256    state words of window columns ``4g`` to ``4g + 3``,
+                           column ``4g + i`` in bits ``64i + 63 : 64i``
+``tap_slot``   in   6      running line number mod 64
+``tap_group``  in   5      column group ``g``
+``cfg_cfa_x``  in   2      ``CFA.x_phase``
+``cfg_cfa_y``  in   2      ``CFA.y_phase``
+``cfg_wr``     in   8      ``WEST.wr``
+``cfg_wg``     in   8      ``WEST.wg``
+``cfg_wb``     in   8      ``WEST.wb``
+``rd_en``      in   4      read of macro ``m`` (bit ``m``), odd cycles only
+``rd_addr``    in   32     word of macro ``m`` in bits ``8m + 7 : 8m``
+``rd_data``    out  128    read word of macro ``m`` in bits ``32m + 31 : 32m``
+``rows_done``  out  10     complete binned rows since reset, mod 1024
+``row_words``  out  5      words written of the binned row in progress
+=============  ===  =====  ===================================================
 
 Groups of a line must come in order, 0 to 31. Every frame must bring all of
 its lines, because ``rows_done`` counts rows across frames.
 
 ``block_matcher``
 
-=====================  ====  ===========  =================================================
-Port                    Dir   Width        Meaning
-=====================  ====  ===========  =================================================
-``phase``               in    1            0 in even cycles
-``cfg_stripes``         in    7            ``FRAME.stripes``
-``cfg_block_rows``      in    8            ``FRAME.block_rows``
-``cfg_sad_thresh``      in    21           ``SAD_THRESH``
-``tok_go``              in    1            token of the sequencer, even cycles
-``tok_in``              in    1            the token carries an input pair
-``tok_in_y``            in    13           stripe-local line of the input pair
-``tok_in_k``            in    7            stripe of the input pair
-``tok_in_slot``         in    6            running line number of the input pair mod 64
-``tok_lane``            in    1            the token carries a lane pair
-``tok_lane_y``          in    13           stripe-local line of the lane pair
-``tok_j``               in    6            pair index
-``cur_valid``           in    1            binned current pixel from ``w_binning``
-``cur_pixel``           in    13           binned current pixel
-``cur_bx``              in    6            its window binned column
-``cur_by``              in    12           its binned row
-``ref_rd_en``           out   4            to ``ref_builder.rd_en``
-``ref_rd_addr``         out   32           to ``ref_builder.rd_addr``
-``ref_rd_data``         in    128          from ``ref_builder.rd_data``
-``ref_rows_done``       in    10           from ``ref_builder.rows_done``
-``ref_row_words``       in    5            from ``ref_builder.row_words``
-``odd_line_ready``      out   1            the windows of the next odd input line are loaded
-``vx``                  out   6            vector of the lane pair's block, pixels, signed
-``vy``                  out   6            vector of the lane pair's block, pixels, signed
-``poor``                out   1            best SAD of that block above ``SAD_THRESH``
-=====================  ====  ===========  =================================================
+==================  ===  =====  =================================================
+Port                Dir  Width  Meaning
+==================  ===  =====  =================================================
+``phase``           in   1      0 in even cycles
+``cfg_stripes``     in   7      ``FRAME.stripes``
+``cfg_block_rows``  in   8      ``FRAME.block_rows``
+``cfg_sad_thresh``  in   21     ``SAD_THRESH``
+``tok_go``          in   1      token of the sequencer, even cycles
+``tok_in``          in   1      the token carries an input pair
+``tok_in_y``        in   13     stripe-local line of the input pair
+``tok_in_k``        in   7      stripe of the input pair
+``tok_in_slot``     in   6      running line number of the input pair mod 64
+``tok_lane``        in   1      the token carries a lane pair
+``tok_lane_y``      in   13     stripe-local line of the lane pair
+``tok_j``           in   6      pair index
+``cur_valid``       in   1      binned current pixel from ``w_binning``
+``cur_pixel``       in   13     binned current pixel
+``cur_bx``          in   6      its window binned column
+``cur_by``          in   12     its binned row
+``ref_rd_en``       out  4      to ``ref_builder.rd_en``
+``ref_rd_addr``     out  32     to ``ref_builder.rd_addr``
+``ref_rd_data``     in   128    from ``ref_builder.rd_data``
+``ref_rows_done``   in   10     from ``ref_builder.rows_done``
+``ref_row_words``   in   5      from ``ref_builder.row_words``
+``odd_line_ready``  out  1      the windows of the next odd input line are loaded
+``vx``              out  6      vector of the lane pair's block, pixels, signed
+``vy``              out  6      vector of the lane pair's block, pixels, signed
+``poor``            out  1      best SAD of that block above ``SAD_THRESH``
+==================  ===  =====  =================================================
 
 ``vx``, ``vy`` and ``poor`` are combinational from ``tok_j`` and valid in
 the token's cycle ``T``. They are 0 for pairs without own pixels.
@@ -160,9 +160,9 @@ Latencies
 Cycles are counted from the cycle ``T`` of a token, or from the cycle ``A``
 in which a module's input is valid.
 
-=====================================================  =============================
+======================================================  ===============================
 Path                                                    Latency
-=====================================================  =============================
+======================================================  ===============================
 ``w_binning``: pair to binned pixel of beat 0, beat 1   ``A + 1``, ``A + 2``
 ``ref_builder``: tap in odd cycle ``c`` to macro write  end of cycle ``c + 6``
 ``ref_builder``: tap to ``rows_done``, ``row_words``    valid in cycle ``c + 7``
@@ -172,7 +172,7 @@ matcher: token to its stream read                       macro read at end of ``T
 matcher: binned pixel to its differences, sums          end of ``A + 1``, ``A + 2``
 matcher: last pixel of a block row to picked vector     end of ``A + 21``
 matcher: token to ``vx``, ``vy``, ``poor``              cycle ``T``
-=====================================================  =============================
+======================================================  ===============================
 
 In the top the line buffer hands a pair to ``w_binning`` in cycle ``T + 4``,
 so the binned pixels of pair ``j`` reach the matcher in cycles ``T + 5`` and
@@ -205,18 +205,18 @@ The table gives one odd line ``y`` at ``LANES = 2`` in steady state, with
 cycle 0 the token of pair 0 and pairs two cycles apart. A read is listed by
 the cycle at whose end the macros read.
 
-===============  ==================================================================
-Read at end of    Use
-===============  ==================================================================
-4, 6              free (window loads of the next odd line, when a block is free)
-8 to 20           stream words ``w0 + 9`` to ``w0 + 15`` of block 0's rows
-22                free
-24 to 36          stream words of block 1's rows
-38                free
-40 to 52          stream words of block 2's rows
-54 to 66          free
-68 to 130         the following even line: all 32 slots free for window loads
-===============  ==================================================================
+==============  ==============================================================
+Read at end of  Use
+==============  ==============================================================
+4, 6            free (window loads of the next odd line, when a block is free)
+8 to 20         stream words ``w0 + 9`` to ``w0 + 15`` of block 0's rows
+22              free
+24 to 36        stream words of block 1's rows
+38              free
+40 to 52        stream words of block 2's rows
+54 to 66        free
+68 to 130       the following even line: all 32 slots free for window loads
+==============  ==============================================================
 
 A block's window is free for the next odd line once its active windows have
 taken it (at the end of cycle 13 + 16b for block ``b``), or, at the end of a
@@ -337,27 +337,27 @@ checks every pick and the vector of every own lane pair against
 ``golden.py``, which computes the specification's formulas directly. The
 cases are listed below.
 
-==================  ==============================================================
-Case                 What it covers
-==================  ==============================================================
-``basic``            2 stripes of 2 block rows, no motion
-``frames``           3 frames of 3 stripes, so that the rings run on across
-                     stripes and the target returns to line 1 at each frame
-``reset``            a reset in mid-frame, after which the frame starts again
-``pan_up``           motion (+16, +14) over 9 block rows, so that the predictors
-                     reach (+16, +14) and the clamps at the east edge and the
-                     stripe's bottom apply
-``pan_down``         motion (-16, -16), west and top clamps, the other W diagonal
-``flat``             a flat picture: every candidate ties, index 0 wins, and the
-                     predictor walks to (-16, -16)
-``random_gaps``      random pictures, 30 % gaps between pairs, 20 % gaps in taps
-``stall_small``      a read-stream stall before state line 40 (1000 cycles at
-                     ``LANES = 2``, 2500 at ``LANES = 1``)
-``stall_large``      a stall at the largest predictors (150 and 400 cycles)
-``corrupt``          one expected SAD off by one, which the testbench must reject
-``early``            odd lines admitted without ``odd_line_ready``, which the
-                     matcher's assertions must stop
-==================  ==============================================================
+===============  ============================================================
+Case             What it covers
+===============  ============================================================
+``basic``        2 stripes of 2 block rows, no motion
+``frames``       3 frames of 3 stripes, so that the rings run on across
+                 stripes and the target returns to line 1 at each frame
+``reset``        a reset in mid-frame, after which the frame starts again
+``pan_up``       motion (+16, +14) over 9 block rows, so that the predictors
+                 reach (+16, +14) and the clamps at the east edge and the
+                 stripe's bottom apply
+``pan_down``     motion (-16, -16), west and top clamps, the other W diagonal
+``flat``         a flat picture: every candidate ties, index 0 wins, and the
+                 predictor walks to (-16, -16)
+``random_gaps``  random pictures, 30 % gaps between pairs, 20 % gaps in taps
+``stall_small``  a read-stream stall before state line 40 (1000 cycles at
+                 ``LANES = 2``, 2500 at ``LANES = 1``)
+``stall_large``  a stall at the largest predictors (150 and 400 cycles)
+``corrupt``      one expected SAD off by one, which the testbench must reject
+``early``        odd lines admitted without ``odd_line_ready``, which the
+                 matcher's assertions must stop
+===============  ============================================================
 
 The cases without stalls also require that no odd line waits for its
 windows. The ``+trace=LINE`` plusarg prints the read requests, picks and

@@ -17,20 +17,20 @@ registers in the next cycle ``T``, which is even (``phase`` is 0). Edge
 ``k`` is the rising edge at the end of cycle ``T + k``. The table gives
 where a pair is at each edge in the units on this page.
 
-=========  ==============================================================
- Edge       Event
-=========  ==============================================================
- -1         ``pair_take``: input pair leaves the intake, beats registered
- 0          line buffer decodes the token (slots, words, macros)
- 1          line buffer read pins loaded (lane line, and line above on odd lines)
- 2          macros read, write pins loaded
- 3          macros write the input pair, read data registered,
-            binning beats valid in cycle ``T + 4``
- 5, 6       raw lane beats 0 and 1 registered, valid in cycles ``T + 6``
-            and ``T + 7``
- 6, 7       lane input registers load beats 0 and 1
- 19, 20     update lanes put out beats 0 and 1, skid buffers write them
-=========  ==============================================================
+======  =====================================================================
+Edge    Event
+======  =====================================================================
+-1      ``pair_take``: input pair leaves the intake, beats registered
+0       line buffer decodes the token (slots, words, macros)
+1       line buffer read pins loaded (lane line, and line above on odd lines)
+2       macros read, write pins loaded
+3       macros write the input pair, read data registered,
+        binning beats valid in cycle ``T + 4``
+5, 6    raw lane beats 0 and 1 registered, valid in cycles ``T + 6``
+        and ``T + 7``
+6, 7    lane input registers load beats 0 and 1
+19, 20  update lanes put out beats 0 and 1, skid buffers write them
+======  =====================================================================
 
 A macro of the line buffer is read only at edges that end an even cycle and
 written only at edges that end an odd cycle. The lane line ``n - 32`` and
@@ -50,14 +50,14 @@ pairs carry no input and need only the credits.
 - Enough credits for the lane pair that the token carries (table below).
 - For the first pair of an odd line, ``odd_line_ready`` from the matcher.
 
-======================  ============  ===================  ===================
- Lane pair               Pairs         Bayer credits        Write credits
-======================  ============  ===================  ===================
- none (lines 0 to 31)    all           0                    0
- west margin             0 to 3        0                    0
- own                     4 to 27       2                    2 (1 at LANES = 1)
- side                    28 to 31      0                    2 (1 at LANES = 1)
-======================  ============  ===================  ===================
+====================  ========  =============  ==================
+Lane pair             Pairs     Bayer credits  Write credits
+====================  ========  =============  ==================
+none (lines 0 to 31)  all       0              0
+west margin           0 to 3    0              0
+own                   4 to 27   2              2 (1 at LANES = 1)
+side                  28 to 31  0              2 (1 at LANES = 1)
+====================  ========  =============  ==================
 
 Pair numbers are for ``LANES = 2``. At ``LANES = 1`` they double (0 to 7,
 8 to 55, 56 to 63). ``tok_lane_eol`` is set on the last own pair and on the
@@ -86,16 +86,16 @@ buffer after the next.
 
 The intake has three modes:
 
-==========  ================================  ====================================
- Mode        Entered                           ``pix_in_ready``
-==========  ================================  ====================================
- closed      after reset and after the         0
-             frame's last beat
- seek        ``frame_due`` from the sequencer  1 for one cycle after a beat was seen
-                                               offered and not taken
- frame       a beat with ``sof`` taken         room for two beats beyond the buffer
-                                               count, and not the frame's last
-==========  ================================  ====================================
+======  ================================  =====================================
+Mode    Entered                           ``pix_in_ready``
+======  ================================  =====================================
+closed  after reset and after the         0
+        frame's last beat
+seek    ``frame_due`` from the sequencer  1 for one cycle after a beat was seen
+                                          offered and not taken
+frame   a beat with ``sof`` taken         room for two beats beyond the buffer
+                                          count, and not the frame's last
+======  ================================  =====================================
 
 In seek mode ``pix_in_ready`` is 0 while no beat is offered. An offered beat
 is registered, ``ready`` rises in the cycle after that, and the beat is
@@ -167,18 +167,18 @@ Every data and handshake input of these units goes into a register with at
 most a select in front of it, and every output of these units is driven by
 a register.
 
-=====================  ===================================================
- Port                   First register
-=====================  ===================================================
-``pix_in_valid``        ``u_pix_intake.port_valid``
-``pix_in_data``,        ``u_pix_intake.port_data``, ``port_sof``,
-``pix_in_sof``,         ``port_eol``
+=================  ================================================
+Port               First register
+=================  ================================================
+``pix_in_valid``   ``u_pix_intake.port_valid``
+``pix_in_data``,   ``u_pix_intake.port_data``, ``port_sof``,
+``pix_in_sof``,    ``port_eol``
 ``pix_in_eol``
-``bay_out_ready``       select of the ``bayer_out`` port registers
-``st_wr_ready``         select of the ``state_writeback`` port registers
-``st_rd_valid``         the prefetch's port register, and the prefetch
-                        clock gate's enable
-=====================  ===================================================
+``bay_out_ready``  select of the ``bayer_out`` port registers
+``st_wr_ready``    select of the ``state_writeback`` port registers
+``st_rd_valid``    the prefetch's port register, and the prefetch
+                   clock gate's enable
+=================  ================================================
 
 The prefetch is clocked while a frame runs and for every read beat that
 its port takes, because the memory fabric can offer the next frame's first
@@ -212,14 +212,14 @@ Delay lines
 The top carries the fields that the lanes and the outputs need beside the
 data. Each is timed from the token in cycle ``T``.
 
-=======================================  ========  ==================================
- Field                                    Cycles    Used by
-=======================================  ========  ==================================
- input line, stripe, pair                 4         ``w_binning``, with the line buffer's beats
- ``y mod 4``, pair parity, ``poor``       6 and 7   update lane inputs, beats 0 and 1
- beat index (``x mod 4`` of each lane)    6 and 7   update lane inputs
- ``sof`` (beat 0), ``eol`` (beat 1)       19, 20    skid buffer inputs
-=======================================  ========  ==================================
+=====================================  =======  ===========================================
+Field                                  Cycles   Used by
+=====================================  =======  ===========================================
+input line, stripe, pair               4        ``w_binning``, with the line buffer's beats
+``y mod 4``, pair parity, ``poor``     6 and 7  update lane inputs, beats 0 and 1
+beat index (``x mod 4`` of each lane)  6 and 7  update lane inputs
+``sof`` (beat 0), ``eol`` (beat 1)     19, 20   skid buffer inputs
+=====================================  =======  ===========================================
 
 The raw lane beats come from ``line_buffer`` already at cycles ``T + 6`` and
 ``T + 7``, and the state words from ``warp_fetch`` at the same cycles. The
@@ -239,32 +239,32 @@ Clock gates
 Every unit has its own ``clock_gate`` near the root, with ``test_enable``
 on ``scan_en`` and the synchronized core reset ORed into the enable.
 
-==========================================  =============================================
- Units                                       Gate open while
-==========================================  =============================================
- line buffer, binning, reference builder,    ``frame_active`` (from frame start to the end
- matcher, state window, warp fetch           of the flush)
- prefetch                                    see below
- update lanes                                a state word arrives, and 16 cycles after
- Bayer output, state write-back              a lane beat arrives, or the buffer holds one
-==========================================  =============================================
+========================================  =============================================
+Units                                     Gate open while
+========================================  =============================================
+line buffer, binning, reference builder,  ``frame_active`` (from frame start to the end
+matcher, state window, warp fetch         of the flush)
+prefetch                                  see below
+update lanes                              a state word arrives, and 16 cycles after
+Bayer output, state write-back            a lane beat arrives, or the buffer holds one
+========================================  =============================================
 
 The prefetch gate enable is built from registers only, because
 ``st_rd_valid`` has most of the cycle as its input budget and must not reach
 a gate enable through logic. It is the OR of these terms:
 
-=============================================  =============================================
- Term                                          Reason
-=============================================  =============================================
- ``frame_active``                              the frame runs
- ``frame_active_q`` (``frame_active`` one      ready can rise at the edge where
- cycle late)                                   ``frame_active`` falls
- ``read_offered_q & ~read_buffer_full``        a beat was offered (``st_rd_valid`` one
-                                               cycle late) and the skid buffer has room
- ``cfg_load``                                  the marker flag clears outside a frame
- ``~north_open``                               ready falls at the second edge of a reset
-                                               from any start state
-=============================================  =============================================
+========================================  =========================================
+Term                                      Reason
+========================================  =========================================
+``frame_active``                          the frame runs
+``frame_active_q`` (``frame_active`` one  ready can rise at the edge where
+cycle late)                               ``frame_active`` falls
+``read_offered_q & ~read_buffer_full``    a beat was offered (``st_rd_valid`` one
+                                          cycle late) and the skid buffer has room
+``cfg_load``                              the marker flag clears outside a frame
+``~north_open``                           ready falls at the second edge of a reset
+                                          from any start state
+========================================  =========================================
 
 ``st_rd_ready`` rises only on ``frame_active`` or an offer with room in the
 buffer, and each is registered into the enable at the same edge, so the gate
@@ -301,21 +301,21 @@ drive the intake, sequencer, line buffer and skid buffers with stand-in
 lanes that carry the raw pixels to the outputs, and check every output beat,
 every binning pair and the admission rules:
 
-=========  ==========================================================
- Case       Stimulus
-=========  ==========================================================
- basic      three frames of 192 x 64, no gaps, outputs always ready,
-            the second frame's ``sof`` offered right after the first
-            frame's last beat
- gaps       random gaps on the input, ``odd_line_ready`` toggling
- stall      as gaps, with random stalls on both outputs
- markers    one misplaced ``eol``, which must set the error flag
- top        whole ``ceiba_tnr``: APB configuration, a core reset in the
-            middle of a frame, two frames, beat and marker counts, stream
-            ports closed from the third edge of reset, no unit clock in
-            blanking
- lanes3     elaboration at ``LANES = 3`` must stop and name the reason
-=========  ==========================================================
+=======  =============================================================
+Case     Stimulus
+=======  =============================================================
+basic    three frames of 192 x 64, no gaps, outputs always ready,
+         the second frame's ``sof`` offered right after the first
+         frame's last beat
+gaps     random gaps on the input, ``odd_line_ready`` toggling
+stall    as gaps, with random stalls on both outputs
+markers  one misplaced ``eol``, which must set the error flag
+top      whole ``ceiba_tnr``: APB configuration, a core reset in the
+         middle of a frame, two frames, beat and marker counts, stream
+         ports closed from the third edge of reset, no unit clock in
+         blanking
+lanes3   elaboration at ``LANES = 3`` must stop and name the reason
+=======  =============================================================
 
 ``tests/unit/pipeline/mutants.sh`` puts known faults into copies of the RTL
 and checks that each one fails the test. Under this simulator a gated
