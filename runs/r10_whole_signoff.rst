@@ -31,6 +31,9 @@ estimate because the SRAMs' power is only what their views state.
 On the same layout the own checks gave an SLVT share of 10.7 %, 16 chains
 that shift (427 to 1,643 flops, every gate's test enable on ``scan_en``),
 and idle cell power of 7.61 % of full load. That figure is an estimate: the
-four-state run of ``blanking`` on the netlist flagged ``bay_out_valid``
-unknown at the second core cycle, before the third edge from which the
-specification requires the ports closed, so the check does not pass.
+four-state run of ``blanking`` on the netlist flagged ``bay_out_valid`` and
+``st_wr_valid`` unknown at the third edge after the reset pin falls, from
+which the specification requires them 0, so the check does not pass. Their
+port registers sit behind unit clock gates that open only once the
+synchronized reset arrives; the two-state netlist runs of sign-off's
+gatesim pass.
