@@ -1,4 +1,4 @@
-# Stage helpers
+# Stage procedures
 
 source [file join [file dirname [info script]] settings.tcl]
 
