@@ -68,7 +68,8 @@
       "+test=markers",
       "+test=pan",
       "+test=edges",
-      "+test=exact"
+      "+test=exact",
+      "+test=geometry"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,7 +8,10 @@ of a frame, the generator stores them with the inputs as test cases, and the
 bench drives the inputs, plays the memory fabric and compares every output
 beat and marker with the stored data. The bench instantiates the design once
 as ``dut`` with its default ``LANES = 2`` and never looks inside it, so the
-same runs apply to the RTL and to every netlist.
+same runs apply to the RTL and to every netlist. A second build sets
+``LANES = 1`` through the define ``BENCH_LANES``, and a third enlarges the
+fabric's memory for a whole 7680 x 4320 frame through ``BENCH_MAX_WORDS``.
+Neither define is set in the runs that sign-off makes.
 
 Running the bench
 -----------------
@@ -22,6 +25,11 @@ You run the bench from the repository root.
 ``make -f tools/sim.mk bench-four-state``     the same runs in the four-state simulator
 ``make -f tb/bench.mk cases``                 regenerates ``tests/cases`` from the model
 ``make -f tb/bench.mk model-check``           cross-checks the model's arithmetic
+``make -f tb/bench.mk bench-lanes1``          builds the bench at ``LANES = 1`` and runs ``one_lane``
+``make -f tb/bench.mk full-frame``            builds the bench for a whole frame and runs
+                                              ``frame8k``, about 3 minutes
+``make -f tb/bench.mk bench-bad-sums``        runs ``geometry`` on a copy of its cases with one wrong
+                                              line sum, which must fail
 ===========================================  =======================================================
 
 A run is selected with ``+test=NAME`` and seeded with ``+seed=N`` (default 1).
@@ -53,7 +61,9 @@ them with the vector code.
 ``model/make_cases.py`` writes the cases below into ``tests/cases``. It is
 deterministic (fixed seeds), and ``tests/cases/README.rst`` lists the vector
 ranges and poor blocks of each frame. Pixels of window columns outside the
-frame carry random values, because the block must never use them.
+frame carry random values, because the block must never use them. Each case
+records the lane count that it was made for, and the bench refuses a case
+of another lane count.
 
 ==============  ==========  ======  ==========================================================
 Case            Frame       Frames  Content
@@ -68,7 +78,27 @@ Case            Frame       Frames  Content
 ``edges96``     96 x 256    2       ramp moving 24 pixels a frame, beyond the vector range
 ``exact192``    192 x 64    8       random gray texture, every block an exact copy of the
                                     reference at one planned candidate, ``SAD_THRESH`` 0
+``lanes192``    192 x 64    2       pan of (6, -2) across the stripe edge, odd CFA phase,
+                                    made with the candidate table of ``LANES = 1``
+``wide7680``    7680 x 64   1       generated, 80 stripes, pan of (6, -4)
+``tall4320``    96 x 4320   1       generated, 135 block rows, pan of (-6, 4), which the
+                                    first block row cannot reach
+``frame8k``     7680 x      1       generated, 80 stripes and 135 block rows, pan of (4, 2)
+                4320
 ==============  ==========  ======  ==========================================================
+
+The generated cases are too large to store beat by beat. Their scene is
+gray, made of 4 x 4 pixel cells whose values and fine texture come from a
+32-bit hash of the position, so W and every colour see the same value. The
+generator and the bench compute the same pixels, noise and first estimate
+from the seed and motion in ``pattern.hex``. Instead of the output beats,
+the case holds an FNV-1a sum of the 32-bit words of each stripe line of
+the Bayer stream and of the state write stream, and the bench forms the
+same sums as the beats leave. A wrong beat therefore shows as a wrong line
+and not as a wrong pixel. ``wide7680`` and ``tall4320`` list every line.
+``frame8k`` lists only stripes 0, 40 and 79, each computed by the model on
+the stripe and its neighbours. That is exact, because a stripe reads no
+pixel or state word more than 16 columns outside its own.
 
 In ``exact192`` each frame is built from the estimate that the frame before
 left, so that the best SAD of every block is exactly 0 and every other
@@ -194,7 +224,25 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              backpressure on the Bayer output.
 ``exact``       exact192     Eight frames with ``SAD_THRESH`` 0, in which every candidate of the
                              search wins some block with a SAD of 0.
+``geometry``    wide7680,    The widest frame (``FRAME`` at 80 stripes), then without a reset the
+                tall4320     tallest one (135 block rows), so the stripe counter and the block row
+                             counter reach their largest values and restart from them. Every line
+                             sum of both streams is compared.
+``one_lane``    lanes192     Only in the ``LANES = 1`` build. Frame 0 with no gaps prints
+                             ``FIGURE gpixel_per_s`` from the first Bayer beat of stripe 0 to the
+                             first of stripe 1, and fails below 1.105 Gpixel/s at 1.475 GHz, half
+                             the rate of two lanes. Frame 1 has the gaps and backpressure of
+                             ``stalls``.
+``frame8k``     frame8k      Only in the whole-frame build. One 7680 x 4320 frame with no gaps and
+                             no backpressure. Prints ``FIGURE frame_cycles`` and ``FIGURE frame_ms``
+                             (at 1.475 GHz) from the first pixel beat taken to the last beat out on
+                             either output, and fails above the 16.6 ms readout. Every beat is
+                             counted and its markers checked, and the line sums of three stripes
+                             are compared.
 =============  ===========  ====================================================================
+
+The ``geometry`` run is in the sign-off list. ``one_lane`` needs its own
+build and ``frame8k`` several minutes, so both stay outside it.
 
 Design review findings
 ----------------------
@@ -270,16 +318,20 @@ of a stripe the predictor is zero, so vertical vectors there reach only -4 to
 Limits
 ------
 
-The bench does not cover ``LANES = 1``, frames wider than eight stripes,
-higher than eight block rows or longer than eight frames a case, scan, or
-power. The pixel and read sources
-never offer a beat and withdraw it, except across a core reset.
+At ``LANES = 1`` the bench runs only ``one_lane``, with no resets, marker
+errors, APB checks or exact matches. Frames wider than eight stripes or
+higher than eight block rows run only as generated cases of one frame each,
+checked by line sums, and ``frame8k`` compares 3 of its 80 stripes. The
+bench does not cover cases longer than eight frames, scan, or power. The
+pixel and read sources never offer a beat and withdraw it, except across a
+core reset.
 
 Results
 -------
 
-All nine runs take about 4 s together in Verilator on the RTL, and the
-four-state runs about 3 s. On the RTL of the freeze (commit be15eb2) every
+All ten runs of ``make -f tb/bench.mk bench`` take about 6 s together in
+Verilator on the RTL, of which ``geometry`` takes 3.6 s, and the four-state
+runs about 3 s. On the RTL of the freeze (commit be15eb2) every
 run passes in Verilator and in the four-state simulator. The runs
 ``workload``, ``resets``, ``blanking`` and ``markers`` also pass in the
 four-state simulator from three random start states and from all ones:
@@ -296,7 +348,19 @@ four-state simulator from three random start states and from all ones:
 ``pan``         passes
 ``edges``       passes
 ``exact``       passes
+``geometry``    passes, 5,120 and 4,320 stripe lines compared, 612,387 cycles
+``one_lane``    passes, ``FIGURE gpixel_per_s 1.1064``, build and run 54 s with 3 jobs
+``frame8k``     passes, ``FIGURE frame_cycles 22121508``, ``FIGURE frame_ms 14.998``,
+                build about 55 s and run 114 s
 =============  ==========================================================================
+
+The ``geometry``, ``one_lane`` and ``frame8k`` runs were added later and
+passed at their first run, on the RTL of commit 5ed9f18, and ``geometry``
+also passes in the four-state simulator (2 s). They were not run on
+netlists. The line sum check was seen to fail on one wrong sum
+(``bench-bad-sums``) and on a truncated sums file, the lane check on a
+two-lane case in the one-lane build, and the size check on ``frame8k`` in
+the default build. The 16.6 ms limit was not seen to fail.
 
 Earlier revisions failed ``blanking`` (``pix_in_ready`` high between frames)
 and the first beat of every frame in six runs (the lane's process-noise sum

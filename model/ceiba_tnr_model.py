@@ -176,10 +176,10 @@ def candidate_offsets(lanes=LANES):
     return index % 8 - 4, index // 8 - 2
 
 
-def match_blocks(current, reference, config):
+def match_blocks(current, reference, config, lanes=LANES):
     """Vectors (pixels), best SAD and poor flag of every block, by stripe, row and block."""
     binned_height, binned_width = current.shape
-    offset_x, offset_y = candidate_offsets()
+    offset_x, offset_y = candidate_offsets(lanes)
     shape = (config.stripes, config.block_rows, 3)
     vectors = np.zeros(shape + (2,), dtype=np.int64)
     best_sad = np.zeros(shape, dtype=np.int64)
@@ -262,15 +262,15 @@ def window_columns(stripe):
     return np.arange(STRIPE_WIDTH) + STRIPE_OWN * stripe - MARGIN
 
 
-def pixel_stream(pixels, config, fill):
-    """Input beats (one row per beat, LANES pixels) in stripe-line order."""
+def pixel_stream(pixels, config, fill, lanes=LANES):
+    """Input beats (one row per beat, lanes pixels) in stripe-line order."""
     beats = []
     for stripe in range(config.stripes):
         columns = window_columns(stripe)
         inside = (columns >= 0) & (columns < config.width)
         for y in range(config.height):
             line = np.where(inside, pixels[y, np.clip(columns, 0, config.width - 1)], fill[stripe, y])
-            beats.append(line.reshape(-1, LANES))
+            beats.append(line.reshape(-1, lanes))
     return np.concatenate(beats)
 
 
@@ -300,8 +300,9 @@ def read_stream(previous, config, side_buffer_lines):
     return np.concatenate(beats)
 
 
-def run_frame(pixels, previous, config, fill=None):
-    """One frame: pixels (H, W) 12-bit, previous (H, W, 4) in R, G, B, P order."""
+def run_frame(pixels, previous, config, fill=None, lanes=LANES):
+    """One frame: pixels (H, W) 12-bit, previous (H, W, 4) in R, G, B, P order, on a block of the given
+    lane count."""
     config.check()
     height, width = config.height, config.width
     assert pixels.shape == (height, width)
@@ -314,7 +315,7 @@ def run_frame(pixels, previous, config, fill=None):
     # Match every block
     current = bin_current(pixels, config)
     reference = bin_reference(previous, config)
-    vectors, best_sad, poor = match_blocks(current, reference, config)
+    vectors, best_sad, poor = match_blocks(current, reference, config, lanes)
 
     # Gather the displaced state words
     ys, xs = np.mgrid[0:height, 0:width]
@@ -346,7 +347,7 @@ def run_frame(pixels, previous, config, fill=None):
         own = slice(STRIPE_OWN * stripe, STRIPE_OWN * (stripe + 1))
         stripe_side = []
         for y in range(height):
-            bayer_beats.append(bayer[y, own].reshape(-1, LANES))
+            bayer_beats.append(bayer[y, own].reshape(-1, lanes))
             side = side_words(previous, stripe, y)
             stripe_side.append(side)
             words = pack_word(np.concatenate([new_state[y, own], side]))
@@ -359,7 +360,7 @@ def run_frame(pixels, previous, config, fill=None):
         vectors=vectors,
         best_sad=best_sad,
         poor=poor,
-        pixel_stream=pixel_stream(pixels, config, fill),
+        pixel_stream=pixel_stream(pixels, config, fill, lanes),
         read_stream=read_stream(previous, config, side_lines),
         bayer_stream=np.concatenate(bayer_beats),
         write_stream=write_beats,

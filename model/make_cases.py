@@ -244,6 +244,17 @@ def case_exact192(rng):
         "candidates at least once, with SAD_THRESH at 0", estimate, frames
 
 
+def case_lanes192(rng):
+    config = model.Config(stripes=2, block_rows=2, x_phase=3, y_phase=0, bayer_x=0, bayer_y=1,
+                          q_base=32, q_poor=1200, sad_thresh=0x1400)
+    world = textured_world(rng, 140, 300)
+    origins = [(40 + 6 * f, 50 - 2 * f) for f in range(3)]
+    estimate = estimate_from(world, origins[0], config, rng, 380, 3)
+    frames = [(observe(world, origins[f + 1], config, rng, 7), config) for f in range(2)]
+    return "Textured colour scene panning 6 pixels east and 2 up a frame across the stripe edge, for a " \
+        "block built with one lane", estimate, frames
+
+
 CASES = {
     "scene288": (case_scene288, 11),
     "still192": (case_still192, 12),
@@ -252,6 +263,145 @@ CASES = {
     "apb192": (case_apb192, 15),
     "edges96": (case_edges96, 16),
     "exact192": (case_exact192, 17),
+    "lanes192": (case_lanes192, 18),
+}
+
+# Cases for a block built with another lane count than the default
+CASE_LANES = {"lanes192": 1}
+
+
+# Generated patterns
+
+MASK32 = 0xFFFFFFFF
+PATTERN_ORIGIN = 4096
+FNV_START = 0x811C9DC5
+FNV_PRIME = 0x01000193
+
+
+def mix(a, b, c):
+    """32-bit hash of three integers, the same as the testbench's pattern_mix."""
+    words = [np.asarray(v, dtype=np.int64).astype(np.uint64) & np.uint64(MASK32) for v in (a, b, c)]
+    h = (words[0] * np.uint64(0x9E3779B1) + words[1] * np.uint64(0x85EBCA77)
+         + words[2] * np.uint64(0xC2B2AE3D)) & np.uint64(MASK32)
+    h ^= h >> np.uint64(15)
+    h = (h * np.uint64(0x2C1B3C6D)) & np.uint64(MASK32)
+    h ^= h >> np.uint64(12)
+    h = (h * np.uint64(0x297A2D39)) & np.uint64(MASK32)
+    h ^= h >> np.uint64(15)
+    return h.astype(np.int64)
+
+
+def pattern_scene(u, v, seed):
+    """Gray scene of 4 x 4 pixel cells with a fine texture, 512 to 2622."""
+    return 512 + (mix(u >> 2, v >> 2, seed) & 0x7FF) + (mix(u, v, seed + 1) & 0x3F)
+
+
+def pattern_pixels(pattern, config, frame, origin_x=0):
+    """Raw frame of a generated case. The scene is gray, so W and every colour see the same value, and it
+    moves by the case's motion each frame."""
+    ys, xs = np.mgrid[0:config.height, 0:config.width]
+    xs = xs + origin_x
+    shift_x = (frame + 1) * pattern["motion_x"]
+    shift_y = (frame + 1) * pattern["motion_y"]
+    scene = pattern_scene(xs + PATTERN_ORIGIN + shift_x, ys + PATTERN_ORIGIN + shift_y, pattern["seed"])
+    noise = (mix(xs, ys, pattern["seed"] + 2 + frame) & 0xF) - 8
+    return np.clip(scene + noise, 0, 4095)
+
+
+def pattern_estimate(pattern, config, origin_x=0):
+    ys, xs = np.mgrid[0:config.height, 0:config.width]
+    value = 16 * pattern_scene(xs + origin_x + PATTERN_ORIGIN, ys + PATTERN_ORIGIN, pattern["seed"])
+    p = np.full(value.shape, pattern["variance"], dtype=np.int64)
+    return np.stack([value, value, value, p], axis=-1)
+
+
+def line_sums(words, per_line):
+    """FNV-1a sum of each stripe line's 32-bit words, as the testbench forms it."""
+    words = np.asarray(words, dtype=np.uint64).reshape(-1, per_line)
+    h = np.full(words.shape[0], FNV_START, dtype=np.uint64)
+    for i in range(per_line):
+        h = ((h ^ words[:, i]) * np.uint64(FNV_PRIME)) & np.uint64(MASK32)
+    return h.astype(np.int64)
+
+
+def stream_sums(result, lanes):
+    """Bayer and write-stream sums of every stripe line of a frame."""
+    bayer = np.zeros(result.bayer_stream.shape[0], dtype=np.int64)
+    for lane in range(lanes):
+        bayer |= result.bayer_stream[:, lane].astype(np.int64) << (12 * lane)
+    write = np.array(result.write_stream, dtype=np.uint64)
+    mask = np.uint64(MASK32)
+    thirty_two = np.uint64(32)
+    words = np.stack([write[:, 0] & mask, write[:, 0] >> thirty_two, write[:, 1] & mask, write[:, 1] >> thirty_two],
+                     axis=1)
+    return line_sums(bayer, model.STRIPE_OWN // lanes), line_sums(words.reshape(-1), 4 * model.LINE_BEATS_WRITE)
+
+
+def generated_whole(pattern, config, frames, lanes):
+    """Line sums of every stripe line of every frame, from the model on the whole frame."""
+    entries = []
+    summaries = []
+    previous = pattern_estimate(pattern, config)
+    lines = config.stripes * config.height
+    for frame in range(frames):
+        result = model.run_frame(pattern_pixels(pattern, config, frame), previous, config, lanes=lanes)
+        bayer, write = stream_sums(result, lanes)
+        entries += [(frame * lines + i, int(bayer[i]), int(write[i])) for i in range(lines)]
+        summaries.append(f"Frame {frame}: {vector_summary(result)}")
+        previous = result.new_state
+    return entries, summaries
+
+
+def generated_stripes(pattern, config, stripes, lanes):
+    """Line sums of a few stripes of one frame. A stripe reads no pixel or state word more than 16 columns
+    outside its own, so the model runs on the stripe and its neighbours and gives the same lines as on the
+    whole frame, whose height it keeps."""
+    entries = []
+    summaries = []
+    for stripe in stripes:
+        first = max(stripe - 1, 0)
+        last = min(stripe + 1, config.stripes - 1)
+        part = model.Config(**{**config.__dict__, "stripes": last - first + 1})
+        origin_x = model.STRIPE_OWN * first
+        result = model.run_frame(pattern_pixels(pattern, part, 0, origin_x), pattern_estimate(pattern, part, origin_x),
+                                 part, lanes=lanes)
+        bayer, write = stream_sums(result, lanes)
+        for y in range(config.height):
+            line = (stripe - first) * config.height + y
+            entries.append((stripe * config.height + y, int(bayer[line]), int(write[line])))
+        summaries.append(f"Stripe {stripe} with its neighbours: {vector_summary(result)}")
+    return entries, summaries
+
+
+def generated_wide(rng):
+    config = model.Config(stripes=80, block_rows=2, x_phase=1, y_phase=2, bayer_x=1, bayer_y=0,
+                          sad_thresh=0x0C00)
+    pattern = {"seed": int(rng.integers(1, 1 << 20)), "motion_x": 6, "motion_y": -4, "variance": 300}
+    entries, summaries = generated_whole(pattern, config, 1, model.LANES)
+    return "Widest frame, generated gray cells moving 6 pixels east and 4 up", config, 1, pattern, entries, summaries
+
+
+def generated_tall(rng):
+    config = model.Config(stripes=1, block_rows=135, x_phase=2, y_phase=3, bayer_x=0, bayer_y=1,
+                          q_base=40, q_poor=2000, sad_thresh=0x0C00)
+    pattern = {"seed": int(rng.integers(1, 1 << 20)), "motion_x": -6, "motion_y": 4, "variance": 500}
+    entries, summaries = generated_whole(pattern, config, 1, model.LANES)
+    return "Tallest frame, generated gray cells moving 6 pixels west and 4 down, which the first block row " \
+        "cannot reach", config, 1, pattern, entries, summaries
+
+
+def generated_frame8k(rng):
+    config = model.Config(stripes=80, block_rows=135)
+    pattern = {"seed": int(rng.integers(1, 1 << 20)), "motion_x": 4, "motion_y": 2, "variance": 320}
+    entries, summaries = generated_stripes(pattern, config, (0, 40, 79), model.LANES)
+    return "Whole 7680 x 4320 frame, generated gray cells moving 4 pixels east and 2 down, line sums of " \
+        "stripes 0, 40 and 79 only", config, 1, pattern, entries, summaries
+
+
+GENERATED = {
+    "wide7680": (generated_wide, 21),
+    "tall4320": (generated_tall, 22),
+    "frame8k": (generated_frame8k, 23),
 }
 
 
@@ -287,10 +437,11 @@ def make_case(name, out_dir, read_dir):
     function, seed = CASES[name]
     rng = np.random.default_rng(seed)
     description, estimate, frames = function(rng)
+    lanes = CASE_LANES.get(name, model.LANES)
     config0 = frames[0][1]
     case_dir = out_dir / name
     case_dir.mkdir(parents=True, exist_ok=True)
-    print(f"case {name}: {config0.width} x {config0.height}, {len(frames)} frames")
+    print(f"case {name}: {config0.width} x {config0.height}, {len(frames)} frames, {lanes} lanes")
 
     # Run the frames in order
     previous = estimate
@@ -298,19 +449,19 @@ def make_case(name, out_dir, read_dir):
     summaries = []
     for index, (pixels, config) in enumerate(frames):
         assert (config.stripes, config.block_rows) == (config0.stripes, config0.block_rows)
-        result = model.run_frame(pixels, previous, config, fill_values(rng, config))
+        result = model.run_frame(pixels, previous, config, fill_values(rng, config), lanes)
         pixel_words += beat_values(result.pixel_stream, 12)
         bayer_words += beat_values(result.bayer_stream, 12)
         write_words += [low | (high << 64) for low, high in result.write_stream]
         read_words += [int(low) | (int(high) << 64) for low, high in result.read_stream]
         config_words += [(address << 32) | value for address, value in config.registers()]
-        summary = vector_summary(result)
+        summary = f"Frame {index}: {vector_summary(result)}"
         summaries.append(summary)
-        print(f"  frame {index}: {summary}")
+        print(f"  {summary}")
         previous = result.new_state
 
     # Write the case files
-    params = [len(frames), config0.stripes, config0.block_rows, len(config0.registers())]
+    params = [len(frames), config0.stripes, config0.block_rows, len(config0.registers()), lanes, 0]
     write_hex(case_dir / "params.hex", params, 8)
     write_hex(case_dir / "config.hex", config_words, 11)
     write_hex(case_dir / "estimate.hex", model.pack_word(estimate).reshape(-1), 16)
@@ -321,6 +472,26 @@ def make_case(name, out_dir, read_dir):
         (read_dir / name).mkdir(parents=True, exist_ok=True)
         write_hex(read_dir / name / "read.hex", read_words, 32)
     return description, config0, len(frames), summaries
+
+
+def make_generated(name, out_dir):
+    function, seed = GENERATED[name]
+    rng = np.random.default_rng(seed)
+    description, config, frames, pattern, entries, summaries = function(rng)
+    case_dir = out_dir / name
+    case_dir.mkdir(parents=True, exist_ok=True)
+    print(f"case {name}: {config.width} x {config.height}, {frames} frames, generated, {len(entries)} line sums")
+    for summary in summaries:
+        print(f"  {summary}")
+    params = [frames, config.stripes, config.block_rows, len(config.registers()), model.LANES, 1]
+    write_hex(case_dir / "params.hex", params, 8)
+    config_words = [(address << 32) | value for address, value in config.registers()] * frames
+    write_hex(case_dir / "config.hex", config_words, 11)
+    fields = [pattern["seed"], pattern["motion_x"] & MASK32, pattern["motion_y"] & MASK32, pattern["variance"],
+              len(entries)]
+    write_hex(case_dir / "pattern.hex", fields, 8)
+    write_hex(case_dir / "sums.hex", [(index << 64) | (bayer << 32) | write for index, bayer, write in entries], 24)
+    return description, config, frames, summaries
 
 
 def write_readme(out_dir, rows):
@@ -347,7 +518,20 @@ def write_readme(out_dir, rows):
         "==================  ===========================================================",
         "",
         "Pixels of window columns outside the frame carry random values, which the",
-        "block must never use.",
+        "block must never use. ``params.hex`` also gives the lane count that the case",
+        "was made for and whether the case is generated.",
+        "",
+        "A generated case is too large to store. The testbench computes its pixels and",
+        "its first estimate from a hash of the position, as the generator does, and",
+        "compares a sum of each stripe line of the two output streams with the",
+        "model's. Its folder holds ``params.hex``, ``config.hex`` and these files:",
+        "",
+        "==================  ===========================================================",
+        " File                Contents",
+        "==================  ===========================================================",
+        "``pattern.hex``     seed, motion x and y a frame, variance, number of line sums",
+        "``sums.hex``        ``{line, Bayer sum, write sum}`` of each stripe line checked",
+        "==================  ===========================================================",
         "",
         "Cases",
         "-----",
@@ -356,8 +540,8 @@ def write_readme(out_dir, rows):
     for name, description, config, frames, summaries in rows:
         lines.append(f"``{name}`` ({config.width} x {config.height}, {frames} frames)")
         lines.append(f"   {description}.")
-        for index, summary in enumerate(summaries):
-            lines.append(f"   Frame {index}: {summary}.")
+        for summary in summaries:
+            lines.append(f"   {summary}.")
         lines.append("")
     (out_dir / "README.rst").write_text("\n".join(lines))
 
@@ -367,14 +551,17 @@ def main():
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--read-stream", default=None,
                         help="also write the expected state read stream of each case into this folder")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(GENERATED))
     args = parser.parse_args()
     out_dir = Path(args.out)
     read_dir = Path(args.read_stream) if args.read_stream else None
     rows = []
     for name in args.cases:
-        rows.append((name, *make_case(name, out_dir, read_dir)))
-    if set(args.cases) == set(CASES):
+        if name in GENERATED:
+            rows.append((name, *make_generated(name, out_dir)))
+        else:
+            rows.append((name, *make_case(name, out_dir, read_dir)))
+    if set(args.cases) == set(CASES) | set(GENERATED):
         write_readme(out_dir, rows)
     return 0
 

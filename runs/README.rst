@@ -20,4 +20,5 @@ r09  mutant check reading of the RTL   \-       \-        \-        \-         \
 r10  whole sign-off, frozen RTL        91,242   -9.4      -137      +8.2       0         0    16,181      r10
 r11  ECO stage after routing           90,930   +11.9     0         +9.4       0         0    \-          r11
 r12  checks on the closed layout       90,930   +11.9     0         +9.4       \-        \-   \-          r12
+r13  whole 8K frame, RTL simulation    \-       \-        \-        \-         \-        \-   \-          r13
 ===  ================================  =======  ========  ========  =========  ========  ===  ==========  ======
