@@ -125,10 +125,13 @@ $(FLOW_BUILD)/reports/summary.txt: $(FLOW_HASH)/report.sha | $(FLOW_BUILD)/8_det
 	$(call run_stage,report,flow/report.tcl)
 	@cat $(FLOW_BUILD)/reports/regions.txt $(FLOW_BUILD)/reports/units.txt $@
 
-$(eval $(call stage_hash,picture,flow/picture.tcl flow/settings.tcl,$(FLOW_HASH)/detail.sha))
+# floorplan picture of the placed design: macros, unit groups and pins
+$(eval $(call stage_hash,picture,scripts/layout_picture.py,$(FLOW_HASH)/detail.sha))
 $(FLOW_BUILD)/reports/placed.png: $(FLOW_HASH)/picture.sha | $(FLOW_BUILD)/8_detail.def
-	$(FLOW_ENV) PICTURE_DEF=$(abspath $(FLOW_BUILD)/8_detail.def) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
-	@echo "flow: picture in $@"
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/layout_picture.py --def $(FLOW_BUILD)/8_detail.def $(addprefix --lef ,$(wordlist 2,99,$(FLOW_LEFS))) \
+	  --out $@ > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+	@echo "flow: picture in $@, $$(stat -c %s $@) bytes"
 
 # changes on the routed design, fill, final database, DEF, netlist and parasitics
 $(eval $(call stage_hash,eco,flow/eco.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
