@@ -13,21 +13,16 @@ Coordinates are in micrometres from the south-west corner of the core.
 Outline
 -------
 
-The core is 6600 sites by 800 rows (356.4 x 216.0 um, 1.65 to 1), with a
-margin of 2.16 um (eight rows) to the die, which is 360.72 x 220.32 um.
-The height comes from one bank column of four ``fakeram_256x64`` (168 um
-and three gaps of 0.48 um) plus a band of about 40 um along the south edge
-for the fetch stations and a strip of about 8 um along the north edge for
-the prefetch write stations.
-The width is the sum of the regions below.
+The outline is the one frozen with the RTL: 42,015 um2 of cells and macros
+at a starting utilization of 60 % need a core of 70,025 um2, which is
+334.7 x 209.2 um at 1.6 to 1. The core is 6200 sites by 774 rows
+(334.8 x 208.98 um, 62.0 % with the placed cells), with a margin of 2.16 um
+(eight rows) to the die, which is 339.12 x 213.30 um (72,334 um2, under the
+specification's 72,400 um2).
 
-Synthesis with registers kept and register enables turned into clock gates
-gives about 74,500 cells and 12,000 um2 of standard cells. After the scan
-swap, port buffers, placement repair and taps there are about 15,300 um2 of
-cells and taps, against 43,800 um2 of rows left between the macros and
-their halos. The placed core is therefore at 55 % with the macros
-(26,685 um2) counted, and the rows at 35 %. The clock trees, hold repair
-and routing repair bring the standard cells to about 89,000 and 16,000 um2.
+The height is one bank column of four ``fakeram_256x64`` (4 x 42.00 um and
+three gaps of 0.48 um, 169.44 um), a south band of 34.56 um and a north
+strip of 4.98 um. The width is the sum of the regions below.
 
 Regions
 -------
@@ -35,24 +30,24 @@ Regions
 ==========  ===============  =========================================================
 Region      x (um)           Contents
 ==========  ===============  =========================================================
-West band   0 to 85.00       Pixel intake, raw line buffer (8 macros), binning, binned
+West band   0 to 82.00       Pixel intake, raw line buffer (8 macros), binning, binned
                              reference (4 macros), block matcher
-West field  85.00 to 183.88  State window banks 0 to 3, stations in the channels
-Spine       183.88 to        Prefetch intake (north), fetch unit and crossbar, update
-            242.52           lanes, sequencer and APB (south)
-East field  242.52 to        State window banks 4 to 7
-            341.40
-East band   341.40 to        Bayer output staging
-            356.40
+West field  82.00 to 176.88  State window banks 0 to 3, stations in the channels
+Spine       176.88 to        Prefetch intake (north), fetch unit and crossbar, update
+            235.92           lanes, sequencer and APB (south)
+East field  235.92 to        State window banks 4 to 7, Bayer output staging in the
+            330.80           east channel
+East band   330.80 to        Port buffers of the Bayer output
+            334.80
 ==========  ===============  =========================================================
 
 A bank field holds two pairs of banks. Each bank is one column of four
 ``fakeram_256x64`` (16.72 x 42.00 um each). The two banks of a pair face each
-other across a channel of 10 um, and each macro keeps a halo of 2 um, so the
-macro edges of a pair stand 14 um apart. The two pairs of a field stand back
+other across a channel of 8 um, and each macro keeps a halo of 2 um, so the
+macro edges of a pair stand 12 um apart. The two pairs of a field stand back
 to back, where no rows fit. A field is therefore
 
-    4 x 16.72 + 2 x (10 + 2 x 2) + 2 x 2 = 98.88 um
+    4 x 16.72 + 2 x (8 + 2 x 2) + 2 x 2 = 94.88 um
 
 wide, including the halos on its outer edges.
 
@@ -60,30 +55,71 @@ The west band holds the raw line buffer as two columns of four
 ``fakeram7_256x32`` (8.36 x 42.00 um) that face a shared 10 um channel, with
 macros 2p and 2p + 1 of one line at the same height, and the binned reference
 as one column of four behind them. Together with the halos this takes
-43.08 um, which leaves 41.9 um by 168 um east of the reference column for
+43.08 um, which leaves 38.9 um by 169 um east of the reference column for
 the block matcher, with its overflow in the south band under the west field.
 
-The spine takes what remains, 356.4 - 85.0 - 2 x 98.88 - 15.0 = 58.64 um.
+The spine takes what remains, 334.8 - 82.0 - 2 x 94.88 - 4.0 = 59.04 um.
 
-The columns start 38.88 um above the south edge of the core (41.04 um in
-die coordinates is the nearest row edge on which the macro pins fall on M4
-tracks) and end at 208.32 um, which leaves 7.68 um for the north strip.
+What crosses the channels and bands
+-----------------------------------
+
+The macros block M1 to M4 only, so wires on M5 to M7 run over them. A
+channel must therefore hold the stations and the hold buffers of its two
+banks, and give the macros' M4 pins room to be reached. It need not carry
+every wire of the banks alone.
+
+At its busiest cut, halfway up, a channel carries for each of its two banks
+the write data (64 bits), the address, write enable and two chip enables
+(11 bits) and the read data of the two macros on the far side of the read
+multiplexer (128 bits), about 406 vertical wires for the pair. The fetch
+addresses (13 bits a bank) and the prefetch write station (77 bits a bank)
+enter it from the side on M4 and M6. The vertical tracks of an 8 um channel
+are:
+
+======  ==========  ======  =====================================
+Layer   Pitch (nm)  Tracks  Left after the supply straps
+======  ==========  ======  =====================================
+M3      36          222     shared with the cell pins
+M5      48          166     about 158 (one strap pair in 5.4 um)
+M7      64          125     about 116 (one strap pair in 10.8 um)
+======  ==========  ======  =====================================
+
+M5 and M7 give about 274 tracks, two thirds of the cut. The rest runs over
+the banks on M5 and M7, which offer 348 and 261 tracks over each 16.72 um
+bank, less about a tenth for the straps. Each macro has 138 signal pins on
+its channel side over 42 um, which takes 16 % of the 875 M4 tracks there.
+
+The cells of a channel decide the rest. In the layout of run r16 the two
+east channels, which hold only bank logic, carry 388 and 472 um2 of cells in
+1,356 um2 of rows (29 % and 35 %), and the west channels, which also take
+some of the block matcher, 606 and 695 um2 (45 % and 51 %). A 6 um channel
+would put the west channels near 65 %, so 8 um is kept. The earlier 10 um
+channel and 15 um east band were wider than either count needs.
+
+The north strip carries the prefetch write bus (256 bits) from the prefetch
+intake at the top of the spine to the head of every channel. It runs on M6
+over the banks, where 2,640 tracks of 64 nm cross each field, so the strip
+needs only room for the state ports' buffers: 4.98 um, of which 16 % is used.
+The south band holds the overflow of the block matcher under the west field,
+the update lanes, the sequencer, the APB registers and the buffers of the
+south pins. At 34.56 um it is 38 % used.
 
 Region utilisation
 ------------------
 
 Utilisation counts standard cells and taps over the area of the rows in a
 region, which leaves out the macros and their halos. No region may exceed
-60 %. The figures after detailed placement of the current netlist are:
+60 %, a bound that the floorplan check keeps. The figures after detailed
+placement of run r16 are:
 
 ==========  ========  =========  =====
 Region      Rows um2  Cells um2  Use %
 ==========  ========  =========  =====
-West band   12,594    4,531      36.0
-West field  7,642     3,785      49.5
-Spine       12,648    5,859      46.3
-East field  7,642     1,151      15.1
-East band   3,233     48         1.5
+West band   11,375    4,945      43.5
+West field  6,112     3,111      50.9
+Spine       12,316    6,176      50.1
+East field  6,112     1,196      19.6
+East band   826       44         5.3
 ==========  ========  =========  =====
 
 Macros

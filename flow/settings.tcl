@@ -32,25 +32,25 @@ set thread_count 8
 set dont_use_cells {*x1p*_ASAP7* *xp33*_ASAP7* *xp5*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
 # floorplan
-# Core of 6600 sites by 800 rows (356.4 x 216 um), 2.16 um inside the die.
-set core_sites 6600
-set core_rows 800
+# Core of 6200 sites by 774 rows (334.8 x 208.98 um), 2.16 um inside the die.
+set core_sites 6200
+set core_rows 774
 set core_margin 2.16
 
 # regions, x in um from the core's west edge
-set west_band_end 85.0
-set west_field_end 183.88
-set spine_end 242.52
-set east_field_end 341.4
+set west_band_end 82.0
+set west_field_end 176.88
+set spine_end 235.92
+set east_field_end 330.8
 
 # bands along the fields, y in um from the core's south edge
-set south_band 38.88
-set north_strip 7.68
+set south_band 35.4
+set north_strip 4.0
 
 # macro placement
 set macro_halo 2.0
 set macro_stack_gap 0.48
-set bank_channel 10.0
+set bank_channel 8.0
 set line_buffer_channel 10.0
 set line_buffer_x 2.0
 set reference_gap 0.0

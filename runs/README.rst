@@ -21,4 +21,5 @@ r10  whole sign-off, frozen RTL        91,242   -9.4      -137      +8.2       0
 r11  ECO stage after routing           90,930   +11.9     0         +9.4       0         0    \-          r11
 r12  checks on the closed layout       90,930   +11.9     0         +9.4       \-        \-   \-          r12
 r13  whole 8K frame, RTL simulation    \-       \-        \-        \-         \-        \-   \-          r13
+r16  outline 334.8 x 209 um, to GDS     91,231   +14.3     0         +9.3       0         0    16,231      r16
 ===  ================================  =======  ========  ========  =========  ========  ===  ==========  ======
