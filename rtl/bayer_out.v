@@ -41,13 +41,25 @@ module bayer_out #(
   reg             out_full;
   reg [WIDTH-1:0] spare;
 
+  // select the head entry
+  // The pointer is decoded against each entry, so that no read index can
+  // pass the end of a buffer whose depth is not a power of two.
+  reg [WIDTH-1:0] head_entry;
+
+  integer index;
+
+  always @(*) begin
+    head_entry = {WIDTH{1'b0}};
+    for (index = 0; index < DEPTH; index = index + 1)
+      head_entry = head_entry | (entry[index] & {WIDTH{head == index}});
+  end
+
   // The buffer pops on registered state only, and the spare register takes
   // the beat that the port did not. Both outcomes of the port's ready are
   // prepared from registers, so bay_out_ready is only the select of one
   // two-way choice in front of each port register.
   wire             out_valid = bay_out_valid;
   wire             pop = (count != 0) & ~(out_valid & spare_valid);
-  wire [WIDTH-1:0] head_entry = entry[head];
   wire [WIDTH-1:0] next_entry = spare_full ? spare : head_entry;
   wire             next_valid = spare_valid | pop;
   wire [WIDTH-1:0] out_entry = {bay_out_eol, bay_out_sof, bay_out_data};
@@ -113,6 +125,8 @@ module bayer_out #(
   end
 
   // The markers reset so that no control output is unknown after reset.
+  // They also close with the port, because the gate opens at the second
+  // edge of a reset, when the head entry can still be unknown.
   wire [WIDTH-1:0] port_entry = bay_out_ready ? next_entry : held_entry;
 
   always @(posedge clk) begin
@@ -121,8 +135,8 @@ module bayer_out #(
       bay_out_sof <= 1'b0;
     end
     else begin
-      bay_out_eol <= port_entry[WIDTH-1];
-      bay_out_sof <= port_entry[WIDTH-2];
+      bay_out_eol <= port_entry[WIDTH-1] & port_open;
+      bay_out_sof <= port_entry[WIDTH-2] & port_open;
     end
   end
 

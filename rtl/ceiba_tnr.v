@@ -494,9 +494,12 @@ module ceiba_tnr #(
     .gclk        (clk_lanes)
   );
 
+  // The output gates also open while their edge's reset copy is 0. The
+  // synchronized reset reaches the gates one edge after the port registers
+  // must load the closed port, and the busy terms are unknown at power-up.
   clock_gate u_gate_bayer (
     .clk         (core_clk),
-    .enable      (lane_out_valid | bay_busy),
+    .enable      (lane_out_valid | bay_busy | ~east_open),
     .reset       (core_rst),
     .test_enable (scan_en),
     .gclk        (clk_bayer)
@@ -504,7 +507,7 @@ module ceiba_tnr #(
 
   clock_gate u_gate_writeback (
     .clk         (core_clk),
-    .enable      (lane_out_valid | wr_busy),
+    .enable      (lane_out_valid | wr_busy | ~north_open),
     .reset       (core_rst),
     .test_enable (scan_en),
     .gclk        (clk_writeback)

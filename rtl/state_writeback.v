@@ -78,13 +78,25 @@ module state_writeback #(
     end
   endgenerate
 
+  // select the head entry
+  // The pointer is decoded against each entry, so that no read index can
+  // pass the end of a buffer whose depth is not a power of two.
+  reg [WIDTH-1:0] head_entry;
+
+  integer index;
+
+  always @(*) begin
+    head_entry = {WIDTH{1'b0}};
+    for (index = 0; index < DEPTH; index = index + 1)
+      head_entry = head_entry | (entry[index] & {WIDTH{head == index}});
+  end
+
   // The buffer pops on registered state only, and the spare register takes
   // the beat that the port did not. Both outcomes of the port's ready are
   // prepared from registers, so st_wr_ready is only the select of one
   // two-way choice in front of each port register.
   wire             out_valid = st_wr_valid;
   wire             pop = (count != 0) & ~(out_valid & spare_valid);
-  wire [WIDTH-1:0] head_entry = entry[head];
   wire [WIDTH-1:0] next_entry = spare_full ? spare : head_entry;
   wire             next_valid = spare_valid | pop;
   wire [WIDTH-1:0] held_entry = out_full ? out_entry : next_entry;
@@ -150,13 +162,15 @@ module state_writeback #(
   end
 
   // The markers reset so that no control output is unknown after reset.
+  // They also close with the port, because the gate opens at the second
+  // edge of a reset, when the head entry can still be unknown.
   wire [WIDTH-1:0] port_entry = st_wr_ready ? next_entry : held_entry;
 
   always @(posedge clk) begin
     if (rst)
       out_entry[WIDTH-1:WIDTH-2] <= 2'b00;
     else
-      out_entry[WIDTH-1:WIDTH-2] <= port_entry[WIDTH-1:WIDTH-2];
+      out_entry[WIDTH-1:WIDTH-2] <= port_entry[WIDTH-1:WIDTH-2] & {2{port_open}};
   end
 
   always @(posedge clk) begin

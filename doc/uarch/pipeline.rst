@@ -155,7 +155,9 @@ and ``st_wr_ready`` are therefore only the select of one two-way choice in
 front of each port register, of the port's valid bit and of the spare's
 valid bit. Both valid bits have a register copy (``out_full``,
 ``spare_full``) that drives the wide data selects, so the valid bits
-themselves drive only the control and the port.
+themselves drive only the control and the port. The buffer head is
+selected by a decode of the read pointer against each of the 24 entries,
+because a five-bit index could pass the end, where the RTL reads x.
 
 ``state_writeback`` puts two words in each 128-bit beat (``LANES`` words
 arrive with each lane beat), so a stripe line has 56 write beats.
@@ -194,8 +196,14 @@ and rises two edges after the pin rises. ``pix_in_ready``,
 ``bay_out_valid`` and ``st_wr_valid`` are registers that take the copy
 into their next value, so they are 0 from the second edge after the pin
 falls, before the main reset net has reset anything. The first and second
-edge can still complete a transfer, and the third cannot. ``st_rd_ready``
-is the prefetch's register, and the top still gates it with
+edge can still complete a transfer, and the third cannot. The clock gates
+of ``bayer_out`` and ``state_writeback`` are open while their copy is 0,
+because the synchronized reset opens them only at the third edge and their
+busy terms are unknown at power-up. Without that term a four-state
+simulation of the netlist sees both valid bits unknown at the third edge.
+The ``sof`` and ``eol`` port registers take the copy as well, because the
+head entry that the open gate loads can still be unknown then.
+``st_rd_ready`` is the prefetch's register, and the top still gates it with
 ``north_open`` by one AND gate.
 
 Only control registers reset: valid bits, pointers, counters, states, flags
@@ -246,7 +254,8 @@ line buffer, binning, reference builder,  ``frame_active`` (from frame start to 
 matcher, state window, warp fetch         of the flush)
 prefetch                                  see below
 update lanes                              a state word arrives, and 16 cycles after
-Bayer output, state write-back            a lane beat arrives, or the buffer holds one
+Bayer output, state write-back            a lane beat arrives, the buffer holds one,
+                                          or the edge's reset copy is 0
 ========================================  =============================================
 
 The prefetch gate enable is built from registers only, because
