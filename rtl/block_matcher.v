@@ -91,6 +91,9 @@ module block_matcher #(
 
   // ------------------------------------------------------------------
   // picked vectors, in binned units
+  // The tables below have one entry for each of the three blocks, and a
+  // block index of 3 reads block 2. Each read splits the index into its two
+  // bits, so that no index can pass the end of a table.
   reg [4:0]  pick_x [0:2];
   reg [4:0]  pick_y [0:2];
   reg        pick_poor [0:2];
@@ -190,8 +193,8 @@ module block_matcher #(
   // ------------------------------------------------------------------
   // context of the block being prepared
   wire       row_zero = (target_by[11:4] == 8'd0);
-  wire [4:0] predict_x = row_zero ? 5'd0 : pick_x[load_block];
-  wire [4:0] predict_y = row_zero ? 5'd0 : pick_y[load_block];
+  wire [4:0] predict_x = row_zero ? 5'd0 : load_block[1] ? pick_x[2] : pick_x[load_block[0]];
+  wire [4:0] predict_y = row_zero ? 5'd0 : load_block[1] ? pick_y[2] : pick_y[load_block[0]];
   wire [6:0] predict_x7 = {{2{predict_x[4]}}, predict_x};
   wire [6:0] predict_y7 = {{2{predict_y[4]}}, predict_y};
 
@@ -202,21 +205,25 @@ module block_matcher #(
   wire [6:0] adder_high = vector_high + 7'd8 - base7;
 
   reg [6:0] row_vby [0:3];
+  reg [4:0] row_next_vby [0:3];
   reg [6:0] row_off [0:3];
 
   always @(*) begin
     for (q = 0; q < 4; q = q + 1) begin
       row_vby[q] = clamp(predict_y7 + q[6:0] - 7'd2, -7'sd8, 7'd7);
-      row_off[q] = clamp({{2{next_vby[load_block * 4 + q][4]}}, next_vby[load_block * 4 + q]},
+      row_next_vby[q] = load_block[1] ? next_vby[{2'b10, q[1:0]}] : next_vby[{1'b0, load_block[0], q[1:0]}];
+      row_off[q] = clamp({{2{row_next_vby[q][4]}}, row_next_vby[q]},
                          -{3'd0, target_top}, {3'd0, target_bottom});
     end
   end
+
+  wire load_busy = load_block[1] ? busy[2] : busy[load_block[0]];
 
   wire [9:0] row_max = target_count + {{5{row_off[3][4]}}, row_off[3][4:0]};
 
   always @(posedge clk) begin
     if (load_state == LOAD_PREDICT) begin
-      if (target_prepared & ~busy[load_block]) begin
+      if (target_prepared & ~load_busy) begin
         next_base[load_block] <= base7[3:0];
         next_low[load_block] <= adder_low[3:0];
         next_high[load_block] <= adder_high[3:0];
@@ -260,9 +267,11 @@ module block_matcher #(
   end
 
   // readiness of the next window word
-  wire [4:0] load_first = {load_block, 3'd0} + {1'b0, next_base[load_block][3:1]};
+  wire [3:0] load_base = load_block[1] ? next_base[2] : next_base[load_block[0]];
+  wire [9:0] load_max = load_block[1] ? next_max[2] : next_max[load_block[0]];
+  wire [4:0] load_first = {load_block, 3'd0} + {1'b0, load_base[3:1]};
   wire [4:0] load_address = load_first + {1'b0, load_word};
-  wire [9:0] load_lead = ref_rows_done - next_max[load_block];
+  wire [9:0] load_lead = ref_rows_done - load_max;
 
   // Stripe edge flags follow the configuration a cycle late, which is in
   // time, since it changes only between frames.
@@ -293,7 +302,8 @@ module block_matcher #(
 
   // word, rows and clamp of the request
   wire [1:0] request_block = stream_read ? stream_block_held : load_block;
-  wire [4:0] stream_first = {stream_block_held, 3'd0} + {1'b0, line_base[stream_block_held][3:1]};
+  wire [3:0] stream_base = stream_block_held[1] ? line_base[2] : line_base[stream_block_held[0]];
+  wire [4:0] stream_first = {stream_block_held, 3'd0} + {1'b0, stream_base[3:1]};
   wire [4:0] request_word = stream_read ? stream_first + 5'd9 + {1'b0, stream_step_held} : load_address;
   wire       request_low = stream_read ? line_low_clamp : target_low_clamp;
   wire       request_high = stream_read ? line_high_clamp : target_high_clamp;
@@ -305,7 +315,8 @@ module block_matcher #(
 
   always @(*) begin
     for (q = 0; q < 4; q = q + 1)
-      request_slot[q] = stream_read ? line_slot[request_block * 4 + q] : next_slot[request_block * 4 + q];
+      request_slot[q] = request_block[1] ? (stream_read ? line_slot[{2'b10, q[1:0]}] : next_slot[{2'b10, q[1:0]}])
+                      : (stream_read ? line_slot[{1'b0, request_block[0], q[1:0]}] : next_slot[{1'b0, request_block[0], q[1:0]}]);
   end
 
   reg  [3:0]  request_en;
@@ -410,7 +421,7 @@ module block_matcher #(
     else begin
       case (load_state)
         LOAD_PREDICT: begin
-          if (target_prepared & ~busy[load_block])
+          if (target_prepared & ~load_busy)
             load_state <= LOAD_ROWS;
         end
         LOAD_ROWS: begin
@@ -510,8 +521,8 @@ module block_matcher #(
     pixel_block <= current_rel[5:4];
     pixel_load_block <= loading_rel[5:4];
     pixel_step <= current_rel[3:0];
-    pixel_odd_base <= line_base[current_rel[5:4]][0];
-    pixel_load_odd_base <= line_base[loading_rel[5:4]][0];
+    pixel_odd_base <= current_rel[5] ? line_base[2][0] : line_base[current_rel[4]][0];
+    pixel_load_odd_base <= loading_rel[5] ? line_base[2][0] : line_base[loading_rel[4]][0];
     pixel_first_row <= (cur_by[3:0] == 4'd0);
     pixel_last_row <= (cur_by[3:0] == 4'd15);
     for (e = 0; e < COPIES; e = e + 1)
@@ -588,9 +599,11 @@ module block_matcher #(
     for (q = 0; q < 4; q = q + 1) begin
       for (e = 0; e < LENGTH; e = e + 1) begin
         if (~pixel_load_odd_base)
-          loaded[q * LENGTH + e] = window[({30'd0, pixel_load_block} * 4 + q) * LENGTH + e];
+          loaded[q * LENGTH + e] = pixel_load_block[1] ? window[(8 + q) * LENGTH + e]
+                                 : pixel_load_block[0] ? window[(4 + q) * LENGTH + e] : window[q * LENGTH + e];
         else if (e < LENGTH - 1)
-          loaded[q * LENGTH + e] = window[({30'd0, pixel_load_block} * 4 + q) * LENGTH + e + 1];
+          loaded[q * LENGTH + e] = pixel_load_block[1] ? window[(8 + q) * LENGTH + e + 1]
+                                 : pixel_load_block[0] ? window[(4 + q) * LENGTH + e + 1] : window[q * LENGTH + e + 1];
         else
           loaded[q * LENGTH + e] = feed_even[q];
       end
@@ -731,7 +744,9 @@ module block_matcher #(
       scan_block <= sum_block;
   end
 
-  wire scan_in_range = (scan_step >= line_low[scan_block]) & (scan_step <= line_high[scan_block]);
+  wire [3:0] scan_low = scan_block[1] ? line_low[2] : line_low[scan_block[0]];
+  wire [3:0] scan_high = scan_block[1] ? line_high[2] : line_high[scan_block[0]];
+  wire       scan_in_range = (scan_step >= scan_low) & (scan_step <= scan_high);
   wire take_01 = better(scan_in_range, sum_done[0], scan_in_range, sum_done[N]);
   wire take_23 = better(scan_in_range, sum_done[2 * N], scan_in_range, sum_done[3 * N]);
 
@@ -831,8 +846,9 @@ module block_matcher #(
 
   // ------------------------------------------------------------------
   // vectors of the finished block row
-  wire [4:0] best_x = {1'b0, best_step} + {1'b0, line_base[best_block]} - 5'd8;
-  wire [4:0] best_y = line_vby[best_block * 4 + best_row];
+  wire [3:0] best_base = best_block[1] ? line_base[2] : line_base[best_block[0]];
+  wire [4:0] best_x = {1'b0, best_step} + {1'b0, best_base} - 5'd8;
+  wire [4:0] best_y = best_block[1] ? line_vby[{2'b10, best_row}] : line_vby[{1'b0, best_block[0], best_row}];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -904,9 +920,9 @@ module block_matcher #(
       end
     end
     else if (switch) begin
-      lane_x[switch_block] <= pick_x[switch_block];
-      lane_y[switch_block] <= pick_y[switch_block];
-      lane_poor[switch_block] <= pick_poor[switch_block];
+      lane_x[switch_block] <= switch_block[1] ? pick_x[2] : pick_x[switch_block[0]];
+      lane_y[switch_block] <= switch_block[1] ? pick_y[2] : pick_y[switch_block[0]];
+      lane_poor[switch_block] <= switch_block[1] ? pick_poor[2] : pick_poor[switch_block[0]];
     end
   end
 
@@ -914,9 +930,13 @@ module block_matcher #(
   wire [1:0] own_block = (LANES == 2) ? own_rel[4:3] : own_rel[5:4];
   wire       own = (LANES == 2) ? (tok_j >= 6'd4) & (tok_j <= 6'd27) : (tok_j >= 6'd8) & (tok_j <= 6'd55);
 
-  assign vx = own ? {lane_x[own_block], 1'b0} : 6'd0;
-  assign vy = own ? {lane_y[own_block], 1'b0} : 6'd0;
-  assign poor = own & lane_poor[own_block];
+  wire [4:0] own_x = own_block[1] ? lane_x[2] : lane_x[own_block[0]];
+  wire [4:0] own_y = own_block[1] ? lane_y[2] : lane_y[own_block[0]];
+  wire       own_poor = own_block[1] ? lane_poor[2] : lane_poor[own_block[0]];
+
+  assign vx = own ? {own_x, 1'b0} : 6'd0;
+  assign vy = own ? {own_y, 1'b0} : 6'd0;
+  assign poor = own & own_poor;
 
   // ------------------------------------------------------------------
   // checks of the schedule and of every reference read

@@ -260,6 +260,13 @@ writes it out as a select with a negative base, and Verilator cuts that base
 to the width of the vector's index, so in the netlist that the mutant check
 simulates the addresses of macros 1 to 3 are lost.
 
+The window contexts, the picked and lane vectors, the busy flags and the
+windows have one entry (or one group of four rows) for each of the three
+blocks. Read them with the two-bit block index split into its bits: bit 1
+selects block 2, and bit 0 chooses between blocks 0 and 1. An index of 3,
+which the counters never hold, then reads block 2, and no read can pass the
+end of a table. A plain read at that index gives x in the RTL.
+
 Every read also checks its row. The row must lie within -8 to +7 of the
 line's binned row, its words must be written (the row is complete, or it is
 the row in progress and the word is below ``row_words``), and it must be
