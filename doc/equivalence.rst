@@ -36,9 +36,10 @@ What is proved
 Every state in which the netlist can power up behaves as some state of the
 RTL, from the first clock edge on, for every sequence of inputs. Registers
 are matched by their behaviour, not one to one, and no reset sequence is
-assumed. Outputs are compared on every cycle of ``core_clk`` and
-``apb_pclk``. The 44 SRAM macros are compared at their pins, so their
-address, data, enable and clock inputs must agree as well.
+assumed. Where the RTL gives an unknown value, the netlist must agree with
+every value that it can take. Outputs are compared on every cycle of
+``core_clk`` and ``apb_pclk``. The 44 SRAM macros are compared at their
+pins, so their address, data, enable and clock inputs must agree as well.
 
 =========================  =====================================================
 Setting                    Value and reason
@@ -51,8 +52,19 @@ Setting                    Value and reason
 Clocks                     ``core_clk`` and ``apb_pclk``, asynchronous
 Clock gates                a gate inferred by synthesis may stand for the
                            enable of the registers behind it
-Unknown values of the RTL  may take any value that serves, see below
+Unknown values of the RTL  free, so the netlist must agree with every value
 =========================  =====================================================
+
+Every array read of the RTL stays inside its array by construction. The
+matcher's tables with one entry for each of its three blocks are read with
+the block index split into its two bits, so that an index of 3 reads
+block 2. The Bayer and state write skid buffers (24 entries) select their
+head entry by a decode of the read pointer, which gives 0 past the end. The
+reference still contains two kinds of x, both of which the proof shows to
+be unobservable: the default of a select in front of a register enable,
+taken only while the enable is off, and the far side of an index guard that
+the reference adds to one-bit reads such as ``next_base[load_block[0]]``,
+which can never be taken.
 
 The search is guided by the hints and intermediate stages that synthesis
 writes to ``build/flow/synth/hints/``. Nothing in them is trusted, and a
@@ -68,12 +80,16 @@ macros.
 ===============================  =========  =====  ===========
 Netlist                          Result     Wall   Peak memory
 ===============================  =========  =====  ===========
-Synthesized                      equal      42 s   3.1 GB
+Synthesized                      equal      35 s   2.3 GB
 Final (routed)                   equal      44 s   3.4 GB
 Final, APB register AND2 as OR2  not equal  276 s  3.7 GB
 The same after a flow rerun      not equal  325 s  3.5 GB
 Final, lane AND2 as OR2          no answer  449 s  \-
 ===============================  =========  =====  ===========
+
+The synthesized row was measured with unknown values free. The other rows
+were measured while an unknown value of the RTL was still a don't care, and
+have not been repeated since.
 
 A whole ``make -f tools/eqcheck.mk eqcheck`` takes about 45 s, of which
 writing the reference and copying the inputs take 3 s. Expect about 6
@@ -87,17 +103,6 @@ Glitches and crossings
    clocks, resets and crossings, so that guard is off. Glitches on the
    clock gates and resets, and every crossing between ``core_clk`` and
    ``apb_pclk``, are left to the crossings check of sign-off.
-
-Array reads past the last entry
-   Some arrays of the RTL have a size that is not a power of two (the
-   matcher's line and block tables, and the entries of the Bayer and state
-   write skid buffers), and a read with an index past the end gives an
-   unknown value in the RTL. The proof lets the netlist return any value
-   there. The index registers wrap inside their arrays, so such a read
-   needs an index that only power-up can give, but the proof does not show
-   this. Because of these unknown values, registers can't be paired one to
-   one. Tables of 2^n entries, or a defined value past the end, would
-   remove the exception.
 
 Scan shift
    With ``scan_en`` held at 0 the chains are not checked. The scan shift
