@@ -69,7 +69,7 @@
       "+test=pan",
       "+test=edges",
       "+test=exact",
-      "+test=geometry"
+      "+test=preview"
     ]
   },
   "spec": "doc/plan.rst",

@@ -149,14 +149,16 @@ patterns from an ATPG tool or check shift timing, which sign-off does in the
 Idle power
 ----------
 
-The bench's ``blanking`` and ``workload`` runs are simulated on the layout's
-netlist with the kit's cell models, through the harness
-``tests/unit/own_checks/power_harness.sv``. The bench itself writes no
-files. Each run goes twice. The first run finds the window: the idle span
-that the blanking run names with ``FIGURE idle_start_ns`` and
-``idle_end_ns``, and for the workload run the span from the first pixel beat
-taken to the last output beat. The second run records the switching activity
-of every net over that window only.
+The specification's idle has two states, blanking and bypassed preview, and
+the check measures both. The bench's ``blanking``, ``preview`` and
+``workload`` runs are simulated on the layout's netlist with the kit's cell
+models, through the harness ``tests/unit/own_checks/power_harness.sv``. The
+bench itself writes no files. Each run goes twice. The first run finds the
+window. The blanking run names its idle span with ``FIGURE idle_start_ns``
+and ``idle_end_ns``, the preview run with ``FIGURE preview_start_ns`` and
+``preview_end_ns``, and the workload run is taken from the first pixel beat
+to the last output beat. The second run records the switching activity of
+every net over that window only.
 
 ``scripts/idle_power.py`` copies each net's activity to the cell pins on it,
 since the timer reads activity only at pins. ``scripts/idle_power.tcl`` then
@@ -164,13 +166,16 @@ reads the slow-corner Liberty of all three flavours and the macros, the
 layout and the functional constraints. It extracts the parasitics of a
 routed layout with the kit's OpenRCX rules, and reports power for each
 run. Standard-cell power is the total less the macro
-and pad groups. The figure is the blanking run's standard-cell power over
-the workload run's, and it must stay at or below 15 %.
+and pad groups. Each idle state's standard-cell power over the workload
+run's is printed as ``idle_power_blanking_pct`` and
+``idle_power_preview_pct``. The figure ``idle_power_pct`` is the worse of
+the two, and it must stay at or below 15 %. The verdict names the state
+that sets it.
 
-The check fails if either testbench run fails on the netlist, since its
-activity is then not trusted, and it still prints the figure. Glitches are
-not counted, because the simulation has no delays. The SRAM macros have
-typical views only and are left out of the figure.
+The check fails if any of the three testbench runs fails on the netlist,
+since its activity is then not trusted, and it still prints the figure.
+Glitches are not counted, because the simulation has no delays. The SRAM
+macros have typical views only and are left out of the figure.
 
 Bad inputs
 ----------
@@ -189,7 +194,11 @@ passes only when each one fails with its own verdict line.
  Scan shift          ``scan_broken.v``, with one flip-flop whose         ``chain 3 does not shift`` and
                      ``SE`` is tied low and one chain behind a           ``chain 5 does not shift``
                      clock gate whose test enable is tied
- Idle power          ``power_busy.v`` with ``power_busy_idle.saif``      ``FAIL: idle standard-cell power``
-                     and ``power_busy_load.saif``, more activity
-                     idle than busy
+ Idle power          ``power_busy.v``, three flip-flops behind a         ``FAIL: idle standard-cell power``
+                     clock gate, with ``power_busy_idle.saif`` (more     ``... in blanking``
+                     activity than ``power_busy_load.saif``) as
+                     blanking and ``power_quiet_idle.saif`` (gate
+                     closed) as preview
+ Idle power          the same with the two idle files swapped            ``FAIL: idle standard-cell power``
+                                                                         ``... in preview``
 ==================  ==================================================  ========================================

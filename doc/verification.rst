@@ -224,6 +224,18 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              backpressure on the Bayer output.
 ``exact``       exact192     Eight frames with ``SAD_THRESH`` 0, in which every candidate of the
                              search wins some block with a SAD of 0.
+``preview``     pan192       Bypassed preview. Configured, then 20,000 cycles with neither input
+                             stream offered, between ``FIGURE preview_start_ns`` and
+                             ``FIGURE preview_end_ns``: outputs idle, ``pix_in_ready`` low,
+                             ``STATUS`` clear. Then two frames with no gaps and no backpressure,
+                             each with a read marker error, and an apply between them. The read
+                             stream of frame 1 is held until ``STATUS`` shows ``frame_active``, so
+                             the configuration load alone must clear the prefetch's marker flag,
+                             and ``st_marker_err`` must read 1 after frame 1. While the pixel port
+                             stalls for the prime of each frame, the read stream may take at most
+                             four beats of state line 16, because that line waits for input line
+                             0. The first pixel beat taken after a stall of 256 cycles or more
+                             marks the start of input.
 ``geometry``    wide7680,    The widest frame (``FRAME`` at 80 stripes), then without a reset the
                 tall4320     tallest one (135 block rows), so the stripe counter and the block row
                              counter reach their largest values and restart from them. Every line
@@ -241,8 +253,10 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              are compared.
 =============  ===========  ====================================================================
 
-The ``geometry`` run is in the sign-off list. ``one_lane`` needs its own
-build and ``frame8k`` several minutes, so both stay outside it.
+The sign-off command takes twelve runs at most, and ``preview`` takes the
+last place, so ``geometry`` runs with ``make -f tb/bench.mk bench`` and in
+CI but not in the sign-off list. ``one_lane`` needs its own build and
+``frame8k`` several minutes, so both stay outside it too.
 
 Design review findings
 ----------------------
@@ -290,9 +304,9 @@ Where the specification leaves a choice, the bench takes the reading below.
 ============================================  ==================================================
  Question                                      Reading checked by the bench
 ============================================  ==================================================
-``pix_in_ready`` between frames while no       Low, checked in ``blanking`` only. A pixel beat
-beat is offered                                without ``sof`` offered then is taken (discarded)
-                                               within 5,000 cycles.
+``pix_in_ready`` between frames while no       Low, checked in ``blanking`` and ``preview``. A
+beat is offered                                pixel beat without ``sof`` offered then is taken
+                                               (discarded) within 5,000 cycles.
 Marker bits after discarded beats              Not checked. Bits are checked only after a frame
                                                with errors and after an apply.
 When an apply clears the sticky bits           At the apply or when the applied set becomes
@@ -307,6 +321,11 @@ Unused register bits                           Read as 0 and are ignored on writ
 State read beats before a pixel ``sof``        The fabric offers none, so nothing is checked.
 Configuration after both resets                The APB side resends its defaults, so the sources
                                                wait until the case's configuration is applied.
+How far the read stream may run ahead of the   At most four beats of state line 16 before the
+input at the start of a frame                  pixel port takes its first beat after the prime.
+                                               The bound is the prefetch's own buffer of three
+                                               beats and one beat of slack, so it rests on the
+                                               RTL and not on the specification alone.
 ============================================  ==================================================
 
 Note that the specification's remark that every 2 x 2 quad holds two pixels of
@@ -329,9 +348,9 @@ core reset.
 Results
 -------
 
-All ten runs of ``make -f tb/bench.mk bench`` take about 6 s together in
-Verilator on the RTL, of which ``geometry`` takes 3.6 s, and the four-state
-runs about 3 s. On the RTL of the freeze (commit be15eb2) every
+All eleven runs of ``make -f tb/bench.mk bench`` take about 7 s together
+in Verilator on the RTL, of which ``geometry`` takes 3.6 s, and the
+four-state runs about 3 s. On the RTL of the freeze (commit be15eb2) every
 run passes in Verilator and in the four-state simulator. The runs
 ``workload``, ``resets``, ``blanking`` and ``markers`` also pass in the
 four-state simulator from three random start states and from all ones:
@@ -352,15 +371,17 @@ four-state simulator from three random start states and from all ones:
 ``one_lane``    passes, ``FIGURE gpixel_per_s 1.1064``, build and run 54 s with 3 jobs
 ``frame8k``     passes, ``FIGURE frame_cycles 22121508``, ``FIGURE frame_ms 14.998``,
                 build about 55 s and run 114 s
+``preview``     passes, 3 beats of state line 16 taken before input began in each frame
 =============  ==========================================================================
 
-The ``geometry``, ``one_lane`` and ``frame8k`` runs were added later and
-passed at their first run, on the RTL of commit 5ed9f18, and ``geometry``
-also passes in the four-state simulator (2 s). They were not run on
-netlists. The line sum check was seen to fail on one wrong sum
-(``bench-bad-sums``) and on a truncated sums file, the lane check on a
-two-lane case in the one-lane build, and the size check on ``frame8k`` in
-the default build. The 16.6 ms limit was not seen to fail.
+The ``geometry``, ``one_lane``, ``frame8k`` and ``preview`` runs are younger
+than the freeze. The first three passed at their first run, on the RTL of
+commit 5ed9f18, and ``geometry`` and ``preview`` also pass in the
+four-state simulator. They were not run on netlists. The line sum check was
+seen to fail on one wrong sum (``bench-bad-sums``) and on a truncated sums
+file, the lane check on a two-lane case in the one-lane build, and the size
+check on ``frame8k`` in the default build. The 16.6 ms limit was not seen
+to fail.
 
 Earlier revisions failed ``blanking`` (``pix_in_ready`` high between frames)
 and the first beat of every frame in six runs (the lane's process-noise sum
@@ -370,9 +391,11 @@ block that replays the model's data with one wrong bit, a wrong ``eol``, an
 APB slave without its wait state, or a configuration landing during an APB
 reset.
 
-One rule is reasoned and not tested: the prefetch clock gate must open for
-``cfg_load``, or the state marker flag never clears. Removing that term
-passes every run.
+The prefetch clock gate must open for ``cfg_load``, or the state marker flag
+is not cleared at a load outside a frame, and the next frame's marker error
+raises no new event. The ``preview`` run covers this. On a copy of the RTL
+without that term it fails (``STATUS.st_marker_err`` stays 0 after frame 1),
+and every other run passes.
 
 Mutants
 -------
@@ -381,7 +404,11 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic. The ``exact`` run, the rate check of ``workload`` and the second apply
 of ``apb`` were added for the survivors of the SAD path, of the pixel intake's
 pairing (which only halves the rate) and of the apply while busy. The
-survivors below cannot be shown at the ports, for the reason given.
+line 16 check of ``preview`` was added for the prefetch's first lag rule with
+``in_begun_q`` stuck at 1, which lets state line 16 be written between the
+prime and the first input pair. With that mutant, ``preview`` sees 9 beats of
+line 16 taken before input began in each frame, and every other run passes.
+The survivors below cannot be shown at the ports, for the reason given.
 
 =================================================  ============================================
  Mutant                                             Reason
@@ -394,7 +421,3 @@ the reference builder's odd-site word               extra load takes the same ta
 lost reset of the write-stream buffer's             both follow the emptied buffer within two
 ``out_full`` and ``credit``                         cycles of a reset that lasts at least four
 =================================================  ============================================
-
-The prefetch's first lag rule with ``in_begun_q`` stuck at 1 is not answered.
-It differs only between the prime and the first input pair of a frame, when it
-lets line 16 be prefetched early.

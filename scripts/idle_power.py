@@ -26,11 +26,15 @@ def window(args):
         match = re.search(pattern, text, re.M)
         return float(match.group(1)) if match else None
 
-    # The blanking run names its idle span. The workload run is taken from
-    # its first pixel beat to its last output beat, all frames included.
+    # The blanking and preview runs name their idle spans. The workload run
+    # is taken from its first pixel beat to its last output beat, all frames
+    # included.
     if args.run == "blanking":
         start = figure(r"^FIGURE idle_start_ns ([\d.]+)")
         end = figure(r"^FIGURE idle_end_ns ([\d.]+)")
+    elif args.run == "preview":
+        start = figure(r"^FIGURE preview_start_ns ([\d.]+)")
+        end = figure(r"^FIGURE preview_end_ns ([\d.]+)")
     else:
         start = figure(r"^power_harness: first pixel beat at ([\d.]+) ns")
         end = figure(r"^power_harness: last output beat at ([\d.]+) ns")
@@ -94,7 +98,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     step = commands.add_parser("window", help="find a run's activity window")
     step.add_argument("log", help="log of the run without activity")
-    step.add_argument("--run", required=True, choices=["blanking", "workload"])
+    step.add_argument("--run", required=True, choices=["blanking", "preview", "workload"])
     step.add_argument("--options", required=True, help="simulator options written for the second run")
     step.add_argument("--verdict", required=True, help="file that gets the bench's verdict")
     step = commands.add_parser("cells", help="move net activity onto the cell pins")

@@ -1,14 +1,14 @@
 # Idle power against full load
 
 # Inputs come as environment variables: DEF_FILE (or NETLIST_FILE and
-# DESIGN_TOP), SPEF_FILE, SDC_FILE, IDLE_SAIF, LOAD_SAIF, ACTIVITY_SCOPE
-# and REPORT_DIR.
+# DESIGN_TOP), SPEF_FILE, SDC_FILE, BLANKING_SAIF, PREVIEW_SAIF, LOAD_SAIF,
+# ACTIVITY_SCOPE and REPORT_DIR.
 set limit_pct 15.0
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
 }
-foreach name {IDLE_SAIF LOAD_SAIF SDC_FILE REPORT_DIR} {
+foreach name {BLANKING_SAIF PREVIEW_SAIF LOAD_SAIF SDC_FILE REPORT_DIR} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "idle_power: FAIL: $name is not set or names nothing"
     exit 1
@@ -131,34 +131,54 @@ proc check_annotation {label} {
   exit 1
 }
 
-# blanking run
-read_saif -scope $::env(ACTIVITY_SCOPE) $::env(IDLE_SAIF)
-check_annotation blanking
-set idle [power_groups blanking]
-
-# workload run
-read_saif -scope $::env(ACTIVITY_SCOPE) $::env(LOAD_SAIF)
-check_annotation workload
-set load [power_groups workload]
+# both idle states and full load
+set power [dict create]
+foreach {label name} {blanking BLANKING_SAIF preview PREVIEW_SAIF workload LOAD_SAIF} {
+  read_saif -scope $::env(ACTIVITY_SCOPE) $::env($name)
+  check_annotation $label
+  dict set power $label [power_groups $label]
+}
 
 # Standard-cell power leaves out the macros and pads.
-puts [format "%-14s %12s %12s" group blanking_mW workload_mW]
+set labels {blanking preview workload}
+puts [format "%-14s %12s %12s %12s" group blanking_mW preview_mW workload_mW]
 foreach group {Sequential Combinational Clock Macro Pad Total} {
-  puts [format "%-14s %12.4f %12.4f" $group [dict get $idle $group] [dict get $load $group]]
+  set row [format "%-14s" $group]
+  foreach label $labels {
+    append row [format " %12.4f" [dict get $power $label $group]]
+  }
+  puts $row
 }
-set idle_cells [expr {[dict get $idle Total] - [dict get $idle Macro] - [dict get $idle Pad]}]
-set load_cells [expr {[dict get $load Total] - [dict get $load Macro] - [dict get $load Pad]}]
-puts [format "%-14s %12.4f %12.4f" "cells" $idle_cells $load_cells]
+set cells [dict create]
+set row [format "%-14s" cells]
+foreach label $labels {
+  set groups [dict get $power $label]
+  dict set cells $label [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
+  append row [format " %12.4f" [dict get $cells $label]]
+}
+puts $row
+set load_cells [dict get $cells workload]
 if {$load_cells <= 0.0} {
   puts "idle_power: FAIL: no standard-cell power in the workload run"
   exit 1
 }
-set ratio [expr {100.0 * $idle_cells / $load_cells}]
+
+# Judge the worse idle state.
+set worst_ratio -1.0
+set worst_label ""
+foreach label {blanking preview} {
+  set ratio [expr {100.0 * [dict get $cells $label] / $load_cells}]
+  puts [format "FIGURE idle_power_%s_pct %.2f" $label $ratio]
+  if {$ratio > $worst_ratio} {
+    set worst_ratio $ratio
+    set worst_label $label
+  }
+}
 set kind [expr {$estimate ? "estimate" : "final"}]
-puts [format "FIGURE idle_power_pct %.2f" $ratio]
-if {$ratio <= $limit_pct} {
-  puts [format "idle_power: PASS: idle standard-cell power %.2f%% of full load against %.0f%% (%s)" $ratio $limit_pct $kind]
-} else {
-  puts [format "idle_power: FAIL: idle standard-cell power %.2f%% of full load against %.0f%% (%s)" $ratio $limit_pct $kind]
+puts [format "FIGURE idle_power_pct %.2f" $worst_ratio]
+set verdict [expr {$worst_ratio <= $limit_pct ? "PASS" : "FAIL"}]
+puts [format "idle_power: %s: idle standard-cell power %.2f%% of full load in %s against %.0f%% (%s)" \
+  $verdict $worst_ratio $worst_label $limit_pct $kind]
+if {$verdict ne "PASS"} {
   exit 1
 }

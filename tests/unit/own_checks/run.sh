@@ -51,11 +51,16 @@ expect_failure fetch_latency "fetch_latency: FAIL: latency 7 cycles against 6" \
 expect_failure scan_shift "scan_shift: chain 5 does not shift" \
   $checks check-scan OWN_SCAN_NETLIST=tests/unit/own_checks/scan_broken.v
 
-# idle power: the idle activity is higher than the busy one
-expect_failure idle_power "idle_power: FAIL: idle standard-cell power" \
-  $checks idle-power-report OWN_POWER_NETLIST=tests/unit/own_checks/power_busy.v OWN_POWER_TOP=power_busy \
-  OWN_POWER_LAYOUT= OWN_SPEF= OWN_POWER_SDC=tests/unit/own_checks/power_busy.sdc OWN_POWER_SCOPE=tb/dut \
-  OWN_POWER_IDLE=tests/unit/own_checks/power_busy_idle.saif OWN_POWER_LOAD=tests/unit/own_checks/power_busy_load.saif
+# idle power: one idle state has more activity than the busy run, the other almost none
+power="$checks idle-power-report OWN_POWER_NETLIST=tests/unit/own_checks/power_busy.v OWN_POWER_TOP=power_busy
+  OWN_POWER_LAYOUT= OWN_SPEF= OWN_POWER_SDC=tests/unit/own_checks/power_busy.sdc OWN_POWER_SCOPE=tb/dut
+  OWN_POWER_LOAD=tests/unit/own_checks/power_busy_load.saif"
+expect_failure idle_power_blanking "idle_power: FAIL: idle standard-cell power .* in blanking" \
+  $power OWN_POWER_BLANKING=tests/unit/own_checks/power_busy_idle.saif \
+  OWN_POWER_PREVIEW=tests/unit/own_checks/power_quiet_idle.saif
+expect_failure idle_power_preview "idle_power: FAIL: idle standard-cell power .* in preview" \
+  $power OWN_POWER_BLANKING=tests/unit/own_checks/power_quiet_idle.saif \
+  OWN_POWER_PREVIEW=tests/unit/own_checks/power_busy_idle.saif
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
