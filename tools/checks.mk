@@ -94,15 +94,16 @@ check-scan: $(if $(filter $(OWN_NETLIST),$(OWN_SCAN_NETLIST)),own-netlist)
 	@$(PYTHON) scripts/scan_shift/scan_chains.py judge --record $(OWN_BUILD)/scan/chains.json \
 	  --log $(OWN_BUILD)/scan/sim.log
 
-# Idle standard-cell power over full load, from the bench's blanking and
-# workload runs on the layout's netlist. Each run goes twice: once to find
-# its window, once to count activity over that window alone.
-OWN_POWER_RUNS = blanking workload
+# Idle standard-cell power over full load, from the bench's blanking,
+# preview and workload runs on the layout's netlist. Each run goes twice:
+# once to find its window, once to count activity over that window alone.
+OWN_POWER_RUNS = blanking preview workload
 OWN_POWER_SCOPE ?= power_harness/bench/dut
 OWN_POWER_TOP ?= ceiba_tnr
 OWN_POWER_SDC ?= constraints/ceiba_tnr.sdc
 OWN_POWER_LAYOUT ?= $(OWN_LAYOUT)
-OWN_POWER_IDLE ?= $(OWN_BUILD)/power/blanking.saif
+OWN_POWER_BLANKING ?= $(OWN_BUILD)/power/blanking.saif
+OWN_POWER_PREVIEW ?= $(OWN_BUILD)/power/preview.saif
 OWN_POWER_LOAD ?= $(OWN_BUILD)/power/workload.saif
 
 check-idle-power: $(if $(filter $(OWN_NETLIST),$(OWN_POWER_NETLIST)),own-netlist)
@@ -129,19 +130,22 @@ check-idle-power: $(if $(filter $(OWN_NETLIST),$(OWN_POWER_NETLIST)),own-netlist
 	    || { echo "idle_power: FAIL: the $$run run of the bench did not pass on the netlist, so its activity is not trusted"; exit 1; }; \
 	done
 
-# Power of the two activity files. The simulator counts activity on the
+# Power of the three activity files. The simulator counts activity on the
 # top's nets, which the timer reads only at cell pins, so each net's
 # activity is copied to the pins on it first.
 idle-power-report:
 	@mkdir -p $(OWN_BUILD)/power
-	@$(PYTHON) scripts/idle_power.py cells $(OWN_POWER_IDLE) --netlist $(OWN_POWER_NETLIST) --top $(OWN_POWER_TOP) \
+	@$(PYTHON) scripts/idle_power.py cells $(OWN_POWER_BLANKING) --netlist $(OWN_POWER_NETLIST) --top $(OWN_POWER_TOP) \
 	  --scope $(OWN_POWER_SCOPE) --out $(OWN_BUILD)/power/blanking.cells.saif
+	@$(PYTHON) scripts/idle_power.py cells $(OWN_POWER_PREVIEW) --netlist $(OWN_POWER_NETLIST) --top $(OWN_POWER_TOP) \
+	  --scope $(OWN_POWER_SCOPE) --out $(OWN_BUILD)/power/preview.cells.saif
 	@$(PYTHON) scripts/idle_power.py cells $(OWN_POWER_LOAD) --netlist $(OWN_POWER_NETLIST) --top $(OWN_POWER_TOP) \
 	  --scope $(OWN_POWER_SCOPE) --out $(OWN_BUILD)/power/workload.cells.saif
 	@echo "idle_power: reading the design and the activity"
 	@DEF_FILE=$(OWN_POWER_LAYOUT) NETLIST_FILE=$(OWN_POWER_NETLIST) DESIGN_TOP=$(OWN_POWER_TOP) \
 	  SPEF_FILE=$(OWN_SPEF) SDC_FILE=$(OWN_POWER_SDC) ACTIVITY_SCOPE=$(OWN_POWER_SCOPE) \
-	  IDLE_SAIF=$(OWN_BUILD)/power/blanking.cells.saif LOAD_SAIF=$(OWN_BUILD)/power/workload.cells.saif \
+	  BLANKING_SAIF=$(OWN_BUILD)/power/blanking.cells.saif PREVIEW_SAIF=$(OWN_BUILD)/power/preview.cells.saif \
+	  LOAD_SAIF=$(OWN_BUILD)/power/workload.cells.saif \
 	  REPORT_DIR=$(OWN_BUILD)/power $(OPENROAD) -no_init -exit scripts/idle_power.tcl > $(OWN_BUILD)/power/power.log 2>&1; \
 	status=$$?; \
 	grep -E '^(idle_power|FIGURE|group|Sequential|Combinational|Clock|Macro|Pad|Total|cells|  )' $(OWN_BUILD)/power/power.log; \

@@ -1,7 +1,7 @@
 # Four-state runs of the testbench in Poppy
 
 POPPY_BUILD ?= build/bench/poppy
-POPPY_TESTS ?= workload blanking stalls resets apb markers pan edges exact
+POPPY_TESTS ?= workload blanking stalls resets apb markers pan edges exact preview
 POPPY_SEED ?= 1
 
 .PHONY: bench-four-state
