@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/ceiba_tnr.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci ci-function ci-checks ci-flow ci-equivalence unit signoff clean
 
@@ -37,14 +38,20 @@ ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
 	bash tests/unit/flow_result/run.sh
 	$(MAKE) --no-print-directory check-four-state check-fetch
+	$(MAKE) --no-print-directory bench BENCH_TESTS=geometry
+	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums
 
-# whole sign-off from a clean build: layout to GDS, the sign-off command,
-# then the own checks and the bus plan on the final layout
+# whole sign-off from a clean build: layout to GDS, the sign-off command
+# with its record, then the own checks and the bus plan on the final layout.
+# Every step runs, so that one failure hides no other.
 signoff: flow-gds
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory bus-plan
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off command FAILED"; failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory own-checks || { echo "signoff: own checks FAILED"; failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory bus-plan || { echo "signoff: bus plan FAILED"; failed=$$((failed + 1)); }; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
 
 # unit tests of the blocks
 unit:
