@@ -87,6 +87,15 @@ With the bounds, the lead runs from -18 to +41 ps (median +24 ps), and about
 half of the steps tried are refused. The stage log lists the lead of every
 macro and the net that feeds it.
 
+Scan order
+----------
+
+Once the SRAM clocks are settled, and before any repair, the stage orders
+the scan chains again along the built tree, so that neighbours in a chain
+hang on the same leaf net or on sibling leaves. The hold repair that
+follows then sees short shift paths with little clock path apart. The
+chains and their lengths are described in ``floorplan.rst``.
+
 Timing after the tree
 ---------------------
 
@@ -170,7 +179,9 @@ Running the stages
 Output             Script              Step
 ================  ==================  ==========================================
 9_cts              ``cts.tcl``         Unit gates at the root, trees, SRAM
-                                       clocks, repair at both corners
+                                       clocks, scan order by clock leaf
+                                       (``scan_order.tcl``), repair at both
+                                       corners
 10_groute          ``groute.tcl``      Global route, timing check, incremental
                                        repair
 11_route           ``route.tcl``       Detailed route
@@ -212,6 +223,7 @@ Router violations                  0               0               \-
 On this run the last stage resized 16 cells for setup and added 557 hold
 buffers, and routed 1,154 nets again.
 
-Most of the hold cells sit on scan paths between neighbouring flip-flops,
-whose clock-to-output delay at the fast corner does not cover the 8 ps of
-hold uncertainty and the 10 ps margin.
+On that run, with the chains still in their order from placement, most of
+the hold cells sat on scan paths between flip-flops on different clock
+leaves. Ordered by clock leaf, the same netlist needed 3,052 hold cells in
+all, of which 136 sit on scan paths.

@@ -210,16 +210,45 @@ is replaced by the ``SDFHx*`` of the same size and threshold, with its name
 and connections kept. ``SDFH`` has only a QN output, so each chain inverts
 from one flip-flop to the next.
 
-There are 16 chains, stitched after a first placement by position. Each
-clock domain gets chains in proportion to its flip-flops, at least one. The
-flip-flops of a domain are cut into strips from west to east, one chain a
-strip, and a chain runs north along the west half of its strip and back
-south along the east half, so that it starts and ends near its ports on the
-south edge. Chains of one domain differ by at most one flip-flop. The first
-stage of every synchronizer is kept right ahead of its second stage, and no
-chain ends on it. The last flip-flop drives ``scan_out`` through the buffer
-that synthesis had tied low. ``scan_en`` drives every SE pin, those of the
-clock gates included, through a buffer tree.
+There are 16 chains. Each clock domain gets chains in proportion to its
+flip-flops, at least one. Chains never mix the two domains.
+
+=============  ============  ========  =======================
+Domain          Flip-flops    Chains    Length in flip-flops
+=============  ============  ========  =======================
+``core_clk``    24,577        15        1,638 or 1,639
+``apb_pclk``    427           1         427
+=============  ============  ========  =======================
+
+The chains of one domain differ by at most one flip-flop, and the floorplan
+check fails on a larger difference. The ``apb_pclk`` chain is shorter
+because that domain holds only 427 flip-flops, 1.7 % of the design. An even
+share of 16 chains would be 1,563 flip-flops, which the APB domain cannot
+fill without taking ``core_clk`` flip-flops into its chain. The shift time
+is therefore set by the ``core_clk`` chains, 1,639 cycles a load.
+
+The chains are stitched twice. After a first placement they are cut by
+position, in strips from west to east, so that timing-driven placement sees
+short scan wires. Once the clock tree is built, the clock tree stage orders
+them again (``scan_order.tcl``) before any timing repair. It walks each
+domain's tree from the clock port, depth first, and at each branch takes the
+branch whose flip-flops lie nearest to the last leaf. The flip-flops of one
+leaf net follow each other, each next one the nearest left. The domain's
+order is then cut into its chains.
+
+A chain thus changes leaf only where it has used up one, and the next leaf
+is mostly a sibling in the tree. This matters because the clock paths to
+leaves on different branches part high in the tree. The 5 % derates on
+their separate parts then count against hold on the shift path between
+them, even where the two leaves have the same mean arrival. Chains stitched
+by position changed leaf on most links, and hold repair put about 5,700
+delay cells on shift paths. No lockup latch is used, because hold repair
+pads the few leaf changes that still need it with about 140 delay cells.
+
+The first stage of every synchronizer is kept right ahead of its second
+stage, and no chain ends on it. The last flip-flop drives ``scan_out``
+through the buffer that synthesis had tied low. ``scan_en`` drives every SE
+pin, those of the clock gates included, through a buffer tree.
 
 Clocking
 --------

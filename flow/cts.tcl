@@ -197,6 +197,9 @@ set leads [lsort -real $leads]
 puts [format "flow: SRAM clock lead %.1f to %.1f ps, median %.1f ps" \
   [lindex $leads 0] [lindex $leads end] [lindex $leads [expr {[llength $leads] / 2}]]]
 
+# order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # time with the built tree
 # The port budgets count from the registers' mean arrival, which the
 # constraints take from the tree once it is built.

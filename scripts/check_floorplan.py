@@ -19,7 +19,7 @@ TAP_REACH = 30.0
 
 # scan targets
 SCAN_CHAINS = 16
-CHAIN_SPREAD = 1.10
+CHAIN_SPREAD = 1
 
 PIN_SIDES = [
     ("pix_in_", "west"),
@@ -417,7 +417,7 @@ def main():
         if chain:
             by_domain[domain.get(chain[0])].append(len(chain))
     for name, lengths in by_domain.items():
-        failures.check(max(lengths) <= CHAIN_SPREAD * min(lengths) + 1, f"chains of {name} are unbalanced: {sorted(lengths)}")
+        failures.check(max(lengths) - min(lengths) <= CHAIN_SPREAD, f"chains of {name} are unbalanced: {sorted(lengths)}")
 
     if failures.items:
         for item in failures.items[:50]:
