@@ -96,7 +96,7 @@ $(FLOW_BUILD)/6_scan.odb: $(FLOW_HASH)/scan.sha | $(FLOW_BUILD)/5_power.odb
 	$(call run_stage,6_scan,flow/scan_swap.tcl)
 
 # global placement with scan stitching, then detailed placement
-$(eval $(call stage_hash,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(FLOW_HASH)/scan.sha))
+$(eval $(call stage_hash,place,flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(FLOW_COMMON),$(FLOW_HASH)/scan.sha))
 $(FLOW_BUILD)/7_place.odb: $(FLOW_HASH)/place.sha | $(FLOW_BUILD)/6_scan.odb
 	$(call run_stage,7_place,flow/place.tcl)
 
@@ -105,7 +105,7 @@ $(FLOW_BUILD)/8_detail.odb $(FLOW_BUILD)/8_detail.def &: $(FLOW_HASH)/detail.sha
 	$(call run_stage,8_detail,flow/detail.tcl)
 
 # clock tree with repair at both corners
-$(eval $(call stage_hash,cts,flow/cts.tcl $(FLOW_COMMON),$(FLOW_HASH)/detail.sha))
+$(eval $(call stage_hash,cts,flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl $(FLOW_COMMON),$(FLOW_HASH)/detail.sha))
 $(FLOW_BUILD)/9_cts.odb: $(FLOW_HASH)/cts.sha | $(FLOW_BUILD)/8_detail.odb
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(call run_stage,9_cts,flow/cts.tcl)
