@@ -17,6 +17,7 @@ include tb/bench.mk
 include tools/checks.mk
 include scripts/bus_plan/bus_plan.mk
 include tools/eqcheck.mk
+include tools/handoff.mk
 
 # function checks: lock, design, bench and mutants
 ci-function:
@@ -37,6 +38,8 @@ ci-equivalence:
 ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
 	bash tests/unit/flow_result/run.sh
+	bash tests/unit/handoff/run.sh
+	bash tests/unit/floorplan_check/run.sh
 	$(MAKE) --no-print-directory check-four-state check-fetch
 	$(MAKE) --no-print-directory bench BENCH_TESTS=geometry
 	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums

@@ -1,0 +1,207 @@
+Ceiba-TNR integration notes
+===========================
+
+``ceiba_tnr`` is one flat ASAP7 hard block with 44 SRAM macros. You place it
+as a single macro in the camera ISP, feed its supply from the ISP's M8 and
+M9 grid, and time it with the Liberty model or with its netlist, parasitics
+and constraints. The behaviour at the ports is specified in
+``interface.rst``, and the clocks, resets and modes in ``plan.rst``.
+
+Figures that depend on the layout (size, pin positions, chain lengths,
+clock arrival) are collected in the last table, taken from the current
+layout. They change with the layout, and you read them again from its
+views: size, pins and straps from the abstract, the clock arrival from the
+constraints logs of ``make handoff``, and the chains from the scan check.
+
+Outline and pins
+----------------
+
+The block is a rectangle, long side west to east. Signal pins sit on the
+die edge, on M4 on the west and east edges and on M5 on the north and south
+edges.
+
+========================================  =====  =====  =============================
+Ports                                     Edge   Layer  Neighbour
+========================================  =====  =====  =============================
+``pix_in_*``                              West   M4     sensor-interface stage
+``bay_out_*``                             East   M4     demosaic
+``st_rd_*``, ``st_wr_*``                  North  M5     memory-fabric port
+``apb_*``, ``scan_*``, ``core_rst_n``,    South  M5     APB, test and clock sources
+``core_clk``
+========================================  =====  =====  =============================
+
+The abstract blocks M1 to M7 over the whole outline, so the ISP routes
+nothing across the block below M8 and reaches each pin from outside its
+edge. The block needs no halo of its own, because its rows, taps and
+straps end inside a margin of 2.16 um. The ISP's cells may therefore stand
+next to the outline as far as the ISP's own rules allow.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M8 (horizontal straps) and M9 (vertical
+straps) that cover the outline. Each rail's straps are 1.6 um wide at a
+pitch of 19.2 um, and the two rails stand 1.0 um apart. The ISP's M8 and M9
+grid must continue over the block at the same pitch, each of its straps on
+a block pin of its own net, so that every block strap is joined along its
+length. Nothing else of the block lies on M8 or M9.
+
+The static drop of the block was computed with every M9 pin fed along its
+whole length, which stands for an ISP grid whose M9 straps or bumps join
+each of the block's M9 straps at its 19.2 um pitch. It read 1.84 % (11.6 mV
+of 0.63 V) in run r10 at full load, with 1.6 mW per 256x64 and 1.0 mW per
+256x32 macro.
+The figure is an estimate, because the SRAM power is only what their views
+state. The specification's limit of 3 % covers the ISP and the block
+together, so the ISP's own drop up to the block's M9 pins must stay under
+1.16 % (7.3 mV). A sparser feed, such as bumps 50 um apart, adds drop along
+the block's thin M9 straps, which you must count into the ISP's share.
+
+Clocks and resets
+-----------------
+
+========  ============  ==========  =========  =======================
+Clock     Port          ``func``    ``shift``  Relation
+========  ============  ==========  =========  =======================
+core      ``core_clk``  1.475 GHz   200 MHz    asynchronous to the APB
+APB       ``apb_pclk``  200 MHz     200 MHz    asynchronous to the core
+========  ============  ==========  =========  =======================
+
+Both clock pins are on the south edge, 4 um apart. Each clock has its own
+tree inside the block, whose mean arrival at the registers is in the last
+table. The port budgets count from that arrival, so the neighbours'
+registers on these ports must be clocked to match it. The timing model
+carries the arrival in its arcs.
+
+Both resets are active low and asynchronous at the pin, and each passes a
+two-stage synchronizer in its own domain. The wire from the pin to the first
+stage is bounded to one ``core_clk`` period (677.9 ps).
+
+===============  =========================  ===================================
+Reset            Minimum length at the pin  Ports that stop accepting
+===============  =========================  ===================================
+``core_rst_n``   4 ``core_clk`` cycles      pixel, state and output streams
+``apb_presetn``  4 ``apb_pclk`` cycles      APB (``pready`` held low)
+===============  =========================  ===================================
+
+A transfer can still complete at the first and second rising edge after
+the pin falls. From the third edge on the block accepts and offers nothing
+on the ports that the reset stops, and the first transfer is accepted no
+earlier than the third edge after the pin rises.
+
+After a core reset alone, the block returns its active configuration to the
+register defaults and asks the APB side for its configuration again, and
+``pix_in_ready`` stays low until the transfer has landed. Both input
+streams then discard beats until their own ``sof``. The memory fabric must
+abort the read and write frames in flight and start both again at the next
+frame, with ``st_rd_sof`` on the first beat. An APB reset alone leaves the
+core running on its active configuration.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, with ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each
+output.
+
+=================================  =================  ===========
+Ports                              ``func``           ``shift``
+=================================  =================  ===========
+``pix_in_*``, ``bay_out_*``        270 ps each way    2.5 ns
+``st_rd_*``, ``st_wr_*``           370 ps each way    2.5 ns
+``apb_*``                          2.5 ns each way    2.5 ns
+``scan_in``, ``scan_en``           static             2.5 ns
+``scan_out``                       not timed          2.5 ns
+``core_rst_n``, ``apb_presetn``    677.9 ps to the    \-
+                                   first stage
+=================================  =================  ===========
+
+The minimum delay of every budget is 0, so the neighbours' hold is met when
+their data changes no earlier than the clock edge at the block's registers.
+
+The Liberty models (``ceiba_tnr_ss.lib``, ``_tt``, ``_ff``) describe
+``func`` mode. They were written without input drivers, so you give the
+ports your own drivers and loads. Use them for the ISP's timing at each
+corner. Two limits apply to them:
+
+- The reset pins' bound ignores clock latency, which the model cannot
+  express. Its arc from ``apb_presetn`` reads about 100 ps more slack than
+  flat timing at SS, so time the reset wires with the netlist.
+- Exceptions that end at a port are left out of the model, so it times
+  ``scan_out`` in ``func`` although nothing reads it there.
+
+The standalone constraints (``ceiba_tnr_func_ss.sdc`` and the others, one
+file for each mode and corner) time the block's own netlist and parasitics
+in your timer. They hold every port delay as a number in ps, with the
+block's clock arrival at that corner already added, so they need no file of
+this repository. Because the arrival is taken at the same reference
+register as the block's own constraints, late or early as each check
+needs, they are never looser than those. On outputs they are tighter, by
+up to 54 ps of slack at SS (``runs/r15_timing_model.rst``).
+
+Paths into and out of the SRAMs rest on their typical view at every
+corner, so the models and flat timing there are estimates.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` as the shift enable of every scan flip-flop and clock gate.
+Shift runs at 200 MHz on both clocks with ``scan_en`` high. A chain never
+mixes the two clock domains, and some chains invert from end to end (last
+table). In operation ``scan_en`` must be held low as a static level and be
+changed only with both clocks stopped, and ``scan_in`` must be static.
+
+Building the views
+------------------
+
+You build the views from the final layout with
+
+    make flow-gds
+    make handoff
+
+``make handoff`` does not rerun the layout. It writes every view afresh into
+``build/handoff/`` and fails if one is missing or empty, if the abstract
+lacks a port, the die size, the M8 and M9 supply pins or the obstructions on
+M1 to M7, or if a constraints file still needs this repository or names an
+object that the netlist lacks when the timer reads it.
+
+===============================  ========================================================
+File                             Content
+===============================  ========================================================
+``ceiba_tnr.gds``                layout, merged with the cell layouts (SRAMs as pin views)
+``ceiba_tnr.lef``                abstract
+``ceiba_tnr.v``                  netlist without taps and fillers
+``ceiba_tnr_physical.v``         netlist with taps, fillers and supply connections
+``ceiba_tnr_CORNER.lib``         timing model of ``func``, CORNER ``ss``, ``tt`` or ``ff``
+``ceiba_tnr_CORNER.spef``        parasitics from the kit's one set of extraction rules
+``ceiba_tnr_MODE_CORNER.sdc``    standalone constraints, MODE ``func`` or ``shift``
+===============================  ========================================================
+
+``make handoff-compare`` times the SS model against the flat block at a few
+ports of each interface (``runs/r15_timing_model.rst``).
+
+Figures of this layout
+----------------------
+
+The figures come from the current layout.
+
+==============================================  =========================================
+Figure                                          Value
+==============================================  =========================================
+Die                                             360.72 x 220.32 um
+West pins (``pix_in_*``, 28)                    y 36.4 to 39.0 um
+East pins (``bay_out_*``, 28)                   y 133.2 to 163.8 um
+North pins (``st_rd_*``, ``st_wr_*``, 264)      x 166.0 to 252.0 um
+South pins (118)                                x 87.2 to 343.5 um
+``core_clk``, ``apb_pclk``                      x 215.3 and 219.4 um, south edge
+``VSS`` straps, M9 and M8                       first at x 6.16 and y 6.16 um, pitch 19.2
+``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76 um, pitch 19.2
+M9 straps, extent                               y 2.15 to 218.17 um
+M8 straps, extent                               x 2.16 to 358.56 um
+``core_clk`` mean arrival, SS / TT / FF         304.5 / 234.9 / 198.4 ps
+``apb_pclk`` mean arrival, SS / TT / FF         123.7 / 90.3 / 73.2 ps
+Chains on ``core_clk``                          15, of 1,638 to 1,643 flip-flops
+Chains on ``apb_pclk``                          1 (``scan_in[3]``), of 427 flip-flops
+Chains that invert end to end                   2, 3, 6 and 12
+==============================================  =========================================
