@@ -372,6 +372,19 @@ proc chain_tail {block index} {
     if {![regexp {^(BUF|HB)} $master]} {
       return $reader
     }
+
+    # Stop at a net that feeds other pins too. Repair after the first
+    # stitch can hang functional loads on the buffers in front of scan_out,
+    # and moving such a buffer to a new chain end would change the logic.
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return $reader
+    }
     set reader [$driver findITerm A]
     set net [$reader getNet]
     if {$net eq "NULL"} {

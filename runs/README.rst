@@ -5,23 +5,24 @@ Every run that decided something has a record beside this table. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV and 20 ps setup
 uncertainty. Cells count standard cells without taps and fill.
 
-===  ================================  =======  ========  ========  =========  ========  ===  ==========  ======
-Run  Stage reached                     Cells    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  ================================  =======  ========  ========  =========  ========  ===  ==========  ======
-r01  synthesis                         103,179  -83       \-        \-         \-        \-   41,602      r01
-r02  detailed placement, no repair     105,582  -98.2     -10,511   +16.5      \-        \-   \-          r02
-r03  synthesis with inferred gates     75,406   \-        \-        \-         \-        \-   38,991      r03
-r04  placement with repair             81,158   0.0       0         -6.0       \-        \-   15,153      r04
-r05  clock tree                        86,301   +2.7      0         +4.3       \-        \-   \-          r05
-r06  detailed route, to GDS            91,198   +6.6      0         +6.6       0         0    16,195      r06
-r07  sign-off, layout and timing       89,372   +14.6     0         -1.0       0         \-   15,996      r07
-r08  SRAM clocks balanced by the tree  90,045   +7.0      0         +5.1       0         0    15,988      r08
-r09  mutant check reading of the RTL   \-       \-        \-        \-         \-        \-   \-          r09
-r10  whole sign-off, frozen RTL        91,242   -9.4      -137      +8.2       0         0    16,181      r10
-r11  ECO stage after routing           90,930   +11.9     0         +9.4       0         0    \-          r11
-r12  checks on the closed layout       90,930   +11.9     0         +9.4       \-        \-   \-          r12
-r13  whole 8K frame, RTL simulation    \-       \-        \-        \-         \-        \-   \-          r13
-r14  scan chains in clock-leaf order   85,130   +10.3     0         +5.4       0         0    15,746      r14
-r15  hand-off views, timing model      91,242   \-        \-        \-         \-        \-   \-          r15
-r16  outline 334.8 x 209 um, to GDS    91,231   +14.3     0         +9.3       0         0    16,231      r16
-===  ================================  =======  ========  ========  =========  ========  ===  ==========  ======
+===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
+Run  Stage reached                        Cells    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
+r01  synthesis                            103,179  -83       \-        \-         \-        \-   41,602      r01
+r02  detailed placement, no repair        105,582  -98.2     -10,511   +16.5      \-        \-   \-          r02
+r03  synthesis with inferred gates        75,406   \-        \-        \-         \-        \-   38,991      r03
+r04  placement with repair                81,158   0.0       0         -6.0       \-        \-   15,153      r04
+r05  clock tree                           86,301   +2.7      0         +4.3       \-        \-   \-          r05
+r06  detailed route, to GDS               91,198   +6.6      0         +6.6       0         0    16,195      r06
+r07  sign-off, layout and timing          89,372   +14.6     0         -1.0       0         \-   15,996      r07
+r08  SRAM clocks balanced by the tree     90,045   +7.0      0         +5.1       0         0    15,988      r08
+r09  mutant check reading of the RTL      \-       \-        \-        \-         \-        \-   \-          r09
+r10  whole sign-off, frozen RTL           91,242   -9.4      -137      +8.2       0         0    16,181      r10
+r11  ECO stage after routing              90,930   +11.9     0         +9.4       0         0    \-          r11
+r12  checks on the closed layout          90,930   +11.9     0         +9.4       \-        \-   \-          r12
+r13  whole 8K frame, RTL simulation       \-       \-        \-        \-         \-        \-   \-          r13
+r14  scan chains in clock-leaf order      85,130   +10.3     0         +5.4       0         0    15,746      r14
+r15  hand-off views, timing model         91,242   \-        \-        \-         \-        \-   \-          r15
+r16  outline 334.8 x 209 um, to GDS       91,231   +14.3     0         +9.3       0         0    16,231      r16
+r17  scan reorder moved a functional pin  85,349   +7.6      0         +9.5       0         0    15,764      r17
+===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
