@@ -28,7 +28,7 @@ fail() {
 
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so the run folder is the real path and the inputs go one below it.
-run_dir=$(mkdir -p build/eqcheck && readlink -f build/eqcheck)/$run_name
+run_dir=$(mkdir -p build/equivalence && readlink -f build/equivalence)/$run_name
 rm -rf "$run_dir"
 mkdir -p "$run_dir/in"
 echo "eqcheck $run_name: $netlist_file in $run_dir"

@@ -1,6 +1,6 @@
 # Equivalence of the flow's netlists and the RTL
 #
-# Included by the top Makefile, or run alone: make -f tools/eqcheck.mk eqcheck
+# Included by the top Makefile, or run alone: make -f tools/equivalence.mk equivalence
 
 PYTHON ?= python3
 
@@ -15,20 +15,20 @@ EQ_NETLIST ?= $(EQ_FINAL_NETLIST)
 
 export EQ_THREADS EQ_WALL
 
-.PHONY: eqcheck eqcheck-synth eqcheck-netlist eqcheck-bad
+.PHONY: equivalence equivalence-synth equivalence-netlist equivalence-bad
 
 # the routed netlist, with no fallback to an earlier one
-eqcheck:
+equivalence:
 	@bash tools/eqcheck/prove.sh final $(EQ_FINAL_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
 
 # the synthesized netlist
-eqcheck-synth:
+equivalence-synth:
 	@bash tools/eqcheck/prove.sh synth $(EQ_SYNTH_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
 
-# any netlist of the flow, in build/eqcheck/$(EQ_NAME)
-eqcheck-netlist:
+# any netlist of the flow, in build/equivalence/$(EQ_NAME)
+equivalence-netlist:
 	@bash tools/eqcheck/prove.sh $(EQ_NAME) $(EQ_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
 
 # Show that the proof fails on a netlist with one gate changed.
-eqcheck-bad:
-	@bash tests/unit/eqcheck/run.sh $(EQ_FINAL_NETLIST)
+equivalence-bad:
+	@bash tests/unit/equivalence/run.sh $(EQ_FINAL_NETLIST)
