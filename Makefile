@@ -16,7 +16,7 @@ include tools/sim.mk
 include tb/bench.mk
 include tools/checks.mk
 include scripts/bus_plan/bus_plan.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/handoff.mk
 
 # function checks: lock, design, bench and mutants
@@ -32,7 +32,7 @@ ci-flow: flow-gds flow-report flow-check-final
 
 # the last netlist of the flow proved equal to the RTL
 ci-equivalence:
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 
 # own checks that stand beside the sign-off command, each on its bad input too
 ci-checks:

@@ -10,18 +10,17 @@ runs in CI after the flow, and a landing fails unless it passes.
 Running the proof
 -----------------
 
-The commands are in ``tools/eqcheck.mk``, which names the checker. From the
-project's root::
+The make rules are in the tools folder. From the project's root::
 
-    make -f tools/eqcheck.mk eqcheck          # the final netlist
-    make -f tools/eqcheck.mk eqcheck-synth    # the synthesized netlist
-    make -f tools/eqcheck.mk eqcheck-bad      # a netlist with one gate changed
+    make equivalence          # the final netlist
+    make equivalence-synth    # the synthesized netlist
+    make equivalence-bad      # a netlist with one gate changed
 
 The proof reads a netlist that the flow has already written, and never
 builds or falls back to an earlier one. A missing netlist or a missing set
 of synthesis hints fails the target. Each run writes a fresh reference from
 the RTL files listed in ``design.json``, copies the netlist and the hints,
-and works in ``build/eqcheck/<run>/`` (``final``, ``synth`` or ``bad``).
+and works in ``build/equivalence/<run>/`` (``final``, ``synth`` or ``bad``).
 Because of the copies, a flow run that starts in the meantime can't mix two
 netlists. The verdict, the log and a report are in that folder.
 
@@ -80,20 +79,20 @@ macros.
 ===============================  =========  =====  ===========
 Netlist                          Result     Wall   Peak memory
 ===============================  =========  =====  ===========
-Synthesized                      equal      35 s   2.3 GB
-Final (routed)                   equal      44 s   3.4 GB
-Final, APB register AND2 as OR2  not equal  276 s  3.7 GB
-The same after a flow rerun      not equal  325 s  3.5 GB
+Synthesized                      equal      38 s   2.3 GB
+Final (routed)                   equal      42 s   2.5 GB
+Final, APB register AND2 as OR2  not equal  252 s  2.3 GB
+Final, divider pin on scan net   no answer  447 s  2.4 GB
 Final, lane AND2 as OR2          no answer  449 s  \-
 ===============================  =========  =====  ===========
 
-The synthesized row was measured with unknown values free. The other rows
-were measured while an unknown value of the RTL was still a don't care, and
-have not been repeated since.
+The last row was measured while an unknown value of the RTL was still a
+don't care, and has not been repeated since. The other rows were measured
+with unknown values free.
 
-A whole ``make -f tools/eqcheck.mk eqcheck`` takes about 45 s, of which
-writing the reference and copying the inputs take 3 s. Expect about 6
-minutes for ``eqcheck-bad``.
+A whole ``make equivalence`` takes about 45 s, of which
+writing the reference and copying the inputs take 3 s. Expect about 5
+minutes for ``equivalence-bad``.
 
 What is left out
 ----------------
@@ -114,8 +113,8 @@ Timing
 A faulty netlist
 ----------------
 
-``make -f tools/eqcheck.mk eqcheck-bad`` runs
-``tests/unit/eqcheck/make_bad.tcl`` on the final netlist. It turns the
+``make equivalence-bad`` runs
+``tests/unit/equivalence/make_bad.tcl`` on the final netlist. It turns the
 first ``AND2x2`` that feeds the D pin of a chosen register into an
 ``OR2x2`` with the same pins, and proves the copy. The test passes only if
 the proof ends with a difference. A refused input, a run that can't start
@@ -125,9 +124,26 @@ the proof sees the fault. The register is chosen by the start of its name
 
 With the default, the changed gate feeds one bit of the ``WEST`` register,
 and the proof reports a difference at the matching bit of ``apb_prdata``
-(bit 7 on the first flow run, bit 8 on the second, since the gate chosen
-follows the mapping). With ``EQ_BAD_PREFIX=lane[0].u_update_lane.`` the
-gate computes bit 0 of a product in the lane (``west_low_r_1[0]``). That
-proof found no relation between the registers and gave no answer after
-449 s. The proof on such a netlist fails as well, but it can take most of
-the time limit before it does.
+(bit 7 or bit 8, since the gate chosen follows the mapping). With
+``EQ_BAD_PREFIX=lane[0].u_update_lane.`` the gate computes bit 0 of a
+product in the lane (``west_low_r_1[0]``). That proof found no relation
+between the registers and gave no answer after 449 s. The proof on such a
+netlist fails as well, but it can take most of the time limit before it
+does.
+
+A fault made in the layout stages can also end without an answer. In one
+routed netlist the ``C2`` pin of an ``OA222x2`` gate in the cone of
+``lane[0].u_update_lane.divide_step[4].quotient[0]`` was connected to the
+net that drives ``scan_out[8]``, in place of the output of
+``divide_step[3].divisor[12]``. The proof found no relation between the
+registers and gave no answer at the time limit, with unknown values free,
+with unknown values as don't care, and with both resets named. Its
+diagnosis named the clock gate of the line buffer, which was not the
+cause. A register-by-register proof of the same netlist against the
+synthesized netlist, with ``scan_en`` held at 0, found the wrong pin in
+5 s. The scan reorder had moved a buffer with a functional load to a new
+chain end (run r17); with that fixed, the routed netlist passes both the
+register-by-register comparison and the proof against the RTL. When the
+final proof gives no answer, run that comparison before you change a
+setting of the job, because a setting such as a named reset adds an
+assumption and does not mend a wrong wire.

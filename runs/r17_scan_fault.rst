@@ -15,7 +15,7 @@ found that the routed netlist no longer did what the synthesized one did:
 
    ERROR ... state write beat 1653 of frame 0 (stripe 0, line 29 ...): expected 00271d001d001d00000e0fa00fa00fa0, got 00271d001d001d00000f0fa00fa00fa0
 
-   eqcheck final: FAIL: exit 2 after 447 s
+   proof of the routed netlist against the RTL: no answer (exit 2) after 447 s
 
 The second line is the four-state blanking run of the idle power check on
 the routed netlist, which passes on the synthesized netlist of the same RTL.

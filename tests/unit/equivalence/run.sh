@@ -4,20 +4,20 @@
 # argument: the netlist to spoil
 set -u
 netlist_file=${1:-build/flow/final/ceiba_tnr.v}
-bad_dir=build/eqcheck/bad_input
+bad_dir=build/equivalence/bad_input
 register_prefix=${EQ_BAD_PREFIX:-'u_apb_regs.'}
 
 # write the copy with the AND2 before one register turned into an OR2
 echo "equivalence_bad: spoiling $netlist_file"
 mkdir -p "$bad_dir"
-tclsh tests/unit/eqcheck/make_bad.tcl "$netlist_file" "$bad_dir/ceiba_tnr.v" "$register_prefix" \
+tclsh tests/unit/equivalence/make_bad.tcl "$netlist_file" "$bad_dir/ceiba_tnr.v" "$register_prefix" \
   || { echo "equivalence_bad: FAIL: no bad copy written"; exit 1; }
 
 # run the proof on it
 echo "equivalence_bad: proving the bad copy, which must fail"
-status_file=$(mkdir -p build/eqcheck && readlink -f build/eqcheck)/bad/exit_status
+status_file=$(mkdir -p build/equivalence && readlink -f build/equivalence)/bad/exit_status
 rm -f "$status_file"
-make --no-print-directory -f tools/eqcheck.mk eqcheck-netlist EQ_NAME=bad EQ_NETLIST="$bad_dir/ceiba_tnr.v" 2>&1 \
+make --no-print-directory equivalence-netlist EQ_NAME=bad EQ_NETLIST="$bad_dir/ceiba_tnr.v" 2>&1 \
   | grep -v '^make.*Error'
 proof_status=${PIPESTATUS[0]}
 checker_status=$(cat "$status_file" 2>/dev/null || echo none)
