@@ -3,11 +3,11 @@ Long-bus plan
 
 The longest wires of ``ceiba_tnr`` run between the central spine and the
 eight state window banks, from the west band to the spine, and from the
-update lanes to the north and east edges. The core is 356.4 x 216 um, so a
-bus is long when it runs more than 119 um east to west or more than 72 um
-north to south. This page lists every such bus with its stations, its
-latency, the layers it should use and its repeater spacing, and gives the
-figures that the routed layout reached.
+update lanes to the north and east edges. The core is 334.8 x 208.98 um,
+so a bus is long when it runs more than 111.6 um east to west or more than
+69.7 um north to south, a third of the outline. This page lists every such
+bus with its stations, its latency, the layers it should use and its
+repeater spacing, and gives the figures that the routed layout reached.
 
 The same plan stands in ``scripts/bus_plan/buses.json``, which the check
 below reads. When you move a station, change both.
@@ -53,15 +53,15 @@ fan out, and every branch is one cycle long.
 Stations
 --------
 
-===================  ======  ==============================================================  =====================================
+===================  ======  ==============================================================  ====================================================
  Bus                  Edge    Register                                                        Planned place
-===================  ======  ==============================================================  =====================================
+===================  ======  ==============================================================  ====================================================
  Fetch address        0       ``u_warp_fetch.rd_word``                                        central spine
- Fetch address        1       ``u_state_window.bank[*].rd_station_word``                      foot of the bank channel
+ Fetch address        1       ``u_state_window.bank[*].rd_station_word``                      beside the fetch unit, at mid-height of the channels
  Fetch address        2       ``u_state_window.bank[*].macro[*].u_sram.u_macro (addr_in)``    bank
  Bank read data       2       ``u_state_window.bank[*].macro[*].u_sram.u_macro (rd_out)``     bank
  Bank read data       3       ``u_state_window.bank[*].rdata_q``                              channel beside the bank
- Bank read data       4       ``u_warp_fetch.data_station``                                   foot of the channel
+ Bank read data       4       ``u_warp_fetch.data_station``                                   between channel and spine
  Bank read data       5       ``u_warp_fetch.lane_state``                                     central spine
  Bank read data       6       ``lane[*].u_update_lane.word_0``                                lane
  Prefetch write       -1      ``u_prefetch.head``                                             north strip, spine
@@ -90,7 +90,7 @@ Stations
  Vectors              -1      ``u_block_matcher.lane_x``                                      west band
  Vectors              0       ``u_warp_fetch.rd_word``                                        central spine
  Side words           3       ``u_state_window.bank[*].rdata_q``                              channel beside the bank
- Side words           4       ``u_warp_fetch.data_station``                                   foot of the channel
+ Side words           4       ``u_warp_fetch.data_station``                                   between channel and spine
  Side words           5       ``u_warp_fetch.lane_state``                                     central spine
  Side words           6       ``lane[*].u_update_lane.word_0``                                lane
  Side words           18      ``lane[*].u_update_lane.word_12``                               lane
@@ -113,10 +113,13 @@ Stations
  Token                -1      ``u_stripe_sequencer.tok_j``                                    spine, south
  Token                0       ``u_line_buffer.s0_lane_word``                                  west band
  Token                0       ``u_warp_fetch.rd_word``                                        central spine
-===================  ======  ==============================================================  =====================================
+===================  ======  ==============================================================  ====================================================
 
 A station named with ``[*]`` stands for every bank, macro or lane. Ports
-count as stations at the edge of the register that drives them.
+count as stations at the edge of the register that drives them. The address
+stations are placed beside the fetch unit at mid-height of the channels,
+where the layout puts them, and not at the foot of each bank channel
+(see `Fetch address stations`_).
 
 Repeater spacing
 ----------------
@@ -158,10 +161,10 @@ and write slots of the SRAMs, not by the length of the wires.
 Measured on the routed layout
 -----------------------------
 
-The figures below come from the flow run on commit ``534753b`` (layout
-written on 23 December 2026, 23:34 UTC), timed at SS in the ``func`` mode
-with the extracted parasitics of that run, 5 % on-chip variation and 10 %
-on the SRAMs. Each row is one stage between two stations:
+The figures below come from run r18 (commit ``9e38f1d``), the final
+layout, timed at SS in the ``func`` mode with the extracted parasitics of
+that run, 5 % on-chip variation and 10 % on the SRAMs. Each row is one stage
+between two stations:
 
 - Slack is the worst setup slack of any path between the two stations, and
   Delay is that path's data arrival less the arrival of its launching clock,
@@ -180,81 +183,111 @@ Stages that two buses share are listed once, under the first bus.
 ===================  ========================================================  =================  ============  ==========  ========  ======  =========  ========
  Bus                  Stage                                                     Slack              Delay         dx, dy      Routed    Rep.    Spacing    Layers
 ===================  ========================================================  =================  ============  ==========  ========  ======  =========  ========
- Fetch address        fetch.rd_word to window.bank[*].rd_station_word           262                350           75, 5       80        0       80         M2 M4
- Fetch address        window.bank[*].rd_station_word to window.bank[*].macro    24 (est.)          619 (est.)    66, 71      136       3       34         M5 M6
- Bank read data       window.bank[*].macro to window.bank[*].rdata_q            82 (est.)          481 (est.)    59, 149     218       0       218        M3 M5
- Bank read data       window.bank[*].rdata_q to fetch.data_station              285                257           4, 124      127       1       64         M5 M6
- Bank read data       fetch.data_station to fetch.lane_state                    120                461           55, 100     155       1       77         M4 M5
- Bank read data       fetch.lane_state to lane[*].word_0                        393                191           1, 19       26        1       13         M2 M3
- Prefetch write       prefetch.head to prefetch.wr_data                         383                187           7, 42       49        1       25         M5 M7
- Prefetch write       prefetch.wr_data to window.bank[*].wr_station_data        257                342           73, 38      172       2       57         M4 M6
- Prefetch write       window.bank[*].wr_station_data to window.bank[*].macro    67 (est.)          552 (est.)    129, 146    256       3       64         M6 M7
- Reference state      prefetch.wr_data to prefetch.tap_data                     338                239           18, 12      74        1       37         M4 M6
- Reference state      prefetch.tap_data to ref.s1_rgb_odd                       360                234           1, 12       16        0       16         M3 M5
- Reference state      ref.s1_rgb_odd to ref.red                                 74                 542           8, 15       40        3       10         M2 M3
- Reference state      ref.red to ref.west_odd                                   87                 533           76, 52      155       2       52         M5 M6
- Reference state      ref.west_odd to ref.write_data                            120                488           34, 5       40        0       40         M4 M6
- Reference state      ref.write_data to ref.sram_wdata                          398                197           30, 3       32        1       16         M4 M6
- Reference state      ref.sram_wdata to ref.macro                               273 (est.)         249 (est.)    23, 109     155       1       77         M5 M7
- Raw pixels           line_buffer.macro to line_buffer.s3_raw0                  272 (est.)         361 (est.)    9, 84       103       0       103        M3 M5
- Raw pixels           line_buffer.s3_raw0 to line_buffer.s4_raw0                487                122           2, 9        11        1       6          M2 M3
- Raw pixels           line_buffer.s4_raw0 to line_buffer.lane_raw               293                303           136, 19     166       3       42         M3 M6
- Raw pixels           line_buffer.lane_raw to lane[*].obs_0                     344                209           25, 96      135       1       68         M3 M5
- Reference windows    ref.macro to matcher.data_even                            180 (est.)         432 (est.)    15, 32      59        0       59         M3 M5
- Reference windows    matcher.data_even to matcher.window                       118                470           75, 64      211       2       70         M4 M6
- Reference windows    matcher.window to matcher.active                          149                447           68, 37      112       1       56         M4 M6
- Reference windows    matcher.active to matcher.difference                      74                 526           77, 10      114       2       38         M3 M4
- Reference windows    matcher.difference to matcher.sum_active                  42                 555           46, 19      91        5       15         M3 M6
- Vectors              matcher.lane_x to fetch.rd_word                           79                 499           108, 3      120       2       40         M4 M6
+ Fetch address        fetch.rd_word to window.bank[*].rd_station_word           323                243           68, 5       76        1       38         M4 M6
+ Fetch address        window.bank[*].rd_station_word to window.bank[*].macro    157 (est.)         378 (est.)    58, 114     237       1       118        M5 M7
+ Bank read data       window.bank[*].macro to window.bank[*].rdata_q            104 (est.)         490 (est.)    88, 150     226       1       113        M5 M6
+ Bank read data       window.bank[*].rdata_q to fetch.data_station              211                339           75, 68      178       1       89         M5 M6
+ Bank read data       fetch.data_station to fetch.lane_state                    134                430           64, 52      121       0       121        M5 M6
+ Bank read data       fetch.lane_state to lane[*].word_0                        425                184           1, 21       23        1       12         M3 M5
+ Prefetch write       prefetch.head to prefetch.wr_data                         393                192           5, 36       45        1       22         M5 M7
+ Prefetch write       prefetch.wr_data to window.bank[*].wr_station_data        327                267           107, 2      148       1       74         M4 M6
+ Prefetch write       window.bank[*].wr_station_data to window.bank[*].macro    106 (est.)         442 (est.)    119, 134    248       2       83         M6 M7
+ Reference state      prefetch.wr_data to prefetch.tap_data                     346                241           14, 5       31        1       15         M2 M4
+ Reference state      prefetch.tap_data to ref.s1_rgb_odd                       344                258           2, 21       25        0       25         M3 M5
+ Reference state      ref.s1_rgb_odd to ref.red                                 39                 575           3, 17       50        2       16         M3 M5
+ Reference state      ref.red to ref.west_odd                                   37                 581           32, 16      54        1       27         M3 M4
+ Reference state      ref.west_odd to ref.write_data                            90                 516           46, 31      135       1       67         M5 M6
+ Reference state      ref.write_data to ref.sram_wdata                          315                276           91, 30      126       1       63         M4 M6
+ Reference state      ref.sram_wdata to ref.macro                               204 (est.)         327 (est.)    22, 147     158       1       79         M3 M5
+ Raw pixels           line_buffer.macro to line_buffer.s3_raw0                  252 (est.)         378 (est.)    11, 30      48        0       48         M5 M7
+ Raw pixels           line_buffer.s3_raw0 to line_buffer.s4_raw0                483                130           4, 4        7         1       4          M3 M5
+ Raw pixels           line_buffer.s4_raw0 to line_buffer.lane_raw               262                330           85, 82      172       2       57         M5 M6
+ Raw pixels           line_buffer.lane_raw to lane[*].obs_0                     252                322           121, 133    275       3       69         M6 M7
+ Reference windows    ref.macro to matcher.data_even                            161 (est.)         431 (est.)    8, 49       75        0       75         M3 M5
+ Reference windows    matcher.data_even to matcher.window                       110                457           88, 73      240       4       48         M5 M7
+ Reference windows    matcher.window to matcher.active                          248                340           7, 62       69        1       35         M3 M7
+ Reference windows    matcher.active to matcher.difference                      51                 542           6, 34       60        2       20         M3 M5
+ Reference windows    matcher.difference to matcher.sum_active                  28                 566           37, 12      53        5       9          M3 M4
+ Vectors              matcher.lane_x to fetch.rd_word                           47                 539           68, 2       81        2       27         M4 M6
  Side words           lane[*].word_0 to lane[*].word_12                         inside the lane
- Side words           lane[*].word_12 to writeback.entry                        216                366           30, 91      147       2       49         M3 M5
- Side words           writeback.entry to writeback.out_entry                    174                447           3, 71       76        1       38         M3 M4
- Bayer output         lane[*].bayer_12 to bayer_out.entry                       203                379           35, 76      125       2       42         M3 M7
- Bayer output         bayer_out.entry to bayer_out.bay_out_data                 199                419           19, 32      53        0       53         M6 M7
- Bayer output         bayer_out.bay_out_data to bay_out_data                    132                244           75, 131     205       3       51         M6 M7
- Write stream         writeback.out_entry to st_wr_data                         81                 197           24, 33      58        1       29         M5 M6
- Configuration        cdc.active to ref.red                                     60                 536           7, 19       52        3       13         M2 M3
- Configuration        cdc.active to matcher.pick_poor                           87                 504           69, 96      168       3       42         M6 M7
- Configuration        cdc.active to lane[*].q_base                              357                223           10, 3       14        2       5          M2 M4
- Configuration        cdc.active to fetch.last_stripe                           272                310           28, 56      109       0       109        M5 M7
- Configuration        cdc.active to prefetch.last_stripe                        308                299           2, 78       92        1       46         M5 M7
- Token                sequencer.tok_j to line_buffer.s0_lane_word               266                320           138, 28     206       3       51         M5 M6
- Token                sequencer.tok_j to fetch.rd_word                          74                 522           106, 7      140       2       47         M4 M6
+ Side words           lane[*].word_12 to writeback.entry                        158                406           24, 97      146       2       49         M3 M7
+ Side words           writeback.entry to writeback.out_entry                    160                446           32, 87      120       1       60         M5 M6
+ Bayer output         lane[*].bayer_12 to bayer_out.entry                       178                389           46, 98      159       3       40         M6 M7
+ Bayer output         bayer_out.entry to bayer_out.bay_out_data                 188                425           29, 81      109       0       109        M5 M7
+ Bayer output         bayer_out.bay_out_data to bay_out_data                    126                260           53, 69      123       1       61         M5 M6
+ Write stream         writeback.out_entry to st_wr_data                         93                 193           28, 8       37        1       19         M3 M4
+ Configuration        cdc.active to ref.red                                     29                 563           6, 73       107       4       22         M3 M5
+ Configuration        cdc.active to matcher.pick_poor                           61                 531           53, 82      135       2       45         M6 M7
+ Configuration        cdc.active to lane[*].q_base                              336                257           10, 2       14        1       7          M5 M6
+ Configuration        cdc.active to fetch.last_stripe                           290                308           2, 14       76        1       38         M3 M6
+ Configuration        cdc.active to prefetch.last_stripe                        271                309           6, 35       75        0       75         M3 M6
+ Token                sequencer.tok_j to line_buffer.s0_lane_word               221                369           162, 21     204       3       51         M4 M6
+ Token                sequencer.tok_j to fetch.rd_word                          42                 555           78, 4       186       3       47         M4 M6
 ===================  ========================================================  =================  ============  ==========  ========  ======  =========  ========
 
-Every stage meets setup at SS. The tightest is the address station into the
-SRAM address pins (24 ps, est.), whose worst path carries five hold buffers
-in front of the macro and takes 619 ps. The SAD adders (42 ps), the
-configuration into the reference builder's multipliers (60 ps), the token
-and the block vectors into the fetch address (74 and 79 ps) and the write
-stream port (81 ps) follow. Apart from the SRAM address, these stages are
-set by their logic, and their wires are short. The warp fetch keeps its six
-cycles, with the SRAM address as its tightest stage.
+Every stage meets setup at SS, and the check passed on all 12 buses. The
+tightest stages are set by their logic: the SAD adders (28 ps), the
+configuration into the reference builder's multipliers (29 ps), the
+reference builder's colour and west-site stages (39 and 37 ps), the token
+and the block vectors into the fetch address (42 and 47 ps) and the SAD
+differences (51 ps). Their worst paths route at most 105 um of wire, which
+at the planned 0.86 ps/um takes less than 100 ps of the cycle. The stages
+through an SRAM keep 104 to 252 ps (est.), and the write stream port 93 ps.
 
-The placement differs from the plan in one respect. The address stations
-stand within 75 um east or west of the fetch unit, and not at the foot of
-each bank's channel. The long leg of the fetch address is therefore the net
-from the station to the four macros of its bank column (up to 136 um routed,
-with three repeaters), and the trip from the spine to a station is at most
-80 um.
+Four stages run farther than the planned spacing between repeaters:
 
-Three stages run farther than the planned spacing without a repeater:
+- the data stations into ``lane_state`` (121 um routed without a repeater,
+  165 ps slack on that path),
+- the Bayer staging into ``bay_out_data`` (109 um without a repeater,
+  270 ps),
+- the address stations into the SRAM address pins (237 um with one
+  repeater, 157 ps, est.),
+- the state window's SRAM read data into ``rdata_q`` (226 um with one
+  repeater, 187 ps, est.).
 
-- the state window's SRAM read data into the bank read-data registers
-  (218 um, 185 ps slack on that path, est.),
-- the line buffer's SRAM read data into ``s3_raw0`` (103 um, est.),
-- the configuration into ``last_stripe`` of the fetch unit (109 um).
+All four meet timing, so the check reports them and does not fail.
 
-All three meet timing, so the check reports them and does not fail.
-
-The plan of the architecture put the longest fetch trip at 220 um and
-425 ps. On the layout the slowest stages of the fetch path are the SRAM
-address (619 ps, est.), the SRAM read (481 ps, est.) and the crossbar from
-the data stations to ``lane_state`` (461 ps over 155 um).
+The warp fetch keeps its six cycles. The RTL has two edges from the fetch
+address to the SRAM and four from the SRAM to the lane, as planned, and its
+tightest stage is the SRAM read into ``rdata_q`` (104 ps, est.), followed
+by the crossbar from the data stations to ``lane_state`` (134 ps). The plan
+of the architecture put the longest fetch trip at 220 um and 425 ps. On the
+layout the slowest stages of the fetch path are the SRAM read (490 ps,
+est.), the crossbar (430 ps over at most 121 um) and the SRAM address
+(378 ps, est.).
 
 Two listed buses stay under a third of the outline: the block vectors (at
-most 108 um east to west, 30 %) and the spine leg of the fetch address.
-They are kept because they belong to the warp fetch.
+most 68 um east to west, 20 %) and the spine leg of the fetch address
+(68 um). They are kept because they belong to the warp fetch.
+
+Fetch address stations
+----------------------
+
+The micro-architecture first placed the address stations at the foot of
+each bank channel. The layout keeps them beside the fetch unit instead,
+which sits at mid-height of the spine next to the two inner channels. In
+r18 the fetch unit's ``rd_word`` registers lie at x 154 to 261 um and y 111
+to 122 um of the die, the ``rd_station_word`` registers of banks 0 to 3 at
+x 151 to 183 um and those of banks 4 to 7 at x 237 to 264 um, all but one
+(a bank 0 register at y 171 um) between y 107 and 126 um.
+
+The routed timing is better this way. From mid-height a station reaches
+the four macros of its column within about half a column (85 um) north or
+south. From the foot, the leg from the station to the top macro would run
+the whole 169 um column, and the leg from the fetch unit to the station
+would add about 80 um down to the edge of the south band. As placed, both
+stages of the fetch address have ample slack:
+
+=================================================  ===========  ============  =============================================
+Stage                                              Slack (ps)   Delay (ps)    Farthest path
+=================================================  ===========  ============  =============================================
+``fetch.rd_word`` to ``rd_station_word``           323          243           68 um east to west, 76 um routed
+``rd_station_word`` to the macros                  157 (est.)   378 (est.)    58 um east to west, 114 um north to south,
+                                                                              237 um routed, one repeater
+=================================================  ===========  ============  =============================================
+
+The Stations table and ``scripts/bus_plan/buses.json`` give the place that
+the layout uses, so the plan and the layout agree.
 
 Running the check
 -----------------

@@ -8,10 +8,11 @@ and constraints. The behaviour at the ports is specified in
 ``interface.rst``, and the clocks, resets and modes in ``plan.rst``.
 
 Figures that depend on the layout (size, pin positions, chain lengths,
-clock arrival) are collected in the last table, taken from the current
-layout. They change with the layout, and you read them again from its
-views: size, pins and straps from the abstract, the clock arrival from the
-constraints logs of ``make handoff``, and the chains from the scan check.
+clock arrival) are collected in the last table, taken from the final
+layout, run r18. They change with the layout, and you read them again from
+its views: size, pins and straps from the abstract, the clock arrival from
+the constraints logs of ``make handoff``, and the chains from the scan
+check.
 
 Outline and pins
 ----------------
@@ -49,13 +50,16 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. It read 1.84 % (11.6 mV
-of 0.63 V) in run r10 at full load, with 1.6 mW per 256x64 and 1.0 mW per
-256x32 macro.
-The figure is an estimate, because the SRAM power is only what their views
-state. The specification's limit of 3 % covers the ISP and the block
-together, so the ISP's own drop up to the block's M9 pins must stay under
-1.16 % (7.3 mV). A sparser feed, such as bumps 50 um apart, adds drop along
-the block's thin M9 straps, which you must count into the ISP's share.
+of 0.63 V) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32
+macro, in run r10. That layout had an earlier, larger outline (die 360.72 x
+220.32 um), and the drop has not yet been computed on r18. The figure is an
+estimate, also because the SRAM power is only what their views state. The
+whole sign-off run of the release gives the figure for this layout, and the
+README carries it. The specification's limit of 3 % covers the ISP and the
+block together, so with the r10 figure the ISP's own drop up to the
+block's M9 pins must stay under 1.16 % (7.3 mV). A sparser feed, such as
+bumps 50 um apart, adds drop along the block's thin M9 straps, which you
+must count into the ISP's share.
 
 Clocks and resets
 -----------------
@@ -125,7 +129,7 @@ ports your own drivers and loads. Use them for the ISP's timing at each
 corner. Two limits apply to them:
 
 - The reset pins' bound ignores clock latency, which the model cannot
-  express. Its arc from ``apb_presetn`` reads about 100 ps more slack than
+  express. Its arc from ``apb_presetn`` reads about 96 ps more slack than
   flat timing at SS, so time the reset wires with the netlist.
 - Exceptions that end at a port are left out of the model, so it times
   ``scan_out`` in ``func`` although nothing reads it there.
@@ -137,7 +141,7 @@ block's clock arrival at that corner already added, so they need no file of
 this repository. Because the arrival is taken at the same reference
 register as the block's own constraints, late or early as each check
 needs, they are never looser than those. On outputs they are tighter, by
-up to 54 ps of slack at SS (``runs/r15_timing_model.rst``).
+up to 43 ps of slack at SS (``runs/r15_timing_model.rst``).
 
 Paths into and out of the SRAMs rest on their typical view at every
 corner, so the models and flat timing there are estimates.
@@ -184,24 +188,25 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of this layout
 ----------------------
 
-The figures come from the current layout.
+The figures come from the final layout, run r18 (commit ``9e38f1d``).
 
 ==============================================  =========================================
 Figure                                          Value
 ==============================================  =========================================
-Die                                             360.72 x 220.32 um
-West pins (``pix_in_*``, 28)                    y 36.4 to 39.0 um
-East pins (``bay_out_*``, 28)                   y 133.2 to 163.8 um
-North pins (``st_rd_*``, ``st_wr_*``, 264)      x 166.0 to 252.0 um
-South pins (118)                                x 87.2 to 343.5 um
-``core_clk``, ``apb_pclk``                      x 215.3 and 219.4 um, south edge
+Die                                             339.12 x 213.30 um (72,334 um2)
+West pins (``pix_in_*``, 28)                    y 32.9 to 35.5 um
+East pins (``bay_out_*``, 28)                   y 128.8 to 163.9 um
+North pins (``st_rd_*``, ``st_wr_*``, 264)      x 155.2 to 242.1 um
+South pins (118)                                x 84.2 to 332.9 um
+``core_clk``, ``apb_pclk``                      x 208.6 and 212.6 um, south edge
 ``VSS`` straps, M9 and M8                       first at x 6.16 and y 6.16 um, pitch 19.2
 ``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76 um, pitch 19.2
-M9 straps, extent                               y 2.15 to 218.17 um
-M8 straps, extent                               x 2.16 to 358.56 um
-``core_clk`` mean arrival, SS / TT / FF         304.5 / 234.9 / 198.4 ps
-``apb_pclk`` mean arrival, SS / TT / FF         123.7 / 90.3 / 73.2 ps
-Chains on ``core_clk``                          15, of 1,638 to 1,643 flip-flops
-Chains on ``apb_pclk``                          1 (``scan_in[3]``), of 427 flip-flops
-Chains that invert end to end                   2, 3, 6 and 12
+M9 straps, extent                               y 2.15 to 211.15 um
+M8 straps, extent                               x 2.16 to 336.96 um
+``core_clk`` mean arrival, SS / TT / FF         284.8 / 220.5 / 186.8 ps
+``apb_pclk`` mean arrival, SS / TT / FF         115.9 / 85.1 / 69.1 ps
+Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
+Chains on ``apb_pclk``                          1 (``scan_in[2]``), of 427 flip-flops
+Chains that invert end to end                   0, 2, 4, 5, 7, 9, 12 and 15
+Shift cycles for one load                       1,639 (the longest chain)
 ==============================================  =========================================

@@ -305,10 +305,10 @@ same read slot, is delayed to match.
  Edge    Register                                       Place
 ======  =============================================  ==========================
  0       fetch address (bank, macro, word)              central spine
- 1       address station                                foot of the bank channel
+ 1       address station                                beside the fetch unit
  2       SRAM address (inside the macro)                bank
  3       bank read-data register, after 4-to-1 select   channel beside the bank
- 4       data station                                   foot of the channel
+ 4       data station                                   between channel and spine
  5       crossbar output, 8 to 1 for each word          central spine
  6       lane input register                            lane
 ======  =============================================  ==========================

@@ -22,7 +22,7 @@ r11  ECO stage after routing              90,930   +11.9     0         +9.4     
 r12  checks on the closed layout          90,930   +11.9     0         +9.4       \-        \-   \-          r12
 r13  whole 8K frame, RTL simulation       \-       \-        \-        \-         \-        \-   \-          r13
 r14  scan chains in clock-leaf order      85,130   +10.3     0         +5.4       0         0    15,746      r14
-r15  hand-off views, timing model         91,242   \-        \-        \-         \-        \-   \-          r15
+r15  hand-off views of r18, timing model  85,255   \-        \-        \-         \-        \-   \-          r15
 r16  outline 334.8 x 209 um, to GDS       91,231   +14.3     0         +9.3       0         0    16,231      r16
 r17  scan reorder moved a functional pin  85,349   +7.6      0         +9.5       0         0    15,764      r17
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
