@@ -102,12 +102,29 @@ pixel or state word more than 16 columns outside its own.
 
 In ``exact192`` each frame is built from the estimate that the frame before
 left, so that the best SAD of every block is exactly 0 and every other
-candidate's is far larger. A block in row 1 takes candidate ``63 - i`` below
-candidate ``i`` of row 0, which keeps its vector inside the range without
-clamping. Each of the 64 candidates wins at least once, and some win again at
-another block position. With ``SAD_THRESH`` at 0, any fault that adds to the
-winning candidate's SAD sets the poor flag or moves the vector, and either
-changes the state words that the block writes.
+candidate's is far larger. With ``SAD_THRESH`` at 0, any fault that adds to
+the winning candidate's SAD sets the poor flag or moves the vector, and either
+changes the state words that the block writes. Such a fault shows only where
+the winner reads, so the winners are planned for coverage. The matcher loads
+a window of 18 reference columns for each candidate row of a block, one
+column on when the horizontal base is odd, and adder ``d`` reads columns
+``d`` to ``d + 15`` of it over the block. The odd base occurs only below a
+vector ``vx`` of 2 or more, so here only in block row 1, and its adder 0 only
+below ``vx = 2`` with candidate offset ``ox = -8``. The plan covers the
+following:
+
+- each of the 64 candidates wins at least once,
+- each of the 64 adders of the SAD array serves a winner at least once, and
+- for each own block, base parity and candidate row, every loaded window
+  column is read by a winning adder.
+
+The generator takes the 48 block positions in order and gives each the pair
+of candidates (row 0 and row 1) that adds most window columns to what the
+positions before it covered, and then most candidates and adders. It fails
+when anything is left uncovered, which a plan of seven frames does. Every
+planned vector lies inside the range without clamping, and the generator
+checks that the model picks the planned candidate of every block with a SAD
+of 0.
 
 Testbench
 ---------
@@ -223,7 +240,8 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              displaced reads and candidates clamp at all four frame edges. 10 %
                              backpressure on the Bayer output.
 ``exact``       exact192     Eight frames with ``SAD_THRESH`` 0, in which every candidate of the
-                             search wins some block with a SAD of 0.
+                             search and every adder wins some block with a SAD of 0, and every
+                             column of every loaded candidate window is read by a winning adder.
 ``preview``     pan192       Bypassed preview. Configured, then 20,000 cycles with neither input
                              stream offered, between ``FIGURE preview_start_ns`` and
                              ``FIGURE preview_end_ns``: outputs idle, ``pix_in_ready`` low,
@@ -408,6 +426,13 @@ line 16 check of ``preview`` was added for the prefetch's first lag rule with
 ``in_begun_q`` stuck at 1, which lets state line 16 be written between the
 prime and the first input pair. With that mutant, ``preview`` sees 9 beats of
 line 16 taken before input began in each frame, and every other run passes.
+Two mutants of the window load survived the first plan of ``exact192``. One
+holds bit 7 of loaded column 3 of candidate row 2 at 0 in blocks 0 and 1 at
+an even base, and the other holds bit 0 of loaded column 5 of row 0 at 0 at
+an odd base. In that plan no winner of row 2 in blocks 0 and 1 used adders 0
+to 3, and every winner at an odd base used adder 6, so neither column was
+read by a winner. The plan now covers every loaded column and every adder,
+and ``exact`` fails on both mutants.
 The survivors below cannot be shown at the ports, for the reason given.
 
 =================================================  ============================================

@@ -95,23 +95,62 @@ def offset_of(index):
     return index % 16 - 8, index // 16 - 2
 
 
+WINDOW_LENGTH = 18
+
+
+def window_reads(odd_base, adder):
+    """Loaded window columns that one adder of a candidate row reads over the 16 pixels of a block. With an
+    odd base the window is loaded one column on, and its last column comes from the stream instead."""
+    last = WINDOW_LENGTH - 2 if odd_base else WINDOW_LENGTH - 1
+    return range(adder, min(adder + 15, last) + 1)
+
+
+def plan_goals(block, first, second):
+    """What a block position covers when candidate first wins block row 0 and candidate second wins
+    block row 1: the two candidates, their adders, and the loaded window columns that those adders read,
+    by block, base parity and candidate row. None if second's vector leaves the range."""
+    first_x, first_y = offset_of(first)
+    second_x, second_y = offset_of(second)
+    vector_x = first_x + second_x
+    if not (-8 <= vector_x <= 8 and -8 <= first_y + second_y <= 7):
+        return None
+    base = min(max(first_x, 0), 1)
+    adder = vector_x + 8 - base
+    goals = {("candidate", first), ("candidate", second),
+             ("adder", first // 16, first_x + 8), ("adder", second // 16, adder)}
+    goals |= {("column", block, 0, first // 16, e) for e in window_reads(False, first_x + 8)}
+    goals |= {("column", block, base, second // 16, e) for e in window_reads(base == 1, adder)}
+    return goals
+
+
 def plan_candidates(frames, stripes, block_rows):
-    """Winning candidate of every block. Each of the 64 wins once in the first 36 row pairs, and the
-    rest repeat part of them at other block positions. A row takes candidate 63 - i below candidate i,
-    so that its vector stays inside the range."""
+    """Winning candidates of every block, two block rows a block position. A SAD of 0 shows a fault only in
+    what the winner uses, so the plan must cover every candidate, every adder of the SAD array, and every
+    loaded window column of each candidate row, block and base parity under a winning adder. Each position
+    takes the pair that covers most of the window columns still missing, and then most of the rest."""
+    assert block_rows == 2
+    everything = {("candidate", i) for i in range(64)} | {("adder", i // 16, i % 16) for i in range(64)}
+    for block in range(3):
+        for odd_base in (False, True):
+            for row in range(4):
+                everything |= {("column", block, int(odd_base), row, e) for e in window_reads(odd_base, 0)}
+    pairs = {block: [(first, second, plan_goals(block, first, second))
+                     for first in range(64) for second in range(64)] for block in range(3)}
+
+    def gain(pair):
+        new = pair[2] & missing
+        columns = sum(1 for goal in new if goal[0] == "column")
+        return columns, len(new) - columns
+
     plan = np.zeros((frames, stripes, block_rows, 3), dtype=np.int64)
-    slot = 0
+    missing = set(everything)
     for f in range(frames):
         for s in range(stripes):
             for b in range(3):
-                for r in range(0, block_rows, 2):
-                    if slot < 36:
-                        first = (11 * slot) % 32 + 32 * (slot // 32 % 2)
-                    else:
-                        first = (5 * (slot - 12)) % 32 + 32 * ((slot - 12) // 32 % 2)
-                    plan[f, s, r, b] = first
-                    plan[f, s, r + 1, b] = 63 - first
-                    slot += 1
+                best = max((pair for pair in pairs[b] if pair[2] is not None), key=gain)
+                plan[f, s, 0, b], plan[f, s, 1, b] = best[0], best[1]
+                missing -= best[2]
+    assert not missing, f"the plan of exact192 leaves {len(missing)} goals uncovered"
     return plan
 
 
@@ -241,7 +280,8 @@ def case_exact192(rng):
         frames.append((pixels, config))
         previous = result.new_state
     return "Random gray texture in which every block matches one planned candidate exactly, each of the 64 " \
-        "candidates at least once, with SAD_THRESH at 0", estimate, frames
+        "candidates and adders at least once and every loaded window column of each candidate row, block and " \
+        "base parity under a winning adder, with SAD_THRESH at 0", estimate, frames
 
 
 def case_lanes192(rng):
