@@ -197,10 +197,10 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              to the end of the run. It gives the activity for full-load power.
                              Fails below 1.356 own pixels a cycle, which is the 2.0 Gpixel/s that
                              the specification needs at 1.475 GHz.
-``blanking``    still192     Configured, 4,000 cycles with no pixels between ``FIGURE idle_start_ns``
-                             and ``FIGURE idle_end_ns``: outputs idle, ``pix_in_ready`` low,
-                             ``STATUS`` clear. Then one static frame, in which every block's best
-                             SAD is 0 at vector (0, 0), and 1,000 idle cycles.
+``blanking``    still192     Configured, then one static frame, in which every block's best SAD is
+                             0 at vector (0, 0). From the frame's last beat out, 4,000 cycles of
+                             vertical blanking with no pixels between ``FIGURE idle_start_ns`` and
+                             ``FIGURE idle_end_ns``: outputs idle, ``pix_in_ready`` low.
 ``stalls``      pan192       Two frames. Gaps of 1 to 4 cycles after 6 % of beats on both input
                              streams, and once every four lines a gap of 1 to 200 cycles, placed so
                              that the 64 beat positions of a line are all hit. Random backpressure
