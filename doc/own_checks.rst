@@ -155,7 +155,9 @@ the check measures both. The bench's ``blanking``, ``preview`` and
 models, through the harness ``tests/unit/own_checks/power_harness.sv``. The
 bench itself writes no files. Each run goes twice. The first run finds the
 window. The blanking run names its idle span with ``FIGURE idle_start_ns``
-and ``idle_end_ns``, the preview run with ``FIGURE preview_start_ns`` and
+and ``idle_end_ns``, from the last beat of a frame on, so that gates left
+open after a frame would count. The preview run names its span, before any
+frame, with ``FIGURE preview_start_ns`` and
 ``preview_end_ns``, and the workload run is taken from the first pixel beat
 to the last output beat. The second run records the switching activity of
 every net over that window only.
