@@ -209,8 +209,21 @@ def main():
     image[-1, :] = CORE_EDGE
     image[:, 0] = CORE_EDGE
     image[:, -1] = CORE_EDGE
+    # each pin as a short mark from its edge inward
+    x_low, y_low, x_high, y_high = (value / scale for value in die)
     for x, y in pins:
-        row0, row1, column0, column1 = box(x / scale - 0.6, y / scale - 0.6, x / scale + 0.6, y / scale + 0.6)
+        x /= scale
+        y /= scale
+        edge = min((x - x_low, "west"), (x_high - x, "east"), (y - y_low, "south"), (y_high - y, "north"))[1]
+        if edge == "west":
+            mark = (x_low, y - 0.5, x_low + 6.0, y + 0.5)
+        elif edge == "east":
+            mark = (x_high - 6.0, y - 0.5, x_high, y + 0.5)
+        elif edge == "south":
+            mark = (x - 0.5, y_low, x + 0.5, y_low + 6.0)
+        else:
+            mark = (x - 0.5, y_high - 6.0, x + 0.5, y_high)
+        row0, row1, column0, column1 = box(*mark)
         image[row0:row1, column0:column1] = PIN
 
     write_png(args.out, image)
