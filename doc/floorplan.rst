@@ -110,16 +110,16 @@ Region utilisation
 Utilisation counts standard cells and taps over the area of the rows in a
 region, which leaves out the macros and their halos. No region may exceed
 60 %, a bound that the floorplan check keeps. The figures after detailed
-placement of run r16 are:
+placement of run r18, the release layout, are:
 
 ==========  ========  =========  =====
 Region      Rows um2  Cells um2  Use %
 ==========  ========  =========  =====
-West band   11,375    4,945      43.5
-West field  6,112     3,111      50.9
-Spine       12,316    6,176      50.1
-East field  6,112     1,196      19.6
-East band   826       44         5.3
+West band   11,375    4,905      43.1
+West field  6,112     2,906      47.5
+Spine       12,316    6,102      49.5
+East field  6,112     1,328      21.7
+East band   826       43         5.2
 ==========  ========  =========  =====
 
 Macros

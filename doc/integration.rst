@@ -49,17 +49,15 @@ length. Nothing else of the block lies on M8 or M9.
 
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
-each of the block's M9 straps at its 19.2 um pitch. It read 1.84 % (11.6 mV
-of 0.63 V) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32
-macro, in run r10. That layout had an earlier, larger outline (die 360.72 x
-220.32 um), and the drop has not yet been computed on r18. The figure is an
-estimate, also because the SRAM power is only what their views state. The
-whole sign-off run of the release gives the figure for this layout, and the
-README carries it. The specification's limit of 3 % covers the ISP and the
-block together, so with the r10 figure the ISP's own drop up to the
-block's M9 pins must stay under 1.16 % (7.3 mV). A sparser feed, such as
-bumps 50 um apart, adds drop along the block's thin M9 straps, which you
-must count into the ISP's share.
+each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
+run r19 it read 2.06 % on VDD and 1.89 % on VSS (13.0 mV of 0.63 V at
+most) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32 macro.
+The figure is an estimate, because the SRAM power is only what their views
+state. The worst point lies at the SRAM clock buffers of bank 5. The
+specification's limit of 3 % covers the ISP and the block together, so the
+ISP's own drop up to the block's M9 pins must stay under 0.94 % (5.9 mV). A
+sparser feed, such as bumps 50 um apart, adds drop along the block's thin
+M9 straps, which you must count into the ISP's share.
 
 Clocks and resets
 -----------------

@@ -25,4 +25,6 @@ r14  scan chains in clock-leaf order      85,130   +10.3     0         +5.4     
 r15  hand-off views of r18, timing model  85,255   \-        \-        \-         \-        \-   \-          r15
 r16  outline 334.8 x 209 um, to GDS       91,231   +14.3     0         +9.3       0         0    16,231      r16
 r17  scan reorder moved a functional pin  85,349   +7.6      0         +9.5       0         0    15,764      r17
+r18  release layout, to GDS               85,255   +11.1     0         +9.4       0         0    15,700      r18
+r19  whole sign-off, clean checkout       85,255   +11.1     0         +9.4       0         0    15,700      r19
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
