@@ -27,4 +27,5 @@ r16  outline 334.8 x 209 um, to GDS       91,231   +14.3     0         +9.3     
 r17  scan reorder moved a functional pin  85,349   +7.6      0         +9.5       0         0    15,764      r17
 r18  release layout, to GDS               85,255   +11.1     0         +9.4       0         0    15,700      r18
 r19  whole sign-off, clean checkout       85,255   +11.1     0         +9.4       0         0    15,700      r19
+r20  release bars, same layout            85,255   +11.1     0         +9.4       0         0    15,700      r20
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======

@@ -1,0 +1,86 @@
+Ceiba-TNR release 1.0
+=====================
+
+Release 1.0 is ``ceiba_tnr`` at ``LANES = 2``, laid out in a die of
+339.12 x 213.30 um and signed off at 1.475 GHz. The layout is the one of
+run r18 (commit ``9e38f1d``). The whole sign-off run r19, made by
+``make signoff`` on a clean checkout of commit ``90bf0cc``, rebuilt that
+layout byte for byte and gave ``SIGNOFF PASS``. Its figures are in
+``runs/signoff.csv``, and run r20 passed the release bars on the same
+layout.
+
+Contents
+--------
+
+==========================  ====================================================
+Part                        Where
+==========================  ====================================================
+RTL, 19 modules             ``rtl/``, listed in ``design.json``
+Testbench and model         ``tb/``, ``model/``, ``tests/cases/``
+Constraints                 ``constraints/ceiba_tnr.sdc`` (modes ``func`` and
+                            ``shift``)
+Layout scripts              ``flow/``, settings in ``flow/settings.tcl``
+Sign-off configuration      ``signoff/``
+Own checks                  ``scripts/``, ``tests/unit/``
+Hand-off views              built by ``make handoff`` into ``build/handoff/``
+                            (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF,
+                            SDC for each mode)
+Integration notes           ``doc/integration.rst``
+Bus plan                    ``doc/bus_plan.rst``, ``scripts/bus_plan/``
+Run records                 ``runs/``
+==========================  ====================================================
+
+The views are not committed. You build them from a checkout with
+``make flow-gds`` and ``make handoff``, or after ``make signoff``.
+
+Verdict
+-------
+
+================================  ================================================
+Item                              Result
+================================  ================================================
+Sign-off command, whole run r19   ``SIGNOFF PASS ceiba_tnr: 28 passed``
+Release bars, run r20             ``SIGNOFF PASS ceiba_tnr: 29 passed``, nothing open
+Own scripts on the r19 layout     SLVT share (11.2 %), four-state run, warp fetch
+                                  latency (6 cycles), scan shift (16 chains) and
+                                  idle power (8.43 %) pass
+Bus plan                          12 buses, 0 failures
+Pending rows                      none
+================================  ================================================
+
+The RTL was frozen at commit ``be15eb2``. Three RTL changes followed, each
+with its reason in its commit: the reset of the output port markers
+(``b9c10b2``), the output ports closed at the second reset edge on the
+netlist too (``87a7295``), and the block matcher's table reads kept in
+range (``f12be3c``).
+
+Known weaknesses
+----------------
+
+No target is missed. These are the limits of what was checked:
+
+- The mutant check leaves four survivors (``u_prefetch.tap_valid`` stuck
+  at 0 and at 1, the reference builder's gate enable stuck at 1, and the
+  synchronized reset stuck at 1 in the write-back credit), which change no
+  port (``doc/verification.rst``).
+- The RTL check proves all but 114 of 78,125 points of the final netlist.
+  Those, in the lanes' multipliers, rest on 20,000 random cycles.
+- The power, IR drop and every path through an SRAM rest on the SRAMs'
+  typical-only views and are estimates. The IR drop is fed over the block's
+  M9 pins, which stands for an ISP grid that joins every M9 strap.
+- An equivalence proof of a netlist with a wrong wire in the lanes can end
+  without an answer rather than with a difference (``doc/equivalence.rst``).
+  The sign-off command's comparison of the routed and synthesized netlists
+  found such a fault at once (run r17).
+- The exact case's coverage plan copies the block matcher's structure and
+  stops with an error if that changes. The ``LANES = 1`` build has one short
+  top-level run and no exact-match case.
+- The whole-frame run compares the line sums of 3 of its 80 stripes and
+  counts the rest.
+- The timing model cannot hold the reset pin's maximum delay, so you time
+  ``apb_presetn`` with the netlist, and it times ``scan_out`` in ``func``
+  mode. The three SPEF files come from one set of extraction rules.
+- The abstract blocks M1 to M7 over the whole outline. It has not been
+  tried in a top-level router.
+- The bus plan check times the buses that the plan lists. It does not search
+  the layout for other long buses.
