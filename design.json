@@ -5,6 +5,7 @@
     "rtl/clock_gate.v",
     "rtl/sram_256x32.v",
     "rtl/sram_256x64.v",
+    "rtl/metal_revision.v",
     "rtl/apb_regs.v",
     "rtl/config_cdc.v",
     "rtl/pix_intake.v",

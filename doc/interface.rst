@@ -98,7 +98,7 @@ configuration register while ``STATUS.apply_busy`` is 1, and writes of a
 ========  ==============  ===  ==========  ====================================================================================================
 Address   Register        Acc  Reset       Fields
 ========  ==============  ===  ==========  ====================================================================================================
-0x000     ``ID``          RO   0xCE1B01nn  31:16 0xCE1B, 15:8 version 1, 7:0 LANES
+0x000     ``ID``          RO   0xCE1Bm1nn  31:16 0xCE1B, 15:12 metal revision ``m`` (0 in the base layout), 11:8 version 1, 7:0 LANES
 0x004     ``CTRL``        RW   0           0 ``apply``: write 1 to send the configuration; reads as ``apply_busy``
 0x008     ``STATUS``      RO   \-          0 ``apply_busy``, 1 ``config_needed``, 2 ``pix_marker_err``, 3 ``st_marker_err``, 4 ``frame_active``
 0x010     ``FRAME``       RW   0x00870050  6:0 ``stripes`` (1 to 80), 23:16 ``block_rows`` (2 to 135)
@@ -110,6 +110,10 @@ Address   Register        Acc  Reset       Fields
 0x028     ``SAD_THRESH``  RW   0x1000      20:0 best SAD above which a block is poor
 0x040+4i  ``NOISE[i]``    RW   16 + 32i    15:0 noise variance for ``obs >> 8 == i``, i = 0 to 15
 ========  ==============  ===  ==========  ====================================================================================================
+
+``ID`` bits 15:12 are the metal revision. It is 0 in the base layout of a
+release and is raised by one with every metal-only change to it. Software
+that checks ``ID`` should compare bits 31:16, 11:8 and 7:0 only.
 
 ``STATUS.apply_busy`` is also 1, and configuration writes are refused, from
 the moment the core asks for its configuration after a core reset until the

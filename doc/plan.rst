@@ -383,6 +383,17 @@ acts before the APB side's registers can change. This needs three
 in ``func`` with a wide margin. A ``cfg_load`` with no pending set changes
 nothing and clears no sticky bits.
 
+Metal revision
+--------------
+
+``ID`` bits 15:12 hold the metal revision. It is 0 in the base layout of a
+release, and every metal-only change raises it by one, so software can tell
+the revisions of one base apart. Each bit is driven by one of two tie cells,
+one high and one low, and both stay in the base layers. A metal-only change
+moves a bit from one tie to the other by rewiring alone. The field's value is
+a parameter of the RTL (``METAL_REVISION`` of ``apb_regs``), which the change
+raises with the layout.
+
 Marker errors
 -------------
 

@@ -1,7 +1,8 @@
 // APB register file
 
 module apb_regs #(
-  parameter LANES = 2
+  parameter LANES = 2,
+  parameter METAL_REVISION = 0
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -24,7 +25,19 @@ module apb_regs #(
   input  wire         status_frame_active
 );
 
-  localparam [31:0] ID_VALUE = {16'hce1b, 8'h01, 8'd0} | LANES;
+  localparam [7:0] VERSION = 8'h01;
+
+  // metal revision field of ID
+  wire [3:0] metal_rev;
+
+  metal_revision #(
+    .WIDTH (4),
+    .VALUE (METAL_REVISION)
+  ) u_revision (
+    .value (metal_rev)
+  );
+
+  wire [31:0] id_word = {16'hce1b, metal_rev, VERSION[3:0], 8'd0} | LANES;
 
   localparam [255:0] NOISE_DEFAULT = {
     16'd496, 16'd464, 16'd432, 16'd400, 16'd368, 16'd336, 16'd304, 16'd272,
@@ -85,7 +98,7 @@ module apb_regs #(
   always @(*) begin
     read_word = 32'd0;
     if (hit_id)
-      read_word = ID_VALUE;
+      read_word = id_word;
     if (hit_ctrl)
       read_word = {31'd0, apply_busy};
     if (hit_status)

@@ -6,7 +6,7 @@ THREADS ?= 2
 SEEDS ?= 1 2 3
 VERILATE := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-WIDTH -Wno-UNUSED
 
-REGS_SOURCES := $(ROOT)/tests/unit/regs/regs_tb.sv $(ROOT)/rtl/apb_regs.v $(ROOT)/rtl/config_cdc.v $(ROOT)/rtl/sync_2ff.v
+REGS_SOURCES := $(ROOT)/tests/unit/regs/regs_tb.sv $(ROOT)/rtl/metal_revision.v $(ROOT)/rtl/apb_regs.v $(ROOT)/tests/models/TIEHIx1_ASAP7_75t_R.v $(ROOT)/tests/models/TIELOx1_ASAP7_75t_R.v $(ROOT)/rtl/config_cdc.v $(ROOT)/rtl/sync_2ff.v
 WRAPPERS_SOURCES := $(ROOT)/tests/unit/regs/wrappers_tb.sv $(ROOT)/rtl/sync_2ff.v $(ROOT)/rtl/clock_gate.v $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.v
 
 .PHONY: test lint regs wrappers clean
@@ -15,7 +15,7 @@ test: lint regs wrappers
 
 lint:
 	@echo "linting the register side"
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module apb_regs $(ROOT)/rtl/apb_regs.v
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module apb_regs $(ROOT)/rtl/apb_regs.v $(ROOT)/rtl/metal_revision.v $(ROOT)/tests/models/TIEHIx1_ASAP7_75t_R.v $(ROOT)/tests/models/TIELOx1_ASAP7_75t_R.v
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module config_cdc $(ROOT)/rtl/config_cdc.v $(ROOT)/rtl/sync_2ff.v
 	verilator --lint-only -Wall --top-module clock_gate $(ROOT)/rtl/clock_gate.v $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.v
 
