@@ -19,7 +19,7 @@ OWN_NETLIST ?= $(OWN_BUILD)/netlist/ceiba_tnr.v
 OWN_LAYOUT = $(OWN_BUILD)/netlist/ceiba_tnr.def
 
 OWN_RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-OWN_MODEL_FILES ?= tests/models/fakeram_256x64.v tests/models/fakeram7_256x32.v tests/models/ICGx1_ASAP7_75t_R.v
+OWN_MODEL_FILES ?= tests/models/fakeram_256x64.v tests/models/fakeram7_256x32.v tests/models/ICGx1_ASAP7_75t_R.v tests/models/TIEHIx1_ASAP7_75t_R.v tests/models/TIELOx1_ASAP7_75t_R.v
 OWN_FOUR_STATE_FILES ?= $(OWN_MODEL_FILES) $(OWN_RTL_FILES)
 OWN_SLVT_NETLIST ?= $(OWN_NETLIST)
 OWN_SCAN_NETLIST ?= $(OWN_NETLIST)

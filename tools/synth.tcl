@@ -75,6 +75,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # instantiated clock gates
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Both tie cells of each metal revision bit stay, the unused one too.
+set_dont_touch [get_cells -hierarchical *u_revision*]
+
 # The stages and hints guide the equivalence proof of gated registers.
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
