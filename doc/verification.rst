@@ -227,7 +227,12 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              while busy: the second may add at most 20 ns, which is one access.
                              Two applies during frame 0, the later being the
                              case's second configuration: frame 0 must run on the first and frame 1
-                             on the second.
+                             on the second. ``ID`` is read field by field, with the metal revision
+                             expected from ``METAL_REVISION`` at the top of the bench. In frame 0
+                             the pixel input pauses for 2,048 cycles after its ``sof`` beat, before
+                             the beat's partner, and all 1,024 read beats of state lines 0 to 15
+                             must be taken during the pause. In frame 1 the read stream pauses for
+                             400 cycles after its own ``sof`` beat.
 ``markers``     pan192       Frame 0 with an extra ``eol``, a missing ``eol`` and a ``sof`` in
                              mid-frame on the pixels, a missing ``eol`` and a ``sof`` in mid-frame
                              on the read stream: outputs unchanged, both sticky bits set. Then beats
@@ -380,7 +385,7 @@ four-state simulator from three random start states and from all ones:
 ``blanking``    passes
 ``stalls``      passes (seeds 1 and 2)
 ``resets``      passes (seeds 1 and 3)
-``apb``         passes
+``apb``         fails since the priming case was added, see below
 ``markers``     passes
 ``pan``         passes
 ``edges``       passes
@@ -408,6 +413,14 @@ the RTL. Each check was seen to fail once, on a behavioural stand-in of the
 block that replays the model's data with one wrong bit, a wrong ``eol``, an
 APB slave without its wait state, or a configuration landing during an APB
 reset.
+
+The priming case of ``apb`` fails on the present RTL in Verilator and in the
+four-state simulator. Only 1 of the 1,024 read beats is taken while the pixel
+input pauses after its ``sof`` beat, because the sequencer starts the frame
+only on a complete pair with ``sof``. With the pause moved after the partner
+beat, 1,089 read beats are taken during it and the run passes, so the check
+itself holds on a block that primes. The read pause of frame 1 passes, and
+every other run is unchanged.
 
 The prefetch clock gate must open for ``cfg_load``, or the state marker flag
 is not cleared at a load outside a frame, and the next frame's marker error

@@ -278,7 +278,9 @@ saturated ``Q``, ``Pp`` and ``west``. It also fails if the clock was never
 stopped, or if ``valid_out`` or ``pass_out`` is unknown out of reset.
 
 ``tests/unit/regs`` runs ``regs_tb`` from three random start states, once
-more with a core clock of 3.2 ns near the limit above, and ``wrappers_tb``. ``regs_tb`` covers the reset values, every register written
+more with a core clock of 3.2 ns near the limit above, and ``wrappers_tb``. ``regs_tb`` covers the reset values, each field of ``ID`` (a second
+register file at metal revision 15 shows every revision bit also reading 1),
+every register written
 and read back, every refusal, the single wait state, apply and load, two
 applies before one load, the sticky bits, a core reset at each of 120 core
 cycles around a transfer, an APB reset at each APB cycle after an apply and

@@ -5,6 +5,14 @@
 module regs_tb;
 
   localparam LANES = 2;
+
+  // ID fields of the base layout
+  localparam [15:0] ID_PART = 16'hce1b;
+  localparam [3:0] METAL_REVISION = 4'd0;
+  localparam [3:0] ID_VERSION = 4'd1;
+
+  // A second register file at the highest revision, so every bit also reads from its high tie
+  localparam [3:0] REVISED_METAL_REVISION = 4'hf;
   localparam real APB_HALF = 2.5;
 
   // +core_period_ns= runs the core slower or faster than its own clock
@@ -59,6 +67,8 @@ module regs_tb;
   wire [31:0] prdata;
   wire        pready;
   wire        pslverr;
+  wire [31:0] prdata_revised;
+  reg  [31:0] read_data_revised = 32'd0;
 
   // core side stimulus
   reg cfg_load = 1'b0;
@@ -106,6 +116,26 @@ module regs_tb;
     .apb_pslverr         (pslverr),
     .apply               (apply),
     .config_set          (config_set),
+    .apply_busy          (apply_busy),
+    .status_needed       (status_needed),
+    .status_pix_error    (status_pix_error),
+    .status_st_error     (status_st_error),
+    .status_frame_active (status_frame_active)
+  );
+
+  apb_regs #(.LANES(LANES), .METAL_REVISION(REVISED_METAL_REVISION)) u_apb_regs_revised (
+    .clk                 (apb_pclk),
+    .rst                 (apb_rst),
+    .apb_paddr           (paddr),
+    .apb_psel            (psel),
+    .apb_penable         (penable),
+    .apb_pwrite          (pwrite),
+    .apb_pwdata          (pwdata),
+    .apb_prdata          (prdata_revised),
+    .apb_pready          (),
+    .apb_pslverr         (),
+    .apply               (),
+    .config_set          (),
     .apply_busy          (apply_busy),
     .status_needed       (status_needed),
     .status_pix_error    (status_pix_error),
@@ -182,7 +212,7 @@ module regs_tb;
   localparam NOISE = 10;
 
   initial begin
-    map[ID] = '{12'h000, 32'hce1b0100 | LANES, 32'h0};
+    map[ID] = '{12'h000, {ID_PART, METAL_REVISION, ID_VERSION, 8'(LANES)}, 32'h0};
     map[CTRL] = '{12'h004, 32'h0, 32'h0};
     map[STATUS] = '{12'h008, 32'h0, 32'h0};
     map[FRAME] = '{12'h010, 32'h00870050, 32'h00ff007f};
@@ -260,6 +290,7 @@ module regs_tb;
     if (waits > 100)
       fail("APB access never completed");
     read_data = prdata;
+    read_data_revised = prdata_revised;
     refused = pslverr;
     if (waits != 1 && !apb_rst)
       fail($sformatf("access to %h took %0d wait states", address, waits));
@@ -294,6 +325,25 @@ module regs_tb;
     for (int i = FRAME; i < REGISTERS; i++)
       check_read(map[i].address, shadow[i], 1'b0);
     check_read(map[ID].address, map[ID].reset_value, 1'b0);
+  endtask
+
+  // check each ID field of both register files
+  task automatic check_id();
+    logic [31:0] data;
+    logic        refused;
+    apb_read(map[ID].address, data, refused);
+    if (refused !== 1'b0)
+      fail("read of ID refused");
+    if (data[31:16] !== ID_PART || read_data_revised[31:16] !== ID_PART)
+      fail($sformatf("ID bits 31:16 read %h and %h, expected %h", data[31:16], read_data_revised[31:16], ID_PART));
+    if (data[15:12] !== METAL_REVISION)
+      fail($sformatf("ID metal revision reads %0d, expected %0d", data[15:12], METAL_REVISION));
+    if (read_data_revised[15:12] !== REVISED_METAL_REVISION)
+      fail($sformatf("ID metal revision at parameter %0d reads %0d", REVISED_METAL_REVISION, read_data_revised[15:12]));
+    if (data[11:8] !== ID_VERSION || read_data_revised[11:8] !== ID_VERSION)
+      fail($sformatf("ID version reads %0d and %0d, expected %0d", data[11:8], read_data_revised[11:8], ID_VERSION));
+    if (data[7:0] !== LANES || read_data_revised[7:0] !== LANES)
+      fail($sformatf("ID lanes reads %0d and %0d, expected %0d", data[7:0], read_data_revised[7:0], LANES));
   endtask
 
   task automatic write_register(input int index, input logic [31:0] value);
@@ -516,6 +566,7 @@ module regs_tb;
     // reset values and the ID
     $display("regs: reset values");
     check_all_registers();
+    check_id();
     check_read(map[CTRL].address, 32'd0, 1'b0);
     check_read(map[STATUS].address, 32'd0, 1'b0);
 
