@@ -116,8 +116,9 @@ Interfaces between units
 ------------------------
 
 Intake to sequencer. ``pix_intake`` offers a complete pair with
-``pair_valid``, the two beats (``pair_beat0``, ``pair_beat1``) and
-``pair_sof``, the ``sof`` of the first beat. The sequencer takes it with
+``pair_valid`` and the two beats (``pair_beat0``, ``pair_beat1``), and
+raises ``sof_held`` while it holds a frame's ``sof`` beat, with or without
+its partner. The sequencer starts the frame on ``sof_held`` and takes a pair with
 ``pair_take`` in the odd cycle before ``T``, and the line buffer registers
 the beats at that edge.
 

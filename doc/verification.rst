@@ -385,7 +385,7 @@ four-state simulator from three random start states and from all ones:
 ``blanking``    passes
 ``stalls``      passes (seeds 1 and 2)
 ``resets``      passes (seeds 1 and 3)
-``apb``         fails since the priming case was added, see below
+``apb``         passes
 ``markers``     passes
 ``pan``         passes
 ``edges``       passes
@@ -414,13 +414,15 @@ block that replays the model's data with one wrong bit, a wrong ``eol``, an
 APB slave without its wait state, or a configuration landing during an APB
 reset.
 
-The priming case of ``apb`` fails on the present RTL in Verilator and in the
-four-state simulator. Only 1 of the 1,024 read beats is taken while the pixel
-input pauses after its ``sof`` beat, because the sequencer starts the frame
-only on a complete pair with ``sof``. With the pause moved after the partner
-beat, 1,089 read beats are taken during it and the run passes, so the check
-itself holds on a block that primes. The read pause of frame 1 passes, and
-every other run is unchanged.
+The priming case of ``apb`` failed on the RTL of release 1.0 in Verilator
+and in the four-state simulator. Only 1 of the 1,024 read beats was taken
+while the pixel input paused after its ``sof`` beat, because the sequencer
+started the frame only on a complete pair with ``sof``. The sequencer now
+starts on ``sof_held``, which the intake raises as soon as it holds the
+``sof`` beat, and the case passes. With the pause moved after the partner
+beat, 1,089 read beats are taken during it, so the check itself holds on a
+block that primes. The read pause of frame 1 passes, and every other run is
+unchanged but for the workload run, which now takes 31,668 cycles against 31,672, because each frame primes four cycles earlier.
 
 The prefetch clock gate must open for ``cfg_load``, or the state marker flag
 is not cleared at a load outside a frame, and the next frame's marker error

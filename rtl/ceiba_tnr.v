@@ -251,7 +251,7 @@ module ceiba_tnr #(
 
   // sequencer and intake
   wire          pair_valid;
-  wire          pair_sof;
+  wire          sof_held;
   wire [BW-1:0] pair_beat0;
   wire [BW-1:0] pair_beat1;
   wire          pair_take;
@@ -303,7 +303,7 @@ module ceiba_tnr #(
     .cfg_block_rows (cfg_block_rows),
     .frame_due      (frame_due),
     .pair_valid     (pair_valid),
-    .pair_sof       (pair_sof),
+    .sof_held       (sof_held),
     .pair_beat0     (pair_beat0),
     .pair_beat1     (pair_beat1),
     .pair_take      (pair_take),
@@ -324,7 +324,7 @@ module ceiba_tnr #(
     .cfg_block_rows (cfg_block_rows),
     .cfg_load       (cfg_load),
     .pair_valid     (pair_valid),
-    .pair_sof       (pair_sof),
+    .sof_held       (sof_held),
     .pair_take      (pair_take),
     .frame_due      (frame_due),
     .prime_req      (prime_req),

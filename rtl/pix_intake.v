@@ -19,7 +19,7 @@ module pix_intake #(
   input  wire                  frame_due,
 
   output reg                   pair_valid,
-  output reg                   pair_sof,
+  output wire                  sof_held,
   output reg  [LANES*12-1:0]   pair_beat0,
   output reg  [LANES*12-1:0]   pair_beat1,
   input  wire                  pair_take,
@@ -254,9 +254,11 @@ module pix_intake #(
       pair_valid <= 1'b0;
   end
 
+  // A frame may start once its sof beat is held, without its partner.
+  assign sof_held = half_valid & half_sof;
+
   always @(posedge clk) begin
     if (form) begin
-      pair_sof <= half_sof;
       pair_beat0 <= half_beat;
       pair_beat1 <= fifo_data[fifo_head];
     end

@@ -17,7 +17,7 @@ module stripe_sequencer #(
   output reg         cfg_load,
 
   input  wire        pair_valid,
-  input  wire        pair_sof,
+  input  wire        sof_held,
   output wire        pair_take,
   output wire        frame_due,
 
@@ -213,7 +213,7 @@ module stripe_sequencer #(
             state <= S_IDLE;
         end
         S_IDLE: begin
-          if (pair_valid & pair_sof) begin
+          if (sof_held) begin
             state <= S_LOAD;
             cfg_load <= cfg_pending;
           end

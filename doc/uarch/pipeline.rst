@@ -101,8 +101,9 @@ In seek mode ``pix_in_ready`` is 0 while no beat is offered. An offered beat
 is registered, ``ready`` rises in the cycle after that, and the beat is
 taken. A beat without ``sof`` is then dropped, and ``ready`` falls at once
 so that it is 0 again if nothing else is offered. A beat with ``sof`` goes
-into the buffer and the intake enters frame mode. The sequencer sees it as
-a pair with ``pair_sof`` and starts the frame.
+into the buffer and the intake enters frame mode. The sequencer sees it
+on ``sof_held`` as soon as the beat is held, before its partner arrives,
+and starts the frame.
 
 In frame mode ``ready`` leaves room for two beats beyond the buffer's count,
 one in the port register and one that may be taken at the next edge. It

@@ -71,7 +71,7 @@ module tb_pipeline;
   wire          cfg_load;
 
   wire          pair_valid;
-  wire          pair_sof;
+  wire          sof_held;
   wire [BW-1:0] pair_beat0;
   wire [BW-1:0] pair_beat1;
   wire          pair_take;
@@ -122,7 +122,7 @@ module tb_pipeline;
     .cfg_block_rows (8'(BLOCK_ROWS)),
     .frame_due      (frame_due),
     .pair_valid     (pair_valid),
-    .pair_sof       (pair_sof),
+    .sof_held       (sof_held),
     .pair_beat0     (pair_beat0),
     .pair_beat1     (pair_beat1),
     .pair_take      (pair_take),
@@ -143,7 +143,7 @@ module tb_pipeline;
     .cfg_block_rows (8'(BLOCK_ROWS)),
     .cfg_load       (cfg_load),
     .pair_valid     (pair_valid),
-    .pair_sof       (pair_sof),
+    .sof_held       (sof_held),
     .pair_take      (pair_take),
     .frame_due      (frame_due),
     .prime_req      (prime_req),
