@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/channels.tcl $(FLOW_SDC)
 FLOW_FINAL = $(FLOW_BUILD)/final
 KLAYOUT ?= klayout
 CONVERT ?= convert
@@ -100,7 +100,7 @@ $(eval $(call stage_hash,place,flow/place.tcl flow/scan_stitch.tcl flow/scan_cha
 $(FLOW_BUILD)/7_place.odb: $(FLOW_HASH)/place.sha | $(FLOW_BUILD)/6_scan.odb
 	$(call run_stage,7_place,flow/place.tcl)
 
-$(eval $(call stage_hash,detail,flow/detail.tcl $(FLOW_COMMON),$(FLOW_HASH)/place.sha))
+$(eval $(call stage_hash,detail,flow/detail.tcl flow/spares.tcl $(FLOW_COMMON),$(FLOW_HASH)/place.sha))
 $(FLOW_BUILD)/8_detail.odb $(FLOW_BUILD)/8_detail.def &: $(FLOW_HASH)/detail.sha | $(FLOW_BUILD)/7_place.odb
 	$(call run_stage,8_detail,flow/detail.tcl)
 
