@@ -297,12 +297,36 @@ You check the placed design against this page with
 
     python3 scripts/check_floorplan.py --def build/flow/8_detail.def --settings flow/settings.tcl
 
-which fails on a region above 60 %, a cell in a macro halo or out of reach
-of a tap, a macro that is not R0 or MY, off the grid or with a macro in its
-pin channel, a pin on the wrong edge or above M7, a clock pin away from the
-spine, routing layers outside M1 to M7, and on scan chains that are not 16,
-leave a flip-flop out, mix clock domains, are unbalanced or end on a
-synchronizer's first stage. It also fails on any scan flip-flop or clock
-gate whose ``SE`` pin is not driven by ``scan_en``. The same check runs on
-the routed DEF with ``make flow-check-final``, where the fillers are left
-out of the utilisation.
+which fails on any of these:
+
+- a region above 60 %, a cell in a macro halo or out of reach of a tap,
+- a macro that is not R0 or MY, off the grid or with a macro in its pin
+  channel,
+- a pin on the wrong edge or above M7, a clock pin away from the spine, or
+  routing layers outside M1 to M7,
+- scan chains that are not 16, leave a flip-flop out, mix clock domains, are
+  unbalanced or end on a synchronizer's first stage, and any scan flip-flop
+  or clock gate whose ``SE`` pin is not driven by ``scan_en``,
+- a cell in a bank channel of any unit but ``u_state_window``,
+  ``u_warp_fetch``, ``u_bayer_out`` and ``u_state_writeback``, where a gate
+  named by number takes the unit of most of its neighbours on signal nets of
+  up to 40 pins, over four passes, as the fence gives it,
+- a spare cell with an input off the ties of its cluster, an output on a
+  net, a status other than ``FIXED`` or a place in a bank channel, a cluster
+  whose count of any kind and master differs from ``spare_mix``, or a spare
+  tie that drives anything but 1 to ``spare_tie_loads`` spare inputs on a
+  net of its own name,
+- a logic cell more than 40 um from the nearest spare cluster, measured
+  Manhattan from the cell's centre to the mean of the cluster's cell
+  centres,
+- a metal revision bit whose ``u_high`` or ``u_low`` tie is missing, or
+  whose ties do not have exactly one of the two driving loads.
+
+Spare flip-flops and spare clock gates belong to no chain and no clock
+domain, since their inputs are tied. Tap, filler and decap cells and the
+macros need no spare in reach. The check prints the cells in the bank channels
+by unit, the number of spare clusters, spare cells and ties with their area,
+the largest distance to a spare cluster and the revision value that the
+loaded ties give. The same check runs on the routed DEF with
+``make flow-check-final``, where the fillers are left out of the
+utilisation.

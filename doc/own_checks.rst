@@ -128,7 +128,15 @@ of these:
 - a scan flip-flop on no chain, or a register that is not a scan flip-flop,
 - a scan flip-flop whose ``SE`` is not driven by ``scan_en``,
 - a clock gate (``ICG*``) whose ``SE`` is tied or otherwise not driven by
-  ``scan_en`` through buffers and pairs of inverters.
+  ``scan_en`` through buffers and pairs of inverters,
+- a spare flip-flop (named ``spare_*``) whose ``CLK``, ``D``, ``SI`` or
+  ``SE`` is not driven by a tie cell, or a spare clock gate whose ``CLK``,
+  ``ENA`` or ``SE`` is not.
+
+Spare flip-flops and clock gates are left out of the chains and of the
+clock gate count, and the trace prints how many it left out.
+``tests/unit/floorplan_check/run.sh`` traces a small layout with one spare
+flip-flop's ``SI`` untied, which must fail.
 
 ``scripts/scan_shift/scan_shift_tb.sv`` then simulates shift mode with the
 kit's cell models, with ``scan_en`` at 1, both clocks at 200 MHz on one

@@ -1,6 +1,7 @@
 # Stage procedures
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] channels.tcl]
 
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $thread_count

@@ -72,22 +72,25 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $inst setPlacementStatus PLACED
   incr column
 }
+hold_channel_fence [ord::get_db_block]
 detailed_placement
 puts "flow: [llength $unit_gates] unit clock gates placed at the root"
 
-# build the trees
+# build the trees, then fence again with the tree's buffers free
+release_channel_fence $block
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -no_inverters \
   -max_skew $clock_max_skew \
   -max_sink_slew $clock_max_sink_slew
+fence_channels $block
 
 # mean arrival at the registers
 estimate_parasitics -placement
 set arrivals {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     if {$arrival ne ""} {
       lappend arrivals $arrival
@@ -181,6 +184,7 @@ foreach entry $sram_buffers {
   }
 }
 puts "flow: SRAM clock buffers moved $moves levels in all, $refused steps refused"
+hold_channel_fence [ord::get_db_block]
 detailed_placement
 
 # report the macro clocks
@@ -218,6 +222,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilizati
 # A weak delay cell that hold repair puts on a long net can break the slew
 # limit, so the limits are repaired once more.
 repair_design
+hold_channel_fence [ord::get_db_block]
 detailed_placement
 check_placement
 

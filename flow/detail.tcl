@@ -4,7 +4,15 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 7_place
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# spare clusters and revision ties, fixed once legal
+source [file join [file dirname [info script]] spares.tcl]
+place_spares [ord::get_db_block]
+place_revision_ties [ord::get_db_block]
+global_connect
+hold_channel_fence [ord::get_db_block]
 detailed_placement
+fix_spares [ord::get_db_block]
 improve_placement
 check_placement
 

@@ -91,14 +91,15 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utili
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 
 # Lock every cell that the repair left alone, so that legalization moves
-# only new and resized cells.
+# only new and resized cells, and those that must leave a channel.
+set leaving [hold_channel_fence $block]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && $inst ni $leaving} {
     $inst setPlacementStatus LOCKED
   } else {
     lappend changed $inst
@@ -148,6 +149,7 @@ if {$markers > 0} {
 
 # fill every gap in the rows
 # The fillers carry only the rails, so they need no routing.
+release_channel_fence $block
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -169,6 +171,24 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $report_dir/final_hold_$corner.rpt
 }
 report_clock_skew -digits 1 > $report_dir/final_skew.rpt
+
+# worst setup slack by unit at the slow corner
+# Metal-only fixes can neither move nor resize a cell, so this is the margin
+# that a later change to each unit has for its longer wires.
+set unit_slack [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 -slack_max 100] {
+  set unit [lindex [split [get_full_name [$path_end pin]] ./] 0]
+  regsub {\[.*$} $unit {} unit
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {![dict exists $unit_slack $unit] || $slack < [dict get $unit_slack $unit]} {
+    dict set unit_slack $unit $slack
+  }
+}
+set unit_report [open $report_dir/final_units.txt w]
+foreach unit [lsort [dict keys $unit_slack]] {
+  puts $unit_report [format "%-22s %8.1f" $unit [dict get $unit_slack $unit]]
+}
+close $unit_report
 
 # cells by kind
 set counts [dict create cells 0 taps 0 fill 0 flops 0 clock_gates 0 hold_cells 0 slvt 0 clock_buffers 0]

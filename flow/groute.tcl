@@ -37,6 +37,7 @@ repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -max_buffer_percent $hold_buffer_percent
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
+hold_channel_fence [ord::get_db_block]
 detailed_placement
 check_placement
 global_route -end_incremental

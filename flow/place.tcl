@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# fence the logic units out of the bank channels
+fence_channels [ord::get_db_block]
+
 # timing-driven placement with the chains in
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement

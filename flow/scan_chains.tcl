@@ -114,7 +114,7 @@ proc scan_units {block} {
   set domain_of [dict create]
   set clock_roots [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock_net [[$inst findITerm CLK] getNet]

@@ -25,8 +25,10 @@ dict for {domain list} $units {
 set stitched [connect_chains $block $chains]
 
 # remove tie cells left without loads
+# The revision ties keep both values, one of them unloaded, for a later
+# metal-only change.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match $revision_ties [$inst getName]]} {
     set loads 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

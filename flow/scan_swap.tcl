@@ -17,7 +17,9 @@ if {$scan_en_net eq "NULL"} {
 set flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(DFF[HL]QNx[123])_ASAP7_75t_([A-Z]+)$} $master_name -> base vt]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[regexp {^(DFF[HL]QNx[123])_ASAP7_75t_([A-Z]+)$} $master_name -> base vt]} {
     lappend flops [list $inst $base $vt]
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
     error "scan: $master_name ([$inst getName]) has no scan twin"
@@ -54,11 +56,12 @@ puts "flow: swapped $swapped flip-flops for scan flip-flops"
 
 # clock gate test enables
 # Synthesis ties SE low on the gates that it infers, which would stop the
-# chains behind them in shift. Every ICG's SE goes on scan_en.
+# chains behind them in shift. Every ICG's SE goes on scan_en, but for the
+# spare gate's, which stays tied.
 set gates 0
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr gates
@@ -102,7 +105,7 @@ proc net_source {net} {
 # check every gate
 set tied 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set net [[$inst findITerm SE] getNet]
     set source [expr {$net eq "NULL" ? "constant" : [net_source $net]}]
     if {$source ne "port scan_en"} {

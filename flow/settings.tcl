@@ -47,6 +47,37 @@ set east_field_end 330.8
 set south_band 35.4
 set north_strip 4.0
 
+# bank channel fence
+# Only the cells of these units may stand in a channel between two banks:
+# the banks and their stations, the output staging and the sequencer's
+# position tokens, which the fetch stations read.
+set window_macro fakeram_256x64
+set fence_name logic_units
+set unit_names {
+  u_pix_intake u_line_buffer u_w_binning u_ref_builder u_block_matcher
+  u_prefetch u_state_window u_warp_fetch lane u_bayer_out
+  u_state_writeback u_stripe_sequencer u_apb_regs u_config_cdc
+}
+set channel_units {u_state_window u_warp_fetch u_bayer_out u_state_writeback u_stripe_sequencer}
+
+# spare cells
+# Clusters cover the logic so that every logic cell lies within spare_reach
+# of one (Manhattan, to the cluster's centre), with a margin for the
+# cluster's own size and legalization.
+set spare_reach 60.0
+set spare_reach_margin 20.0
+set spare_bin 5.0
+set spare_tile 10.0
+set spare_cluster_width 4.32
+set spare_units {u_block_matcher lane u_prefetch u_warp_fetch u_state_writeback u_apb_regs u_config_cdc}
+set spare_mix {
+  INVx2_ASAP7_75t_R 2 BUFx4f_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2 ICGx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_loads 8
+
 # macro placement
 set macro_halo 2.0
 set macro_stack_gap 0.48
@@ -78,6 +109,7 @@ set m9_resistance 8.9e-3
 
 # scan
 set scan_chains 16
+set revision_ties u_apb_regs.u_revision.*
 set scan_flop_map {
   DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
   DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3

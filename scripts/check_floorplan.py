@@ -21,6 +21,14 @@ TAP_REACH = 30.0
 SCAN_CHAINS = 16
 CHAIN_SPREAD = 1
 
+# spare cells and revision ties
+SPARE_REACH = 60.0
+REVISION_BITS = 4
+
+# unit of a gate named by number
+UNIT_PASSES = 4
+UNIT_NET_PINS = 40
+
 PIN_SIDES = [
     ("pix_in_", "west"),
     ("bay_out_", "east"),
@@ -47,10 +55,25 @@ class Failures:
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        lines = handle.read().splitlines()
+    index = 0
+    while index < len(lines):
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", lines[index])
+        index += 1
+        if not match:
+            continue
+        name, value = match.groups()
+
+        # gather a braced list over its lines
+        if value.startswith("{"):
+            while value.count("{") > value.count("}") and index < len(lines):
+                value += " " + lines[index].strip()
+                index += 1
+            if value.count("{") != value.count("}") or not value.endswith("}"):
+                raise SystemExit(f"check_floorplan: FAIL cannot read the list {name} in {path}")
+            settings[name] = value[1:-1].split()
+        elif re.fullmatch(r"\S+", value):
+            settings[name] = value
     return settings
 
 
@@ -91,7 +114,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "tracks": {}}
+    design = {"components": {}, "pins": {}, "nets": {}, "net_use": {}, "rows": [], "tracks": {}}
     section = None
     with open(path) as handle:
         text = handle.read()
@@ -143,14 +166,281 @@ def read_def(path):
             design["pins"][name] = entry
         elif section == "NETS":
             name = statement[1]
-            connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(statement))
+            # connections come before the first option, so that route points are not read as pins
+            options = statement.index("+") if "+" in statement else len(statement)
+            connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(statement[2:options]))
             design["nets"][name] = connections
+            design["net_use"][name] = "SIGNAL"
+            for index in range(options, len(statement) - 2):
+                if statement[index] == "+" and statement[index + 1] == "USE":
+                    design["net_use"][name] = statement[index + 2]
         statement = []
     return design
 
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def cell_box(entry, cell):
+    x, y = entry["place"]
+    width, height = cell["size"]
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(box, other):
+    return (min(box[2], other[2]) - max(box[0], other[0]) > 1e-6
+            and min(box[3], other[3]) - max(box[1], other[1]) > 1e-6)
+
+
+def centre_of(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def bank_channels(macros, window_macro):
+    boxes = [macro["box"] for macro in macros.values() if macro["master"] == window_macro]
+    if not boxes:
+        return []
+    columns = sorted({(round(box[0], 4), round(box[2], 4)) for box in boxes})
+    y_low = min(box[1] for box in boxes)
+    y_high = max(box[3] for box in boxes)
+    bank_width = columns[0][1] - columns[0][0]
+    channels = []
+    for left, right in zip(columns, columns[1:]):
+        gap = right[0] - left[1]
+        if 1e-6 < gap < bank_width:
+            channels.append((left[1], y_low, right[0], y_high))
+    return channels
+
+
+def cell_units(components, cells, nets, net_use, unit_names):
+    """Unit of every logic cell, with the flow's rule for gates named by number."""
+    units = {}
+    numbered = []
+    for name, entry in components.items():
+        cell = cells.get(entry["master"])
+        if cell is None or cell["class"].startswith("BLOCK"):
+            continue
+        plain = unescape(name)
+        unit = next((unit for unit in unit_names if plain.startswith(unit)), None)
+        if unit:
+            units[name] = unit
+        elif re.fullmatch(r"_\d+_", plain):
+            numbered.append(name)
+
+    # signal nets small enough to vote, once for each pin on them
+    members = {}
+    nets_of = defaultdict(list)
+    for net, connections in nets.items():
+        insts = [inst for inst, _ in connections if inst != "PIN"]
+        if net_use.get(net) != "SIGNAL" or len(insts) > UNIT_NET_PINS:
+            continue
+        members[net] = insts
+        for inst in insts:
+            nets_of[inst].append(net)
+
+    # Each pass reads only the units of the passes before it, so the order
+    # of the cells does not matter, and a tie goes to the first unit listed.
+    for _ in range(UNIT_PASSES):
+        found = {}
+        still = []
+        for inst in numbered:
+            votes = defaultdict(int)
+            for net in nets_of[inst]:
+                for other in members[net]:
+                    if other != inst and other in units:
+                        votes[units[other]] += 1
+            best = None
+            for unit in unit_names:
+                if votes[unit] > votes.get(best, 0):
+                    best = unit
+            if best:
+                found[inst] = best
+            else:
+                still.append(inst)
+        units.update(found)
+        numbered = still
+    return units
+
+
+def spare_mix(settings):
+    words = settings.get("spare_mix")
+    if not words or len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+        raise SystemExit(f"check_floorplan: FAIL cannot read spare_mix {words}")
+    mix = []
+    for master, count in zip(words[0::2], words[1::2]):
+        kind = re.match(r"[A-Z]+[0-9]*", master)
+        if not kind:
+            raise SystemExit(f"check_floorplan: FAIL no kind in the spare master {master}")
+        mix.append((kind.group(0).lower(), master, int(count)))
+    return mix
+
+
+def example(names, count=3):
+    return ", ".join(unescape(name) for name in sorted(names)[:count])
+
+
+def check_spares(design, cells, settings, channels, failures):
+    """Judge the spare clusters and return the centre of each."""
+    components = design["components"]
+    mix = spare_mix(settings)
+    tie_master = settings["spare_tie_cell"]
+    tie_loads = int(settings["spare_tie_loads"])
+    tie_pins = [pin for pin, info in cells[tie_master]["pins"].items() if info["direction"] == "OUTPUT"]
+    if len(tie_pins) != 1:
+        raise SystemExit(f"check_floorplan: FAIL {tie_master} has {len(tie_pins)} outputs")
+    tie_pin = tie_pins[0]
+    kinds = {kind for kind, _, _ in mix}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    # clusters by name
+    clusters = defaultdict(list)
+    strange = []
+    for name in components:
+        plain = unescape(name)
+        if not plain.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_c(\d+)_([a-z0-9]+)_(\d+)", plain)
+        if not match or match.group(2) not in kinds | {"tie"}:
+            strange.append(name)
+            continue
+        clusters[match.group(1)].append((name, match.group(2)))
+    failures.check(not strange, f"{len(strange)} spare cells of no kind in spare_mix, such as {example(strange)}")
+    failures.check(bool(clusters), "no spare cluster")
+
+    # kinds per cluster
+    short = []
+    for number, members in sorted(clusters.items()):
+        for kind, master, count in mix:
+            found = sum(1 for name, member_kind in members
+                        if member_kind == kind and components[name]["master"] == master)
+            if found != count:
+                short.append(f"c{number} has {found} {master} of {count}")
+        for name, kind in members:
+            if kind == "tie" and components[name]["master"] != tie_master:
+                short.append(f"{unescape(name)} is a {components[name]['master']}")
+    failures.check(not short, f"{len(short)} spare counts differ from spare_mix: {'; '.join(short[:4])}")
+
+    # pins, status and position
+    untied = []
+    driving = []
+    bad_ties = []
+    loose = []
+    in_channel = []
+    area = 0.0
+    cell_count = 0
+    tie_count = 0
+    centres = []
+    for number, members in sorted(clusters.items()):
+        ties = {name for name, kind in members if kind == "tie"}
+        gates = {name for name, kind in members if kind != "tie"}
+        points = []
+        for name, kind in members:
+            entry = components[name]
+            cell = cells.get(entry["master"])
+            if cell is None or entry["place"] is None:
+                continue
+            box = cell_box(entry, cell)
+            points.append(centre_of(box))
+            area += cell["size"][0] * cell["size"][1]
+            if entry["status"] != "FIXED":
+                loose.append(name)
+            if any(overlaps(box, channel) for channel in channels):
+                in_channel.append(name)
+            if kind == "tie":
+                tie_count += 1
+                net = net_of.get((name, tie_pin))
+                loads = [inst for inst, _ in design["nets"].get(net, []) if inst != name]
+                spare_loads = [inst for inst in loads if inst in gates]
+                if net is None or unescape(net) != unescape(name) or len(spare_loads) != len(loads) \
+                        or not 1 <= len(loads) <= tie_loads:
+                    bad_ties.append(f"{unescape(name)} drives {len(loads)} pins ({len(spare_loads)} spare) on {net}")
+                continue
+            cell_count += 1
+            for pin, info in cell["pins"].items():
+                net = net_of.get((name, pin))
+                if info["direction"] == "INPUT":
+                    driver = [inst for inst, other in design["nets"].get(net, []) if inst in ties and other == tie_pin]
+                    if not driver:
+                        untied.append(f"{unescape(name)}/{pin}")
+                elif info["direction"] == "OUTPUT":
+                    if net is not None and design["nets"][net] != [(name, pin)]:
+                        driving.append(f"{unescape(name)}/{pin}")
+        if points:
+            centres.append((number, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+
+    failures.check(not untied, f"{len(untied)} spare inputs are not on a tie of their cluster, such as {', '.join(untied[:3])}")
+    failures.check(not driving, f"{len(driving)} spare outputs drive a net, such as {', '.join(driving[:3])}")
+    failures.check(not bad_ties, f"{len(bad_ties)} spare ties are not on their own net with 1 to {tie_loads} spare loads, "
+                                 f"such as {'; '.join(bad_ties[:2])}")
+    failures.check(not loose, f"{len(loose)} spare cells are not FIXED, such as {example(loose)}")
+    failures.check(not in_channel, f"{len(in_channel)} spare cells stand in a bank channel, such as {example(in_channel)}")
+    print(f"check_floorplan: {len(clusters)} spare clusters, {cell_count} spare cells and {tie_count} ties, "
+          f"{area:.1f} um2")
+    return centres
+
+
+def check_revision(design, settings, failures):
+    components = design["components"]
+    prefix = settings["revision_ties"].rstrip("*")
+    by_name = {unescape(name): name for name in components if unescape(name).startswith(prefix)}
+    drives = defaultdict(int)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in components and unescape(inst).startswith(prefix) and pin in ("H", "L"):
+                drives[inst] += len(connections) - 1
+    value = 0
+    readable = True
+    sources = []
+    for bit in range(REVISION_BITS):
+        loaded = {}
+        for tie, master, level in (("u_high", "TIEHIx1_ASAP7_75t_R", 1), ("u_low", "TIELOx1_ASAP7_75t_R", 0)):
+            label = f"{prefix}g_bit[{bit}].{tie}"
+            name = by_name.get(label)
+            if not failures.check(name is not None, f"revision tie {label} is missing"):
+                continue
+            failures.check(components[name]["master"] == master, f"{label} is a {components[name]['master']}")
+            if drives[name]:
+                loaded[level] = tie
+        if not failures.check(len(loaded) == 1, f"revision bit {bit}: {len(loaded)} of its two ties drive loads"):
+            readable = False
+            sources.append("?")
+            continue
+        level, tie = next(iter(loaded.items()))
+        value |= level << bit
+        sources.append(tie)
+    shown = f"{value:#x}" if readable else "unknown"
+    print(f"check_floorplan: metal revision {shown}, bits 0 to {REVISION_BITS - 1} from {' '.join(sources)}")
+
+
+def check_spare_reach(components, cells, centres, failures):
+    if not centres:
+        print("check_floorplan: spare reach not measured, no cluster")
+        return
+    worst = 0.0
+    worst_cell = None
+    far = 0
+    for name, entry in components.items():
+        cell = cells.get(entry["master"])
+        if cell is None or entry["place"] is None or unescape(name).startswith("spare_"):
+            continue
+        if cell["class"].startswith("BLOCK") or "SPACER" in cell["class"] or "WELLTAP" in cell["class"]:
+            continue
+        x, y = centre_of(cell_box(entry, cell))
+        distance = min((abs(x - cx) + abs(y - cy) for _, cx, cy in centres), default=float("inf"))
+        if distance > worst:
+            worst, worst_cell = distance, name
+        if distance > SPARE_REACH:
+            far += 1
+    shown = unescape(worst_cell) if worst_cell else "-"
+    print(f"check_floorplan: spare reach {worst:.1f} um at most ({shown}), SPARE_REACH {SPARE_REACH} um")
+    failures.check(far == 0, f"{far} logic cells are farther than SPARE_REACH {SPARE_REACH} um from a spare cluster, "
+                             f"up to {worst:.1f} um at {shown}")
 
 
 def main():
@@ -245,6 +535,29 @@ def main():
                 intruders += 1
                 break
     failures.check(intruders == 0, f"{intruders} standard cells inside macro halos")
+
+    # bank channels hold only the channel units and cells of no unit
+    channels = bank_channels(macros, settings["window_macro"])
+    failures.check(bool(channels), f"no bank channel between the columns of {settings['window_macro']}")
+    units = cell_units(components, cells, design["nets"], design["net_use"], settings["unit_names"])
+    channel_counts = defaultdict(int)
+    strays = defaultdict(list)
+    for name, master, box, _ in standard:
+        if not any(overlaps(box, channel) for channel in channels):
+            continue
+        unit = units.get(name)
+        channel_counts[unit or "no unit"] += 1
+        if unit and unit not in settings["channel_units"]:
+            strays[unit].append(name)
+    counts = ", ".join(f"{unit} {count}" for unit, count in sorted(channel_counts.items())) or "none"
+    print(f"check_floorplan: {len(channels)} bank channels, cells in them: {counts}")
+    for unit, names in sorted(strays.items()):
+        failures.check(False, f"{len(names)} cells of {unit} stand in a bank channel, such as {example(names)}")
+
+    # spare clusters, metal revision ties and the reach of the spares
+    centres = check_spares(design, cells, settings, channels, failures)
+    check_revision(design, settings, failures)
+    check_spare_reach(components, cells, centres, failures)
 
     # utilisation by region
     bounds = [0.0, float(settings["west_band_end"]), float(settings["west_field_end"]),
@@ -358,7 +671,10 @@ def main():
                 return None
         return None
 
-    flops = [name for name, entry in components.items() if entry["master"].startswith("SDF")]
+    # Spare flip-flops and clock gates have their inputs tied, which the
+    # spare check judges, so they belong to no chain or clock domain.
+    spares = {name for name in components if unescape(name).startswith("spare_")}
+    flops = [name for name, entry in components.items() if entry["master"].startswith("SDF") and name not in spares]
     plain = [name for name, entry in components.items() if re.match(r"DFF|DHL|DLL", entry["master"])]
     failures.check(not plain, f"{len(plain)} flip-flops without scan, such as {[unescape(p) for p in plain[:3]]}")
     domain = {}
@@ -369,7 +685,7 @@ def main():
 
     # scan_en reaches every scan enable and clock gate test pin
     for inst, entry in components.items():
-        if entry["master"].startswith(("SDF", "ICG")):
+        if entry["master"].startswith(("SDF", "ICG")) and inst not in spares:
             source = trace_back(net_of.get((inst, "SE")), False)
             failures.check(source == ("port", "scan_en"), f"{unescape(inst)}: SE is not driven by scan_en")
 

@@ -31,6 +31,7 @@ OTHER = (90, 90, 90)
 MACRO = (70, 70, 110)
 MACRO_EDGE = (200, 200, 230)
 PIN = (255, 60, 60)
+SPARE = (255, 255, 255)
 BACKGROUND = (12, 12, 12)
 CORE_EDGE = (110, 110, 110)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -196,6 +197,23 @@ def main():
         counts[unit or "other"] += 1
         row0, row1, column0, column1 = box(x0, y0, x0 + width, y0 + cell_height)
         image[row0:row1, column0:column1] = colours.get(unit, OTHER)
+    # spare clusters as white frames around their cells
+    clusters = {}
+    for name, master, x, y, orient in components:
+        match = re.match(r"spare_(c\d+)_", name)
+        if not match:
+            continue
+        width, cell_height = sizes.get(master, (0.0, 0.0))
+        box_now = clusters.get(match.group(1), (1e9, 1e9, -1e9, -1e9))
+        clusters[match.group(1)] = (min(box_now[0], x / scale), min(box_now[1], y / scale),
+                                    max(box_now[2], x / scale + width), max(box_now[3], y / scale + cell_height))
+    for x0, y0, x1, y1 in clusters.values():
+        row0, row1, column0, column1 = box(x0 - 1.5, y0 - 1.5, x1 + 1.5, y1 + 1.5)
+        image[row0:row1, column0:column1] = BACKGROUND
+        image[row0, column0:column1] = SPARE
+        image[row1 - 1, column0:column1] = SPARE
+        image[row0:row1, column0] = SPARE
+        image[row0:row1, column1 - 1] = SPARE
     for x0, y0, x1, y1 in macros:
         row0, row1, column0, column1 = box(x0, y0, x1, y1)
         image[row0:row1, column0:column1] = MACRO
@@ -231,6 +249,7 @@ def main():
     for unit, _ in UNITS:
         print("layout_picture: %-20s %6d cells" % (unit, counts[unit]))
     print("layout_picture: %-20s %6d cells" % ("other", counts["other"]))
+    print("layout_picture: %d spare clusters" % len(clusters))
     print("layout_picture: wrote " + args.out)
 
 

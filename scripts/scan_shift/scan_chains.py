@@ -10,6 +10,8 @@ from collections import defaultdict
 
 SCAN_CHAINS = 16
 MARGIN_CYCLES = 128
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = {"SDF": ("CLK", "D", "SI", "SE"), "ICG": ("CLK", "ENA", "SE")}
 PLATFORM_DIR = "/opt/orfs/flow/platforms/asap7"
 MODEL_FILES = [
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -179,12 +181,19 @@ def driven_by_port(netlist, net, port):
     return False
 
 
+def tied(netlist, net):
+    """True when a tie cell drives the net."""
+    instance, _pin = netlist.driver.get(net, ("", ""))
+    return netlist.masters.get(instance, "").startswith(("TIEHI", "TIELO"))
+
+
 def trace(args):
     print(f"scan_shift: reading {args.netlist}")
     netlist = Netlist(args.netlist, args.top)
-    flops = [name for name, master in netlist.masters.items() if master.startswith("SDF")]
+    spares = {name for name in netlist.masters if name.startswith(SPARE_PREFIX)}
+    flops = [name for name, master in netlist.masters.items() if master.startswith("SDF") and name not in spares]
     plain = [name for name, master in netlist.masters.items() if re.match(r"^(DFF|DHL|DLL)", master)]
-    gates = [name for name, master in netlist.masters.items() if master.startswith("ICG")]
+    gates = [name for name, master in netlist.masters.items() if master.startswith("ICG") and name not in spares]
     print(f"scan_shift: {len(netlist.masters)} cells, {len(flops)} scan flip-flops, "
           f"{len(plain)} other registers, {len(gates)} clock gates")
     problems = []
@@ -192,6 +201,27 @@ def trace(args):
         fail("no scan flip-flop in the netlist")
     if plain:
         problems.append(f"{len(plain)} registers are not scan flip-flops, such as {plain[0]}")
+
+    # Spare flip-flops and clock gates stay out of the chains, with every
+    # input on a tie cell until a metal change puts them to use.
+    spare_flops = 0
+    spare_gates = 0
+    loose = []
+    for name in sorted(spares):
+        kind = netlist.masters[name][:3]
+        if kind not in SPARE_TIED_PINS:
+            continue
+        spare_flops += kind == "SDF"
+        spare_gates += kind == "ICG"
+        for pin in SPARE_TIED_PINS[kind]:
+            if not tied(netlist, netlist.pins[name].get(pin, "")):
+                loose.append(f"{name}/{pin}")
+    for item in loose[:10]:
+        print(f"scan_shift: spare pin {item} is not on a tie cell")
+    if loose:
+        problems.append(f"{len(loose)} pins of spare flip-flops and clock gates are not tied, such as {loose[0]}")
+    print(f"scan_shift: {spare_flops} spare flip-flops and {spare_gates} spare clock gates left out of the chains, "
+          f"{'all tied' if not loose else f'{len(loose)} pins loose'}")
 
     # every scan enable and clock gate test pin on scan_en
     if "scan_en" not in netlist.ports:
@@ -259,7 +289,7 @@ def trace(args):
 
     longest = max([chain["length"] for chain in chains] + [1])
     record = {"chains": chains, "problems": problems, "cycles": longest + MARGIN_CYCLES,
-              "flops": len(flops), "gates": len(gates)}
+              "flops": len(flops), "gates": len(gates), "spare_flops": spare_flops, "spare_gates": spare_gates}
     with open(args.record, "w") as handle:
         json.dump(record, handle, indent=1)
     with open(args.plusargs, "w") as handle:
@@ -351,7 +381,9 @@ def judge(args):
             print(f"scan_shift: {problem}")
         fail(f"{len(problems)} problems in {len(record['chains'])} chains of {record['flops']} flip-flops")
     print(f"scan_shift: PASS: {len(record['chains'])} chains of {record['flops']} flip-flops shift, "
-          f"{min(lengths)} to {max(lengths)} long, and all {record['gates']} clock gates are on scan_en")
+          f"{min(lengths)} to {max(lengths)} long, and all {record['gates']} clock gates are on scan_en; "
+          f"{record.get('spare_flops', 0)} spare flip-flops and {record.get('spare_gates', 0)} spare clock gates "
+          f"are tied off outside the chains")
     return 0
 
 

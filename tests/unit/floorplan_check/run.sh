@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Chain rules of the floorplan check on small layouts
+# Floorplan check on small layouts
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -47,6 +47,100 @@ if run_case unbalanced 22,20,20,20,20,20,20,20,20,20,20,20,20,20,20 7 > /dev/nul
   passed=$((passed + 1))
 else
   echo "floorplan_check: unbalanced chains were not caught, see $build/unbalanced.log"
+  failed=$((failed + 1))
+fi
+
+# Run the check on the small layout with banks, spares and revision ties.
+# The layout holds two macros and no rows or taps, so only the lines of the
+# rules below count.
+new_rules="FAIL .*(spare|revision|bank channel|chain|scan|SE is|clock traces)"
+check_layout() {
+  local fault=$1
+  python3 "$here/layout_def.py" --fault "$fault" --out "$build/$fault.def" --verilog "$build/$fault.v" \
+    > "$build/$fault.gen.log" 2>&1 || return 2
+  python3 scripts/check_floorplan.py --def "$build/$fault.def" --settings flow/settings.tcl --flow flow \
+    > "$build/$fault.log" 2>&1
+  grep -q "check_floorplan: spare reach [0-9]" "$build/$fault.log" || return 2
+}
+
+# good layout: spares tied and fixed, one of each revision tie loaded, channel units only
+echo "floorplan_check: layout with spares, revision ties and a bank channel"
+if check_layout none && ! grep -E "$new_rules" "$build/none.log" \
+  && grep -q "1 bank channels, cells in them: u_warp_fetch 4$" "$build/none.log" \
+  && grep -q "3 spare clusters, 45 spare cells and 15 ties" "$build/none.log" \
+  && grep -q "metal revision 0x0, bits 0 to 3 from u_low u_low u_low u_low" "$build/none.log"; then
+  grep -E "bank channels|spare|revision" "$build/none.log" | sed 's/^/  /'
+  echo "floorplan_check: the good layout passes the spare, revision and channel rules"
+  passed=$((passed + 1))
+else
+  echo "floorplan_check: the good layout was not passed, see $build/none.log"
+  failed=$((failed + 1))
+fi
+
+# one fault a case, each with its own verdict
+while read -r fault verdict; do
+  echo "floorplan_check: $fault"
+  if check_layout "$fault" && grep -q "FAIL $verdict" "$build/$fault.log" \
+    && [ "$(grep -cE "$new_rules" "$build/$fault.log")" -eq 1 ]; then
+    grep -E "$new_rules" "$build/$fault.log" | sed 's/^/  /'
+    echo "floorplan_check: $fault failed as it should"
+    passed=$((passed + 1))
+  else
+    echo "floorplan_check: $fault was not caught alone, see $build/$fault.log"
+    failed=$((failed + 1))
+  fi
+done <<'CASES'
+revision_missing revision tie u_apb_regs.u_revision.g_bit\[2\].u_high is missing
+revision_both revision bit 1: 2 of its two ties drive loads
+revision_neither revision bit 0: 0 of its two ties drive loads
+channel_unit 1 cells of u_ref_builder stand in a bank channel, such as u_ref_builder.g_0
+channel_vote 1 cells of u_ref_builder stand in a bank channel, such as _104_
+spare_output 1 spare outputs drive a net, such as spare_c00_nand2_0/Y
+spare_input 1 spare inputs are not on a tie of their cluster, such as spare_c01_sdfh_1/SI
+spare_dropped 1 spare counts differ from spare_mix: c02 has 0 XOR2x1_ASAP7_75t_R of 1
+spare_resized 1 spare counts differ from spare_mix: c01 has 1 BUFx4f_ASAP7_75t_R of 2
+spare_placed 1 spare cells are not FIXED, such as spare_c00_icg_0
+spare_channel 1 spare cells stand in a bank channel, such as spare_c02_inv_0
+spare_far 1 logic cells are farther than SPARE_REACH 40.0 um from a spare cluster
+CASES
+
+# Trace the chains of the small layout's netlist, and judge them with a
+# simulation log that shifts every chain as traced, so that only the spare
+# flip-flops decide.
+judge_trace() {
+  local fault=$1
+  python3 scripts/scan_shift/scan_chains.py trace "$build/$fault.v" --record "$build/$fault.json" \
+    --plusargs "$build/$fault.f" > "$build/$fault.trace.log" 2>&1 || return 2
+  python3 -c "
+import json, sys
+record = json.load(open(sys.argv[1]))
+for chain in record['chains']:
+    print(f\"scan_shift: chain {chain['index']} length {chain['length']} inverted {int(chain['inverted'])}\")
+print('scan_shift: simulation done')
+" "$build/$fault.json" > "$build/$fault.sim.log" || return 2
+  python3 scripts/scan_shift/scan_chains.py judge --record "$build/$fault.json" --log "$build/$fault.sim.log" \
+    >> "$build/$fault.trace.log" 2>&1
+}
+
+echo "floorplan_check: chain trace with tied spare flip-flops"
+if judge_trace none && grep -q "PASS: 16 chains of 314 flip-flops shift.* 6 spare flip-flops and 3 spare clock gates" \
+  "$build/none.trace.log"; then
+  grep "spare" "$build/none.trace.log" | sed 's/^/  /'
+  echo "floorplan_check: the chain trace leaves the spares out"
+  passed=$((passed + 1))
+else
+  echo "floorplan_check: the chain trace did not pass, see $build/none.trace.log"
+  failed=$((failed + 1))
+fi
+
+echo "floorplan_check: chain trace with an untied spare flip-flop"
+if ! judge_trace spare_input && grep -q "spare pin spare_c01_sdfh_1/SI is not on a tie cell" "$build/spare_input.trace.log" \
+  && grep -q "scan_shift: FAIL: 1 problems" "$build/spare_input.trace.log"; then
+  grep -E "spare pin|FAIL" "$build/spare_input.trace.log" | sed 's/^/  /'
+  echo "floorplan_check: the untied spare failed as it should"
+  passed=$((passed + 1))
+else
+  echo "floorplan_check: the untied spare was not caught, see $build/spare_input.trace.log"
   failed=$((failed + 1))
 fi
 
