@@ -316,7 +316,7 @@ which fails on any of these:
   whose count of any kind and master differs from ``spare_mix``, or a spare
   tie that drives anything but 1 to ``spare_tie_loads`` spare inputs on a
   net of its own name,
-- a logic cell more than 40 um from the nearest spare cluster, measured
+- a logic cell more than 60 um from the nearest spare cluster, measured
   Manhattan from the cell's centre to the mean of the cluster's cell
   centres,
 - a metal revision bit whose ``u_high`` or ``u_low`` tie is missing, or

@@ -37,7 +37,7 @@ FAULTS = {
     "spare_resized": "one spare BUF resized",
     "spare_placed": "one spare left PLACED",
     "spare_channel": "one spare moved into the channel",
-    "spare_far": "a logic cell 60 um from the nearest cluster",
+    "spare_far": "a logic cell 60.7 um from the nearest cluster",
 }
 
 

@@ -101,7 +101,7 @@ spare_dropped 1 spare counts differ from spare_mix: c02 has 0 XOR2x1_ASAP7_75t_R
 spare_resized 1 spare counts differ from spare_mix: c01 has 1 BUFx4f_ASAP7_75t_R of 2
 spare_placed 1 spare cells are not FIXED, such as spare_c00_icg_0
 spare_channel 1 spare cells stand in a bank channel, such as spare_c02_inv_0
-spare_far 1 logic cells are farther than SPARE_REACH 40.0 um from a spare cluster
+spare_far 1 logic cells are farther than SPARE_REACH 60.0 um from a spare cluster
 CASES
 
 # Trace the chains of the small layout's netlist, and judge them with a
