@@ -141,3 +141,49 @@ Second review
      - serious
      - Priming starts only when a ``sof`` beat waits at the input, and any applied configuration becomes active just before it.
      - ``apb`` (apply in mid-frame and in blanking)
+
+Review of release 1.1 (spares, metal revision, metal-only change)
+-----------------------------------------------------------------
+
+The changes of release 1.1 to the floorplan and the register map were read
+against the layout scripts and checks of release 1.0 before they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare flip-flops and the spare clock gate would be taken by the scan swap, stitch and order, and the checks would flag them as flip-flops outside a chain or with a tied test enable. A dont-touch flip-flop stops the tree builder.
+     - serious
+     - Spares are known by name (``spare_*``) in the swap, the stitch, the order and both checks, which check their ties instead. They are held by fixed placement, and scan flip-flops are chosen as spares.
+     - floorplan check cases ``spare_*``, scan trace case with an untied spare
+   * - E2
+     - The chain stitch removes every tie cell with no load, which would remove the unused tie of each revision bit.
+     - serious
+     - The stitch keeps the revision ties, which are placed side by side and fixed. The floorplan check fails on a bit without either value.
+     - floorplan check cases ``revision_*``
+   * - E3
+     - The stage after routing repairs and fills, so rerunning it for a change adds and resizes cells.
+     - serious
+     - A separate metal-only stage, without repair, placement or fill, that stops on any change of a cell's master or place and on negative slack. The base keeps setup margin where fixes are likely.
+     - not yet written (see ``doc/release.rst``)
+   * - E4
+     - A setting added to a file that every stage hashes rebuilds the base, and a frozen comparison would then pass against another layout.
+     - serious
+     - The base is rebuilt from the repository and its DEF, GDS and netlist are recorded by hash, and the change's settings stay outside the hashed files.
+     - not yet written (see ``doc/release.rst``)
+   * - E5
+     - The plan says priming starts once the ``sof`` beat waits, while the sequencer waited for both beats of the first pair.
+     - serious
+     - The priming case was written first and failed on the RTL of release 1.0. The intake now raises ``sof_held`` with the ``sof`` beat alone.
+     - ``apb`` (pixel input paused 2,048 cycles after its ``sof`` beat)
+   * - E6
+     - Logic units drifted into the bank channels, where the banks' wires and hold buffers need the room.
+     - minor
+     - A region over the core less the channels fences every unit but the banks' own, the output staging and the sequencer's tokens.
+     - floorplan check cases ``channel_*``

@@ -259,6 +259,108 @@ to the APB registers. The clocks and their modes are in the specification.
 The clock trees, the SRAM clocks and the routing are described in
 ``clocking.rst``.
 
+Spare cells and the metal revision
+----------------------------------
+
+The base layers carry spare cells, so that a fix after the base masks are
+made needs new metal and via masks alone. They come in clusters, each of
+the same mix, taken from the design's own cell use:
+
+=====================  =====  ===========================================
+Cell                   Count  Typical use in a fix
+=====================  =====  ===========================================
+``INVx2``              2      invert a condition, build a multiplexer
+``BUFx4f``             2      drive a new long wire or a changed load
+``NAND2x1``            2      add or remove a term of an enable
+``NOR2x1``             2      the same with inverted terms
+``AOI21x1``            1      a gated term in one stage
+``OAI21x1``            1      the same, inverted
+``XOR2x1``             1      compare or flip a bit
+``AO22x1``             1      a two-way multiplexer (the kit has no MUX2)
+``SDFHx1``             2      a missing register or pipeline stage
+``ICGx1``              1      gate a register group's clock
+=====================  =====  ===========================================
+
+A typical logic fix (a missed term in an enable or a reset, an inverted
+condition, a wrong select) takes one or two two-input gates, one complex
+gate and an inverter, and a register fix a flip-flop and a multiplexer, so
+one cluster holds two such fixes. All cells are RVT.
+
+Every logic cell lies within 60 um of a cluster's centre, measured
+Manhattan. The clusters are placed after the last global placement: the
+logic is counted in 5 um bins, the cells of the units where fixes are
+likely (block matcher, update lanes, prefetch, warp fetch, write-back, APB
+and configuration) four times over. Clusters go one at a time to the 10 um
+tile whose centre of logic outside the channels brings the most uncovered
+count within 40 um, which leaves 20 um for legalization and the cluster's
+own size. The layout of main holds 42 clusters, 630 spare cells and 210
+tie cells, 102.9 um2 in all, with the farthest logic cell 57.4 um from a
+cluster (``flow-check-final``). The placed picture marks each cluster with
+a white frame.
+
+Every spare input is tied low, a ``TIELOx1`` for each eight inputs, and
+every output is open. The spares are named ``spare_cNN_<kind>_<n>`` and
+their ties ``spare_cNN_tie_<k>``. They are fixed once legal. Gates and
+ties are also marked dont-touch, so that no repair resizes or removes them.
+The flip-flops and the clock gate are held by their fixed placement alone,
+because the tree builder refuses cells marked dont-touch. Their clock pins
+are tied, so they are on no clock tree, and the scan swap, stitch and order
+leave them out by name.
+
+A fix uses the spares as follows. It rewires the inputs of the spares that
+it takes from their tie to the logic, and the spare's output to the loads
+that it drives, on metal and vias alone. A spare flip-flop that is used
+joins a chain by metal: its ``SI`` goes to the ``QN`` of the flip-flop
+ahead of it in the nearest chain and its ``QN`` to the ``SI`` that flip-flop
+fed, its ``SE`` to the ``scan_en`` net and its ``CLK`` to the nearest clock
+leaf of its unit's tree. The chain then grows by one, and the scan shift
+check must be run again. A used clock gate takes ``SE`` from ``scan_en``.
+No fix has used a spare yet, so these steps are not exercised.
+
+The metal revision field (``ID`` bits 15:12) has a ``TIEHIx1`` and a
+``TIELOx1`` for each bit, placed side by side and fixed. The base drives
+every bit from its low tie, and the high tie has no load. The scan stitch
+keeps these unloaded ties (``revision_ties``), which it removes elsewhere.
+
+Keeping logic out of the bank channels
+--------------------------------------
+
+The channels between two banks must carry the banks' wires and hold their
+stations and hold buffers. A region over the core less the bank channels
+takes every cell but those of the banks' own units (state window, warp
+fetch stations, write-back and output staging) and of the sequencer's
+position tokens, which the fetch stations read, when they stand in a
+channel. The placers keep the region's cells out of the channels. The
+fence is set after the first global placement, taken up to date before
+every detailed placement, released for the tree builder and the filler
+placement (which put their new cells outside every group) and set again
+after the tree. A gate that synthesis named by number takes the unit of
+most of its neighbours, as the floorplan check does.
+
+Setup margin where fixes are likely
+-----------------------------------
+
+A metal-only fix cannot resize or move a cell, so its longer wires must fit
+in the setup slack of the unit that it changes. The final stage reports the
+worst slack by unit at the slow corner (``reports/final_units.txt``). On
+the layout of main it is:
+
+=======================  ==========
+Unit                     Worst (ps)
+=======================  ==========
+``u_block_matcher``      45.7
+``lane`` (update lanes)  16.3
+``u_prefetch``           6.8
+``u_warp_fetch``         42.0
+``u_state_writeback``    28.5
+APB and configuration    over 100
+=======================  ==========
+
+The matcher, the fetch and the write-back keep room for a fix of about
+60 um of wire. The lanes and the prefetch do not: a fix there may need the
+router's timing-driven repair of a new base, or a change of the registers
+around it. This margin is measured, not reserved by a setting.
+
 Running the flow
 ----------------
 
@@ -308,7 +410,8 @@ which fails on any of these:
   unbalanced or end on a synchronizer's first stage, and any scan flip-flop
   or clock gate whose ``SE`` pin is not driven by ``scan_en``,
 - a cell in a bank channel of any unit but ``u_state_window``,
-  ``u_warp_fetch``, ``u_bayer_out`` and ``u_state_writeback``, where a gate
+  ``u_warp_fetch``, ``u_bayer_out``, ``u_state_writeback`` and
+  ``u_stripe_sequencer``, where a gate
   named by number takes the unit of most of its neighbours on signal nets of
   up to 40 pins, over four passes, as the fence gives it,
 - a spare cell with an input off the ties of its cluster, an output on a

@@ -84,3 +84,29 @@ No target is missed. These are the limits of what was checked:
   tried in a top-level router.
 - The bus plan check times the buses that the plan lists. It does not search
   the layout for other long buses.
+
+Release 1.1, in progress
+------------------------
+
+Release 1.0 stays buildable from commit ``17b3cd2``: check it out into a
+clean folder, make its ``build/`` a link to an empty folder, and run
+``make signoff`` there. The ``main`` branch now holds the base of release
+1.1, which changes the following from 1.0:
+
+- Spare cell clusters in the base layers (42 clusters, 630 spare cells and
+  210 ties, 102.9 um2) and their rules in ``doc/floorplan.rst``.
+- A metal revision field in ``ID`` (bits 15:12, 0 in the base), each bit
+  driven by one of a pair of tie cells that both stay in the base layers.
+  The base value of ``ID`` is unchanged.
+- Priming starts once the ``sof`` beat of the pixel input is held, as the
+  plan says, where release 1.0 waited for the beat's partner. The ``apb``
+  run's priming case found this. Each frame primes four cycles earlier.
+- Logic units are fenced out of the bank channels.
+
+The base has been laid out to GDS by the flow with setup +6.6 ps at SS,
+hold +6.6 ps at FF and both floorplan checks passing, but the whole
+sign-off run on it has not been made, and neither has the ``[frozen]``
+comparison of its outline, pins and pin order with release 1.0. The
+metal-only stage, the first ECO (revision raised to 1), its sign-off
+configuration and the hand-off views of 1.1 are not yet in the
+repository. Release 1.0 remains the signed-off release.
