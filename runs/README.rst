@@ -28,4 +28,5 @@ r17  scan reorder moved a functional pin  85,349   +7.6      0         +9.5     
 r18  release layout, to GDS               85,255   +11.1     0         +9.4       0         0    15,700      r18
 r19  whole sign-off, clean checkout       85,255   +11.1     0         +9.4       0         0    15,700      r19
 r20  release bars, same layout            85,255   +11.1     0         +9.4       0         0    15,700      r20
+r21  base of release 1.1, to GDS          85,305   +6.6      0         +6.6       0         \-   15,805      r21
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
