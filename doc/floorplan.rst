@@ -300,7 +300,7 @@ a white frame.
 
 Every spare input is tied low, a ``TIELOx1`` for each eight inputs, and
 every output is open. The spares are named ``spare_cNN_<kind>_<n>`` and
-their ties ``spare_cNN_tie_<k>``. They are fixed once legal. Gates and
+their ties ``spare_cNN_tie_<k>``, each on a net ``spare_cNN_low_<k>``. They are fixed once legal. Gates and
 ties are also marked dont-touch, so that no repair resizes or removes them.
 The flip-flops and the clock gate are held by their fixed placement alone,
 because the tree builder refuses cells marked dont-touch. Their clock pins
@@ -418,7 +418,7 @@ which fails on any of these:
   net, a status other than ``FIXED`` or a place in a bank channel, a cluster
   whose count of any kind and master differs from ``spare_mix``, or a spare
   tie that drives anything but 1 to ``spare_tie_loads`` spare inputs on a
-  net of its own name,
+  net named after it (``spare_cNN_low_<k>``),
 - a logic cell more than 60 um from the nearest spare cluster, measured
   Manhattan from the cell's centre to the mean of the cluster's cell
   centres,

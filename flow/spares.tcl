@@ -43,9 +43,10 @@ proc make_cluster {block index x y} {
         continue
       }
       if {$loads == $::spare_tie_loads} {
-        set name [format "spare_c%02d_tie_%d" $index [llength $ties]]
-        set tie [odb::dbInst_create $block $tie_master $name]
-        set tie_net [odb::dbNet_create $block $name]
+        # The net takes a name of its own, since parasitic files that
+        # give a net and a cell one name confuse their readers.
+        set tie [odb::dbInst_create $block $tie_master [format "spare_c%02d_tie_%d" $index [llength $ties]]]
+        set tie_net [odb::dbNet_create $block [format "spare_c%02d_low_%d" $index [llength $ties]]]
         [$tie findITerm L] connect $tie_net
         lappend ties $tie
         set loads 0

@@ -357,7 +357,7 @@ def check_spares(design, cells, settings, channels, failures):
                 net = net_of.get((name, tie_pin))
                 loads = [inst for inst, _ in design["nets"].get(net, []) if inst != name]
                 spare_loads = [inst for inst in loads if inst in gates]
-                if net is None or unescape(net) != unescape(name) or len(spare_loads) != len(loads) \
+                if net is None or unescape(net) != unescape(name).replace("_tie_", "_low_") or len(spare_loads) != len(loads) \
                         or not 1 <= len(loads) <= tie_loads:
                     bad_ties.append(f"{unescape(name)} drives {len(loads)} pins ({len(spare_loads)} spare) on {net}")
                 continue

@@ -136,9 +136,9 @@ def add_spares(layout, settings, cells):
                     continue
                 if loads == tie_loads:
                     ties.append((f"spare_c{index:02d}_tie_{len(ties)}", tie_master))
-                    layout.connect(ties[-1][0], ties[-1][0], "L")
+                    layout.connect(ties[-1][0].replace("_tie_", "_low_"), ties[-1][0], "L")
                     loads = 0
-                layout.connect(ties[-1][0], name, pin)
+                layout.connect(ties[-1][0].replace("_tie_", "_low_"), name, pin)
                 loads += 1
 
         # rows of the cluster's width
