@@ -18,6 +18,7 @@ include tools/checks.mk
 include scripts/bus_plan/bus_plan.mk
 include tools/equivalence.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # function checks: lock, design, bench and mutants
 ci-function:

@@ -1,0 +1,133 @@
+# Metal-only ECO rules
+
+ECO ?= rev1
+ECO_DIR = eco/$(ECO)
+ECO_BUILD ?= build/eco
+ECO_CHANGE ?= $(ECO_DIR)/change.tcl
+ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_CONFIG = $(ECO_DIR)/ceiba_tnr.toml
+ECO_SIGNOFF_NAME = $(FLOW_TOP)-$(ECO)
+ECO_SIGNOFF_VARS = -D base=$(FLOW_BUILD) -D layout=$(ECO_BUILD)
+
+# base layout, checked against the sums recorded at its release
+ECO_BASE_SUMS = eco/base.sha256
+ECO_BASE_FILES = final/$(FLOW_TOP).def final/$(FLOW_TOP).gds final/$(FLOW_TOP).v synth/$(FLOW_TOP).v
+ECO_BASE_BUILD ?= 1
+
+ECO_SRC = $(ECO_BUILD)/src
+ECO_SYNTH = $(ECO_BUILD)/synth/$(FLOW_TOP).v
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_HASH = $(ECO_BUILD)/hash
+ECO_ENV = FLOW_DIR=$(abspath $(ECO_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  ECO_BASE=$(abspath $(FLOW_FINAL)) ECO_BASE_SYNTH=$(abspath $(SYNTH_NETLIST)) ECO_BASE_SUMS=$(abspath $(ECO_BASE_SUMS)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
+
+# release 1.0, rebuilt from its commit for the outline comparison
+RELEASE_COMMIT = 17b3cd2
+RELEASE_TREE = build/release_1.0
+RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
+FROZEN_CONFIG = signoff/ceiba_tnr_release_1.0.toml
+
+.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-signoff eco-release eco-clean frozen-1.0
+
+eco: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_SYNTH)
+eco-layout: $(ECO_FINAL)/$(FLOW_TOP).def
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_LOGS) $(ECO_HASH):
+	@mkdir -p $@
+
+# Write an ECO step's input hash: $(1) step, $(2) input files, $(3) earlier
+# hash. These hashes stay in the ECO's own folder, apart from the base's.
+define eco_hash
+$(ECO_HASH)/$(1).sha: FORCE $(3) | $(ECO_HASH)
+	@cat $(2) $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco: inputs of $(1) changed"; fi
+endef
+
+# The base is built first, unless ECO_BASE_BUILD=0 takes the one that
+# stands in build/flow.
+ifeq ($(ECO_BASE_BUILD),1)
+eco-base: $(FLOW_FINAL)/$(FLOW_TOP).gds
+else
+eco-base:
+	@for file in $(ECO_BASE_FILES); do test -s $(FLOW_BUILD)/$$file || { echo "eco: FAIL: no $(FLOW_BUILD)/$$file"; exit 1; }; done
+endif
+
+eco-base-check: eco-base
+	@test -s $(ECO_BASE_SUMS) || { echo "eco: FAIL: no $(ECO_BASE_SUMS), run make eco-base-record on the released base"; exit 1; }
+	@cd $(FLOW_BUILD) && sha256sum --check --strict $(abspath $(ECO_BASE_SUMS)) | sed 's/^/eco: base /'; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "eco: FAIL: the base in $(FLOW_BUILD) is not the one recorded in $(ECO_BASE_SUMS)"; exit 1; }
+
+eco-base-record: eco-base
+	cd $(FLOW_BUILD) && sha256sum $(ECO_BASE_FILES) > $(abspath $(ECO_BASE_SUMS))
+	@cat $(ECO_BASE_SUMS)
+
+# patched copy of the RTL and bench, with a design description of its own
+$(eval $(call eco_hash,src,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES),))
+$(ECO_SRC)/design.json: $(ECO_HASH)/src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)
+
+# synthesis of the patched copy, which the sign-off's equivalence reads
+$(eval $(call eco_hash,synth,tools/synth.tcl $(FLOW_SDC),$(ECO_HASH)/src.sha))
+$(ECO_SYNTH): $(ECO_HASH)/synth.sha | $(ECO_SRC)/design.json $(ECO_LOGS)
+	@echo "eco: synthesis of the patched copy started"
+	$(GATESYN) tools/synth.tcl $(dir $@) $(FLOW_TOP) $(FLOW_SDC) \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))") \
+	  > $(ECO_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(ECO_LOGS)/synth.log
+
+# metal-only stage on the base's final database
+$(eval $(call eco_hash,stage,flow/metal_eco.tcl eco/settings.tcl $(ECO_CHANGE) $(ECO_BASE_SUMS) $(FLOW_COMMON),))
+$(ECO_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).odb &: $(ECO_HASH)/stage.sha | eco-base-check $(ECO_LOGS)
+	@rm -rf $(ECO_FINAL)
+	@echo "eco: metal_eco started with $(ECO_CHANGE)"
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(LAYPNR) -exit flow/metal_eco.tcl > $(ECO_LOGS)/metal_eco.log 2>&1 || { \
+	  grep '^eco: ' $(ECO_LOGS)/metal_eco.log; tail -5 $(ECO_LOGS)/metal_eco.log; exit 1; }; \
+	grep '^eco: ' $(ECO_LOGS)/metal_eco.log; \
+	echo "eco: metal_eco done in $$(( $$(date +%s) - start )) s, $$(grep -o 'peak [0-9]* MB' $(ECO_LOGS)/metal_eco.log | sort -k2 -n | tail -1)"
+
+# GDS merge, as for the base
+$(eval $(call eco_hash,gds,flow/gds.py,$(ECO_HASH)/stage.sha))
+$(ECO_FINAL)/$(FLOW_TOP).gds: $(ECO_HASH)/gds.sha | $(ECO_FINAL)/$(FLOW_TOP).def
+	@echo "eco: GDS merge started"
+	$(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$(ECO_FINAL)/$(FLOW_TOP).def -rd gds_file=$@ \
+	  -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd black_boxes="fakeram.*" \
+	  > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(ECO_LOGS)/gds.log
+
+# whole sign-off of the changed layout, and its release bars and views
+eco-signoff: eco
+	$(SIGNOFF) lock
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_SIGNOFF_NAME)
+
+eco-release: eco
+	$(SIGNOFF) lock
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_SIGNOFF_NAME)-release
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_FINAL)/$(FLOW_TOP) HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+eco-clean:
+	rm -rf $(ECO_BUILD)
+
+# Rebuild the release 1.0 layout in a worktree of its commit, with that
+# commit's own flow and build folder.
+$(RELEASE_DEF):
+	@test -e $(RELEASE_TREE)/.git || git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT)
+	@test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT))" || \
+	  { echo "frozen: FAIL: $(RELEASE_TREE) is not at $(RELEASE_COMMIT)"; exit 1; }
+	cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) flow-gds
+
+# outline, pins and pin order of the base against release 1.0
+frozen-1.0: $(RELEASE_DEF) eco-base
+	$(SIGNOFF) run $(FROZEN_CONFIG) -D base=$(FLOW_BUILD) -D release=$(RELEASE_TREE)/build/flow --only frozen --out build/signoff_frozen
