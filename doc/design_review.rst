@@ -171,12 +171,12 @@ against the layout scripts and checks of release 1.0 before they were made.
      - The stage after routing repairs and fills, so rerunning it for a change adds and resizes cells.
      - serious
      - A separate metal-only stage, without repair, placement or fill, that stops on any change of a cell's master or place and on negative slack. The base keeps setup margin where fixes are likely.
-     - not yet written (see ``doc/release.rst``)
+     - ``tests/unit/metal_eco`` (a change that asks for a kind no cluster holds), the stage's own comparison of every cell
    * - E4
      - A setting added to a file that every stage hashes rebuilds the base, and a frozen comparison would then pass against another layout.
      - serious
      - The base is rebuilt from the repository and its DEF, GDS and netlist are recorded by hash, and the change's settings stay outside the hashed files.
-     - not yet written (see ``doc/release.rst``)
+     - ``make eco`` checks ``eco/base.sha256`` before the stage
    * - E5
      - The plan says priming starts once the ``sof`` beat waits, while the sequencer waited for both beats of the first pair.
      - serious

@@ -104,9 +104,21 @@ clean folder, make its ``build/`` a link to an empty folder, and run
 - Logic units are fenced out of the bank channels.
 
 The base has been laid out to GDS by the flow with setup +6.6 ps at SS,
-hold +6.6 ps at FF and both floorplan checks passing, but the whole
-sign-off run on it has not been made, and neither has the ``[frozen]``
-comparison of its outline, pins and pin order with release 1.0. The
-metal-only stage, the first ECO (revision raised to 1), its sign-off
-configuration and the hand-off views of 1.1 are not yet in the
-repository. Release 1.0 remains the signed-off release.
+hold +6.6 ps at FF and both floorplan checks passing (run r21). Sign-off
+checks run on it with ``--only``: size, design, bench, coverage, placement,
+LVS, grid, macros, electrical, slack and corners passed on the layout
+before the spare tie nets were renamed, where parasitics failed on those
+nets. The whole sign-off run on the base has not been made.
+
+The metal-only stage (``flow/metal_eco.tcl``, ``make eco``) and the first
+change (``eco/rev1``, revision raised to 1) are in the repository, with
+their sign-off configuration and ``doc/eco.rst``. On the base of run r21
+the change moved two gate inputs onto bit 0's high tie and rerouted 3 nets
+in 6 s, with every cell in place and slack unchanged. Its whole sign-off
+run, the release bars and the hand-off views of 1.1 have not been made.
+
+The comparison with release 1.0 (``make frozen-1.0``) keeps the outline
+but not the pins: on a trial base, 381 pin shapes and the order of 351 pins
+differ, because the pin placer follows the new netlist. The base must place
+its pins from release 1.0's before it can be released. Release 1.0 remains
+the signed-off release.
