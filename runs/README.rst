@@ -29,4 +29,5 @@ r18  release layout, to GDS               85,255   +11.1     0         +9.4     
 r19  whole sign-off, clean checkout       85,255   +11.1     0         +9.4       0         0    15,700      r19
 r20  release bars, same layout            85,255   +11.1     0         +9.4       0         0    15,700      r20
 r21  base of release 1.1, to GDS          85,305   +6.6      0         +6.6       0         \-   15,805      r21
+r22  first metal-only change (rev 1)      85,305   +6.6      0         +6.6       0         \-   15,805      r22
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
