@@ -108,7 +108,8 @@ hold +6.6 ps at FF and both floorplan checks passing (run r21). Sign-off
 checks run on it with ``--only``: size, design, bench, coverage, placement,
 LVS, grid, macros, electrical, slack and corners passed on the layout
 before the spare tie nets were renamed, where parasitics failed on those
-nets. The whole sign-off run on the base has not been made.
+nets; after the rename parasitics, structure and equiv pass. The whole
+sign-off run on the base has not been made.
 
 The metal-only stage (``flow/metal_eco.tcl``, ``make eco``) and the first
 change (``eco/rev1``, revision raised to 1) are in the repository, with

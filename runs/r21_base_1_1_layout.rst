@@ -37,7 +37,11 @@ global route (``u_stripe_sequencer.tok_lane_slot`` to ``u_warp_fetch.rd_word``),
 over the stage's 60 ps limit, so the sequencer joined the units that may
 stand in a channel.
 
-Sign-off checks run on this layout with ``--only`` (not a whole run):
-size, electrical (13 of 13) and slack (36 of 36) pass. The own checks, the
-bus plan, the hand-off views and the whole sign-off run were not run on it
-within this record.
+Sign-off checks run on this layout with ``--only`` (not a whole run): size,
+design, bench, coverage, placement, LVS, grid, macros, electrical (13 of
+13), slack (36 of 36) and corners pass. Parasitics failed at SS, TT and FF
+on all 210 spare tie nets, because each net had the name of its tie cell,
+which also stopped the netlist reading of ``equiv``. With the nets renamed
+(commit ``de28a2d``, otherwise the same layout) parasitics (3 of 3),
+structure (7 of 7) and equiv (6 of 6) pass. The own checks, the bus plan,
+the hand-off views and the whole sign-off run were not run on it.
