@@ -51,5 +51,9 @@ if missing:
     fail(f"no layout for {len(missing)} cells, such as {missing[:5]}")
 print(f"gds: {replaced} cells replaced by their layouts, {len(boxes)} kept as pin views: {', '.join(sorted(boxes))}")
 
-layout.write(gds_file)
+# Without dates the file is the same for the same layout, so its sum can
+# be recorded for a later metal-only change.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file}")
