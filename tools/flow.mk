@@ -79,7 +79,7 @@ $(eval $(call stage_hash,macros,flow/macros.tcl $(FLOW_COMMON),$(FLOW_HASH)/floo
 $(FLOW_BUILD)/2_macros.odb: $(FLOW_HASH)/macros.sha | $(FLOW_BUILD)/1_floorplan.odb
 	$(call run_stage,2_macros,flow/macros.tcl)
 
-$(eval $(call stage_hash,pins,flow/pins.tcl $(FLOW_COMMON),$(FLOW_HASH)/macros.sha))
+$(eval $(call stage_hash,pins,flow/pins.tcl $(wildcard flow/pins_*.txt) $(FLOW_COMMON),$(FLOW_HASH)/macros.sha))
 $(FLOW_BUILD)/3_pins.odb: $(FLOW_HASH)/pins.sha | $(FLOW_BUILD)/2_macros.odb
 	$(call run_stage,3_pins,flow/pins.tcl)
 
