@@ -87,6 +87,10 @@ set line_buffer_x 2.0
 set reference_gap 0.0
 
 # pins
+# The signal pins stand where release 1.0 put them, from the pin file that
+# scripts/pin_file.py wrote from that release's final DEF (relative to
+# flow/). Left empty, the pin stage places them by edge as below.
+set pin_file pins_release_1.0.txt
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_pin_offset 4.0

@@ -105,6 +105,7 @@ proc place_spares {block} {
   # count the logic in bins, and the candidates in tiles
   set weight [dict create]
   set tile_sum [dict create]
+  set tile_points [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isFixed] || [string match TIE* [$master getName]]} {
@@ -119,6 +120,7 @@ proc place_spares {block} {
       set key [list [expr {($x - $x_origin) / $tile}] [expr {($y - $y_origin) / $tile}]]
       lassign [expr {[dict exists $tile_sum $key] ? [dict get $tile_sum $key] : {0 0 0}}] sum_x sum_y cells
       dict set tile_sum $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$cells + 1}]]
+      dict lappend tile_points $key [list $x $y]
     }
   }
 
@@ -126,8 +128,20 @@ proc place_spares {block} {
   set candidates {}
   dict for {key sums} $tile_sum {
     lassign $sums sum_x sum_y cells
-    set x [expr {round($sum_x / double($cells))}]
-    set y [expr {round($sum_y / double($cells))}]
+    set centre_x [expr {$sum_x / double($cells)}]
+    set centre_y [expr {$sum_y / double($cells)}]
+    # The centre of a tile's logic can fall on a macro or in a channel,
+    # from where legalization carried whole clusters up to 45 um away: take
+    # the logic cell nearest to the centre, which stands on free rows.
+    set nearest ""
+    foreach point [dict get $tile_points $key] {
+      lassign $point point_x point_y
+      set distance [expr {abs($point_x - $centre_x) + abs($point_y - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        lassign $point x y
+      }
+    }
     set covered {}
     dict for {bin_key count} $weight {
       lassign $bin_key column row
@@ -144,6 +158,7 @@ proc place_spares {block} {
   set index 0
   set total 0
   set open $weight
+  set far_bins {}
   while {[dict size $open] > 0} {
     set best ""
     set best_gain 0
@@ -160,7 +175,30 @@ proc place_spares {block} {
       }
     }
     if {$best eq ""} {
-      break
+      # No candidate reaches the open bins within the reach less its
+      # margin, as in a bank channel far from the fields: take the
+      # candidate nearest to the heaviest open bin, so that the margin
+      # alone is spent on it.
+      set heaviest ""
+      dict for {bin_key count} $open {
+        if {$heaviest eq "" || $count > [dict get $open $heaviest]} {
+          set heaviest $bin_key
+        }
+      }
+      lassign $heaviest column row
+      set bin_x [expr {$x_origin + $column * $bin + $bin / 2}]
+      set bin_y [expr {$y_origin + $row * $bin + $bin / 2}]
+      set nearest ""
+      foreach candidate $candidates {
+        lassign $candidate x y
+        set distance [expr {abs($bin_x - $x) + abs($bin_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $candidate
+          set nearest_distance $distance
+        }
+      }
+      lappend far_bins [format "%.1f" [expr {$nearest_distance / 1000.0}]]
+      set best [list {*}[lrange $nearest 0 1] [concat [lindex $nearest 2] [list $heaviest]]]
     }
     foreach bin_key [lindex $best 2] {
       dict unset open $bin_key
@@ -171,7 +209,7 @@ proc place_spares {block} {
     incr total [make_cluster $block $index $x $y]
     incr index
   }
-  puts "flow: $index spare clusters, $total spare cells, [dict size $open] bins of logic out of reach"
+  puts "flow: $index spare clusters, $total spare cells, [llength $far_bins] of them for bins beyond the reach less its margin ([join $far_bins { }] um)"
 }
 
 # Fix the spares and the revision ties where the placer put them.
