@@ -1,4 +1,4 @@
-7ef7e9115324b63d70cb67fbc91fd8b0c0103075701ce07f4d59774255176065  final/ceiba_tnr.def
-9e1d2aa62815e2bc6fcd4c011e36d3842fd75a92c09d1fdf7cfee53257e481e5  final/ceiba_tnr.gds
-2931c0019e81b50cc9c75702737fbd3977742dbd2468cb290b5dd2ec74e6ed97  final/ceiba_tnr.v
+0f70cabcd26d27d36df1396ab6ee0a2d1103237fce508d13fa3ecd47cd0a5d04  final/ceiba_tnr.def
+d1ba5e1fe37e044c9697497c6fbac87e6316d8214423658f7578ec16b01c56f4  final/ceiba_tnr.gds
+6299d1421baf2230ed40c46e5bd6eae5434b5ee52f8a16b4b3707879dacbbad8  final/ceiba_tnr.v
 bdf93c71bc131f6354053f9288d287f28ec76f0f9aee1d8c2a6b341ed2730979  synth/ceiba_tnr.v
