@@ -28,7 +28,7 @@ RELEASE_TREE = build/release_1.0
 RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
 FROZEN_CONFIG = signoff/ceiba_tnr_release_1.0.toml
 
-.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-signoff eco-release eco-clean frozen-1.0
+.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-signoff eco-release eco-checks eco-clean frozen-1.0
 
 eco: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_SYNTH)
 eco-layout: $(ECO_FINAL)/$(FLOW_TOP).def
@@ -116,6 +116,17 @@ eco-release: eco
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_SIGNOFF_NAME)-release
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_FINAL)/$(FLOW_TOP) HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+# own checks and bus plan on the changed layout, with the patched RTL
+eco-checks: eco
+	@failed=0; \
+	$(MAKE) --no-print-directory own-checks OWN_DEF=$(ECO_FINAL)/$(FLOW_TOP).def OWN_BUILD=$(ECO_BUILD)/own_checks \
+	  OWN_RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")" \
+	  || { echo "eco: own checks FAILED"; failed=$$((failed + 1)); }; \
+	bash scripts/bus_plan/check.sh --def $(ECO_FINAL)/$(FLOW_TOP).def --spef $(ECO_FINAL)/$(FLOW_TOP).spef --out $(ECO_BUILD)/bus_plan \
+	  || { echo "eco: bus plan FAILED"; failed=$$((failed + 1)); }; \
+	echo "eco: $$failed steps failed"; \
+	test $$failed -eq 0
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
