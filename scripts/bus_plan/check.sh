@@ -42,13 +42,14 @@ mkdir -p "$out"
 rm -f "$out/rtl.json" "$out/rtl_stations.json" "$out/layout.tsv" "$out/bus_plan.txt"
 trap 'rm -f "$out/layout.def" "$out/layout.spef"' EXIT
 
-# elaborate the RTL with the macros and clock gates as black boxes
+# elaborate the RTL with the macros and clock gates as black boxes, and the
+# metal revision's tie cells from their models
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 black_boxes="$lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib $(ls $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib | head -1)"
 echo "bus_plan: elaborating rtl/"
 TMPDIR=/tmp yosys -q -l "$out/rtl.log" -p "
   read_liberty -lib $black_boxes
-  read_slang -D SYNTHESIS --top ceiba_tnr $root/rtl/*.v
+  read_slang -D SYNTHESIS --top ceiba_tnr $root/rtl/*.v $root/tests/models/TIEHIx1_ASAP7_75t_R.v $root/tests/models/TIELOx1_ASAP7_75t_R.v
   hierarchy -top ceiba_tnr
   proc
   flatten
