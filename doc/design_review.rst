@@ -187,3 +187,13 @@ against the layout scripts and checks of release 1.0 before they were made.
      - minor
      - A region over the core less the channels fences every unit but the banks' own, the output staging and the sequencer's tokens.
      - floorplan check cases ``channel_*``
+   * - E7
+     - The pin placer follows the netlist, so any change to the base moved pins: 381 pin shapes and the order of 351 pins differed from release 1.0, which would void the integrator's abstract.
+     - serious
+     - The pin stage places every signal pin from a file taken from release 1.0's final DEF (``flow/pins_release_1.0.txt``, written by ``scripts/pin_file.py``).
+     - ``make frozen-1.0`` (pins, pin order and outline against a rebuild of release 1.0); the base's abstract equals release 1.0's byte for byte
+   * - E8
+     - Spare clusters placed at the centres of global placement could lie on a macro, and legalization carried whole clusters up to 45 um away; with the pins of release 1.0, 147 logic cells stood up to 67.4 um from a cluster.
+     - serious
+     - The logic is legalized first and each cluster goes to the legal logic cell nearest its tile's centre; a bin that no candidate reaches within the reach less its margin takes the nearest candidate.
+     - floorplan check (spare reach, on the placed and the routed DEF), which failed on that layout

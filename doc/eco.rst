@@ -103,7 +103,7 @@ spare or revision cell, and a ``connect`` must have one of these on either
 side. An output that drives nothing gets a new net ``eco_net_N``.
 
 The router's repair gives a tie cell's loads copies of the tie near them, so
-in the layout some loads of a tie are driven by a copy (``_117585__7062``
+in the layout some loads of a tie are driven by a copy (``_117585__7721``
 for a load ``_117585_``). ``move_loads`` from a tie cell therefore takes its
 loads from the base's synthesized netlist, and moves each one that a copy of
 the same tie cell drives as well. A load there that another cell drives

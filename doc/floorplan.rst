@@ -162,10 +162,19 @@ Ports                     Edge   Place
 ``apb_pclk``              South  4 um east of ``core_clk``
 ========================  =====  ==========================================
 
-Horizontal pins are on M4 and vertical pins on M5. Within its edge range
-each pin is placed for the shortest wires to its logic. The two clock pins
-are placed by position and then moved onto the die edge. Every port gets a
-buffer of its own in the placement stage.
+Horizontal pins are on M4 and vertical pins on M5. Release 1.0 placed each
+pin within its edge range for the shortest wires to its logic, and the two
+clock pins by position, moved onto the die edge. From release 1.1 the pins
+keep release 1.0's places, so that the abstract that the integrator holds
+stays valid: ``scripts/pin_file.py`` wrote ``flow/pins_release_1.0.txt``
+(name, layer, shape and place of each of the 438 signal pins) from release
+1.0's final DEF, and the pin stage places every pin from that file
+(``pin_file`` in ``flow/settings.tcl``; left empty, the stage places them
+by edge as before). It stops on a pin that the design lacks, a pin named
+twice, a layer that the technology lacks and a port left unplaced.
+``make frozen-1.0`` compares the outline, the pins and their order with a
+rebuild of release 1.0. Every port gets a buffer of its own in the
+placement stage.
 
 Taps
 ----
@@ -287,16 +296,27 @@ gate and an inverter, and a register fix a flip-flop and a multiplexer, so
 one cluster holds two such fixes. All cells are RVT.
 
 Every logic cell lies within 60 um of a cluster's centre, measured
-Manhattan. The clusters are placed after the last global placement: the
-logic is counted in 5 um bins, the cells of the units where fixes are
-likely (block matcher, update lanes, prefetch, warp fetch, write-back, APB
-and configuration) four times over. Clusters go one at a time to the 10 um
-tile whose centre of logic outside the channels brings the most uncovered
-count within 40 um, which leaves 20 um for legalization and the cluster's
-own size. The layout of main holds 42 clusters, 630 spare cells and 210
-tie cells, 102.9 um2 in all, with the farthest logic cell 57.4 um from a
-cluster (``flow-check-final``). The placed picture marks each cluster with
-a white frame.
+Manhattan. The clusters are placed in the detailed placement stage, once
+the logic is legal: the logic is counted in 5 um bins, the cells of the
+units where fixes are likely (block matcher, update lanes, prefetch, warp
+fetch, write-back, APB and configuration) four times over. Each 10 um tile
+outside the channels offers one candidate place, the legal logic cell
+nearest to the centre of its logic. Clusters go one at a time to the
+candidate that brings the most uncovered count within 40 um, which leaves
+20 um for legalization and the cluster's own size; a bin that no
+candidate reaches within 40 um takes the candidate nearest to it. The
+spares are then legalized with the logic and fixed. Candidates taken from
+the centres of global placement, as at first, could lie on a macro, and
+legalization then carried whole clusters up to 45 um away, leaving 147
+cells up to 67.4 um from a cluster once the pins of release 1.0 were
+used.
+
+The layout of run r23 holds 57 clusters, 855 spare cells and 285 tie
+cells, 139.6 um2 in all (0.9 % of the cell area), with the farthest logic
+cell 42.1 um from a cluster when placed and 46.6 um when routed
+(``flow-check`` and ``flow-check-final``). Two clusters serve bins beyond
+40 um (at 43.3 and 41.8 um), beside the bank channels. The placed picture
+marks each cluster with a white frame.
 
 Every spare input is tied low, a ``TIELOx1`` for each eight inputs, and
 every output is open. The spares are named ``spare_cNN_<kind>_<n>`` and
@@ -343,22 +363,24 @@ Setup margin where fixes are likely
 A metal-only fix cannot resize or move a cell, so its longer wires must fit
 in the setup slack of the unit that it changes. The final stage reports the
 worst slack by unit at the slow corner (``reports/final_units.txt``). On
-the layout of main it is:
+the layout of run r23 it is:
 
 =======================  ==========
 Unit                     Worst (ps)
 =======================  ==========
-``u_block_matcher``      45.7
-``lane`` (update lanes)  16.3
-``u_prefetch``           6.8
-``u_warp_fetch``         42.0
-``u_state_writeback``    28.5
+``u_block_matcher``      29.8
+``lane`` (update lanes)  15.3
+``u_prefetch``           5.5
+``u_warp_fetch``         46.6
+``u_state_writeback``    14.8
 APB and configuration    over 100
 =======================  ==========
 
-The matcher, the fetch and the write-back keep room for a fix of about
-60 um of wire. The lanes and the prefetch do not: a fix there may need the
-router's timing-driven repair of a new base, or a change of the registers
+The matcher (29.8 ps) and the fetch (46.6 ps) keep room for a fix that
+adds some tens of um of wire. The write-back, the lanes and the prefetch,
+under 15 ps, do not: a fix there may
+need the router's timing-driven repair of a new base, or a change of the
+registers
 around it. This margin is measured, not reserved by a setting.
 
 Running the flow

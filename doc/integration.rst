@@ -31,6 +31,15 @@ Ports                                     Edge   Layer  Neighbour
 ``core_clk``
 ========================================  =====  =====  =============================
 
+Release 1.1 keeps release 1.0's outline, pins and pin order: its pin stage
+places every signal pin from a file taken from release 1.0's final DEF,
+and the sign-off command's frozen check of pins, pin order and outline
+against a rebuild of release 1.0 passes (``make frozen-1.0``, run r23). The
+abstract written from the base layout of release 1.1 equals release 1.0's
+``ceiba_tnr.lef`` byte for byte, so there is no LEF difference, and a
+floorplan made for release 1.0 holds. The timing model, netlist and
+parasitics do change with the layout, and must be taken again.
+
 The abstract blocks M1 to M7 over the whole outline, so the ISP routes
 nothing across the block below M8 and reaches each pin from outside its
 edge. The block needs no halo of its own, because its rows, taps and
