@@ -1,5 +1,5 @@
 r23: the base of release 1.1, laid out and signed off from a clean checkout
-==========================================================================
+===========================================================================
 
 Run r23 is one ``make signoff`` on a clean checkout of commit ``1f89255``
 with an empty build folder, at ``-j 4``, in 90 minutes. It laid out the
@@ -29,8 +29,8 @@ Figure                         r23                                 r19 (release 
 Setup, ``func``, SS / TT / FF  +19.3 / +103.5 / +142.3 ps          +11.1 / +95.1 / +137.0
 Hold, ``func``, SS / TT / FF   +25.0 / +15.3 / +8.0 ps             +24.3 / +15.4 / +9.4
 Setup, ``shift``, SS           +1,485 ps                           +1,542
-Worst setup path, SS           ``lane[0]`` divider, ``divisor[1]``
-                               to ``remainder[13]``
+Worst setup path, SS           lane 0 divider, ``divisor[1]`` to
+                               ``remainder[13]``
 Worst slew and capacitance     286.5 ps of 320, 13.7 fF of 23.0    231.6, 11.9
 Static IR drop                 1.77 % VDD, 1.84 % VSS (estimate)   2.06, 1.89
 Power, workload run            283.8 mW (estimate)                 283.6
