@@ -126,7 +126,9 @@ with the patched RTL and its synthesis, and freezes the base layers, pins,
 pin order and outline against the base's final DEF. Its own
 goals allow no cell added, removed, resized or moved. ``make eco-release``
 runs the release bars on it and builds the hand-off views into
-``build/eco/handoff/``.
+``build/eco/handoff/``. ``make eco-checks`` runs the own checks (with the
+patched RTL for the four-state run) and the bus plan check on the changed
+layout, into ``build/eco/own_checks/`` and ``build/eco/bus_plan/``.
 
 ``make frozen-1.0`` compares the base's outline, pins and pin order with
 the release 1.0 layout. It checks out commit ``17b3cd2`` into a worktree at
@@ -136,4 +138,7 @@ runs the ``frozen`` check of ``signoff/ceiba_tnr_release_1.0.toml`` into
 
 ``tests/unit/metal_eco/run.sh`` runs the stage on a change file that asks
 for a kind that no cluster holds, and passes only when the stage stops
-before routing with that message.
+before routing with that message. ``make ci`` runs it, after it has checked
+the rebuilt base against ``eco/base.sha256`` and made change rev1 on it
+(``make eco-layout``), so that every landing shows that the recorded base
+still rebuilds and takes the change.

@@ -9,7 +9,7 @@ and constraints. The behaviour at the ports is specified in
 
 Figures that depend on the layout (size, pin positions, chain lengths,
 clock arrival) are collected in the last table, taken from the final
-layout, run r18. They change with the layout, and you read them again from
+layout of release 1.1, run r24. They change with the layout, and you read them again from
 its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
@@ -59,12 +59,14 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r19 it read 2.06 % on VDD and 1.89 % on VSS (13.0 mV of 0.63 V at
-most) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32 macro.
-The figure is an estimate, because the SRAM power is only what their views
-state. The worst point lies at the SRAM clock buffers of bank 5. The
-specification's limit of 3 % covers the ISP and the block together, so the
-ISP's own drop up to the block's M9 pins must stay under 0.94 % (5.9 mV). A
+run r24 of release 1.1 it read 1.77 % on VDD and 1.84 % on VSS (11.6 mV of
+0.63 V at most) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32
+macro (release 1.0, run r19: 2.06 % and 1.89 %). The figure is an
+estimate, because the SRAM power is only what their views state. The worst
+points lie at the macros of the line buffer (VDD) and the reference builder
+(VSS) in the west band. The specification's limit of 3 % covers the ISP and
+the block together, so the ISP's own drop up to the block's M9 pins must
+stay under 1.16 % (7.3 mV). A
 sparser feed, such as bumps 50 um apart, adds drop along the block's thin
 M9 straps, which you must count into the ISP's share.
 
@@ -195,7 +197,9 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of this layout
 ----------------------
 
-The figures come from the final layout, run r18 (commit ``9e38f1d``).
+The figures come from the final layout of release 1.1 (change rev1 on the
+base of run r23, signed off in run r24; views of run r25). The pins and
+straps are those of release 1.0; the clock arrivals and chains changed.
 
 ==============================================  =========================================
 Figure                                          Value
@@ -210,10 +214,10 @@ South pins (118)                                x 84.2 to 332.9 um
 ``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76 um, pitch 19.2
 M9 straps, extent                               y 2.15 to 211.15 um
 M8 straps, extent                               x 2.16 to 336.96 um
-``core_clk`` mean arrival, SS / TT / FF         284.8 / 220.5 / 186.8 ps
-``apb_pclk`` mean arrival, SS / TT / FF         115.9 / 85.1 / 69.1 ps
+``core_clk`` mean arrival, SS / TT / FF         283.1 / 218.7 / 184.8 ps
+``apb_pclk`` mean arrival, SS / TT / FF         110.3 / 81.6 / 66.7 ps
 Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
-Chains on ``apb_pclk``                          1 (``scan_in[2]``), of 427 flip-flops
-Chains that invert end to end                   0, 2, 4, 5, 7, 9, 12 and 15
+Chains on ``apb_pclk``                          1 (``scan_in[6]``), of 427 flip-flops
+Chains that invert end to end                   1, 2, 4, 6, 9, 13 and 14
 Shift cycles for one load                       1,639 (the longest chain)
 ==============================================  =========================================

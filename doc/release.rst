@@ -1,5 +1,114 @@
-Ceiba-TNR release 1.0
-=====================
+Ceiba-TNR releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is ``ceiba_tnr`` at ``LANES = 2`` with metal revision 1: the
+base layout of run r23 (commit ``1f89255``), which added spare cells and a
+metal-programmable revision field, and on it the first metal-only change,
+``eco/rev1``, which raises the revision from 0 to 1 in metal and vias
+alone. The die (339.12 x 213.30 um), the pins and their order are release
+1.0's, and so is the abstract, byte for byte.
+
+================================  ==================================================
+Item                              Result
+================================  ==================================================
+Base: one ``make signoff`` on a   ``SIGNOFF PASS ceiba_tnr: 28 passed``, own checks
+clean checkout of ``1f89255``     5 of 5, bus plan 12 buses with 0 failures
+(run r23)
+Base against release 1.0          ``frozen`` 3 of 3: outline, pins, pin order
+(``make frozen-1.0``)
+Changed layout, whole sign-off    ``SIGNOFF PASS ceiba_tnr-rev1: 29 passed``
+(run r24)
+Changed layout, release bars      ``SIGNOFF PASS ceiba_tnr-rev1: 30 passed``,
+(run r25)                         nothing open; hand-off views built from it
+Own checks and bus plan on the    SLVT share 10.5 %, four-state run, warp fetch
+changed layout (run r24)          latency 6 cycles, scan shift 16 chains, idle power
+                                  8.30 %: 5 of 5 pass; bus plan 12 buses, 0 failures
+Pending rows                      none
+================================  ==================================================
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells: 57 clusters in the base layers, 855 spare cells and 285 tie
+  cells, 139.6 um2 (0.9 % of the cell area). Each cluster holds 2 INVx2,
+  2 BUFx4f, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1, 2 SDFHx1
+  and ICGx1, every input tied low and every output open. Every logic cell
+  lies within 60 um of a cluster (42.1 um at most when placed, 46.6 um when
+  routed). The rule, the mix and how a fix would use them are in
+  ``doc/floorplan.rst``.
+- A metal revision field in ``ID`` (bits 15:12), each bit driven by one of
+  a pair of tie cells (``TIEHIx1``, ``TIELOx1``) that both stay in the base
+  layers. Every metal-only change raises it. The base value is 0, so the
+  base's ``ID`` is that of release 1.0; release 1.1 reads 1
+  (``ID`` = ``0xCE1B1102``).
+- Priming starts once the ``sof`` beat of the pixel input is held, as the
+  plan says; release 1.0 waited for the beat's partner. The ``apb`` run's
+  priming case (the pixel input paused 2,048 cycles after its ``sof`` beat)
+  failed on the RTL of release 1.0 and passes now. Each frame primes four
+  cycles earlier: the workload run takes 31,668 cycles (31,672 before).
+- Logic units are fenced out of the bank channels, and the floorplan check
+  fails on a drift into them.
+- The pins are placed from a file taken from release 1.0's final DEF, so
+  that they and their order stay as they were.
+- The metal-only change stage (``flow/metal_eco.tcl``, ``make eco``) and its
+  rules (``doc/eco.rst``).
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+Change rev1 exists to show, on a real change, that a fix after the base
+masks needs new metal and via masks alone. Its one edit moves the loads of
+revision bit 0 from the bit's low tie to its high tie; its patch sets
+``METAL_REVISION`` to 1 in ``apb_regs`` and in the testbench. The stage
+rebuilt and checked the base against ``eco/base.sha256``, rerouted the
+touched nets and changed no cell:
+
+=========================  ===========
+Figure (``frozen``)        rev1, r24
+=========================  ===========
+Cells added                0
+Cells removed              0
+Cells resized              0
+Cells moved                0
+Nets rerouted              3
+=========================  ===========
+
+Setup and hold at both corners are those of the base in the stage's own
+timing (+5.5 / +131.8 ps setup, +25.3 / +9.5 ps hold, SS / FF).
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+From a checkout of the release commit, with ``build/`` a link to an empty
+folder: ``make signoff`` builds and signs off the base; ``make eco`` checks
+the rebuilt base against ``eco/base.sha256`` and makes change rev1 into
+``build/eco/``; ``make eco-signoff`` and ``make eco-release`` sign it off
+and build the hand-off views of release 1.1 into ``build/eco/handoff/``;
+``make eco-checks`` runs the own checks and the bus plan on it.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below still hold (the RTL check leaves 117 of 78,122
+points of the changed netlist to random cycles). In addition:
+
+- No fix has yet used a spare cell: rewiring a spare gate, and a spare
+  flip-flop joining a chain by metal, are described in
+  ``doc/floorplan.rst`` but not exercised.
+- The write-back (14.8 ps), the lanes (15.3 ps) and the prefetch (5.5 ps)
+  keep little setup margin for a metal-only fix (``doc/floorplan.rst``).
+- After rev1, bit 0's low tie and the copy of it that repair made drive
+  nothing; they stay in the base layers, and the structure check passes.
+- ``eco/rev1/ceiba_tnr.toml`` repeats the base configuration's modes,
+  macros, scan and crossing tables, which must be kept in step by hand.
+- The change stage's refusal is tested on a kind that no cluster holds, not
+  on one that a cluster holds only beyond reach.
+
+Release 1.0
+-----------
 
 Release 1.0 is ``ceiba_tnr`` at ``LANES = 2``, laid out in a die of
 339.12 x 213.30 um and signed off at 1.475 GHz. The layout is the one of
@@ -10,7 +119,7 @@ layout byte for byte and gave ``SIGNOFF PASS``. Its figures are in
 layout.
 
 Contents
---------
+~~~~~~~~
 
 ==========================  ====================================================
 Part                        Where
@@ -34,7 +143,7 @@ The views are not committed. You build them from a checkout with
 ``make flow-gds`` and ``make handoff``, or after ``make signoff``.
 
 Verdict
--------
+~~~~~~~
 
 ================================  ================================================
 Item                              Result
@@ -55,7 +164,7 @@ netlist too (``87a7295``), and the block matcher's table reads kept in
 range (``f12be3c``).
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 No target is missed. These are the limits of what was checked:
 
@@ -85,41 +194,7 @@ No target is missed. These are the limits of what was checked:
 - The bus plan check times the buses that the plan lists. It does not search
   the layout for other long buses.
 
-Release 1.1, in progress
-------------------------
-
 Release 1.0 stays buildable from commit ``17b3cd2``: check it out into a
 clean folder, make its ``build/`` a link to an empty folder, and run
-``make signoff`` there. The ``main`` branch now holds the base of release
-1.1, which changes the following from 1.0:
-
-- Spare cell clusters in the base layers (42 clusters, 630 spare cells and
-  210 ties, 102.9 um2) and their rules in ``doc/floorplan.rst``.
-- A metal revision field in ``ID`` (bits 15:12, 0 in the base), each bit
-  driven by one of a pair of tie cells that both stay in the base layers.
-  The base value of ``ID`` is unchanged.
-- Priming starts once the ``sof`` beat of the pixel input is held, as the
-  plan says, where release 1.0 waited for the beat's partner. The ``apb``
-  run's priming case found this. Each frame primes four cycles earlier.
-- Logic units are fenced out of the bank channels.
-
-The base has been laid out to GDS by the flow with setup +6.6 ps at SS,
-hold +6.6 ps at FF and both floorplan checks passing (run r21). Sign-off
-checks run on it with ``--only``: size, design, bench, coverage, placement,
-LVS, grid, macros, electrical, slack and corners passed on the layout
-before the spare tie nets were renamed, where parasitics failed on those
-nets; after the rename parasitics, structure and equiv pass. The whole
-sign-off run on the base has not been made.
-
-The metal-only stage (``flow/metal_eco.tcl``, ``make eco``) and the first
-change (``eco/rev1``, revision raised to 1) are in the repository, with
-their sign-off configuration and ``doc/eco.rst``. On the base of run r21
-the change moved two gate inputs onto bit 0's high tie and rerouted 3 nets
-in 6 s, with every cell in place and slack unchanged. Its whole sign-off
-run, the release bars and the hand-off views of 1.1 have not been made.
-
-The comparison with release 1.0 (``make frozen-1.0``) keeps the outline
-but not the pins: on a trial base, 381 pin shapes and the order of 351 pins
-differ, because the pin placer follows the new netlist. The base must place
-its pins from release 1.0's before it can be released. Release 1.0 remains
-the signed-off release.
+``make signoff`` there. ``make frozen-1.0`` does the layout part of this in
+a worktree at ``build/release_1.0/``.

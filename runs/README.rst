@@ -30,4 +30,7 @@ r19  whole sign-off, clean checkout       85,255   +11.1     0         +9.4     
 r20  release bars, same layout            85,255   +11.1     0         +9.4       0         0    15,700      r20
 r21  base of release 1.1, to GDS          85,305   +6.6      0         +6.6       0         \-   15,805      r21
 r22  first metal-only change (rev 1)      85,305   +6.6      0         +6.6       0         \-   15,805      r22
+r23  base of 1.1, whole sign-off, clean   85,999   +19.3     0         +8.0       0         0    15,829      r23
+r24  rev1 on r23, whole sign-off          85,999   +19.3     0         +8.0       0         0    15,829      r24
+r25  release bars and views of 1.1        85,999   +19.3     0         +8.0       0         0    15,829      r25
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
