@@ -2,7 +2,7 @@
 
 ECO ?= rev1
 ECO_DIR = eco/$(ECO)
-ECO_BUILD ?= build/eco
+ECO_BUILD ?= $(if $(filter rev1,$(ECO)),build/eco,build/eco_$(ECO))
 ECO_CHANGE ?= $(ECO_DIR)/change.tcl
 ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_CONFIG = $(ECO_DIR)/ceiba_tnr.toml
@@ -19,8 +19,24 @@ ECO_SYNTH = $(ECO_BUILD)/synth/$(FLOW_TOP).v
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_HASH = $(ECO_BUILD)/hash
+# A change starts from the base, or from the change named as its parent,
+# whose layout is made first and checked against the sums recorded for it.
+ECO_PARENT_rev2 = rev1
+ECO_PARENT = $(ECO_PARENT_$(ECO))
+ifeq ($(ECO_PARENT),)
+ECO_START_BUILD = $(FLOW_BUILD)
+ECO_START_SUMS = $(ECO_BASE_SUMS)
+ECO_START_CHECK = eco-base-check
+else
+ECO_START_BUILD = $(if $(filter rev1,$(ECO_PARENT)),build/eco,build/eco_$(ECO_PARENT))
+ECO_START_SUMS = eco/$(ECO_PARENT).sha256
+ECO_START_CHECK = eco-start-check
+endif
+ECO_RECORD_FILES = final/$(FLOW_TOP).def final/$(FLOW_TOP).gds final/$(FLOW_TOP).v
+
 ECO_ENV = FLOW_DIR=$(abspath $(ECO_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  ECO_BASE=$(abspath $(FLOW_FINAL)) ECO_BASE_SYNTH=$(abspath $(SYNTH_NETLIST)) ECO_BASE_SUMS=$(abspath $(ECO_BASE_SUMS)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
+  ECO_START=$(abspath $(ECO_START_BUILD)/final) ECO_START_SUMS=$(abspath $(ECO_START_SUMS)) \
+  ECO_BASE_SYNTH=$(abspath $(SYNTH_NETLIST)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
 
 # release 1.0, rebuilt from its commit for the outline comparison
 RELEASE_COMMIT = 17b3cd2
@@ -28,7 +44,7 @@ RELEASE_TREE = build/release_1.0
 RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
 FROZEN_CONFIG = signoff/ceiba_tnr_release_1.0.toml
 
-.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-signoff eco-release eco-checks eco-clean frozen-1.0
+.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-start-check eco-record eco-signoff eco-release eco-checks eco-frozen-parent eco-clean frozen-1.0
 
 eco: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_SYNTH)
 eco-layout: $(ECO_FINAL)/$(FLOW_TOP).def
@@ -64,6 +80,19 @@ eco-base-record: eco-base
 	cd $(FLOW_BUILD) && sha256sum $(ECO_BASE_FILES) > $(abspath $(ECO_BASE_SUMS))
 	@cat $(ECO_BASE_SUMS)
 
+# the parent change's layout, made on the same base and checked against
+# the sums recorded at its release
+eco-start-check: eco-base-check
+	@$(MAKE) --no-print-directory ECO=$(ECO_PARENT) ECO_PARENT=$(ECO_PARENT_$(ECO_PARENT)) ECO_BUILD=$(ECO_START_BUILD) \
+	  ECO_CHANGE=eco/$(ECO_PARENT)/change.tcl ECO_BASE_BUILD=0 $(ECO_START_BUILD)/final/$(FLOW_TOP).gds
+	@test -s $(ECO_START_SUMS) || { echo "eco: FAIL: no $(ECO_START_SUMS), run make eco-record ECO=$(ECO_PARENT) on the released change"; exit 1; }
+	@cd $(ECO_START_BUILD) && sha256sum --check --strict $(abspath $(ECO_START_SUMS)) | sed 's/^/eco: $(ECO_PARENT) /'; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "eco: FAIL: the $(ECO_PARENT) layout in $(ECO_START_BUILD) is not the one recorded in $(ECO_START_SUMS)"; exit 1; }
+
+eco-record: eco
+	cd $(ECO_BUILD) && sha256sum $(ECO_RECORD_FILES) > $(abspath eco/$(ECO).sha256)
+	@cat eco/$(ECO).sha256
+
 # patched copy of the RTL and bench, with a design description of its own
 $(eval $(call eco_hash,src,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES),))
 $(ECO_SRC)/design.json: $(ECO_HASH)/src.sha
@@ -86,8 +115,8 @@ $(ECO_SYNTH): $(ECO_HASH)/synth.sha | $(ECO_SRC)/design.json $(ECO_LOGS)
 	@grep -E '^(cells|registers|area)' $(ECO_LOGS)/synth.log
 
 # metal-only stage on the base's final database
-$(eval $(call eco_hash,stage,flow/metal_eco.tcl eco/settings.tcl $(ECO_CHANGE) $(ECO_BASE_SUMS) $(FLOW_COMMON),))
-$(ECO_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).odb &: $(ECO_HASH)/stage.sha | eco-base-check $(ECO_LOGS)
+$(eval $(call eco_hash,stage,flow/metal_eco.tcl eco/settings.tcl $(ECO_CHANGE) $(ECO_START_SUMS) $(FLOW_COMMON),))
+$(ECO_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).odb &: $(ECO_HASH)/stage.sha | $(ECO_START_CHECK) $(ECO_LOGS)
 	@rm -rf $(ECO_FINAL)
 	@echo "eco: metal_eco started with $(ECO_CHANGE)"
 	@start=$$(date +%s); \
@@ -127,6 +156,12 @@ eco-checks: eco
 	  || { echo "eco: bus plan FAILED"; failed=$$((failed + 1)); }; \
 	echo "eco: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# what a change altered over its parent's layout
+eco-frozen-parent: eco
+	@test -n "$(ECO_PARENT)" || { echo "eco: $(ECO) has no parent change"; exit 1; }
+	$(SIGNOFF) run $(ECO_CONFIG) -D base=$(ECO_START_BUILD) -D layout=$(ECO_BUILD) --only frozen \
+	  --out build/signoff/$(ECO_SIGNOFF_NAME)-frozen-$(ECO_PARENT)
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
