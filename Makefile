@@ -27,12 +27,13 @@ ci-function:
 
 # flow at full size to GDS, then the floorplan check and the early sign-off
 # run; the rebuilt base must match its recorded sums, take the metal-only
-# change, and refuse a change that it cannot make
+# changes rev1 and rev2 in turn, and refuse changes that it cannot make
 ci-flow: flow-gds flow-report flow-check-final
 	$(PYTHON) scripts/check_flow_result.py --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 	$(MAKE) --no-print-directory eco-layout ECO_BASE_BUILD=0
+	$(MAKE) --no-print-directory eco-layout ECO=rev2 ECO_BASE_BUILD=0
 	bash tests/unit/metal_eco/run.sh
 
 # the last netlist of the flow proved equal to the RTL

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. eco settings.tcl]
 set ::clock_tree_built 1
 
-set base_dir $::env(ECO_BASE)
+set start_dir $::env(ECO_START)
+set start_sums $::env(ECO_START_SUMS)
 set change_file $::env(ECO_CHANGE)
 set final_dir $flow_dir/final
 set report_dir $flow_dir/reports
@@ -230,32 +231,32 @@ proc driven_net {driver} {
   return $net
 }
 
-# read the base
+# read the layout that the change starts from: the base, or an earlier change
 read_views {slow fast}
-read_db $base_dir/ceiba_tnr.odb
+read_db $start_dir/ceiba_tnr.odb
 read_constraints
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Check that the database is the recorded base: its DEF, written again,
-# must have the recorded sum of the base's DEF.
+# Check that the database is the recorded start: its DEF, written again,
+# must have the recorded sum of the start's DEF.
 set recorded {}
-foreach line [split [read_file $::env(ECO_BASE_SUMS)] "\n"] {
+foreach line [split [read_file $start_sums] "\n"] {
   if {[regexp {^([0-9a-f]{64}) [ *](\S*ceiba_tnr\.def)$} $line -> sum]} {
     set recorded $sum
   }
 }
 if {$recorded eq ""} {
-  stop "$::env(ECO_BASE_SUMS) records no sum of the base's DEF"
+  stop "$start_sums records no sum of a DEF"
 }
 write_def $flow_dir/start.def
 set start_sum [lindex [exec sha256sum $flow_dir/start.def] 0]
 file delete $flow_dir/start.def
 if {$start_sum ne $recorded} {
-  stop "$base_dir/ceiba_tnr.odb is not the recorded base (its DEF sums to $start_sum)"
+  stop "$start_dir/ceiba_tnr.odb is not the layout recorded in $start_sums (its DEF sums to $start_sum)"
 }
-puts "eco: base database matches the recorded DEF"
+puts "eco: start database matches the DEF recorded in [file tail $start_sums]"
 
 # note every cell's master and place
 set before [dict create]
@@ -339,9 +340,36 @@ foreach edit $edits {
         stop [format "%s: the nearest unused spare %s, %s, lies %.1f um from %s, beyond the reach of %.1f um" \
           $where $kind [$best getName] $best_distance $near $reach]
       }
-      dict set taken [$best getName] 1
+      dict set taken [$best getName] $label
       dict set labels $label $best
       lappend chosen [format "%s %s %s %.1f um from %s" $label $kind [$best getName] $best_distance $near]
+      puts "eco: [lindex $chosen end]"
+    }
+    take_spare {
+      if {[llength $words] != 3} {
+        stop "$where: take_spare takes a label, a spare and an instance"
+      }
+      lassign $words label name near
+      set anchor [resolve $near $where]
+      set spare [find_instance $name]
+      if {$spare eq "NULL" || ![string match $eco_spare_pattern [$spare getName]] || [string match $eco_spare_tie_pattern [$spare getName]]} {
+        stop "$where: $name is not a spare cell"
+      }
+      if {[dict exists $taken [$spare getName]]} {
+        stop "$where: $name is already taken by this change, as [dict get $taken [$spare getName]]"
+      }
+      if {![spare_unused $spare]} {
+        stop "$where: $name is already used by an earlier change (an input is off its ties or its output drives a load)"
+      }
+      lassign [centre_of $anchor] x y
+      lassign [centre_of $spare] spare_x spare_y
+      set distance [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / $units}]
+      if {$distance > $reach} {
+        stop [format "%s: %s lies %.1f um from %s, beyond the reach of %.1f um" $where $name $distance $near $reach]
+      }
+      dict set taken [$spare getName] $label
+      dict set labels $label $spare
+      lappend chosen [format "%s %s %s %.1f um from %s" $label [kind_of [[$spare getMaster] getName]] $name $distance $near]
       puts "eco: [lindex $chosen end]"
     }
     move_loads {
@@ -382,6 +410,70 @@ foreach edit $edits {
       stop "$where: unknown edit $verb"
     }
   }
+}
+
+# Note the nets that the change loads: those of the logic, clock and scan
+# drivers that an edit connects to a spare. Their slack is taken on the
+# start layout's parasitics now and on the new extraction at the end.
+set tapped {}
+foreach step $plan {
+  lassign $step verb where iterm driver
+  if {$verb eq "connect" && ![is_eco_cell $driver]} {
+    set net [[output_of $driver] getNet]
+    if {$net eq "NULL"} {
+      stop "$where: [$driver getName] drives no net to tap"
+    }
+    if {[lsearch -exact $tapped [$net getName]] < 0} {
+      lappend tapped [$net getName]
+    }
+  }
+}
+
+# Worst slack of the paths that a tapped net carries, or of the registers
+# that a tapped clock net clocks.
+proc worst_of {args} {
+  set worst {}
+  foreach path [find_timing_paths {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc tap_slack {name corner delay} {
+  set net [get_nets $name]
+  if {[string match clknet_* $name]} {
+    set cells [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    set from [worst_of -from $cells -path_delay $delay -corner $corner]
+    set to [worst_of -to $cells -path_delay $delay -corner $corner]
+    if {$from eq "" || ($to ne "" && $to < $from)} {
+      return $to
+    }
+    return $from
+  }
+  return [worst_of -through $net -path_delay $delay -corner $corner]
+}
+
+proc tap_slacks {} {
+  set result [dict create]
+  foreach name $::tapped {
+    foreach corner {slow fast} {
+      foreach delay {max min} {
+        dict set result $name $corner $delay [tap_slack $name $corner $delay]
+      }
+    }
+  }
+  return $result
+}
+
+if {[llength $tapped] > 0} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $start_dir/ceiba_tnr.spef
+  }
+  set slack_before [tap_slacks]
+  puts "eco: slack of [llength $tapped] tapped nets taken on the start layout"
 }
 
 # Open the session of edits whose routes are updated at its end.
@@ -510,6 +602,43 @@ foreach corner {slow fast} {
   }
 }
 close $summary
+
+# tapped nets, before and after, and the routed length of each touched net
+set taps [open $report_dir/metal_eco_taps.txt w]
+puts $taps [format "%-28s %-6s %10s %10s %10s %10s" net corner setup_was setup_now hold_was hold_now]
+if {[llength $tapped] > 0} {
+  set slack_after [tap_slacks]
+  foreach name $tapped {
+    foreach corner {slow fast} {
+      set row [list $name $corner]
+      foreach delay {max min} {
+        foreach table [list $slack_before $slack_after] {
+          set value [dict get $table $name $corner $delay]
+          if {$value eq ""} {
+            lappend row -
+          } else {
+            lappend row [format %.1f $value]
+          }
+        }
+      }
+      lassign $row net corner setup_was setup_now hold_was hold_now
+      puts $taps [format "%-28s %-6s %10s %10s %10s %10s" $net $corner $setup_was $setup_now $hold_was $hold_now]
+    }
+  }
+}
+puts $taps ""
+puts $taps [format "%-28s %10s %6s" net length_um pins]
+dict for {name net} $touched {
+  set wire [$net getWire]
+  set length 0.0
+  if {$wire ne "NULL"} {
+    set length [expr {[$wire getLength] / double($units)}]
+  }
+  puts $taps [format "%-28s %10.1f %6d" $name $length [llength [$net getITerms]]]
+}
+close $taps
+puts "eco: tapped nets and wire lengths in $report_dir/metal_eco_taps.txt"
+
 if {[llength $negative] > 0} {
   foreach corner {slow fast} {
     report_checks -path_delay min_max -corner $corner -digits 1 > $report_dir/metal_eco_$corner.rpt

@@ -18,9 +18,10 @@ expect_stop() {
   local label=$1
   local change=$2
   local message=$3
+  shift 3
   local log=$build/$label/logs/metal_eco.log
   echo "metal_eco: $label"
-  make --no-print-directory eco-layout ECO_BASE_BUILD=0 ECO_BUILD=$build/$label ECO_CHANGE=$change \
+  make --no-print-directory eco-layout ECO_BASE_BUILD=0 ECO_BUILD=$build/$label ECO_CHANGE=$change "$@" \
     > "$build/$label.make.log" 2>&1
   local status=$?
   if [ $status -eq 0 ]; then
@@ -41,7 +42,15 @@ expect_stop() {
 }
 
 mkdir -p "$build"
-expect_stop missing_kind tests/cases/metal_eco/missing_kind.tcl "no spare cluster holds MAJx2"
+cases=tests/cases/metal_eco
+expect_stop missing_kind $cases/missing_kind.tcl "no spare cluster holds MAJx2"
+expect_stop beyond_reach $cases/beyond_reach.tcl "beyond the reach of 60.0 um"
+expect_stop far_spare $cases/far_spare.tcl "beyond the reach of 60.0 um"
+expect_stop taken_twice $cases/taken_twice.tcl "already taken by this change"
+expect_stop wrong_start $cases/missing_kind.tcl "is not the layout recorded in" ECO_START_SUMS=$cases/wrong_start.sha256
+
+# on the layout of change rev2, made first on the base and rev1
+expect_stop used_earlier $cases/used_earlier.tcl "already used by an earlier change" ECO=rev2_used ECO_PARENT=rev2
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0
