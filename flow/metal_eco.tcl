@@ -626,6 +626,25 @@ if {[llength $tapped] > 0} {
     }
   }
 }
+
+# the paths that the change adds, through the outputs of the spares it uses
+puts $taps ""
+puts $taps [format "%-28s %-20s %-6s %10s %10s" net driver corner setup hold]
+foreach label [lsort [dict keys $labels]] {
+  set spare [dict get $labels $label]
+  set net [[output_of $spare] getNet]
+  if {$net eq "NULL" || [llength [loads_of $net]] == 0} {
+    continue
+  }
+  foreach corner {slow fast} {
+    set row {}
+    foreach delay {max min} {
+      set value [tap_slack [$net getName] $corner $delay]
+      lappend row [expr {$value eq "" ? "-" : [format %.1f $value]}]
+    }
+    puts $taps [format "%-28s %-20s %-6s %10s %10s" [$net getName] $label $corner {*}$row]
+  }
+}
 puts $taps ""
 puts $taps [format "%-28s %10s %6s" net length_um pins]
 dict for {name net} $touched {
