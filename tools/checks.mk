@@ -25,6 +25,10 @@ OWN_SLVT_NETLIST ?= $(OWN_NETLIST)
 OWN_SCAN_NETLIST ?= $(OWN_NETLIST)
 OWN_POWER_NETLIST ?= $(OWN_NETLIST)
 OWN_FETCH_WRAP ?=
+
+# Spares that a metal-only change uses (eco/<change>/spares.txt); the scan
+# check takes them into the chains. Left empty, every spare must be tied.
+OWN_USED_SPARES ?=
 OWN_CHECKS ?= check-slvt check-four-state check-fetch check-scan check-idle-power
 
 .PHONY: own-checks own-checks-bad own-netlist idle-power-report $(OWN_CHECKS)
@@ -83,7 +87,8 @@ check-fetch:
 check-scan: $(if $(filter $(OWN_NETLIST),$(OWN_SCAN_NETLIST)),own-netlist)
 	@mkdir -p $(OWN_BUILD)/scan
 	@$(PYTHON) scripts/scan_shift/scan_chains.py trace $(OWN_SCAN_NETLIST) \
-	  --record $(OWN_BUILD)/scan/chains.json --plusargs $(OWN_BUILD)/scan/plusargs.f
+	  --record $(OWN_BUILD)/scan/chains.json --plusargs $(OWN_BUILD)/scan/plusargs.f \
+	  $(if $(OWN_USED_SPARES),--used-spares $(OWN_USED_SPARES))
 	@$(PYTHON) scripts/scan_shift/scan_chains.py models $(OWN_SCAN_NETLIST) scripts/scan_shift/scan_shift_tb.sv \
 	  --out $(OWN_BUILD)/scan/models --list $(OWN_BUILD)/scan/files.f
 	@echo "scan_shift: simulating shift mode"

@@ -146,12 +146,19 @@ eco-release: eco
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_SIGNOFF_NAME)-release
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_FINAL)/$(FLOW_TOP) HANDOFF_DIR=$(ECO_BUILD)/handoff
 
-# own checks and bus plan on the changed layout, with the patched RTL
+# Run the own checks, the floorplan check and the bus plan on the changed
+# layout, with the patched RTL and the change's list of used spares.
+ECO_USED_SPARES ?= $(wildcard $(ECO_DIR)/spares.txt)
+
 eco-checks: eco
 	@failed=0; \
 	$(MAKE) --no-print-directory own-checks OWN_DEF=$(ECO_FINAL)/$(FLOW_TOP).def OWN_BUILD=$(ECO_BUILD)/own_checks \
 	  OWN_RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")" \
+	  OWN_USED_SPARES=$(ECO_USED_SPARES) \
 	  || { echo "eco: own checks FAILED"; failed=$$((failed + 1)); }; \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/$(FLOW_TOP).def --settings flow/settings.tcl --flow flow \
+	  $(if $(ECO_USED_SPARES),--used-spares $(ECO_USED_SPARES)) \
+	  || { echo "eco: floorplan check FAILED"; failed=$$((failed + 1)); }; \
 	bash scripts/bus_plan/check.sh --def $(ECO_FINAL)/$(FLOW_TOP).def --spef $(ECO_FINAL)/$(FLOW_TOP).spef --out $(ECO_BUILD)/bus_plan \
 	  || { echo "eco: bus plan FAILED"; failed=$$((failed + 1)); }; \
 	echo "eco: $$failed steps failed"; \

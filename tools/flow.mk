@@ -157,12 +157,16 @@ $(FLOW_BUILD)/reports/routed.png: $(FLOW_HASH)/routed_picture.sha | $(FLOW_FINAL
 	@rm -f $@.full.png
 	@echo "flow: picture in $@, $$(stat -c %s $@) bytes"
 
-# checks of the placed design
+# Check the placed design. FLOW_USED_SPARES names the spares that a
+# metal-only change uses, which the check then takes as logic.
+FLOW_USED_SPARES ?=
+FLOW_CHECK_SPARES = $(if $(FLOW_USED_SPARES),--used-spares $(FLOW_USED_SPARES))
+
 flow-check: $(FLOW_BUILD)/8_detail.def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow $(FLOW_CHECK_SPARES)
 
 flow-check-final: $(FLOW_FINAL)/$(FLOW_TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_FINAL)/$(FLOW_TOP).def --settings flow/settings.tcl --flow flow
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_FINAL)/$(FLOW_TOP).def --settings flow/settings.tcl --flow flow $(FLOW_CHECK_SPARES)
 
 flow-early: $(FLOW_BUILD)/8_detail.def
 	$(SIGNOFF) run signoff/ceiba_tnr.toml --early $(FLOW_BUILD)/8_detail.def
