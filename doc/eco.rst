@@ -28,6 +28,8 @@ File                      Content
 ``*.patch``               the change to the RTL and the testbench, applied to
                           a copy of them with ``patch -p1``
 ``ceiba_tnr.toml``        the change's sign-off configuration
+``spares.txt``            the spares that the change uses, one a line with
+                          its function, for the checks (``doc/floorplan.rst``)
 ========================  ====================================================
 
 ``eco/base.sha256`` holds the sums of the base's final DEF, GDS and netlist
@@ -127,8 +129,11 @@ pin order and outline against the base's final DEF. Its own
 goals allow no cell added, removed, resized or moved. ``make eco-release``
 runs the release bars on it and builds the hand-off views into
 ``build/eco/handoff/``. ``make eco-checks`` runs the own checks (with the
-patched RTL for the four-state run) and the bus plan check on the changed
-layout, into ``build/eco/own_checks/`` and ``build/eco/bus_plan/``.
+patched RTL for the four-state run), the floorplan check and the bus plan
+check on the changed layout, into ``build/eco/own_checks/`` and
+``build/eco/bus_plan/``. Where the change has a ``spares.txt``, the scan
+shift check and the floorplan check take the spares that it lists as logic
+and chain flip-flops, and still fail on any other spare that is used.
 
 ``make frozen-1.0`` compares the base's outline, pins and pin order with
 the release 1.0 layout. It checks out commit ``17b3cd2`` into a worktree at

@@ -337,6 +337,21 @@ leaf of its unit's tree. The chain then grows by one, and the scan shift
 check must be run again. A used clock gate takes ``SE`` from ``scan_en``.
 No fix has used a spare yet, so these steps are not exercised.
 
+A change names the spares that it uses in ``eco/<change>/spares.txt``, one
+spare a line with its function in the patched RTL, and ``#`` starts a
+comment:
+
+::
+
+    # spare instance     function in the patched RTL
+    spare_c03_sdfh_0     u_config_cdc.poor_collect
+    spare_c03_nand2_0    poor_collect clear term
+
+The floorplan check (``--used-spares``, or ``FLOW_USED_SPARES`` for
+``make flow-check`` and ``flow-check-final``) and the scan shift check
+(``OWN_USED_SPARES``) read this list, and ``make eco-checks`` passes it to
+both when the change has one.
+
 The metal revision field (``ID`` bits 15:12) has a ``TIEHIx1`` and a
 ``TIELOx1`` for each bit, placed side by side and fixed. The base drives
 every bit from its low tie, and the high tie has no load. The scan stitch
@@ -436,11 +451,12 @@ which fails on any of these:
   ``u_stripe_sequencer``, where a gate
   named by number takes the unit of most of its neighbours on signal nets of
   up to 40 pins, over four passes, as the fence gives it,
-- a spare cell with an input off the ties of its cluster, an output on a
-  net, a status other than ``FIXED`` or a place in a bank channel, a cluster
-  whose count of any kind and master differs from ``spare_mix``, or a spare
-  tie that drives anything but 1 to ``spare_tie_loads`` spare inputs on a
-  net named after it (``spare_cNN_low_<k>``),
+- a spare cell that is not listed as used (below) with an input off the
+  ties of its cluster or an output on a net, a spare cell with a status
+  other than ``FIXED`` or a place in a bank channel, a cluster whose count
+  of any kind and master differs from ``spare_mix``, or a spare tie that
+  drives anything but 1 to ``spare_tie_loads`` spare inputs on a net named
+  after it (``spare_cNN_low_<k>``),
 - a logic cell more than 60 um from the nearest spare cluster, measured
   Manhattan from the cell's centre to the mean of the cluster's cell
   centres,
@@ -448,7 +464,16 @@ which fails on any of these:
   whose ties do not have exactly one of the two driving loads.
 
 Spare flip-flops and spare clock gates belong to no chain and no clock
-domain, since their inputs are tied. Tap, filler and decap cells and the
+domain, since their inputs are tied. With a list of used spares, a listed
+spare is judged as logic instead: its inputs may be on logic nets, its
+output drives loads, and a listed flip-flop or clock gate counts in the
+chains, their lengths and balance, the clock domains, the synchronizer rule
+and the ``scan_en`` rule as any other. Every input of a listed spare must
+have a driver and its output at least one load. A spare tie left with no
+load is accepted in a cluster that holds a listed spare, and the check
+prints how many there are. The check fails on a listed name that is not in
+the layout or is not a spare gate or flip-flop, and on any spare that is
+used but not listed. Tap, filler and decap cells and the
 macros need no spare in reach. The check prints the cells in the bank channels
 by unit, the number of spare clusters, spare cells and ties with their area,
 the largest distance to a spare cluster and the revision value that the

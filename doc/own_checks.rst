@@ -131,12 +131,23 @@ of these:
   ``scan_en`` through buffers and pairs of inverters,
 - a spare flip-flop (named ``spare_*``) whose ``CLK``, ``D``, ``SI`` or
   ``SE`` is not driven by a tie cell, or a spare clock gate whose ``CLK``,
-  ``ENA`` or ``SE`` is not.
+  ``ENA`` or ``SE`` is not, and a chain that runs through such a spare.
 
 Spare flip-flops and clock gates are left out of the chains and of the
 clock gate count, and the trace prints how many it left out.
 ``tests/unit/floorplan_check/run.sh`` traces a small layout with one spare
 flip-flop's ``SI`` untied, which must fail.
+
+A metal-only change that uses spares lists them in
+``eco/<change>/spares.txt`` (``doc/floorplan.rst``), and ``OWN_USED_SPARES``
+passes the list to the trace (``--used-spares``). A listed spare flip-flop
+or clock gate is then judged as any other: it counts in the chains and
+their lengths, takes its domain from its clock, needs ``SE`` on
+``scan_en``, and the simulation shifts through it. Each of its inputs must
+have a driver. The trace prints the chain and place of each listed
+flip-flop, and fails on a listed name that is not in the netlist or is not
+a spare gate or flip-flop. The trace judges only flip-flops and clock
+gates, so spare logic gates are left to the floorplan check.
 
 ``scripts/scan_shift/scan_shift_tb.sv`` then simulates shift mode with the
 kit's cell models, with ``scan_en`` at 1, both clocks at 200 MHz on one
@@ -191,7 +202,8 @@ Bad inputs
 ----------
 
 ``tests/unit/own_checks/run.sh`` runs every check on a small bad input and
-passes only when each one fails with its own verdict line.
+passes only when each one fails with its own verdict line. The scan shift
+check also runs on one good input with used spares, which must pass.
 
 ==================  ==================================================  ========================================
  Check               Bad input                                           Expected verdict
@@ -204,6 +216,15 @@ passes only when each one fails with its own verdict line.
  Scan shift          ``scan_broken.v``, with one flip-flop whose         ``chain 3 does not shift`` and
                      ``SE`` is tied low and one chain behind a           ``chain 5 does not shift``
                      clock gate whose test enable is tied
+ Scan shift          ``scan_spares.v`` with ``scan_spares.txt``, four    ``PASS`` with ``4 listed spare``
+                     spare flip-flops in chains 0, 2 and 15 and a        ``flip-flops`` (a good input)
+                     spare NAND2 in use
+ Scan shift          the same list without ``spare_c00_sdfh_0``          ``chain 0 runs through the spare``
+                                                                         ``spare_c00_sdfh_0``
+ Scan shift          ``scan_spares.v`` with the flag's ``D`` open        ``listed spare pin``
+                                                                         ``spare_c00_sdfh_1/D is loose``
+ Scan shift          the list with ``spare_c07_inv_0`` and               ``listed spare spare_c07_inv_0 is``
+                     ``chain1_f0`` added                                 ``not in the netlist``
  Idle power          ``power_busy.v``, three flip-flops behind a         ``FAIL: idle standard-cell power``
                      clock gate, with ``power_busy_idle.saif`` (more     ``... in blanking``
                      activity than ``power_busy_load.saif``) as

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from used_spares import read_used_spares, spare_kind
+
 # floorplan targets
 REGION_UTIL_MAX = 60.0
 MACRO_HALO = 2.0
@@ -282,10 +284,27 @@ def example(names, count=3):
     return ", ".join(unescape(name) for name in sorted(names)[:count])
 
 
-def check_spares(design, cells, settings, channels, failures):
+def listed_spares(path, components, settings, failures):
+    """Spare gates and flip-flops that a metal-only change uses, by component name."""
+    used, problems = read_used_spares(path)
+    for problem in problems:
+        failures.check(False, problem)
+    kinds = {kind for kind, _, _ in spare_mix(settings)}
+    by_name = {unescape(name): name for name in components}
+    in_use = {}
+    for name, function in used.items():
+        if not failures.check(name in by_name, f"listed spare {name} is not in the layout"):
+            continue
+        if failures.check(spare_kind(name) in kinds, f"listed spare {name} is no spare gate or flip-flop"):
+            in_use[by_name[name]] = function
+    return in_use
+
+
+def check_spares(design, cells, settings, channels, failures, in_use=None):
     """Judge the spare clusters and return the centre of each."""
     components = design["components"]
     mix = spare_mix(settings)
+    in_use = in_use or {}
     tie_master = settings["spare_tie_cell"]
     tie_loads = int(settings["spare_tie_loads"])
     tie_pins = [pin for pin, info in cells[tie_master]["pins"].items() if info["direction"] == "OUTPUT"]
@@ -330,6 +349,9 @@ def check_spares(design, cells, settings, channels, failures):
     untied = []
     driving = []
     bad_ties = []
+    open_inputs = []
+    unloaded = []
+    emptied = []
     loose = []
     in_channel = []
     area = 0.0
@@ -339,6 +361,7 @@ def check_spares(design, cells, settings, channels, failures):
     for number, members in sorted(clusters.items()):
         ties = {name for name, kind in members if kind == "tie"}
         gates = {name for name, kind in members if kind != "tie"}
+        changed = any(name in in_use for name in gates)
         points = []
         for name, kind in members:
             entry = components[name]
@@ -357,11 +380,19 @@ def check_spares(design, cells, settings, channels, failures):
                 net = net_of.get((name, tie_pin))
                 loads = [inst for inst, _ in design["nets"].get(net, []) if inst != name]
                 spare_loads = [inst for inst in loads if inst in gates]
+
+                # A change may take every load of a tie in a cluster that it uses.
+                if changed and not loads:
+                    emptied.append(name)
+                    continue
                 if net is None or unescape(net) != unescape(name).replace("_tie_", "_low_") or len(spare_loads) != len(loads) \
                         or not 1 <= len(loads) <= tie_loads:
                     bad_ties.append(f"{unescape(name)} drives {len(loads)} pins ({len(spare_loads)} spare) on {net}")
                 continue
             cell_count += 1
+            if name in in_use:
+                check_used_spare(design, cells, name, net_of, open_inputs, unloaded)
+                continue
             for pin, info in cell["pins"].items():
                 net = net_of.get((name, pin))
                 if info["direction"] == "INPUT":
@@ -380,9 +411,37 @@ def check_spares(design, cells, settings, channels, failures):
                                  f"such as {'; '.join(bad_ties[:2])}")
     failures.check(not loose, f"{len(loose)} spare cells are not FIXED, such as {example(loose)}")
     failures.check(not in_channel, f"{len(in_channel)} spare cells stand in a bank channel, such as {example(in_channel)}")
+    failures.check(not open_inputs, f"{len(open_inputs)} inputs of listed spares are loose, such as {', '.join(open_inputs[:3])}")
+    failures.check(not unloaded, f"{len(unloaded)} listed spares drive nothing, such as {', '.join(unloaded[:3])}")
     print(f"check_floorplan: {len(clusters)} spare clusters, {cell_count} spare cells and {tie_count} ties, "
           f"{area:.1f} um2")
+    if in_use:
+        flops = sum(1 for name in in_use if components[name]["master"].startswith("SDF"))
+        print(f"check_floorplan: {len(in_use)} listed spares in use, {flops} of them flip-flops, "
+              f"and {len(emptied)} spare ties left with no load by the change")
     return centres
+
+
+def check_used_spare(design, cells, name, net_of, open_inputs, unloaded):
+    """A used spare needs a driver on every input and a load on its output."""
+    components = design["components"]
+
+    def drives(inst, pin):
+        if inst == "PIN":
+            return design["pins"].get(pin, {}).get("direction") == "INPUT"
+        cell = cells.get(components.get(inst, {}).get("master"), {"pins": {}})
+        return cell["pins"].get(pin, {}).get("direction") == "OUTPUT"
+
+    loads = 0
+    for pin, info in cells[components[name]["master"]]["pins"].items():
+        connections = design["nets"].get(net_of.get((name, pin)), [])
+        others = [(inst, other) for inst, other in connections if (inst, other) != (name, pin)]
+        if info["direction"] == "INPUT" and not any(drives(inst, other) for inst, other in others):
+            open_inputs.append(f"{unescape(name)}/{pin}")
+        elif info["direction"] == "OUTPUT":
+            loads += len(others)
+    if not loads:
+        unloaded.append(unescape(name))
 
 
 def check_revision(design, settings, failures):
@@ -448,6 +507,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--used-spares", help="spares that a metal-only change uses, one 'instance function' a line")
     args = parser.parse_args()
     failures = Failures()
 
@@ -555,7 +615,11 @@ def main():
         failures.check(False, f"{len(names)} cells of {unit} stand in a bank channel, such as {example(names)}")
 
     # spare clusters, metal revision ties and the reach of the spares
-    centres = check_spares(design, cells, settings, channels, failures)
+    in_use = {}
+    if args.used_spares:
+        print(f"check_floorplan: reading the used spares in {args.used_spares}")
+        in_use = listed_spares(args.used_spares, components, settings, failures)
+    centres = check_spares(design, cells, settings, channels, failures, in_use)
     check_revision(design, settings, failures)
     check_spare_reach(components, cells, centres, failures)
 
@@ -672,8 +736,9 @@ def main():
         return None
 
     # Spare flip-flops and clock gates have their inputs tied, which the
-    # spare check judges, so they belong to no chain or clock domain.
-    spares = {name for name in components if unescape(name).startswith("spare_")}
+    # spare check judges, so they belong to no chain or clock domain. Those
+    # that a change uses join the chains as any other.
+    spares = {name for name in components if unescape(name).startswith("spare_") and name not in in_use}
     flops = [name for name, entry in components.items() if entry["master"].startswith("SDF") and name not in spares]
     plain = [name for name, entry in components.items() if re.match(r"DFF|DHL|DLL", entry["master"])]
     failures.check(not plain, f"{len(plain)} flip-flops without scan, such as {[unescape(p) for p in plain[:3]]}")
@@ -727,6 +792,10 @@ def main():
                                               source[0] == "flop" and domain.get(source[1]) != domain.get(last))
             failures.check(not foreign, f"chain {index} ends on the synchronizer stage {unescape(last)}")
             print(f"check_floorplan: chain {index}: {len(chain)} flip-flops in {domain.get(chain[0])}")
+            for position, flop in enumerate(chain, 1):
+                if flop in in_use:
+                    print(f"check_floorplan: listed spare {unescape(flop)} ({in_use[flop]}) is flip-flop "
+                          f"{position} of {len(chain)} in chain {index}")
     failures.check(len(seen) == len(flops), f"{len(flops) - len(seen)} scan flip-flops are in no chain")
     by_domain = defaultdict(list)
     for chain in chains:

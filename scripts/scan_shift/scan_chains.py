@@ -21,6 +21,8 @@ MODEL_FILES = [
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
 ]
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from used_spares import read_used_spares, spare_kind  # noqa: E402
 
 # Cells that pass a signal from A to Y, and whether they invert it.
 PASS_CELLS = [(re.compile(r"^(BUF|HB\d)"), False), (re.compile(r"^(INV|CKINV)"), True)]
@@ -190,13 +192,26 @@ def tied(netlist, net):
 def trace(args):
     print(f"scan_shift: reading {args.netlist}")
     netlist = Netlist(args.netlist, args.top)
+    problems = []
+
+    # Spares that a metal-only change uses count as logic, the rest stay tied.
+    used = {}
+    if args.used_spares:
+        used, listing = read_used_spares(args.used_spares)
+        problems += listing
+        for name in used:
+            if name not in netlist.masters:
+                problems.append(f"listed spare {name} is not in the netlist")
+            elif spare_kind(name) in (None, "tie"):
+                problems.append(f"listed spare {name} is no spare gate or flip-flop")
     spares = {name for name in netlist.masters if name.startswith(SPARE_PREFIX)}
+    in_use = {name for name in used if name in spares and spare_kind(name) not in (None, "tie")}
+    spares -= in_use
     flops = [name for name, master in netlist.masters.items() if master.startswith("SDF") and name not in spares]
     plain = [name for name, master in netlist.masters.items() if re.match(r"^(DFF|DHL|DLL)", master)]
     gates = [name for name, master in netlist.masters.items() if master.startswith("ICG") and name not in spares]
     print(f"scan_shift: {len(netlist.masters)} cells, {len(flops)} scan flip-flops, "
           f"{len(plain)} other registers, {len(gates)} clock gates")
-    problems = []
     if not flops:
         fail("no scan flip-flop in the netlist")
     if plain:
@@ -223,6 +238,21 @@ def trace(args):
     print(f"scan_shift: {spare_flops} spare flip-flops and {spare_gates} spare clock gates left out of the chains, "
           f"{'all tied' if not loose else f'{len(loose)} pins loose'}")
 
+    # A used spare flip-flop or clock gate is judged as any other, and
+    # each of its inputs must be on a driven net.
+    used_flops = sorted(name for name in in_use if netlist.masters[name][:3] == "SDF")
+    used_gates = sorted(name for name in in_use if netlist.masters[name][:3] == "ICG")
+    for name in used_flops + used_gates:
+        kind = "flip-flop" if name in used_flops else "clock gate"
+        print(f"scan_shift: listed spare {name} ({used[name]}) is a {kind} in use")
+        for pin in SPARE_TIED_PINS[netlist.masters[name][:3]]:
+            net = netlist.pins[name].get(pin, "")
+            if net not in netlist.driver and netlist.ports.get(net) != "input":
+                problems.append(f"listed spare pin {name}/{pin} is loose")
+    if args.used_spares:
+        print(f"scan_shift: {len(in_use)} listed spares in the netlist, {len(used_flops)} of them flip-flops "
+              f"and {len(used_gates)} clock gates")
+
     # every scan enable and clock gate test pin on scan_en
     if "scan_en" not in netlist.ports:
         fail("no scan_en port")
@@ -247,6 +277,7 @@ def trace(args):
     cache = {}
     chains = []
     on_chain = set()
+    places = {}
     for index in range(args.chains):
         port_in = f"scan_in[{index}]"
         port_out = f"scan_out[{index}]"
@@ -271,8 +302,11 @@ def trace(args):
             if name in on_chain:
                 end = f"meets {name} a second time"
                 break
+            if name in spares:
+                problems.append(f"chain {index} runs through the spare {name}, which is not listed as used")
             on_chain.add(name)
             length += 1
+            places[name] = (index, length)
             inverted = not inverted
             domains.add(clock_root(netlist, netlist.pins[name].get("CLK", ""), cache) or "unknown")
             net = netlist.pins[name].get("QN", "")
@@ -282,14 +316,23 @@ def trace(args):
             problems.append(f"chain {index} {end}")
         if len(domains) != 1 or "unknown" in domains:
             problems.append(f"chain {index} has clock domains {', '.join(sorted(domains)) or 'none'}")
-    missing = len(flops) - len(on_chain)
+    missing = len(set(flops) - on_chain)
     if missing:
         problems.append(f"{missing} scan flip-flops are on no chain")
-    print(f"scan_shift: traced {len(on_chain)} of {len(flops)} scan flip-flops into {len(chains)} chains")
+    print(f"scan_shift: traced {len(on_chain - spares)} of {len(flops)} scan flip-flops into {len(chains)} chains")
+    for name in used_flops:
+        if name in places:
+            index, position = places[name]
+            chain = next(chain for chain in chains if chain["index"] == index)
+            print(f"scan_shift: listed spare {name} is flip-flop {position} of {chain['length']} in chain {index} "
+                  f"({', '.join(chain['domains'])})")
 
     longest = max([chain["length"] for chain in chains] + [1])
     record = {"chains": chains, "problems": problems, "cycles": longest + MARGIN_CYCLES,
               "flops": len(flops), "gates": len(gates), "spare_flops": spare_flops, "spare_gates": spare_gates}
+    if args.used_spares:
+        record["used_flops"] = len(used_flops)
+        record["used_gates"] = len(used_gates)
     with open(args.record, "w") as handle:
         json.dump(record, handle, indent=1)
     with open(args.plusargs, "w") as handle:
@@ -380,10 +423,14 @@ def judge(args):
         for problem in problems:
             print(f"scan_shift: {problem}")
         fail(f"{len(problems)} problems in {len(record['chains'])} chains of {record['flops']} flip-flops")
+    used = ""
+    if "used_flops" in record:
+        used = (f"; {record['used_flops']} listed spare flip-flops and {record['used_gates']} listed spare clock gates "
+                f"are in use")
     print(f"scan_shift: PASS: {len(record['chains'])} chains of {record['flops']} flip-flops shift, "
           f"{min(lengths)} to {max(lengths)} long, and all {record['gates']} clock gates are on scan_en; "
           f"{record.get('spare_flops', 0)} spare flip-flops and {record.get('spare_gates', 0)} spare clock gates "
-          f"are tied off outside the chains")
+          f"are tied off outside the chains{used}")
     return 0
 
 
@@ -396,6 +443,7 @@ def main():
     step.add_argument("--chains", type=int, default=SCAN_CHAINS)
     step.add_argument("--record", required=True)
     step.add_argument("--plusargs", required=True)
+    step.add_argument("--used-spares", help="spares that a metal-only change uses, one 'instance function' a line")
     step = commands.add_parser("models", help="write the cell models and the file list")
     step.add_argument("files", nargs="+", help="netlist and testbench files after the models")
     step.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", PLATFORM_DIR))

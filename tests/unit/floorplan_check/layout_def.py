@@ -38,6 +38,11 @@ FAULTS = {
     "spare_placed": "one spare left PLACED",
     "spare_channel": "one spare moved into the channel",
     "spare_far": "a logic cell 60.7 um from the nearest cluster",
+    "used": "a spare NAND2 and four spare flip-flops in use, as a metal-only change leaves them",
+    "used_loose": "the used spares with the flag flip-flop's D open",
+    "used_unbalanced": "the used spares with the flag flip-flop in a chain of 21",
+    "used_sync_end": "the used spares with the apb_pclk chain ending on the synchronizer's first stage",
+    "used_se_tied": "the used spares with the collector's SE left on its tie",
 }
 
 
@@ -182,6 +187,58 @@ def apply_fault(layout, fault, prefix):
         layout.add("u_apb_regs.far", GATE, 232000, 92070)
 
 
+def insert_in_chain(layout, flop, net):
+    """Put a flip-flop into a chain behind the one that drives net."""
+    followers = [(inst, pin) for inst, pin in layout.nets[net] if pin == "SI" or pin.startswith("scan_out")]
+    for inst, pin in followers:
+        layout.nets[net].remove((inst, pin))
+        layout.connect(f"{flop}_QN", inst, pin)
+    layout.connect(net, flop, "SI")
+
+
+def use_spares(layout, fault):
+    """Rewire spares as a change does: a flag collector and its flag on
+    core_clk, and a two-stage synchronizer of the flag on apb_pclk."""
+    nand = "spare_c00_nand2_0"
+    collector = "spare_c00_sdfh_0"
+    flag = "spare_c00_sdfh_1"
+    first = "spare_c01_sdfh_0"
+    second = "spare_c01_sdfh_1"
+
+    # take the spares off their ties
+    for name in (nand, collector, flag, first, second):
+        for pin in ("A", "B", "CLK", "D", "SE", "SI"):
+            if fault == "used_se_tied" and (name, pin) == (collector, "SE"):
+                continue
+            layout.disconnect(name, pin)
+
+    # the collector's next state from the NAND2
+    layout.connect(f"{collector}_QN", nand, "A")
+    layout.connect("warp_1", nand, "B")
+    layout.connect("collect_next", nand, "Y")
+    layout.connect("collect_next", collector, "D")
+    if fault != "used_loose":
+        layout.connect(f"{collector}_QN", flag, "D")
+    layout.connect(f"{flag}_QN", first, "D")
+    layout.connect(f"{first}_QN", second, "D")
+    layout.connect(f"{second}_QN", "u_apb_regs.id_0", "B")
+
+    # clocks, scan enables and chains
+    for name, clock in ((collector, "core_clk"), (flag, "core_clk"), (first, "apb_pclk"), (second, "apb_pclk")):
+        layout.connect(f"{name}_QN", name, "QN")
+        layout.connect(clock, name, "CLK")
+        if not (fault == "used_se_tied" and name == collector):
+            layout.connect("scan_en", name, "SE")
+    insert_in_chain(layout, collector, "chain0_flop9_QN")
+    insert_in_chain(layout, flag, "chain1_flop4_QN" if fault == "used_unbalanced" else "chain2_flop4_QN")
+    if fault == "used_sync_end":
+        insert_in_chain(layout, second, "scan_in[15]")
+        insert_in_chain(layout, first, "chain15_flop6_QN")
+    else:
+        insert_in_chain(layout, first, "chain15_flop2_QN")
+        insert_in_chain(layout, second, f"{first}_QN")
+
+
 def verilog_name(name):
     return name if all(c.isalnum() or c == "_" for c in name) else f"\\{name} "
 
@@ -232,7 +289,10 @@ def main():
     add_units(layout)
     add_revision(layout, settings)
     add_spares(layout, settings, cells)
-    apply_fault(layout, args.fault, settings["revision_ties"].rstrip("*"))
+    if args.fault.startswith("used"):
+        use_spares(layout, args.fault)
+    else:
+        apply_fault(layout, args.fault, settings["revision_ties"].rstrip("*"))
 
     write_def(args.out, layout.components, layout.pins, layout.nets, layout.uses)
     if args.verilog:

@@ -104,13 +104,73 @@ spare_channel 1 spare cells stand in a bank channel, such as spare_c02_inv_0
 spare_far 1 logic cells are farther than SPARE_REACH 60.0 um from a spare cluster
 CASES
 
+# Run the check on the small layout with a NAND2 and four flip-flops of the
+# spares in use, given a list of used spares ("-" for none).
+listed=$here/used_spares.txt
+check_used() {
+  local label=$1
+  local fault=$2
+  local list=$3
+  python3 "$here/layout_def.py" --fault "$fault" --out "$build/$label.def" --verilog "$build/$label.v" \
+    > "$build/$label.gen.log" 2>&1 || return 2
+  python3 scripts/check_floorplan.py --def "$build/$label.def" --settings flow/settings.tcl --flow flow \
+    $([ "$list" = - ] || echo "--used-spares $list") > "$build/$label.log" 2>&1
+  grep -q "check_floorplan: spare reach [0-9]" "$build/$label.log" || return 2
+}
+
+echo "floorplan_check: layout with spares in use, and their list"
+if check_used used used "$listed" && ! grep -E "$new_rules" "$build/used.log" \
+  && grep -q "5 listed spares in use, 4 of them flip-flops, and 2 spare ties left with no load" "$build/used.log" \
+  && grep -q "chain 2: 21 flip-flops in core_clk" "$build/used.log" \
+  && grep -q "chain 15: 9 flip-flops in apb_pclk" "$build/used.log" \
+  && grep -q "listed spare spare_c01_sdfh_0 (.*) is flip-flop 4 of 9 in chain 15" "$build/used.log"; then
+  grep -E "listed|chain (0|2|15):" "$build/used.log" | sed 's/^/  /'
+  echo "floorplan_check: the used spares pass as chain flip-flops and logic"
+  passed=$((passed + 1))
+else
+  echo "floorplan_check: the used spares were not passed, see $build/used.log"
+  failed=$((failed + 1))
+fi
+
+# lists that leave a used spare out or name a cell that is no spare
+grep -v "^spare_c00_nand2_0 " "$listed" > "$build/unlisted.txt"
+{ cat "$listed"; echo "spare_c07_inv_0      a spare of no cluster"; } > "$build/absent.txt"
+{ cat "$listed"; echo "u_warp_fetch.g_0     a logic cell"; echo "spare_c02_tie_0      a spare tie"; } \
+  > "$build/strange.txt"
+{ cat "$listed"; echo "spare_c02_xor2_0     listed but left tied"; } > "$build/idle.txt"
+
+# one fault a case, with the number of rule lines that it must give
+while read -r label fault list count verdict; do
+  echo "floorplan_check: $label"
+  if check_used "$label" "$fault" "$list" && grep -q "FAIL $verdict" "$build/$label.log" \
+    && [ "$(grep -cE "$new_rules" "$build/$label.log")" -eq "$count" ]; then
+    grep -E "$new_rules" "$build/$label.log" | sed 's/^/  /'
+    echo "floorplan_check: $label failed as it should"
+    passed=$((passed + 1))
+  else
+    echo "floorplan_check: $label was not caught as it should be, see $build/$label.log"
+    failed=$((failed + 1))
+  fi
+done <<CASES
+used_unlisted used $build/unlisted.txt 2 2 spare inputs are not on a tie of their cluster, such as spare_c00_nand2_0/A
+used_absent used $build/absent.txt 1 listed spare spare_c07_inv_0 is not in the layout
+used_strange used $build/strange.txt 2 listed spare spare_c02_tie_0 is no spare gate or flip-flop
+used_idle used $build/idle.txt 1 1 listed spares drive nothing, such as spare_c02_xor2_0
+used_without_list used - 8 5 spare outputs drive a net, such as spare_c00_nand2_0/Y
+used_loose used_loose $listed 1 1 inputs of listed spares are loose, such as spare_c00_sdfh_1/D
+used_unbalanced used_unbalanced $listed 1 chains of core_clk are unbalanced: .*21, 22\]
+used_sync_end used_sync_end $listed 1 chain 15 ends on the synchronizer stage spare_c01_sdfh_0
+used_se_tied used_se_tied $listed 1 spare_c00_sdfh_0: SE is not driven by scan_en
+CASES
+
 # Trace the chains of the small layout's netlist, and judge them with a
 # simulation log that shifts every chain as traced, so that only the spare
 # flip-flops decide.
 judge_trace() {
   local fault=$1
+  local list=${2:-}
   python3 scripts/scan_shift/scan_chains.py trace "$build/$fault.v" --record "$build/$fault.json" \
-    --plusargs "$build/$fault.f" > "$build/$fault.trace.log" 2>&1 || return 2
+    --plusargs "$build/$fault.f" ${list:+--used-spares "$list"} > "$build/$fault.trace.log" 2>&1 || return 2
   python3 -c "
 import json, sys
 record = json.load(open(sys.argv[1]))
@@ -141,6 +201,17 @@ if ! judge_trace spare_input && grep -q "spare pin spare_c01_sdfh_1/SI is not on
   passed=$((passed + 1))
 else
   echo "floorplan_check: the untied spare was not caught, see $build/spare_input.trace.log"
+  failed=$((failed + 1))
+fi
+
+echo "floorplan_check: chain trace with used spare flip-flops and their list"
+if judge_trace used "$listed" && grep -q "PASS: 16 chains of 318 flip-flops shift, 9 to 21 long.* 4 listed spare flip-flops" \
+  "$build/used.trace.log"; then
+  grep -E "listed spare .* in chain|PASS" "$build/used.trace.log" | sed 's/^/  /'
+  echo "floorplan_check: the chain trace takes the used spares in"
+  passed=$((passed + 1))
+else
+  echo "floorplan_check: the chain trace did not pass the used spares, see $build/used.trace.log"
   failed=$((failed + 1))
 fi
 
