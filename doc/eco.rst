@@ -19,7 +19,10 @@ The base holds two kinds of cells for such changes:
   ``u_apb_regs.u_revision.g_bit[i].u_high`` and ``...u_low``. In the base
   every bit's loads are on the low tie.
 
-Each change lives in a folder of ``eco/`` of its own:
+Each change lives in a folder of ``eco/`` of its own. A change starts from
+the base's layout or from the layout of an earlier change, its parent, so
+the changes of one base follow each other: rev1 is made on the base and rev2
+on rev1.
 
 ========================  ====================================================
 File                      Content
@@ -33,23 +36,26 @@ File                      Content
 ========================  ====================================================
 
 ``eco/base.sha256`` holds the sums of the base's final DEF, GDS and netlist
-and of its synthesized netlist, and ``eco/settings.tcl`` the settings of the
-metal-only stage.
+and of its synthesized netlist, ``eco/<change>.sha256`` those of a released
+change's final DEF, GDS and netlist, and ``eco/settings.tcl`` the settings
+of the metal-only stage.
 
 Running a change
 ----------------
 
 ``make eco`` builds the change named by ``ECO`` (``rev1`` by default) into
-``build/eco/``:
+``build/eco/`` for rev1 and ``build/eco_<change>/`` for any other:
 
 #. It builds the base with ``make flow-gds`` and checks it against
    ``eco/base.sha256``. Any difference stops the run. With
    ``ECO_BASE_BUILD=0`` the base that stands in ``build/flow/`` is checked
-   as it is.
+   as it is. A change with a parent (``ECO_PARENT_<change>`` in
+   ``tools/eco.mk``) then has the parent made in its own folder and checked
+   against ``eco/<parent>.sha256``.
 #. It copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src/``,
    applies the patches, points the copy's ``design.json`` at the copied RTL
    and testbench, and synthesizes the copy into ``build/eco/synth/``.
-#. ``flow/metal_eco.tcl`` reads ``build/flow/final/ceiba_tnr.odb`` and
+#. ``flow/metal_eco.tcl`` reads the start's ``final/ceiba_tnr.odb`` and
    applies the edits. It then removes the wires of every touched net, routes
    them again, extracts the parasitics and times both corners.
 #. It writes ``build/eco/final/ceiba_tnr.{odb,def,v,spef}``, and the GDS is
@@ -61,11 +67,13 @@ these cases:
 ===============  ==============================================================
 Step             Stop
 ===============  ==============================================================
-reading          the database is not the recorded base (its DEF, written
+reading          the database is not the recorded start (its DEF, written
                  again, has another sum)
 reading edits    an edit names no instance, asks for a kind that no cluster
-                 holds or none within reach, or finds a tie's load driven by
-                 another cell; nothing has changed yet
+                 holds or none within reach, names a spare beyond reach or
+                 one that this or an earlier change already uses, or finds
+                 a tie's load driven by another cell; nothing has changed
+                 yet
 after routing    a router violation is left
 after routing    a cell has another master, place or orientation, or a cell
                  was added or removed, against every cell of the base
@@ -91,6 +99,8 @@ Edit                                         Effect
 ``use_spare LABEL KIND INSTANCE``            takes the nearest unused spare of ``KIND``
                                              (``NAND2x1`` or ``NAND2x1_ASAP7_75t_R``) within
                                              reach of ``INSTANCE``, and names it ``LABEL``
+``take_spare LABEL SPARE INSTANCE``          takes the spare named ``SPARE``, which must be
+                                             unused and within reach of ``INSTANCE``
 ``connect INSTANCE PIN DRIVER``              moves the input ``PIN`` onto the net of the output
                                              of ``DRIVER``
 ``move_loads FROM TO``                       moves every load of the output of ``FROM`` onto the
@@ -111,15 +121,27 @@ loads from the base's synthesized netlist, and moves each one that a copy of
 the same tie cell drives as well. A load there that another cell drives
 stops the stage.
 
+Before the edits the stage reads the start's parasitics and notes the setup
+and hold slack, at both corners, of every net that an edit connects to a
+spare (a tapped net). ``build/<change>/reports/metal_eco_taps.txt`` gives
+these before and after the change, the slack through the output of every
+spare taken, and the routed length of every touched net.
+
 Change rev1 raises the metal revision from 0 to 1. Its one edit moves the
 loads of bit 0 from its low tie to its high one, and its patch sets
 ``METAL_REVISION`` of ``apb_regs`` and of the testbench to 1.
+
+Change rev2 builds ``STATUS.poor_seen`` (``doc/interface.rst``) from 13
+spares and raises the revision to 2. Its patches are ``1_revision.patch``
+(revision 2, which carries rev1's edit too), ``2_poor_seen.patch`` (the RTL
+of the bit) and ``3_bench.patch`` (its testbench), and ``doc/release.rst``
+lists its edits.
 
 Sign-off
 --------
 
 ``make eco-signoff`` runs the whole sign-off command on the changed layout
-with ``eco/rev1/ceiba_tnr.toml``, whose name is ``ceiba_tnr-rev1``. Its
+with ``eco/<change>/ceiba_tnr.toml``, whose name is ``ceiba_tnr-<change>``. Its
 variables ``base`` and ``layout`` name the base and change build folders,
 and make sets them from ``FLOW_BUILD`` and ``ECO_BUILD``. The
 configuration includes the locked limits, reads the patched copy's
@@ -134,6 +156,10 @@ check on the changed layout, into ``build/eco/own_checks/`` and
 ``build/eco/bus_plan/``. Where the change has a ``spares.txt``, the scan
 shift check and the floorplan check take the spares that it lists as logic
 and chain flip-flops, and still fail on any other spare that is used.
+``make eco-frozen-parent`` runs the ``frozen`` check of a change against
+its parent's layout instead of the base, into
+``build/signoff/ceiba_tnr-<change>-frozen-<parent>/``, which shows what the
+change altered over its parent.
 
 ``make frozen-1.0`` compares the base's outline, pins and pin order with
 the release 1.0 layout. It checks out commit ``17b3cd2`` into a worktree at
@@ -141,9 +167,12 @@ the release 1.0 layout. It checks out commit ``17b3cd2`` into a worktree at
 runs the ``frozen`` check of ``signoff/ceiba_tnr_release_1.0.toml`` into
 ``build/signoff_frozen/``.
 
-``tests/unit/metal_eco/run.sh`` runs the stage on a change file that asks
-for a kind that no cluster holds, and passes only when the stage stops
-before routing with that message. ``make ci`` runs it, after it has checked
-the rebuilt base against ``eco/base.sha256`` and made change rev1 on it
-(``make eco-layout``), so that every landing shows that the recorded base
-still rebuilds and takes the change.
+``tests/unit/metal_eco/run.sh`` runs the stage on six change files that it
+must refuse (``tests/cases/metal_eco/``), and passes only when each stops
+before routing with its own message: a kind that no cluster holds, clock
+gate spares taken until the nearest unused one lies beyond reach, a named
+spare beyond reach, one spare named twice, a start whose DEF is not the
+recorded one, and, on the layout of rev2, a spare that rev2 already uses.
+``make ci`` runs it after it has checked the rebuilt base against
+``eco/base.sha256`` and made rev1 and then rev2 on it, so that every landing
+shows that the recorded base still rebuilds and takes both changes.

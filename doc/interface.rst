@@ -100,7 +100,7 @@ Address   Register        Acc  Reset       Fields
 ========  ==============  ===  ==========  ====================================================================================================
 0x000     ``ID``          RO   0xCE1Bm1nn  31:16 0xCE1B, 15:12 metal revision ``m`` (0 in the base layout), 11:8 version 1, 7:0 LANES
 0x004     ``CTRL``        RW   0           0 ``apply``: write 1 to send the configuration; reads as ``apply_busy``
-0x008     ``STATUS``      RO   \-          0 ``apply_busy``, 1 ``config_needed``, 2 ``pix_marker_err``, 3 ``st_marker_err``, 4 ``frame_active``
+0x008     ``STATUS``      RO   \-          0 ``apply_busy``, 1 ``config_needed``, 2 ``pix_marker_err``, 3 ``st_marker_err``, 4 ``frame_active``, 5 ``poor_seen`` (0 in the base layout)
 0x010     ``FRAME``       RW   0x00870050  6:0 ``stripes`` (1 to 80), 23:16 ``block_rows`` (2 to 135)
 0x014     ``CFA``         RW   0           1:0 ``x_phase``, 3:2 ``y_phase``, 4 ``bayer_x``, 5 ``bayer_y``
 0x018     ``WEST``        RW   0x00555655  7:0 ``wr``, 15:8 ``wg``, 23:16 ``wb``
@@ -121,6 +121,23 @@ transfer has landed, including the whole time the core is held in reset.
 
 ``STATUS`` bits 1 to 4 come from the core through synchronizers and lag it by
 up to three ``apb_pclk`` cycles.
+
+``STATUS.poor_seen`` (bit 5) appears in release 1.2, which builds it from
+spare cells by a metal-only change. The base layout and release 1.1 read 0
+there. The bit is 1 when the last finished frame held at least one pixel that
+a lane updated with the poor-match process noise (``Q_POOR``). The core
+collects such updates during a frame and copies the result to the bit when
+the frame ends, two ``core_clk`` cycles after ``frame_active`` falls. The
+collector clears in the first cycle of the next frame. The bit therefore
+holds its value for the whole of the next frame and until that frame ends,
+and back-to-back frames lose nothing, even where ``frame_active`` is low for
+less than one ``apb_pclk`` cycle between them. Read it during a frame for the
+frame before. It lags the core by the same bound as bits 1 to 4.
+
+A core reset clears the bit. Its synchronizer stages have no reset, so an
+APB reset alone leaves the bit as it was, and it goes on following the core.
+After power-up the bit is unknown until the core has been reset and two
+``apb_pclk`` edges have passed. Writes to ``STATUS`` stay refused.
 
 Where requests meet
 -------------------

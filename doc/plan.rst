@@ -394,6 +394,35 @@ moves a bit from one tie to the other by rewiring alone. The field's value is
 a parameter of the RTL (``METAL_REVISION`` of ``apb_regs``), which the change
 raises with the layout.
 
+Poor-match flag
+---------------
+
+``STATUS.poor_seen`` is added in release 1.2 by a metal-only change on the
+release 1.1 layout, built from spare cells, so the base's RTL has no such
+bit and reads 0 there. The change's patch (``eco/rev2``) describes exactly
+what the spares build:
+
+- A collector on ``core_clk``, set by a lane beat that takes the poor-match
+  process noise (lane 0's stage-0 ``valid`` high, ``pass`` low and ``poor``
+  high; every lane sees the same three), and cleared by the core reset and
+  in a frame's first cycle (``frame_active`` high, ``frame_active_held``
+  low). The matcher's ``poor`` output is not used, because it pulses during
+  a frame's first 32 lines, while no lane updates, with the previous frame's
+  last block row.
+- A flag on ``core_clk`` that follows the collector while
+  ``frame_active_held`` is low and holds while it is high, and is cleared
+  by the core reset. A gap of one cycle between frames still copies the
+  whole frame, since the collector clears only at the next frame's start.
+- A two-stage synchronizer into ``apb_pclk`` without reset, whose first
+  stage takes the flag's complement straight from the flag's QN, and the
+  ``STATUS`` read of bit 5.
+
+Both core flip-flops take their reset through ``D`` from the core's
+synchronized reset, since spare flip-flops have no reset pin, and both are
+on the free-running ``core_clk`` leaf of the configuration crossing's core
+side, never behind a unit's clock gate, which would lose the clear at a
+frame's start.
+
 Marker errors
 -------------
 
