@@ -197,3 +197,55 @@ against the layout scripts and checks of release 1.0 before they were made.
      - serious
      - The logic is legalized first and each cluster goes to the legal logic cell nearest its tile's centre; a bin that no candidate reaches within the reach less its margin takes the nearest candidate.
      - floorplan check (spare reach, on the placed and the routed DEF), which failed on that layout
+
+Review of release 1.2 (STATUS.poor_seen from spares)
+----------------------------------------------------
+
+The specification of release 1.2 was read against the RTL, the layout and
+the checks of release 1.1 before the change was made, and the change was
+read again on the changed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A set term taken from the matcher's ``poor`` output reads 1 after a clean frame that follows a scene cut: ``poor`` pulses during a frame's first 32 lines, while no lane updates, with the previous frame's last block row.
+     - serious
+     - The set term is a lane beat that takes the poor-match noise: lane 0's stage-0 ``valid`` high, ``pass`` low and ``poor`` high.
+     - ``exact`` (case ``cut192``: a still frame, a cut with every block poor, then the new scene from the estimate, which must read 0)
+   * - F2
+     - The own scan-shift and floorplan checks require every spare flip-flop's pins on ties, leave spares out of the chains and require each spare tie to keep a load, so the used spares and their emptied ties would fail them.
+     - serious
+     - Both checks read ``eco/rev2/spares.txt``, which gives each used spare its function: a listed flip-flop is a chain flip-flop, a listed gate may sit on logic, and a tie that the change emptied is accepted. An unlisted used spare or a loose pin still fails.
+     - floorplan check cases with used spares (listed, unlisted, loose ``D``), scan trace case ``scan_spares``; ``make eco-checks ECO=rev2``
+   * - F3
+     - ``frame_active`` can be low for less than one APB cycle between back-to-back frames, so a bit that software must read after ``frame_active`` falls has no read window.
+     - serious
+     - The collector clears only at the next frame's start, and the flag follows it while ``frame_active_held`` is low, so the bit holds for the whole of the next frame.
+     - ``exact`` (``cut192`` run back to back after ``exact192``, ``frame_active`` low for 5 ``core_clk`` cycles, a read in the middle of each frame)
+   * - F4
+     - A spare flip-flop has no reset pin, so a synchronizer with reset, as bits 1 to 4 have, cannot be built from spares, and a patched RTL that kept it would not match the layout.
+     - serious
+     - The patched RTL gives the two synchronizer stages no reset; the core flip-flops take the core's synchronized reset through ``D``. ``doc/interface.rst`` says what an APB reset does to the bit.
+     - ``resets`` (an APB reset alone and a core reset alone in mid-frame, each with a read in the first APB cycle after it), the four-state own check (``STATUS`` read in the first APB cycle after each reset), ``equiv`` and ``rtl`` of ``ceiba_tnr-rev2``
+   * - F5
+     - A new flip-flop behind a unit's clock gate, which opens only with ``frame_active``, would miss the clear at a frame's start, and ``equiv`` compares each register's clock source.
+     - serious
+     - The collector and the flag are on ``clknet_leaf_63_core_clk``, the free-running leaf that clocks the configuration crossing's core side.
+     - ``equiv`` and ``rtl`` of ``ceiba_tnr-rev2`` (clock source of every register); ``exact`` (a clear lost at the frame start reads 1 after the clean frame)
+   * - F6
+     - The flag is copied one ``core_clk`` cycle after ``frame_active_held``, the source of ``STATUS.frame_active``, falls. Both cross on the same APB edge, so one ``STATUS`` read can show ``frame_active`` low with ``poor_seen`` still from the frame before.
+     - minor
+     - ``doc/interface.rst`` says to read the bit during the next frame, or at least three APB cycles after ``frame_active`` reads low, not in the word that first shows it low.
+     - the bench accepts either value within 40 ns of a frame's end and checks the settled value after it
+   * - F7
+     - Only lane 0's beat sets the collector. That holds because every lane takes the same ``valid``, ``pass`` and ``poor``; a per-lane ``poor`` would need every lane's term.
+     - minor
+     - ``doc/plan.rst`` states the reason; a mutant that takes the last lane's term instead is equivalent at ``LANES = 2``.
+     - ``bench-lanes1`` on the patched RTL (one lane)

@@ -132,7 +132,10 @@ collector clears in the first cycle of the next frame. The bit therefore
 holds its value for the whole of the next frame and until that frame ends,
 and back-to-back frames lose nothing, even where ``frame_active`` is low for
 less than one ``apb_pclk`` cycle between them. Read it during a frame for the
-frame before. It lags the core by the same bound as bits 1 to 4.
+frame before. It lags the core by the same bound as bits 1 to 4, but is
+copied one ``core_clk`` cycle after the level that ``frame_active`` shows,
+so the read that first shows ``frame_active`` low can still hold the value
+of the frame before. Read it at least three ``apb_pclk`` cycles later.
 
 A core reset clears the bit. Its synchronizer stages have no reset, so an
 APB reset alone leaves the bit as it was, and it goes on following the core.

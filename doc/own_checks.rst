@@ -80,7 +80,10 @@ rising edge of their clock, and none may be ``x`` or ``z``:
  ``apb_pclk``        ``apb_pready``, ``apb_pslverr``
 ==================  ===========
 
-Data outputs (``bay_out_data``, ``st_wr_data``, ``apb_prdata``) are not
+The testbench also reads ``STATUS``, whose bits come from the core through
+synchronizers, in the first APB cycle after each reset alone and again after
+the idle time, and no bit of those reads may be unknown. Other data outputs
+(``bay_out_data``, ``st_wr_data`` and ``apb_prdata`` of other reads) are not
 checked, because they may carry unknown SRAM contents while their valid is
 low. The check does not send pixels, so an unknown value that only traffic
 reaches is not found here. The testbench's own four-state runs cover that.

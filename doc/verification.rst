@@ -63,7 +63,9 @@ deterministic (fixed seeds), and ``tests/cases/README.rst`` lists the vector
 ranges and poor blocks of each frame. Pixels of window columns outside the
 frame carry random values, because the block must never use them. Each case
 records the lane count that it was made for, and the bench refuses a case
-of another lane count.
+of another lane count. Each case also gives the expected ``STATUS.poor_seen``
+after every frame (``poor_seen.hex``), which is 1 when any block of the frame
+was poor. The base bench does not read it, and the bench of change rev2 does.
 
 ==============  ==========  ======  ==========================================================
 Case            Frame       Frames  Content
@@ -80,6 +82,8 @@ Case            Frame       Frames  Content
                                     reference at one planned candidate, ``SAD_THRESH`` 0
 ``lanes192``    192 x 64    2       pan of (6, -2) across the stripe edge, odd CFA phase,
                                     made with the candidate table of ``LANES = 1``
+``cut192``      192 x 64    3       still frame, a cut to another scene with every block poor,
+                                    then the new scene exactly as estimated
 ``wide7680``    7680 x 64   1       generated, 80 stripes, pan of (6, -4)
 ``tall4320``    96 x 4320   1       generated, 135 block rows, pan of (-6, 4), which the
                                     first block row cannot reach

@@ -102,6 +102,7 @@ class FrameResult:
     vectors: np.ndarray
     best_sad: np.ndarray
     poor: np.ndarray
+    poor_seen: bool
     pixel_stream: np.ndarray
     read_stream: np.ndarray
     bayer_stream: np.ndarray
@@ -334,6 +335,9 @@ def run_frame(pixels, previous, config, fill=None, lanes=LANES):
     updated = update_pixels(pixels.ravel(), source.reshape(-1, 4), channel.ravel(), poor_map.ravel(), config)
     new_state = updated.reshape(height, width, 4)
 
+    # Every frame pixel is updated once, so STATUS.poor_seen is set when any of them took the poor-match noise
+    poor_seen = bool(poor_map.any())
+
     # Pick the Bayer channel
     bayer_channel = bayer_channels(config)
     picked = np.take_along_axis(new_state[..., :3], bayer_channel[..., None], axis=2)[..., 0]
@@ -360,6 +364,7 @@ def run_frame(pixels, previous, config, fill=None, lanes=LANES):
         vectors=vectors,
         best_sad=best_sad,
         poor=poor,
+        poor_seen=poor_seen,
         pixel_stream=pixel_stream(pixels, config, fill, lanes),
         read_stream=read_stream(previous, config, side_lines),
         bayer_stream=np.concatenate(bayer_beats),

@@ -284,6 +284,31 @@ def case_exact192(rng):
         "base parity under a winning adder, with SAD_THRESH at 0", estimate, frames
 
 
+def render_estimate(estimate, config):
+    """Raw frame that the estimate predicts exactly: W from the estimate's W and each colour from its own
+    plane, so that every block matches at vector 0 with a SAD of 0."""
+    channel = model.cfa_channels(config)
+    colour = np.take_along_axis(estimate[..., :3], np.minimum(channel, 2)[..., None], axis=2)[..., 0]
+    return np.where(channel == model.CHANNEL_W, model.west12(estimate, config), np.minimum(colour >> 4, 4095))
+
+
+def case_cut192(rng):
+    config = model.Config(stripes=2, block_rows=2, x_phase=1, y_phase=1, bayer_x=0, bayer_y=0,
+                          q_base=0x0020, q_poor=0xF000, sad_thresh=0x0400)
+    estimate = estimate_from(gray_world(rng, 64, 192), (0, 0), config, rng, 240, 0)
+    still = render_estimate(estimate, config)
+    cut = observe(textured_world(rng, 120, 260), (40, 30), config, rng, 6)
+    after_still = model.run_frame(still, estimate, config)
+    after_cut = model.run_frame(cut, after_still.new_state, config)
+    clean = render_estimate(after_cut.new_state, config)
+
+    # The cut's last block row must be poor, since the matcher still shows it at the clean frame's start
+    assert not after_still.poor.any() and after_cut.poor[:, -1, :].all()
+    assert not model.run_frame(clean, after_cut.new_state, config).poor.any()
+    return "Still scene, a cut to another scene with every block poor, then the new scene again without noise", \
+        estimate, [(still, config), (cut, config), (clean, config)]
+
+
 def case_lanes192(rng):
     config = model.Config(stripes=2, block_rows=2, x_phase=3, y_phase=0, bayer_x=0, bayer_y=1,
                           q_base=32, q_poor=1200, sad_thresh=0x1400)
@@ -304,6 +329,7 @@ CASES = {
     "edges96": (case_edges96, 16),
     "exact192": (case_exact192, 17),
     "lanes192": (case_lanes192, 18),
+    "cut192": (case_cut192, 19),
 }
 
 # Cases for a block built with another lane count than the default
@@ -381,6 +407,7 @@ def generated_whole(pattern, config, frames, lanes):
     """Line sums of every stripe line of every frame, from the model on the whole frame."""
     entries = []
     summaries = []
+    poor_seen = []
     previous = pattern_estimate(pattern, config)
     lines = config.stripes * config.height
     for frame in range(frames):
@@ -388,8 +415,9 @@ def generated_whole(pattern, config, frames, lanes):
         bayer, write = stream_sums(result, lanes)
         entries += [(frame * lines + i, int(bayer[i]), int(write[i])) for i in range(lines)]
         summaries.append(f"Frame {frame}: {vector_summary(result)}")
+        poor_seen.append(int(result.poor_seen))
         previous = result.new_state
-    return entries, summaries
+    return entries, summaries, poor_seen
 
 
 def generated_stripes(pattern, config, stripes, lanes):
@@ -398,6 +426,7 @@ def generated_stripes(pattern, config, stripes, lanes):
     whole frame, whose height it keeps."""
     entries = []
     summaries = []
+    poor_found = False
     for stripe in stripes:
         first = max(stripe - 1, 0)
         last = min(stripe + 1, config.stripes - 1)
@@ -410,32 +439,37 @@ def generated_stripes(pattern, config, stripes, lanes):
             line = (stripe - first) * config.height + y
             entries.append((stripe * config.height + y, int(bayer[line]), int(write[line])))
         summaries.append(f"Stripe {stripe} with its neighbours: {vector_summary(result)}")
-    return entries, summaries
+        poor_found = poor_found or result.poor_seen
+
+    # A poor block of a part is poor in the whole frame too, but a part without one says nothing of the rest
+    assert poor_found, "no poor block in the stripes run, so the frame's poor_seen is unknown"
+    return entries, summaries, [1]
 
 
 def generated_wide(rng):
     config = model.Config(stripes=80, block_rows=2, x_phase=1, y_phase=2, bayer_x=1, bayer_y=0,
                           sad_thresh=0x0C00)
     pattern = {"seed": int(rng.integers(1, 1 << 20)), "motion_x": 6, "motion_y": -4, "variance": 300}
-    entries, summaries = generated_whole(pattern, config, 1, model.LANES)
-    return "Widest frame, generated gray cells moving 6 pixels east and 4 up", config, 1, pattern, entries, summaries
+    entries, summaries, poor_seen = generated_whole(pattern, config, 1, model.LANES)
+    return "Widest frame, generated gray cells moving 6 pixels east and 4 up", config, 1, pattern, entries, summaries, \
+        poor_seen
 
 
 def generated_tall(rng):
     config = model.Config(stripes=1, block_rows=135, x_phase=2, y_phase=3, bayer_x=0, bayer_y=1,
                           q_base=40, q_poor=2000, sad_thresh=0x0C00)
     pattern = {"seed": int(rng.integers(1, 1 << 20)), "motion_x": -6, "motion_y": 4, "variance": 500}
-    entries, summaries = generated_whole(pattern, config, 1, model.LANES)
+    entries, summaries, poor_seen = generated_whole(pattern, config, 1, model.LANES)
     return "Tallest frame, generated gray cells moving 6 pixels west and 4 down, which the first block row " \
-        "cannot reach", config, 1, pattern, entries, summaries
+        "cannot reach", config, 1, pattern, entries, summaries, poor_seen
 
 
 def generated_frame8k(rng):
     config = model.Config(stripes=80, block_rows=135)
     pattern = {"seed": int(rng.integers(1, 1 << 20)), "motion_x": 4, "motion_y": 2, "variance": 320}
-    entries, summaries = generated_stripes(pattern, config, (0, 40, 79), model.LANES)
+    entries, summaries, poor_seen = generated_stripes(pattern, config, (0, 40, 79), model.LANES)
     return "Whole 7680 x 4320 frame, generated gray cells moving 4 pixels east and 2 down, line sums of " \
-        "stripes 0, 40 and 79 only", config, 1, pattern, entries, summaries
+        "stripes 0, 40 and 79 only", config, 1, pattern, entries, summaries, poor_seen
 
 
 GENERATED = {
@@ -486,6 +520,7 @@ def make_case(name, out_dir, read_dir):
     # Run the frames in order
     previous = estimate
     pixel_words, bayer_words, write_words, read_words, config_words = [], [], [], [], []
+    poor_seen = []
     summaries = []
     for index, (pixels, config) in enumerate(frames):
         assert (config.stripes, config.block_rows) == (config0.stripes, config0.block_rows)
@@ -495,6 +530,7 @@ def make_case(name, out_dir, read_dir):
         write_words += [low | (high << 64) for low, high in result.write_stream]
         read_words += [int(low) | (int(high) << 64) for low, high in result.read_stream]
         config_words += [(address << 32) | value for address, value in config.registers()]
+        poor_seen.append(int(result.poor_seen))
         summary = f"Frame {index}: {vector_summary(result)}"
         summaries.append(summary)
         print(f"  {summary}")
@@ -508,6 +544,7 @@ def make_case(name, out_dir, read_dir):
     write_hex(case_dir / "pixels.hex", pixel_words, 6)
     write_hex(case_dir / "bayer.hex", bayer_words, 6)
     write_hex(case_dir / "write.hex", write_words, 32)
+    write_hex(case_dir / "poor_seen.hex", poor_seen, 1)
     if read_dir is not None:
         (read_dir / name).mkdir(parents=True, exist_ok=True)
         write_hex(read_dir / name / "read.hex", read_words, 32)
@@ -517,7 +554,7 @@ def make_case(name, out_dir, read_dir):
 def make_generated(name, out_dir):
     function, seed = GENERATED[name]
     rng = np.random.default_rng(seed)
-    description, config, frames, pattern, entries, summaries = function(rng)
+    description, config, frames, pattern, entries, summaries, poor_seen = function(rng)
     case_dir = out_dir / name
     case_dir.mkdir(parents=True, exist_ok=True)
     print(f"case {name}: {config.width} x {config.height}, {frames} frames, generated, {len(entries)} line sums")
@@ -531,6 +568,7 @@ def make_generated(name, out_dir):
               len(entries)]
     write_hex(case_dir / "pattern.hex", fields, 8)
     write_hex(case_dir / "sums.hex", [(index << 64) | (bayer << 32) | write for index, bayer, write in entries], 24)
+    write_hex(case_dir / "poor_seen.hex", poor_seen, 1)
     return description, config, frames, summaries
 
 
@@ -556,6 +594,7 @@ def write_readme(out_dir, rows):
         "``pixels.hex``      pixel input beats of every frame, in stream order",
         "``bayer.hex``       expected Bayer output beats of every frame",
         "``write.hex``       expected state write beats of every frame",
+        "``poor_seen.hex``   expected ``STATUS.poor_seen`` after each frame (0 or 1)",
         "==================  ===========================================================",
         "",
         "Pixels of window columns outside the frame carry random values, which the",
@@ -572,7 +611,12 @@ def write_readme(out_dir, rows):
         "==================  ===========================================================",
         "``pattern.hex``     seed, motion x and y a frame, variance, number of line sums",
         "``sums.hex``        ``{line, Bayer sum, write sum}`` of each stripe line checked",
+        "``poor_seen.hex``   expected ``STATUS.poor_seen`` after each frame (0 or 1)",
         "==================  ===========================================================",
+        "",
+        "``STATUS.poor_seen`` is 1 after a frame in which any pixel was updated with",
+        "the poor-match process noise, that is, any block was poor. The base testbench",
+        "does not read ``poor_seen.hex``.",
         "",
         "Cases",
         "-----",

@@ -169,6 +169,8 @@ module four_state_tb;
         @(posedge apb_pclk);
       end
       $display("four_state: read 0x%03h gives 0x%08h after %0d wait states", address, apb_prdata, waited);
+      if (address == 12'h008 && $isunknown(apb_prdata))
+        report_unknown("STATUS", 1'bx);
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
     end
@@ -195,7 +197,9 @@ module four_state_tb;
     wait_core(4);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    apb_read(12'h008);
     wait_core(IDLE_CORE_CYCLES);
+    apb_read(12'h008);
 
     // APB reset alone, at the specification's minimum length
     $display("four_state: APB reset alone at %0.3f ns", $realtime);
@@ -204,20 +208,22 @@ module four_state_tb;
     repeat (4) @(posedge apb_pclk);
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
+    apb_read(12'h008);
     wait_core(IDLE_CORE_CYCLES);
     apb_read(12'h004);
+    apb_read(12'h008);
 
     if (core_samples == 0 || apb_samples == 0) begin
       $display("four_state: FAIL: no output was sampled");
       $error("four-state check sampled nothing");
     end
     else if (unknown_samples != 0) begin
-      $display("four_state: FAIL: %0d unknown samples of 10 control outputs over %0d core and %0d APB cycles",
+      $display("four_state: FAIL: %0d unknown samples of 10 control outputs and the STATUS reads over %0d core and %0d APB cycles",
                unknown_samples, core_samples, apb_samples);
       $error("control outputs unknown after reset");
     end
     else begin
-      $display("four_state: PASS: 0 unknown samples of 10 control outputs over %0d core and %0d APB cycles",
+      $display("four_state: PASS: 0 unknown samples of 10 control outputs and the STATUS reads over %0d core and %0d APB cycles",
                core_samples, apb_samples);
     end
     $display("FIGURE four_state_unknown_samples %0d", unknown_samples);
