@@ -44,7 +44,7 @@ RELEASE_TREE = build/release_1.0
 RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
 FROZEN_CONFIG = signoff/ceiba_tnr_release_1.0.toml
 
-.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-start-check eco-record eco-signoff eco-release eco-checks eco-frozen-parent eco-clean frozen-1.0
+.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-start-check eco-record eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
 
 eco: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_SYNTH)
 eco-layout: $(ECO_FINAL)/$(FLOW_TOP).def
@@ -163,6 +163,11 @@ eco-checks: eco
 	  || { echo "eco: bus plan FAILED"; failed=$$((failed + 1)); }; \
 	echo "eco: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# picture of the change: its spares and the wires of their nets
+eco-picture: $(ECO_FINAL)/$(FLOW_TOP).def
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_FINAL)/$(FLOW_TOP).def $(addprefix --lef ,$(wordlist 2,99,$(FLOW_LEFS))) \
+	  --spares $(ECO_DIR)/spares.txt --out $(ECO_BUILD)/reports/$(ECO).png
 
 # what a change altered over its parent's layout
 eco-frozen-parent: eco
