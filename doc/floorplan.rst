@@ -335,7 +335,11 @@ ahead of it in the nearest chain and its ``QN`` to the ``SI`` that flip-flop
 fed, its ``SE`` to the ``scan_en`` net and its ``CLK`` to the nearest clock
 leaf of its unit's tree. The chain then grows by one, and the scan shift
 check must be run again. A used clock gate takes ``SE`` from ``scan_en``.
-No fix has used a spare yet, so these steps are not exercised.
+Change rev2 (release 1.2) took these steps for 9 spare gates and 4 spare
+flip-flops. It chose chain links whose flip-flops drive the next ``SI``
+directly and whose chains were of the shorter length, so that one domain's
+chains still differ by one at most. No fix has used a spare clock gate
+yet.
 
 A change names the spares that it uses in ``eco/<change>/spares.txt``, one
 spare a line with its function in the patched RTL, and ``#`` starts a

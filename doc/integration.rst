@@ -9,7 +9,7 @@ and constraints. The behaviour at the ports is specified in
 
 Figures that depend on the layout (size, pin positions, chain lengths,
 clock arrival) are collected in the last table, taken from the final
-layout of release 1.1, run r24. They change with the layout, and you read them again from
+layout of release 1.2, run r26. They change with the layout, and you read them again from
 its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
@@ -31,14 +31,15 @@ Ports                                     Edge   Layer  Neighbour
 ``core_clk``
 ========================================  =====  =====  =============================
 
-Release 1.1 keeps release 1.0's outline, pins and pin order: its pin stage
+Releases 1.1 and 1.2 keep release 1.0's outline, pins and pin order: the pin stage
 places every signal pin from a file taken from release 1.0's final DEF,
 and the sign-off command's frozen check of pins, pin order and outline
 against a rebuild of release 1.0 passes (``make frozen-1.0``, run r23). The
 abstract written from the base layout of release 1.1 equals release 1.0's
 ``ceiba_tnr.lef`` byte for byte, so there is no LEF difference, and a
-floorplan made for release 1.0 holds. The timing model, netlist and
-parasitics do change with the layout, and must be taken again.
+floorplan made for release 1.0 holds. Release 1.2 changes metal and vias
+alone over release 1.1, so its abstract is the same too. The timing model,
+netlist and parasitics do change with the layout, and must be taken again.
 
 The abstract blocks M1 to M7 over the whole outline, so the ISP routes
 nothing across the block below M8 and reaches each pin from outside its
@@ -197,9 +198,11 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of this layout
 ----------------------
 
-The figures come from the final layout of release 1.1 (change rev1 on the
-base of run r23, signed off in run r24; views of run r25). The pins and
-straps are those of release 1.0; the clock arrivals and chains changed.
+The figures come from the final layout of release 1.2 (change rev2 on rev1
+on the base of run r23, signed off in run r26; views of run r27). The pins
+and straps are those of release 1.0. Release 1.2 added one flip-flop to each
+of chains 3 and 5, which now invert end to end, and two to the ``apb_pclk``
+chain.
 
 ==============================================  =========================================
 Figure                                          Value
@@ -217,7 +220,7 @@ M8 straps, extent                               x 2.16 to 336.96 um
 ``core_clk`` mean arrival, SS / TT / FF         283.1 / 218.7 / 184.8 ps
 ``apb_pclk`` mean arrival, SS / TT / FF         110.3 / 81.6 / 66.7 ps
 Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
-Chains on ``apb_pclk``                          1 (``scan_in[6]``), of 427 flip-flops
-Chains that invert end to end                   1, 2, 4, 6, 9, 13 and 14
+Chains on ``apb_pclk``                          1 (``scan_in[6]``), of 429 flip-flops
+Chains that invert end to end                   1, 2, 3, 4, 5, 6, 9, 13 and 14
 Shift cycles for one load                       1,639 (the longest chain)
 ==============================================  =========================================

@@ -1,6 +1,174 @@
 Ceiba-TNR releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is ``ceiba_tnr`` at ``LANES = 2`` with metal revision 2. It
+adds one status bit, ``STATUS.poor_seen`` (``doc/interface.rst``), by a
+functional metal-only change, ``eco/rev2``, built from spare gates and spare
+flip-flops on the layout of release 1.1: the base of run r23 with change
+rev1, each rebuilt by make from this repository and checked against
+``eco/base.sha256`` and ``eco/rev1.sha256``. No cell was added, removed,
+resized or moved, so only the metal and via masks differ from release 1.1.
+The die, the pins, their order and the abstract are those of releases 1.0
+and 1.1.
+
+The bit tells software which frames took the extra poor-match process
+noise (``Q_POOR``), as scene cuts and fast motion do, so that it can judge
+the scene without reading the output. Release 1.1's base masks are made, so
+the bit comes from the spares, which also exercises, for the first time, the
+spare-gate rewiring and spare flip-flops joining chains by metal.
+
+================================  ==================================================
+Item                              Result
+================================  ==================================================
+Changed layout, whole sign-off    R26_VERDICT
+(run r26, commit ``d585cbf``)
+Changed layout, release bars      R27_VERDICT
+(run r27)
+``[frozen]`` against the base     base layers, pins, pin order, outline: 4 of 4
+of r23 and against rev1           pass against each (runs r26 and r26 frozen-rev1)
+Own checks and bus plan on the    R26_OWN
+changed layout (run r26)
+Metal-only stage refusals         6 of 6 seen (``tests/unit/metal_eco``)
+Pending rows                      none
+================================  ==================================================
+
+What the change builds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL (``eco/rev2/2_poor_seen.patch``) describes exactly what the
+spares build, register by register, and ``equiv`` and ``rtl`` proved the
+changed netlist against it, matching the spare flip-flops to the patch's
+registers by function. ``doc/plan.rst`` gives the logic and why the set
+term is a lane beat and not the matcher's ``poor`` output.
+
+=========================================  ====================  =======  ===========================
+Function (patched RTL)                     Spare                 Cluster  Distance to its anchor
+=========================================  ====================  =======  ===========================
+``u_config_cdc.poor_collect``              ``spare_c03_sdfh_0``  c03      20.2 um (``frame_active_held``)
+``u_config_cdc.poor_seen``                 ``spare_c03_sdfh_1``  c03      18.8 um (``frame_active_held``)
+``u_config_cdc.poor_meta_n`` (stage 1)     ``spare_c29_sdfh_0``  c29      11.7 um (``read_data[5]``)
+``u_config_cdc.poor_sync`` (stage 2)       ``spare_c29_sdfh_1``  c29      13.1 um (``read_data[5]``)
+beat term, ``valid_0`` and ``poor_0``      ``spare_c04_nor2_0``  c04      3.5 um (lane 0 ``poor_0``)
+beat term, with ``pass_0``                 ``spare_c04_nand2_0`` c04      2.9 um (lane 0 ``poor_0``)
+frame start                                ``spare_c03_nand2_1`` c03      0.7 um (collector)
+collector clear (reset or frame start)     ``spare_c03_nand2_0`` c03      0.9 um (collector)
+collector next state                       ``spare_c03_aoi21_0`` c03      2.3 um (collector)
+flag hold or copy                          ``spare_c03_ao22_0``  c03      1.6 um (collector)
+flag next state                            ``spare_c03_nor2_0``  c03      1.1 um (collector)
+``STATUS`` address with the flag set       ``spare_c29_nor2_1``  c29      0.7 um (stage 2)
+``read_data[5]`` next state                ``spare_c29_ao22_0``  c29      2.6 um (stage 2)
+=========================================  ====================  =======  ===========================
+
+The two core flip-flops take ``CLK`` from ``clknet_leaf_63_core_clk``, the
+free-running leaf that clocks the configuration crossing's core side, and
+the synchronizer's from ``clknet_leaf_9_apb_pclk``. The first stage's
+``D`` is the flag's ``QN``, with no gate between the clocks, and it feeds
+only the second stage. Each flip-flop's ``SE`` is on the ``scan_en`` net of
+its chain neighbours, and each joined a chain by metal: the collector is
+flip-flop 712 of chain 5 and the flag 1,610 of chain 3, both chains of
+1,638 that became 1,639, so the ``core_clk`` chains still differ by one at
+most, and the two stages are flip-flops 246 and 247 of the ``apb_pclk``
+chain, which grew from 427 to 429. ``read_data[5]`` now takes its old term
+(the inverter ``_128084_``) or a ``STATUS`` read with the flag set. The
+revision moved from 1 to 2: bit 0's loads went back to its low tie and bit
+1's to its high tie.
+
+========  ====  ============================================  ====================================
+Cluster   Used  Kinds used                                    Left
+========  ====  ============================================  ====================================
+c03       7     2 SDFHx1, 2 NAND2x1, AOI21x1, AO22x1, NOR2x1  8: 2 INVx2, 2 BUFx4f, NOR2x1,
+                                                              OAI21x1, XOR2x1, ICGx1
+c04       2     NAND2x1, NOR2x1                               13
+c29       4     2 SDFHx1, NOR2x1, AO22x1                      11: 2 INVx2, 2 BUFx4f, 2 NAND2x1,
+                                                              NOR2x1, AOI21x1, OAI21x1, XOR2x1,
+                                                              ICGx1
+All 57    13                                                  842 of 855
+========  ====  ============================================  ====================================
+
+The spare ties ``spare_c03_tie_3`` and ``spare_c29_tie_3`` fed only the
+four spare flip-flops and now drive nothing; the floorplan check accepts
+them because the list ``eco/rev2/spares.txt`` names the spares in use.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+=========================  ===================  ==================
+Figure (``frozen``)        against r23's base   against rev1
+=========================  ===================  ==================
+Cells added                0                    0
+Cells removed              0                    0
+Cells resized              0                    0
+Cells moved                0                    0
+Nets rerouted              R26_NETS_BASE        R26_NETS_REV1
+=========================  ===================  ==================
+
+Timing of the new and tapped paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage took the slack of every net that the change loads on rev1's
+parasitics and again after the change, at SS and FF
+(``build/eco_rev2/reports/metal_eco_taps.txt``). The taps were chosen at
+points with slack: the lane flip-flops' ``QN`` pins, right beside cluster
+c04, and not the lanes' adder path, which keeps 15.3 ps.
+
+=================================  ================  ================  ==============
+Tapped net                         Setup SS, ps      Hold FF, ps       Wire, um
+                                   before / after    before / after
+=================================  ================  ================  ==============
+lane 0 ``valid_0`` QN (_012839_)   500.1 / 223.2     23.6 / 65.3       112.0
+lane 0 ``poor_0`` QN (_012708_)    88.3 / 78.3       12.5 / 15.8       3.4
+lane 0 ``pass_0`` QN (_012707_)    91.2 / 81.5       11.9 / 15.0       3.5
+``frame_active`` (net1279)         246.5 / 167.0     112.9 / 121.2     119.4
+``frame_active_held`` QN           486.2 / 350.4     19.0 / 34.6       26.4
+``frame_active_held`` (_043726_)   486.2 / 350.4     \- / 82.3         27.9
+core reset, low (net4045)          122.5 / 97.2      90.6 / 99.1       34.4
+core reset, high (net4076)         122.5 / 97.2      90.6 / 79.6       45.3
+``clknet_leaf_63_core_clk``        127.4 / 123.8     19.0 / 15.6       47.6
+``clknet_leaf_9_apb_pclk``         1,578.5 / 478.9   22.6 / 16.0       21.2
+chain 5 link (_012692_)            458.1 / 424.3     25.0 / 37.7       23.6
+chain 3 link (_009447_)            86.6 / 84.2       32.0 / 15.6       3.9
+chain 6 link (_000176_)            496.3 / 494.4     28.9 / 16.0       7.4
+``STATUS`` decode (_055161_)       1,639.7 / 1,617.1 90.1 / 80.5       29.3
+read access (_056799_)             1,642.4 / 1,636.5 75.7 / 65.6       15.6
+old ``read_data[5]`` term          1,644.4 / 1,593.2 76.4 / 85.8       3.6
+=================================  ================  ================  ==============
+
+The ``scan_en`` nets keep over 1.2 ns. The worst setup and hold slack of
+the whole layout are unchanged in the stage's timing (+5.5 ps SS setup,
++9.5 ps FF hold). Of the new paths, the collector's next state is the
+tightest (+167.0 ps SS), the crossing from the flag to the first stage
+meets its one-period bound with +478.9 ps, and the ``STATUS`` read path
+keeps +1,593.2 ps of its 5 ns period. The longest new wire, from lane 0's
+``valid_0`` to cluster c04, is 112.0 um and keeps +223.2 ps, so no spare
+buffer was needed.
+
+Targets
+~~~~~~~
+
+R26_TARGETS
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+From a checkout of the release commit, with ``build/`` a link to an empty
+folder: ``make eco ECO=rev2`` builds the base, checks it against
+``eco/base.sha256``, makes rev1 into ``build/eco/`` and checks it against
+``eco/rev1.sha256``, and makes rev2 into ``build/eco_rev2/``.
+``make eco-signoff ECO=rev2`` and ``make eco-release ECO=rev2`` sign it off
+and build the hand-off views into ``build/eco_rev2/handoff/``;
+``make eco-checks ECO=rev2`` runs the own checks, the floorplan check and
+the bus plan on it; ``make eco-frozen-parent ECO=rev2`` compares it with
+rev1.
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R12_WEAK
+
+
 Release 1.1
 -----------
 

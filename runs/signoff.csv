@@ -37,3 +37,22 @@ ceiba_tnr-rev1,setup_slack_ns,0.019281
 ceiba_tnr-rev1,synth_cells,74502
 ceiba_tnr-rev1,timed_endpoints,108382
 ceiba_tnr-rev1,wire_length_um,905396
+ceiba_tnr-rev2,bench_cycles,31668
+ceiba_tnr-rev2,bench_gpixel_per_s,2.2127
+ceiba_tnr-rev2,bench_idle_end_ns,11026
+ceiba_tnr-rev2,bench_idle_start_ns,8314
+ceiba_tnr-rev2,bench_preview_end_ns,14190.9
+ceiba_tnr-rev2,bench_preview_start_ns,631.4
+ceiba_tnr-rev2,cell_area_um2,15829
+ceiba_tnr-rev2,core_area_um2,69966.5
+ceiba_tnr-rev2,die_area_um2,72334.3
+ceiba_tnr-rev2,excepted_endpoints,1720
+ceiba_tnr-rev2,exceptions,11
+ceiba_tnr-rev2,hold_slack_ns,0.008097
+ceiba_tnr-rev2,max_delays_ns,6.01685
+ceiba_tnr-rev2,period_ns,0.6779
+ceiba_tnr-rev2,power_mw,283.285
+ceiba_tnr-rev2,setup_slack_ns,0.019281
+ceiba_tnr-rev2,synth_cells,75127
+ceiba_tnr-rev2,timed_endpoints,108398
+ceiba_tnr-rev2,wire_length_um,905855
