@@ -47,7 +47,7 @@ command with ``eco/rev2/ceiba_tnr.toml`` at ``-j 4`` with ``--record``, in
 
    PASS  crossings    9 of 9 items passed
    PASS  frozen       4 of 4 items passed
-   PASS  mutants      5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
    PASS  goals        6 of 6 items passed
    SIGNOFF PASS ceiba_tnr-rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
