@@ -9,7 +9,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_picture import PHYSICAL, read_sizes, write_png  # noqa: E402
+from layout_picture import PHYSICAL, read_def, read_sizes, write_png  # noqa: E402
 
 BACKGROUND = (12, 12, 12)
 CELL = (55, 55, 60)
@@ -39,44 +39,29 @@ def read_used(path):
     return used
 
 
-def read_def(path, used):
-    """Return scale, components and the routed segments of every net on a used spare."""
-    scale = 1000.0
-    components = []
+def read_wires(path, used):
+    """Return the routed segments of every net on a used spare, by net."""
     segments = {}
-    section = None
-    statement = ""
     used_set = set(used)
+    inside = False
+    statement = ""
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
-            if section is None:
-                if stripped.startswith("UNITS DISTANCE MICRONS"):
-                    scale = float(stripped.split()[3])
-                elif stripped.startswith("COMPONENTS "):
-                    section = "COMPONENTS"
-                elif stripped.startswith("NETS "):
-                    section = "NETS"
+            if not inside:
+                inside = stripped.startswith("NETS ")
                 continue
-            if stripped.startswith("END " + section):
-                section = None
-                statement = ""
-                continue
+            if stripped.startswith("END NETS"):
+                break
             statement += " " + stripped
             if not stripped.endswith(";"):
                 continue
-            if section == "COMPONENTS":
-                match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-                if match:
-                    components.append((match.group(1), match.group(2), float(match.group(3)),
-                                       float(match.group(4)), match.group(5)))
-            elif section == "NETS":
-                members = set(re.findall(r"\( (\S+) \S+ \)", statement))
-                name = statement.split()[1]
-                if members & used_set and not re.search(r"_low_\d+$", name):
-                    segments[name] = parse_wires(statement)
+            members = set(re.findall(r"\( (\S+) \S+ \)", statement))
+            name = statement.split()[1]
+            if members & used_set and not re.search(r"_low_\d+$", name):
+                segments[name] = parse_wires(statement)
             statement = ""
-    return scale, components, segments
+    return segments
 
 
 def parse_wires(statement):
@@ -109,7 +94,8 @@ def main():
     used = read_used(args.spares)
     print("eco_picture: reading " + args.def_file)
     sizes = read_sizes(args.lef)
-    scale, components, segments = read_def(args.def_file, used)
+    _, scale, components, _, _ = read_def(args.def_file)
+    segments = read_wires(args.def_file, used)
     wires = [segment for net in segments.values() for segment in net]
     if not wires:
         sys.exit("eco_picture: FAIL: no routed wire on the nets of the listed spares")
