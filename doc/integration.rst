@@ -60,7 +60,7 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r24 of release 1.1 it read 1.77 % on VDD and 1.84 % on VSS (11.6 mV of
+run r26 of release 1.2 it read 1.77 % on VDD and 1.84 % on VSS (11.6 mV of
 0.63 V at most) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32
 macro (release 1.0, run r19: 2.06 % and 1.89 %). The figure is an
 estimate, because the SRAM power is only what their views state. The worst

@@ -23,14 +23,21 @@ spare-gate rewiring and spare flip-flops joining chains by metal.
 ================================  ==================================================
 Item                              Result
 ================================  ==================================================
-Changed layout, whole sign-off    R26_VERDICT
+Changed layout, whole sign-off    ``SIGNOFF PASS ceiba_tnr-rev2: 29 passed``
 (run r26, commit ``d585cbf``)
 Changed layout, release bars      R27_VERDICT
 (run r27)
 ``[frozen]`` against the base     base layers, pins, pin order, outline: 4 of 4
 of r23 and against rev1           pass against each (runs r26 and r26 frozen-rev1)
-Own checks and bus plan on the    R26_OWN
-changed layout (run r26)
+Own checks, floorplan check and   SLVT share 10.5 %, four-state run (with ``STATUS``
+bus plan on the changed layout    reads after each reset), warp fetch latency 6
+(run r26)                         cycles, scan shift 16 chains with the 4 spare
+                                  flip-flops in them, idle power 8.31 %: 5 of 5;
+                                  floorplan check passes; bus plan 12 buses, 0
+                                  failures
+CI (``make ci``, empty ``HOME``)  4 of 4 in 30.4 minutes on ``d585cbf``: rebuilds
+                                  the base, rev1 and rev2 to their recorded sums
+                                  and sees the six refusals
 Metal-only stage refusals         6 of 6 seen (``tests/unit/metal_eco``)
 Pending rows                      none
 ================================  ==================================================
@@ -102,7 +109,7 @@ Cells added                0                    0
 Cells removed              0                    0
 Cells resized              0                    0
 Cells moved                0                    0
-Nets rerouted              R26_NETS_BASE        R26_NETS_REV1
+Nets rerouted              46                   46
 =========================  ===================  ==================
 
 Timing of the new and tapped paths
@@ -148,7 +155,28 @@ buffer was needed.
 Targets
 ~~~~~~~
 
-R26_TARGETS
+The table gives each target of the specification against the figure of
+release 1.2's changed layout, from run r26 on commit ``d585cbf``. "r26
+own" marks ``make eco-checks ECO=rev2`` on the same commit and layout.
+Figures that rest on the SRAMs' typical-only views are estimates.
+
+==================================  ===============  ==========================================  ========
+Target                              Limit            Measured                                    Run
+==================================  ===============  ==========================================  ========
+Throughput, workload run            >= 2.0 Gpixel/s  2.2127 Gpixel/s (31,668 cycles)             r26
+Setup, both clocks, every mode, SS  >= 0 ps          +19.3 ps (``func``), +1,485 ps (``shift``)  r26
+Hold, every mode and corner         >= 0 ps          +8.1 ps (FF), +25.0 ps (SS)                 r26
+Die area                            <= 72,400 um2    72,334 um2 (339.12 x 213.30 um)             r26
+SLVT share of cells                 <= 32 %          10.5 % (9,035 of 85,999)                    r26 own
+Warp fetch latency                  <= 6 cycles      6 cycles, all 10,752 fetches                r26 own
+Idle standard-cell power            <= 15 %          8.31 % blanking, 7.94 % preview (estimate)  r26 own
+Static IR drop per rail             <= 3 %           1.77 % VDD, 1.84 % VSS (estimate)           r26
+Scan                                every chain      16 chains shift, longest 1,639              r26 own
+Frame time, 7680 x 4320             <= 16.6 ms       14.998 ms (22,121,506 cycles)               r24 own
+==================================  ===============  ==========================================  ========
+
+The frame time is run r24's on the base RTL: the change adds no cycle to a
+frame, and the whole-frame run was not repeated on the patched RTL.
 
 Building release 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +194,43 @@ rev1.
 Known weaknesses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-R12_WEAK
+Those of releases 1.0 and 1.1 below still hold where this list does not
+replace them (the RTL check leaves 111 of 78,134 points of the changed
+netlist to random cycles). In addition:
+
+- No fix has used a spare clock gate, and no spare buffer was needed, so
+  neither is exercised.
+- ``poor_seen`` is copied one ``core_clk`` cycle after the level that
+  ``STATUS.frame_active`` shows, so the read that first shows
+  ``frame_active`` low can hold the bit of the frame before
+  (``doc/interface.rst``, review row F6).
+- Only lane 0's beat sets the collector, which is right because every lane
+  takes the same ``valid``, ``pass`` and ``poor``. With ``Q_POOR`` at 0 a
+  poor block still sets the bit though no extra noise is added; the model
+  follows the RTL and no case tests it.
+- After power-up the bit is unknown until the core has been reset, since
+  the synchronizer stages have no reset. In a frame's first cycle the
+  clear wins over a set; no lane updates then.
+- Two mutants of the new logic survive and are equivalent (dropping
+  ``~pass_0``, which a poor beat never has, and taking the last lane's term
+  for lane 0's). Sign-off's own draw caught 27 of 30 with the survivors of
+  release 1.0; a second draw with another seed, run while the bench was
+  written, caught 25 of 30 (below the 85 % bar) on survivors in older logic,
+  which were not studied further.
+- The floorplan check accepts an emptied spare tie in any cluster with a
+  listed spare, without comparing it with the base; the scan check judges
+  only flip-flops and clock gates, so an unlisted used gate is caught by the
+  floorplan check alone (both in ``make eco-checks``).
+- ``make bench-four-state`` runs the base testbench list only; the patched
+  four-state runs were made by hand, and the own four-state check covers
+  the patched RTL.
+- The whole-frame case was not extended to read ``poor_seen``.
+- ``eco/rev1`` and ``eco/rev2`` repeat the base configuration's modes,
+  macros, scan and crossing tables, which must be kept in step by hand.
+- The write-back (14.8 ps), the lanes (15.3 ps) and the prefetch (5.5 ps)
+  still keep little setup margin for a later fix. The lanes' taps were
+  taken off that path; lane 0's ``poor_0`` and ``pass_0`` nets lost 10 ps
+  and keep 78 ps.
 
 
 Release 1.1
@@ -249,6 +313,10 @@ timing (+5.5 / +131.8 ps setup, +25.3 / +9.5 ps hold, SS / FF).
 
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built from commit ``7872e73``, or from any later commit,
+whose ``make eco`` rebuilds the base and rev1 and stops unless they equal
+``eco/base.sha256`` and ``eco/rev1.sha256``.
 
 From a checkout of the release commit, with ``build/`` a link to an empty
 folder: ``make signoff`` builds and signs off the base; ``make eco`` checks
