@@ -218,7 +218,7 @@ South pins (118)                                x 84.2 to 332.9 um
 M9 straps, extent                               y 2.15 to 211.15 um
 M8 straps, extent                               x 2.16 to 336.96 um
 ``core_clk`` mean arrival, SS / TT / FF         283.1 / 218.7 / 184.8 ps
-``apb_pclk`` mean arrival, SS / TT / FF         110.3 / 81.6 / 66.7 ps
+``apb_pclk`` mean arrival, SS / TT / FF         110.4 / 81.7 / 66.8 ps
 Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
 Chains on ``apb_pclk``                          1 (``scan_in[6]``), of 429 flip-flops
 Chains that invert end to end                   1, 2, 3, 4, 5, 6, 9, 13 and 14

@@ -25,8 +25,8 @@ Item                              Result
 ================================  ==================================================
 Changed layout, whole sign-off    ``SIGNOFF PASS ceiba_tnr-rev2: 29 passed``
 (run r26, commit ``d585cbf``)
-Changed layout, release bars      R27_VERDICT
-(run r27)
+Changed layout, release bars      ``SIGNOFF PASS ceiba_tnr-rev2: 30 passed``,
+(run r27)                         nothing open; hand-off views built from it
 ``[frozen]`` against the base     base layers, pins, pin order, outline: 4 of 4
 of r23 and against rev1           pass against each (runs r26 and r26 frozen-rev1)
 Own checks, floorplan check and   SLVT share 10.5 %, four-state run (with ``STATUS``

@@ -34,4 +34,5 @@ r23  base of 1.1, whole sign-off, clean   85,999   +19.3     0         +8.0     
 r24  rev1 on r23, whole sign-off          85,999   +19.3     0         +8.0       0         0    15,829      r24
 r25  release bars and views of 1.1        85,999   +19.3     0         +8.0       0         0    15,829      r25
 r26  rev2 on rev1, whole sign-off        85,999   +19.3     0         +8.1       0         0    15,829      r26
+r27  release bars and views of 1.2        85,999   +19.3     0         +8.1       0         0    15,829      r27
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
