@@ -51,23 +51,23 @@ changed netlist against it, matching the spare flip-flops to the patch's
 registers by function. ``doc/plan.rst`` gives the logic and why the set
 term is a lane beat and not the matcher's ``poor`` output.
 
-=========================================  ====================  =======  ===========================
-Function (patched RTL)                     Spare                 Cluster  Distance to its anchor
-=========================================  ====================  =======  ===========================
-``u_config_cdc.poor_collect``              ``spare_c03_sdfh_0``  c03      20.2 um (``frame_active_held``)
-``u_config_cdc.poor_seen``                 ``spare_c03_sdfh_1``  c03      18.8 um (``frame_active_held``)
-``u_config_cdc.poor_meta_n`` (stage 1)     ``spare_c29_sdfh_0``  c29      11.7 um (``read_data[5]``)
-``u_config_cdc.poor_sync`` (stage 2)       ``spare_c29_sdfh_1``  c29      13.1 um (``read_data[5]``)
-beat term, ``valid_0`` and ``poor_0``      ``spare_c04_nor2_0``  c04      3.5 um (lane 0 ``poor_0``)
-beat term, with ``pass_0``                 ``spare_c04_nand2_0`` c04      2.9 um (lane 0 ``poor_0``)
-frame start                                ``spare_c03_nand2_1`` c03      0.7 um (collector)
-collector clear (reset or frame start)     ``spare_c03_nand2_0`` c03      0.9 um (collector)
-collector next state                       ``spare_c03_aoi21_0`` c03      2.3 um (collector)
-flag hold or copy                          ``spare_c03_ao22_0``  c03      1.6 um (collector)
-flag next state                            ``spare_c03_nor2_0``  c03      1.1 um (collector)
-``STATUS`` address with the flag set       ``spare_c29_nor2_1``  c29      0.7 um (stage 2)
-``read_data[5]`` next state                ``spare_c29_ao22_0``  c29      2.6 um (stage 2)
-=========================================  ====================  =======  ===========================
+=========================================  =====================  =======  ===========================
+Function (patched RTL)                     Spare                  Cluster  Distance to its anchor
+=========================================  =====================  =======  ===========================
+``u_config_cdc.poor_collect``              ``spare_c03_sdfh_0``   c03      20.2 um (``frame_active_held``)
+``u_config_cdc.poor_seen``                 ``spare_c03_sdfh_1``   c03      18.8 um (``frame_active_held``)
+``u_config_cdc.poor_meta_n`` (stage 1)     ``spare_c29_sdfh_0``   c29      11.7 um (``read_data[5]``)
+``u_config_cdc.poor_sync`` (stage 2)       ``spare_c29_sdfh_1``   c29      13.1 um (``read_data[5]``)
+beat term, ``valid_0`` and ``poor_0``      ``spare_c04_nor2_0``   c04      3.5 um (lane 0 ``poor_0``)
+beat term, with ``pass_0``                 ``spare_c04_nand2_0``  c04      2.9 um (lane 0 ``poor_0``)
+frame start                                ``spare_c03_nand2_1``  c03      0.7 um (collector)
+collector clear (reset or frame start)     ``spare_c03_nand2_0``  c03      0.9 um (collector)
+collector next state                       ``spare_c03_aoi21_0``  c03      2.3 um (collector)
+flag hold or copy                          ``spare_c03_ao22_0``   c03      1.6 um (collector)
+flag next state                            ``spare_c03_nor2_0``   c03      1.1 um (collector)
+``STATUS`` address with the flag set       ``spare_c29_nor2_1``   c29      0.7 um (stage 2)
+``read_data[5]`` next state                ``spare_c29_ao22_0``   c29      2.6 um (stage 2)
+=========================================  =====================  =======  ===========================
 
 The two core flip-flops take ``CLK`` from ``clknet_leaf_63_core_clk``, the
 free-running leaf that clocks the configuration crossing's core side, and
@@ -121,27 +121,27 @@ parasitics and again after the change, at SS and FF
 points with slack: the lane flip-flops' ``QN`` pins, right beside cluster
 c04, and not the lanes' adder path, which keeps 15.3 ps.
 
-=================================  ================  ================  ==============
-Tapped net                         Setup SS, ps      Hold FF, ps       Wire, um
-                                   before / after    before / after
-=================================  ================  ================  ==============
-lane 0 ``valid_0`` QN (_012839_)   500.1 / 223.2     23.6 / 65.3       112.0
-lane 0 ``poor_0`` QN (_012708_)    88.3 / 78.3       12.5 / 15.8       3.4
-lane 0 ``pass_0`` QN (_012707_)    91.2 / 81.5       11.9 / 15.0       3.5
-``frame_active`` (net1279)         246.5 / 167.0     112.9 / 121.2     119.4
-``frame_active_held`` QN           486.2 / 350.4     19.0 / 34.6       26.4
-``frame_active_held`` (_043726_)   486.2 / 350.4     \- / 82.3         27.9
-core reset, low (net4045)          122.5 / 97.2      90.6 / 99.1       34.4
-core reset, high (net4076)         122.5 / 97.2      90.6 / 79.6       45.3
-``clknet_leaf_63_core_clk``        127.4 / 123.8     19.0 / 15.6       47.6
-``clknet_leaf_9_apb_pclk``         1,578.5 / 478.9   22.6 / 16.0       21.2
-chain 5 link (_012692_)            458.1 / 424.3     25.0 / 37.7       23.6
-chain 3 link (_009447_)            86.6 / 84.2       32.0 / 15.6       3.9
-chain 6 link (_000176_)            496.3 / 494.4     28.9 / 16.0       7.4
-``STATUS`` decode (_055161_)       1,639.7 / 1,617.1 90.1 / 80.5       29.3
-read access (_056799_)             1,642.4 / 1,636.5 75.7 / 65.6       15.6
-old ``read_data[5]`` term          1,644.4 / 1,593.2 76.4 / 85.8       3.6
-=================================  ================  ================  ==============
+=================================  ==================  ==================  ==============
+Tapped net                         Setup SS, ps        Hold FF, ps         Wire, um
+                                   before / after      before / after
+=================================  ==================  ==================  ==============
+lane 0 ``valid_0`` QN (_012839_)   500.1 / 223.2       23.6 / 65.3         112.0
+lane 0 ``poor_0`` QN (_012708_)    88.3 / 78.3         12.5 / 15.8         3.4
+lane 0 ``pass_0`` QN (_012707_)    91.2 / 81.5         11.9 / 15.0         3.5
+``frame_active`` (net1279)         246.5 / 167.0       112.9 / 121.2       119.4
+``frame_active_held`` QN           486.2 / 350.4       19.0 / 34.6         26.4
+``frame_active_held`` (_043726_)   486.2 / 350.4       \- / 82.3           27.9
+core reset, low (net4045)          122.5 / 97.2        90.6 / 99.1         34.4
+core reset, high (net4076)         122.5 / 97.2        90.6 / 79.6         45.3
+``clknet_leaf_63_core_clk``        127.4 / 123.8       19.0 / 15.6         47.6
+``clknet_leaf_9_apb_pclk``         1,578.5 / 478.9     22.6 / 16.0         21.2
+chain 5 link (_012692_)            458.1 / 424.3       25.0 / 37.7         23.6
+chain 3 link (_009447_)            86.6 / 84.2         32.0 / 15.6         3.9
+chain 6 link (_000176_)            496.3 / 494.4       28.9 / 16.0         7.4
+``STATUS`` decode (_055161_)       1,639.7 / 1,617.1   90.1 / 80.5         29.3
+read access (_056799_)             1,642.4 / 1,636.5   75.7 / 65.6         15.6
+old ``read_data[5]`` term          1,644.4 / 1,593.2   76.4 / 85.8         3.6
+=================================  ==================  ==================  ==============
 
 The ``scan_en`` nets keep over 1.2 ns. The worst setup and hold slack of
 the whole layout are unchanged in the stage's timing (+5.5 ps SS setup,

@@ -33,6 +33,6 @@ r22  first metal-only change (rev 1)      85,305   +6.6      0         +6.6     
 r23  base of 1.1, whole sign-off, clean   85,999   +19.3     0         +8.0       0         0    15,829      r23
 r24  rev1 on r23, whole sign-off          85,999   +19.3     0         +8.0       0         0    15,829      r24
 r25  release bars and views of 1.1        85,999   +19.3     0         +8.0       0         0    15,829      r25
-r26  rev2 on rev1, whole sign-off        85,999   +19.3     0         +8.1       0         0    15,829      r26
+r26  rev2 on rev1, whole sign-off         85,999   +19.3     0         +8.1       0         0    15,829      r26
 r27  release bars and views of 1.2        85,999   +19.3     0         +8.1       0         0    15,829      r27
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
