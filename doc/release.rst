@@ -35,9 +35,10 @@ bus plan on the changed layout    reads after each reset), warp fetch latency 6
                                   flip-flops in them, idle power 8.31 %: 5 of 5;
                                   floorplan check passes; bus plan 12 buses, 0
                                   failures
-CI (``make ci``, empty ``HOME``)  4 of 4 in 30.4 minutes on ``d585cbf``: rebuilds
-                                  the base, rev1 and rev2 to their recorded sums
-                                  and sees the six refusals
+CI (``make ci``, empty ``HOME``)  4 of 4 in 30.4 minutes on ``d585cbf`` and in
+                                  28.9 minutes on ``0459d09``: rebuilds the base,
+                                  rev1 and rev2 to their recorded sums and sees
+                                  the six refusals
 Metal-only stage refusals         6 of 6 seen (``tests/unit/metal_eco``)
 Pending rows                      none
 ================================  ==================================================
