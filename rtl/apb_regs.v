@@ -22,10 +22,11 @@ module apb_regs #(
   input  wire         status_needed,
   input  wire         status_pix_error,
   input  wire         status_st_error,
-  input  wire         status_frame_active
+  input  wire         status_frame_active,
+  input  wire         status_poor_seen
 );
 
-  localparam [7:0] VERSION = 8'h01;
+  localparam [7:0] VERSION = 8'h02;
 
   // metal revision field of ID
   wire [3:0] metal_rev;
@@ -91,7 +92,7 @@ module apb_regs #(
   wire       write_refused = !hit_any || hit_id || hit_status || (hit_config && apply_busy) || (hit_frame && !frame_in_range);
 
   // read data
-  wire [31:0] status_word = {27'd0, status_frame_active, status_st_error, status_pix_error, status_needed, apply_busy};
+  wire [31:0] status_word = {26'd0, status_poor_seen, status_frame_active, status_st_error, status_pix_error, status_needed, apply_busy};
 
   reg [31:0] read_word;
 

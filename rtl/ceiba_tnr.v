@@ -167,6 +167,7 @@ module ceiba_tnr #(
   wire         pix_marker_error;
   wire         st_marker_err;
   wire         frame_active;
+  wire         frame_done;
 
   // configuration, APB side
   wire         apply;
@@ -176,6 +177,8 @@ module ceiba_tnr #(
   wire         status_pix_error;
   wire         status_st_error;
   wire         status_frame_active;
+  wire         status_poor_seen;
+  wire [LANES-1:0] lane_poor_update;
 
   apb_regs #(
     .LANES (LANES)
@@ -196,7 +199,8 @@ module ceiba_tnr #(
     .status_needed       (status_needed),
     .status_pix_error    (status_pix_error),
     .status_st_error     (status_st_error),
-    .status_frame_active (status_frame_active)
+    .status_frame_active (status_frame_active),
+    .status_poor_seen    (status_poor_seen)
   );
 
   // The prefetch keeps its marker flag until the next load, so only its
@@ -222,6 +226,7 @@ module ceiba_tnr #(
     .status_pix_error    (status_pix_error),
     .status_st_error     (status_st_error),
     .status_frame_active (status_frame_active),
+    .status_poor_seen    (status_poor_seen),
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .apb_presetn         (apb_presetn),
@@ -229,6 +234,8 @@ module ceiba_tnr #(
     .pix_marker_error    (pix_marker_error),
     .st_marker_error     (st_marker_error),
     .frame_active        (frame_active),
+    .frame_done          (frame_done),
+    .poor_update         (lane_poor_update[0]),
     .cfg_stripes         (cfg_stripes),
     .cfg_block_rows      (cfg_block_rows),
     .cfg_cfa_x           (cfg_cfa_x),
@@ -353,7 +360,8 @@ module ceiba_tnr #(
     .lane_line      (lane_line),
     .lane_pair      (lane_pair),
     .lane_begun     (lane_begun),
-    .frame_active   (frame_active)
+    .frame_active   (frame_active),
+    .frame_done     (frame_done)
   );
 
   // phase copies
@@ -860,7 +868,8 @@ module ceiba_tnr #(
         .valid_out      (lane_valid_out[l]),
         .pass_out       (lane_pass_out[l]),
         .word_out       (lane_word_out[64 * l +: 64]),
-        .bayer          (lane_bayer[12 * l +: 12])
+        .bayer          (lane_bayer[12 * l +: 12]),
+        .poor_update    (lane_poor_update[l])
       );
     end
   endgenerate

@@ -10,6 +10,7 @@ module config_cdc (
   output wire         status_pix_error,
   output wire         status_st_error,
   output wire         status_frame_active,
+  output wire         status_poor_seen,
 
   input  wire         core_clk,
   input  wire         core_rst,
@@ -18,6 +19,8 @@ module config_cdc (
   input  wire         pix_marker_error,
   input  wire         st_marker_error,
   input  wire         frame_active,
+  input  wire         frame_done,
+  input  wire         poor_update,
 
   output wire [6:0]   cfg_stripes,
   output wire [7:0]   cfg_block_rows,
@@ -209,6 +212,49 @@ module config_cdc (
         st_marker_sticky <= 1'b0;
     end
   end
+
+  // Poor-match flag of the last finished frame. The collector is set by a
+  // lane beat that takes the poor-match decision and clears in the first
+  // cycle of a frame. The flag copies it once a frame, at the flush's
+  // frame_done pulse, which comes after the frame's last update beat and
+  // at least 15 cycles before frame_active falls: a STATUS read that shows
+  // frame_active low therefore shows this frame's flag. The beat of the
+  // pulse's own cycle is taken too.
+  reg poor_collect;
+  reg poor_seen;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      poor_collect <= 1'b0;
+      poor_seen <= 1'b0;
+    end
+    else begin
+      if (frame_active && !frame_active_held)
+        poor_collect <= 1'b0;
+      else if (poor_update)
+        poor_collect <= 1'b1;
+
+      if (frame_done)
+        poor_seen <= poor_collect | poor_update;
+    end
+  end
+
+  // Two stages into the APB clock without reset: the APB reset alone leaves
+  // the bit as the core last set it, and the core reset clears the source.
+  wire poor_seen_sync;
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0),
+    .USE_RESET   (0)
+  ) u_poor_sync (
+    .clk (apb_clk),
+    .rst (apb_rst),
+    .d   (poor_seen),
+    .q   (poor_seen_sync)
+  );
+
+  assign status_poor_seen = poor_seen_sync;
 
   assign {cfg_noise, cfg_sad_thresh, cfg_q_poor, cfg_q_base, cfg_sb, cfg_sg, cfg_sr, cfg_wb, cfg_wg, cfg_wr,
           cfg_bayer_y, cfg_bayer_x, cfg_cfa_y, cfg_cfa_x, cfg_block_rows, cfg_stripes} = active;

@@ -51,7 +51,8 @@ module stripe_sequencer #(
   output reg  [5:0]  lane_pair,
   output reg         lane_begun,
 
-  output reg         frame_active
+  output reg         frame_active,
+  output reg         frame_done
 );
 
   localparam PAIRS = 64 / LANES;
@@ -194,6 +195,18 @@ module stripe_sequencer #(
       frame_active <= 1'b0;
     else
       frame_active <= (state != S_CONFIG) & (state != S_IDLE);
+  end
+
+  // A pulse in the flush's cycle FLUSH_CYCLES + 1, once per frame. The last
+  // pair was admitted in the cycle before the flush began, so its second
+  // beat has passed lane stage 0 by then, and the flush still waits for the
+  // write credits of that beat, about 15 cycles more, before frame_active
+  // falls.
+  always @(posedge clk) begin
+    if (rst)
+      frame_done <= 1'b0;
+    else
+      frame_done <= (state == S_FLUSH) & (flush_count == FLUSH_LAST - 4'd1);
   end
 
   // frame control

@@ -29,7 +29,8 @@ module update_lane (
   output wire         valid_out,
   output wire         pass_out,
   output wire [63:0]  word_out,
-  output wire [11:0]  bayer
+  output wire [11:0]  bayer,
+  output wire         poor_update
 );
 
   localparam LATENCY = 13;
@@ -125,6 +126,9 @@ module update_lane (
     y2_0 <= y2;
     poor_0 <= poor;
   end
+
+  // a beat that takes the poor-match process noise
+  assign poor_update = valid_0 & ~pass_0 & poor_0;
 
   // Delay lines for fields carried unchanged
   reg [LATENCY-2:1] valid_line;

@@ -68,6 +68,11 @@ from = ["u_config_cdc.needed", "u_config_cdc.pix_marker_sticky", "u_config_cdc.s
 reason = "independent STATUS levels, each bit in its own synchronizer stage"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.poor_seen"]
+reason = "STATUS.poor_seen, the flag of the last finished frame, a level that changes at most once a frame, at least 15 core cycles before frame_active_held falls; two stages without reset in u_config_cdc.u_poor_sync, bounded by one core period like the other crossings"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.*"]
 to = ["u_config_cdc.pending*"]
