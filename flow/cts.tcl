@@ -224,6 +224,14 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilizati
 repair_design
 hold_channel_fence [ord::get_db_block]
 detailed_placement
+
+# Repair puts some buffers in the bank channels, and legalizing moves them
+# out by up to 30 um, which once cost 65 ps of setup. Repair setup again
+# from the legal places, then legalize what that repair added.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_utilization
+hold_channel_fence [ord::get_db_block]
+detailed_placement
 check_placement
 
 estimate_parasitics -placement
