@@ -98,9 +98,9 @@ configuration register while ``STATUS.apply_busy`` is 1, and writes of a
 ========  ==============  ===  ==========  ====================================================================================================
 Address   Register        Acc  Reset       Fields
 ========  ==============  ===  ==========  ====================================================================================================
-0x000     ``ID``          RO   0xCE1Bm1nn  31:16 0xCE1B, 15:12 metal revision ``m`` (0 in the base layout), 11:8 version 1, 7:0 LANES
+0x000     ``ID``          RO   0xCE1Bm2nn  31:16 0xCE1B, 15:12 metal revision ``m`` (0 in the base layout), 11:8 version 2, 7:0 LANES
 0x004     ``CTRL``        RW   0           0 ``apply``: write 1 to send the configuration; reads as ``apply_busy``
-0x008     ``STATUS``      RO   \-          0 ``apply_busy``, 1 ``config_needed``, 2 ``pix_marker_err``, 3 ``st_marker_err``, 4 ``frame_active``, 5 ``poor_seen`` (0 in the base layout)
+0x008     ``STATUS``      RO   \-          0 ``apply_busy``, 1 ``config_needed``, 2 ``pix_marker_err``, 3 ``st_marker_err``, 4 ``frame_active``, 5 ``poor_seen``
 0x010     ``FRAME``       RW   0x00870050  6:0 ``stripes`` (1 to 80), 23:16 ``block_rows`` (2 to 135)
 0x014     ``CFA``         RW   0           1:0 ``x_phase``, 3:2 ``y_phase``, 4 ``bayer_x``, 5 ``bayer_y``
 0x018     ``WEST``        RW   0x00555655  7:0 ``wr``, 15:8 ``wg``, 23:16 ``wb``
@@ -111,9 +111,24 @@ Address   Register        Acc  Reset       Fields
 0x040+4i  ``NOISE[i]``    RW   16 + 32i    15:0 noise variance for ``obs >> 8 == i``, i = 0 to 15
 ========  ==============  ===  ==========  ====================================================================================================
 
-``ID`` bits 15:12 are the metal revision. It is 0 in the base layout of a
-release and is raised by one with every metal-only change to it. Software
-that checks ``ID`` should compare bits 31:16, 11:8 and 7:0 only.
+``ID`` bits 11:8 give the version of the register map, and bits 15:12 the
+metal revision, which counts the metal-only changes made on one base layout,
+starting from 0. Version 2 is the map with ``STATUS.poor_seen``. A later base
+that changes no register keeps version 2 and starts again at metal revision
+0. Release 1.2 added ``STATUS.poor_seen`` by a metal-only change without
+changing the version field, so software tells its map by version 1 with
+metal revision 2. Software that checks ``ID`` should compare bits 31:16,
+11:8 and 7:0 only.
+
+=======  ==============  =======  ==============  ============================================
+Release  ``ID`` (LANES   Version  Metal revision  Register map
+         = 2)
+=======  ==============  =======  ==============  ============================================
+1.0      0xCE1B0102      1        0               without ``STATUS.poor_seen`` (bit 5 reads 0)
+1.1      0xCE1B1102      1        1               as 1.0
+1.2      0xCE1B2102      1        2               with ``STATUS.poor_seen``
+1.3      0xCE1B0202      2        0               with ``STATUS.poor_seen``
+=======  ==============  =======  ==============  ============================================
 
 ``STATUS.apply_busy`` is also 1, and configuration writes are refused, from
 the moment the core asks for its configuration after a core reset until the
@@ -122,23 +137,35 @@ transfer has landed, including the whole time the core is held in reset.
 ``STATUS`` bits 1 to 4 come from the core through synchronizers and lag it by
 up to three ``apb_pclk`` cycles.
 
-``STATUS.poor_seen`` (bit 5) appears in release 1.2, which builds it from
-spare cells by a metal-only change. The base layout and release 1.1 read 0
-there. The bit is 1 when the last finished frame held at least one pixel that
-a lane updated with the poor-match process noise (``Q_POOR``). The core
-collects such updates during a frame and copies the result to the bit when
-the frame ends, two ``core_clk`` cycles after ``frame_active`` falls. The
-collector clears in the first cycle of the next frame. The bit therefore
-holds its value for the whole of the next frame and until that frame ends,
-and back-to-back frames lose nothing, even where ``frame_active`` is low for
-less than one ``apb_pclk`` cycle between them. Read it during a frame for the
-frame before. It lags the core by the same bound as bits 1 to 4, but is
-copied one ``core_clk`` cycle after the level that ``frame_active`` shows,
-so the read that first shows ``frame_active`` low can still hold the value
-of the frame before. Read it at least three ``apb_pclk`` cycles later.
+``STATUS.poor_seen`` (bit 5) is 1 when the last finished frame held at
+least one pixel that a lane updated with the poor-match decision taken (best
+SAD above ``SAD_THRESH``). It reports the decision, not the noise added, so
+with ``Q_POOR`` = 0 a poor block still sets it. The core collects such
+updates during a frame and copies the result to the flag in the flush that
+ends the frame, after the frame's last update beat and at least 9
+``core_clk`` cycles (one ``apb_pclk`` period and the crossing bound) before
+``frame_active`` falls. The collector clears in the first cycle of the next
+frame, so the bit holds for the whole of the next frame, and back-to-back
+frames lose nothing, even where ``frame_active`` is low for less than one
+``apb_pclk`` cycle between them.
 
-A core reset clears the bit. Its synchronizer stages have no reset, so an
-APB reset alone leaves the bit as it was, and it goes on following the core.
+A ``STATUS`` read is coherent: the read that first shows ``frame_active`` low
+shows the finished frame's ``poor_seen``. Both bits pass two ``apb_pclk``
+stages and lag their change at the core by up to three ``apb_pclk`` cycles,
+but the flag changes earlier, so it reaches ``STATUS`` at the latest in the
+same cycle as the fall of ``frame_active``.
+
+============================  ===========================================================
+Reset                         Effect on ``STATUS.poor_seen``
+============================  ===========================================================
+Core reset alone              the flag and the collector clear, the bit reads 0 within
+                              three ``apb_pclk`` cycles
+APB reset alone               none: the synchronizer stages have no reset, and the bit
+                              goes on following the core
+Both                          0 once the core reset has acted and two ``apb_pclk`` edges
+                              have passed
+============================  ===========================================================
+
 After power-up the bit is unknown until the core has been reset and two
 ``apb_pclk`` edges have passed. Writes to ``STATUS`` stay refused.
 

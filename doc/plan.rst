@@ -397,31 +397,35 @@ raises with the layout.
 Poor-match flag
 ---------------
 
-``STATUS.poor_seen`` is added in release 1.2 by a metal-only change on the
-release 1.1 layout, built from spare cells, so the base's RTL has no such
-bit and reads 0 there. The change's patch (``eco/rev2``) describes exactly
-what the spares build:
+``STATUS.poor_seen`` first came in release 1.2 as a metal-only change built
+from spare cells. From release 1.3 the base RTL holds it, in the
+configuration crossing (``config_cdc``):
 
 - A collector on ``core_clk``, set by a lane beat that takes the poor-match
-  process noise (lane 0's stage-0 ``valid`` high, ``pass`` low and ``poor``
-  high; every lane sees the same three), and cleared by the core reset and
-  in a frame's first cycle (``frame_active`` high, ``frame_active_held``
-  low). The matcher's ``poor`` output is not used, because it pulses during
-  a frame's first 32 lines, while no lane updates, with the previous frame's
-  last block row.
-- A flag on ``core_clk`` that follows the collector while
-  ``frame_active_held`` is low and holds while it is high, and is cleared
-  by the core reset. A gap of one cycle between frames still copies the
-  whole frame, since the collector clears only at the next frame's start.
-- A two-stage synchronizer into ``apb_pclk`` without reset, whose first
-  stage takes the flag's complement straight from the flag's QN, and the
-  ``STATUS`` read of bit 5.
+  decision (lane 0's stage-0 ``valid`` high, ``pass`` low and ``poor``
+  high), and cleared by the core reset and in a frame's first cycle
+  (``frame_active`` high, ``frame_active_held`` low). At ``LANES`` = 1 and 2
+  every lane takes the same ``valid``, ``pass`` and ``poor`` in the same
+  cycle, since the lanes of one beat share a block, so lane 0's beat stands
+  for all of them. The matcher's ``poor`` output is not used, because it
+  pulses during a frame's first 32 lines, while no lane updates, with the
+  previous frame's last block row.
+- A flag that copies the collector, together with the beat of that cycle,
+  on the sequencer's ``frame_done`` pulse. The pulse comes in the ninth
+  cycle of the flush. The frame's last pair was admitted in the cycle before
+  the flush began, and its second beat passes lane stage 0 eight cycles
+  later, so the flag holds the whole frame. The flush then waits for that
+  beat's write credits, which return 24 cycles after its admission, so
+  ``frame_active`` falls well after the 9 ``core_clk`` cycles (one
+  ``apb_pclk`` period and the crossing bound) that a coherent ``STATUS`` read
+  needs.
+- A two-stage synchronizer into ``apb_pclk`` without reset (``sync_2ff``
+  with ``USE_RESET`` = 0), so that an APB reset alone leaves the bit as the
+  core last set it, as in release 1.2.
 
-Both core flip-flops take their reset through ``D`` from the core's
-synchronized reset, since spare flip-flops have no reset pin, and both are
-on the free-running ``core_clk`` leaf of the configuration crossing's core
-side, never behind a unit's clock gate, which would lose the clear at a
-frame's start.
+Both core flip-flops are clocked by the free-running ``core_clk`` of the
+configuration crossing's core side, never behind a unit's clock gate, which
+would lose the clear at a frame's start.
 
 Marker errors
 -------------
