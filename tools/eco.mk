@@ -1,13 +1,25 @@
 # Metal-only ECO rules
 
-ECO ?= rev1
-ECO_DIR = eco/$(ECO)
-ECO_BUILD ?= $(if $(filter rev1,$(ECO)),build/eco,build/eco_$(ECO))
+# A change lives in eco/<change>/, or in the folder that ECO_DIR_<change>
+# names, and the sums of its layout in that folder's name with .sha256.
+ECO_DIR_trial = tests/cases/metal_eco/trial
+ECO_DIR ?= $(or $(ECO_DIR_$(ECO)),eco/$(ECO))
+ECO_BUILD ?= build/eco_$(ECO)
 ECO_CHANGE ?= $(ECO_DIR)/change.tcl
+ECO_SUMS ?= $(ECO_DIR).sha256
 ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_CONFIG = $(ECO_DIR)/ceiba_tnr.toml
 ECO_SIGNOFF_NAME = $(FLOW_TOP)-$(ECO)
 ECO_SIGNOFF_VARS = -D base=$(FLOW_BUILD) -D layout=$(ECO_BUILD)
+
+# every rule of a change needs its name
+ECO_GOALS = eco eco-layout eco-src eco-synth eco-start-check eco-record eco-sums-check eco-signoff eco-release \
+  eco-checks eco-picture eco-frozen-parent eco-clean
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error eco: name the change, as in make eco ECO=<change>)
+endif
+endif
 
 # base layout, checked against the sums recorded at its release
 ECO_BASE_SUMS = eco/base.sha256
@@ -19,23 +31,31 @@ ECO_SYNTH = $(ECO_BUILD)/synth/$(FLOW_TOP).v
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_HASH = $(ECO_BUILD)/hash
-# A change starts from the base, or from the change named as its parent,
-# whose layout is made first and checked against the sums recorded for it.
-ECO_PARENT_rev2 = rev1
+
+# A change starts from the base, or from the change named as its parent
+# (ECO_PARENT_<change> = <parent>, or ECO_PARENT on the command line),
+# whose layout is made first in ECO_PARENT_BUILD and checked against the
+# sums recorded for it.
 ECO_PARENT = $(ECO_PARENT_$(ECO))
 ifeq ($(ECO_PARENT),)
 ECO_START_BUILD = $(FLOW_BUILD)
-ECO_START_SUMS = $(ECO_BASE_SUMS)
+ECO_START_RECORD = $(ECO_BASE_SUMS)
 ECO_START_CHECK = eco-base-check
 else
-ECO_START_BUILD = $(if $(filter rev1,$(ECO_PARENT)),build/eco,build/eco_$(ECO_PARENT))
-ECO_START_SUMS = eco/$(ECO_PARENT).sha256
+ECO_PARENT_DIR = $(or $(ECO_DIR_$(ECO_PARENT)),eco/$(ECO_PARENT))
+ECO_START_BUILD = $(or $(ECO_PARENT_BUILD),build/eco_$(ECO_PARENT))
+ECO_START_RECORD = $(ECO_PARENT_DIR).sha256
 ECO_START_CHECK = eco-start-check
 endif
 ECO_RECORD_FILES = final/$(FLOW_TOP).def final/$(FLOW_TOP).gds final/$(FLOW_TOP).v
 
+# The stage reads ECO_START and checks it against ECO_START_SUMS. Both
+# follow the start unless they are given, which only the stage's tests do.
+ECO_STAGE_START = $(or $(ECO_START),$(ECO_START_BUILD)/final)
+ECO_STAGE_SUMS = $(or $(ECO_START_SUMS),$(ECO_START_RECORD))
+
 ECO_ENV = FLOW_DIR=$(abspath $(ECO_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  ECO_START=$(abspath $(ECO_START_BUILD)/final) ECO_START_SUMS=$(abspath $(ECO_START_SUMS)) \
+  ECO_START=$(abspath $(ECO_STAGE_START)) ECO_START_SUMS=$(abspath $(ECO_STAGE_SUMS)) \
   ECO_BASE_SYNTH=$(abspath $(SYNTH_NETLIST)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
 
 # release 1.0, rebuilt from its commit for the outline comparison
@@ -44,7 +64,7 @@ RELEASE_TREE = build/release_1.0
 RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
 FROZEN_CONFIG = signoff/ceiba_tnr_release_1.0.toml
 
-.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-start-check eco-record eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
+.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-start-check eco-record eco-sums-check eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
 
 eco: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_SYNTH)
 eco-layout: $(ECO_FINAL)/$(FLOW_TOP).def
@@ -83,15 +103,19 @@ eco-base-record: eco-base
 # the parent change's layout, made on the same base and checked against
 # the sums recorded at its release
 eco-start-check: eco-base-check
-	@$(MAKE) --no-print-directory ECO=$(ECO_PARENT) ECO_PARENT=$(ECO_PARENT_$(ECO_PARENT)) ECO_BUILD=$(ECO_START_BUILD) \
-	  ECO_CHANGE=eco/$(ECO_PARENT)/change.tcl ECO_BASE_BUILD=0 $(ECO_START_BUILD)/final/$(FLOW_TOP).gds
-	@test -s $(ECO_START_SUMS) || { echo "eco: FAIL: no $(ECO_START_SUMS), run make eco-record ECO=$(ECO_PARENT) on the released change"; exit 1; }
-	@cd $(ECO_START_BUILD) && sha256sum --check --strict $(abspath $(ECO_START_SUMS)) | sed 's/^/eco: $(ECO_PARENT) /'; \
-	  test $${PIPESTATUS[0]} -eq 0 || { echo "eco: FAIL: the $(ECO_PARENT) layout in $(ECO_START_BUILD) is not the one recorded in $(ECO_START_SUMS)"; exit 1; }
+	@$(MAKE) --no-print-directory ECO=$(ECO_PARENT) ECO_PARENT=$(ECO_PARENT_$(ECO_PARENT)) ECO_DIR=$(ECO_PARENT_DIR) \
+	  ECO_BUILD=$(ECO_START_BUILD) ECO_CHANGE=$(ECO_PARENT_DIR)/change.tcl ECO_SUMS=$(ECO_START_RECORD) \
+	  ECO_START= ECO_START_SUMS= ECO_PARENT_BUILD= ECO_BASE_BUILD=0 eco-sums-check
 
-eco-record: eco
-	cd $(ECO_BUILD) && sha256sum $(ECO_RECORD_FILES) > $(abspath eco/$(ECO).sha256)
-	@cat eco/$(ECO).sha256
+# a change's layout against the sums recorded for it
+eco-sums-check: $(ECO_FINAL)/$(FLOW_TOP).gds
+	@test -s $(ECO_SUMS) || { echo "eco: FAIL: no $(ECO_SUMS), record it with make eco-record ECO=$(ECO)"; exit 1; }
+	@cd $(ECO_BUILD) && sha256sum --check --strict $(abspath $(ECO_SUMS)) | sed 's/^/eco: $(ECO) /'; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "eco: FAIL: the $(ECO) layout in $(ECO_BUILD) is not the one recorded in $(ECO_SUMS)"; exit 1; }
+
+eco-record: $(ECO_FINAL)/$(FLOW_TOP).gds
+	cd $(ECO_BUILD) && sha256sum $(ECO_RECORD_FILES) > $(abspath $(ECO_SUMS))
+	@cat $(ECO_SUMS)
 
 # patched copy of the RTL and bench, with a design description of its own
 $(eval $(call eco_hash,src,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES),))
@@ -114,8 +138,8 @@ $(ECO_SYNTH): $(ECO_HASH)/synth.sha | $(ECO_SRC)/design.json $(ECO_LOGS)
 	  > $(ECO_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area)' $(ECO_LOGS)/synth.log
 
-# metal-only stage on the base's final database
-$(eval $(call eco_hash,stage,flow/metal_eco.tcl eco/settings.tcl $(ECO_CHANGE) $(ECO_START_SUMS) $(FLOW_COMMON),))
+# metal-only stage on the start's final database
+$(eval $(call eco_hash,stage,flow/metal_eco.tcl eco/settings.tcl $(ECO_CHANGE) $(ECO_STAGE_SUMS) $(FLOW_COMMON),))
 $(ECO_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).odb &: $(ECO_HASH)/stage.sha | $(ECO_START_CHECK) $(ECO_LOGS)
 	@rm -rf $(ECO_FINAL)
 	@echo "eco: metal_eco started with $(ECO_CHANGE)"
