@@ -346,14 +346,19 @@ foreach edit $edits {
       puts "eco: [lindex $chosen end]"
     }
     take_spare {
-      if {[llength $words] != 3} {
-        stop "$where: take_spare takes a label, a spare and an instance"
+      if {[llength $words] != 4} {
+        stop "$where: take_spare takes a label, a kind, a spare and an instance"
       }
-      lassign $words label name near
+      lassign $words label kind name near
+      set kind [kind_of $kind]
       set anchor [resolve $near $where]
       set spare [find_instance $name]
       if {$spare eq "NULL" || ![string match $eco_spare_pattern [$spare getName]] || [string match $eco_spare_tie_pattern [$spare getName]]} {
         stop "$where: $name is not a spare cell"
+      }
+      set spare_kind [kind_of [[$spare getMaster] getName]]
+      if {$spare_kind ne $kind} {
+        stop "$where: $name is a spare $spare_kind, not the $kind that the edit asks for"
       }
       if {[dict exists $taken [$spare getName]]} {
         stop "$where: $name is already taken by this change, as [dict get $taken [$spare getName]]"
@@ -369,7 +374,7 @@ foreach edit $edits {
       }
       dict set taken [$spare getName] $label
       dict set labels $label $spare
-      lappend chosen [format "%s %s %s %.1f um from %s" $label [kind_of [[$spare getMaster] getName]] $name $distance $near]
+      lappend chosen [format "%s %s %s %.1f um from %s" $label $kind $name $distance $near]
       puts "eco: [lindex $chosen end]"
     }
     move_loads {
