@@ -1,4 +1,4 @@
-0f70cabcd26d27d36df1396ab6ee0a2d1103237fce508d13fa3ecd47cd0a5d04  final/ceiba_tnr.def
-d1ba5e1fe37e044c9697497c6fbac87e6316d8214423658f7578ec16b01c56f4  final/ceiba_tnr.gds
-6299d1421baf2230ed40c46e5bd6eae5434b5ee52f8a16b4b3707879dacbbad8  final/ceiba_tnr.v
-bdf93c71bc131f6354053f9288d287f28ec76f0f9aee1d8c2a6b341ed2730979  synth/ceiba_tnr.v
+40e3db6ce3cb07e77f86e77305371b352aab6d428d7c5bf7c8f06040538580d1  final/ceiba_tnr.def
+48b83dfdc832c3367882caba8660d3aacb0c0bf633779714c924ca164f7ba11b  final/ceiba_tnr.gds
+f7a3273f5c9ad8799882f48d554311445ce72f8258e796c5a9a57406823deff7  final/ceiba_tnr.v
+172b2bc0d1bdbba6ca5a0cd30df5d1085a5007debfc9c35a51531dfea2bacd3d  synth/ceiba_tnr.v
