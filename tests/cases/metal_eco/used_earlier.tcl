@@ -1,3 +1,3 @@
-# Names on the layout of change rev2 a spare flip-flop that rev2 made the
-# synchronizer's first stage.
-take_spare again spare_c29_sdfh_0 {u_apb_regs.read_data[5]$_SDFF_PP0_}
+# Names on the trial change's layout the spare inverter that the trial
+# drives metal revision bit 1 with.
+take_spare again INVx2 spare_c39_inv_1 {u_apb_regs.u_revision.g_bit[1].u_low}

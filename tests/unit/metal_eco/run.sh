@@ -11,46 +11,96 @@ rm -rf "$build"
 passed=0
 failed=0
 
-# Run the stage on one bad change file. It must fail with the given message
-# and must not have started routing, so that a stage that could not run at
-# all does not count.
+# Make one bad change on the trial change's layout. It must fail with the
+# given message and must not have started routing, so that a stage that
+# could not run at all does not count. A refusal of the parent comes
+# before the stage, which must then not have started.
 expect_stop() {
   local label=$1
   local change=$2
   local message=$3
   shift 3
   local log=$build/$label/logs/metal_eco.log
+  local make_log=$build/$label.make.log
   echo "metal_eco: $label"
-  make --no-print-directory eco-layout ECO_BASE_BUILD=0 ECO_BUILD=$build/$label ECO_CHANGE=$change "$@" \
-    > "$build/$label.make.log" 2>&1
+  make --no-print-directory eco-layout ECO=$label ECO_PARENT=trial ECO_BASE_BUILD=0 \
+    ECO_BUILD=$build/$label ECO_CHANGE=$change "$@" > "$make_log" 2>&1
   local status=$?
   if [ $status -eq 0 ]; then
     echo "metal_eco: $label passed, and it must fail"
     failed=$((failed + 1))
-  elif [ ! -f "$log" ] || ! grep -q -- "$message" "$log"; then
-    tail -n 5 "$build/$label.make.log" | sed 's/^/  /'
-    echo "metal_eco: $label failed without its message, see $build/$label.make.log"
+  elif ! grep -q -- "$message" "$make_log"; then
+    tail -n 5 "$make_log" | sed 's/^/  /'
+    echo "metal_eco: $label failed without its message, see $make_log"
     failed=$((failed + 1))
-  elif grep -q '^eco: routing' "$log" || [ -e "$build/$label/final/ceiba_tnr.def" ]; then
+  elif [ "$label" = parent_sums ] && [ -e "$log" ]; then
+    echo "metal_eco: $label started the stage on a refused parent, see $log"
+    failed=$((failed + 1))
+  elif [ "$label" != parent_sums ] && [ ! -f "$log" ]; then
+    echo "metal_eco: $label stopped before the stage, see $make_log"
+    failed=$((failed + 1))
+  elif [ -f "$log" ] && grep -q '^eco: routing' "$log" || [ -e "$build/$label/final/ceiba_tnr.def" ]; then
     echo "metal_eco: $label stopped only after routing had started, see $log"
     failed=$((failed + 1))
   else
-    grep '^eco: FAIL' "$log" | sed 's/^/  /'
+    grep -m 1 '^eco: FAIL' "$make_log" | sed 's/^/  /'
     echo "metal_eco: $label failed before routing as it should"
     passed=$((passed + 1))
   fi
 }
 
+# Make the trial change, the parent of every case, and check it against
+# its sums.
 mkdir -p "$build"
+echo "metal_eco: trial change"
+make --no-print-directory eco-sums-check ECO=trial ECO_BASE_BUILD=0 > "$build/trial.log" 2>&1 || {
+  tail -n 20 "$build/trial.log"
+  echo "metal_eco: FAIL: the trial change was not made to its sums, see $build/trial.log"
+  exit 1
+}
+grep '^eco: trial' "$build/trial.log" | sed 's/^/  /'
+
+# Check the trial layout's spares with the trial's list of used spares.
+echo "metal_eco: floorplan check of the trial layout with its used spares"
+python3 scripts/check_floorplan.py --def build/eco_trial/final/ceiba_tnr.def --settings flow/settings.tcl --flow flow \
+  --used-spares tests/cases/metal_eco/trial/spares.txt > "$build/trial_floorplan.log" 2>&1 || {
+  grep FAIL "$build/trial_floorplan.log" | sed 's/^/  /'
+  echo "metal_eco: FAIL: the floorplan check refused the trial layout, see $build/trial_floorplan.log"
+  exit 1
+}
+grep -E 'listed spares|all checks passed' "$build/trial_floorplan.log" | sed 's/^/  /'
+
+# spare kind
 cases=tests/cases/metal_eco
 expect_stop missing_kind $cases/missing_kind.tcl "no spare cluster holds MAJx2"
+expect_stop wrong_kind $cases/wrong_kind.tcl "not the SDFHx1 that the edit asks for"
+
+# reach, of the nearest spare and of a named one
 expect_stop beyond_reach $cases/beyond_reach.tcl "beyond the reach of 60.0 um"
 expect_stop far_spare $cases/far_spare.tcl "beyond the reach of 60.0 um"
-expect_stop taken_twice $cases/taken_twice.tcl "already taken by this change"
-expect_stop wrong_start $cases/missing_kind.tcl "is not the layout recorded in" ECO_START_SUMS=$cases/wrong_start.sha256
 
-# on the layout of change rev2, made first on the base and rev1
-expect_stop used_earlier $cases/used_earlier.tcl "already used by an earlier change" ECO=rev2_used ECO_PARENT=rev2
+# a spare taken twice in one change, and one that the trial change uses
+expect_stop taken_twice $cases/taken_twice.tcl "already taken by this change"
+expect_stop used_earlier $cases/used_earlier.tcl "already used by an earlier change"
+
+# a start that is not the recorded one
+expect_stop wrong_start $cases/revision_bit2.tcl "eco_trial/final/ceiba_tnr.odb is not the layout recorded in .*/wrong_start.sha256" \
+  ECO_START_SUMS=$cases/wrong_start.sha256
+
+# The stage reads the base in place of the named parent, the trial change.
+expect_stop wrong_parent $cases/revision_bit2.tcl "flow/final/ceiba_tnr.odb is not the layout recorded in .*/trial.sha256" \
+  ECO_START=build/flow/final
+
+# The parent's layout differs from its sums: a copy of the trial change's
+# folder, with one cell of its DEF fixed in place of placed.
+parent=$build/parent_sums_trial
+mkdir -p "$parent"
+cp -a build/eco_trial/hash "$parent/"
+cp -al build/eco_trial/final "$parent/"
+sed '0,/ + PLACED /s// + FIXED /' build/eco_trial/final/ceiba_tnr.def > "$parent/final/ceiba_tnr.def.new"
+mv "$parent/final/ceiba_tnr.def.new" "$parent/final/ceiba_tnr.def"
+expect_stop parent_sums $cases/revision_bit2.tcl "the trial layout in $parent is not the one recorded in" \
+  ECO_PARENT_BUILD=$parent
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0
