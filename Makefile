@@ -26,14 +26,14 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 # flow at full size to GDS, then the floorplan check and the early sign-off
-# run; the rebuilt base must match its recorded sums, take the metal-only
-# changes rev1 and rev2 in turn, and refuse changes that it cannot make
+# run; the rebuilt base must match its recorded sums, take the trial
+# metal-only change to its sums, and refuse changes that it cannot make
 ci-flow: flow-gds flow-report flow-check-final
 	$(PYTHON) scripts/check_flow_result.py --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
-	$(MAKE) --no-print-directory eco-layout ECO_BASE_BUILD=0
-	$(MAKE) --no-print-directory eco-layout ECO=rev2 ECO_BASE_BUILD=0
+	$(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=0
+	$(MAKE) --no-print-directory eco-sums-check ECO=trial ECO_BASE_BUILD=0
 	bash tests/unit/metal_eco/run.sh
 
 # the last netlist of the flow proved equal to the RTL
