@@ -19,10 +19,13 @@ The base holds two kinds of cells for such changes:
   ``u_apb_regs.u_revision.g_bit[i].u_high`` and ``...u_low``. In the base
   every bit's loads are on the low tie.
 
-Each change lives in a folder of ``eco/`` of its own. A change starts from
-the base's layout or from the layout of an earlier change, its parent, so
-the changes of one base follow each other: rev1 is made on the base and rev2
-on rev1.
+Each released change lives in a folder of ``eco/`` of its own, named
+after the change. A change starts from the base's layout or from the
+layout of an earlier change, its parent, so the changes of one base follow
+each other. The changes of a base belong to that base alone. Changes rev1
+and rev2 of releases 1.1 and 1.2 were made on the base of release 1.1, and
+they are built from their release commits (``doc/release.rst``). The
+current base carries no released change yet.
 
 ========================  ====================================================
 File                      Content
@@ -38,28 +41,36 @@ File                      Content
 ``eco/base.sha256`` holds the sums of the base's final DEF, GDS and netlist
 and of its synthesized netlist, ``eco/<change>.sha256`` those of a released
 change's final DEF, GDS and netlist, and ``eco/settings.tcl`` the settings
-of the metal-only stage.
+of the metal-only stage. Both sums files are written by make
+(``make eco-base-record`` and ``make eco-record``).
 
 Running a change
 ----------------
 
-``make eco`` builds the change named by ``ECO`` (``rev1`` by default) into
-``build/eco/`` for rev1 and ``build/eco_<change>/`` for any other:
+``make eco ECO=<change>`` builds the change into ``build/eco_<change>/``.
+The rules take the change from ``eco/<change>/``, or from the folder that
+``ECO_DIR_<change>`` of ``tools/eco.mk`` names, and its sums from that
+folder's name with ``.sha256``:
 
 #. It builds the base with ``make flow-gds`` and checks it against
    ``eco/base.sha256``. Any difference stops the run. With
    ``ECO_BASE_BUILD=0`` the base that stands in ``build/flow/`` is checked
    as it is. A change with a parent (``ECO_PARENT_<change>`` in
-   ``tools/eco.mk``) then has the parent made in its own folder and checked
-   against ``eco/<parent>.sha256``.
-#. It copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src/``,
+   ``tools/eco.mk``, or ``ECO_PARENT`` on the command line) then has the
+   parent made in its own folder (``build/eco_<parent>/``, or
+   ``ECO_PARENT_BUILD``) and checked against the parent's sums.
+#. It copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco_<change>/src/``,
    applies the patches, points the copy's ``design.json`` at the copied RTL
-   and testbench, and synthesizes the copy into ``build/eco/synth/``.
+   and testbench, and synthesizes the copy into ``build/eco_<change>/synth/``.
 #. ``flow/metal_eco.tcl`` reads the start's ``final/ceiba_tnr.odb`` and
    applies the edits. It then removes the wires of every touched net, routes
    them again, extracts the parasitics and times both corners.
-#. It writes ``build/eco/final/ceiba_tnr.{odb,def,v,spef}``, and the GDS is
-   merged as for the base.
+#. It writes ``build/eco_<change>/final/ceiba_tnr.{odb,def,v,spef}``, and
+   the GDS is merged as for the base.
+
+``make eco-layout`` and ``make eco-sums-check`` need no synthesis. The
+first stops at the DEF, and the second makes the GDS and checks the three
+files against the change's sums.
 
 The stage has no repair, placement or fill step. It stops with an error in
 these cases:
@@ -67,13 +78,15 @@ these cases:
 ===============  ==============================================================
 Step             Stop
 ===============  ==============================================================
+before (make)    the base or the parent's final DEF, GDS or netlist differs
+                 from the sums recorded for it
 reading          the database is not the recorded start (its DEF, written
                  again, has another sum)
 reading edits    an edit names no instance, asks for a kind that no cluster
-                 holds or none within reach, names a spare beyond reach or
-                 one that this or an earlier change already uses, or finds
-                 a tie's load driven by another cell; nothing has changed
-                 yet
+                 holds or none within reach, names a spare of another kind
+                 than it asks for, a spare beyond reach or one that this or
+                 an earlier change already uses, or finds a tie's load
+                 driven by another cell; nothing has changed yet
 after routing    a router violation is left
 after routing    a cell has another master, place or orientation, or a cell
                  was added or removed, against every cell of the base
@@ -81,11 +94,13 @@ extraction       negative setup or hold slack at either corner
 ===============  ==============================================================
 
 The final views are written only when every check has passed, and the log
-is ``build/eco/logs/metal_eco.log``. ``build/eco/reports/metal_eco.txt``
+is ``build/eco_<change>/logs/metal_eco.log``. ``build/eco_<change>/reports/metal_eco.txt``
 gives the spares taken, the nets routed, the routing time and the slack.
 
-You record the base once, when it is released, with ``make eco-base-record``
-and commit ``eco/base.sha256``.
+You record a new base once, with ``make eco-base-record`` after ``make
+flow-gds``, and commit ``eco/base.sha256``. The trial change below starts
+from the base, so you then record it again with ``make eco-record
+ECO=trial`` and commit its sums as well.
 
 Change files
 ------------
@@ -99,8 +114,9 @@ Edit                                         Effect
 ``use_spare LABEL KIND INSTANCE``            takes the nearest unused spare of ``KIND``
                                              (``NAND2x1`` or ``NAND2x1_ASAP7_75t_R``) within
                                              reach of ``INSTANCE``, and names it ``LABEL``
-``take_spare LABEL SPARE INSTANCE``          takes the spare named ``SPARE``, which must be
-                                             unused and within reach of ``INSTANCE``
+``take_spare LABEL KIND SPARE INSTANCE``     takes the spare named ``SPARE``, which must be
+                                             of ``KIND``, unused and within reach of
+                                             ``INSTANCE``
 ``connect INSTANCE PIN DRIVER``              moves the input ``PIN`` onto the net of the output
                                              of ``DRIVER``
 ``move_loads FROM TO``                       moves every load of the output of ``FROM`` onto the
@@ -123,19 +139,79 @@ stops the stage.
 
 Before the edits the stage reads the start's parasitics and notes the setup
 and hold slack, at both corners, of every net that an edit connects to a
-spare (a tapped net). ``build/<change>/reports/metal_eco_taps.txt`` gives
+spare (a tapped net). ``build/eco_<change>/reports/metal_eco_taps.txt`` gives
 these before and after the change, the slack through the output of every
 spare taken, and the routed length of every touched net.
 
-Change rev1 raises the metal revision from 0 to 1. Its one edit moves the
-loads of bit 0 from its low tie to its high one, and its patch sets
-``METAL_REVISION`` of ``apb_regs`` and of the testbench to 1.
+Trial change
+------------
 
-Change rev2 builds ``STATUS.poor_seen`` (``doc/interface.rst``) from 13
-spares and raises the revision to 2. Its patches are ``1_revision.patch``
-(revision 2, which carries rev1's edit too), ``2_poor_seen.patch`` (the RTL
-of the bit) and ``3_bench.patch`` (its testbench), and ``doc/release.rst``
-lists its edits.
+The trial change in ``tests/cases/metal_eco/trial/`` keeps the stage
+exercised on the current base. It is a test case and is never released,
+so it has no patch and no sign-off configuration. ``ECO_DIR_trial`` points
+the make rules at it, ``make eco-sums-check ECO=trial`` makes it into
+``build/eco_trial/`` and checks it against
+``tests/cases/metal_eco/trial.sha256``, and ``make eco-record ECO=trial``
+records that file anew after a new base.
+
+It raises the metal revision from 0 to 3 with three edits:
+
+============================================  ==========================================
+Edit                                          Result
+============================================  ==========================================
+``move_loads`` of bit 0, low tie to high tie  ``ID`` bit 12 reads 1
+``take_spare bit_1 INVx2 spare_c39_inv_1``    a named spare inverter, 15.5 um from the
+                                              low tie of bit 1
+``move_loads`` of bit 1 onto ``bit_1``, and   ``ID`` bit 13 reads 1, the complement of
+``connect bit_1 A`` to bit 1's low tie        the low tie
+============================================  ==========================================
+
+The inverter is the spare that the used-spare refusal names on the trial
+layout, and ``trial/spares.txt`` lists it for the scan and floorplan
+checks.
+
+Refusals
+--------
+
+``tests/unit/metal_eco/run.sh`` makes the trial change to its sums and
+then makes nine changes (``tests/cases/metal_eco/``) with the trial change
+as the parent, each of which must be refused with its own message. A case
+passes only when the change stops before routing, and the parent case only
+when the stage never starts, so a stage that could not run at all does not
+count. The script fails when any case is made or stops for another reason.
+
+=============  =====================  ===================================================
+Rule           Case                   Message
+=============  =====================  ===================================================
+kind           ``missing_kind``       ``no spare cluster holds MAJx2``
+kind           ``wrong_kind``         ``spare_c39_inv_0 is a spare INVx2, not the SDFHx1
+                                      that the edit asks for``
+reach          ``beyond_reach``       ``the nearest unused spare ICGx1, spare_c48_icg_0,
+                                      lies 62.7 um from ..., beyond the reach of 60.0
+                                      um`` (the fourth clock gate taken near the west
+                                      edge)
+reach          ``far_spare``          ``spare_c04_sdfh_0 lies 102.0 um from ..., beyond
+                                      the reach of 60.0 um``
+taken twice    ``taken_twice``        ``spare_c39_sdfh_1 is already taken by this change``
+used earlier   ``used_earlier``       ``spare_c39_inv_1 is already used by an earlier
+                                      change``
+start sums     ``wrong_start``        ``... is not the layout recorded in
+                                      wrong_start.sha256``
+wrong parent   ``wrong_parent``       ``build/flow/final/ceiba_tnr.odb is not the layout
+                                      recorded in trial.sha256`` (the stage is given
+                                      the base in place of the trial)
+parent sums    ``parent_sums``        ``the trial layout in ... is not the one recorded
+                                      in trial.sha256`` (a copy of the trial's folder
+                                      with one cell of its DEF changed)
+=============  =====================  ===================================================
+
+The start and parent cases make ``revision_bit2.tcl``, a sound change that
+raises bit 2, so that only the start can stop them. ``ECO_START`` and
+``ECO_START_SUMS`` give the stage another start or other sums, and
+``ECO_PARENT_BUILD`` another parent folder. Only these cases set them.
+The script also runs the floorplan check on the trial layout with
+``trial/spares.txt``, which must pass. The whole script takes about a
+minute once the trial change is made.
 
 Sign-off
 --------
@@ -150,10 +226,10 @@ with the patched RTL and its synthesis, and freezes the base layers, pins,
 pin order and outline against the base's final DEF. Its own
 goals allow no cell added, removed, resized or moved. ``make eco-release``
 runs the release bars on it and builds the hand-off views into
-``build/eco/handoff/``. ``make eco-checks`` runs the own checks (with the
+``build/eco_<change>/handoff/``. ``make eco-checks`` runs the own checks (with the
 patched RTL for the four-state run), the floorplan check and the bus plan
-check on the changed layout, into ``build/eco/own_checks/`` and
-``build/eco/bus_plan/``. Where the change has a ``spares.txt``, the scan
+check on the changed layout, into ``build/eco_<change>/own_checks/`` and
+``build/eco_<change>/bus_plan/``. Where the change has a ``spares.txt``, the scan
 shift check and the floorplan check take the spares that it lists as logic
 and chain flip-flops, and still fail on any other spare that is used.
 ``make eco-frozen-parent`` runs the ``frozen`` check of a change against
@@ -167,12 +243,7 @@ the release 1.0 layout. It checks out commit ``17b3cd2`` into a worktree at
 runs the ``frozen`` check of ``signoff/ceiba_tnr_release_1.0.toml`` into
 ``build/signoff_frozen/``.
 
-``tests/unit/metal_eco/run.sh`` runs the stage on six change files that it
-must refuse (``tests/cases/metal_eco/``), and passes only when each stops
-before routing with its own message: a kind that no cluster holds, clock
-gate spares taken until the nearest unused one lies beyond reach, a named
-spare beyond reach, one spare named twice, a start whose DEF is not the
-recorded one, and, on the layout of rev2, a spare that rev2 already uses.
-``make ci`` runs it after it has checked the rebuilt base against
-``eco/base.sha256`` and made rev1 and then rev2 on it, so that every landing
-shows that the recorded base still rebuilds and takes both changes.
+``make ci-flow`` checks the rebuilt base against ``eco/base.sha256``,
+makes the trial change on it and checks it against its sums, and runs the
+refusals, so that every landing shows that the recorded base still
+rebuilds and takes a change.
