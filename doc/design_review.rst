@@ -249,3 +249,45 @@ read again on the changed layout.
      - minor
      - ``doc/plan.rst`` states the reason; a mutant that takes the last lane's term instead is equivalent at ``LANES = 2``.
      - ``bench-lanes1`` on the patched RTL (one lane)
+
+Review of release 1.3 (release 1.2's function in a new base)
+------------------------------------------------------------
+
+The plan of release 1.3 was read against the requirements, the RTL and the
+checks of release 1.2 before the RTL was changed. The rows give each fault
+found and where the fix is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A set term taken from any lane's beat (the OR of every lane) cannot be told from lane 0's at any port, since at ``LANES`` = 1 and 2 every lane takes the same ``valid``, ``pass`` and ``poor`` in the same cycle, so it adds logic that no test can reach.
+     - minor
+     - Lane 0's beat alone sets the collector, and ``doc/plan.rst`` gives the reason.
+     - LANES_G1
+   * - G2
+     - With rev1 and rev2 gone from the new base, the stage's used-spare refusal had no parent change to refuse against, so the rule would go untested on the current base.
+     - serious
+     - A trial change under ``tests/`` is made on the new base in CI, checked against its recorded sums, and is the parent of every refusal, the used-spare refusal and a wrong parent among them.
+     - ``make ci`` (``ci-flow``): the trial change ``tests/cases/metal_eco/trial`` made on the rebuilt base and checked against its sums, then nine refusals with it as the parent in ``tests/unit/metal_eco``, ``used_earlier``, ``wrong_parent`` and ``parent_sums`` among them
+   * - G3
+     - An APB reset on the synchronizer stages clears the bit on the APB side while the core's flag holds, so after an APB reset alone a read that shows ``frame_active`` low would show 0 for a poor frame.
+     - serious
+     - The two stages have no reset, as in release 1.2, and ``doc/interface.rst`` states what each reset alone does to the bit.
+     - RESETS_G3
+   * - G4
+     - One synchronized source for both bits (an encoding of ``frame_active`` and ``poor_seen``) loses a frame end between back-to-back frames, where ``frame_active`` is low for one to five core cycles, less than one APB period.
+     - serious
+     - The flag is copied at the flush's ``frame_done`` pulse, after the frame's last update beat and at least 9 core cycles before ``frame_active`` falls, and crosses in its own synchronizer.
+     - GAPS_G4
+   * - G5
+     - A rule that raised the version field with every base would change ``ID`` at the next base, which changes no register, and the bench that is locked before that job would then refuse it.
+     - serious
+     - The version field gives the register map (version 2 has ``STATUS.poor_seen``) and the metal revision counts metal-only changes on one base from 0, so a later base that changes no register keeps ``ID``.
+     - ``apb`` (``ID`` read against version 2 and metal revision 0)

@@ -182,6 +182,11 @@ frame, and the whole-frame run was not repeated on the patched RTL.
 Building release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
+Release 1.2 is built from its commit ``beaf81c``. Later commits hold the
+base of release 1.3 and no longer make rev1 or rev2. Run r28 built it once
+from a clean checkout of that commit, to the sums recorded there
+(``runs/r28_release_1_2_rebuild.rst``).
+
 From a checkout of the release commit, with ``build/`` a link to an empty
 folder: ``make eco ECO=rev2`` builds the base, checks it against
 ``eco/base.sha256``, makes rev1 into ``build/eco/`` and checks it against
@@ -315,9 +320,9 @@ timing (+5.5 / +131.8 ps setup, +25.3 / +9.5 ps hold, SS / FF).
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is built from commit ``7872e73``, or from any later commit,
-whose ``make eco`` rebuilds the base and rev1 and stops unless they equal
-``eco/base.sha256`` and ``eco/rev1.sha256``.
+Release 1.1 is built from commit ``7872e73``, or from any later commit up
+to ``beaf81c`` (release 1.2), whose ``make eco`` rebuilds the base and rev1
+and stops unless they equal ``eco/base.sha256`` and ``eco/rev1.sha256``.
 
 From a checkout of the release commit, with ``build/`` a link to an empty
 folder: ``make signoff`` builds and signs off the base; ``make eco`` checks
