@@ -309,6 +309,31 @@ def case_cut192(rng):
         estimate, [(still, config), (cut, config), (clean, config)]
 
 
+def case_toggle96(rng):
+    config = model.Config(stripes=1, block_rows=2, x_phase=2, y_phase=1, bayer_x=1, bayer_y=0,
+                          q_base=0x0030, q_poor=0, sad_thresh=0x0400)
+    estimate = estimate_from(gray_world(rng, 64, 96), (0, 0), config, rng, 180, 0)
+    previous = estimate
+    frames = []
+    for f in range(8):
+        pixels = render_estimate(previous, config)
+
+        # Replace one block of the last block row in every other frame, so that it alone is poor. No block
+        # lies below it, so no predictor carries its vector on.
+        if f % 2 == 0:
+            block = (f // 2) % 3
+            pixels[32:64, 32 * block:32 * block + 32] = rng.integers(0, 4096, (32, 32))
+        result = model.run_frame(pixels, previous, config)
+        expected = np.zeros_like(result.poor)
+        if f % 2 == 0:
+            expected[0, 1, block] = True
+        assert np.array_equal(result.poor, expected)
+        frames.append((pixels, config))
+        previous = result.new_state
+    return "Gray texture rendered exactly from the estimate before each frame, with one block of the last block " \
+        "row replaced by noise in every other frame, so that it alone is poor, and Q_POOR at 0", estimate, frames
+
+
 def case_lanes192(rng):
     config = model.Config(stripes=2, block_rows=2, x_phase=3, y_phase=0, bayer_x=0, bayer_y=1,
                           q_base=32, q_poor=1200, sad_thresh=0x1400)
@@ -330,6 +355,7 @@ CASES = {
     "exact192": (case_exact192, 17),
     "lanes192": (case_lanes192, 18),
     "cut192": (case_cut192, 19),
+    "toggle96": (case_toggle96, 20),
 }
 
 # Cases for a block built with another lane count than the default
@@ -615,8 +641,8 @@ def write_readme(out_dir, rows):
         "==================  ===========================================================",
         "",
         "``STATUS.poor_seen`` is 1 after a frame in which any pixel was updated with",
-        "the poor-match process noise, that is, any block was poor. The base testbench",
-        "does not read ``poor_seen.hex``.",
+        "the poor-match decision taken, that is, any block was poor, whatever ``Q_POOR``",
+        "adds. The testbench checks every ``STATUS`` read against ``poor_seen.hex``.",
         "",
         "Cases",
         "-----",
