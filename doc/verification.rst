@@ -13,6 +13,13 @@ same runs apply to the RTL and to every netlist. A second build sets
 fabric's memory for a whole 7680 x 4320 frame through ``BENCH_MAX_WORDS``.
 Neither define is set in the runs that sign-off makes.
 
+The builds of ``make`` also compile ``tb/ceiba_tnr_probes.sv``, which
+``tb/files.f`` lists after the bench. It binds a checker into the module
+``ceiba_tnr`` that watches internal signals of the RTL by name (see
+`Probes of the RTL`_). Sign-off builds its bench from ``design.json``,
+which names the bench file alone, so its runs on the RTL, on netlists and
+on mutants compile no probe.
+
 Running the bench
 -----------------
 
@@ -33,11 +40,13 @@ You run the bench from the repository root.
 ===========================================  =======================================================
 
 A run is selected with ``+test=NAME`` and seeded with ``+seed=N`` (default 1).
+``+case=NAME`` sets the case of ``frame8k``.
 You choose runs and extra plusargs for ``make`` with ``BENCH_TESTS`` and
 ``BENCH_PLUSARGS`` (for example ``BENCH_TESTS=stalls BENCH_PLUSARGS=+seed=7``).
 ``+period_ns=P`` sets the ``core_clk`` period (default 0.6779 ns).
-``apb_pclk`` runs at 5.0 ns from an offset of 1.37 ns, so its edges never meet
-those of ``core_clk``. Logs go to ``build/bench/logs``. A run passes when its
+``apb_pclk`` runs at 5.0 ns from an offset of 1.37 ns. Only the frame-end
+trials of ``exact``, ``one_lane`` and ``frame8k`` move its phase, each time by
+lengthening one high phase. Logs go to ``build/bench/logs``. A run passes when its
 last line is ``BENCH PASS``. On a failure it prints the first twelve errors,
 ``BENCH FAIL`` and an ``$error``. Each run has a watchdog on its total length
 and a second one that fails after 30,000 cycles without a transfer on any
@@ -65,7 +74,8 @@ frame carry random values, because the block must never use them. Each case
 records the lane count that it was made for, and the bench refuses a case
 of another lane count. Each case also gives the expected ``STATUS.poor_seen``
 after every frame (``poor_seen.hex``), which is 1 when any block of the frame
-was poor. The base bench does not read it, and the bench of change rev2 does.
+was poor, whatever ``Q_POOR`` adds. The bench checks every ``STATUS`` read
+against it.
 
 ==============  ==========  ======  ==========================================================
 Case            Frame       Frames  Content
@@ -84,6 +94,9 @@ Case            Frame       Frames  Content
                                     made with the candidate table of ``LANES = 1``
 ``cut192``      192 x 64    3       still frame, a cut to another scene with every block poor,
                                     then the new scene exactly as estimated
+``toggle96``    96 x 64     8       frames rendered exactly from the estimate, every other one
+                                    with one block of the last block row replaced by noise, so
+                                    that it alone is poor, ``Q_POOR`` 0
 ``wide7680``    7680 x 64   1       generated, 80 stripes, pan of (6, -4)
 ``tall4320``    96 x 4320   1       generated, 135 block rows, pan of (-6, 4), which the
                                     first block row cannot reach
@@ -178,12 +191,54 @@ Four-state runs             No stream handshake output and no APB answer is unkn
                             reset has acted.
 Registers                   Every APB access takes exactly one wait state (the first after an
                             APB reset may take up to three).
+Registers                   Every ``STATUS`` read has no unknown bit, and ``poor_seen`` equals
+                            the model's flag of the last frame whose output beats have all
+                            left, or 0 after a core reset. Within 40 ns of a frame's last
+                            output beat or of the fall of ``core_rst_n`` the value before is
+                            accepted too.
+Registers                   A ``STATUS`` read that shows ``frame_active`` low after a frame end
+                            shows that frame's ``poor_seen``, with no settle time, from the
+                            first such read on. Reads within 40 ns of an APB reset, which
+                            clears the synchronized ``frame_active``, are judged by the rule
+                            above.
 Frame start and end         Outputs stay idle for 300 cycles after the last frame.
 Bench                       The number of frames and beats checked is the case's.
 =========================  ==================================================================
 
 The rules are those of the specification and of the interface page, under
 the headings named.
+
+Probes of the RTL
+-----------------
+
+The probes back the rule for the first read that shows ``frame_active`` low
+from inside the block. ``STATUS.frame_active`` and ``STATUS.poor_seen``
+cross into ``apb_pclk`` through separate two-stage synchronizers, so the read
+is coherent when the flag changes at least one ``apb_pclk`` period plus the
+crossing's one-period bound, 9 ``core_clk`` cycles, before
+``frame_active_held`` falls, and when no lane beat that the flag must count
+comes after the copy. A failed probe is reported as an ``ERROR`` of the bench
+and fails the run. Each probe line of the log gives the margins of one frame
+end.
+
+==========================================  ==============================================
+ Probe                                       Check
+==========================================  ==============================================
+Copy ahead of the fall                       ``u_config_cdc.poor_seen`` changes only while
+                                             ``u_config_cdc.frame_active_held`` is 1, and
+                                             at least 9 cycles before it falls.
+One copy a frame                             Every fall of ``frame_active_held`` outside a
+                                             core reset has a ``frame_done`` pulse in its
+                                             frame.
+No beat after the copy                       From the cycle after ``frame_done`` to the
+                                             first cycle of the next frame (``frame_active``
+                                             high, ``frame_active_held`` low), lane 0's
+                                             ``valid_0`` and ``poor_update`` stay 0.
+Gap between frames                           The number of cycles that ``frame_active`` is
+                                             low between two frames is printed (not judged).
+==========================================  ==============================================
+
+The probes judge nothing in the cycle of a core reset and the one after it.
 
 Runs
 ----
@@ -222,6 +277,8 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              configuration that the APB side resends by itself. An APB reset alone
                              later in that frame, with an access held through it: the frame
                              finishes on the core's set and the registers read their defaults.
+                             ``STATUS`` is read right after every reset, and ``poor_seen`` is
+                             seen to survive an APB reset alone and to clear with a core reset.
 ``apb``         apb192       Every register at reset. Refusals with ``pslverr`` of unlisted
                              addresses, read-only registers and ``FRAME`` out of range. Write and
                              read-back of every field. Refusals while ``apply_busy``, with the core
@@ -248,9 +305,15 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              the top and (-16, -16) lower down, frame 1 (16, 14) at the bottom, so
                              displaced reads and candidates clamp at all four frame edges. 10 %
                              backpressure on the Bayer output.
-``exact``       exact192     Eight frames with ``SAD_THRESH`` 0, in which every candidate of the
-                             search and every adder wins some block with a SAD of 0, and every
-                             column of every loaded candidate window is read by a winning adder.
+``exact``       exact192,    Eight frames with ``SAD_THRESH`` 0, in which every candidate of the
+                cut192,      search and every adder wins some block with a SAD of 0, and every
+                toggle96     column of every loaded candidate window is read by a winning adder.
+                             Then the still, cut and clean frames of ``cut192`` back to back,
+                             each read in its middle. The cut's last block row is still flagged
+                             by the matcher at the start of the clean frame, which must not set
+                             ``poor_seen``. Then the frame ends of ``toggle96`` (see
+                             `Frame ends in exact`_), whose poor frames set ``poor_seen`` with
+                             ``Q_POOR`` at 0.
 ``preview``     pan192       Bypassed preview. Configured, then 20,000 cycles with neither input
                              stream offered, between ``FIGURE preview_start_ns`` and
                              ``FIGURE preview_end_ns``: outputs idle, ``pix_in_ready`` low,
@@ -271,19 +334,63 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              ``FIGURE gpixel_per_s`` from the first Bayer beat of stripe 0 to the
                              first of stripe 1, and fails below 1.105 Gpixel/s at 1.475 GHz, half
                              the rate of two lanes. Frame 1 has the gaps and backpressure of
-                             ``stalls``.
+                             ``stalls``. ``STATUS`` is read in the middle of frame 0
+                             (``poor_seen`` 0) and polled at its end until it shows
+                             ``frame_active`` low (``poor_seen`` 1), as in a trial of ``exact``.
 ``frame8k``     frame8k      Only in the whole-frame build. One 7680 x 4320 frame with no gaps and
                              no backpressure. Prints ``FIGURE frame_cycles`` and ``FIGURE frame_ms``
                              (at 1.475 GHz) from the first pixel beat taken to the last beat out on
                              either output, and fails above the 16.6 ms readout. Every beat is
                              counted and its markers checked, and the line sums of three stripes
-                             are compared.
+                             are compared. ``STATUS`` is read early in the frame
+                             (``poor_seen`` 0), polled at its end until it shows
+                             ``frame_active`` low, and read once more 40 ns later. ``+case=NAME``
+                             runs another generated case of one frame the same way, as a short
+                             trial of the build.
 =============  ===========  ====================================================================
 
 The sign-off command takes twelve runs at most, and ``preview`` takes the
 last place, so ``geometry`` runs with ``make -f tb/bench.mk bench`` and in
 CI but not in the sign-off list. ``one_lane`` needs its own build and
 ``frame8k`` several minutes, so both stay outside it too.
+
+Frame ends in ``exact``
+-----------------------
+
+The ``exact`` run ends with 30 frames of ``toggle96`` in four passes of
+eight, seven, eight and seven frames, each back to back and each starting
+from the case's estimate. The flag changes at every frame end, and the passes
+end alternately after a clean and after a poor frame. A read whose data
+shows ``frame_active`` low must sample the synchronizer in the first
+``core_clk`` cycle after the fall to tell a flag that is copied late from
+one that is copied in time, and between back-to-back frames only one
+``apb_pclk`` edge, if any, falls while ``frame_active`` is low. Each frame
+end is therefore read by a trial:
+
+#. The bench waits for the state write beat two stripe lines before the
+   frame's end, the anchor.
+#. It lengthens one high phase of ``apb_pclk`` so that its rising edges fall
+   at the anchor plus a phase of 0, 0.625, ... 4.375 ns, modulo 5 ns.
+#. It polls ``STATUS`` back to back, three ``apb_pclk`` cycles a read, from
+   the first, second or third rising edge after that.
+#. It stops after the next frame has taken its ``sof`` beat and three more
+   reads, or, after the last frame, at the first read that shows
+   ``frame_active`` low.
+
+With the outputs always ready, ``frame_active`` falls a fixed number of
+cycles after the anchor. The eight phases lie less than one ``core_clk``
+period apart, so the 24 trials of phase and start edge between back-to-back
+frames sample the first cycle after the fall in at least one trial, whatever
+that number is. The run has 26 such trials, and fails unless a read showed
+``frame_active`` low after a poor and after a clean frame, both between
+back-to-back frames and with no frame next. Each trial prints one line.
+
+Between back-to-back frames the block holds ``frame_active`` low for 5
+cycles, the least that it allows. The intake opens for the next ``sof`` beat
+only once the sequencer is idle, and the beat takes four more cycles to reach
+the sequencer, so no port stimulus gives a shorter gap. A later ``sof`` gives
+a longer one. The probes print every gap of up to 16 cycles, and every such
+gap in the runs is 5 cycles.
 
 Design review findings
 ----------------------
@@ -372,12 +479,21 @@ bench does not cover cases longer than eight frames, scan, or power. The
 pixel and read sources never offer a beat and withdraw it, except across a
 core reset.
 
+The frame-end trials reach back-to-back gaps of 5 cycles only, because the
+block makes none shorter (see `Frame ends in exact`_), so a gap of one cycle
+is not tested. Their guarantee of a sampled first cycle after the fall holds
+at the default ``core_clk`` period, whose 0.678 ns exceed the 0.625 ns between
+phases, and only while the outputs are always ready. In a simulation the two
+synchronizers of ``STATUS`` resolve at once, so the ports cannot show a copy
+that comes less than 9 cycles before the fall. The probes check that margin,
+on the RTL alone.
+
 Results
 -------
 
-All eleven runs of ``make -f tb/bench.mk bench`` take about 7 s together
-in Verilator on the RTL, of which ``geometry`` takes 3.6 s, and the
-four-state runs about 3 s. On the RTL of the freeze (commit be15eb2) every
+At the freeze, all eleven runs of ``make -f tb/bench.mk bench`` took about
+7 s together in Verilator on the RTL, of which ``geometry`` took 3.6 s, and
+the four-state runs about 3 s. On the RTL of the freeze (commit be15eb2) every
 run passes in Verilator and in the four-state simulator. The runs
 ``workload``, ``resets``, ``blanking`` and ``markers`` also pass in the
 four-state simulator from three random start states and from all ones:
@@ -433,6 +549,69 @@ is not cleared at a load outside a frame, and the next frame's marker error
 raises no new event. The ``preview`` run covers this. On a copy of the RTL
 without that term it fails (``STATUS.st_marker_err`` stays 0 after frame 1),
 and every other run passes.
+
+STATUS.poor_seen
+----------------
+
+On the RTL of commit 36fff1e, which copies the flag at ``frame_done``, every
+run of ``make -f tb/bench.mk bench`` passes, in Verilator with the probes
+(about 10 s for the eleven runs, of which ``exact`` takes 1.4 s) and in the
+four-state simulator (``make -f tools/sim.mk bench-four-state``, 10 s). The
+sign-off command's bench and coverage checks pass on the same RTL
+(``signoff run signoff/ceiba_tnr.toml --only bench,coverage``, 98 s, of which
+5.2 s are simulation, with 100 % of lines and 99.2 % of branches), and so do
+``bench-lanes1`` and the four-state check of the own checks, which reads
+``STATUS`` after each reset. In ``exact``, ``frame_active`` read low
+between back-to-back frames in 3 of the 14 trials after a poor frame and in
+2 of the 12 after a clean one, and in all 4 trials with no frame next. Over
+the eleven runs the probes saw ``frame_done`` 18 to 33 cycles and every
+change of the flag 17 to 24 cycles before ``frame_active_held`` fell (the
+longer ones where ``stalls`` holds the outputs back), and every gap between
+back-to-back frames of 5 cycles.
+
+Each new check was seen to fail on a scratch copy of the RTL, never
+committed, built with the bench alone (as sign-off builds it) or with the
+probes:
+
+==============================================  =======  =================================================
+ Change to the RTL                               Build    Outcome
+==============================================  =======  =================================================
+``config_cdc``: the flag follows the collector  bench    ``exact`` fails (1), every other run passes
+while ``frame_active_held`` is 0 and holds
+while it is 1, as in release 1.2
+the same                                        probes   every run but ``blanking``, which has no poor
+                                                         frame, fails (2)
+``update_lane``: ``poor_update`` also needs     bench    ``exact`` fails at the first frame end of
+``cfg_q_poor`` non-zero                                  ``toggle96`` (3), every other run passes
+``update_lane``: ``poor_update`` without        bench    ``blanking`` (4) and ``exact`` (5) fail
+``poor_0``
+``stripe_sequencer``: ``frame_done`` in the     probes   every run fails (6)
+flush's first cycle
+``stripe_sequencer``: ``frame_done`` in the     probes   every run but ``blanking``, whose flag does not
+cycle that the flush ends                                change, fails (7)
+==============================================  =======  =================================================
+
+The first error of each failing run was:
+
+#. ``STATUS read 00000000 shows frame_active low and poor_seen 0, expected
+   the finished frame's 1``, in one trial of ``toggle96`` (pass 4, frame 4,
+   phase 0, first edge),
+#. ``probe: u_config_cdc.poor_seen changed to 1 while frame_active_held is 0``,
+#. ``STATUS.poor_seen read 0, expected 1 (12 frame ends, case toggle96)``,
+#. ``STATUS read 00000020 shows frame_active low and poor_seen 1, expected
+   the finished frame's 0``,
+#. ``STATUS.poor_seen read 1, expected 0 (1 frame ends, case exact192)``,
+#. ``probe: lane 0 beat after frame_done: valid_0 1 poor_update 0``,
+#. ``probe: u_config_cdc.poor_seen changed 1 core cycles before
+   frame_active_held fell, at least 9 needed``.
+
+The last change was not tried with the bench alone. The whole-frame build
+(``make -f tb/bench.mk full-frame``) builds in 4 minutes with two jobs. Its
+run ``+test=frame8k +case=wide7680`` passes in 3.5 s and reaches every read
+of ``STATUS`` of ``frame8k``, and ``+test=frame8k`` on its own case was
+stopped after 100 s, in stripe 8, past its read in the frame. The whole
+``frame8k`` run was not repeated for this change. ``bench-lanes1`` passes,
+with 17 reads of ``poor_seen`` judged, 3 of them high.
 
 Mutants
 -------
