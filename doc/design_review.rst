@@ -270,7 +270,7 @@ found and where the fix is covered.
      - A set term taken from any lane's beat (the OR of every lane) cannot be told from lane 0's at any port, since at ``LANES`` = 1 and 2 every lane takes the same ``valid``, ``pass`` and ``poor`` in the same cycle, so it adds logic that no test can reach.
      - minor
      - Lane 0's beat alone sets the collector, and ``doc/plan.rst`` gives the reason.
-     - LANES_G1
+     - ``make bench-lanes1`` (``one_lane`` reads the bit during a frame and at its end at ``LANES`` = 1), ``exact`` at ``LANES`` = 2
    * - G2
      - With rev1 and rev2 gone from the new base, the stage's used-spare refusal had no parent change to refuse against, so the rule would go untested on the current base.
      - serious
@@ -280,12 +280,12 @@ found and where the fix is covered.
      - An APB reset on the synchronizer stages clears the bit on the APB side while the core's flag holds, so after an APB reset alone a read that shows ``frame_active`` low would show 0 for a poor frame.
      - serious
      - The two stages have no reset, as in release 1.2, and ``doc/interface.rst`` states what each reset alone does to the bit.
-     - RESETS_G3
+     - ``resets`` (an APB reset alone and a core reset alone in mid-frame, each with a read in the first APB cycle after it), the own four-state check (``STATUS`` read after each reset)
    * - G4
      - One synchronized source for both bits (an encoding of ``frame_active`` and ``poor_seen``) loses a frame end between back-to-back frames, where ``frame_active`` is low for one to five core cycles, less than one APB period.
      - serious
      - The flag is copied at the flush's ``frame_done`` pulse, after the frame's last update beat and at least 9 core cycles before ``frame_active`` falls, and crosses in its own synchronizer.
-     - GAPS_G4
+     - ``exact`` (30 frames of ``toggle96`` back to back, the first read that shows ``frame_active`` low at 8 APB phases and 3 read starts, after poor and clean frames), the probes of ``tb/ceiba_tnr_probes.sv`` (flag change at least 9 cycles before ``frame_active_held`` falls, no lane 0 beat after ``frame_done``)
    * - G5
      - A rule that raised the version field with every base would change ``ID`` at the next base, which changes no register, and the bench that is locked before that job would then refuse it.
      - serious
