@@ -16,6 +16,7 @@ include tools/sim.mk
 include tb/bench.mk
 include tools/checks.mk
 include scripts/bus_plan/bus_plan.mk
+include scripts/power_breakdown.mk
 include tools/equivalence.mk
 include tools/handoff.mk
 include tools/eco.mk
@@ -43,6 +44,7 @@ ci-equivalence:
 # own checks that stand beside the sign-off command, each on its bad input too
 ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
+	$(MAKE) --no-print-directory power-breakdown-bad
 	bash tests/unit/flow_result/run.sh
 	bash tests/unit/handoff/run.sh
 	bash tests/unit/floorplan_check/run.sh
