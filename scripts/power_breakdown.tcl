@@ -315,16 +315,27 @@ foreach {state table} $states {
   }
   close $handle
 
-  # macro input pins and the clock port, as the timer saw them
+  # Write the macro input pins and the clock port, with the file's own
+  # figures where the timer took them from it, since it prints the duty
+  # with three digits only.
   set handle [open $out_dir/$state.macro_pins.tsv w]
   puts $handle "pin\tdensity\tduty\torigin"
   foreach pin $macro_pins {
-    puts $handle "[string map {\\ {}} [get_full_name $pin]]\t[join [get_property $pin activity] \t]"
+    set name [string map {\\ {}} [get_full_name $pin]]
+    set used [get_property $pin activity]
+    if {[lindex $used 2] eq "user" && [dict exists $activity $name]} {
+      set used [concat [dict get $activity $name] file]
+    }
+    puts $handle "$name\t[join $used \t]"
   }
   close $handle
   set handle [open $out_dir/$state.clock.tsv w]
   puts $handle "port\tdensity\tduty\torigin"
-  puts $handle "core_clk\t[join [get_property [get_ports core_clk] activity] \t]"
+  set used [get_property [get_ports core_clk] activity]
+  if {[dict exists $activity core_clk]} {
+    set used [concat [dict get $activity core_clk] file]
+  }
+  puts $handle "core_clk\t[join $used \t]"
   close $handle
   puts "power_breakdown: $state: instance power written"
 }
