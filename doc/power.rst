@@ -1,0 +1,124 @@
+Power breakdown
+===============
+
+The sign-off command gives one power figure for the workload run, split
+only into the timer's clock, sequential, combinational and macro groups.
+``make power-breakdown`` splits the same power by where it is spent: the
+three SRAM groups, the clock tree, the registers, the clock gates and the
+logic, with leakage by threshold class. It does the same for the two idle
+states of the idle power check, blanking and preview, so that you can see
+what stays on when no pixels flow.
+
+What it reads
+-------------
+
+The breakdown reads one signed-off layout and the files that the sign-off
+run made from it:
+
+==========================  ===============================================  ==========================
+ Input                       Default                                          Variable
+==========================  ===============================================  ==========================
+ Layout (DEF)                ``build/flow/final/ceiba_tnr.def``               ``POWER_LAYOUT``
+ Parasitics                  ``build/signoff/ceiba_tnr/parasitics/SS.spef``   ``POWER_SPEF``
+ Constraints                 ``constraints/ceiba_tnr.sdc``, mode ``func``     ``POWER_SDC``
+ Workload activity           ``build/signoff/ceiba_tnr/activity/activity.tcl`` ``POWER_ACTIVITY``
+ Sign-off figures            ``build/signoff/ceiba_tnr/report.json``          ``POWER_SIGNOFF_REPORT``
+ Blanking activity           ``build/own_checks/power/blanking.cells.saif``   ``POWER_BLANKING``
+ Preview activity            ``build/own_checks/power/preview.cells.saif``    ``POWER_PREVIEW``
+==========================  ===============================================  ==========================
+
+The blanking and preview files are the idle power check's (``make
+check-idle-power``, see doc/own_checks.rst), made from the same layout. The
+layout must be one of the inputs that ``report.json`` lists, so the
+parasitics and the activity belong to it. The Liberty files are the slow
+corner's from ``flow/settings.tcl``, as in the sign-off power run.
+
+Running it
+----------
+
+From the project's root, after ``make signoff``::
+
+    make power-breakdown
+    make power-breakdown-bad      # the script on its bad inputs
+
+For a release whose layout came from a metal-only change, point the
+variables at that change's folders, for example::
+
+    make power-breakdown POWER_LAYOUT=build/eco_rev2/final/ceiba_tnr.def \
+      POWER_SIGNOFF_DIR=build/signoff/ceiba_tnr-rev2 \
+      POWER_IDLE_DIR=build/eco_rev2/own_checks/power
+
+The tables go to the screen and to ``build/power_breakdown/breakdown.txt``,
+and the figures to ``breakdown.json`` in the same folder. The timer needs
+about 9 minutes with four threads (``POWER_THREADS``), most of it to read
+the constraints and to sum the 86,000 instances once for each state.
+
+How it splits the power
+-----------------------
+
+``scripts/power_breakdown.py activity`` turns each activity file into a
+table of pin activity. ``scripts/power_breakdown.tcl`` reads the layout,
+the parasitics and the constraints into OpenROAD, sets every pin's activity
+from the table and writes each instance's internal, switching and leakage
+power with the timer's own ``instance_power``. A pin that the table lacks
+takes the activity of another pin on its net. Fewer than 95 % of the pins
+annotated from the file is a failure. ``scripts/power_breakdown.py report``
+then sums the instances.
+
+The classes are:
+
+* Macros by their instance path: ``u_line_buffer`` (line buffer),
+  ``u_ref_builder`` (reference) and ``u_state_window`` (state window). A
+  macro in no group fails the script.
+* Clock tree: the buffers and inverters reached from a clock port through
+  buffers, inverters and clock gates only.
+* Clock gates: the ``ICG`` cells on that walk.
+* Registers: the flip-flops that the timer lists as registers.
+* Logic: every other cell with a Liberty view. Fill, tap and decap cells
+  have none and draw nothing.
+
+A macro's clock-pin power is the energy of its clock pin's
+``internal_power`` groups in its Liberty view times the pin's transition
+density. The other pins' power is the rest of its internal power plus the
+switching power of the nets that it drives. The script sums the Liberty
+energies of every input pin and requires them to give the timer's internal
+power within 1 %, so a view that the script reads wrongly fails it. The
+share of cycles in which a macro's clock runs is its clock pin's transition
+density over ``core_clk``'s, and the share with ``ce`` high is the duty of
+``ce_in``. Both are averaged over the group.
+
+The views also give the address and write data buses an energy per
+transition (0.013 pJ), but at the level of the whole bus, and the timer
+charges none of it. The sign-off figure leaves it out as well. The macro
+table lists it in its own column, which no total includes.
+
+Reconciliation
+--------------
+
+The sign-off command adds the specification's full-load SRAM power (the
+``macro_mw`` entries of ``signoff/ceiba_tnr.limits.toml``: 1.6 mW per
+256x64 and 1.0 mW per 256x32 macro) to each macro's Liberty power. The
+breakdown shows that allowance as its own column and adds it only when it
+compares the workload state with ``power_mw``. The two must agree within
+0.5 %, or the script fails.
+
+Two settings of the timer differ from a plain reading and are handled as
+follows:
+
+* The kit's SRAM views time the read data from a clock edge and give it no
+  function, and the timer then drops the activity given for it. The script
+  reads a copy of each view in which that arc is combinational, which
+  changes no delay or power table.
+* The timer gives the pins between a clock port and the first gate the
+  ideal clock's activity rather than the file's. The script compares the
+  two and fails when they differ by more than 1 %.
+
+Limits
+------
+
+The SRAM views have a typical corner only, characterized at 0.7 V and
+25 C, so every SRAM figure is an estimate. The activity comes from
+simulations without delays, so glitches are not counted. The idle states'
+activity comes from the idle check's run of the bench on the layout's
+netlist, which does not record the SRAMs' read data, so those pins take
+the activity of the pins they drive.
