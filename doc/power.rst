@@ -15,17 +15,17 @@ What it reads
 The breakdown reads one signed-off layout and the files that the sign-off
 run made from it:
 
-==========================  ===============================================  ==========================
- Input                       Default                                          Variable
-==========================  ===============================================  ==========================
- Layout (DEF)                ``build/flow/final/ceiba_tnr.def``               ``POWER_LAYOUT``
- Parasitics                  ``build/signoff/ceiba_tnr/parasitics/SS.spef``   ``POWER_SPEF``
- Constraints                 ``constraints/ceiba_tnr.sdc``, mode ``func``     ``POWER_SDC``
- Workload activity           ``build/signoff/ceiba_tnr/activity/activity.tcl`` ``POWER_ACTIVITY``
- Sign-off figures            ``build/signoff/ceiba_tnr/report.json``          ``POWER_SIGNOFF_REPORT``
- Blanking activity           ``build/own_checks/power/blanking.cells.saif``   ``POWER_BLANKING``
- Preview activity            ``build/own_checks/power/preview.cells.saif``    ``POWER_PREVIEW``
-==========================  ===============================================  ==========================
+===================  ===================================================  ==========================
+ Input                Default                                              Variable
+===================  ===================================================  ==========================
+ Layout (DEF)         ``build/flow/final/ceiba_tnr.def``                   ``POWER_LAYOUT``
+ Parasitics           ``build/signoff/ceiba_tnr/parasitics/SS.spef``       ``POWER_SPEF``
+ Constraints          ``constraints/ceiba_tnr.sdc``, mode ``func``         ``POWER_SDC``
+ Workload activity    ``build/signoff/ceiba_tnr/activity/activity.tcl``    ``POWER_ACTIVITY``
+ Sign-off figures     ``build/signoff/ceiba_tnr/report.json``              ``POWER_SIGNOFF_REPORT``
+ Blanking activity    ``build/own_checks/power/blanking.cells.saif``       ``POWER_BLANKING``
+ Preview activity     ``build/own_checks/power/preview.cells.saif``        ``POWER_PREVIEW``
+===================  ===================================================  ==========================
 
 The blanking and preview files are the idle power check's (``make
 check-idle-power``, see doc/own_checks.rst), made from the same layout. The
