@@ -113,6 +113,30 @@ follows:
   ideal clock's activity rather than the file's. The script compares the
   two and fails when they differ by more than 1 %.
 
+Bad inputs
+----------
+
+``tests/unit/power_breakdown/run.sh`` (``make power-breakdown-bad``, part
+of ``ci-checks``) builds the timer's tables of three macros and five cells
+with ``make_tables.py``, passes them once, and then requires each bad
+input below to fail with its own line.
+
+=====================================================  ==============================================
+ Bad input                                              Expected verdict
+=====================================================  ==============================================
+ ``report.json`` without ``power_mw``                   ``has no power_mw``
+ ``power_mw`` 5 mW above the breakdown                  ``differs from power_mw by -5.000 mW``
+ a layout that ``report.json`` does not list            ``is not among the inputs``
+ an instance row cut short                              ``line 3 has 3 fields, not 4``
+ a macro's clock pin missing from the activity          ``no activity for ...u_macro/clk``
+ a view whose clock pin depends on ``ce_in``            ``the Liberty energies give``, and the rule
+                                                        names the ``when`` condition
+ a sign-off activity line that is no activity           ``line 3 is not understood``
+ a SAIF file whose cells lie outside the scope          ``is outside the scope``
+ the make target without its parasitics                 ``no file .../missing.spef``
+ the timer without its parasitics                       ``SPEF_FILE names no file``
+=====================================================  ==============================================
+
 Limits
 ------
 
