@@ -61,8 +61,9 @@ table of pin activity. ``scripts/power_breakdown.tcl`` reads the layout,
 the parasitics and the constraints into OpenROAD, sets every pin's activity
 from the table and writes each instance's internal, switching and leakage
 power with the timer's own ``instance_power``. A pin that the table lacks
-takes the activity of another pin on its net. Fewer than 95 % of the pins
-annotated from the file is a failure. ``scripts/power_breakdown.py report``
+takes the activity of another pin on its net. The script fails when fewer
+than 95 % of the pins get their activity in either way or are held
+constant by the constraints. ``scripts/power_breakdown.py report``
 then sums the instances.
 
 The classes are:
