@@ -200,7 +200,8 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              of stripe 2 in each frame, and ``FIGURE cycles`` from the end of reset
                              to the end of the run. It gives the activity for full-load power.
                              Fails below 1.356 own pixels a cycle, which is the 2.0 Gpixel/s that
-                             the specification needs at 1.475 GHz.
+                             the specification needs at 1.475 GHz, and when a stripe after the first
+                             takes more cycles than its input beats.
 ``blanking``    still192     Configured, then one static frame, in which every block's best SAD is
                              0 at vector (0, 0). From the frame's last beat out, 4,000 cycles of
                              vertical blanking with no pixels between ``FIGURE idle_start_ns`` and
@@ -243,14 +244,19 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              without ``sof`` on both inputs, which must be discarded, an apply, and
                              a clean frame 1, after which both bits are clear.
 ``pan``         pan288       Three frames of motion across two stripe edges, checked against a model
-                             whose west margin holds previous-frame values.
+                             whose west margin holds previous-frame values. The pixel ``sof`` of
+                             frames 0 and 1 is held back for 600 cycles while the read stream is
+                             offered, and the read port may take two beats meanwhile.
 ``edges``       edges96      One stripe, eight block rows. Frame 0 drives vectors of (-16, -4) at
                              the top and (-16, -16) lower down, frame 1 (16, 14) at the bottom, so
                              displaced reads and candidates clamp at all four frame edges. 10 %
-                             backpressure on the Bayer output.
+                             backpressure on the Bayer output. Then both frames again with a gap of
+                             1 to 4 cycles after 25 % of the read beats.
 ``exact``       exact192     Eight frames with ``SAD_THRESH`` 0, in which every candidate of the
                              search and every adder wins some block with a SAD of 0, and every
                              column of every loaded candidate window is read by a winning adder.
+                             The first read beat of frame ``f`` waits ``f - 1`` cycles after the
+                             frame before is committed.
 ``preview``     pan192       Bypassed preview. Configured, then 20,000 cycles with neither input
                              stream offered, between ``FIGURE preview_start_ns`` and
                              ``FIGURE preview_end_ns``: outputs idle, ``pix_in_ready`` low,
@@ -345,7 +351,10 @@ Unused register bits                           Read as 0 and are ignored on writ
 ``CTRL.apply`` while ``apply_busy``            Its ``pslverr`` is not checked. It must start no
                                                second transfer, which shows as a longer
                                                ``apply_busy``.
-State read beats before a pixel ``sof``        The fabric offers none, so nothing is checked.
+State read beats before a pixel ``sof``        At most two, while ``pan`` holds the pixel ``sof``
+                                               of frames 0 and 1 back for 600 cycles. The bound
+                                               is the read port's two-beat input buffer, so it
+                                               rests on the RTL and not on the specification alone.
 Configuration after both resets                The APB side resends its defaults, so the sources
                                                wait until the case's configuration is applied.
 How far the read stream may run ahead of the   At most four beats of state line 16 before the
@@ -452,7 +461,8 @@ an odd base. In that plan no winner of row 2 in blocks 0 and 1 used adders 0
 to 3, and every winner at an odd base used adder 6, so neither column was
 read by a winner. The plan now covers every loaded column and every adder,
 and ``exact`` fails on both mutants.
-The survivors below cannot be shown at the ports, for the reason given.
+The survivors of earlier draws below cannot be shown at the ports, for the
+reason given.
 
 =================================================  ============================================
  Mutant                                             Reason
@@ -465,3 +475,102 @@ the reference builder's odd-site word               extra load takes the same ta
 lost reset of the write-stream buffer's             both follow the emptied buffer within two
 ``out_full`` and ``credit``                         cycles of a reset that lasts at least four
 =================================================  ============================================
+
+Three draws were studied on the RTL of commit 36fff1e: the sign-off draw
+(default seed) and the draws of ``--seed 2`` and ``--seed 3``. Four checks
+were added for their survivors:
+
+- ``workload`` fails when a stripe after the first takes more cycles than
+  its input beats (``IN_LINE_BEATS`` times the stripe height), which is one
+  pixel per lane per cycle. A matcher window freed at the wrong block's pick
+  makes each middle stripe of ``scene288`` take 4,136 cycles instead of
+  4,096 while every beat stays correct.
+- ``exact`` holds the first read beat of frame ``f`` back by ``f - 1``
+  cycles after the frame before was committed, in both of its cases. One of
+  these offers meets the edge at which ``frame_active`` falls. If the
+  prefetch clock gate does not open for the offered beat there, ``st_rd_ready``
+  stays high behind a stopped clock and the beats taken meanwhile are lost.
+- ``pan`` holds the pixel ``sof`` of frames 0 and 1 back for 600 cycles
+  while the read stream is offered, and the read port may take at most two
+  beats meanwhile. A prefetch that starts on the read ``sof`` alone takes a
+  third beat into its pair register.
+- ``edges`` runs both frames of ``edges96`` a second time with a gap of 1 to
+  4 cycles after a quarter of the read beats. The read stream then falls
+  behind the pixels, and the window loads of the clamped stripe wait on the
+  reference row being written, word by word. A load that checks the wrong
+  word reads it before it is written. The first pass stays as it was,
+  because the read gaps hide a wrong bank write enable that it catches.
+
+Each new check was seen to fail on its mutant and to pass on the design. The
+table gives the figures of each draw before and after, as caught of drawn
+over all modules and in control logic. The bars are 26 of 30 and 14 of 20.
+
+======================  =========================  ==========================
+ Draw                    Before (commit 36fff1e)    After (commit 34c93d4)
+======================  =========================  ==========================
+default (sign-off)       27 of 30, 19 of 20         27 of 30, 19 of 20
+``--seed 2``             25 of 30, 18 of 20         26 of 30, 19 of 20
+``--seed 3``             26 of 30, 16 of 20         27 of 30, 17 of 20
+======================  =========================  ==========================
+
+The ``--seed 2`` draw failed its bar of 26 of 30 before and passes it
+after. Of the survivors that remain in the three draws, all but one are
+equivalent at the ports. That one (seed 2, 110, drawn again as seed 3, 4)
+only starts a frame one cycle late. Each draw took 9 to 14 minutes with
+four jobs, and the twelve sign-off runs take 5.8 s together in Verilator on
+the RTL.
+
+Every survivor of the three draws is listed below with its verdict. For
+each mutant called equivalent, the stream handshakes and output beats in
+every cycle and every APB answer of the twelve sign-off runs were also
+compared with and without the mutant, and no difference was seen.
+
+=============  ==================================================  ============================================================
+ Draw, No.      Mutant                                              Verdict
+=============  ==================================================  ============================================================
+ default, 1     ``tap_valid`` stuck at 0 in the prefetch's          equivalent, as in the table above
+                ``pipe_empty``
+ default, 10    ``tap_valid`` stuck at 1 as the load enable of      equivalent, as in the table above
+                the reference builder's odd-site word
+ default, 14    reference builder clock gate enable stuck at 1      equivalent, changes power only
+ default, 107   write-stream buffer's ``credit`` never reset        equivalent: a credit pulse can come only in the first cycle
+                                                                    of a reset, while the sequencer's credit counter is in the
+                                                                    same reset for at least four cycles
+ seed 2, 6      bit 9 of bank 0's read register inverted while it   equivalent: the fetch takes the register into its data
+                holds                                               station in the cycle after each load, and it selects only
+                                                                    banks read by that fetch
+ seed 2, 13     bit 2 of ``go_line`` set by reset                   equivalent: the stray bit leaves the lane delay line a few
+                                                                    cycles after the fetch clock starts, long before the first
+                                                                    token, and the fields that it selects are used only with a
+                                                                    valid beat
+ seed 2, 17     matcher clock gate enable stuck at 1                equivalent, changes power only. The matcher's inputs hold
+                                                                    still outside a frame, so the extra edges take it to the
+                                                                    state that it reaches in the first cycles of the next
+                                                                    frame, before any reference row arrives.
+ seed 2, 30     ``best_block[1]`` inverted where ``busy`` clears    new check: stripe time in ``workload``
+ seed 2, 33     lane 1's ``x2_0[0]`` stuck at 1                     equivalent: at ``LANES`` = 2 lane 1 always loads 1 there,
+                                                                    from the first lane clock edge in reset
+ seed 2, 93     ``read_offered_q`` held in reset                    new check: read ``sof`` delays in ``exact``
+ seed 2, 110    ``half_sof`` inverted on its hold path, drawn       not checked: the held ``sof`` bit toggles, so the frame
+                again as seed 3, 4                                  starts up to one cycle later with the same beats. The
+                                                                    specification gives no latency for the start.
+ seed 3, 2      bit 14 of lane 1's ``q_base`` copy set by reset     equivalent: the copy loads the active set at every lane
+                                                                    clock edge, including the one that takes the first beat,
+                                                                    and is read a stage later
+ seed 3, 23     ``load_address < 4`` stuck at 1 in the load         new check: second pass of ``edges``
+                readiness of the low clamped stripe
+ seed 3, 30     matcher ``sum_clear`` set by reset                  equivalent: it clears the active sums, which are zero after
+                                                                    reset, in a cycle without a valid pixel
+ seed 3, 91     ``acknowledge_seen`` dropped from ``send_start``    equivalent: ``apply_waiting`` is set only while
+                                                                    ``apply_busy``, which includes ``acknowledge_seen``, is 0.
+                                                                    The core raises ``acknowledge`` where it clears ``needed``,
+                                                                    and sets ``needed`` only in the reset that clears
+                                                                    ``acknowledge``, through synchronizers of equal depth.
+ seed 3, 94     ``prime_req`` stuck at 1 where ``prime_pending``    new check: held pixel ``sof`` in ``pan``
+                sets
+ seed 3, 104    ``line_run[7]`` stuck at 0                          equivalent: only bits 5 to 0 of ``line_run`` are read, as
+                                                                    the write slot
+ seed 3, 109    ``half_sof`` stuck at 1 in ``sof_held``             equivalent: between frames the intake holds a beat only
+                                                                    once it is the ``sof`` beat, so ``half_valid`` alone gives
+                                                                    the same ``sof_held`` wherever the sequencer reads it
+=============  ==================================================  ============================================================
