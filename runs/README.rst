@@ -35,4 +35,7 @@ r24  rev1 on r23, whole sign-off          85,999   +19.3     0         +8.0     
 r25  release bars and views of 1.1        85,999   +19.3     0         +8.0       0         0    15,829      r25
 r26  rev2 on rev1, whole sign-off         85,999   +19.3     0         +8.1       0         0    15,829      r26
 r27  release bars and views of 1.2        85,999   +19.3     0         +8.1       0         0    15,829      r27
+r28  release 1.2 rebuilt from its commit  85,999   \-        \-        \-         \-        \-   15,829      r28
+r29  base of release 1.3, to GDS          86,285   +22.5     0         +8.4       0         \-   15,920      r29
+r30  power breakdown of release 1.2       85,999   \-        \-        \-         \-        \-   \-          r30
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======

@@ -1,5 +1,5 @@
-Power breakdown of release 1.2
-==============================
+r30: power breakdown of release 1.2
+===================================
 
 The sign-off run r26 gave 283.3 mW for the workload run on the layout of
 change rev2, of which 237.3 mW fell in the SRAM macros (estimates). This
