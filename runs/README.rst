@@ -38,4 +38,5 @@ r27  release bars and views of 1.2        85,999   +19.3     0         +8.1     
 r28  release 1.2 rebuilt from its commit  85,999   \-        \-        \-         \-        \-   15,829      r28
 r29  base of release 1.3, to GDS          86,285   +22.5     0         +8.4       0         \-   15,920      r29
 r30  power breakdown of release 1.2       85,999   \-        \-        \-         \-        \-   \-          r30
+r31  whole 8K frame, RTL of release 1.3    \-       \-        \-        \-         \-        \-   \-          r31
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
