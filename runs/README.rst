@@ -39,4 +39,5 @@ r28  release 1.2 rebuilt from its commit  85,999   \-        \-        \-       
 r29  base of release 1.3, to GDS          86,285   +22.5     0         +8.4       0         \-   15,920      r29
 r30  power breakdown of release 1.2       85,999   \-        \-        \-         \-        \-   \-          r30
 r31  whole 8K frame, RTL of release 1.3    \-       \-        \-        \-         \-        \-   \-          r31
+r32  base of 1.3, whole sign-off, clean   86,285   +22.5     0         +8.4       0         0    15,920      r32
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
