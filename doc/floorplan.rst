@@ -311,10 +311,12 @@ legalization then carried whole clusters up to 45 um away, leaving 147
 cells up to 67.4 um from a cluster once the pins of release 1.0 were
 used.
 
-The layout of run r23 holds 57 clusters, 855 spare cells and 285 tie
-cells, 139.6 um2 in all (0.9 % of the cell area), with the farthest logic
-cell 42.1 um from a cluster when placed and 46.6 um when routed
-(``flow-check`` and ``flow-check-final``). Two clusters serve bins beyond
+The base of release 1.3 (run r29) holds 55 clusters, 825 spare cells and
+275 tie cells, 134.7 um2 in all (0.8 % of the cell area), with the farthest
+logic cell 44.3 um from a cluster when routed (``flow-check-final``). The
+count follows the placed logic: the base of release 1.1 (run r23) held 57
+clusters, with the farthest cell 42.1 um from a cluster when placed and
+46.6 um when routed, and two of its clusters served bins beyond
 40 um (at 43.3 and 41.8 um), beside the bank channels. The placed picture
 marks each cluster with a white frame.
 

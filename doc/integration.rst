@@ -9,7 +9,7 @@ and constraints. The behaviour at the ports is specified in
 
 Figures that depend on the layout (size, pin positions, chain lengths,
 clock arrival) are collected in the last table, taken from the final
-layout of release 1.2, run r26. They change with the layout, and you read them again from
+layout of release 1.3, run r32. They change with the layout, and you read them again from
 its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
@@ -60,7 +60,7 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r26 of release 1.2 it read 1.77 % on VDD and 1.84 % on VSS (11.6 mV of
+run r32 of release 1.3 it read 1.77 % on VDD and 1.83 % on VSS (11.5 mV of
 0.63 V at most) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32
 macro (release 1.0, run r19: 2.06 % and 1.89 %). The figure is an
 estimate, because the SRAM power is only what their views state. The worst
@@ -198,11 +198,9 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of this layout
 ----------------------
 
-The figures come from the final layout of release 1.2 (change rev2 on rev1
-on the base of run r23, signed off in run r26; views of run r27). The pins
-and straps are those of release 1.0. Release 1.2 added one flip-flop to each
-of chains 3 and 5, which now invert end to end, and two to the ``apb_pclk``
-chain.
+The figures come from the base layout of release 1.3 (signed off in run
+r32; views of run r33). The pins and straps are those of release 1.0. The
+clock arrivals are the sign-off command's mean arrivals of run r32.
 
 ==============================================  =========================================
 Figure                                          Value
@@ -217,10 +215,10 @@ South pins (118)                                x 84.2 to 332.9 um
 ``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76 um, pitch 19.2
 M9 straps, extent                               y 2.15 to 211.15 um
 M8 straps, extent                               x 2.16 to 336.96 um
-``core_clk`` mean arrival, SS / TT / FF         283.1 / 218.7 / 184.8 ps
-``apb_pclk`` mean arrival, SS / TT / FF         110.4 / 81.7 / 66.8 ps
+``core_clk`` mean arrival, SS / TT / FF         287.8 / 223.6 / 190.2 ps
+``apb_pclk`` mean arrival, SS / TT / FF         158.6 / 117.5 / 95.9 ps
 Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
-Chains on ``apb_pclk``                          1 (``scan_in[6]``), of 429 flip-flops
-Chains that invert end to end                   1, 2, 3, 4, 5, 6, 9, 13 and 14
+Chains on ``apb_pclk``                          1 (``scan_in[3]``), of 429 flip-flops
+Chains that invert end to end                   0, 1, 3, 4, 6, 7, 8, 9, 10 and 11
 Shift cycles for one load                       1,639 (the longest chain)
 ==============================================  =========================================
