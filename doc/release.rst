@@ -1,6 +1,193 @@
 Ceiba-TNR releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is ``ceiba_tnr`` at ``LANES = 2`` on a new base layout whose
+RTL, model and testbench hold every function released so far.
+``STATUS.poor_seen``, which release 1.2 built from spare cells on release
+1.1's masks, is now in ``rtl/``, and ``ID`` reads version 2 with metal
+revision 0. The next job on the block, power recovery, changes the base
+layers, so it needs a base that already holds the released function, a
+bench whose mutant survivors have been studied, and an account of the
+power. The die, the pins and their order are those of releases 1.0 to 1.2,
+so the block stays pin-compatible.
+
+The RTL changes have two reasons besides carrying the function:
+
+- The flag is copied at the flush's ``frame_done`` pulse, after the frame's
+  last update beat and at least 9 ``core_clk`` cycles before
+  ``frame_active`` falls, so the ``STATUS`` read that first shows
+  ``frame_active`` low holds the finished frame's bit. In release 1.2 that
+  read could hold the bit of the frame before.
+- ``ID`` now follows one rule: the version field gives the register map,
+  and the metal revision counts metal-only changes on one base from 0. A
+  later base that changes no register keeps ``ID`` as it is
+  (``doc/interface.rst`` gives the value of each release).
+
+================================  ==================================================
+Item                              Result
+================================  ==================================================
+Whole sign-off, clean checkout    ``SIGNOFF PASS ceiba_tnr: 28 passed``, own checks
+(run r32, commit ``ee5030b``)     and bus plan check in the same ``make signoff``:
+                                  0 steps failed
+Release bars (run r33)            ``SIGNOFF PASS ceiba_tnr: 29 passed``,
+                                  record 21 of 21, nothing open; views
+                                  rebuilt, ``handoff: PASS``
+``make frozen-1.0`` (run r29)     outline, pins and pin order equal to release
+                                  1.0's: 3 of 3
+Abstract                          ``ceiba_tnr.lef`` equal to release 1.2's byte for
+                                  byte (run r33)
+Rebuilt base                      equals ``eco/base.sha256`` (runs r29, r32 and CI)
+Whole 8K frame (run r31)          14.998 ms, ``poor_seen`` read at the frame's end
+Mutant draws, all / control       sign-off's 27 of 30 / 19 of 20, seed 2 26 of 30 /
+(``doc/verification.rst``)        19 of 20, seed 3 27 of 30 / 17 of 20
+CI (``make ci``, empty ``HOME``)  4 of 4 in 41.3 minutes on ``ee5030b`` (alongside
+                                  r32) and in 39.2 minutes on ``2dbdd08``
+                                  (alongside r33): rebuilds the base to its sums,
+                                  makes the trial change to its sums and sees
+                                  the nine refusals of the change stage
+Pending rows                      none
+================================  ==================================================
+
+
+Targets
+~~~~~~~
+
+The table gives each target of the specification against the figure of
+the release 1.3 base, from run r32 on commit ``ee5030b``. "r32 own" marks
+the own checks of the same ``make signoff``. Figures that rest on the SRAMs'
+typical-only views are estimates.
+
+==================================  ===============  ==========================================  ========
+Target                              Limit            Measured                                    Run
+==================================  ===============  ==========================================  ========
+Throughput, workload run            >= 2.0 Gpixel/s  2.2127 Gpixel/s (31,668 cycles)             r32
+Setup, both clocks, every mode, SS  >= 0 ps          +22.5 ps (``func``), +1,341 ps (``shift``)  r32
+Hold, every mode and corner         >= 0 ps          +8.4 ps (FF), +22.5 ps (SS)                 r32
+Die area                            <= 72,400 um2    72,334 um2 (339.12 x 213.30 um)             r32
+SLVT share of cells                 <= 32 %          10.2 % (8,841 of 86,285)                    r32 own
+Warp fetch latency                  <= 6 cycles      6 cycles, all 10,752 fetches                r32 own
+Idle standard-cell power            <= 15 %          8.35 % blanking, 7.94 % preview (estimate)  r32 own
+Static IR drop per rail             <= 3 %           1.77 % VDD, 1.83 % VSS (estimate)           r32
+Scan                                every chain      16 chains shift, longest 1,639              r32 own
+Frame time, 7680 x 4320             <= 16.6 ms       14.998 ms (22,121,506 cycles)               r31
+==================================  ===============  ==========================================  ========
+
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Run r32 compares every figure of the sign-off command with release 1.2's
+run r26 (``runs/r32_base_1_3_signoff.rst``). Setup at SS rose from +19.3
+to +22.5 ps and hold at FF from +8.1 to +8.4 ps, and power fell from 283.3
+to 283.1 mW. The layout has 286 more cells (86,285), 91 um2 more cell
+area and 0.7 % more wire. Four figures moved by more than the record's
+2 %: the ``apb_pclk`` arrival (+48.8 ps at SS, from the tree builder's
+larger APB tree, with more than 1.3 ns of APB setup slack left), the
+``shift`` setup slack that follows it (-144 ps, 1,341 ps left), the port
+and clock skews (under 2.1 ps each), and the bench's RTL time (+1.1 s,
+from the longer ``exact`` run).
+
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power check gives 283.1 mW at full load (run r32). Run r34 split it on
+the signed-off layout with the workload's activity, and split the idle
+check's blanking and preview states the same way (``make
+power-breakdown``, ``doc/power.rst``). All SRAM figures are estimates.
+
+==========================  ==========  ==========  ==========
+Part (mW)                   Workload    Blanking    Preview
+==========================  ==========  ==========  ==========
+SRAM clock pins             167.7       0.07        0.00
+SRAM other pins             0.7         0.00        0.00
+SRAM leakage                5.7         5.7         5.7
+SRAM allowance (spec.)      63.2        \-          \-
+Clock tree                  15.8        2.2         2.2
+Registers                   18.7        0.6         0.6
+Clock gates                 0.8         0.05        0.05
+Logic                       10.5        0.7         0.5
+Total                       283.1       9.3         9.1
+==========================  ==========  ==========  ==========
+
+The SRAM views charge each clock edge 2.69 pJ with no ``when`` condition,
+so an edge with ``ce`` low costs as much as a read or a write. The macro
+clocks run in 96 % of the workload's cycles, while ``ce`` is high in 24 %
+(line buffer), 32 % (reference) and 9 % (state window) of them, so most of
+the 167.7 mW is spent on edges that do nothing. The blanking and preview
+totals leave out the specification's full-load SRAM allowance, which does
+not follow activity.
+
+
+Building release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+From a checkout of the release commit, with ``build/`` a link to an empty
+folder: ``make signoff`` lays out the base to GDS and runs the sign-off
+command with ``--record``, the own checks and the bus plan check;
+``signoff run signoff/ceiba_tnr.toml --release`` runs the release bars;
+``make handoff`` and ``make handoff-compare`` build and time the hand-off
+views; ``make power-breakdown`` splits the power. ``make eco-base-check``
+checks the rebuilt base against ``eco/base.sha256``.
+
+Releases 1.0, 1.1 and 1.2 are built from their own commits, because the
+base and change rules of later commits have moved on to the base of release
+1.3. Check the commit out into a clean folder (for example ``git worktree
+add --detach ../ceiba_tnr_1.2 beaf81c``), make its ``build/`` a link to an
+empty folder, and run make there, as the sections below say. Each build
+stops if the rebuilt layout differs from the sums recorded at its commit.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 fixes three weaknesses of release 1.2, each shown by a case:
+the read that first shows ``frame_active`` low now holds the finished
+frame's ``poor_seen`` (``exact``'s frame-end trials of ``toggle96``, which
+fail on a copy of the release 1.2 logic); ``Q_POOR`` = 0 on a poor block is
+tested (``toggle96``); and the second mutant draw, with a third, was
+studied (``doc/verification.rst``). ``make bench-four-state`` and the
+whole-frame case now read the bit on the base RTL. Those of releases 1.0
+to 1.2 below still hold where this list does not replace them. In
+addition:
+
+- The shortest gap between back-to-back frames that the ports can make is
+  five ``core_clk`` cycles, so the one-cycle gap that the plan allows for
+  is not tested. The intake takes the next frame's ``sof`` beat only once
+  the sequencer is idle, and the beat takes four more cycles to arrive.
+- The 9-cycle lead of the flag over ``frame_active`` is checked only by the
+  probes of ``tb/ceiba_tnr_probes.sv``, in the make builds of the bench on
+  RTL. The ports cannot show it, because simulated synchronizers settle at
+  once, and sign-off's runs and the netlist runs do not carry the probes.
+  The probes saw 17 to 24 cycles.
+- One mutant of the three draws survives and is not equivalent: the pixel
+  intake's held ``sof`` flag inverted while it holds, which starts a frame
+  up to one cycle later with the same beats. The specification gives no
+  start latency, so no check pins it.
+- The ``pan`` check that lets the read port take at most two beats while
+  the pixel ``sof`` is held back rests on the read port's two-beat input
+  buffer, not on the specification.
+- The trial change used a spare inverter and spare ties. No fix has used a
+  spare clock gate, and the rules ``make eco-signoff``, ``eco-release`` and
+  ``eco-checks`` have no released change to run on the new base, so they
+  are untested on it. The stage's input hash leaves out the path of its
+  start, so a build folder reused with another start is not redone.
+- The new base has 55 spare clusters (825 spares, reach 44.3 um at most
+  against the 60 um rule), where the base of release 1.1 had 57, since the
+  count follows the placed logic.
+- The power breakdown and the idle check read the same activity 10 %
+  apart at full load (the idle check takes ideal clocks, its own
+  parasitics and no activity on the SRAM read data); the cause was not
+  measured, and both stay under the idle limit. The SRAM views' bus-level
+  pin energy (about 4.6 mW at full load) is charged by neither.
+- The locked limit ``cells`` = 160000 reads as a ceiling, while the
+  requirements plan about 80,000 cells; no pending row can hold it.
+- Every SRAM figure rests on the kit's typical-only views and is an
+  estimate.
+
+
 Release 1.2
 -----------
 

@@ -40,4 +40,6 @@ r29  base of release 1.3, to GDS          86,285   +22.5     0         +8.4     
 r30  power breakdown of release 1.2       85,999   \-        \-        \-         \-        \-   \-          r30
 r31  whole 8K frame, RTL of release 1.3    \-       \-        \-        \-         \-        \-   \-          r31
 r32  base of 1.3, whole sign-off, clean   86,285   +22.5     0         +8.4       0         0    15,920      r32
+r33  release bars and views of 1.3        86,285   +22.5     0         +8.4       0         0    15,920      r33
+r34  power breakdown of release 1.3       86,285   \-        \-        \-         \-        \-   \-          r34
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
