@@ -534,6 +534,7 @@ module ceiba_tnr #(
   ) u_line_buffer (
     .clk           (clk_line_buffer),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .check_enable  (check_enable),
     .pair_take     (pair_take),
     .pair_beat0    (pair_beat0),
@@ -621,6 +622,7 @@ module ceiba_tnr #(
   ref_builder u_ref_builder (
     .clk          (clk_ref_builder),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .check_enable (check_enable),
     .phase        (phase_ref),
     .tap_valid    (tap_valid),
@@ -727,6 +729,7 @@ module ceiba_tnr #(
   state_window u_state_window (
     .clk          (clk_window),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .check_enable (check_enable),
     .phase        (phase_window),
     .rd_valid     (window_rd_valid),

@@ -5,6 +5,7 @@ module line_buffer #(
 ) (
   input  wire                  clk,
   input  wire                  rst,
+  input  wire                  scan_en,
   input  wire                  check_enable,
 
   input  wire                  pair_take,
@@ -229,12 +230,13 @@ module line_buffer #(
   generate
     for (m = 0; m < 8; m = m + 1) begin : macro
       sram_256x32 u_sram (
-        .clk   (clk),
-        .ce    (sram_ce[m]),
-        .we    (sram_we[m]),
-        .addr  (sram_addr[m]),
-        .wdata ((m % 2 == 1) ? sram_wdata_odd : sram_wdata_even),
-        .rdata (sram_rdata[m])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (sram_ce[m]),
+        .we          (sram_we[m]),
+        .addr        (sram_addr[m]),
+        .wdata       ((m % 2 == 1) ? sram_wdata_odd : sram_wdata_even),
+        .rdata       (sram_rdata[m])
       );
     end
   endgenerate

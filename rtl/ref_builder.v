@@ -3,6 +3,7 @@
 module ref_builder (
   input  wire          clk,
   input  wire          rst,
+  input  wire          scan_en,
   input  wire          check_enable,
   input  wire          phase,
 
@@ -209,12 +210,13 @@ module ref_builder (
   generate
     for (m = 0; m < 4; m = m + 1) begin : macro
       sram_256x32 u_sram (
-        .clk   (clk),
-        .ce    (sram_ce[m]),
-        .we    (sram_we[m]),
-        .addr  (sram_addr[m]),
-        .wdata (sram_wdata),
-        .rdata (rd_data[32*m +: 32])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (sram_ce[m]),
+        .we          (sram_we[m]),
+        .addr        (sram_addr[m]),
+        .wdata       (sram_wdata),
+        .rdata       (rd_data[32*m +: 32])
       );
     end
   endgenerate

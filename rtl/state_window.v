@@ -3,6 +3,7 @@
 module state_window (
   input  wire         clk,
   input  wire         rst,
+  input  wire         scan_en,
   input  wire         check_enable,
   input  wire         phase,
 
@@ -101,12 +102,13 @@ module state_window (
 
       for (m = 0; m < 4; m = m + 1) begin : macro
         sram_256x64 u_sram (
-          .clk   (clk),
-          .ce    (macro_ce[m]),
-          .we    (wr_station_ce[m]),
-          .addr  (macro_addr),
-          .wdata (wr_station_data),
-          .rdata (macro_rdata[64 * m +: 64])
+          .clk         (clk),
+          .test_enable (scan_en),
+          .ce          (macro_ce[m]),
+          .we          (wr_station_ce[m]),
+          .addr        (macro_addr),
+          .wdata       (wr_station_data),
+          .rdata       (macro_rdata[64 * m +: 64])
         );
       end
 
