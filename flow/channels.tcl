@@ -56,6 +56,12 @@ proc cell_units {block} {
       continue
     }
     set name [$inst getName]
+
+    # Once placed in front of its macro's clock pin, a macro's clock gate
+    # belongs to no unit, so that it may stay in a bank channel.
+    if {[odb::dbBoolProperty_find $inst $::sram_gate_property] ne "NULL"} {
+      continue
+    }
     set found ""
     foreach unit $::unit_names {
       if {[string match "${unit}*" $name]} {

@@ -61,3 +61,54 @@ proc save_stage {name} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+# Return a pin's worst slew at one corner, in ps.
+proc corner_slew {pin corner} {
+  sta::redirect_string_begin
+  sta::report_slews -corner $corner [get_pins $pin]
+  set text [sta::redirect_string_end]
+  set worst ""
+  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+    if {$worst eq "" || $value > $worst} {
+      set worst $value
+    }
+  }
+  if {$worst eq ""} {
+    error "flow: no slew for $pin at $corner"
+  }
+  return $worst
+}
+
+# Write each macro's clock pin slew at both corners and its gate's enable
+# slack, and return the worst of each.
+proc report_sram_clocks {file_name} {
+  set report [open $file_name w]
+  puts $report [format "%-44s %-26s %9s %9s %9s %9s" macro gate "slew SS" "slew FF" "ENA setup" "ENA hold"]
+  set worst [dict create slow 0.0 fast 0.0 setup "" hold ""]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getName]
+    regsub {\.u_macro$} $macro {.u_macro_gate.u_icg} gate
+    set clock_pin $macro/$::sram_clock_pin
+    set slow [corner_slew $clock_pin slow]
+    set fast [corner_slew $clock_pin fast]
+    set setup [get_property [get_pins $gate/ENA] slack_max]
+    set hold [get_property [get_pins $gate/ENA] slack_min]
+    puts $report [format "%-44s %-26s %9.1f %9.1f %9.1f %9.1f" $macro [get_property [get_cells $gate] ref_name] $slow $fast $setup $hold]
+    dict set worst slow [expr {max([dict get $worst slow], $slow)}]
+    dict set worst fast [expr {max([dict get $worst fast], $fast)}]
+    foreach {key value} [list setup $setup hold $hold] {
+      if {[dict get $worst $key] eq "" || $value < [dict get $worst $key]} {
+        dict set worst $key $value
+      }
+    }
+  }
+  set line [format "worst macro clock slew %.1f ps SS, %.1f ps FF; worst gate enable slack %.1f ps setup, %.1f ps hold" \
+    [dict get $worst slow] [dict get $worst fast] [dict get $worst setup] [dict get $worst hold]]
+  puts $report $line
+  close $report
+  puts "flow: $line"
+  return $worst
+}

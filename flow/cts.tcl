@@ -11,43 +11,114 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
-# SRAM clock buffers
-# Each macro's clock pin takes 25 fF, so it gets a buffer of its own in the
-# channel in front of the pin before the tree is built. The tree builder
-# then balances the macros with the registers, and afterwards each buffer
-# is moved up its branch to come about sram_clock_lead ahead of them.
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+# SRAM clock gates
+# Each macro's clock comes from a gate of its own, which the RTL opens with
+# the macro's ce. The gate goes in the channel in front of the clock pin
+# and drives that pin alone. The wrapper's ICGx1 gives the 25 fF pin far
+# too slow an edge, so each gate gets the smallest SLVT gate whose edge at
+# the pin stays within sram_gate_slew.
+set gate_candidates {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp $sram_gate_pattern [$master getName]]} {
+      lappend gate_candidates $master
+    }
+  }
+}
+set gate_candidates [lsort -command {apply {{a b} {expr {[$a getWidth] - [$b getWidth]}}}} $gate_candidates]
+if {[llength $gate_candidates] == 0} {
+  error "cts: no cell matches $sram_gate_pattern"
+}
+
 set halo [dbu $macro_halo]
-set sram_buffers {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm $sram_clock_pin]
   set net [$pin getNet]
-  set pin_box [$pin getBBox]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || ![string match *u_macro_gate.u_icg [$gate getName]]} {
+    error "cts: [$inst getName] is not clocked by its own macro gate"
+  }
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    error "cts: the gate of [$inst getName] drives more than the macro"
+  }
+  $net setSigType CLOCK
+  lappend sram_gates [list $inst $gate]
+}
+
+# Place a macro gate in the channel in front of its macro's clock pin.
+proc place_sram_gate {inst gate} {
+  set pin_box [[$inst findITerm $::sram_clock_pin] getBBox]
   set macro_box [$inst getBBox]
+  set master [$gate getMaster]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   if {[$inst getOrient] eq "MY"} {
-    set buffer_x [expr {[$macro_box xMax] + $halo}]
+    set gate_x [expr {[$macro_box xMax] + $::halo}]
   } else {
-    set buffer_x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+    set gate_x [expr {[$macro_box xMin] - $::halo - [$master getWidth]}]
   }
-  set name "sram_clock_buffer_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  $buffer setLocation $buffer_x [expr {$pin_y - [$buffer_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set buffer_net [odb::dbNet_create $block "${name}_net"]
-  $buffer_net setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  $pin connect $buffer_net
-  $buffer setDoNotTouch 1
-  lappend sram_buffers [list $inst $buffer]
+  $gate setLocation $gate_x [expr {$pin_y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  if {[odb::dbBoolProperty_find $gate $::sram_gate_property] eq "NULL"} {
+    odb::dbBoolProperty_create $gate $::sram_gate_property 1
+  }
+  set group [$gate getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $gate
+  }
+}
+
+# size the gates by the edge at the macro pin
+# Before the tree is built, a unit gate drives its whole unit, so the macro
+# gates are sized with the edge that the tree aims to give them.
+set sizing_slew [expr {0.8 * $clock_max_sink_slew}]
+foreach entry $sram_gates {
+  foreach scene {slow fast} {
+    set_assigned_transition -scene $scene -rise -fall $sizing_slew [get_pins [[lindex $entry 1] getName]/CLK]
+  }
+}
+set unsized $sram_gates
+foreach master $gate_candidates {
+  foreach entry $unsized {
+    lassign $entry inst gate
+    $gate swapMaster $master
+    place_sram_gate $inst $gate
+  }
+  estimate_parasitics -placement
+  set still {}
+  set worst 0.0
+  foreach entry $unsized {
+    lassign $entry inst gate
+    set slew [get_property [get_pins [$inst getName]/$sram_clock_pin] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $sram_gate_slew} {
+      lappend still $entry
+    }
+  }
+  puts [format "flow: %s gives up to %.1f ps at the macro pins, %d gates take it" \
+    [$master getName] $worst [expr {[llength $unsized] - [llength $still]}]]
+  set unsized $still
+  if {[llength $unsized] == 0} {
+    break
+  }
+}
+if {[llength $unsized] > 0} {
+  error "cts: [llength $unsized] macro gates miss $sram_gate_slew ps at the macro pin with every candidate"
+}
+sta::remove_delay_slew_annotations
+foreach entry $sram_gates {
+  [lindex $entry 1] setDoNotTouch 1
 }
 global_connect
-puts "flow: [llength $sram_buffers] SRAM clock buffers"
+puts "flow: [llength $sram_gates] SRAM clock gates placed and sized"
 
 # unit clock gates at the root
 # The ten gates that the RTL instantiates drive whole units. They go next to
@@ -86,6 +157,42 @@ clock_tree_synthesis \
   -max_sink_slew $clock_max_sink_slew
 fence_channels $block
 
+# Return the tree buffer that drives a net, or nothing.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# take the tree's buffers off the macro gates
+# The tree builder balances each macro through its gate, and gives the
+# gate's output net a root buffer of its own. The gate was sized to drive
+# its macro alone, so that buffer goes again, which also brings the macro
+# one buffer earlier.
+set removed 0
+foreach entry $sram_gates {
+  lassign $entry inst gate
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set pin [$inst findITerm $sram_clock_pin]
+  while {[set driver [tree_driver [$pin getNet]]] ne ""} {
+    set net [$pin getNet]
+    $pin disconnect
+    $pin connect [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  if {[$pin getNet] ne $gate_net} {
+    error "cts: [$inst getName] is not on its gate's output after the tree"
+  }
+}
+puts "flow: $removed tree buffers taken off the macro gates"
+
 # mean arrival at the registers
 estimate_parasitics -placement
 set arrivals {}
@@ -103,16 +210,6 @@ puts [format "flow: mean register clock arrival %.1f ps over %d registers" $regi
 # Return the arrival at an instance pin, in ps.
 proc pin_arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
-
-# Return the tree buffer that drives a net, or nothing.
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # Return the worst slew, in ps, over the pins of a net.
@@ -138,29 +235,29 @@ proc gate_output {net} {
   return 0
 }
 
-# Connect a buffer's input to a net and time the result.
-proc move_buffer {buffer net} {
-  set input [$buffer findITerm A]
-  $buffer setDoNotTouch 0
+# Connect a gate's clock input to a net and time the result.
+proc move_gate {gate net} {
+  set input [$gate findITerm CLK]
+  $gate setDoNotTouch 0
   $input disconnect
   $input connect $net
-  $buffer setDoNotTouch 1
+  $gate setDoNotTouch 1
   estimate_parasitics -placement
 }
 
-# move the SRAM clock buffers up their branches
-# Each level up saves the delay of one tree buffer, but the macro's buffer
+# move the SRAM clock gates up their branches
+# Each level up saves the delay of one tree buffer, but the macro's gate
 # and its wire then load a net further from the macro. Every step is
-# therefore measured with the buffer in place, and kept only while the macro
+# therefore measured with the gate in place, and kept only while the macro
 # comes closer to the lead and every pin of the new net stays within the
 # sink slew limit. Nets that a clock gate drives are never taken, because a
 # unit gate only drives the root buffer of its unit's tree.
 set target [expr {$register_arrival - $sram_clock_lead}]
 set moves 0
 set refused 0
-foreach entry $sram_buffers {
-  lassign $entry inst buffer
-  set net [[$buffer findITerm A] getNet]
+foreach entry $sram_gates {
+  lassign $entry inst gate
+  set net [[$gate findITerm CLK] getNet]
   set best_error [expr {abs([pin_arrival $inst $sram_clock_pin] - $target)}]
   for {set level 1} {$level <= $sram_clock_levels} {incr level} {
     set driver [tree_driver $net]
@@ -171,10 +268,10 @@ foreach entry $sram_buffers {
     if {[gate_output $upper]} {
       break
     }
-    move_buffer $buffer $upper
+    move_gate $gate $upper
     set error [expr {abs([pin_arrival $inst $sram_clock_pin] - $target)}]
     if {$error >= $best_error || [net_slew $upper] > $clock_max_sink_slew} {
-      move_buffer $buffer $net
+      move_gate $gate $net
       incr refused
       break
     }
@@ -183,19 +280,19 @@ foreach entry $sram_buffers {
     incr moves
   }
 }
-puts "flow: SRAM clock buffers moved $moves levels in all, $refused steps refused"
+puts "flow: SRAM clock gates moved $moves levels in all, $refused steps refused"
 hold_channel_fence [ord::get_db_block]
 detailed_placement
 
 # report the macro clocks
 estimate_parasitics -placement
 set leads {}
-foreach entry $sram_buffers {
-  lassign $entry inst buffer
+foreach entry $sram_gates {
+  lassign $entry inst gate
   set lead [expr {$register_arrival - [pin_arrival $inst $sram_clock_pin]}]
   lappend leads $lead
-  puts [format "flow: %s clock %.1f ps ahead of the registers, fed from %s" \
-    [$inst getName] $lead [[[$buffer findITerm A] getNet] getName]]
+  puts [format "flow: %s clock %.1f ps ahead of the registers, gate %s fed from %s" \
+    [$inst getName] $lead [[$gate getMaster] getName] [[[$gate findITerm CLK] getNet] getName]]
 }
 set leads [lsort -real $leads]
 puts [format "flow: SRAM clock lead %.1f to %.1f ps, median %.1f ps" \
@@ -213,6 +310,7 @@ set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $flow_dir/reports/cts_latency.rpt
+report_sram_clocks $flow_dir/reports/sram_clocks_cts.txt
 
 # repair at both corners
 repair_design

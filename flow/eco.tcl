@@ -42,6 +42,7 @@ proc write_figures {path} {
 # figures of the routed design
 extract_corners $flow_dir/11_route.spef
 write_figures $report_dir/route_summary.txt
+report_sram_clocks $report_dir/sram_clocks_route.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/route_limits.rpt
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report_dir/route_setup.rpt
 
@@ -147,6 +148,10 @@ if {$markers > 0} {
   error "eco: $markers router violations left, see $report_dir/eco_drc.rpt"
 }
 
+# threshold recovery
+source [file join [file dirname [info script]] vt_recovery.tcl]
+recover_thresholds $vt_recovery_slack $vt_recovery_batch
+
 # fill every gap in the rows
 # The fillers carry only the rails, so they need no routing.
 release_channel_fence $block
@@ -165,6 +170,7 @@ puts "flow: wrote $final_dir/ceiba_tnr.def, .odb and .v"
 # timing and limits on extracted wires at both corners
 extract_corners $final_dir/ceiba_tnr.spef
 write_figures $report_dir/final_summary.txt
+report_sram_clocks $report_dir/sram_clocks_final.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/final_limits.rpt
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report_dir/final_setup_$corner.rpt
@@ -214,7 +220,7 @@ foreach inst [$block getInsts] {
   } elseif {[string match HB* $name]} {
     dict incr counts hold_cells
   }
-  if {[string match clkbuf* [$inst getName]] || [string match sram_clock_buffer* [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]]} {
     dict incr counts clock_buffers
   }
   if {[string match *_SL $name]} {

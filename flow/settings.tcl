@@ -137,7 +137,9 @@ set unit_gate_pitch 3.0
 set unit_gate_row 2.0
 set sram_clock_pin clk
 set sram_clock_lead 40
-set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_gate_pattern {^ICGx[0-9]+_ASAP7_75t_SL$}
+set sram_gate_slew 65
+set sram_gate_property sram_clock_gate
 set sram_clock_levels 3
 set cts_setup_margin 5
 set hold_margin 10
@@ -154,6 +156,10 @@ set eco_limit_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 3
 set eco_clock_buffer BUFx16f_ASAP7_75t_SL
+
+# threshold recovery
+set vt_recovery_slack 40
+set vt_recovery_batch 512
 
 # fill and final views
 # Each threshold flavour has fillers of its own implant.
