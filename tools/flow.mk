@@ -134,7 +134,7 @@ $(FLOW_BUILD)/reports/placed.png: $(FLOW_HASH)/picture.sha | $(FLOW_BUILD)/8_det
 	@echo "flow: picture in $@, $$(stat -c %s $@) bytes"
 
 # changes on the routed design, fill, final database, DEF, netlist and parasitics
-$(eval $(call stage_hash,eco,flow/eco.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
+$(eval $(call stage_hash,eco,flow/eco.tcl flow/vt_recovery.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
 $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).odb &: $(FLOW_HASH)/eco.sha | $(FLOW_BUILD)/11_route.odb
 	$(call run_stage,12_eco,flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/route_summary.txt $(FLOW_BUILD)/reports/final_summary.txt
