@@ -628,7 +628,7 @@ module block_matcher #(
   // Differences against the active window, kept as the sign and the
   // difference's bits inverted when it is negative, so that the adder
   // needs only a carry in to take the magnitude. A cycle without a pixel
-  // gives a zero difference, so that the sums never have to hold.
+  // gives a zero difference, so that the sums add nothing in it.
   reg [13:0] difference [0:4 * N - 1];
   reg [13:0] subtracted [0:4 * N - 1];
 
@@ -660,10 +660,23 @@ module block_matcher #(
     end
   end
 
+  // A difference loads only with a pixel, in the cycle after one to clear
+  // it, and in reset. Between pixels it holds zero, so the sums that add it
+  // hold too, and neither needs its clock.
+  reg difference_valid;
+
+  always @(posedge clk) begin
+    difference_valid <= pixel_valid;
+  end
+
+  wire difference_load = reset | pixel_valid | difference_valid;
+
   always @(posedge clk) begin
     sum_block <= pixel_block;
-    for (e = 0; e < 4 * N; e = e + 1)
-      difference[e] <= pixel_valid ? {subtracted[e][13], subtracted[e][12:0] ^ {13{subtracted[e][13]}}} : 14'd0;
+    if (difference_load) begin
+      for (e = 0; e < 4 * N; e = e + 1)
+        difference[e] <= pixel_valid ? {subtracted[e][13], subtracted[e][12:0] ^ {13{subtracted[e][13]}}} : 14'd0;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -700,13 +713,15 @@ module block_matcher #(
     end
   end
 
+  wire sum_load = sum_zero | sum_rotate | difference_valid;
+
   always @(posedge clk) begin
     for (e = 0; e < 4 * N; e = e + 1) begin
       if (sum_zero)
         sum_active[e] <= 21'd0;
       else if (sum_rotate)
         sum_active[e] <= sum_next[e];
-      else
+      else if (sum_load)
         sum_active[e] <= accumulated[e];
       if (sum_rotate)
         sum_next[e] <= sum_done[e];
