@@ -8,7 +8,7 @@ build=${MATCHER_BUILD:-"$root/build/matcher/unit"}
 threads=${THREADS:-2}
 mkdir -p "$build"
 
-rtl="$root/rtl/w_binning.v $root/rtl/ref_builder.v $root/rtl/block_matcher.v $root/rtl/sram_256x32.v $root/tests/models/fakeram7_256x32.v"
+rtl="$root/rtl/w_binning.v $root/rtl/ref_builder.v $root/rtl/block_matcher.v $root/rtl/sram_256x32.v $root/rtl/clock_gate.v $root/tests/models/fakeram7_256x32.v $root/tests/models/ICGx1_ASAP7_75t_R.v"
 
 # build the testbench for one LANES value
 build_bench() {

@@ -109,6 +109,7 @@ module tb_matcher;
   ref_builder u_builder (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .check_enable (~rst),
     .phase        (phase),
     .tap_valid    (tap_valid),

@@ -19,7 +19,9 @@ sources=(
   "$rtl/bayer_out.v"
   "$rtl/state_writeback.v"
   "$rtl/sram_256x32.v"
+  "$rtl/clock_gate.v"
   "$models/fakeram7_256x32.v"
+  "$models/ICGx1_ASAP7_75t_R.v"
   "$here/tb_pipeline.sv"
 )
 

@@ -187,6 +187,7 @@ module tb_pipeline;
   ) u_line_buffer (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .check_enable  (~rst),
     .pair_take     (pair_take),
     .pair_beat0    (pair_beat0),

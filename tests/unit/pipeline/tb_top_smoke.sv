@@ -298,7 +298,7 @@ module tb_top_smoke;
 
     apb_access(1'b0, 12'h000, 32'd0, read_word, read_error);
     $display("ID 0x%08h", read_word);
-    if (read_word[31:8] !== 24'hCE1B01)
+    if (read_word[31:8] !== 24'hCE1B02)
       fail("ID register");
     wait_configuration;
     apb_access(1'b1, 12'h010, {8'd0, 8'(BLOCK_ROWS), 9'd0, 7'(STRIPES)}, read_word, read_error);

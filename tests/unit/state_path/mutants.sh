@@ -38,7 +38,7 @@ for entry in "${mutants[@]}"; do
   dir="$work/$name"
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
-  cp "$root"/rtl/prefetch.v "$root"/rtl/state_window.v "$root"/rtl/warp_fetch.v "$root"/rtl/sram_256x64.v "$dir/rtl/"
+  cp "$root"/rtl/prefetch.v "$root"/rtl/state_window.v "$root"/rtl/warp_fetch.v "$root"/rtl/sram_256x64.v "$root"/rtl/clock_gate.v "$dir/rtl/"
 
   # apply the fault
   if ! grep -q -- "$original" "$dir/rtl/$file"; then

@@ -16,7 +16,9 @@ sources=(
   "$rtl/state_window.v"
   "$rtl/warp_fetch.v"
   "$rtl/sram_256x64.v"
+  "$rtl/clock_gate.v"
   "$root/tests/models/fakeram_256x64.v"
+  "$root/tests/models/ICGx1_ASAP7_75t_R.v"
   "$here/tb_state_path.sv"
 )
 

@@ -188,6 +188,7 @@ module tb_state_path;
   state_window u_state_window (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .check_enable (~rst),
     .phase        (phase),
     .rd_valid     (rd_valid),
