@@ -9,7 +9,7 @@ module regs_tb;
   // ID fields of the base layout
   localparam [15:0] ID_PART = 16'hce1b;
   localparam [3:0] METAL_REVISION = 4'd0;
-  localparam [3:0] ID_VERSION = 4'd1;
+  localparam [3:0] ID_VERSION = 4'd2;
 
   // A second register file at the highest revision, so every bit also reads from its high tie
   localparam [3:0] REVISED_METAL_REVISION = 4'hf;
@@ -102,6 +102,7 @@ module regs_tb;
   wire [255:0] cfg_noise;
   wire         cfg_pending;
   wire         cfg_needed;
+  wire         status_poor_seen;
 
   apb_regs #(.LANES(LANES)) u_apb_regs (
     .clk                 (apb_pclk),
@@ -120,7 +121,8 @@ module regs_tb;
     .status_needed       (status_needed),
     .status_pix_error    (status_pix_error),
     .status_st_error     (status_st_error),
-    .status_frame_active (status_frame_active)
+    .status_frame_active (status_frame_active),
+    .status_poor_seen    (status_poor_seen)
   );
 
   apb_regs #(.LANES(LANES), .METAL_REVISION(REVISED_METAL_REVISION)) u_apb_regs_revised (
@@ -140,7 +142,8 @@ module regs_tb;
     .status_needed       (status_needed),
     .status_pix_error    (status_pix_error),
     .status_st_error     (status_st_error),
-    .status_frame_active (status_frame_active)
+    .status_frame_active (status_frame_active),
+    .status_poor_seen    (status_poor_seen)
   );
 
   config_cdc u_config_cdc (
@@ -153,6 +156,7 @@ module regs_tb;
     .status_pix_error    (status_pix_error),
     .status_st_error     (status_st_error),
     .status_frame_active (status_frame_active),
+    .status_poor_seen    (status_poor_seen),
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .apb_presetn         (apb_presetn),
@@ -160,6 +164,8 @@ module regs_tb;
     .pix_marker_error    (pix_marker_error),
     .st_marker_error     (st_marker_error),
     .frame_active        (frame_active),
+    .frame_done          (1'b0),
+    .poor_update         (1'b0),
     .cfg_stripes         (cfg_stripes),
     .cfg_block_rows      (cfg_block_rows),
     .cfg_cfa_x           (cfg_cfa_x),
