@@ -128,8 +128,8 @@ set repair_utilization 70
 
 # clock tree
 set clock_estimate_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_sink_slew 70
 set unit_gate_cell ICGx4_ASAP7_75t_SL
@@ -155,7 +155,7 @@ set route_limit_margin 10
 set eco_limit_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 3
-set eco_clock_buffer BUFx16f_ASAP7_75t_SL
+set eco_clock_buffer BUFx16f_ASAP7_75t_L
 
 # threshold recovery
 set vt_recovery_slack 40
