@@ -39,6 +39,11 @@ reason = "scan flip-flops are swapped in and the 16 chains stitched after placem
 [power]
 workload = "test=workload"
 
+# power at full load, with the specification's SRAM allowance
+[[goal]]
+figure = "power_mw"
+max = 140
+
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"
