@@ -37,9 +37,9 @@ Tree structure
 =====================  ==================================================
 Item                    Setting
 =====================  ==================================================
-Buffers                 ``BUFx4``, ``BUFx8``, ``BUFx12f`` in SLVT, no
+Buffers                 ``BUFx4``, ``BUFx8``, ``BUFx12f`` in LVT, no
                         inverters
-Root buffer             ``BUFx16f`` in SLVT
+Root buffer             ``BUFx16f`` in LVT
 Skew limit              40 ps, a reserve for routing included
 Slew at register pins   70 ps at SS (the tree aims at 4/5 of it)
 Wire estimate           M5 resistance and capacitance
@@ -49,8 +49,16 @@ Routing layers          M4 to M7, with the tree's own rules on its upper
 =====================  ==================================================
 
 The unit gates are sized up to ``ICGx4`` because each one drives the root
-of a whole unit's tree. The SLVT buffers keep the insertion delay short,
-which shrinks the part of the tree that on-chip variation acts on.
+of a whole unit's tree. Up to release 1.3 the tree was built in SLVT to
+keep the insertion delay short, and its 2,310 buffers drew 0.97 mW of
+leakage at full load (run r34), most of the SLVT leakage of the block. From
+release 1.4 the buffers are LVT. The mean register arrival at SS rises from
+about 323 to 389 ps, but the routed design closed with more setup slack
+than the SLVT tree on the same netlist (+14.4 against +6.4 ps after the
+last stage) and with 92 fewer hold cells. The unit gates and the macro
+gates stay SLVT: a unit gate is clocked well ahead of the registers that
+launch its enable, and a macro gate must drive its macro's 25 fF pin
+within the slew limit, so both keep their faster edge.
 
 A gate near the root is clocked well before the registers that launch its
 enable, so a unit gate's enable must come from a register near the spine
@@ -60,32 +68,101 @@ built tree, and any miss shows at the gate's ``ENA`` pin.
 SRAM clocks
 -----------
 
+Every macro is clocked through a gate of its own, which the RTL opens with
+the macro's ``ce`` (for a state window macro, the OR of its read and write
+station enables). The views charge each clock cycle 2.69 pJ whether or not
+``ce`` is high, so a macro whose clock runs only in the cycles that access
+it draws about a seventh of the clock power that it drew in release 1.3
+(see ``power.rst``). ``ce`` stays on the macro as well, so a gate that
+opened late or stayed open could never read or write a word that the RTL
+does not. The gate's test enable is on ``scan_en``, and every gate sits
+below its unit gate, so blanking and preview keep their stopped clocks.
+
 Every ``fakeram`` input needs 50 ps of hold at every corner, and its clock
 pin takes 25 fF. If a macro is clocked with the registers, each of the
-2,872 macro inputs needs several hold buffers. Before the tree is built,
-the flow therefore gives each of the 44 macros a ``BUFx8`` buffer of its
-own in the channel in front of its clock pin, on the macro's gated net.
-The tree builder balances the macro pins with the registers through these
-buffers. Afterwards each buffer is moved up its branch, one tree buffer at a
-time and at most three levels, towards the net that puts the macro 40 ps
-ahead of the mean register arrival. The buffer never leaves its unit's tree,
-so the macro stays behind its unit gate and never goes behind an inferred
+2,872 macro inputs needs several hold buffers, so each macro is clocked
+about 40 ps ahead of the mean register arrival, as in release 1.3. The
+clock tree stage handles the 44 gates in this order:
+
+#. It finds each macro's gate as the driver of the macro's clock pin and
+   stops if the gate is not the macro's own or drives anything else.
+#. It places the gate in the channel in front of the clock pin. A placed
+   gate belongs to no unit, so the bank channel fence leaves it there.
+#. It sizes the gate by query. The candidates are the kit's SLVT ``ICG``
+   cells in order of size, each timed with the tree's aim of 56 ps at its
+   clock input, and the first that gives at most 65 ps at the macro pin at
+   SS is kept (the tree's 70 ps sink slew less a reserve for the routed
+   wire). The wrapper's ``ICGx1`` gives 251 ps there, ``ICGx4`` 68 ps and
+   ``ICGx5`` 57 ps, so every gate becomes an ``ICGx5``, with about 47 ps
+   of delay. The gates are then marked do-not-touch, which also keeps
+   them out of the threshold recovery.
+#. The tree builder balances each macro through its gate and gives the
+   gate's output net a root buffer of its own. That buffer is taken off
+   again, so that the gate drives its macro alone, which also brings the
+   macro one buffer earlier.
+#. Each gate's clock input is moved up its unit's tree, one tree buffer at
+   a time and at most three levels, towards the net that puts the macro
+   40 ps ahead of the mean register arrival. A step is kept only if the
+   macro comes closer to the lead and every pin of the new net stays
+   within the 70 ps sink slew. A net that a clock gate drives is never
+   taken, so a gate never leaves its unit's tree.
+
+The enable of a macro gate is launched by a station register on the same
+unit tree and reaches ``ENA`` through one gate (the NAND of the two station
+registers' ``QN`` outputs in the state window), so the gate can sit well
+ahead of the registers. The table gives the budget at SS with OCV and
+uncertainty. The estimate takes the views' figures (clock to output of
+``SDFHx1`` at SS up to 124 ps, ``ICGx5`` setup 47 ps and delay 47 ps) and
+release 1.3's mean register arrival of 321 ps; the measured column is the
+worst path after routing on run r35's layout.
+
+=======================================  ==========  ===========
+Item                                      Estimate    Measured
+=======================================  ==========  ===========
+Launch clock arrival, late                337 ps      320.2 ps
+Station register, clock to output         124 ps      135.4 ps
+Wire, buffer and the read/write OR        60 ps       218.4 ps
+Arrival at ``ENA``                        521 ps      674.0 ps
+Period                                    677.9 ps    677.9 ps
+Gate clock arrival, early                 +222 ps     +217.1 ps
+Uncertainty, setup                        -20 ps      -20.0 ps
+Clock reconvergence pessimism             +20 ps      +20.6 ps
+Gate setup at ``ENA``                     -47 ps      -44.6 ps
+Required at ``ENA``                       853 ps      851.0 ps
+Slack                                     332 ps      177.0 ps
+=======================================  ==========  ===========
+
+The estimate's gate clock arrival is the macro's (321 ps less the 40 ps
+lead) less the gate's delay, derated early by 5 %. The measured path has a
+buffer that the repair added and a weak ``NAND2xp67`` that drives both the
+gate's ``ENA`` and the macro's ``ce_in``, which together take 217 ps, and
+still keeps 177 ps.
+
+Each picosecond of lead costs the enable a picosecond of setup. Hold at
+``ENA`` is met by about 100 ps at FF, because the gate is clocked ahead of
+the register that launches its enable.
+
+The stage writes each macro's clock pin slew at SS and FF and its gate's
+setup and hold slack at ``ENA`` to ``reports/sram_clocks_cts.txt`` after
+the tree, and the last stage does so again on the routed wires
+(``sram_clocks_route.txt``) and at the end (``sram_clocks_final.txt``).
+The stage log lists the lead of every macro and the net that feeds its
 gate.
 
-Each step is timed with the buffer already on the new net, because every
-buffer that moves up loads a net that is farther from its macro and shared
-with other macros. A step is kept only if the macro comes closer to the lead
-and every pin of the new net stays within the 70 ps sink slew. A net that a
-clock gate drives is never taken, so each unit gate drives only its tree's
-root buffer. Without these bounds, 20 of the 32 state window buffers once
-went straight onto the window gate's output. That net then carried 104 fF
-against the gate's limit of 92 fF, its far pins saw slews up to 348 ps, and
-the late gate output pushed every window macro up to 159 ps behind the
-registers.
+==============================  ===============  ================
+Figure (run r35's layout)        After the tree   After routing
+==============================  ===============  ================
+Worst macro clock slew, SS       47.7 ps          47.5 ps
+Worst macro clock slew, FF       26.2 ps          25.9 ps
+Worst gate enable setup slack    73.2 ps          177.0 ps
+Worst gate enable hold slack     106.5 ps         97.6 ps
+Macro clock lead                 -30.4 to 51.8    \-
+==============================  ===============  ================
 
-With the bounds, the lead runs from -18 to +41 ps (median +24 ps), and about
-half of the steps tried are refused. The stage log lists the lead of every
-macro and the net that feeds it.
+In scan shift every gate is open, so the macros are clocked in every
+shift cycle with whatever ``ce``, ``we`` and address the chains hold, and
+their contents are lost, as at power-up. Shift runs at 200 MHz, so the 44 macros then draw 44 x 2.69 pJ x 200 MHz,
+about 24 mW from their clock pins (views, estimate).
 
 Scan order
 ----------

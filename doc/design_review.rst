@@ -291,3 +291,46 @@ found and where the fix is covered.
      - serious
      - The version field gives the register map (version 2 has ``STATUS.poor_seen``) and the metal revision counts metal-only changes on one base from 0, so a later base that changes no register keeps ``ID``.
      - ``apb`` (``ID`` read against version 2 and metal revision 0)
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan of release 1.4 (a clock gate per macro, standard-cell power
+recovery) was read against the requirements and the kit's views alone,
+before its first layout was judged. Figures are from the views at SS
+unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A macro gate of the wrapper's size (``ICGx1``) drives the 25 fF macro clock pin with about 196 ps of delay and 385 ps of slew, over the macro view's 227 ps limit, the sign-off command's clock-pin slew and the tree's 70 ps sink slew, and its delay leaves the 40 ps lead out of reach.
+     - serious
+     - The clock tree stage sizes each macro gate by query to the smallest SLVT gate that gives at most 65 ps at the pin (``ICGx5``, 57 ps), and takes the tree's own buffer off its output.
+     - Run r36 (the stage's sizing lines: ``ICGx1`` 251 ps, ``ICGx5`` 57 ps; ``reports/sram_clocks_*.txt``), sign-off ``clocks`` and ``electrical`` in run r37
+   * - H2
+     - The clock slew figures differ by corner and purpose (70 ps sink slew at SS for the tree, 65 ps for sizing, the sign-off command's 60 ps at typical). A gate sized once on estimated load keeps only 3.9 fF of margin to 65 ps, and nothing checked it again on the routed wires.
+     - minor
+     - The flow reports each macro clock pin's slew at SS and FF after the tree, after routing and at the end. The tree's limit stays 70 ps at SS. The sign-off command judges the clock pins at typical.
+     - ``reports/sram_clocks_final.txt`` of run r36 (47.5 ps SS, 25.9 ps FF), sign-off ``clocks`` in run r37
+   * - H3
+     - The locked bench cannot tell a working macro gate from one held open (its enable stuck at 1). The macro then runs every cycle as in release 1.3, every port trace is the same, and the saving of about 144 mW is lost with no test failing.
+     - serious
+     - None in this release, since the bench is locked. The check it needs is listed as a known weakness: in the workload run, every rising edge at a macro's clock pin comes with ``ce`` high, and every cycle with ``ce`` high has one.
+     - Not covered by a test. The power figure of run r37 shows the saving on the layout that was signed off.
+   * - H4
+     - An LVT tree judged by setup slack alone can break the sink slew (an LVT buffer reaches 70 ps at 14 % less load than its SLVT twin) and moves the macro leads, since an LVT ``BUFx8`` is 22 % slower.
+     - minor
+     - The tree stays SLVT. The trial with an LVT tree (run r36's record) cost 23 ps of setup at global route and 16 % more hold cells, and was not taken. The threshold recovery never touches the clock network.
+     - Run r36 (trial figures), sign-off ``clocks`` in run r37
+   * - H5
+     - The plan said that the views charge every clock edge 2.69 pJ. They charge 1.345 pJ a transition, 2.69 pJ a cycle, so a reader who rebuilt the estimate from the text would double it.
+     - minor
+     - ``doc/power.rst`` and ``doc/clocking.rst`` give 2.69 pJ a clock cycle.
+     - Document only

@@ -147,7 +147,10 @@ ends the frame, after the frame's last update beat and at least 9
 ``frame_active`` falls. The collector clears in the first cycle of the next
 frame, so the bit holds for the whole of the next frame, and back-to-back
 frames lose nothing, even where ``frame_active`` is low for less than one
-``apb_pclk`` cycle between them.
+``apb_pclk`` cycle between them. Between back-to-back frames
+``frame_active`` is low for at least five ``core_clk`` cycles, because the
+intake takes the next ``sof`` beat only once the sequencer is idle and the
+beat needs four more cycles to reach it.
 
 A ``STATUS`` read is coherent: the read that first shows ``frame_active`` low
 shows the finished frame's ``poor_seen``. Both bits pass two ``apb_pclk``

@@ -37,6 +37,17 @@ Only the four wrappers name kit cells or macros. Every unit takes the
 synchronized core reset as ``rst`` (synchronous, active high), and only its
 control registers reset.
 
+Each SRAM wrapper clocks its macro through a ``clock_gate`` of its own,
+opened by the macro's ``ce`` and with its test enable on ``scan_en``, so a
+macro's clock runs only in the cycles that access it. ``ce`` also stays on
+the macro. A gated macro keeps its read data until its next access, while
+the kit's simulation model makes the data unknown after an edge with ``ce``
+low. The design relies on neither: every unit uses a macro's read data
+only in the cycle after the access (the state window selects it by
+``rd_taken``, a copy of the station enables; the line buffer by the stage-2
+copies of its read requests; the matcher by ``tag_valid``), and any register
+that takes the data in other cycles is never read then.
+
 Timing reference
 ----------------
 

@@ -423,6 +423,13 @@ configuration crossing (``config_cdc``):
   with ``USE_RESET`` = 0), so that an APB reset alone leaves the bit as the
   core last set it, as in release 1.2.
 
+Between back-to-back frames ``frame_active`` is low for at least five
+``core_clk`` cycles at the ports, less than one ``apb_pclk`` cycle. The
+intake takes the next ``sof`` beat only once the sequencer is idle, and the
+beat needs four more cycles to reach the sequencer, so no stimulus at the
+ports gives a shorter gap (the probes of release 1.3 saw 5 cycles in every
+gap of up to 16).
+
 Both core flip-flops are clocked by the free-running ``core_clk`` of the
 configuration crossing's core side, never behind a unit's clock gate, which
 would lose the clear at a frame's start.
