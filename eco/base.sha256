@@ -1,4 +1,4 @@
-40e3db6ce3cb07e77f86e77305371b352aab6d428d7c5bf7c8f06040538580d1  final/ceiba_tnr.def
-48b83dfdc832c3367882caba8660d3aacb0c0bf633779714c924ca164f7ba11b  final/ceiba_tnr.gds
-f7a3273f5c9ad8799882f48d554311445ce72f8258e796c5a9a57406823deff7  final/ceiba_tnr.v
-172b2bc0d1bdbba6ca5a0cd30df5d1085a5007debfc9c35a51531dfea2bacd3d  synth/ceiba_tnr.v
+7e05ede866723ab32f5cdbb56dee43fe3281094c7b7f979ca1a5ddb5dc08ec92  final/ceiba_tnr.def
+31fa2e1beb6796f762b14cbd69dc1bd629059d4a587aa9b8d6ce6b68e6eb3305  final/ceiba_tnr.gds
+4b351b4be58e8f7f487667ff668edb2f43d058f9642e30b6338baaf761072b54  final/ceiba_tnr.v
+efb86ffe34cba5729d9873338dfd481c76574a55ce9e2a93418c40c145c8d04e  synth/ceiba_tnr.v
