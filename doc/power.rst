@@ -50,8 +50,9 @@ variables at that change's folders, for example::
 
 The tables go to the screen and to ``build/power_breakdown/breakdown.txt``,
 and the figures to ``breakdown.json`` in the same folder. The timer needs
-about 9 minutes with four threads (``POWER_THREADS``), most of it to read
-the constraints and to sum the 86,000 instances once for each state.
+about 19 minutes with four threads (``POWER_THREADS``), most of it to sum
+the 86,000 instances twice for each state, once with the registers held
+still (see below).
 
 How it splits the power
 -----------------------
@@ -93,6 +94,65 @@ transition (0.013 pJ), but at the level of the whole bus, and the timer
 charges none of it. The sign-off figure leaves it out as well. The macro
 table lists it in its own column, which no total includes.
 
+Units, clock tree and registers
+-------------------------------
+
+After the totals, the report splits the standard cells of each state three
+more ways, so that you can see where a saving must be made.
+
+Units
+    A cell belongs to the unit that its instance path names
+    (``u_block_matcher``, ``lane[0].u_update_lane``), and the top's own
+    registers to ``top``. Synthesis and repair give the logic flat names
+    (``_012345_``, ``rebuffer12``), so such a cell goes to the unit of the
+    nearest register, macro or inferred clock gate that it feeds through
+    logic. A cell that feeds none goes to the unit of the nearest one that
+    feeds it. An inferred gate goes to the unit of most of its registers,
+    and the spare cells make up the unit ``spares``. The clock tree is left
+    out of the units.
+
+Clock tree
+    The walk from the clock ports records the nearest clock gate above each
+    cell. A row holds one gate of the RTL (``u_gate_*``) with the buffers
+    between it and the next such gate, or the buffers between a clock port
+    and the first gate (``core_clk (root)``). Inferred gates are passed
+    through, so the buffers below them count with the unit gate above. The
+    row gives the buffers by size, the register and macro clock pins below
+    it with their worst slew at the slow corner, and the share of cycles in
+    which the gate's output runs. A second table gives each master of the
+    tree with the median and worst slew at the pins that it drives, against
+    which the 70 ps limit on clock pins can be read.
+
+Registers
+    The registers are grouped by the gate they hang behind. A row names the
+    unit gate or root above and whether the nearest gate is that unit gate,
+    an inferred gate or none. A second table groups them by name, with the
+    bits and the indices below the unit folded (``u_state_writeback.entry``
+    holds every ``entry[i][j]``), and lists the largest groups.
+
+For each register group the report gives:
+
+==================  =======================================================
+ Column              Meaning
+==================  =======================================================
+ clock runs %        transition density of the clock pin over that of its
+                     clock root (``core_clk`` or ``apb_pclk``)
+ output toggles %    transitions of the output per cycle of the root, which
+                     is the share of cycles in which D differs from Q at a
+                     clocked edge
+ idle edges %        share of the clocked cycles whose load changes nothing
+ clock-only mW       the registers' internal power with every pin but the
+                     clock held still (duties kept), from the timer
+ idle-edge mW        clock-only power of the idle edges, with each
+                     register's share of the cell that drives its clock pin
+==================  =======================================================
+
+The idle-edge power is what a gate that opens only for loads that change
+something would save at most. A real enable is coarser, so a saving taken
+from this column is an upper bound. The clock-only power comes from a pass
+of the timer in which all the registers' data pins and outputs are held
+still at once. The logic that they drive is not read in that pass.
+
 Reconciliation
 --------------
 
@@ -118,7 +178,7 @@ Bad inputs
 ----------
 
 ``tests/unit/power_breakdown/run.sh`` (``make power-breakdown-bad``, part
-of ``ci-checks``) builds the timer's tables of three macros and five cells
+of ``ci-checks``) builds the timer's tables of three macros and six cells
 with ``make_tables.py``, passes them once, and then requires each bad
 input below to fail with its own line.
 
@@ -133,6 +193,8 @@ input below to fail with its own line.
  a view whose clock pin depends on ``ce_in``            ``the Liberty energies give``, and the rule
                                                         names the ``when`` condition
  a sign-off activity line that is no activity           ``line 3 is not understood``
+ a register table without one of the registers          ``list different registers``
+ a register whose clock walk ends at a logic cell       ``which is no clock gate or clock port``
  a SAIF file whose cells lie outside the scope          ``is outside the scope``
  the make target without its parasitics                 ``no file .../missing.spef``
  the timer without its parasitics                       ``SPEF_FILE names no file``

@@ -7,7 +7,7 @@ import json
 import re
 import sys
 import tomllib
-from collections import defaultdict
+from collections import defaultdict, deque
 
 MACRO_GROUPS = [
     ("line buffer", "u_line_buffer"),
@@ -429,7 +429,269 @@ def breakdown(directory, state, classes, views):
         threshold = dict(THRESHOLD_CLASSES)[suffix.group(1)]
         thresholds[threshold]["count"] += 1
         thresholds[threshold]["leakage_w"] += leakage
-    return {"groups": groups, "cells": cells, "thresholds": thresholds, "clock_density": clock_density}
+    return {"groups": groups, "cells": cells, "thresholds": thresholds, "clock_density": clock_density,
+            "power": power}
+
+
+# clock walk, units and registers
+
+TREE_CLASSES = ("clock_buffer", "clock_gate", "clock_other")
+
+
+def read_walk(directory, classes):
+    """The clock walk: class, gate above, loads and worst slew of each cell on it."""
+    path = f"{directory}/tree.tsv"
+    walk = {}
+    for name, kind, gate, loads, slew in read_tsv(path, ["instance", "class", "gate", "loads", "slew_ps"]):
+        walk[name] = (kind, gate, int(number(loads, path)), number(slew, path))
+    for name, (kind, gate, _, _) in walk.items():
+        if kind == "clock_port":
+            continue
+        if name not in classes:
+            fail(f"{path} lists {name}, which classes.tsv does not")
+        if walk.get(gate, ("",))[0] not in ("clock_gate", "clock_port"):
+            fail(f"{path}: {name} hangs below {gate or 'nothing'}, which is no clock gate or clock port")
+    for name, (_, kind) in classes.items():
+        if kind in TREE_CLASSES and name not in walk:
+            fail(f"{path} does not list the clock cell {name}")
+    return walk
+
+
+def unit_gate(walk, gate):
+    """The gate of the design's own that a gate hangs below, or its clock port."""
+    while walk[gate][0] == "clock_gate" and "." not in gate:
+        gate = walk[gate][1]
+    return gate
+
+
+def clock_root(walk, gate):
+    while walk[gate][0] != "clock_port":
+        gate = walk[gate][1]
+    return gate
+
+
+def gate_label(walk, gate):
+    return f"{gate} (root)" if walk[gate][0] == "clock_port" else gate.rsplit(".", 1)[0]
+
+
+def name_unit(name):
+    """Unit of a named instance: its path down to the first instance of a unit."""
+    parts = name.split(".")
+    if len(parts) < 2:
+        return None
+    for index, part in enumerate(parts[:-1]):
+        if part.startswith("u_"):
+            return ".".join(parts[:index + 1])
+    return parts[0]
+
+
+def read_connectivity(directory):
+    path = f"{directory}/pins.tsv"
+    drivers = {}
+    loads = defaultdict(list)
+    inputs = defaultdict(list)
+    outputs = defaultdict(list)
+    for pin, direction, net in read_tsv(path, ["pin", "direction", "net"]):
+        instance = pin.rsplit("/", 1)[0]
+        if direction == "output":
+            drivers[net] = instance
+            outputs[instance].append(net)
+        elif direction == "input":
+            loads[net].append(instance)
+            inputs[instance].append(net)
+        else:
+            fail(f"{path}: {pin} has the direction {direction}")
+    return drivers, loads, inputs, outputs
+
+
+def assign_units(classes, walk, connectivity):
+    """Unit of every cell off the clock tree, with how each was found."""
+    drivers, loads, inputs, outputs = connectivity
+    units = {}
+    found = defaultdict(int)
+
+    # named cells, spares and the top's own registers
+    for name, (_, kind) in sorted(classes.items()):
+        if kind in ("clock_buffer", "clock_other") or (kind == "clock_gate" and "." in name):
+            continue
+        unit = name_unit(name)
+        if name.startswith("spare_"):
+            unit = "spares"
+        elif unit is None and kind in ("register", "macro"):
+            unit = "top"
+        if unit is not None:
+            units[name] = unit
+            found["name"] += 1
+
+    # Give an inferred gate the unit that most of its registers belong to.
+    below = defaultdict(lambda: defaultdict(int))
+    for name, (kind, gate, _, _) in walk.items():
+        if kind in ("register", "macro") and name in units and walk[gate][0] == "clock_gate":
+            below[gate][units[name]] += 1
+    for name, (_, kind) in sorted(classes.items()):
+        if kind == "clock_gate" and "." not in name:
+            counts = below.get(name)
+            units[name] = max(sorted(counts), key=counts.get) if counts else "top"
+            found["gate"] += 1
+
+    # Give flat logic the unit of the nearest cell that it feeds, and logic
+    # that feeds none that of the nearest cell that feeds it.
+    def open_logic(name):
+        return name is not None and name not in units and classes.get(name, ("", ""))[1] == "logic"
+
+    queue = deque(sorted(units))
+    while queue:
+        name = queue.popleft()
+        for net in inputs.get(name, ()):
+            driver = drivers.get(net)
+            if open_logic(driver):
+                units[driver] = units[name]
+                found["fan-out"] += 1
+                queue.append(driver)
+    queue = deque(sorted(units))
+    while queue:
+        name = queue.popleft()
+        for net in outputs.get(name, ()):
+            for load in loads.get(net, ()):
+                if open_logic(load):
+                    units[load] = units[name]
+                    found["fan-in"] += 1
+                    queue.append(load)
+    for name, (_, kind) in classes.items():
+        if kind == "logic" and name not in units:
+            units[name] = "top"
+            found["none"] += 1
+    return units, found
+
+
+def read_registers(directory, state, classes):
+    path = f"{directory}/{state}.registers.tsv"
+    registers = {}
+    for name, clock, data, output, clock_only in read_tsv(
+            path, ["instance", "clock_density", "data_density", "output_density", "clock_only_w"]):
+        registers[name] = tuple(number(value, path) for value in (clock, data, output, clock_only))
+    expected = {name for name, (_, kind) in classes.items() if kind == "register"}
+    if set(registers) != expected:
+        extra = sorted(set(registers) - expected)[:1] or sorted(expected - set(registers))[:1]
+        fail(f"{path} and classes.tsv list different registers, {extra[0]} the first")
+    path = f"{directory}/{state}.tree.tsv"
+    tree = {name: number(density, path) for name, density in read_tsv(path, ["instance", "output_density"])}
+    return registers, tree
+
+
+def register_group(name):
+    """Register name without its bits, indices below the unit shown as [*]."""
+    base = re.sub(r"\$.*$", "", name)
+    unit = name_unit(base) or ""
+    rest = re.sub(r"\[\d+\]", "[*]", base[len(unit):])
+    return unit + re.sub(r"(\[\*\])+$", "", rest)
+
+
+def clock_detail(directory, state, classes, walk, units, connectivity, result):
+    """Standard cells by unit, the clock tree by gate and the registers by gate and name."""
+    power = result["power"]
+    registers, tree_density = read_registers(directory, state, classes)
+    drivers, _, inputs, _ = connectivity
+
+    # clock rate of each root
+    roots = {}
+    for name, (kind, gate, _, _) in walk.items():
+        if kind == "clock_port":
+            roots[name] = result["clock_density"] if name == "core_clk" else 0.0
+    for name, density in tree_density.items():
+        if name not in walk:
+            fail(f"{directory}/{state}.tree.tsv lists {name}, which the clock walk does not")
+        gate = walk[name][1]
+        if walk[gate][0] == "clock_port" and gate != "core_clk":
+            roots[gate] = max(roots[gate], density)
+
+    # units
+    by_unit = defaultdict(lambda: defaultdict(float))
+    for name, unit in units.items():
+        kind = classes[name][1]
+        if kind == "macro":
+            continue
+        column = {"register": "registers_w", "clock_gate": "gates_w"}.get(kind, "logic_w")
+        row = by_unit[unit]
+        row["count"] += 1
+        row[column] += sum(power[name])
+        if kind == "register":
+            row["registers"] += 1
+
+    # clock tree by the gate of the design that it hangs below
+    by_gate = defaultdict(lambda: defaultdict(float))
+    sizes = defaultdict(lambda: defaultdict(float))
+    slews = defaultdict(list)
+    for name, (kind, gate, count, slew) in walk.items():
+        if kind in ("clock_port", "register", "macro") or name in units:
+            continue
+        cell = classes[name][0]
+        label = gate_label(walk, name if kind == "clock_gate" else unit_gate(walk, gate))
+        internal, switching, leakage = power[name]
+        row = by_gate[label]
+        row["internal_w"] += internal
+        row["switching_w"] += switching
+        row["leakage_w"] += leakage
+        if cell.endswith("_SL"):
+            row["slvt_w"] += leakage
+        if kind == "clock_gate":
+            row["density"] = tree_density.get(name, 0.0)
+            row["root"] = clock_root(walk, gate)
+            continue
+        row["buffers"] += 1
+        size = cell.split("_ASAP7")[0]
+        row[size] += 1
+        sizes[cell]["count"] += 1
+        sizes[cell]["leakage_w"] += leakage
+        sizes[cell]["total_w"] += internal + switching + leakage
+        slews[cell].append(slew)
+    for name, (kind, gate, _, slew) in walk.items():
+        if kind in ("register", "macro"):
+            row = by_gate[gate_label(walk, unit_gate(walk, gate))]
+            row["sinks"] += 1
+            row["worst_sink_ps"] = max(row["worst_sink_ps"], slew)
+        elif kind == "clock_port":
+            by_gate[gate_label(walk, name)]["density"] = roots[name]
+            by_gate[gate_label(walk, name)]["root"] = name
+
+    # registers by the gate they hang behind and by name
+    by_register_gate = defaultdict(lambda: defaultdict(float))
+    by_name = defaultdict(lambda: defaultdict(float))
+    for name, (clock, data, output, clock_only) in registers.items():
+        if name in walk:
+            gate = walk[name][1]
+            root = clock_root(walk, gate)
+            near = "none" if walk[gate][0] == "clock_port" else "unit gate" if "." in gate else "inferred"
+            key = (gate_label(walk, unit_gate(walk, gate)), near)
+        else:
+            root = None
+            key = ("unclocked", "none")
+        rate = roots.get(root, 0.0)
+        clock_share = clock / rate if rate else 0.0
+        load_share = min(output / (rate / 2), clock_share) if rate else 0.0
+        idle = 1.0 - load_share / clock_share if clock_share else 0.0
+
+        # The register's share of the cell that drives its clock pin.
+        leaf = 0.0
+        for net in inputs.get(name, ()):
+            driver = drivers.get(net)
+            if driver in walk and walk[driver][0] in TREE_CLASSES and walk[driver][2]:
+                leaf = (power[driver][0] + power[driver][1]) / walk[driver][2]
+        for row in (by_register_gate[key], by_name[register_group(name)]):
+            row["count"] += 1
+            row["power_w"] += sum(power[name])
+            row["clock_only_w"] += clock_only
+            row["leaf_w"] += leaf
+            row["clock_share"] += clock_share
+            row["load_share"] += load_share
+            row["idle_w"] += (clock_only + leaf) * idle
+            row.setdefault("behind", set()).add(key[0] if key[1] != "inferred" else f"{key[0]}, inferred")
+    return {"units": by_unit, "gates": by_gate, "sizes": sizes, "slews": slews,
+            "register_gates": by_register_gate, "names": by_name}
+
+
+def percent(part, whole):
+    return f"{100 * part / whole:.1f}" if whole else "-"
 
 
 def milliwatts(value):
@@ -472,6 +734,143 @@ def charging_rule(views):
             lines.append(f"{cell}: no when condition on {clock}, so an edge with ce_in low costs "
                          f"the same {per_cycle * 1e12:.3f} pJ per cycle as a read or a write")
     return lines
+
+
+def detail_tables(directory, states, classes, results, figures):
+    """Tables of the standard cells by unit, the clock tree and the registers."""
+    walk = read_walk(directory, classes)
+    connectivity = read_connectivity(directory)
+    units, found = assign_units(classes, walk, connectivity)
+    details = {state: clock_detail(directory, state, classes, walk, units, connectivity, results[state])
+               for state in states}
+    first = states[0]
+    out = []
+
+    # Require the units and the tree to add up to the standard cells.
+    for state in states:
+        detail = details[state]
+        total = sum(row["registers_w"] + row["gates_w"] + row["logic_w"] for row in detail["units"].values())
+        total += sum(row["internal_w"] + row["switching_w"] + row["leakage_w"] for row in detail["gates"].values())
+        cells = figures[f"{state}_cells_mw"] / 1e3
+        if abs(total - cells) > max(1e-6 * cells, 1e-12):
+            fail(f"{state}: the units and the clock tree add up to {total * 1e3:.4f} mW, the cells to "
+                 f"{cells * 1e3:.4f} mW")
+
+    out.append(f"\nStandard cells by unit, off the clock tree ({first} in detail)\n")
+    headings = ["unit", "cells", "registers", "registers mW", "inferred gates mW", "logic mW", "total mW"] + \
+        [f"{state} mW" for state in states[1:]]
+    rows = []
+
+    def unit_total(row):
+        return row["registers_w"] + row["gates_w"] + row["logic_w"]
+
+    for unit, row in sorted(details[first]["units"].items(), key=lambda item: -unit_total(item[1])):
+        rows.append([unit, int(row["count"]), int(row["registers"]), milliwatts(row["registers_w"]),
+                     milliwatts(row["gates_w"]), milliwatts(row["logic_w"]), milliwatts(unit_total(row))] +
+                    [milliwatts(unit_total(details[state]["units"][unit])) for state in states[1:]])
+        for state in states:
+            figures[f"{state}_unit_{unit}_mw"] = unit_total(details[state]["units"][unit]) * 1e3
+    out.append(table(headings, rows))
+    out.append(f"\nA cell is placed in the unit its instance path names. The synthesized logic has flat names, so "
+               f"each such cell goes to the unit of the nearest register, gate or macro it feeds "
+               f"({found['fan-out']} cells), else of the nearest one that feeds it ({found['fan-in']}), else to "
+               f"the top ({found['none']}). An inferred clock gate goes to the unit of most of its registers.")
+
+    # clock tree
+    out.append(f"\nClock tree by the gate it hangs below ({first})\n")
+    headings = ["below", "buffers", "BUFx16f", "BUFx12f", "smaller", "sinks", "worst sink ps", "clock runs %",
+                "internal mW", "switching mW", "leakage mW", "SLVT leakage mW", "total mW"]
+    rows = []
+
+    def gate_total(row):
+        return row["internal_w"] + row["switching_w"] + row["leakage_w"]
+
+    gates = details[first]["gates"]
+    for label, row in sorted(gates.items(), key=lambda item: -gate_total(item[1])):
+        large = row["BUFx16f"] + row["BUFx12f"]
+        rows.append([label, int(row["buffers"]), int(row["BUFx16f"]), int(row["BUFx12f"]),
+                     int(row["buffers"] - large), int(row["sinks"]), f"{row['worst_sink_ps']:.1f}",
+                     percent(row["density"], results[first]["clock_density"] if row["root"] == "core_clk"
+                             else gates[gate_label(walk, row["root"])]["density"]),
+                     milliwatts(row["internal_w"]), milliwatts(row["switching_w"]), milliwatts(row["leakage_w"]),
+                     milliwatts(row["slvt_w"]), milliwatts(gate_total(row))])
+    rows.append(["all", sum(int(row["buffers"]) for row in gates.values()),
+                 sum(int(row["BUFx16f"]) for row in gates.values()),
+                 sum(int(row["BUFx12f"]) for row in gates.values()), "", "", "", "",
+                 milliwatts(sum(row["internal_w"] for row in gates.values())),
+                 milliwatts(sum(row["switching_w"] for row in gates.values())),
+                 milliwatts(sum(row["leakage_w"] for row in gates.values())),
+                 milliwatts(sum(row["slvt_w"] for row in gates.values())),
+                 milliwatts(sum(gate_total(row) for row in gates.values()))])
+    out.append(table(headings, rows))
+    out.append("\nEach row holds the gate of the design itself and the buffers between it and the next such gate, "
+               "inferred gates passed through. Sinks are the register and macro clock pins below it, and the "
+               "worst sink slew is the largest of theirs at the slow corner.")
+    if len(states) > 1:
+        out.append("\nClock tree by gate in the other states\n")
+        headings = ["below"] + [heading for state in states[1:] for heading in
+                                (f"{state} clock runs %", f"{state} mW")]
+        rows = []
+        for label in sorted(gates, key=lambda label: -gate_total(gates[label])):
+            row = [label]
+            for state in states[1:]:
+                other = details[state]["gates"][label]
+                base = results[state]["clock_density"] if other["root"] == "core_clk" else \
+                    details[state]["gates"][gate_label(walk, other["root"])]["density"]
+                row += [percent(other["density"], base), milliwatts(gate_total(other))]
+            rows.append(row)
+        out.append(table(headings, rows))
+    for state in states:
+        for label, row in details[state]["gates"].items():
+            figures[f"{state}_tree_{label.split(' ')[0]}_mw"] = gate_total(row) * 1e3
+
+    out.append(f"\nClock-tree cells by master ({first})\n")
+    headings = ["cell", "count", "median load slew ps", "worst load slew ps", "leakage mW", "total mW"]
+    rows = []
+    sizes = details[first]["sizes"]
+    for cell, row in sorted(sizes.items(), key=lambda item: -item[1]["total_w"]):
+        slews = sorted(details[first]["slews"][cell])
+        rows.append([cell, int(row["count"]), f"{slews[len(slews) // 2]:.1f}", f"{slews[-1]:.1f}",
+                     milliwatts(row["leakage_w"]), milliwatts(row["total_w"])])
+    out.append(table(headings, rows))
+
+    # registers
+    headings = ["state", "below", "nearest gate", "registers", "power mW", "clock-only mW", "clock runs %",
+                "output toggles %", "idle edges %", "idle-edge mW"]
+    rows = []
+    for state in states:
+        groups = details[state]["register_gates"]
+        for key, row in sorted(groups.items(), key=lambda item: -item[1]["power_w"]):
+            rows.append([state, key[0], key[1], int(row["count"]), milliwatts(row["power_w"]),
+                         milliwatts(row["clock_only_w"]), percent(row["clock_share"], row["count"]),
+                         percent(row["load_share"], row["count"]),
+                         percent(row["clock_share"] - row["load_share"], row["clock_share"]),
+                         milliwatts(row["idle_w"])])
+        figures[f"{state}_register_idle_edge_mw"] = sum(row["idle_w"] for row in groups.values()) * 1e3
+    out.append("\nRegisters by the clock gate they hang behind\n")
+    out.append(table(headings, rows))
+    out.append("\nClock runs is the share of cycles of the register's clock root in which its clock pin has an "
+               "edge, and output toggles the share in which its output changes, which is the share of cycles "
+               "in which D differs from Q at a clocked edge. Idle edges are the clocked cycles whose load "
+               "changes nothing. Clock-only is the register's internal power with every pin but the clock held "
+               "still. The idle-edge power is the clock-only power of the idle edges with the register's "
+               "share of the cell that drives its clock pin.")
+
+    for state, count in ((state, 30 if state == first else 10) for state in states):
+        names = details[state]["names"]
+        out.append(f"\nRegister groups by power ({state}, the first {count})\n")
+        headings = ["group", "registers", "behind", "power mW", "clock runs %", "output toggles %",
+                    "idle edges %", "idle-edge mW"]
+        rows = []
+        for group, row in sorted(names.items(), key=lambda item: -item[1]["power_w"])[:count]:
+            behind = sorted(row["behind"])
+            rows.append([group, int(row["count"]), behind[0] if len(behind) == 1 else "mixed",
+                         milliwatts(row["power_w"]), percent(row["clock_share"], row["count"]),
+                         percent(row["load_share"], row["count"]),
+                         percent(row["clock_share"] - row["load_share"], row["clock_share"]),
+                         milliwatts(row["idle_w"])])
+        out.append(table(headings, rows))
+    return out
 
 
 def report(args):
@@ -541,6 +940,15 @@ def report(args):
     if any(others.values()):
         out.append(f"\nThe clock tree counts {max(others.values())} cells on clock nets that are no buffer "
                    "or inverter.")
+    load = args.signoff_state
+    if load in args.states and len(args.states) > 1:
+        shares = []
+        for state in args.states:
+            if state != load:
+                share = 100 * figures[f"{state}_cells_mw"] / figures[f"{load}_cells_mw"]
+                figures[f"{state}_cells_pct_of_{load}"] = share
+                shares.append(f"{state} {share:.2f} %")
+        out.append(f"\nStandard-cell power over that of the {load} state: {', '.join(shares)}.")
 
     out.append("\nStandard-cell leakage by threshold class\n")
     headings = ["state"] + [f"{label} cells" for _, label in THRESHOLD_CLASSES] + \
@@ -624,6 +1032,8 @@ def report(args):
                        f"more than {args.tolerance_pct}%")
             print("\n".join(out))
             sys.exit(1)
+
+    out.extend(detail_tables(args.dir, args.states, classes, results, figures))
 
     out.append("\nClock edges of the macros, from their Liberty views\n")
     out.extend(charging_rule(views))

@@ -100,46 +100,90 @@ if {[llength [get_clocks -quiet core_clk]] != 1 || [llength $clock_ports] == 0} 
 
 # walk the clock tree from the clock ports
 # Buffers, inverters and clock gates pass the walk on. Any other cell ends
-# it, and is counted apart.
+# it, and is counted apart. Each cell on the walk, and each register and
+# macro clock pin that it reaches, keeps the nearest clock gate above it, or
+# the clock port where there is none.
 set registers [dict create]
 foreach inst [all_registers -cells] {
   dict set registers [get_full_name $inst] 1
 }
 set tree [dict create]
-set nets {}
+set above [dict create]
+set sinks [dict create]
+set queue {}
 foreach port $clock_ports {
   set terminal [[ord::get_db_block] findBTerm $port]
   if {$terminal eq "NULL" || [$terminal getNet] eq "NULL"} {
     fail "the clock port $port has no net"
   }
-  lappend nets [get_nets [[$terminal getNet] getName]]
+  lappend queue [get_nets [[$terminal getNet] getName]] $port
 }
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set gate [lindex $queue 1]
+  set queue [lrange $queue 2 end]
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set inst [$load instance]
     set name [get_full_name $inst]
     set lib_cell [$inst liberty_cell]
-    if {[dict exists $tree $name] || [dict exists $registers $name] || $lib_cell eq "NULL"
-        || [get_property $lib_cell is_memory]} {
+    if {[dict exists $tree $name] || $lib_cell eq "NULL"} {
       continue
     }
+    if {[dict exists $registers $name] || [get_property $lib_cell is_memory]} {
+      if {[get_property $load is_register_clock] || [get_property $lib_cell is_memory]} {
+        dict set sinks $name [list $gate $load]
+      }
+      continue
+    }
+    dict set above $name $gate
+    set next $gate
     if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
       dict set tree $name clock_buffer
     } elseif {[string match ICG* [get_property $inst ref_name]]} {
       dict set tree $name clock_gate
+      set next $name
     } else {
       dict set tree $name clock_other
       continue
     }
     foreach output [get_pins -of_objects $inst -filter "direction == output"] {
       if {[$output net] ne "NULL"} {
-        lappend nets [$output net]
+        lappend queue [$output net] $next
       }
     }
   }
 }
+
+# Write the walk with the worst slew that each cell drives, in ps, and
+# each clock pin's own.
+set handle [open $out_dir/tree.tsv w]
+puts $handle "instance\tclass\tgate\tloads\tslew_ps"
+dict for {name class} $tree {
+  set inst [get_cells $name]
+  set worst 0.0
+  set loads 0
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[$output net] eq "NULL"} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects [$output net] -filter "direction == input"] {
+      incr loads
+      set worst [expr {max($worst, [sta::time_ui_sta [get_property $load slew_max]] / 1e-12)}]
+    }
+  }
+  puts $handle "[string map {\\ {}} $name]\t$class\t[string map {\\ {}} [dict get $above $name]]\t$loads\t[format %.2f $worst]"
+}
+foreach port $clock_ports {
+  puts $handle "$port\tclock_port\t\t0\t0.00"
+}
+dict for {name sink} $sinks {
+  lassign $sink gate load
+  set class [expr {[dict exists $registers $name] ? "register" : "macro"}]
+  set slew [expr {[sta::time_ui_sta [get_property $load slew_max]] / 1e-12}]
+  puts $handle "[string map {\\ {}} $name]\t$class\t[string map {\\ {}} $gate]\t0\t[format %.2f $slew]"
+}
+close $handle
+puts "power_breakdown: clock walk: [dict size $tree] tree cells, [dict size $sinks] registers and macros on a clock"
 
 # sort the instances into classes
 set instances {}
@@ -169,14 +213,19 @@ foreach inst [get_cells -hierarchical *] {
 close $classes
 puts "power_breakdown: classes $counts"
 
-# gather the pins once
+# gather the pins once, and write which net each one is on
 set pins {}
+set handle [open $out_dir/pins.tsv w]
+puts $handle "pin\tdirection\tnet"
 foreach pin [get_pins -hierarchical *] {
   if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
     continue
   }
-  lappend pins $pin [string map {\\ {}} [get_full_name $pin]]
+  set name [string map {\\ {}} [get_full_name $pin]]
+  lappend pins $pin $name
+  puts $handle "$name\t[get_property $pin direction]\t[string map {\\ {}} [get_full_name [$pin net]]]"
 }
+close $handle
 set ports {}
 foreach port [get_ports *] {
   lappend ports $port [string map {\\ {}} [get_full_name $port]]
@@ -188,6 +237,39 @@ foreach inst $instances {
       if {[get_property $pin direction] eq "input"} {
         lappend macro_pins $pin
       }
+    }
+  }
+}
+
+# Sort each register's pins into its clock, its data input, its outputs and
+# the rest.
+set register_pins {}
+foreach inst [all_registers -cells] {
+  set clock ""
+  set data ""
+  set outputs {}
+  set others {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+      continue
+    }
+    if {[get_property $pin is_register_clock]} {
+      set clock $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    } elseif {[get_property $pin lib_pin_name] eq "D"} {
+      set data $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  lappend register_pins $inst $clock $data $outputs $others
+}
+set tree_outputs {}
+dict for {name class} $tree {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    if {[$pin net] ne "NULL"} {
+      lappend tree_outputs $name $pin
     }
   }
 }
@@ -215,6 +297,14 @@ proc read_activity {table} {
     fail "$table holds no activity"
   }
   return $activity
+}
+
+# Return a pin's transitions per second, none for no pin.
+proc density {pin} {
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [lindex [get_property $pin activity] 0]
 }
 
 # power of each state
@@ -336,6 +426,48 @@ foreach {state table} $states {
     set used [concat [dict get $activity core_clk] file]
   }
   puts $handle "core_clk\t[join $used \t]"
+  close $handle
+
+  # Write the activity that each register's clock, data and outputs ran
+  # with, and that of the tree's outputs.
+  set handle [open $out_dir/$state.registers.tsv w]
+  puts $handle "instance\tclock_density\tdata_density\toutput_density\tclock_only_w"
+  set rows {}
+  foreach {inst clock data outputs others} $register_pins {
+    set output 0.0
+    foreach pin $outputs {
+      set output [expr {max($output, [density $pin])}]
+    }
+    lappend rows [string map {\\ {}} [get_full_name $inst]] [density $clock] [density $data] $output
+  }
+  set handle_tree [open $out_dir/$state.tree.tsv w]
+  puts $handle_tree "instance\toutput_density"
+  foreach {name pin} $tree_outputs {
+    puts $handle_tree "[string map {\\ {}} $name]\t[density $pin]"
+  }
+  close $handle_tree
+
+  # Stop every register pin but the clock, keeping its duty, so that each
+  # register's internal power is that of its clock edges alone. The duties
+  # are read before any pin is set, since each setting drops the timer's
+  # activity of the whole design.
+  set still {}
+  foreach {inst clock data outputs others} $register_pins {
+    foreach pin [concat [list $data] $outputs $others] {
+      if {$pin ne ""} {
+        lappend still $pin [lindex [get_property $pin activity] 1]
+      }
+    }
+  }
+  foreach {pin duty} $still {
+    sta::set_power_pin_activity $pin 0.0 $duty
+  }
+  set index 0
+  foreach {inst clock data outputs others} $register_pins {
+    set internal [lindex [sta::instance_power $inst [sta::cmd_scene]] 0]
+    puts $handle "[join [lrange $rows $index [expr {$index + 3}]] \t]\t$internal"
+    incr index 4
+  }
   close $handle
   puts "power_breakdown: $state: instance power written"
 }

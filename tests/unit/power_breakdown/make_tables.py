@@ -17,6 +17,30 @@ CELLS = [
     ("u_state.flag_q", "SDFHx1_ASAP7_75t_R", "register", (6e-6, 1e-6, 3e-8)),
     ("u_state.next_g", "NAND2xp5_ASAP7_75t_SL", "logic", (1e-6, 2e-6, 4e-8)),
     ("u_state.spare_g", "INVx1_ASAP7_75t_L", "logic", (0.5e-6, 0.5e-6, 5e-9)),
+    ("_100_", "BUFx2_ASAP7_75t_R", "logic", (0.4e-6, 0.3e-6, 4e-9)),
+]
+WALK = [
+    ("core_clk", "clock_port", "", 0, 0.0),
+    ("clkbuf_0_core_clk", "clock_buffer", "core_clk", 4, 31.5),
+    ("u_gate.u_icg", "clock_gate", "core_clk", 1, 28.0),
+    ("u_state.flag_q", "register", "u_gate.u_icg", 0, 28.0),
+] + [(name, "macro", "core_clk", 0, 31.5) for name, _, _, _ in MACROS]
+PINS = [
+    ("clkbuf_0_core_clk/A", "input", "core_clk"),
+    ("clkbuf_0_core_clk/Y", "output", "clock_root"),
+    ("u_gate.u_icg/CLK", "input", "clock_root"),
+    ("u_gate.u_icg/ENA", "input", "enable"),
+    ("u_gate.u_icg/GCLK", "output", "clock_state"),
+    ("u_state.flag_q/CLK", "input", "clock_state"),
+    ("u_state.flag_q/D", "input", "flag_next"),
+    ("u_state.flag_q/QN", "output", "flag"),
+    ("u_state.next_g/A", "input", "flag"),
+    ("u_state.next_g/B", "input", "enable"),
+    ("u_state.next_g/Y", "output", "flag_next"),
+    ("u_state.spare_g/A", "input", "flag"),
+    ("u_state.spare_g/Y", "output", "spare"),
+    ("_100_/A", "input", "enable_in"),
+    ("_100_/Y", "output", "enable"),
 ]
 CLOCK_ENERGY = 1.345e-12
 PIN_ENERGY = 0.013e-12
@@ -49,8 +73,14 @@ def main():
         power.append(f"{name}\t{values[0]}\t{values[1]}\t{values[2]}")
         cells += sum(values)
     total = macro_total + cells
+    walk = ["instance\tclass\tgate\tloads\tslew_ps"] + ["\t".join(map(str, row)) for row in WALK]
+    connections = ["pin\tdirection\tnet"] + ["\t".join(row) for row in PINS]
+    registers = ["instance\tclock_density\tdata_density\toutput_density\tclock_only_w",
+                 f"u_state.flag_q\t{CLOCK / 2}\t{CLOCK / 20}\t{CLOCK / 40}\t4e-06"]
+    tree = ["instance\toutput_density", f"clkbuf_0_core_clk\t{CLOCK}", f"u_gate.u_icg\t{CLOCK / 2}"]
     for file_name, lines in (("classes.tsv", classes), ("workload.instances.tsv", power),
-                             ("workload.macro_pins.tsv", pins)):
+                             ("workload.macro_pins.tsv", pins), ("tree.tsv", walk), ("pins.tsv", connections),
+                             ("workload.registers.tsv", registers), ("workload.tree.tsv", tree)):
         with open(f"{folder}/{file_name}", "w") as handle:
             handle.write("\n".join(lines) + "\n")
     with open(f"{folder}/workload.clock.tsv", "w") as handle:

@@ -81,6 +81,18 @@ sed -i '/u_ref_builder.*\/clk\t/d' "$case/workload.macro_pins.tsv"
 expect fail no_clock_pin "power_breakdown: FAIL: no activity for u_ref_builder.macro\[0\].u_sram.u_macro/clk" \
   $report --dir "$case" --signoff "$case/report.json"
 
+# a register that the register table lacks
+case=$(tables no_register_row)
+sed -i '/^u_state.flag_q\t/d' "$case/workload.registers.tsv"
+expect fail no_register_row "power_breakdown: FAIL: .*workload.registers.tsv and classes.tsv list different registers, u_state.flag_q the first" \
+  $report --dir "$case" --signoff "$case/report.json"
+
+# a register whose clock walk ends at a logic cell
+case=$(tables walk_to_logic)
+sed -i 's/^u_state.flag_q\tregister\tu_gate.u_icg/u_state.flag_q\tregister\tu_state.next_g/' "$case/tree.tsv"
+expect fail walk_to_logic "power_breakdown: FAIL: .*u_state.flag_q hangs below u_state.next_g, which is no clock gate or clock port" \
+  $report --dir "$case" --signoff "$case/report.json"
+
 # a clock pin view with ce_in in its when condition
 case=$(tables gated_view)
 sed 's/values ("1.345, 1.345")/values ("0.200, 0.200")/' /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
