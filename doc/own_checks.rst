@@ -188,9 +188,14 @@ every net over that window only.
 since the timer reads activity only at pins. ``scripts/idle_power.tcl`` then
 reads the slow-corner Liberty of all three flavours and the macros, the
 layout and the functional constraints. It extracts the parasitics of a
-routed layout with the kit's OpenRCX rules, and reports power for each
-run. Standard-cell power is the total less the macro
-and pad groups. Each idle state's standard-cell power over the workload
+routed layout with the kit's OpenRCX rules into
+``build/own_checks/power/extracted.spef`` and reads that file back, because
+an extraction in the same session does not reach the timer. The check fails
+when more than 1 % of the nets that have a load are left without wires
+(``report_parasitic_annotation``). Drivers without a load, such as the
+spare cells, have no wires and are not counted. With the parasitics of a routed layout
+the clocks are propagated through its tree. It then reports power for each
+run. Standard-cell power is the total less the macro and pad groups. Each idle state's standard-cell power over the workload
 run's is printed as ``idle_power_blanking_pct`` and
 ``idle_power_preview_pct``. The figure ``idle_power_pct`` is the worse of
 the two, and it must stay at or below 15 %. The verdict names the state
@@ -235,4 +240,6 @@ check also runs on one good input with used spares, which must pass.
                      closed) as preview
  Idle power          the same with the two idle files swapped            ``FAIL: idle standard-cell power``
                                                                          ``... in preview``
+ Idle power          ``power_busy.v`` with ``power_busy_open.spef``,     ``FAIL: the parasitics leave 10 of``
+                     which gives one of its 12 nets its wires            ``12 nets with loads without wires``
 ==================  ==================================================  ========================================

@@ -49,10 +49,6 @@ if {[file exists $def_file]} {
   link_design $::env(DESIGN_TOP)
 }
 
-# functional constraints
-set ::MODE func
-read_sdc $::env(SDC_FILE)
-
 # Parasitics come from the SPEF file when one is named, else they are
 # extracted from a routed layout. A placed layout gets wires estimated from
 # the placement, and a netlist none, and both figures are only estimates.
@@ -75,10 +71,15 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   set estimate 0
   puts "idle_power: parasitics from $::env(SPEF_FILE)"
 } elseif {$routed} {
+  # The extraction does not reach the timer until it is read back as SPEF.
+  # Without that step every net counts its pins alone.
+  set extracted [file join $::env(REPORT_DIR) extracted.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $extracted
+  read_spef $extracted
   set estimate 0
-  puts "idle_power: parasitics extracted from the routed layout"
+  puts "idle_power: parasitics extracted from the routed layout into $extracted"
 } elseif {[file exists $def_file]} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
@@ -86,6 +87,48 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 } else {
   puts "idle_power: no layout, wires left out"
 }
+
+# Require wires on the nets with loads. Drivers without a load (spare
+# cells, unused outputs) have no wire and are not counted.
+if {!$estimate} {
+  set report [file join $::env(REPORT_DIR) parasitics.rpt]
+  report_parasitic_annotation -report_unannotated > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
+    puts "idle_power: FAIL: no count of unannotated drivers in $report"
+    exit 1
+  }
+  set open_nets 0
+  foreach line [lrange $lines 1 $listed] {
+    set name [string trim $line]
+    # A port's net carries the port's name.
+    if {[string first / $name] >= 0} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+      incr open_nets
+    }
+  }
+  set nets [llength [get_nets -hierarchical *]]
+  puts "idle_power: parasitics leave $open_nets of $nets nets with loads without wires\
+    ($listed drivers unannotated in all)"
+  if {$open_nets > 0.01 * $nets} {
+    puts "idle_power: FAIL: the parasitics leave $open_nets of $nets nets with loads without wires"
+    exit 1
+  }
+}
+
+# functional constraints
+# Parasitics of the routed layout come with its clock tree, so its clocks
+# are propagated.
+set ::MODE func
+set ::clock_tree_built [expr {!$estimate}]
+read_sdc $::env(SDC_FILE)
 
 # Return the power groups of the design in mW, from report_power.
 proc power_groups {label} {

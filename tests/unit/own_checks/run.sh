@@ -107,5 +107,11 @@ expect_failure idle_power_preview "idle_power: FAIL: idle standard-cell power .*
   $power OWN_POWER_BLANKING=tests/unit/own_checks/power_quiet_idle.saif \
   OWN_POWER_PREVIEW=tests/unit/own_checks/power_busy_idle.saif
 
+# idle power on parasitics that give one net of twelve its wires
+expect_failure idle_power_open_spef "idle_power: FAIL: the parasitics leave 10 of 12 nets with loads without wires" \
+  $power OWN_SPEF=tests/unit/own_checks/power_busy_open.spef \
+  OWN_POWER_BLANKING=tests/unit/own_checks/power_quiet_idle.saif \
+  OWN_POWER_PREVIEW=tests/unit/own_checks/power_quiet_idle.saif
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
