@@ -174,6 +174,43 @@ follows:
   ideal clock's activity rather than the file's. The script compares the
   two and fails when they differ by more than 1 %.
 
+Idle figures and the idle power check
+-------------------------------------
+
+The idle power check (``make check-idle-power``, doc/own_checks.rst) and
+the breakdown read the same layout and the same blanking and preview
+activity, and their standard-cell figures agree within 0.2 %. The check
+judges the specification's limit of 15 % against its own workload run on
+the layout's netlist, from the first pixel beat to the last output beat.
+The breakdown divides by its workload state, the sign-off run's activity of
+the whole run, and prints the result below the standard-cell table. Run r35
+gave on release 1.3:
+
+=============================  ==============  ==============
+ Figure                         Idle check      Breakdown
+=============================  ==============  ==============
+ Blanking, standard cells       3.567 mW        3.572 mW
+ Preview, standard cells        3.400 mW        3.404 mW
+ Full load, standard cells      45.488 mW       45.841 mW
+ Blanking over full load        7.84 %          7.79 %
+ Preview over full load         7.47 %          7.43 %
+=============================  ==============  ==============
+
+The check extracts its own parasitics, without the via resistances that
+the sign-off run sets, which lowers blanking by 0.005 mW. Its full load
+leaves out the cycles before the first pixel and after the last output
+beat, 0.8 % less than the sign-off activity.
+
+Up to release 1.3 the check gave 3.332 mW in blanking, 3.171 mW in preview
+and 39.922 mW at full load (8.35 %). It extracted the parasitics in the
+same session as the power report, and an extraction made so does not reach
+the timer, so every net counted the capacitance of its pins alone (the same
+figures to four digits as with no parasitics at all). It also left the
+clocks ideal, which gave 0.022 mW less in blanking. The check now writes
+the extraction to a file and reads it back, fails when nets with loads are
+left without wires, and propagates the clocks of a routed layout. Run r35
+has the measurement.
+
 Bad inputs
 ----------
 

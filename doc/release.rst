@@ -75,6 +75,10 @@ Scan                                every chain      16 chains shift, longest 1,
 Frame time, 7680 x 4320             <= 16.6 ms       14.998 ms (22,121,506 cycles)               r31
 ==================================  ===============  ==========================================  ========
 
+The idle check of r32 read no wire capacitance, on either side of its
+ratio. Run r35 repeated it on the same layout and activity with the fix
+and measured 7.84 % in blanking and 7.47 % in preview.
+
 
 Against release 1.2
 ~~~~~~~~~~~~~~~~~~~

@@ -42,4 +42,5 @@ r31  whole 8K frame, RTL of release 1.3    \-       \-        \-        \-      
 r32  base of 1.3, whole sign-off, clean   86,285   +22.5     0         +8.4       0         0    15,920      r32
 r33  release bars and views of 1.3        86,285   +22.5     0         +8.4       0         0    15,920      r33
 r34  power breakdown of release 1.3       86,285   \-        \-        \-         \-        \-   \-          r34
+r35  power by unit and gate, idle check   86,285   \-        \-        \-         \-        \-   \-          r35
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
