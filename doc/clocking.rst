@@ -113,30 +113,31 @@ registers' ``QN`` outputs in the state window), so the gate can sit well
 ahead of the registers. The table gives the budget at SS with OCV and
 uncertainty. The estimate takes the views' figures (clock to output of
 ``SDFHx1`` at SS up to 124 ps, ``ICGx5`` setup 47 ps and delay 47 ps) and
-release 1.3's mean register arrival of 321 ps; the measured column is the
-worst path after routing on run r35's layout.
+release 1.3's mean register arrival of 321 ps. The measured column is the
+worst path on the final layout of run r36.
 
 =======================================  ==========  ===========
 Item                                      Estimate    Measured
 =======================================  ==========  ===========
-Launch clock arrival, late                337 ps      320.2 ps
-Station register, clock to output         124 ps      135.4 ps
-Wire, buffer and the read/write OR        60 ps       218.4 ps
-Arrival at ``ENA``                        521 ps      674.0 ps
+Launch clock arrival, late                337 ps      391.3 ps
+Station register, clock to output         124 ps      145.6 ps
+Wire, buffers and the read/write OR       60 ps       208.0 ps
+Arrival at ``ENA``                        521 ps      744.9 ps
 Period                                    677.9 ps    677.9 ps
-Gate clock arrival, early                 +222 ps     +217.1 ps
+Gate clock arrival, early                 +222 ps     +284.0 ps
 Uncertainty, setup                        -20 ps      -20.0 ps
-Clock reconvergence pessimism             +20 ps      +20.6 ps
-Gate setup at ``ENA``                     -47 ps      -44.6 ps
-Required at ``ENA``                       853 ps      851.0 ps
-Slack                                     332 ps      177.0 ps
+Clock reconvergence pessimism             +20 ps      +35.0 ps
+Gate setup at ``ENA``                     -47 ps      -43.7 ps
+Required at ``ENA``                       853 ps      933.2 ps
+Slack                                     332 ps      188.2 ps
 =======================================  ==========  ===========
 
 The estimate's gate clock arrival is the macro's (321 ps less the 40 ps
-lead) less the gate's delay, derated early by 5 %. The measured path has a
-buffer that the repair added and a weak ``NAND2xp67`` that drives both the
-gate's ``ENA`` and the macro's ``ce_in``, which together take 217 ps, and
-still keeps 177 ps.
+lead) less the gate's delay, derated early by 5 %. The measured path is
+longer on both sides, because the LVT tree of release 1.4 adds about 65 ps
+of insertion delay, and it has two inverters that the repair added and a
+weak ``NAND2xp67`` that drives both the gate's ``ENA`` and the macro's
+``ce_in``, which together take 208 ps. It still keeps 188 ps.
 
 Each picosecond of lead costs the enable a picosecond of setup. Hold at
 ``ENA`` is met by about 100 ps at FF, because the gate is clocked ahead of
@@ -150,14 +151,21 @@ The stage log lists the lead of every macro and the net that feeds its
 gate.
 
 ==============================  ===============  ================
-Figure (run r35's layout)        After the tree   After routing
+Figure (run r36)                 After the tree   After routing
 ==============================  ===============  ================
-Worst macro clock slew, SS       47.7 ps          47.5 ps
-Worst macro clock slew, FF       26.2 ps          25.9 ps
-Worst gate enable setup slack    73.2 ps          177.0 ps
-Worst gate enable hold slack     106.5 ps         97.6 ps
-Macro clock lead                 -30.4 to 51.8    \-
+Worst macro clock slew, SS       46.8 ps          46.4 ps
+Worst macro clock slew, FF       25.3 ps          24.7 ps
+Worst gate enable setup slack    111.7 ps         188.2 ps
+Worst gate enable hold slack     84.7 ps          76.1 ps
+Macro clock lead                 -22.3 to 50.9    \-
 ==============================  ===============  ================
+
+The lead falls short of 40 ps on most macros (median 9.7 ps, against
+17.0 ps in release 1.3). Of the steps up the tree, 17 were kept and 44
+refused by the rule above, one refusal ending each macro's climb. Hold
+repair pads the macro inputs that need it, and the final layout has 2,932
+hold cells in all, against 3,024 for the SLVT tree on the same netlist and
+2,430 in release 1.3.
 
 In scan shift every gate is open, so the macros are clocked in every
 shift cycle with whatever ``ce``, ``we`` and address the chains hold, and

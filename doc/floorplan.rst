@@ -311,10 +311,12 @@ legalization then carried whole clusters up to 45 um away, leaving 147
 cells up to 67.4 um from a cluster once the pins of release 1.0 were
 used.
 
-The base of release 1.3 (run r29) holds 55 clusters, 825 spare cells and
-275 tie cells, 134.7 um2 in all (0.8 % of the cell area), with the farthest
-logic cell 44.3 um from a cluster when routed (``flow-check-final``). The
-count follows the placed logic: the base of release 1.1 (run r23) held 57
+The base of release 1.4 (run r36) holds 53 clusters, 795 spare cells and
+265 tie cells, 129.8 um2 in all (0.8 % of the cell area), with the farthest
+logic cell 43.1 um from a cluster when routed (``flow-check-final``), within
+the 60 um rule. The count follows the placed logic: the base of release 1.3
+(run r29) held 55 clusters with the farthest cell at 44.3 um, and the base
+of release 1.1 (run r23) held 57
 clusters, with the farthest cell 42.1 um from a cluster when placed and
 46.6 um when routed, and two of its clusters served bins beyond
 40 um (at 43.3 and 41.8 um), beside the bank channels. The placed picture
@@ -384,24 +386,27 @@ Setup margin where fixes are likely
 A metal-only fix cannot resize or move a cell, so its longer wires must fit
 in the setup slack of the unit that it changes. The final stage reports the
 worst slack by unit at the slow corner (``reports/final_units.txt``). On
-the layout of run r23 it is:
+the layout of run r36 it is:
 
-=======================  ==========
-Unit                     Worst (ps)
-=======================  ==========
-``u_block_matcher``      29.8
-``lane`` (update lanes)  15.3
-``u_prefetch``           5.5
-``u_warp_fetch``         46.6
-``u_state_writeback``    14.8
-APB and configuration    over 100
-=======================  ==========
+=======================  ==========  ==========
+Unit                     r36 (ps)    r23 (ps)
+=======================  ==========  ==========
+``u_block_matcher``      14.4        29.8
+``lane`` (update lanes)  14.5        15.3
+``u_prefetch``           14.4        5.5
+``u_warp_fetch``         14.5        46.6
+``u_state_writeback``    14.7        14.8
+``u_ref_builder``        14.5        \-
+``u_stripe_sequencer``   15.8        \-
+``u_state_window``       48.3        \-
+APB and configuration    over 90     over 100
+=======================  ==========  ==========
 
-The matcher (29.8 ps) and the fetch (46.6 ps) keep room for a fix that
-adds some tens of um of wire. The write-back, the lanes and the prefetch,
-under 15 ps, do not: a fix there may
-need the router's timing-driven repair of a new base, or a change of the
-registers
+From release 1.4 the last stage moves SLVT logic cells to LVT until the
+design's worst setup slack would fall (``doc/clocking.rst``), so most units
+end within a picosecond of that slack, 14.4 ps on run r36. A metal-only fix
+that adds some tens of um of wire in any of them may therefore need the
+router's timing-driven repair of a new base, or a change of the registers
 around it. This margin is measured, not reserved by a setting.
 
 Running the flow

@@ -752,3 +752,17 @@ compared with and without the mutant, and no difference was seen.
                                                                     once it is the ``sof`` beat, so ``half_valid`` alone gives
                                                                     the same ``sof_held`` wherever the sequencer reads it
 =============  ==================================================  ============================================================
+
+Release 1.4 changed the RTL without opening the bench: a clock gate per
+SRAM macro and enables on the matcher's differences and active sums. The
+sign-off draw on that RTL (run r37) caught 27 of 30 and 19 of 20 in control
+logic, with the four survivors of release 1.3's draw above, and it drew
+one mutant of the new gates (a macro gate's output stuck at 1 at the
+macro's clock pin), which ``markers`` caught. A macro gate whose enable is
+stuck at 1 would survive: the macro is then clocked every cycle as in
+release 1.3, with ``ce`` still deciding every access, so every port trace
+is the same and only the power differs. No run checks that a macro's
+clock stops while its ``ce`` is low. The check it needs, to be added when
+the bench is next opened, is that in the workload run every rising edge at
+a macro's clock pin comes with ``ce`` high and every cycle with ``ce`` high
+has one.
