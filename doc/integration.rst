@@ -9,7 +9,7 @@ and constraints. The behaviour at the ports is specified in
 
 Figures that depend on the layout (size, pin positions, chain lengths,
 clock arrival) are collected in the last table, taken from the final
-layout of release 1.3, run r32. They change with the layout, and you read them again from
+layout of release 1.4, run r37. They change with the layout, and you read them again from
 its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
@@ -60,14 +60,14 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r32 of release 1.3 it read 1.77 % on VDD and 1.83 % on VSS (11.5 mV of
+run r37 of release 1.4 it read 1.38 % on VDD and 1.47 % on VSS (9.3 mV of
 0.63 V at most) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32
-macro (release 1.0, run r19: 2.06 % and 1.89 %). The figure is an
+macro (release 1.3, run r32: 1.77 % and 1.83 %). The figure is an
 estimate, because the SRAM power is only what their views state. The worst
-points lie at the macros of the line buffer (VDD) and the reference builder
-(VSS) in the west band. The specification's limit of 3 % covers the ISP and
-the block together, so the ISP's own drop up to the block's M9 pins must
-stay under 1.16 % (7.3 mV). A
+points lie at clock buffers in the middle of the core, at (266.2, 86.1) um
+for VDD and (151.0, 95.6) um for VSS. The specification's limit of 3 %
+covers the ISP and the block together, so the ISP's own drop up to the
+block's M9 pins must stay under 1.53 % (9.6 mV). A
 sparser feed, such as bumps 50 um apart, adds drop along the block's thin
 M9 straps, which you must count into the ISP's share.
 
@@ -198,9 +198,9 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of this layout
 ----------------------
 
-The figures come from the base layout of release 1.3 (signed off in run
-r32; views of run r33). The pins and straps are those of release 1.0. The
-clock arrivals are the sign-off command's mean arrivals of run r32.
+The figures come from the base layout of release 1.4 (signed off in run
+r37; views of run r38). The pins and straps are those of release 1.0. The
+clock arrivals are the sign-off command's mean arrivals of run r37.
 
 ==============================================  =========================================
 Figure                                          Value
@@ -215,10 +215,10 @@ South pins (118)                                x 84.2 to 332.9 um
 ``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76 um, pitch 19.2
 M9 straps, extent                               y 2.15 to 211.15 um
 M8 straps, extent                               x 2.16 to 336.96 um
-``core_clk`` mean arrival, SS / TT / FF         287.8 / 223.6 / 190.2 ps
-``apb_pclk`` mean arrival, SS / TT / FF         158.6 / 117.5 / 95.9 ps
+``core_clk`` mean arrival, SS / TT / FF         345.0 / 259.3 / 212.6 ps
+``apb_pclk`` mean arrival, SS / TT / FF         148.9 / 106.6 / 83.2 ps
 Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
 Chains on ``apb_pclk``                          1 (``scan_in[3]``), of 429 flip-flops
-Chains that invert end to end                   0, 1, 3, 4, 6, 7, 8, 9, 10 and 11
+Chains that invert end to end                   0 to 6, 9, 10, 12 and 14
 Shift cycles for one load                       1,639 (the longest chain)
 ==============================================  =========================================
