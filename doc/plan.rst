@@ -450,5 +450,8 @@ Clock gating and idle power
 Each unit has a clock gate near the root that closes when the unit holds no
 valid pair, and register groups have gates on their enables. Every gate is an
 integrated clock-gate cell behind the ``clock_gate`` wrapper, with its test
-enable on ``scan_en``. In blanking (clock running, no pixels) only the
-sequencer, the intake and the APB crossing are clocked.
+enable on ``scan_en``. Each SRAM macro also has a gate of its own, below
+its unit's gate, that passes a clock edge only in a cycle in which the
+macro's ``ce`` is high, so a macro's clock runs only when it is read or
+written. ``ce`` stays on the macro too. In blanking (clock running, no
+pixels) only the sequencer, the intake and the APB crossing are clocked.

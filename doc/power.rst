@@ -9,6 +9,36 @@ logic, with leakage by threshold class. It does the same for the two idle
 states of the idle power check, blanking and preview, so that you can see
 what stays on when no pixels flow.
 
+Power of release 1.4
+--------------------
+
+The sign-off command gives 132.96 mW at full load for release 1.4 (run
+r37), against 283.1 mW for release 1.3 (run r32), both with the
+specification's 63.2 mW SRAM allowance. Run r39 splits it:
+
+=========================  ==========  ==========  =========================================
+Part, full load (mW)       1.3 (r34)   1.4 (r39)   Change
+=========================  ==========  ==========  =========================================
+SRAM clock pins            167.7       24.0        each macro clocked only with ``ce`` high
+SRAM other pins            0.7         0.5         read data holds between accesses
+SRAM leakage               5.7         5.7         \-
+SRAM allowance (spec.)     63.2        63.2        \-
+Clock tree                 15.8        11.8        LVT buffers, gated macro clock nets
+Clock gates                0.8         1.1         44 macro gates, the matcher's new gates
+Registers                  18.7        17.0        matcher sums and differences gated
+Logic                      10.5        9.6         SLVT cells to LVT
+Total                      283.1       133.0
+=========================  ==========  ==========  =========================================
+
+Every SRAM figure is an estimate. The kit's SRAM views are typical only,
+and they charge each clock cycle 2.69 pJ (1.345 pJ a transition) with no
+``when`` condition, so the 143.6 mW that the macro gates save comes from
+how those views charge a cycle with ``ce`` low. A macro whose real power
+in such a cycle were small would save correspondingly less. In blanking
+and preview the standard cells draw 2.14 and 2.04 mW, 5.41 % and 5.16 % of
+full load (3.57 and 3.40 mW in release 1.3), most of the fall being the
+leakage of the tree, which runs in idle too.
+
 What it reads
 -------------
 

@@ -43,4 +43,8 @@ r32  base of 1.3, whole sign-off, clean   86,285   +22.5     0         +8.4     
 r33  release bars and views of 1.3        86,285   +22.5     0         +8.4       0         0    15,920      r33
 r34  power breakdown of release 1.3       86,285   \-        \-        \-         \-        \-   \-          r34
 r35  power by unit and gate, idle check   86,285   \-        \-        \-         \-        \-   \-          r35
+r36  base of release 1.4, to GDS          87,054   +14.4     0         +7.7       0         0    15,982      r36
+r37  base of 1.4, whole sign-off, clean   87,054   +11.9     0         +9.5       0         0    15,982      r37
+r38  release bars and views of 1.4        87,054   +11.9     0         +9.5       0         0    15,982      r38
+r39  power breakdown of release 1.4       87,054   \-        \-        \-         \-        \-   \-          r39
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
