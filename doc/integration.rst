@@ -139,8 +139,9 @@ ports your own drivers and loads. Use them for the ISP's timing at each
 corner. Two limits apply to them:
 
 - The reset pins' bound ignores clock latency, which the model cannot
-  express. Its arc from ``apb_presetn`` reads about 96 ps more slack than
-  flat timing at SS, so time the reset wires with the netlist.
+  express. Its arc from ``apb_presetn`` reads 192 ps more slack than flat
+  timing at SS on release 1.4 (run r38), so time the reset wires with the
+  netlist. Every other compared figure is within 5.3 ps of flat timing.
 - Exceptions that end at a port are left out of the model, so it times
   ``scan_out`` in ``func`` although nothing reads it there.
 

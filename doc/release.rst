@@ -1,6 +1,188 @@
 Ceiba-TNR releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is ``ceiba_tnr`` at ``LANES = 2`` on a new base layout that
+draws less than half the power of release 1.3 at full load, with every
+function, pin and target of release 1.3 kept. The register map is release
+1.3's, so ``ID`` still reads version 2 with metal revision 0, and the bench
+and its cases are those of release 1.3 unchanged. The die, the pins and
+their order are those of releases 1.0 to 1.3.
+
+Run r34 put 167.7 of release 1.3's 283.1 mW in the SRAM clock pins. The
+kit's SRAM views charge every clock cycle 2.69 pJ whatever ``ce`` is, and
+the macro clocks ran in 96 % of the workload's cycles while ``ce`` was
+high in 9 to 32 % of them. Run r35 then split the 45.8 mW of standard
+cells by unit, gate and register group. The new base changes four things,
+each for a figure of those runs:
+
+- Each SRAM wrapper clocks its macro through a clock gate of its own,
+  opened by the macro's ``ce``, with its test enable on ``scan_en``. ``ce``
+  stays on the macro, so the gate saves power and changes no access. The
+  clock tree stage places each gate in front of its macro's clock pin and
+  sizes it by query (``ICGx5`` in SLVT, ``doc/clocking.rst``).
+- The matcher's 1,344 active-sum and 896 difference registers load only
+  when they can change (r35: 2.9 mW of clock edges, with outputs toggling
+  in 4 to 6 % of the cycles). They take the same values in every cycle
+  after reset as before.
+- The clock tree is built from LVT buffers (r35: 0.97 mW of SLVT tree
+  leakage at full load). The unit gates and the macro gates stay SLVT.
+- After the routed repair, SLVT logic cells with 40 ps of setup slack move
+  to LVT while the worst setup and hold slack hold (SLVT cells 8,841 ->
+  962).
+
+Power, before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =============  =============
+Figure at full load        1.3            1.4
+=========================  =============  =============
+``power_mw`` (sign-off)    283.1 mW r32   132.96 mW r37
+SRAM clock pins            167.7 mW r34   24.0 mW r39
+SRAM, all, with allowance  237.3 mW r34   93.4 mW r39
+Standard cells             45.8 mW r34    39.6 mW r39
+Clock tree                 15.8 mW r34    11.8 mW r39
+Registers                  18.7 mW r34    17.0 mW r39
+Idle, blanking             3.57 mW r35    2.14 mW r37
+=========================  =============  =============
+
+Run r36 measured each step with the sign-off command's power check on its
+own layout: the macro gates with the threshold recovery gave 137.0 mW
+(standard cells 43.6 mW), the matcher's gated sums 135.5 mW (42.1 mW), and
+the LVT tree 133.0 mW (39.6 mW). ``doc/power.rst`` has the groups.
+
+Every SRAM figure rests on the kit's typical-only views and is an
+estimate. The saving in the SRAM clock pins comes from how those views
+charge a clock cycle, and a macro whose view charged only the cycles with
+``ce`` high would save nothing from the gate.
+
+Results
+~~~~~~~
+
+================================  ==================================================
+Item                              Result
+================================  ==================================================
+Whole sign-off, clean checkout    ``SIGNOFF PASS ceiba_tnr: 28 passed`` with the
+(run r37, commit ``4d70025``)     goal ``power_mw`` at most 140 mW (132.96 mW), own
+                                  checks and bus plan check in the same ``make
+                                  signoff``: 0 steps failed, 93 minutes
+Release bars (run r38)            ``SIGNOFF PASS ceiba_tnr: 29 passed``,
+                                  record 21 of 21, nothing open; views
+                                  rebuilt, ``handoff: PASS``
+``make frozen-1.0`` (run r36)     outline, pins and pin order equal to release
+                                  1.0's: 3 of 3
+Abstract                          ``ceiba_tnr.lef`` equal to release 1.3's byte for
+                                  byte (run r38); SS model within 5.3 ps of flat
+                                  timing but at ``apb_presetn`` (192.1 ps)
+Rebuilt base                      equals ``eco/base.sha256`` (runs r36, r37 and CI)
+Bench                             locked, unchanged (``signoff lock``); mutant draw
+                                  27 of 30, 19 of 20 in control logic
+CI (``make ci``, empty ``HOME``)  4 of 4 in 43.3 minutes on ``1c9f87d``: rebuilds
+                                  the base to its sums, makes the trial change to
+                                  its new sums and sees the nine refusals
+Pending rows                      none
+================================  ==================================================
+
+Targets
+~~~~~~~
+
+The table gives each target of the specification against the figure of
+the release 1.4 base, from run r37 on commit ``4d70025``. "r37 own" marks
+the own checks of the same ``make signoff``; the frame time is run r31's,
+on the function and timing that the locked bench holds. Figures that rest
+on the SRAMs' typical-only views are estimates.
+
+==================================  ===============  ==========================================  ========
+Target                              Limit            Measured                                    Run
+==================================  ===============  ==========================================  ========
+Throughput, workload run            >= 2.0 Gpixel/s  2.2127 Gpixel/s (31,668 cycles)             r37
+Setup, both clocks, every mode, SS  >= 0 ps          +11.9 ps (``func``), +1,478 ps (``shift``)  r37
+Hold, every mode and corner         >= 0 ps          +9.5 ps (FF), +25.1 ps (SS)                 r37
+Die area                            <= 72,400 um2    72,334 um2 (339.12 x 213.30 um)             r37
+Power at full load (goal)           <= 140 mW        132.96 mW (estimate)                        r37
+Standard cells at full load         <= 42.0 mW       39.59 mW (estimate)                         r39
+SLVT share of cells                 <= 32 %          1.1 % (962 of 87,054)                       r37 own
+Warp fetch latency                  <= 6 cycles      6 cycles, all 10,752 fetches                r37 own
+Idle standard-cell power            <= 15 %          5.25 % blanking, 5.01 % preview (estimate)  r37 own
+Static IR drop per rail             <= 3 %           1.38 % VDD, 1.47 % VSS (estimate)           r37
+Scan                                every chain      16 chains shift, longest 1,639              r37 own
+Frame time, 7680 x 4320             <= 16.6 ms       14.998 ms (22,121,506 cycles)               r31
+==================================  ===============  ==========================================  ========
+
+Against release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Run r37 compares every figure of the sign-off command with release 1.3's
+run r32 (``runs/r37_base_1_4_signoff.rst``). Power fell from 283.1 to
+133.0 mW and the static IR drop from 1.83 to 1.47 %. Setup at SS fell from
++22.5 to +11.9 ps, within the record's tolerance, and hold at FF rose from
++8.4 to +9.5 ps. The LVT tree adds 57 ps to the ``core_clk`` arrival at SS,
+and port skew fell to 10.6 ps. The layout has 769 more cells (87,054), 63
+um2 more cell area and 4.2 % more wire, from the hold cells, the matcher's
+gates and the macro gates' wires.
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 removes one weakness of release 1.3: the power breakdown and
+the idle check now read the same activity within 0.2 % (run r35 found that
+the check's own extraction never reached the timer and fixed it). Those of
+releases 1.0 to 1.3 still hold where this list does not replace them. In
+addition:
+
+- The locked bench cannot tell a working macro gate from one held open:
+  with a gate's enable stuck at 1 the macro runs every cycle as in release
+  1.3, every port trace is the same, and the saving is lost with no test
+  failing. The check it needs, to add when the bench is next opened: in
+  the workload run, every rising edge at a macro's clock pin comes with
+  ``ce`` high, and every cycle with ``ce`` high has one.
+- The macro clock lead falls short of its 40 ps aim on most macros (-22.3
+  to +50.9 ps, median 9.7 ps, against a median of 17.0 ps in release
+  1.3), and hold repair pads the macro inputs instead (2,932 hold cells,
+  2,430 in release 1.3).
+- The threshold recovery takes most units down to the design's worst setup
+  slack at the end of the flow (14.4 ps), so a metal-only fix that adds
+  wire in the write-back, lanes, prefetch, matcher, fetch or reference
+  builder has little room (``doc/floorplan.rst``).
+- In scan shift every macro gate is open and the macros are clocked every
+  shift cycle, about 24 mW from their clock pins at 200 MHz (views,
+  estimate), and their contents are lost, as at power-up.
+- The roots of the gated trees are ``BUFx16f`` cells that drive a median
+  of 15 registers at 16 ps of slew. A smaller root cell would save about
+  1.9 mW (estimate on release 1.3's layout), and was not tried in this
+  release.
+- The one-cycle gap between frames that the plan allowed for is gone from
+  the plan: ``doc/plan.rst`` and ``doc/interface.rst`` give five cycles,
+  the least that the ports allow, and that gap is the one tested.
+- The spare cluster count follows the placement: 53 clusters on this base
+  (795 spares, reach 43.1 um at most against the 60 um rule).
+- The change stage's rules ``make eco-signoff``, ``eco-release`` and
+  ``eco-checks`` still have no released change to run on, and no fix has
+  used a spare clock gate.
+- The locked limit ``cells`` = 160000 reads as a ceiling, while the
+  requirements plan about 80,000 cells; no pending row can hold it.
+
+Building release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+From a checkout of the release commit, with ``build/`` a link to an empty
+folder: ``make signoff`` lays out the base to GDS and runs the sign-off
+command with ``--record``, the own checks and the bus plan check;
+``signoff run signoff/ceiba_tnr.toml --release`` runs the release bars;
+``make handoff`` and ``make handoff-compare`` build and time the hand-off
+views; ``make power-breakdown`` splits the power. ``make eco-base-check``
+checks the rebuilt base against ``eco/base.sha256``.
+
+Release 1.3 is built from its commit ``aa2786c`` (the base of run r32 on
+commit ``ee5030b``, with later documents) in a clean folder, in the same
+way: ``git worktree add --detach ../ceiba_tnr_1.3 aa2786c``, ``build/`` a
+link to an empty folder, then ``make signoff`` there. Its ``make
+eco-base-check`` stops if the rebuilt base differs from the sums recorded
+at that commit.
+
+
 Release 1.3
 -----------
 
@@ -117,8 +299,8 @@ Logic                       10.5        0.7         0.5
 Total                       283.1       9.3         9.1
 ==========================  ==========  ==========  ==========
 
-The SRAM views charge each clock edge 2.69 pJ with no ``when`` condition,
-so an edge with ``ce`` low costs as much as a read or a write. The macro
+The SRAM views charge each clock cycle 2.69 pJ with no ``when`` condition,
+so a cycle with ``ce`` low costs as much as a read or a write. The macro
 clocks run in 96 % of the workload's cycles, while ``ce`` is high in 24 %
 (line buffer), 32 % (reference) and 9 % (state window) of them, so most of
 the 167.7 mW is spent on edges that do nothing. The blanking and preview
