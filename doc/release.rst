@@ -90,8 +90,8 @@ Targets
 
 The table gives each target of the specification against the figure of
 the release 1.4 base, from run r37 on commit ``4d70025``. "r37 own" marks
-the own checks of the same ``make signoff``; the frame time is run r31's,
-on the function and timing that the locked bench holds. Figures that rest
+the own checks of the same ``make signoff``; the frame time is run r40's,
+on the same RTL. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
 ==================================  ===============  ==========================================  ========
@@ -108,7 +108,7 @@ Warp fetch latency                  <= 6 cycles      6 cycles, all 10,752 fetche
 Idle standard-cell power            <= 15 %          5.25 % blanking, 5.01 % preview (estimate)  r37 own
 Static IR drop per rail             <= 3 %           1.38 % VDD, 1.47 % VSS (estimate)           r37
 Scan                                every chain      16 chains shift, longest 1,639              r37 own
-Frame time, 7680 x 4320             <= 16.6 ms       14.998 ms (22,121,506 cycles)               r31
+Frame time, 7680 x 4320             <= 16.6 ms       14.998 ms (22,121,506 cycles)               r40
 ==================================  ===============  ==========================================  ========
 
 Against release 1.3
