@@ -102,7 +102,7 @@ Setup, both clocks, every mode, SS  >= 0 ps          +11.9 ps (``func``), +1,478
 Hold, every mode and corner         >= 0 ps          +9.5 ps (FF), +25.1 ps (SS)                 r37
 Die area                            <= 72,400 um2    72,334 um2 (339.12 x 213.30 um)             r37
 Power at full load (goal)           <= 140 mW        132.96 mW (estimate)                        r37
-Standard cells at full load         <= 42.0 mW       39.59 mW (estimate)                         r39
+Standard cells at full load         <= 42.0 mW       39.59 mW (132.96 less 93.37 of SRAM)        r37
 SLVT share of cells                 <= 32 %          1.1 % (962 of 87,054)                       r37 own
 Warp fetch latency                  <= 6 cycles      6 cycles, all 10,752 fetches                r37 own
 Idle standard-cell power            <= 15 %          5.25 % blanking, 5.01 % preview (estimate)  r37 own
