@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.6779,
-      "target_ns": 0.6779
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "apb_pclk",

@@ -18,9 +18,24 @@ if {$sdc_mode ni {func shift}} {
 set sdc_scan_free [expr {[info exists ::sdc_scan_free] && $::sdc_scan_free}]
 set sdc_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# core period in func
+# 625.0 ps is the 1.6 GHz grade. CORE_PERIOD (Tcl or environment variable, in
+# ps) sets another, for a run that judges the same layout at the 1.475 GHz
+# grade (677.9).
+if {[info exists ::CORE_PERIOD]} {
+  set sdc_core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set sdc_core_period $::env(CORE_PERIOD)
+} else {
+  set sdc_core_period 625.0
+}
+if {![string is double -strict $sdc_core_period] || $sdc_core_period < 500.0 || $sdc_core_period > 1000.0} {
+  error "ceiba_tnr.sdc: CORE_PERIOD '$sdc_core_period' is not a period in ps from 500 to 1000"
+}
+
 # periods by mode
 if {$sdc_mode eq "func"} {
-  set core_period 677.9
+  set core_period $sdc_core_period
   set apb_period 5000.0
 } else {
   set core_period 5000.0
