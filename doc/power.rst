@@ -39,6 +39,47 @@ and preview the standard cells draw 2.14 and 2.04 mW, 5.41 % and 5.16 % of
 full load (3.57 and 3.40 mW in release 1.3), most of the fall being the
 leakage of the tree, which runs in idle too.
 
+Power budget of the 1.6 GHz grade
+---------------------------------
+
+The 1.6 GHz grade runs every clock edge 1.085 times as often. Internal and
+switching power scale with it, while leakage and the specification's SRAM
+allowance do not. Scaled so, runs r37 and r39 give 138.3 mW at full load
+before the faster clock costs anything. The budget below was set before
+the first routed layout at 625.0 ps and is checked against the breakdown
+of the new base.
+
+=========================  ==========  ==========  ===========  ============================================
+Part, full load (mW)       1.4 (r39)   Scaled      Budget       Reason
+=========================  ==========  ==========  ===========  ============================================
+SRAM clock pins            24.0        26.1        26.1         same access pattern
+SRAM other pins            0.5         0.5         0.5         \-
+SRAM leakage               5.7         5.7         5.7         \-
+SRAM allowance (spec.)     63.2        63.2        63.2        \-
+Clock tree                 11.8        12.8        13.0        LVT tree kept, inferred gates LVT
+Clock gates                1.1         1.2         1.2         \-
+Registers                  17.0        18.4        18.6        a few registers ungated at the ports
+Logic                      9.6         10.4        12.8        SLVT cells, larger cells, hold cells
+Total                      133.0       138.3       141.1
+=========================  ==========  ==========  ===========  ============================================
+
+The logic line carries the speed. An SLVT logic cell adds about 0.062 uW
+of leakage at SS (run r34: 0.402 mW for 6,531 cells outside the tree), so
+20,000 of them, near the 32 % limit of about 28,000 cells, add 1.2 mW.
+Larger cells and buffers from the timing repair add about 1.0 mW of
+switching and internal power, and hold cells 0.2 mW. The clock tree stays
+LVT: an SLVT tree would add about 3.5 mW at 1.6 GHz (0.80 mW of leakage
+and 2.48 mW of internal power at 1.475 GHz, runs r34 and r39), and its
+leakage runs in idle too.
+
+From this budget the same layout draws about 135.5 mW at 1.475 GHz (goal
+140 mW), and 141.1 mW at 1.6 GHz (goal 145 mW). In blanking the standard
+cells then draw about 3.9 mW, 2.1 mW of clock and register power scaled to
+1.6 GHz and about 1.6 mW of SLVT leakage, which rises by about 30 % in idle
+(run r39), or about 8.6 % of the 45.1 mW that the standard cells draw at
+full load, against the limit of 15 %. These are estimates, as every SRAM
+figure is.
+
 What it reads
 -------------
 
