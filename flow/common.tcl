@@ -38,6 +38,11 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 
+  # At 625 ps a few ends start far out, and the repair's default price of
+  # period then stops it early on every other end. Speed is priced higher,
+  # and the ends within reach are closed even while the worst is not.
+  set_opt_config -area_per_period $::area_per_period -close_reachable 1
+
   # The platform gives M8 and M9 no resistance, which stops drop analysis.
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance

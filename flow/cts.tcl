@@ -11,6 +11,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
+# inferred clock gates
+# Synthesis infers RVT ICGx1 gates. Behind the LVT tree their slow corner
+# delay is out of step with the rest of the tree, so each goes to the LVT
+# gate of the tree's drive.
+set inferred_master [[ord::get_db] findMaster $inferred_gate_cell]
+set inferred_count 0
+foreach inst [$block getInsts] {
+  if {[string match {clockgate$_*} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $inferred_master
+    incr inferred_count
+  }
+}
+puts "flow: $inferred_count inferred clock gates now $inferred_gate_cell"
+
 # SRAM clock gates
 # Each macro's clock comes from a gate of its own, which the RTL opens with
 # the macro's ce. The gate goes in the channel in front of the clock pin

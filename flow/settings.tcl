@@ -124,6 +124,7 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_setup_margin 0
+set area_per_period 10
 set repair_utilization 70
 
 # clock tree
@@ -133,6 +134,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_sink_slew 70
 set unit_gate_cell ICGx4_ASAP7_75t_SL
+set inferred_gate_cell ICGx2_ASAP7_75t_L
 set unit_gate_pitch 3.0
 set unit_gate_row 2.0
 set sram_clock_pin clk
@@ -142,7 +144,7 @@ set sram_gate_slew 65
 set sram_gate_property sram_clock_gate
 set sram_clock_levels 3
 set cts_setup_margin 5
-set hold_margin 10
+set hold_margin 5
 set hold_buffer_percent 8
 
 # routing
