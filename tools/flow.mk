@@ -157,6 +157,15 @@ $(FLOW_BUILD)/reports/routed.png: $(FLOW_HASH)/routed_picture.sha | $(FLOW_FINAL
 	@rm -f $@.full.png
 	@echo "flow: picture in $@, $$(stat -c %s $@) bytes"
 
+# Setup ends by class (ports, SRAM paths, clock gate enables, between and
+# inside units) at one saved stage, each with its count under 0 and under 5 %
+# of the period, on global routes.
+CLASS_STAGE ?= 10_groute
+.PHONY: flow-classes
+flow-classes: | $(FLOW_LOGS)
+	$(FLOW_ENV) CLASS_STAGE=$(CLASS_STAGE) $(LAYPNR) -exit flow/path_classes.tcl > $(FLOW_LOGS)/path_classes.log 2>&1 || { tail -20 $(FLOW_LOGS)/path_classes.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/path_classes_$(CLASS_STAGE).txt
+
 # Check the placed design. FLOW_USED_SPARES names the spares that a
 # metal-only change uses, which the check then takes as logic.
 FLOW_USED_SPARES ?=
