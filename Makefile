@@ -48,6 +48,7 @@ ci-checks:
 	bash tests/unit/flow_result/run.sh
 	bash tests/unit/handoff/run.sh
 	bash tests/unit/floorplan_check/run.sh
+	bash tests/unit/poor_lead/run.sh
 	$(MAKE) --no-print-directory check-four-state check-fetch
 	$(MAKE) --no-print-directory bench BENCH_TESTS=geometry
 	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums
@@ -69,6 +70,7 @@ unit:
 	bash tests/unit/state_path/run.sh
 	bash tests/unit/matcher/run.sh
 	bash tests/unit/pipeline/run.sh
+	bash tests/unit/poor_lead/run.sh
 	$(MAKE) -C tests/unit/lane
 	$(MAKE) -C tests/unit/regs
 

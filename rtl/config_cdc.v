@@ -217,9 +217,9 @@ module config_cdc (
   // lane beat that takes the poor-match decision and clears in the first
   // cycle of a frame. The flag copies it once a frame, at the flush's
   // frame_done pulse, which comes after the frame's last update beat and
-  // at least 15 cycles before frame_active falls: a STATUS read that shows
-  // frame_active low therefore shows this frame's flag. The beat of the
-  // pulse's own cycle is taken too.
+  // at least 17 cycles before frame_active_held falls: a STATUS read that
+  // shows frame_active low therefore shows this frame's flag. The beat of
+  // the pulse's own cycle is taken too.
   reg poor_collect;
   reg poor_seen;
 
@@ -255,6 +255,24 @@ module config_cdc (
   );
 
   assign status_poor_seen = poor_seen_sync;
+
+  // check the flag's lead
+  // The read that first shows frame_active low must show the new flag, so
+  // the copy must come at least POOR_LEAD_MIN cycles before
+  // frame_active_held falls. Assertion k looks back k cycles from the cycle
+  // after the fall, through $past, so that the check adds no register.
+  localparam POOR_LEAD_MIN = 10;
+
+  genvar lead;
+
+  generate
+    for (lead = 1; lead <= POOR_LEAD_MIN; lead = lead + 1) begin : poor_lead
+      assert property (@(posedge core_clk) disable iff (core_rst)
+                       $fell(frame_active_held) |-> !$past(frame_done, lead))
+        else $error("config_cdc: poor_seen copied %0d core cycles before frame_active_held fell, at least %0d needed",
+                    lead - 1, POOR_LEAD_MIN);
+    end
+  endgenerate
 
   assign {cfg_noise, cfg_sad_thresh, cfg_q_poor, cfg_q_base, cfg_sb, cfg_sg, cfg_sr, cfg_wb, cfg_wg, cfg_wr,
           cfg_bayer_y, cfg_bayer_x, cfg_cfa_y, cfg_cfa_x, cfg_block_rows, cfg_stripes} = active;
