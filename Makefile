@@ -49,7 +49,7 @@ ci-checks:
 	bash tests/unit/handoff/run.sh
 	bash tests/unit/floorplan_check/run.sh
 	bash tests/unit/poor_lead/run.sh
-	$(MAKE) --no-print-directory check-four-state check-fetch
+	$(MAKE) --no-print-directory check-four-state check-fetch poor-lead-four-state
 	$(MAKE) --no-print-directory bench BENCH_TESTS=geometry
 	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums
 

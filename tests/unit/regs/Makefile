@@ -27,6 +27,10 @@ regs: $(BUILD)/regs/obj/Vregs_tb
 	  grep -E "transfers|passed" $(BUILD)/regs/sim_$$seed.log; \
 	  grep -q "^1 passed, 0 failed" $(BUILD)/regs/sim_$$seed.log || exit 1; \
 	done
+	@echo "running the register testbench with a core clock of 0.625 ns"
+	@$(BUILD)/regs/obj/Vregs_tb +verilator+rand+reset+2 +verilator+seed+11 +core_period_ns=0.625 > $(BUILD)/regs/sim_fast.log
+	@grep -E "transfers|passed" $(BUILD)/regs/sim_fast.log
+	@grep -q "^1 passed, 0 failed" $(BUILD)/regs/sim_fast.log
 	@echo "running the register testbench with a core clock of 3.2 ns"
 	@$(BUILD)/regs/obj/Vregs_tb +verilator+rand+reset+2 +verilator+seed+7 +core_period_ns=3.2 > $(BUILD)/regs/sim_slow.log
 	@grep -E "transfers|passed" $(BUILD)/regs/sim_slow.log
