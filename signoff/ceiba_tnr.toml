@@ -75,7 +75,7 @@ reason = "independent STATUS levels, each bit in its own synchronizer stage"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_cdc.poor_seen"]
-reason = "STATUS.poor_seen, the flag of the last finished frame, a level that changes at most once a frame, at least 15 core cycles before frame_active_held falls; two stages without reset in u_config_cdc.u_poor_sync, bounded by one core period like the other crossings"
+reason = "STATUS.poor_seen, the flag of the last finished frame, a level that changes at most once a frame, at least 17 core cycles before frame_active_held falls, of which 10 are needed at 625 ps (doc/interface.rst) and asserted by u_config_cdc.poor_lead; two stages without reset in u_config_cdc.u_poor_sync, bounded by one core period like the other crossings"
 
 [[crossing]]
 scheme = "qualified"
