@@ -89,7 +89,9 @@ carries the arrival in its arcs.
 
 Both resets are active low and asynchronous at the pin, and each passes a
 two-stage synchronizer in its own domain. The wire from the pin to the first
-stage is bounded to one ``core_clk`` period (677.9 ps).
+stage is bounded to one ``core_clk`` period (625 ps at 1.6 GHz, 677.9 ps at
+1.475 GHz). The minimum lengths below hold at both grades, as
+``doc/plan.rst`` derives.
 
 ===============  =========================  ===================================
 Reset            Minimum length at the pin  Ports that stop accepting
@@ -126,7 +128,7 @@ Ports                              ``func``           ``shift``
 ``apb_*``                          2.5 ns each way    2.5 ns
 ``scan_in``, ``scan_en``           static             2.5 ns
 ``scan_out``                       not timed          2.5 ns
-``core_rst_n``, ``apb_presetn``    677.9 ps to the    \-
+``core_rst_n``, ``apb_presetn``    625 ps to the      \-
                                    first stage
 =================================  =================  ===========
 

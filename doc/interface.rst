@@ -142,21 +142,77 @@ least one pixel that a lane updated with the poor-match decision taken (best
 SAD above ``SAD_THRESH``). It reports the decision, not the noise added, so
 with ``Q_POOR`` = 0 a poor block still sets it. The core collects such
 updates during a frame and copies the result to the flag in the flush that
-ends the frame, after the frame's last update beat and at least 9
-``core_clk`` cycles (one ``apb_pclk`` period and the crossing bound) before
-``frame_active`` falls. The collector clears in the first cycle of the next
-frame, so the bit holds for the whole of the next frame, and back-to-back
-frames lose nothing, even where ``frame_active`` is low for less than one
-``apb_pclk`` cycle between them. Between back-to-back frames
-``frame_active`` is low for at least five ``core_clk`` cycles, because the
-intake takes the next ``sof`` beat only once the sequencer is idle and the
-beat needs four more cycles to reach it.
+ends the frame, after the frame's last update beat and well before
+``frame_active`` falls (see `Lead of the flag`_).
+The collector clears in the first cycle of the next frame, so the bit holds
+for the whole of the next frame, and back-to-back frames lose nothing.
+
+Between back-to-back frames ``frame_active`` is low for at least five
+``core_clk`` cycles, because the intake takes the next ``sof`` beat only once
+the sequencer is idle and the beat needs four more cycles to reach it. That
+is 3.125 ns at 625 ps (3.39 ns at 677.9 ps), less than one ``apb_pclk``
+period, so an ``apb_pclk`` edge may fall in the gap or not, and
+``STATUS.frame_active`` can stay 1 from one frame into the next. You cannot
+count frames or find every frame end by polling it. To see every frame's
+flag, read ``STATUS.poor_seen`` during the next frame, where it holds.
 
 A ``STATUS`` read is coherent: the read that first shows ``frame_active`` low
 shows the finished frame's ``poor_seen``. Both bits pass two ``apb_pclk``
 stages and lag their change at the core by up to three ``apb_pclk`` cycles,
 but the flag changes earlier, so it reaches ``STATUS`` at the latest in the
 same cycle as the fall of ``frame_active``.
+
+Lead of the flag
+~~~~~~~~~~~~~~~~
+
+``STATUS.poor_seen`` and ``STATUS.frame_active`` cross from the registers
+``poor_seen`` and ``frame_active_held`` of the configuration crossing, each
+through its own synchronizer. A bit's lag depends on where its change falls
+between ``apb_pclk`` edges and on how a first stage that samples the change
+resolves, so two changes less than one ``apb_pclk`` period apart can reach
+``STATUS`` in either order. The flag must therefore lead the fall of
+``frame_active_held`` by one ``apb_pclk`` period, plus the largest spread of
+the two arrivals, which the crossing bound of one ``core_clk`` period
+limits, plus the setup of the first stage and the setup uncertainty. The first stage is a
+scan flip-flop after the scan swap, and the largest setup in the SS LVT view
+of ``SDFHx1`` is 59.8 ps.
+
+============================================  ===============  ===============
+Term                                          1.6 GHz          1.475 GHz
+============================================  ===============  ===============
+``apb_pclk`` period                           5000 ps          5000 ps
+crossing bound, one ``core_clk`` period       625 ps           677.9 ps
+setup of the first stage                      60 ps            60 ps
+setup uncertainty                             20 ps            20 ps
+sum                                           5705 ps          5757.9 ps
+minimum lead in ``core_clk`` cycles           10 (6.25 ns)     9 (6.10 ns)
+============================================  ===============  ===============
+
+The minimum lead is 10 ``core_clk`` cycles, counted from the edge at which
+the flag is copied to the edge at which ``frame_active_held`` falls. The 9
+cycles of the 1.475 GHz grade come to 5.625 ns at 625 ps, which covers the
+period and the bound but leaves nothing for setup or uncertainty.
+
+The flush gives more. Counted in edges from the one at which the sequencer
+admits the frame's last pair and enters the flush:
+
+=====  ===================================================================
+Edge   Event
+=====  ===================================================================
+0      the last pair is admitted, the flush starts
+9      the flag takes the collector, after ``frame_done`` in flush cycle 9
+24     every write credit of that pair is back (a credit loop of 24
+       cycles) and the sequencer goes idle
+25     ``frame_active`` falls
+26     ``frame_active_held`` falls
+=====  ===================================================================
+
+The flag therefore leads by at least 17 cycles, 10.625 ns at 625 ps and 7
+cycles more than needed, at ``LANES`` = 1 and 2. A stalled write stream or
+Bayer stream holds the flush longer and only lengthens the lead. An
+assertion in the configuration crossing (``poor_lead``) checks the minimum of
+10 cycles at every frame end, whether the flag changes or not, in every
+simulation of the RTL.
 
 ============================  ===========================================================
 Reset                         Effect on ``STATUS.poor_seen``

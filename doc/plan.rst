@@ -354,6 +354,27 @@ port's clock after the pin falls. From the third edge on, ``pix_in_ready``,
 is in reset, and ``apb_pready`` is 0 while the APB side is in reset. The first
 transfer is accepted no earlier than the third edge after the pin rises.
 
+Both minimum lengths hold at 625 ps as at 677.9 ps, and neither changes
+with the 1.6 GHz grade:
+
+==============  ============  ===========================================================
+ Reset           At 625 ps     What it must cover
+==============  ============  ===========================================================
+ core_rst_n      2.5 ns        Its own synchronizer and the three port copies, all counted
+                               in ``core_clk`` cycles. The wire to the first stage is
+                               bounded to one ``core_clk`` period, so it scales with the
+                               clock. The APB side need not see the pulse, which is
+                               shorter than one ``apb_pclk`` period at either grade. The
+                               core holds the configuration-needed level after the reset
+                               until a transfer lands, and captures a transfer still in
+                               flight again from the held set.
+ apb_presetn     20 ns         Its own synchronizer, in ``apb_pclk`` cycles, and the
+                               core's synchronizer of the pin, which needs two
+                               ``core_clk`` edges after the wire's bound of one period,
+                               1.875 ns in all, and sees the pin for 32 ``core_clk``
+                               cycles.
+==============  ============  ===========================================================
+
 A core reset alone clears the pipeline and the rings, returns the active
 configuration to the register defaults, and sets the core's configuration-needed flag. The APB side
 sees that flag through a synchronizer and sends its whole configuration again.
@@ -380,8 +401,8 @@ runs on one configuration. The core captures the data only while it sees the
 APB side out of reset, through its own synchronizer of ``apb_presetn``, which
 acts before the APB side's registers can change. This needs three
 ``core_clk`` periods to be shorter than two ``apb_pclk`` periods, which holds
-in ``func`` with a wide margin. A ``cfg_load`` with no pending set changes
-nothing and clears no sticky bits.
+in ``func`` with a wide margin (1.875 ns against 10 ns at 625 ps). A
+``cfg_load`` with no pending set changes nothing and clears no sticky bits.
 
 Metal revision
 --------------
@@ -416,9 +437,9 @@ configuration crossing (``config_cdc``):
   the flush began, and its second beat passes lane stage 0 eight cycles
   later, so the flag holds the whole frame. The flush then waits for that
   beat's write credits, which return 24 cycles after its admission, so
-  ``frame_active`` falls well after the 9 ``core_clk`` cycles (one
-  ``apb_pclk`` period and the crossing bound) that a coherent ``STATUS`` read
-  needs.
+  ``frame_active_held`` falls 17 cycles after the copy, more than the
+  minimum lead that ``doc/interface.rst`` derives for a coherent ``STATUS``
+  read.
 - A two-stage synchronizer into ``apb_pclk`` without reset (``sync_2ff``
   with ``USE_RESET`` = 0), so that an APB reset alone leaves the bit as the
   core last set it, as in release 1.2.

@@ -491,10 +491,16 @@ The frame-end trials reach back-to-back gaps of 5 cycles only, because the
 block makes none shorter (see `Frame ends in exact`_), so a gap of one cycle
 is not tested. Their guarantee of a sampled first cycle after the fall holds
 at the default ``core_clk`` period, whose 0.678 ns exceed the 0.625 ns between
-phases, and only while the outputs are always ready. In a simulation the two
-synchronizers of ``STATUS`` resolve at once, so the ports cannot show a copy
-that comes less than 9 cycles before the fall. The probes check that margin,
-on the RTL alone.
+phases, and only while the outputs are always ready. At ``+period_ns=0.625``
+the period equals that step. The bench's time precision of 1 ps rounds the
+half period to 313 ps, so Verilator runs ``core_clk`` at 626 ps, and the
+eight phases fall 0 to 7 ps ahead of consecutive ``core_clk`` edges, each
+sampling the value before its edge. The guarantee then rests on that
+rounding. In a simulation the two synchronizers of ``STATUS``
+resolve at once, so the ports cannot show a copy that comes too late. The
+probes check the 9 cycles of the 1.475 GHz grade in the builds of ``make``,
+and the assertion ``poor_lead`` checks the 10 cycles of the 1.6 GHz grade in
+every simulation of the RTL (see `Lead of STATUS.poor_seen at 1.6 GHz`_).
 
 Results
 -------
@@ -620,6 +626,54 @@ of ``STATUS`` of ``frame8k``, and ``+test=frame8k`` on its own case was
 stopped after 100 s, in stripe 8, past its read in the frame. The whole
 ``frame8k`` run was not repeated for this change. ``bench-lanes1`` passes,
 with 17 reads of ``poor_seen`` judged, 3 of them high.
+
+Lead of STATUS.poor_seen at 1.6 GHz
+-----------------------------------
+
+At 625 ps the flag must lead the fall of ``frame_active_held`` by 10
+cycles, one more than the probes check (``doc/interface.rst``). The
+assertion ``poor_lead`` in ``config_cdc`` checks the 10 cycles at every
+frame end of every simulation of the RTL, the sign-off runs included,
+which compile no probe. It looks back through ``$past``, so the design
+gains no register. Synthesized alone, ``config_cdc`` gives the same netlist,
+byte for byte, with and without it, and the whole synthesized netlist of the
+RTL with it was proved equal to that RTL (``make equivalence-synth``, 29 s).
+
+``tests/unit/poor_lead/run.sh`` drives the crossing alone at 625 ps through
+a poor and a clean frame, with a set lead from the flag's copy to the fall
+of ``frame_active_held``. Leads of 10 and 17 cycles must pass, each from two
+random start states, and every lead from 9 down to 0 must fire the
+assertion once and stop the run. ``make poor-lead-four-state`` runs the
+leads of 10 and 9 in the four-state simulator, which goes on after the
+assertion and so reports it at both frame ends. The script runs in
+``make unit``, and both run in CI (``ci-checks``). On the crossing of release 1.4, which has no assertion, the
+script fails 10 of its 14 cases and the four-state target fails at the
+lead of 9. On this RTL the script prints for the lead of 9::
+
+    poor_lead: lead 9, short by 1
+      [57000] %Error: config_cdc.v:272: Assertion failed in tb_poor_lead.u_dut.poor_lead[10]: config_cdc: poor_seen copied 9 core cycles before frame_active_held fell, at least 10 needed
+    poor_lead: lead 9 fired once and failed the run, as it must
+
+A scratch copy of the RTL, never committed, in which ``frame_done`` comes in
+the cycle that the flush ends, fails ``workload`` with the bench alone (as
+sign-off builds it) at the first frame end: ``config_cdc: poor_seen copied
+1 core cycles before frame_active_held fell, at least 10 needed``.
+
+With ``+period_ns=0.625`` every run of ``make -f tb/bench.mk bench`` and the
+twelve sign-off runs (the plusargs of ``design.json``) pass in Verilator with
+the probes, and so do the ten runs of the four-state bench, none firing the
+assertion. Over the 131 frame ends of the 23 Verilator runs the probes saw
+``frame_done`` 18 to 33 cycles and each of the 87 flag changes 17 to 28
+cycles before ``frame_active_held`` fell, the longer ones where outputs
+stall, and each of the 83 gaps between back-to-back frames was 5 cycles.
+``bench-lanes1`` passes at 625 ps too, with the flag changing 17 cycles
+before the fall at ``LANES`` = 1. The register unit test, which resets the
+core alone in every cycle of a transfer, also passes at 625 ps. The sign-off
+command's ``design``, ``bench`` and ``coverage`` checks pass on this RTL
+(lines 100 %, branches 99.2 %). Its mutant check was not run. The mutants
+are drawn from the RTL without its assertions, so the draw is unchanged,
+and the assertion can only catch more of them. Netlist simulation and the
+layout were not run for this change.
 
 Mutants
 -------
