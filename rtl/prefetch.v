@@ -118,12 +118,14 @@ module prefetch #(
       st_rd_ready <= ~spare_valid_next & (frame_active | st_rd_valid) & port_open;
   end
 
+  // Neither register waits for st_rd_valid, which comes 370 ps into the
+  // cycle. A free head loads the spare or the port, and an empty spare
+  // loads the port. Whatever they take without a beat is never used, since
+  // head_valid and spare_valid follow push as before.
   always @(posedge clk) begin
-    if (head_free & spare_valid)
-      head <= spare;
-    else if (head_free & push)
-      head <= beat_in;
-    if (push & (spare_valid | ~head_free))
+    if (head_free)
+      head <= spare_valid ? spare : beat_in;
+    if (~spare_valid)
       spare <= beat_in;
   end
 
