@@ -58,14 +58,15 @@ set_design_rules -same_polarity
 # double to about 2,300 for 1 % fewer cells, and every gated branch is one
 # more leaf that the tree builder must balance against the free registers.
 # The gates come out with SE tied low; the layout puts them on scan_en.
-# The read stream's skid buffer loads on st_rd_valid, which arrives 370 ps
-# into the cycle, and a gate is clocked about 110 ps ahead of its registers
-# and needs 70 ps of setup, so those registers keep their multiplexers. The
-# write stream's output stage (on st_wr_ready, 370 ps) and the Bayer output
-# register (on bay_out_ready, 270 ps) do too: at 625 ps their gates missed
-# by up to 116 ps, and that one far miss stopped the repair early on the
-# whole clock.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except {u_prefetch.head* u_prefetch.spare* u_state_writeback.out_entry* u_bayer_out.bay_out_data*}
+# A gate is clocked about 110 ps ahead of its registers and needs 70 ps of
+# setup, so registers whose enable comes from a port keep their
+# multiplexers: the write stream's output stage (on st_wr_ready, 370 ps into
+# the cycle) and the Bayer output register (on bay_out_ready, 270 ps). At
+# 625 ps their gates missed by up to 116 ps, and that one far miss stopped
+# the repair early on the whole clock. The read stream's skid buffer loads
+# on its own state, so it takes gates and its data comes straight from the
+# port.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except {u_state_writeback.out_entry* u_bayer_out.bay_out_data*}
 
 # The skid buffers are register arrays larger than the default memory limit.
 set_memory_limit 16384
