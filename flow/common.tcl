@@ -40,8 +40,10 @@ proc read_constraints {} {
 
   # At 625 ps a few ends start far out, and the repair's default price of
   # period then stops it early on every other end. Speed is priced higher,
-  # and the ends within reach are closed even while the worst is not.
-  set_opt_config -area_per_period $::area_per_period -close_reachable 1
+  # and the ends within reach are closed even while the worst is not. The
+  # repair then also takes out port buffers that gain no time, such as the
+  # one on apb_presetn, and every port must keep its buffer.
+  set_opt_config -area_per_period $::area_per_period -close_reachable 1 -keep_port_buffers 1
 
   # The platform gives M8 and M9 no resistance, which stops drop analysis.
   set_layer_rc -layer M8 -resistance $::m8_resistance
