@@ -19,12 +19,23 @@ Synthesis turns every register enable shared by at least 16 bits into an
 has to balance against the free registers. At 16 bits the 1,127 gates cover
 16,210 of the 25,000 register bits, so most of the tree is already gated.
 
-The read stream's skid buffer in the prefetch (``head`` and ``spare``)
-keeps its multiplexers. Its enable is ``st_rd_valid``, which may arrive
-370 ps into the cycle, and an inferred gate is clocked about 110 ps ahead
-of its registers and needs about 70 ps of setup, which leaves no time for
-the enable logic. The unit gate of the prefetch still shuts these
-registers off in idle.
+An inferred gate is clocked about 110 ps ahead of its registers and needs
+about 70 ps of setup, so a register whose enable comes from a port keeps
+its multiplexer. These are the write stream's output stage (enabled by
+``st_wr_ready``, 370 ps into the cycle) and the Bayer output register
+(``bay_out_ready``, 270 ps). At 625 ps their gates missed by up to 116 ps
+in the first layout, and that one far miss stopped the timing repair early
+on the whole clock. The read stream's skid buffer in the prefetch loads
+its head whenever the head is free and its spare whenever the spare is
+empty, not on ``st_rd_valid``, so it takes gates and its data comes
+straight from the port.
+
+The flow swaps every inferred gate to ``ICGx2`` in LVT before the tree is
+built. The RVT ``ICGx1`` that synthesis uses is slow at SS and fast at FF
+next to the LVT buffers of the tree, and the registers behind it were late
+at SS and early at FF against the rest. The port budgets count from a
+register near the mean arrival at both corners, so that spread cost the
+port paths at both ends.
 
 Synthesis ties the test enable (``SE``) of an inferred gate low. The scan
 stage puts the ``SE`` pin of every ``ICG`` on ``scan_en`` and stops with an
@@ -44,6 +55,7 @@ Skew limit              40 ps, a reserve for routing included
 Slew at register pins   70 ps at SS (the tree aims at 4/5 of it)
 Wire estimate           M5 resistance and capacitance
 Unit gates              ``ICGx4`` in SLVT, in a row beside ``core_clk``
+Inferred gates          ``ICGx2`` in LVT
 Routing layers          M4 to M7, with the tree's own rules on its upper
                         levels
 =====================  ==================================================
