@@ -11,6 +11,7 @@ SIGNOFF_FLAGS ?=
 
 all: flow-all
 
+include scripts/core_period.mk
 include tools/flow.mk
 include tools/sim.mk
 include tb/bench.mk
@@ -20,6 +21,11 @@ include scripts/power_breakdown.mk
 include tools/equivalence.mk
 include tools/handoff.mk
 include tools/eco.mk
+
+# Give every bench run of make the grade's period. It goes last, as the
+# sign-off command puts it, so that a +period_ns in BENCH_PLUSARGS wins,
+# because the bench takes the first.
+override BENCH_PLUSARGS := $(BENCH_PLUSARGS) +period_ns=$(CORE_PERIOD_NS)
 
 # function checks: lock, design, bench and mutants
 ci-function:

@@ -55,6 +55,7 @@ def main():
                         help="replace an RTL module by FILE, which wraps the original as MODULE_inner")
     parser.add_argument("--limit", type=int, default=LIMIT_CYCLES)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--period-ns", type=float, required=True, help="core_clk period of the run")
     args = parser.parse_args()
 
     if shutil.which("verilator") is None:
@@ -74,14 +75,14 @@ def main():
     # Run the bench from the project's root, where its cases are. Failed
     # assertions are counted instead of stopping the run, so that a late
     # word still gets its latency measured.
-    print(f"fetch_latency: running +test={args.test}")
+    print(f"fetch_latency: running +test={args.test} +period_ns={args.period_ns}")
     run_log = os.path.join(args.build, f"{args.test}.log")
     status = run([os.path.join(args.build, "obj", "fetch_probe"), f"+test={args.test}",
-                  "+verilator+error+limit+1000000"], run_log, ROOT)
+                  f"+period_ns={args.period_ns}", "+verilator+error+limit+1000000"], run_log, ROOT)
     with open(run_log) as handle:
         lines = handle.read().splitlines()
     for line in lines:
-        if line.startswith("fetch_probe:"):
+        if line.startswith("fetch_probe:") or line.startswith("bench: core_clk period"):
             print(f"  {line}")
 
     summary = None
@@ -107,6 +108,10 @@ def main():
     if lost or stray or wrong or late_second:
         problems.append(f"{lost} fetches lost, {stray} stray lane beats, {wrong} beats with the wrong words, "
                         f"{late_second} second beats not one cycle after the first")
+    periods = [float(match.group(1)) for match in
+               (re.match(r"bench: core_clk period ([\d.]+) ns", line) for line in lines) if match]
+    if not periods or abs(periods[0] - args.period_ns) > 5e-5:
+        problems.append(f"the run does not show core_clk at {args.period_ns} ns")
     bench_passed = any(line.strip() == "BENCH PASS" for line in lines)
     if status != 0 or not bench_passed:
         problems.append(f"the bench run did not pass (exit {status}), see {run_log}")
@@ -115,7 +120,7 @@ def main():
     if problems:
         fail("; ".join(problems))
     print(f"fetch_latency: PASS: {worst} cycles from fetch address register to lane input register "
-          f"over {measured} fetches, against {args.limit}")
+          f"over {measured} fetches, against {args.limit}, core_clk at {args.period_ns} ns")
     return 0
 
 

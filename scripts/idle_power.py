@@ -41,13 +41,18 @@ def window(args):
     if start is None or end is None or end <= start:
         fail(f"no activity window in {args.log}")
 
+    # The bench prints its period only when +period_ns sets it.
+    period = figure(r"^bench: core_clk period ([\d.]+) ns")
+    if period is None or abs(period - args.period_ns) > 5e-5:
+        fail(f"the {args.run} run in {args.log} does not show core_clk at {args.period_ns} ns")
+
     passed = re.search(r"^BENCH PASS$", text, re.M) is not None and "BENCH FAIL" not in text
     with open(args.verdict, "w") as handle:
         handle.write("pass\n" if passed else "fail\n")
     with open(args.options, "w") as handle:
         handle.write(f"--activity-from {round(start * 1000)}\n+stop_ns={end:.3f}\n")
     print(f"idle_power: {args.run} window {start:.1f} to {end:.1f} ns ({end - start:.1f} ns), "
-          f"bench {'passed' if passed else 'FAILED'}")
+          f"core_clk at {period} ns, bench {'passed' if passed else 'FAILED'}")
     return 0
 
 
@@ -101,6 +106,7 @@ def main():
     step.add_argument("--run", required=True, choices=["blanking", "preview", "workload"])
     step.add_argument("--options", required=True, help="simulator options written for the second run")
     step.add_argument("--verdict", required=True, help="file that gets the bench's verdict")
+    step.add_argument("--period-ns", type=float, required=True, help="core_clk period that the run must show")
     step = commands.add_parser("cells", help="move net activity onto the cell pins")
     step.add_argument("saif", help="net activity of the design's top")
     step.add_argument("--netlist", required=True)

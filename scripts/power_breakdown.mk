@@ -1,10 +1,14 @@
 # Power breakdown
 
+include scripts/core_period.mk
+
 .PHONY: power-breakdown power-breakdown-bad
 
 # A signed-off layout with the sign-off run's parasitics and workload
 # activity, and the idle check's blanking and preview activity on the same
-# layout (make check-idle-power).
+# layout (make check-idle-power). The constraints take the grade's core
+# period. Both runs must have had it too, because the timer holds the clock
+# pins' activity within 1 % of the files'.
 POWER_BUILD ?= build/power_breakdown
 POWER_SIGNOFF_DIR ?= build/signoff/ceiba_tnr
 POWER_LAYOUT ?= build/flow/final/ceiba_tnr.def
@@ -34,8 +38,8 @@ power-breakdown:
 	  --out $(POWER_BUILD)/blanking.pins.tsv
 	@$(PYTHON) scripts/power_breakdown.py activity $(POWER_PREVIEW) --scope $(POWER_SCOPE) \
 	  --out $(POWER_BUILD)/preview.pins.tsv
-	@echo "power_breakdown: reading the layout and the three states' activity"
-	@LAYOUT_FILE=$(POWER_LAYOUT) SPEF_FILE=$(POWER_SPEF) SDC_FILE=$(POWER_SDC) OUT_DIR=$(POWER_BUILD) \
+	@echo "power_breakdown: reading the layout and the three states' activity, core_clk at $(CORE_PERIOD_PS) ps"
+	@LAYOUT_FILE=$(POWER_LAYOUT) SPEF_FILE=$(POWER_SPEF) SDC_FILE=$(POWER_SDC) CORE_PERIOD=$(CORE_PERIOD_PS) OUT_DIR=$(POWER_BUILD) \
 	  STATES="workload $(POWER_BUILD)/workload.pins.tsv blanking $(POWER_BUILD)/blanking.pins.tsv preview $(POWER_BUILD)/preview.pins.tsv" \
 	  $(OPENROAD) -no_init -threads $(POWER_THREADS) -exit scripts/power_breakdown.tcl > $(POWER_BUILD)/timer.log 2>&1; \
 	status=$$?; \

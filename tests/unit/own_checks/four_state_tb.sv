@@ -5,7 +5,6 @@
 module four_state_tb;
 
   localparam LANES = 2;
-  localparam CORE_HALF = 0.33895;
   localparam APB_HALF = 2.5;
   localparam IDLE_CORE_CYCLES = 3000;
   localparam REPORT_LIMIT = 10;
@@ -15,7 +14,14 @@ module four_state_tb;
   reg core_rst_n = 1'b0;
   reg apb_presetn = 1'b0;
 
-  always #(CORE_HALF) core_clk = ~core_clk;
+  // run core_clk at +period_ns, by default at 1.475 GHz
+  real core_period = 0.6779;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("four_state: core_clk period %0.4f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   // start the APB clock off the core edges
   initial begin

@@ -113,5 +113,12 @@ expect_failure idle_power_open_spef "idle_power: FAIL: the parasitics leave 10 o
   OWN_POWER_BLANKING=tests/unit/own_checks/power_quiet_idle.saif \
   OWN_POWER_PREVIEW=tests/unit/own_checks/power_quiet_idle.saif
 
+# idle power: a blanking run at another core period than the one asked for
+printf '%s\n' "bench: core_clk period 0.6779 ns" "FIGURE idle_start_ns 1000.0" "FIGURE idle_end_ns 3000.0" \
+  "BENCH PASS" > "$build/blanking_other_period.log"
+expect_failure idle_power_period "idle_power: FAIL: the blanking run .* does not show core_clk at 0.625 ns" \
+  python3 scripts/idle_power.py window "$build/blanking_other_period.log" --run blanking --period-ns 0.625 \
+  --options "$build/blanking_other_period.f" --verdict "$build/blanking_other_period.verdict"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
