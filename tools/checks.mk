@@ -6,6 +6,8 @@ POPPY ?= poppy
 OPENROAD ?= openroad
 PYTHON ?= python3
 
+include scripts/core_period.mk
+
 OWN_BUILD ?= build/own_checks
 OWN_SEED ?= 1
 OWN_THREADS ?= 2
@@ -67,10 +69,10 @@ check-slvt: $(if $(filter $(OWN_NETLIST),$(OWN_SLVT_NETLIST)),own-netlist)
 check-four-state:
 	@mkdir -p $(OWN_BUILD)/four_state
 	@printf '%s\n' $(OWN_FOUR_STATE_FILES) tests/unit/own_checks/four_state_tb.sv > $(OWN_BUILD)/four_state/files.f
-	@echo "four_state: simulating the RTL from unknown state"
+	@echo "four_state: simulating the RTL from unknown state, core_clk at $(CORE_PERIOD_NS) ns"
 	@$(POPPY) sim -f $(OWN_BUILD)/four_state/files.f --top four_state_tb --seed $(OWN_SEED) \
 	  --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) --cache $(OWN_BUILD)/four_state/cache \
-	  > $(OWN_BUILD)/four_state/sim.log 2>&1; \
+	  +period_ns=$(CORE_PERIOD_NS) > $(OWN_BUILD)/four_state/sim.log 2>&1; \
 	status=$$?; \
 	grep -E '^(four_state|FIGURE)' $(OWN_BUILD)/four_state/sim.log; \
 	if [ $$status -eq 0 ] && grep -q '^four_state: PASS' $(OWN_BUILD)/four_state/sim.log; then exit 0; fi; \
@@ -81,7 +83,7 @@ check-four-state:
 # Warp fetch latency, measured in the workload run
 check-fetch:
 	@$(PYTHON) scripts/fetch_latency.py --build $(OWN_BUILD)/fetch$(if $(OWN_FETCH_WRAP),_wrapped) \
-	  --jobs $(OWN_THREADS) $(if $(OWN_FETCH_WRAP),--wrap $(OWN_FETCH_WRAP))
+	  --jobs $(OWN_THREADS) --period-ns $(CORE_PERIOD_NS) $(if $(OWN_FETCH_WRAP),--wrap $(OWN_FETCH_WRAP))
 
 # Shift through every scan chain of the layout's netlist
 check-scan: $(if $(filter $(OWN_NETLIST),$(OWN_SCAN_NETLIST)),own-netlist)
@@ -102,6 +104,8 @@ check-scan: $(if $(filter $(OWN_NETLIST),$(OWN_SCAN_NETLIST)),own-netlist)
 # Idle standard-cell power over full load, from the bench's blanking,
 # preview and workload runs on the layout's netlist. Each run goes twice:
 # once to find its window, once to count activity over that window alone.
+# The runs and the constraints take the same core period, because the timer
+# gives the clock pins the constraints' period and not the activity's.
 OWN_POWER_RUNS = blanking preview workload
 OWN_POWER_SCOPE ?= power_harness/bench/dut
 OWN_POWER_TOP ?= ceiba_tnr
@@ -116,16 +120,17 @@ check-idle-power: $(if $(filter $(OWN_NETLIST),$(OWN_POWER_NETLIST)),own-netlist
 	@$(PYTHON) scripts/scan_shift/scan_chains.py models $(OWN_POWER_NETLIST) tb/ceiba_tnr_tb.sv \
 	  tests/unit/own_checks/power_harness.sv --out $(OWN_BUILD)/power/models --list $(OWN_BUILD)/power/files.f
 	@for run in $(OWN_POWER_RUNS); do \
-	  echo "idle_power: simulating the $$run run on the netlist"; \
+	  echo "idle_power: simulating the $$run run on the netlist, core_clk at $(CORE_PERIOD_NS) ns"; \
 	  $(POPPY) sim -f $(OWN_BUILD)/power/files.f --top power_harness --seed $(OWN_SEED) -nospecify \
 	    --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) --cache $(OWN_BUILD)/power/cache \
-	    +test=$$run > $(OWN_BUILD)/power/$$run.log 2>&1; \
-	  $(PYTHON) scripts/idle_power.py window $(OWN_BUILD)/power/$$run.log --run $$run \
+	    +test=$$run +period_ns=$(CORE_PERIOD_NS) > $(OWN_BUILD)/power/$$run.log 2>&1; \
+	  $(PYTHON) scripts/idle_power.py window $(OWN_BUILD)/power/$$run.log --run $$run --period-ns $(CORE_PERIOD_NS) \
 	    --options $(OWN_BUILD)/power/$$run.f --verdict $(OWN_BUILD)/power/$$run.verdict || exit 1; \
 	  $(POPPY) sim -f $(OWN_BUILD)/power/files.f -f $(OWN_BUILD)/power/$$run.f --top power_harness \
 	    --seed $(OWN_SEED) -nospecify --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) \
 	    --cache $(OWN_BUILD)/power/cache --activity $(OWN_BUILD)/power/$$run.saif \
-	    --activity-scope power_harness.bench.dut +test=$$run > $(OWN_BUILD)/power/$$run.activity.log 2>&1; \
+	    --activity-scope power_harness.bench.dut +test=$$run +period_ns=$(CORE_PERIOD_NS) \
+	    > $(OWN_BUILD)/power/$$run.activity.log 2>&1; \
 	  grep -q '^power_harness: stopped' $(OWN_BUILD)/power/$$run.activity.log && test -s $(OWN_BUILD)/power/$$run.saif \
 	    || { tail -20 $(OWN_BUILD)/power/$$run.activity.log; echo "idle_power: FAIL: no activity from the $$run run"; exit 1; }; \
 	done
@@ -148,7 +153,7 @@ idle-power-report:
 	  --scope $(OWN_POWER_SCOPE) --out $(OWN_BUILD)/power/workload.cells.saif
 	@echo "idle_power: reading the design and the activity"
 	@DEF_FILE=$(OWN_POWER_LAYOUT) NETLIST_FILE=$(OWN_POWER_NETLIST) DESIGN_TOP=$(OWN_POWER_TOP) \
-	  SPEF_FILE=$(OWN_SPEF) SDC_FILE=$(OWN_POWER_SDC) ACTIVITY_SCOPE=$(OWN_POWER_SCOPE) \
+	  SPEF_FILE=$(OWN_SPEF) SDC_FILE=$(OWN_POWER_SDC) CORE_PERIOD=$(CORE_PERIOD_PS) ACTIVITY_SCOPE=$(OWN_POWER_SCOPE) \
 	  BLANKING_SAIF=$(OWN_BUILD)/power/blanking.cells.saif PREVIEW_SAIF=$(OWN_BUILD)/power/preview.cells.saif \
 	  LOAD_SAIF=$(OWN_BUILD)/power/workload.cells.saif \
 	  REPORT_DIR=$(OWN_BUILD)/power $(OPENROAD) -no_init -exit scripts/idle_power.tcl > $(OWN_BUILD)/power/power.log 2>&1; \

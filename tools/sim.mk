@@ -1,5 +1,7 @@
 # Four-state runs of the testbench in Poppy
 
+include scripts/core_period.mk
+
 POPPY_BUILD ?= build/bench/poppy
 POPPY_TESTS ?= workload blanking stalls resets apb markers pan edges exact preview
 POPPY_SEED ?= 1
@@ -13,10 +15,10 @@ bench-four-state: $(shell cat tb/files.f)
 	for test in $(POPPY_TESTS); do \
 	  log=$(POPPY_BUILD)/$$test.log; \
 	  poppy sim -f tb/files.f --top ceiba_tnr_tb --seed $(POPPY_SEED) --cache $(POPPY_BUILD)/cache \
-	    +test=$$test +seed=$(POPPY_SEED) > $$log 2>&1; \
+	    +test=$$test +seed=$(POPPY_SEED) +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
-	    echo "poppy: $$test passed"; passed=$$((passed + 1)); \
+	    echo "poppy: $$test passed at $(CORE_PERIOD_NS) ns"; passed=$$((passed + 1)); \
 	  else \
 	    echo "poppy: $$test FAILED (exit $$status), see $$log"; grep -m 5 '^ERROR' $$log; failed=$$((failed + 1)); \
 	  fi; \
