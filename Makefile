@@ -25,7 +25,23 @@ include tools/eco.mk
 # Give every bench run of make the grade's period. It goes last, as the
 # sign-off command puts it, so that a +period_ns in BENCH_PLUSARGS wins,
 # because the bench takes the first.
-override BENCH_PLUSARGS := $(BENCH_PLUSARGS) +period_ns=$(CORE_PERIOD_NS)
+BENCH_GIVEN_PLUSARGS := $(BENCH_PLUSARGS)
+override BENCH_PLUSARGS := $(BENCH_GIVEN_PLUSARGS) +period_ns=$(CORE_PERIOD_NS)
+
+# Run the bench at the 1.475 GHz grade too, which ships from the same
+# layout. make bench first runs every test at that period, on the same build
+# and into logs of its own, and then at the grade's period. Set
+# BENCH_1G475_PERIOD_NS empty to skip it.
+BENCH_1G475_PERIOD_NS ?= 0.6779
+
+.PHONY: bench-1g475
+bench: $(if $(BENCH_1G475_PERIOD_NS),bench-1g475)
+
+bench-1g475: $(BENCH_BINARY)
+	@echo "bench: every test at the 1.475 GHz grade, +period_ns=$(BENCH_1G475_PERIOD_NS), logs in $(BENCH_BUILD)/1g475/logs"
+	@$(MAKE) --no-print-directory bench BENCH_1G475_PERIOD_NS= BENCH_BUILD=$(BENCH_BUILD)/1g475 \
+	  BENCH_BINARY=$(BENCH_BINARY) BENCH_PLUSARGS="+period_ns=$(BENCH_1G475_PERIOD_NS) $(BENCH_GIVEN_PLUSARGS)"
+	@echo "bench: every test at the grade's period, +period_ns=$(CORE_PERIOD_NS)"
 
 # function checks: lock, design, bench and mutants
 ci-function:
@@ -47,7 +63,8 @@ ci-flow: flow-gds flow-report flow-check-final
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence
 
-# own checks that stand beside the sign-off command, each on its bad input too
+# own checks that stand beside the sign-off command, each on its bad input
+# too, and every bench test at the periods of both grades
 ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
 	$(MAKE) --no-print-directory power-breakdown-bad
@@ -55,7 +72,7 @@ ci-checks:
 	bash tests/unit/handoff/run.sh
 	bash tests/unit/floorplan_check/run.sh
 	$(MAKE) --no-print-directory check-four-state check-fetch
-	$(MAKE) --no-print-directory bench BENCH_TESTS=geometry
+	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums
 
 # whole sign-off from a clean build: layout to GDS, the sign-off command
