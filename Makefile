@@ -43,6 +43,13 @@ bench-1g475: $(BENCH_BINARY)
 	  BENCH_BINARY=$(BENCH_BINARY) BENCH_PLUSARGS="+period_ns=$(BENCH_1G475_PERIOD_NS) $(BENCH_GIVEN_PLUSARGS)"
 	@echo "bench: every test at the grade's period, +period_ns=$(CORE_PERIOD_NS)"
 
+# Add the frame time at the run's period to make full-frame. tb/bench.mk
+# runs the whole frame with the command in FULL_FRAME_BINARY, which it
+# expands only when the recipe runs, so scripts/frame_time.sh is put in
+# front of the built bench here.
+FULL_FRAME_BENCH := $(FULL_FRAME_BINARY)
+FULL_FRAME_BINARY = scripts/frame_time.sh $(FULL_FRAME_BENCH)
+
 # function checks: lock, design, bench and mutants
 ci-function:
 	$(SIGNOFF) lock
