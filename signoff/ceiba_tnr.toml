@@ -39,10 +39,20 @@ reason = "scan flip-flops are swapped in and the 16 chains stitched after placem
 [power]
 workload = "test=workload"
 
-# power at full load, with the specification's SRAM allowance
+# the 1.6 GHz grade
+[[goal]]
+figure = "period_ns"
+max = 0.625
+
+# power at full load at 1.6 GHz, with the specification's SRAM allowance
 [[goal]]
 figure = "power_mw"
-max = 140
+max = 145
+
+# energy per pixel at full load, recorded without a bound
+[[goal]]
+figure = "pj_per_pixel"
+value = "power_mw / bench_gpixel_per_s"
 
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
