@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/ceiba_tnr.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test ci ci-function ci-checks ci-flow ci-equivalence unit signoff clean
+.PHONY: all test ci ci-function ci-checks ci-flow ci-equivalence unit signoff signoff-1g475 clean
 
 all: flow-all
 
@@ -32,7 +32,8 @@ override BENCH_PLUSARGS := $(BENCH_GIVEN_PLUSARGS) +period_ns=$(CORE_PERIOD_NS)
 # layout. make bench first runs every test at that period, on the same build
 # and into logs of its own, and then at the grade's period. Set
 # BENCH_1G475_PERIOD_NS empty to skip it.
-BENCH_1G475_PERIOD_NS ?= 0.6779
+CORE_PERIOD_1G475_NS := 0.6779
+BENCH_1G475_PERIOD_NS ?= $(CORE_PERIOD_1G475_NS)
 
 .PHONY: bench-1g475
 bench: $(if $(BENCH_1G475_PERIOD_NS),bench-1g475)
@@ -92,6 +93,31 @@ signoff: flow-gds
 	$(MAKE) --no-print-directory own-checks || { echo "signoff: own checks FAILED"; failed=$$((failed + 1)); }; \
 	$(MAKE) --no-print-directory bus-plan || { echo "signoff: bus plan FAILED"; failed=$$((failed + 1)); }; \
 	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# The same layout at the 1.475 GHz grade: timing, power and the goals,
+# with the bench and placement for the goals' figures. The sdc check is
+# left out, because it also holds the period to design.json's target_ns,
+# which only the 1.6 GHz grade meets, and its other items do not depend on
+# the core period. The sign-off command also gives the workload
+# design.json's period, so its log must show that the bench took the
+# grade's own. Every step runs, so that one failure hides no other.
+SIGNOFF_1G475_CONFIG = signoff/ceiba_tnr_1g475.toml
+SIGNOFF_1G475_OUT = build/signoff/ceiba_tnr-1g475
+SIGNOFF_1G475_CHECKS = corners,parasitics,slack,clocks,electrical,constrained,exceptions,power,placement,bench,goals
+
+signoff-1g475: flow-gds
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_1G475_CONFIG) --only $(SIGNOFF_1G475_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_1G475_OUT) $(SIGNOFF_FLAGS) || { echo "signoff-1g475: the sign-off command FAILED"; failed=$$((failed + 1)); }; \
+	log=$(SIGNOFF_1G475_OUT)/activity/run.log; \
+	period=$$(sed -n 's/^bench: core_clk period \([0-9.]*\) ns$$/\1/p' $$log 2>/dev/null | head -1); \
+	if awk -v seen="$$period" -v wanted=$(CORE_PERIOD_1G475_NS) 'BEGIN { exit !(seen != "" && (seen - wanted) ^ 2 < 1e-8) }'; then \
+	  echo "signoff-1g475: the workload ran at $$period ns"; \
+	else \
+	  echo "signoff-1g475: FAIL: $$log does not show core_clk at $(CORE_PERIOD_1G475_NS) ns"; failed=$$((failed + 1)); \
+	fi; \
+	echo "signoff-1g475: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # unit tests of the blocks
