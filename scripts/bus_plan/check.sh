@@ -11,13 +11,16 @@ def=$root/build/flow/final/ceiba_tnr.def
 spef=$root/build/flow/final/ceiba_tnr.spef
 sdc=$root/constraints/ceiba_tnr.sdc
 threads=2
+period=
 
 while [ $# -gt 0 ]; do
   case $1 in
     --plan) plan=$2; shift 2 ;;
+    --period) period=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --def) def=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
+    --sdc) sdc=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     *) echo "bus_plan: unknown option $1" >&2; exit 2 ;;
   esac
@@ -38,6 +41,17 @@ for file in "$plan" "$def" "$spef" "$sdc"; do
   fi
 done
 [ $status -eq 0 ] || exit 1
+
+# Take the core period of design.json's first clock unless --period gives
+# another (in ps). The constraints and the report both take it.
+if [ -z "$period" ]; then
+  period=$(python3 -c "import json; print(round(1000 * json.load(open('$root/design.json'))['clocks'][0]['period_ns'], 1))")
+fi
+if ! python3 -c "import sys; sys.exit(not float('$period') > 0)" 2> /dev/null; then
+  echo "bus_plan: FAIL, no core period in ps: '$period'"
+  exit 1
+fi
+echo "bus_plan: core_clk period $period ps"
 mkdir -p "$out"
 rm -f "$out/rtl.json" "$out/rtl_stations.json" "$out/layout.tsv" "$out/bus_plan.txt"
 trap 'rm -f "$out/layout.def" "$out/layout.spef"' EXIT
@@ -76,6 +90,7 @@ fi
 # time the stages on the routed layout
 echo "bus_plan: timing the stages"
 BUS_PLAN=$plan BUS_OUT=$out/layout.tsv BUS_DEF=$out/layout.def BUS_SPEF=$out/layout.spef BUS_SDC=$sdc \
+  BUS_PERIOD_PS=$period CORE_PERIOD=$period \
   openroad -no_init -exit -threads "$threads" "$here/measure.tcl" > "$out/measure.log" 2>&1
 if [ $? -ne 0 ] || ! grep -q "bus_plan: wrote" "$out/measure.log"; then
   tail -5 "$out/measure.log"
@@ -89,4 +104,5 @@ if [ ! -s "$out/rtl_stations.json" ]; then
   echo "bus_plan: FAIL, no RTL result"
   exit 1
 fi
-python3 "$here/report.py" --plan "$plan" --rtl "$out/rtl_stations.json" --layout "$out/layout.tsv" --out "$out/bus_plan.txt"
+python3 "$here/report.py" --plan "$plan" --rtl "$out/rtl_stations.json" --layout "$out/layout.tsv" --out "$out/bus_plan.txt" \
+  --period-ps "$period"

@@ -26,6 +26,15 @@ if {![info exists ::bus_plan_loaded]} {
   set ::bus_plan_loaded 1
 }
 
+# Check that the constraints time core_clk at the period asked for, so that
+# every stage's slack is taken against that cycle.
+set core_period [format %.1f [get_property [get_clocks core_clk] period]]
+puts "bus_plan: the constraints time core_clk at $core_period ps"
+if {abs($core_period - $::env(BUS_PERIOD_PS)) > 0.05} {
+  puts "bus_plan: FAIL, the constraints time core_clk at $core_period ps, not at $::env(BUS_PERIOD_PS) ps"
+  exit 1
+}
+
 set block [ord::get_db_block]
 set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 

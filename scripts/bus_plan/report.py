@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period-ps", type=float, required=True, help="core_clk period that the stages were timed at")
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
@@ -58,7 +59,7 @@ def main():
     rtl_failures = json.load(open(args.rtl))["failures"]
     stages = read_stages(args.layout)
     width, height = plan["outline_um"]
-    period = plan["period_ps"]
+    period = args.period_ps
     failures = []
     lines = []
 
@@ -70,7 +71,7 @@ def main():
         lines.append(f"  {bus['source']} to {bus['sink']}, {bus['width']} bits, "
                      f"latency plan {bus['latency']} rtl {found.get('latency')}, "
                      f"layers plan {bus['layers']}, repeater spacing plan {bus['spacing_um']} um")
-        lines.append(f"  {'stage':46s} {'slack':>7s} {'delay':>6s} {'dx':>6s} {'dy':>6s} "
+        lines.append(f"  {'stage':46s} {'slack':>7s} {'delay':>6s} {'budget':>6s} {'dx':>6s} {'dy':>6s} "
                      f"{'routed':>7s} {'net max':>7s} {'rep':>4s} {'hold':>4s} {'spacing':>7s}  layers")
         bus_stages = [s for s in stages if s["bus"] == name]
         if not bus_stages:
@@ -104,8 +105,11 @@ def main():
                 dx = stage["span_x" if not prefix else "far_dx"]
                 dy = stage["span_y" if not prefix else "far_dy"]
                 spacing = routed / (repeaters + 1)
+                # The budget is what the cycle leaves the path from its
+                # launching clock pin, after setup, uncertainty and skew.
+                budget = stage[prefix + "slack"] + stage[prefix + "delay"]
                 text = label if tag == "worst" else "    farthest of the paths found"
-                lines.append(f"  {text:46s} {stage[prefix + 'slack']:7.1f} {stage[prefix + 'delay']:6.1f} "
+                lines.append(f"  {text:46s} {stage[prefix + 'slack']:7.1f} {stage[prefix + 'delay']:6.1f} {budget:6.1f} "
                              f"{dx:6.1f} {dy:6.1f} {routed:7.1f} {stage[prefix + 'longest']:7.1f} "
                              f"{repeaters:4d} {hold:4d} {spacing:7.1f}{'>' if spacing > bus['spacing_um'] else ' '}"
                              + (f"  {stage['layers']} ({share:.0f} % on {bus['layers']})" if tag == "worst" else ""))

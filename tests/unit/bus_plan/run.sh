@@ -56,8 +56,14 @@ expect_failure no_station "data_station: missing_sink" \
   --def "$out/no_station.def" --out "$out/no_station"
 rm -f "$out/no_station.def"
 
+# make constraints that keep their own core period, whatever the check asks for
+sed -e 's/\[info exists ::CORE_PERIOD\]/0/' -e 's/\[info exists ::env(CORE_PERIOD)\]/0/' \
+  "$root/constraints/ceiba_tnr.sdc" > "$out/fixed_period.sdc"
+expect_failure fixed_period "the constraints time core_clk at [0-9.]* ps, not at 677.9 ps" \
+  --sdc "$out/fixed_period.sdc" --period 677.9 --out "$out/fixed_period"
+
 if [ $failed -ne 0 ]; then
   echo "bus_plan test: FAIL"
   exit 1
 fi
-echo "bus_plan test: PASS, the check rejected both bad inputs"
+echo "bus_plan test: PASS, the check rejected all three bad inputs"
