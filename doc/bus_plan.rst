@@ -152,9 +152,10 @@ least every 100 um on every layer, and for the long runs on M4 to M7, with
 M2 and M3 left to the pin escapes. The check reports the share of each
 stage's wire that lies on M4 to M7.
 
-A cycle of 678 ps, less 20 ps of uncertainty, about 40 ps of setup and
-about 60 ps from clock to output, leaves about 550 ps. A repeated wire at
-0.86 ps/um could cross 600 um in that time, more than the die is wide. The
+A cycle of 625 ps at the 1.6 GHz grade, less 20 ps of uncertainty, about
+40 ps of setup and about 60 ps from clock to output, leaves about 505 ps
+(about 560 ps of the 678 ps cycle at 1.475 GHz). A repeated wire at
+0.86 ps/um could cross 587 um in that time, more than the die is wide. The
 stations are therefore set by the logic of each stage and by the fixed read
 and write slots of the SRAMs, not by the length of the wires.
 
@@ -300,6 +301,12 @@ constraints in ``constraints/ceiba_tnr.sdc``, and writes to
     make -f scripts/bus_plan/bus_plan.mk bus-plan
     bash scripts/bus_plan/check.sh --def FILE --spef FILE --plan FILE --out DIR
 
+It times the stages at the period of the first clock in ``design.json``
+(625.0 ps), which it gives the constraints as ``CORE_PERIOD``. You judge the
+layout at the 1.475 GHz grade with ``--period 677.9``, and ``--sdc FILE``
+reads other constraints. The measurement fails when the constraints time
+``core_clk`` at another period than the one asked for.
+
 It takes about three minutes on two threads, in three steps:
 
 1. The RTL is elaborated with the macros and clock gates as black boxes, and
@@ -311,7 +318,9 @@ It takes about three minutes on two threads, in three steps:
    layouts, and every one-cycle stage is timed at SS. Stages inside a unit's
    own pipeline (the lane's 12 edges) are left to that unit.
 3. Each bus is printed with its planned and measured figures, and the
-   result is kept in ``build/bus_plan/bus_plan.txt``.
+   result is kept in ``build/bus_plan/bus_plan.txt``. The budget of a stage
+   is its slack plus its delay, the time that the cycle leaves its data
+   after setup, uncertainty and clock skew, so it follows the period.
 
 The check fails when a station is missing from the RTL or the layout, when
 a station's edge or a bus's latency in the RTL differs from the plan, when
@@ -325,9 +334,26 @@ You see it reject bad inputs with::
 
     make -f scripts/bus_plan/bus_plan.mk bus-plan-bad
 
-which runs it on a plan whose bank read data are one cycle short and on a
+which runs it on a plan whose bank read data are one cycle short, on a
 copy of the DEF in which the data stations of the fetch unit carry another
-name. Both runs must fail with the expected message.
+name, and with constraints that keep 625.0 ps where 677.9 ps is asked for.
+Every run must fail with the expected message.
+
+The release 1.4 layout (run r37) was laid out for 677.9 ps. On commit
+6e8ae64 the check passes on it with ``--period 677.9`` and fails seven
+stages at 625.0 ps, which the layout of the 1.6 GHz grade must close:
+
+==============================================  ==========
+ Stage                                           Slack (ps)
+==============================================  ==========
+``cdc.active > ref.red``                         -38.0
+``matcher.difference > matcher.sum_active``      -37.8
+``sequencer.tok_j > fetch.rd_word``              -37.8
+``matcher.active > matcher.difference``          -36.8
+``ref.s1_rgb_odd > ref.red``                     -36.0
+``ref.red > ref.west_odd``                       -28.4
+``matcher.lane_x > fetch.rd_word``               -22.3
+==============================================  ==========
 
 The check does not time hold or the fast corner, which sign-off covers. It
 looks at the 256 worst endpoints of each stage for the distances and the

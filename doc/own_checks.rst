@@ -42,7 +42,12 @@ the placement and says ``(estimate)`` in its verdict.
 ==================  ======================  ============================  ==========
 
 The variables ``OWN_THREADS`` (2) and ``OWN_SEED`` (1) set the threads and
-the seed of every simulation.
+the seed of every simulation. Every simulation of the core runs at the
+period of the first clock in ``design.json`` (0.625 ns), and
+``CORE_PERIOD_NS`` sets another, such as 0.6779 for the 1.475 GHz grade.
+The idle power check also reads its constraints at that period, and it
+and the fetch latency check fail when a run's log does not show it. Scan
+shift runs at 200 MHz in either grade.
 
 SLVT share
 ----------
@@ -242,4 +247,6 @@ check also runs on one good input with used spares, which must pass.
                                                                          ``... in preview``
  Idle power          ``power_busy.v`` with ``power_busy_open.spef``,     ``FAIL: the parasitics leave 10 of``
                      which gives one of its 12 nets its wires            ``12 nets with loads without wires``
+ Idle power          a blanking log at 0.6779 ns where 0.625 ns is       ``FAIL: the blanking run ... does``
+                     asked for                                           ``not show core_clk at 0.625 ns``
 ==================  ==================================================  ========================================

@@ -28,14 +28,16 @@ You run the bench from the repository root.
 ===========================================  =======================================================
  Command                                      Result
 ===========================================  =======================================================
-``make -f tb/bench.mk bench``                 builds the bench in Verilator and runs every test once
-``make -f tools/sim.mk bench-four-state``     the same runs in the four-state simulator
+``make bench``                                builds the bench in Verilator and runs every test at
+                                              0.6779 ns and then at the grade's period
+``make bench-four-state``                     the same runs in the four-state simulator, at the
+                                              grade's period
 ``make -f tb/bench.mk cases``                 regenerates ``tests/cases`` from the model
 ``make -f tb/bench.mk model-check``           cross-checks the model's arithmetic
-``make -f tb/bench.mk bench-lanes1``          builds the bench at ``LANES = 1`` and runs ``one_lane``
-``make -f tb/bench.mk full-frame``            builds the bench for a whole frame and runs
-                                              ``frame8k``, about 3 minutes
-``make -f tb/bench.mk bench-bad-sums``        runs ``geometry`` on a copy of its cases with one wrong
+``make bench-lanes1``                         builds the bench at ``LANES = 1`` and runs ``one_lane``
+``make full-frame``                           builds the bench for a whole frame and runs
+                                              ``frame8k``, about 6 minutes with two jobs
+``make bench-bad-sums``                       runs ``geometry`` on a copy of its cases with one wrong
                                               line sum, which must fail
 ===========================================  =======================================================
 
@@ -43,7 +45,9 @@ A run is selected with ``+test=NAME`` and seeded with ``+seed=N`` (default 1).
 ``+case=NAME`` sets the case of ``frame8k``.
 You choose runs and extra plusargs for ``make`` with ``BENCH_TESTS`` and
 ``BENCH_PLUSARGS`` (for example ``BENCH_TESTS=stalls BENCH_PLUSARGS=+seed=7``).
-``+period_ns=P`` sets the ``core_clk`` period (default 0.6779 ns).
+``+period_ns=P`` sets the ``core_clk`` period. The bench takes the first
+``+period_ns`` that it is given and runs at 0.6779 ns without one. Only a run
+given the plusarg prints its period, as ``bench: core_clk period``.
 ``apb_pclk`` runs at 5.0 ns from an offset of 1.37 ns. Only the frame-end
 trials of ``exact``, ``one_lane`` and ``frame8k`` move its phase, each time by
 lengthening one high phase. Logs go to ``build/bench/logs``. A run passes when its
@@ -51,6 +55,62 @@ last line is ``BENCH PASS``. On a failure it prints the first twelve errors,
 ``BENCH FAIL`` and an ``$error``. Each run has a watchdog on its total length
 and a second one that fails after 30,000 cycles without a transfer on any
 stream, printing where every stream stands.
+
+Periods of the two grades
+-------------------------
+
+The block ships in two grades from one layout: 1.6 GHz (0.625 ns) and
+1.475 GHz (0.6779 ns). The grade that the project signs off is the period
+of the first clock in ``design.json``, 0.625 ns. The sign-off command adds
+that period as the last plusarg of every bench run, on the RTL and on
+netlists. ``make`` does the same for every run that it starts, so that a
+``+period_ns`` in ``BENCH_PLUSARGS`` still wins (``scripts/core_period.mk``
+reads the period, and ``CORE_PERIOD_NS`` on the command line sets another).
+``make bench`` runs every test twice on one build, first at 0.6779 ns with
+logs in ``build/bench/1g475/logs`` and then at the grade's period with logs
+in ``build/bench/logs``. ``make ci`` runs it whole, beside the sign-off
+command's twelve runs at 0.625 ns. Set ``BENCH_1G475_PERIOD_NS`` empty to
+skip the first pass.
+
+The own checks that start a simulation take the grade's period too:
+
+=====================  ===========================================================
+ Run                    Period
+=====================  ===========================================================
+idle power              the ``blanking``, ``preview`` and ``workload`` runs on the
+                        netlist, and the constraints of the power report. The check
+                        fails when a run's log does not show that period.
+fetch latency           the ``workload`` run. The latency is counted in cycles and
+                        does not depend on the period, but the check fails when the
+                        log does not show it.
+four-state reset        its own testbench, which takes ``+period_ns`` as the bench
+                        does. The check looks for unknown values and does not depend
+                        on the period.
+scan shift              none. Shift mode runs both clocks at 200 MHz in either grade.
+power breakdown         no run of its own. It reads the idle check's activity and
+                        the sign-off run's, with the constraints at the grade's
+                        period, and the timer fails it when a clock's activity lies
+                        more than 1 % from the constraints' period.
+=====================  ===========================================================
+
+``make signoff-1g475`` judges the layout of ``make signoff`` at the 1.475 GHz
+grade with ``signoff/ceiba_tnr_1g475.toml``. Its modes set ``CORE_PERIOD``
+to 677.9, its goal holds ``power_mw`` to 140 mW, and its workload runs with
+``+period_ns=0.6779``, which the bench takes before the 0.625 ns that the
+sign-off command appends. The target runs power, placement, the bench, the
+goals and every timing check except ``sdc``, and then fails unless the
+workload's log (``build/signoff/ceiba_tnr-1g475/activity/run.log``) shows
+0.6779 ns. The ``sdc`` check is left out because it holds the period to
+``design.json``'s target of 0.625 ns. The target's bench check runs at
+0.625 ns, so its ``bench_gpixel_per_s`` is the 1.6 GHz grade's. On the
+release 1.4 layout of run r37, on commit c1e0e22, the target gave
+``SIGNOFF PARTIAL`` with its 11 checks passed, +11.9 ps of setup and
++9.5 ps of hold slack, 132.96 mW (an estimate, as the SRAM views are
+typical only) and the workload at 0.6779 ns.
+
+``bench-bad-sums`` runs ``geometry`` at the bench's own 0.6779 ns, because
+``tb/bench.mk`` gives that target no plusargs. The line sums that it tests
+do not depend on the period.
 
 Reference model
 ---------------
@@ -345,7 +405,10 @@ they have acted, so it also serves netlists from a random or all-ones start.
 ``frame8k``     frame8k      Only in the whole-frame build. One 7680 x 4320 frame with no gaps and
                              no backpressure. Prints ``FIGURE frame_cycles`` and ``FIGURE frame_ms``
                              (at 1.475 GHz) from the first pixel beat taken to the last beat out on
-                             either output, and fails above the 16.6 ms readout. Every beat is
+                             either output, and fails above the 16.6 ms readout. ``make full-frame``
+                             adds ``FIGURE frame_ms_at_period``, the same cycles at the run's
+                             ``core_clk`` period, and fails the run when it printed no period or
+                             no cycle count (``scripts/frame_time.sh``). Every beat is
                              counted and its markers checked, and the line sums of three stripes
                              are compared. ``STATUS`` is read early in the frame
                              (``poor_seen`` 0), polled at its end until it shows
@@ -355,8 +418,8 @@ they have acted, so it also serves netlists from a random or all-ones start.
 =============  ===========  ====================================================================
 
 The sign-off command takes twelve runs at most, and ``preview`` takes the
-last place, so ``geometry`` runs with ``make -f tb/bench.mk bench`` and in
-CI but not in the sign-off list. ``one_lane`` needs its own build and
+last place, so ``geometry`` runs with ``make bench`` and in CI but not in
+the sign-off list. ``one_lane`` needs its own build and
 ``frame8k`` several minutes, so both stay outside it too.
 
 Frame ends in ``exact``
@@ -490,8 +553,11 @@ core reset.
 The frame-end trials reach back-to-back gaps of 5 cycles only, because the
 block makes none shorter (see `Frame ends in exact`_), so a gap of one cycle
 is not tested. Their guarantee of a sampled first cycle after the fall holds
-at the default ``core_clk`` period, whose 0.678 ns exceed the 0.625 ns between
-phases, and only while the outputs are always ready. In a simulation the two
+only while the outputs are always ready. At 0.6779 ns the period exceeds the
+0.625 ns between phases. At 0.625 ns the two are equal, so every APB edge of
+a trial falls on a ``core_clk`` edge, and the 24 trials sample 24
+consecutive cycles, one of them the first after the fall. ``exact`` passes
+at both periods (see `Both grades`_). In a simulation the two
 synchronizers of ``STATUS`` resolve at once, so the ports cannot show a copy
 that comes less than 9 cycles before the fall. The probes check that margin,
 on the RTL alone.
@@ -557,6 +623,40 @@ is not cleared at a load outside a frame, and the next frame's marker error
 raises no new event. The ``preview`` run covers this. On a copy of the RTL
 without that term it fails (``STATUS.st_marker_err`` stays 0 after frame 1),
 and every other run passes.
+
+Both grades
+-----------
+
+On the RTL of release 1.4, ``make bench`` on commit 7a6bb84 passed all
+eleven tests at 0.6779 ns and at 0.625 ns, in about 10 s for each pass. The
+twelve runs of ``design.json``, seeds included, also passed at both periods
+in the same build, and the sign-off command's bench check passed its 16
+items with its own twelve runs at 0.625 ns (``signoff run
+signoff/ceiba_tnr.toml --only bench``). ``make full-frame`` ran once, on
+commit dee7548, at 0.625 ns. The runs differ as follows. The rest pass at
+both periods with the same checks.
+
+=============  =========================================  =========================================
+ Run            0.6779 ns                                  0.625 ns
+=============  =========================================  =========================================
+``workload``    ``FIGURE gpixel_per_s 2.2127``,            ``FIGURE gpixel_per_s 2.4000``,
+                ``FIGURE cycles 31668``                    ``FIGURE cycles 31740``
+``exact``       ``frame_active`` read low in 3 of 14       ``frame_active`` read low in 2 of 14
+                trials after a poor frame and 2 of 12      trials after a poor frame and 1 of 12
+                after a clean one                          after a clean one
+``frame8k``     not run again (run r40: 22,121,506         ``FIGURE frame_cycles 22121505``,
+                cycles, 14.998 ms)                         ``FIGURE frame_ms_at_period 13.826``,
+                                                           build 3.5 minutes and run 136 s
+=============  =========================================  =========================================
+
+The cycle counts move with the phase of ``apb_pclk`` against ``core_clk``,
+which sets when each configuration lands. At 0.625 ns the whole frame takes
+13.826 ms against the 16.6 ms readout. The bench's own ``FIGURE frame_ms``
+stays at 14.998 ms, because it counts the cycles at 1.475 GHz. At 0.625 ns
+the fetch latency check measured 6 cycles for all 10,752 fetches, and the
+four-state check found no unknown sample, and ``make bench-four-state``
+passed its ten runs. The own checks were not run on a netlist at either
+period here.
 
 STATUS.poor_seen
 ----------------
