@@ -63,7 +63,7 @@ black_boxes="$lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib $(ls $lib_
 echo "bus_plan: elaborating rtl/"
 TMPDIR=/tmp yosys -q -l "$out/rtl.log" -p "
   read_liberty -lib $black_boxes
-  read_slang -D SYNTHESIS --top ceiba_tnr $root/rtl/*.v $root/tests/models/TIEHIx1_ASAP7_75t_R.v $root/tests/models/TIELOx1_ASAP7_75t_R.v
+  read_slang -D SYNTHESIS --ignore-assertions --top ceiba_tnr $root/rtl/*.v $root/tests/models/TIEHIx1_ASAP7_75t_R.v $root/tests/models/TIELOx1_ASAP7_75t_R.v
   hierarchy -top ceiba_tnr
   proc
   flatten
