@@ -1,4 +1,4 @@
-7e05ede866723ab32f5cdbb56dee43fe3281094c7b7f979ca1a5ddb5dc08ec92  final/ceiba_tnr.def
-31fa2e1beb6796f762b14cbd69dc1bd629059d4a587aa9b8d6ce6b68e6eb3305  final/ceiba_tnr.gds
-4b351b4be58e8f7f487667ff668edb2f43d058f9642e30b6338baaf761072b54  final/ceiba_tnr.v
-efb86ffe34cba5729d9873338dfd481c76574a55ce9e2a93418c40c145c8d04e  synth/ceiba_tnr.v
+62887891ecd9736b227ca50c48a5524483ff8340b49aee4a568284617ce8aa69  final/ceiba_tnr.def
+c5704816467ae8c3ab87707d50a17c9e2c9c806b9f797822a2f624eacea41644  final/ceiba_tnr.gds
+f5190f402e42caf5d084786baaa56f875a55a6a837c505ccee5efdd38a35b71b  final/ceiba_tnr.v
+34fe0ef831dc248235b0a3f3998f3c74985df7bda17b821f4b4d7b3b320cb78b  synth/ceiba_tnr.v
