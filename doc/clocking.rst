@@ -179,6 +179,38 @@ repair pads the macro inputs that need it, and the final layout has 2,932
 hold cells in all, against 3,024 for the SLVT tree on the same netlist and
 2,430 in release 1.3.
 
+At 625 ps the macro paths keep plenty of room on both sides, so the lead
+stays aimed at 40 ps. After placement and the tree of the 1.6 GHz base
+(run r41, layout d), the worst paths of each macro group were:
+
+================  ===============  ================  ===================  ===================
+Group             Read data,       Read data,        Address and write    Address and write
+                  setup SS         hold FF           data, setup SS       data, hold FF
+================  ===============  ================  ===================  ===================
+Line buffer       +216.8 ps        +170.6 ps         +155.7 ps            +14.0 ps
+Reference         +91.2 ps         +199.4 ps         +137.3 ps            +18.6 ps
+State window      +80.5 ps         +159.5 ps         +73.0 ps             +15.1 ps
+================  ===============  ================  ===================  ===================
+
+The state window is the tightest group, and its read data and its address
+lie within 8 ps of each other, so an earlier or later macro clock would
+only move slack from one side to the other. The hold of the macro inputs
+is met by hold cells, as before. Each macro path's budget is the period
+less the 20 ps of uncertainty and the view's access or setup time with its
+10 % derate, and the table gives what the station registers and wires leave
+of it. On the same layout the leads
+came out at -26.9 to +59.9 ps (median 20.7 ps), the worst macro clock slew
+at 47.0 ps SS and 25.3 ps FF after the tree and 46.4 and 24.8 ps after
+routing, and the worst gate enable slack at +114.1 ps setup and +76.4 ps
+hold after the tree and +155.6 and +79.4 ps after routing.
+
+The tree's buffers stay LVT at 625 ps. On the same netlist an SLVT tree
+ended the flow at +13.7 ps against +3.7 ps for the LVT tree (run r41,
+layouts I and H), but the LVT tree closes, the limiting paths are port
+paths whose budgets count from the registers' own mean arrival, and an
+SLVT tree would cost about 3.5 mW, most of it leakage that also runs in
+idle (``power.rst``).
+
 In scan shift every gate is open, so the macros are clocked in every
 shift cycle with whatever ``ce``, ``we`` and address the chains hold, and
 their contents are lost, as at power-up. Shift runs at 200 MHz, so the 44 macros then draw 44 x 2.69 pJ x 200 MHz,
@@ -200,7 +232,9 @@ Once the tree stands, the flow reads the constraints again with
 ``clock_tree_built`` set, so that the port budgets count from the
 registers' mean arrival at each corner. It then repairs slew and load,
 setup at both corners and hold at both corners, with a hold margin of
-10 ps on top of the 8 ps of hold uncertainty in the constraints. The
+5 ps on top of the 8 ps of hold uncertainty in the constraints (10 ps up
+to release 1.4; at 625 ps the hold cells on the read stream's port paths
+cost more setup than that margin was worth, run r41). The
 ``HB`` delay cells are allowed for hold. Detailed placement follows.
 
 =========  ==============================  =======================
