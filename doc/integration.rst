@@ -77,9 +77,12 @@ Clocks and resets
 ========  ============  ==========  =========  =======================
 Clock     Port          ``func``    ``shift``  Relation
 ========  ============  ==========  =========  =======================
-core      ``core_clk``  1.475 GHz   200 MHz    asynchronous to the APB
+core      ``core_clk``  1.6 GHz     200 MHz    asynchronous to the APB
 APB       ``apb_pclk``  200 MHz     200 MHz    asynchronous to the core
 ========  ============  ==========  =========  =======================
+
+The same layout also runs ``core_clk`` at 1.475 GHz, the grade of release
+1.4, with every figure of that release or better.
 
 Both clock pins are on the south edge, 4 um apart. Each clock has its own
 tree inside the block, whose mean arrival at the registers is in the last

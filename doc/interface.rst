@@ -14,7 +14,7 @@ and the two resets are unregistered inputs.
 =================  ===  ============  ========  =====================================
 Port               Dir  Width         Clock     Meaning
 =================  ===  ============  ========  =====================================
-``core_clk``       in   1             \-        core clock, 1.475 GHz
+``core_clk``       in   1             \-        core clock, 1.6 GHz (1.475 GHz grade)
 ``core_rst_n``     in   1             async     core reset, active low
 ``pix_in_valid``   in   1             core_clk  pixel beat offered
 ``pix_in_ready``   out  1             core_clk  pixel beat taken

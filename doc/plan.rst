@@ -9,10 +9,11 @@ Bayer image and the updated estimate. The estimate lives in DRAM and is
 updated in place, so the block holds only a 64-line window of it.
 
 The block is one flat ASAP7 level, ``ceiba_tnr``, clocked by ``core_clk`` at
-1.475 GHz (period 0.6779 ns) and ``apb_pclk`` at 200 MHz. It contains 44 SRAM
+1.6 GHz (period 0.625 ns; the 1.475 GHz grade of release 1.4 runs at
+0.6779 ns) and ``apb_pclk`` at 200 MHz. It contains 44 SRAM
 macros. ``LANES`` is the only size parameter. The built configuration has
-``LANES = 2``, which gives 2.95 Gpixel/s raw and 2.21 Gpixel/s of own pixels
-after the stripe overlap, against the 2.0 Gpixel/s that a 7680 x 4320 frame
+``LANES = 2``, which gives 3.2 Gpixel/s raw and 2.40 Gpixel/s of own pixels
+after the stripe overlap at 1.6 GHz (2.95 and 2.21 Gpixel/s at 1.475 GHz), against the 2.0 Gpixel/s that a 7680 x 4320 frame
 needs in its 16.6 ms readout. ``LANES = 1`` is accepted and halves both.
 ``LANES = 3`` stops at elaboration, because the 128-bit state streams carry
 two words a cycle and a six-pixel pair would straddle a 32-pixel block.
@@ -324,7 +325,7 @@ Clocks, resets and modes
 ==========  =============  ===================  ==================
  Clock       Port           Period, ``func``     Period, ``shift``
 ==========  =============  ===================  ==================
- core_clk    ``core_clk``   0.6779 ns            5.0 ns
+ core_clk    ``core_clk``   0.625 ns             5.0 ns
  apb_pclk    ``apb_pclk``   5.0 ns               5.0 ns
 ==========  =============  ===================  ==================
 
