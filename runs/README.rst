@@ -47,6 +47,6 @@ r36  base of release 1.4, to GDS          87,054   +14.4     0         +7.7     
 r37  base of 1.4, whole sign-off, clean   87,054   +11.9     0         +9.5       0         0    15,982      r37
 r38  release bars and views of 1.4        87,054   +11.9     0         +9.5       0         0    15,982      r38
 r39  power breakdown of release 1.4       87,054   \-        \-        \-         \-        \-   \-          r39
-r40  whole 8K frame, RTL of release 1.4    \-       \-        \-        \-         \-        \-   \-          r40
-r41  base at 625 ps, classes and fixes   87,655   +0.9      0         +4.5       0         0    16,147      r41
+r40  whole 8K frame, RTL of release 1.4   \-       \-        \-        \-         \-        \-   \-          r40
+r41  base at 625 ps, classes and fixes    87,655   +0.9      0         +4.5       0         0    16,147      r41
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
