@@ -343,8 +343,8 @@ The plan of release 1.5 (a 1.6 GHz grade: ``core_clk`` at 625 ps in
 ``period_ns`` at most 0.625 and ``power_mw`` at most 145, the same layout at
 most 140 mW at 1.475 GHz, the LVT clock tree, SLVT at most 32 % and the
 bench at both periods) was read against the requirements, the repository
-of release 1.4 and the kit's views. Rows whose run has not been made yet
-name the run that will cover them.
+of release 1.4 and the kit's views. Row I8 came from the first layout at
+625 ps (run r41).
 
 .. list-table::
    :header-rows: 1
@@ -359,17 +359,17 @@ name the run that will cover them.
      - The sign-off command adds the ``+period_ns`` of ``design.json``'s first clock to every bench run, and the first match wins. A ``+period_ns=0.625`` written into the runs would override the 1.475 GHz power run's own period, so its workload would run 7.8 % off its constraints and could not give the 140 mW figure. The idle check starts the bench with no period, so it would run at the default 677.9 ps and describe the slower grade.
      - serious
      - ``design.json``'s core clock alone sets the grade. The 1.475 GHz run has its own configuration, with a period variable for the constraints, the 140 mW goal and a workload at ``+period_ns=0.6779``. The own runs take the grade's period.
-     - The 1.475 GHz run's workload log, which shows its period, and the idle check's log at 625 ps
+     - The 1.475 GHz run's workload log, which shows its period (run r44), and the idle check's log at 625 ps (run r42)
    * - I2
      - The SLVT line of the power budget was mostly release 1.3's SLVT clock tree (0.97 of the 1.37 mW of 8,841 SLVT cells in run r34), and the tree's threshold was not budgeted. Logic SLVT costs about 0.062 uW a cell and an SLVT tree about 3.5 mW more than an LVT one at 1.6 GHz, so 138.4 + 4.3 + 3.5 = 146.2 mW at 1.6 GHz and about 140.5 mW at 1.475 GHz miss both goals, and idle rises to about 16 %.
      - serious
      - A budget by cell class before the first routed run, with both grades and the idle share. The LVT tree stays unless the path classes show that its latency limits them and both budgets still hold.
-     - The class budget in ``doc/power.rst`` before the first routed run, and the breakdown after it
+     - The class budget in ``doc/power.rst`` before the first routed run, and the breakdown after it (run r45)
    * - I3
      - The locked bench computes ``frame_ms`` as ``frame_cycles / 1.475e6``, so ``make full-frame`` at 625 ps prints 14.998 ms, the time at 1.475 GHz. A claim of a 14 ms readout had no check.
      - minor
      - The run record derives the grade's frame time from ``FIGURE frame_cycles`` x 625 ps (13.83 ms for 22,121,508 cycles). The 14 ms claim is dropped.
-     - The run record of ``make full-frame``
+     - The run record of ``make full-frame`` (run r46: 22,121,505 cycles, 13.826 ms)
    * - I4
      - 9 core cycles of ``poor_seen`` lead are 5.625 ns at 625 ps, exactly one APB period plus the crossing bound, with nothing left for the first stage's setup or the uncertainty, and the locked probe checks only 9. A retimed flush that kept 9 cycles would pass every check and let the read that first shows ``frame_active`` low show the previous frame's flag.
      - serious
@@ -379,14 +379,19 @@ name the run that will cover them.
      - The bound on the reset wires, like the crossing bound, is one ``core_clk`` period in the constraints, so it tightens by 52.9 ps to 625 ps, while the plan keeps every port budget in ps and ``doc/integration.rst`` gave the integrator 677.9 ps for the wire from each reset pin to its first stage.
      - minor
      - ``doc/integration.rst`` gives 625 ps at 1.6 GHz and 677.9 ps at 1.475 GHz. The crossing's data is held an APB period or more, so the tighter bound costs only wire slack.
-     - Sign-off ``constrained`` and ``slack`` at 625 ps in the first routed run of release 1.5
+     - Sign-off ``constrained`` and ``slack`` at 625 ps (run r42)
    * - I6
      - The four-state own check runs the core at 677.9 ps from a fixed half period in its testbench, and the register unit test at 677.9 ps and 3.2 ns, so the shortest core reset of the new grade (4 cycles, 2.5 ns) and a core reset in each cycle of a transfer at 625 ps were not simulated outside the locked bench.
      - minor
      - ``doc/plan.rst`` checks both reset lengths at 625 ps, and neither changes. The register unit test adds a run at 0.625 ns. The four-state check takes the grade's period with the other own runs (I1).
-     - The register unit test at 0.625 ns, ``resets`` (seeds 1 and 3) at ``+period_ns=0.625``, and the four-state check's log at 625 ps
+     - The register unit test at 0.625 ns, ``resets`` (seeds 1 and 3) at ``+period_ns=0.625``, and the four-state check's log at 625 ps (run r42)
    * - I7
      - The frame-end trials of ``exact`` step the APB phase by 0.625 ns from a ``core_clk`` edge, and their guarantee of sampling the first cycle after the fall needs the core period to exceed the step. At ``+period_ns=0.625`` it holds only because the bench's 1 ps precision rounds the half period to 313 ps, so the simulated clock runs at 626 ps.
      - minor
      - None in the bench, which is locked. ``doc/verification.rst`` states the limit, and the lead itself is checked inside the block by ``poor_lead``.
      - ``exact`` at ``+period_ns=0.625`` in Verilator and in the four-state simulator, ``poor_lead``
+   * - I8
+     - The plan took the read stream's port path into ``u_prefetch.head`` (+11.9 ps at 677.9 ps) to lose the 52.9 ps like any other path. Its capture registers are clocked through long wires, 50 ps before the port budgets' reference register at SS and 41 ps after it at FF, so hold cells that are slow at SS set the path, and the skid buffer's loads waited for ``st_rd_valid`` across 260 register inputs. It stayed the worst setup and hold path at every step.
+     - serious
+     - The skid buffer loads on its own state, with its data straight from the port; the inferred gates are LVT in step with the tree; the flow's hold margin is 5 ps. The path still limits the layout (+3.8 ps setup, +0.7 ps hold at sign-off).
+     - Runs r41 and r42

@@ -1,23 +1,24 @@
 name,figure,value
-ceiba_tnr,bench_cycles,31668
-ceiba_tnr,bench_gpixel_per_s,2.2127
-ceiba_tnr,bench_idle_end_ns,11026
-ceiba_tnr,bench_idle_start_ns,8314
-ceiba_tnr,bench_preview_end_ns,14190.9
+ceiba_tnr,bench_cycles,31740
+ceiba_tnr,bench_gpixel_per_s,2.4
+ceiba_tnr,bench_idle_end_ns,10230.4
+ceiba_tnr,bench_idle_start_ns,7726.4
+ceiba_tnr,bench_preview_end_ns,13151.3
 ceiba_tnr,bench_preview_start_ns,631.4
-ceiba_tnr,cell_area_um2,15982.4
+ceiba_tnr,cell_area_um2,16146.9
 ceiba_tnr,core_area_um2,69966.5
 ceiba_tnr,die_area_um2,72334.3
 ceiba_tnr,excepted_endpoints,1720
 ceiba_tnr,exceptions,11
-ceiba_tnr,hold_slack_ns,0.009517
-ceiba_tnr,max_delays_ns,6.01685
-ceiba_tnr,period_ns,0.6779
-ceiba_tnr,power_mw,132.958
-ceiba_tnr,setup_slack_ns,0.011924
-ceiba_tnr,synth_cells,74990
-ceiba_tnr,timed_endpoints,108710
-ceiba_tnr,wire_length_um,950018
+ceiba_tnr,hold_slack_ns,0.000691
+ceiba_tnr,max_delays_ns,5.9375
+ceiba_tnr,period_ns,0.625
+ceiba_tnr,pj_per_pixel,57.9682
+ceiba_tnr,power_mw,139.124
+ceiba_tnr,setup_slack_ns,0.003769
+ceiba_tnr,synth_cells,75182
+ceiba_tnr,timed_endpoints,108726
+ceiba_tnr,wire_length_um,923446
 ceiba_tnr-rev1,bench_cycles,31668
 ceiba_tnr-rev1,bench_gpixel_per_s,2.2127
 ceiba_tnr-rev1,bench_idle_end_ns,11026
