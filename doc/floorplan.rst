@@ -386,28 +386,29 @@ Setup margin where fixes are likely
 A metal-only fix cannot resize or move a cell, so its longer wires must fit
 in the setup slack of the unit that it changes. The final stage reports the
 worst slack by unit at the slow corner (``reports/final_units.txt``). On
-the layout of run r36 it is:
+the layout of run r42 (1.6 GHz) it is:
 
 =======================  ==========  ==========
-Unit                     r36 (ps)    r23 (ps)
+Unit                     r42 (ps)    r36 (ps)
 =======================  ==========  ==========
-``u_block_matcher``      14.4        29.8
-``lane`` (update lanes)  14.5        15.3
-``u_prefetch``           14.4        5.5
-``u_warp_fetch``         14.5        46.6
-``u_state_writeback``    14.7        14.8
-``u_ref_builder``        14.5        \-
-``u_stripe_sequencer``   15.8        \-
-``u_state_window``       48.3        \-
-APB and configuration    over 90     over 100
+``u_block_matcher``      5.3         14.4
+``lane`` (update lanes)  5.3         14.5
+``u_prefetch``           0.9         14.4
+``u_warp_fetch``         7.5         14.5
+``u_state_writeback``    7.8         14.7
+``u_ref_builder``        5.4         14.5
+``u_stripe_sequencer``   5.3         15.8
+``u_state_window``       20.2        48.3
+APB and configuration    over 70     over 90
 =======================  ==========  ==========
 
 From release 1.4 the last stage moves SLVT logic cells to LVT until the
 design's worst setup slack would fall (``doc/clocking.rst``), so most units
-end within a picosecond of that slack, 14.4 ps on run r36. A metal-only fix
-that adds some tens of um of wire in any of them may therefore need the
-router's timing-driven repair of a new base, or a change of the registers
-around it. This margin is measured, not reserved by a setting.
+end within a picosecond or two of that slack, 5.3 ps on run r42 by the
+stage's own timing. A metal-only fix that adds some tens of um of wire in
+any of them, and above all in the prefetch, may therefore need the router's
+timing-driven repair of a new base, or a change of the registers around
+it. This margin is measured, not reserved by a setting.
 
 Running the flow
 ----------------
