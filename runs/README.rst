@@ -49,5 +49,9 @@ r38  release bars and views of 1.4        87,054   +11.9     0         +9.5     
 r39  power breakdown of release 1.4       87,054   \-        \-        \-         \-        \-   \-          r39
 r40  whole 8K frame, RTL of release 1.4   \-       \-        \-        \-         \-        \-   \-          r40
 r41  base at 625 ps, classes and fixes    87,655   +0.9      0         +4.5       0         0    16,147      r41
-r46  whole 8K frame at 625 ps            \-       \-        \-        \-         \-        \-   \-          r46
+r42  base of 1.5, whole sign-off, clean   87,655   +3.8      0         +0.7       0         0    16,147      r42
+r43  release bars and views of 1.5        87,655   +3.8      0         +0.7       0         0    16,147      r43
+r44  base of 1.5 at 1.475 GHz             87,655   +56.7     0         +0.7       \-        \-   16,147      r44
+r45  power breakdown of release 1.5       87,655   \-        \-        \-         \-        \-   \-          r45
+r46  whole 8K frame at 625 ps             \-       \-        \-        \-         \-        \-   \-          r46
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
