@@ -80,6 +80,15 @@ cells then draw about 3.9 mW, 2.1 mW of clock and register power scaled to
 full load, against the limit of 15 %. These are estimates, as every SRAM
 figure is.
 
+The new base came out under the budget (run r45, against run r39 class by
+class in ``runs/r45_power_breakdown_1_5.rst``): 139.12 mW at 1.6 GHz, the
+standard cells 43.80 mW (clock tree 12.73, clock gates 1.57, registers
+18.83, logic 10.67 mW), with only 1,651 SLVT cells left by the threshold
+recovery. The LVT ``ICGx2`` gates took 0.37 mW more than their line. At
+1.475 GHz the same layout draws 133.96 mW, 40.60 mW of it in the standard
+cells (run r44). In blanking the standard cells draw 2.41 mW, 5.51 % of
+full load (the idle check of run r42 gives 5.33 %).
+
 What it reads
 -------------
 
