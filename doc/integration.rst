@@ -9,7 +9,7 @@ and constraints. The behaviour at the ports is specified in
 
 Figures that depend on the layout (size, pin positions, chain lengths,
 clock arrival) are collected in the last table, taken from the final
-layout of release 1.4, run r37. They change with the layout, and you read them again from
+layout of release 1.5, run r42. They change with the layout, and you read them again from
 its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
@@ -60,9 +60,9 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r37 of release 1.4 it read 1.38 % on VDD and 1.47 % on VSS (9.3 mV of
-0.63 V at most) at full load, with 1.6 mW per 256x64 and 1.0 mW per 256x32
-macro (release 1.3, run r32: 1.77 % and 1.83 %). The figure is an
+run r42 of release 1.5 it read 1.30 % on VDD and 1.22 % on VSS (8.2 mV of
+0.63 V at most) at full load at 1.6 GHz, with 1.6 mW per 256x64 and 1.0 mW
+per 256x32 macro (release 1.4, run r37: 1.38 % and 1.47 %). The figure is an
 estimate, because the SRAM power is only what their views state. The worst
 points lie at clock buffers in the middle of the core, at (266.2, 86.1) um
 for VDD and (151.0, 95.6) um for VSS. The specification's limit of 3 %
@@ -144,9 +144,9 @@ ports your own drivers and loads. Use them for the ISP's timing at each
 corner. Two limits apply to them:
 
 - The reset pins' bound ignores clock latency, which the model cannot
-  express. Its arc from ``apb_presetn`` reads 192 ps more slack than flat
-  timing at SS on release 1.4 (run r38), so time the reset wires with the
-  netlist. Every other compared figure is within 5.3 ps of flat timing.
+  express. Its arc from ``apb_presetn`` reads 95.6 ps more slack than flat
+  timing at SS on release 1.5 (run r43), so time the reset wires with the
+  netlist. Every other compared figure is within 8.0 ps of flat timing.
 - Exceptions that end at a port are left out of the model, so it times
   ``scan_out`` in ``func`` although nothing reads it there.
 
@@ -204,9 +204,9 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of this layout
 ----------------------
 
-The figures come from the base layout of release 1.4 (signed off in run
-r37; views of run r38). The pins and straps are those of release 1.0. The
-clock arrivals are the sign-off command's mean arrivals of run r37.
+The figures come from the base layout of release 1.5 (signed off in run
+r42; views of run r43). The pins and straps are those of release 1.0. The
+clock arrivals are the sign-off command's mean arrivals of run r42.
 
 ==============================================  =========================================
 Figure                                          Value
@@ -221,10 +221,10 @@ South pins (118)                                x 84.2 to 332.9 um
 ``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76 um, pitch 19.2
 M9 straps, extent                               y 2.15 to 211.15 um
 M8 straps, extent                               x 2.16 to 336.96 um
-``core_clk`` mean arrival, SS / TT / FF         345.0 / 259.3 / 212.6 ps
-``apb_pclk`` mean arrival, SS / TT / FF         148.9 / 106.6 / 83.2 ps
+``core_clk`` mean arrival, SS / TT / FF         318.1 / 242.4 / 201.0 ps
+``apb_pclk`` mean arrival, SS / TT / FF         110.4 / 80.7 / 64.5 ps
 Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
-Chains on ``apb_pclk``                          1 (``scan_in[3]``), of 429 flip-flops
-Chains that invert end to end                   0 to 6, 9, 10, 12 and 14
+Chains on ``apb_pclk``                          1 (``scan_in[4]``), of 429 flip-flops
+Chains that invert end to end                   0, 3 to 7, 9 to 11, 13 and 15
 Shift cycles for one load                       1,639 (the longest chain)
 ==============================================  =========================================
