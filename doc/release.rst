@@ -1,6 +1,133 @@
 Ceiba-TNR releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 is a 1.6 GHz grade of ``ceiba_tnr`` at ``LANES = 2``: ``core_clk``
+at 625.0 ps in ``func``, on a new base layout with the function, pins,
+outline and register map of release 1.4 (``ID`` version 2, metal revision
+0). Every port budget stays the same in picoseconds (270 ps at the pixel
+and Bayer ports, 370 ps on the state streams, 2.5 ns on APB), and so do
+the uncertainty, the OCV and the hold margin of the constraints, so the
+port paths lose the 52.9 ps like every other path. The same layout also
+runs at release 1.4's 1.475 GHz. The bench and its cases are those of
+release 1.4, unchanged, and CI runs every bench test at both periods.
+
+The first layout at 625 ps missed by 122 ps after the tree (run r41): the
+inferred clock gates of the write stream's output stage took their enable
+from ``st_wr_ready``, and that far miss stopped the repair early. The new
+base changes these things, each for a class of paths of run r41:
+
+- Registers whose enable comes from a port keep their multiplexers in
+  place of an inferred gate (the write stream's output stage and the Bayer
+  output register).
+- The prefetch's skid buffer loads its head whenever the head is free and
+  its spare whenever the spare is empty, so ``st_rd_valid`` no longer
+  selects 260 register inputs, and the buffer is gated again. The ports
+  see the same cycles.
+- The inferred clock gates are LVT ``ICGx2`` in place of RVT ``ICGx1``, in
+  step with the LVT tree at both corners.
+- The timing repair prices speed higher and closes the ends within reach,
+  every port keeps its buffer, and the flow's hold margin is 5 ps.
+- An assertion in the configuration crossing checks the 10 cycles of
+  ``poor_seen`` lead that the grade needs (17 are guaranteed,
+  ``doc/interface.rst``).
+
+Power, before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =================  =================  ===========
+Figure at full load        1.4 at 1.475 GHz   1.5 at 1.6 GHz     Budget
+=========================  =================  =================  ===========
+``power_mw`` (sign-off)    132.96 mW r37      139.12 mW r42      141.1 mW
+Per output pixel           60.09 pJ           57.97 pJ           \-
+SRAM clock pins            24.0 mW r39        26.0 mW r45        26.1 mW
+Standard cells             39.6 mW r39        43.8 mW r45        45.6 mW
+Idle, blanking             5.25 % r37         5.33 % r42         8.6 %
+=========================  =================  =================  ===========
+
+The same layout at 1.475 GHz gives 133.96 mW, 40.60 mW of it in the
+standard cells (run r44). The budget is the
+class budget of ``doc/power.rst``, set before the first routed layout.
+Every SRAM figure rests on the kit's typical-only views and is an
+estimate.
+
+Results
+~~~~~~~
+
+================================  ==================================================
+Item                              Result
+================================  ==================================================
+Whole sign-off, clean checkout    ``SIGNOFF PASS ceiba_tnr: 28 passed`` with the
+(run r42, commit ``71c9d59``)     goals ``period_ns`` at most 0.625 (0.625) and
+                                  ``power_mw`` at most 145 mW (139.12 mW), own
+                                  checks and bus plan check at 625 ps in the same
+                                  ``make signoff``: 0 steps failed, 95 minutes
+Release bars (run r43)            ``SIGNOFF PASS ceiba_tnr: 29 passed``,
+                                  record 22 of 22, nothing open; views
+                                  rebuilt, ``handoff: PASS``
+Same layout at 1.475 GHz          setup +56.7 ps, hold +0.7 ps, ``power_mw``
+(run r44)                         133.96 mW against 140 mW, workload at 0.6779 ns
+``make frozen-1.0``               outline, pins and pin order equal to release
+                                  1.0's: 3 of 3
+Abstract                          ``ceiba_tnr.lef`` equal to release 1.4's byte for
+                                  byte; SS model within 8.0 ps of flat timing but
+                                  at ``apb_presetn`` (95.6 ps)
+Rebuilt base                      equals ``eco/base.sha256`` (runs r41, r42 and CI)
+Bench                             locked, unchanged (``signoff lock``); mutant draw
+                                  27 of 30, 19 of 20 in control logic
+Whole frame (run r46)             22,121,505 cycles, 13.826 ms at 625 ps
+CI (``make ci``, empty ``HOME``)  4 of 4 in 49.5 minutes on ``ffc1bb6``: rebuilds
+                                  the base to its sums, makes the trial change to
+                                  its sums, nine refusals, the bench at both
+                                  periods
+================================  ==================================================
+
+Run r42 compares every figure of the sign-off command with release 1.4's
+run r37 and gives each move its reason (``runs/r42_base_1_5_signoff.rst``).
+Setup at SS fell from +11.9 to +3.8 ps and hold at FF from +9.5 to +0.7
+ps, both on the read stream's port paths into the prefetch.
+
+Known weaknesses of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.4 still hold where this list does not replace them. In
+addition:
+
+- The margins are thin: +3.8 ps of setup at SS and +0.7 ps of hold at FF,
+  both on ``st_rd_data`` into the prefetch's skid buffer. Its capture
+  registers are clocked through long wires, 53 ps before the port budgets'
+  reference register at SS and 30 ps after it at FF, so its hold cells
+  cost setup. A metal-only fix near the prefetch or on the read stream has
+  no room.
+- The threshold recovery takes every unit down to about +5 ps on the
+  stage's own wires, which the final extraction reads 4.4 ps worse.
+- The standard cells take 43.8 mW at 1.6 GHz, above release 1.4's 42.0 mW
+  target, which was set for 1.475 GHz; at 1.6 GHz only the 145 mW goal
+  applies.
+- Verilator's 1 ps precision runs the bench's 625 ps clock at 626 ps
+  (1.5974 GHz in the power activity), and the ``exact`` run's frame-end
+  guarantee at 625 ps rests on that rounding (``doc/verification.rst``).
+- ``apb_pclk`` stays at 200 MHz, so a frame gap of 5 core cycles is 3.1
+  ns, less than one APB period: software cannot count frames by polling
+  ``STATUS.frame_active`` and should read ``poor_seen`` during the next
+  frame.
+- The bus plan reads the RTL without its assertions, since its elaborator
+  does not take the crossing's concurrent assertion.
+- The spare cluster count follows the placement: 54 clusters on this base
+  (810 spares, reach 43.6 um at most against the 60 um rule).
+
+Building release 1.5 and 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is built from its commit as release 1.4 is below, and ``make
+signoff-1g475`` judges the same layout at 1.475 GHz. Release 1.4 is built
+from its commit ``4d70025`` (run r37) in a clean folder in the same way:
+``git worktree add --detach ../ceiba_tnr_1.4 4d70025``, ``build/`` a link
+to an empty folder, then ``make signoff``. That rebuild was not run for
+this release.
+
 Release 1.4
 -----------
 
