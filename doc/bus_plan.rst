@@ -343,17 +343,21 @@ The release 1.4 layout (run r37) was laid out for 677.9 ps. On commit
 6e8ae64 the check passes on it with ``--period 677.9`` and fails seven
 stages at 625.0 ps, which the layout of the 1.6 GHz grade must close:
 
-==============================================  ==========
- Stage                                           Slack (ps)
-==============================================  ==========
-``cdc.active > ref.red``                         -38.0
-``matcher.difference > matcher.sum_active``      -37.8
-``sequencer.tok_j > fetch.rd_word``              -37.8
-``matcher.active > matcher.difference``          -36.8
-``ref.s1_rgb_odd > ref.red``                     -36.0
-``ref.red > ref.west_odd``                       -28.4
-``matcher.lane_x > fetch.rd_word``               -22.3
-==============================================  ==========
+==============================================  ============  ============
+ Stage                                           r37 (ps)      r42 (ps)
+==============================================  ============  ============
+``cdc.active > ref.red``                         -38.0         +6.1
+``matcher.difference > matcher.sum_active``      -37.8         +5.6
+``sequencer.tok_j > fetch.rd_word``              -37.8         +7.9
+``matcher.active > matcher.difference``          -36.8         +5.7
+``ref.s1_rgb_odd > ref.red``                     -36.0         +7.1
+``ref.red > ref.west_odd``                       -28.4         +5.8
+``matcher.lane_x > fetch.rd_word``               -22.3         +29.0
+==============================================  ============  ============
+
+The base of release 1.5 closes them: in the ``make signoff`` of run r42
+the check passed at 625.0 ps, 12 buses with no failure, and the stages
+above came out as in the second column.
 
 The check does not time hold or the fast corner, which sign-off covers. It
 looks at the 256 worst endpoints of each stage for the distances and the

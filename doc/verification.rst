@@ -106,7 +106,8 @@ workload's log (``build/signoff/ceiba_tnr-1g475/activity/run.log``) shows
 release 1.4 layout of run r37, on commit c1e0e22, the target gave
 ``SIGNOFF PARTIAL`` with its 11 checks passed, +11.9 ps of setup and
 +9.5 ps of hold slack, 132.96 mW (an estimate, as the SRAM views are
-typical only) and the workload at 0.6779 ns.
+typical only) and the workload at 0.6779 ns. On the release 1.5 layout
+(run r44) it gave +56.7 ps of setup, +0.7 ps of hold and 133.96 mW.
 
 ``bench-bad-sums`` runs ``geometry`` at the bench's own 0.6779 ns, because
 ``tb/bench.mk`` gives that target no plusargs. The line sums that it tests
