@@ -160,8 +160,8 @@ It raises the metal revision from 0 to 3 with three edits:
 Edit                                          Result
 ============================================  ==========================================
 ``move_loads`` of bit 0, low tie to high tie  ``ID`` bit 12 reads 1
-``take_spare bit_1 INVx2 spare_c39_inv_1``    a named spare inverter, 46.0 um from the
-                                              low tie of bit 1 on the base of release 1.4
+``take_spare bit_1 INVx2 spare_c13_inv_1``    a named spare inverter, 10.0 um from the
+                                              low tie of bit 1 on the base of release 1.5
 ``move_loads`` of bit 1 onto ``bit_1``, and   ``ID`` bit 13 reads 1, the complement of
 ``connect bit_1 A`` to bit 1's low tie        the low tie
 ============================================  ==========================================
@@ -184,16 +184,16 @@ count. The script fails when any case is made or stops for another reason.
 Rule           Case                   Message
 =============  =====================  ===================================================
 kind           ``missing_kind``       ``no spare cluster holds MAJx2``
-kind           ``wrong_kind``         ``spare_c39_inv_0 is a spare INVx2, not the SDFHx1
+kind           ``wrong_kind``         ``spare_c13_inv_0 is a spare INVx2, not the SDFHx1
                                       that the edit asks for``
-reach          ``beyond_reach``       ``the nearest unused spare ICGx1, spare_c02_icg_0,
-                                      lies 61.4 um from ..., beyond the reach of 60.0
-                                      um`` (the fourth clock gate taken near the west
+reach          ``beyond_reach``       ``the nearest unused spare ICGx1, spare_c38_icg_0,
+                                      lies 69.0 um from ..., beyond the reach of 60.0
+                                      um`` (the fifth clock gate taken near the west
                                       edge)
-reach          ``far_spare``          ``spare_c39_sdfh_1 lies 100.9 um from ..., beyond
+reach          ``far_spare``          ``spare_c26_sdfh_0 lies 100.4 um from ..., beyond
                                       the reach of 60.0 um``
-taken twice    ``taken_twice``        ``spare_c16_sdfh_1 is already taken by this change``
-used earlier   ``used_earlier``       ``spare_c39_inv_1 is already used by an earlier
+taken twice    ``taken_twice``        ``spare_c01_sdfh_0 is already taken by this change``
+used earlier   ``used_earlier``       ``spare_c13_inv_1 is already used by an earlier
                                       change``
 start sums     ``wrong_start``        ``... is not the layout recorded in
                                       wrong_start.sha256``
