@@ -78,7 +78,7 @@ Rebuilt base                      equals ``eco/base.sha256`` (runs r41, r42 and 
 Bench                             locked, unchanged (``signoff lock``); mutant draw
                                   27 of 30, 19 of 20 in control logic
 Whole frame (run r46)             22,121,505 cycles, 13.826 ms at 625 ps
-CI (``make ci``, empty ``HOME``)  4 of 4 in 49.5 minutes on ``ffc1bb6``: rebuilds
+CI (``make ci``, empty ``HOME``)  4 of 4 in 35.9 minutes on ``f5ea65f``: rebuilds
                                   the base to its sums, makes the trial change to
                                   its sums, nine refusals, the bench at both
                                   periods
