@@ -6,14 +6,35 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
+# Outlines: the standard one builds in build/flow with flow/settings.tcl.
+# Another outline builds in build/OUTLINE from the same synthesized netlist,
+# with flow/OUTLINE/settings.tcl read after the standard settings. Its own
+# files join every stage's hash, and no standard stage reads them.
+OUTLINE ?= standard
+SYNTH_BUILD = build/flow
+ifeq ($(OUTLINE),standard)
 FLOW_BUILD ?= build/flow
+FLOW_OUTLINE_FILES =
+FLOW_OUTLINE_SETTINGS =
+else
+FLOW_BUILD ?= build/$(OUTLINE)
+FLOW_OUTLINE_FILES = $(sort $(wildcard flow/$(OUTLINE)/*.tcl flow/$(OUTLINE)/*.txt))
+FLOW_OUTLINE_SETTINGS = flow/$(OUTLINE)/settings.tcl
+ifeq ($(wildcard $(FLOW_OUTLINE_SETTINGS)),)
+$(error flow: outline $(OUTLINE) has no $(FLOW_OUTLINE_SETTINGS))
+endif
+endif
+FLOW_CHECK_SETTINGS = --settings flow/settings.tcl $(if $(FLOW_OUTLINE_SETTINGS),--settings $(FLOW_OUTLINE_SETTINGS))
+
 FLOW_SDC ?= constraints/ceiba_tnr.sdc
 FLOW_TOP ?= ceiba_tnr
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+SYNTH_NETLIST = $(SYNTH_BUILD)/synth/$(FLOW_TOP).v
+SYNTH_LOGS = $(SYNTH_BUILD)/logs
+SYNTH_HASH = $(SYNTH_BUILD)/hash
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
-FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/channels.tcl $(FLOW_SDC)
+FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/channels.tcl $(FLOW_SDC) $(FLOW_OUTLINE_FILES)
 FLOW_FINAL = $(FLOW_BUILD)/final
 KLAYOUT ?= klayout
 CONVERT ?= convert
@@ -24,7 +45,8 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_HASH = $(FLOW_BUILD)/hash
-FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST))
+FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+  $(if $(FLOW_OUTLINE_SETTINGS),FLOW_OUTLINE_SETTINGS=$(abspath $(FLOW_OUTLINE_SETTINGS)))
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-eco flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
 
@@ -40,7 +62,7 @@ flow-gds: $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_BUILD)/reports/routed.png
 flow-report: $(FLOW_BUILD)/reports/summary.txt
 flow-picture: $(FLOW_BUILD)/reports/placed.png
 
-$(FLOW_LOGS) $(FLOW_HASH):
+$(sort $(FLOW_LOGS) $(FLOW_HASH) $(SYNTH_LOGS) $(SYNTH_HASH)):
 	@mkdir -p $@
 
 # Write a stage's input hash: $(1) stage, $(2) input files, $(3) earlier hash.
@@ -49,7 +71,7 @@ $(FLOW_LOGS) $(FLOW_HASH):
 # changes and never for a date. The database of the stage before need only
 # exist, since its own hash is part of this one.
 define stage_hash
-$(FLOW_HASH)/$(1).sha: FORCE $(3) | $(FLOW_HASH)
+$(or $(4),$(FLOW_HASH))/$(1).sha: FORCE $(3) | $(or $(4),$(FLOW_HASH))
 	@cat $(2) $(3) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
@@ -62,12 +84,12 @@ define run_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s, $$(grep -o 'peak [0-9]* MB' $(FLOW_LOGS)/$(1).log | sort -k2 -n | tail -1)"
 endef
 
-# synthesis
-$(eval $(call stage_hash,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC),))
-$(SYNTH_NETLIST): $(FLOW_HASH)/synth.sha | $(FLOW_LOGS)
+# synthesis, shared by every outline
+$(eval $(call stage_hash,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC),,$(SYNTH_HASH)))
+$(SYNTH_NETLIST): $(SYNTH_HASH)/synth.sha | $(SYNTH_LOGS)
 	@echo "flow: synthesis started"
-	$(GATESYN) tools/synth.tcl $(dir $@) $(FLOW_TOP) $(FLOW_SDC) $(RTL_FILES) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack|cpu|peak memory)' $(FLOW_LOGS)/synth.log
+	$(GATESYN) tools/synth.tcl $(dir $@) $(FLOW_TOP) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_LOGS)/synth.log 2>&1 || { tail -30 $(SYNTH_LOGS)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|cpu|peak memory)' $(SYNTH_LOGS)/synth.log
 
 # floorplan, macros, pins, taps, power grid, scan swap
 $(eval $(call stage_hash,floorplan,$(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),))
@@ -150,7 +172,7 @@ $(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_HASH)/gds.sha | $(FLOW_FINAL)/$(FLOW_TOP).
 	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 	@grep '^gds:' $(FLOW_LOGS)/gds.log
 
-$(eval $(call stage_hash,routed_picture,flow/picture.tcl flow/settings.tcl,$(FLOW_HASH)/eco.sha))
+$(eval $(call stage_hash,routed_picture,flow/picture.tcl flow/settings.tcl $(FLOW_OUTLINE_FILES),$(FLOW_HASH)/eco.sha))
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_HASH)/routed_picture.sha | $(FLOW_FINAL)/$(FLOW_TOP).def
 	$(FLOW_ENV) PICTURE_DEF=$(abspath $(FLOW_FINAL)/$(FLOW_TOP).def) PICTURE_FILE=$(abspath $@).full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 	$(CONVERT) $@.full.png -colors 32 PNG8:$@
@@ -172,13 +194,13 @@ FLOW_USED_SPARES ?=
 FLOW_CHECK_SPARES = $(if $(FLOW_USED_SPARES),--used-spares $(FLOW_USED_SPARES))
 
 flow-check: $(FLOW_BUILD)/8_detail.def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow $(FLOW_CHECK_SPARES)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_SETTINGS) --flow flow $(FLOW_CHECK_SPARES)
 
 flow-check-final: $(FLOW_FINAL)/$(FLOW_TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_FINAL)/$(FLOW_TOP).def --settings flow/settings.tcl --flow flow $(FLOW_CHECK_SPARES)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_CHECK_SETTINGS) --flow flow $(FLOW_CHECK_SPARES)
 
 flow-early: $(FLOW_BUILD)/8_detail.def
-	$(SIGNOFF) run signoff/ceiba_tnr.toml --early $(FLOW_BUILD)/8_detail.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_HASH) $(FLOW_LOGS) $(FLOW_BUILD)/reports $(FLOW_FINAL)
