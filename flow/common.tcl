@@ -1,6 +1,11 @@
 # Stage procedures
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# An outline other than the standard one overrides settings from its own file.
+if {[info exists ::env(FLOW_OUTLINE_SETTINGS)] && $::env(FLOW_OUTLINE_SETTINGS) ne ""} {
+  source $::env(FLOW_OUTLINE_SETTINGS)
+}
 source [file join [file dirname [info script]] channels.tcl]
 
 set flow_dir $::env(FLOW_DIR)
