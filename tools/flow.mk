@@ -204,3 +204,15 @@ flow-early: $(FLOW_BUILD)/8_detail.def
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_HASH) $(FLOW_LOGS) $(FLOW_BUILD)/reports $(FLOW_FINAL)
+
+# Clock arrival of the port registers against the register mean, the port
+# paths' slack, and the macro clock leads, slews and gate enable slacks, at
+# one saved stage (or final), each corner in a session of its own.
+CLOCK_STAGE ?= 9_cts
+.PHONY: flow-port-clocks
+flow-port-clocks: | $(FLOW_LOGS)
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(LAYPNR) -exit flow/port_clocks.tcl \
+	    > $(FLOW_LOGS)/port_clocks_$(CLOCK_STAGE)_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/port_clocks_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  sed -n '1,6p;$$p' $(FLOW_BUILD)/reports/port_clocks_$(CLOCK_STAGE)_$$corner.txt; \
+	done
