@@ -6,19 +6,19 @@
 # derived in doc/floorplan.rst.
 
 # floorplan
-# Core of 5889 sites by 729 rows (318.006 x 196.83 um), 2.16 um inside the
-# die, which is 322.326 x 201.15 um (64,836 um2).
-set core_sites 5889
-set core_rows 729
+# Core of 6073 sites by 708 rows (327.942 x 191.16 um), 2.16 um inside the
+# die, which is 332.262 x 195.48 um (64,951 um2, 1.70 to 1).
+set core_sites 6073
+set core_rows 708
 
 # regions, x in um from the core's west edge
-set west_band_end 72.8
-set west_field_end 167.68
-set spine_end 220.18
-set east_field_end 315.06
+set west_band_end 79.7
+set west_field_end 174.58
+set spine_end 230.08
+set east_field_end 324.96
 
 # bands along the fields, y in um from the core's south edge
-set south_band 22.4
+set south_band 17.28
 
 # pins
 # Release 1.0's pins on the same edges and in the same order, moved for the
@@ -26,5 +26,6 @@ set south_band 22.4
 set pin_file compact/pins.txt
 
 # placement
-set place_density 0.66
+set place_density 0.72
+set place_first_with_pins 1
 set repair_utilization 75
