@@ -6,7 +6,14 @@ load_stage 6_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement, for the scan order
-global_placement -density $place_density -skip_io
+# An outline may place the pins' nets from the start, so that a unit tied to
+# an edge, such as the write stream's output stage, is not settled first on
+# the far side of the core by its internal nets alone.
+if {$place_first_with_pins} {
+  global_placement -density $place_density
+} else {
+  global_placement -density $place_density -skip_io
+}
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # fence the logic units out of the bank channels

@@ -121,6 +121,7 @@ set scan_flop_map {
 
 # placement
 set place_density 0.60
+set place_first_with_pins 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_setup_margin 0
