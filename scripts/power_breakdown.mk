@@ -1,6 +1,7 @@
 # Power breakdown
 
 include scripts/core_period.mk
+include scripts/outline.mk
 
 .PHONY: power-breakdown power-breakdown-bad
 
@@ -9,14 +10,14 @@ include scripts/core_period.mk
 # layout (make check-idle-power). The constraints take the grade's core
 # period. Both runs must have had it too, because the timer holds the clock
 # pins' activity within 1 % of the files'.
-POWER_BUILD ?= build/power_breakdown
-POWER_SIGNOFF_DIR ?= build/signoff/ceiba_tnr
-POWER_LAYOUT ?= build/flow/final/ceiba_tnr.def
+POWER_BUILD ?= $(OUTLINE_BUILD)/power_breakdown
+POWER_SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
+POWER_LAYOUT ?= $(FLOW_BUILD)/final/ceiba_tnr.def
 POWER_SPEF ?= $(POWER_SIGNOFF_DIR)/parasitics/SS.spef
 POWER_SDC ?= constraints/ceiba_tnr.sdc
 POWER_ACTIVITY ?= $(POWER_SIGNOFF_DIR)/activity/activity.tcl
 POWER_SIGNOFF_REPORT ?= $(POWER_SIGNOFF_DIR)/report.json
-POWER_IDLE_DIR ?= build/own_checks/power
+POWER_IDLE_DIR ?= $(OUTLINE_BUILD)/own_checks/power
 POWER_BLANKING ?= $(POWER_IDLE_DIR)/blanking.cells.saif
 POWER_PREVIEW ?= $(POWER_IDLE_DIR)/preview.cells.saif
 POWER_SCOPE ?= power_harness/bench/dut
