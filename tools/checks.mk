@@ -7,15 +7,16 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 include scripts/core_period.mk
+include scripts/outline.mk
 
-OWN_BUILD ?= build/own_checks
+OWN_BUILD ?= $(OUTLINE_BUILD)/own_checks
 OWN_SEED ?= 1
 OWN_THREADS ?= 2
 
-# The final layout. Idle power extracts its parasitics unless OWN_SPEF
-# names a file. Until the flow writes the final DEF, point OWN_DEF at a
-# placed one, and read the idle power figure as an estimate.
-OWN_DEF ?= build/flow/final/ceiba_tnr.def
+# The outline's final layout. Idle power extracts its parasitics unless
+# OWN_SPEF names a file. Until the flow writes the final DEF, point OWN_DEF
+# at a placed one, and read the idle power figure as an estimate.
+OWN_DEF ?= $(FLOW_BUILD)/final/ceiba_tnr.def
 OWN_SPEF ?=
 OWN_NETLIST ?= $(OWN_BUILD)/netlist/ceiba_tnr.v
 OWN_LAYOUT = $(OWN_BUILD)/netlist/ceiba_tnr.def

@@ -4,8 +4,10 @@
 
 PYTHON ?= python3
 
+include scripts/outline.mk
+
 EQ_RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-EQ_FINAL_NETLIST ?= build/flow/final/ceiba_tnr.v
+EQ_FINAL_NETLIST ?= $(FLOW_BUILD)/final/ceiba_tnr.v
 EQ_SYNTH_NETLIST ?= build/flow/synth/ceiba_tnr.v
 EQ_HINTS ?= build/flow/synth/hints
 EQ_THREADS ?= 4
@@ -17,9 +19,12 @@ export EQ_THREADS EQ_WALL
 
 .PHONY: equivalence equivalence-synth equivalence-netlist equivalence-bad
 
-# the routed netlist, with no fallback to an earlier one
+# the outline's routed netlist, with no fallback to an earlier one, in
+# build/equivalence/final or build/equivalence/OUTLINE_final
+EQ_FINAL_NAME = $(if $(filter standard,$(OUTLINE)),final,$(OUTLINE)_final)
+
 equivalence:
-	@bash tools/eqcheck/prove.sh final $(EQ_FINAL_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
+	@bash tools/eqcheck/prove.sh $(EQ_FINAL_NAME) $(EQ_FINAL_NETLIST) $(EQ_HINTS) $(EQ_RTL_FILES)
 
 # the synthesized netlist
 equivalence-synth:

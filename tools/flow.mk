@@ -7,17 +7,16 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 # Outlines: the standard one builds in build/flow with flow/settings.tcl.
-# Another outline builds in build/OUTLINE from the same synthesized netlist,
-# with flow/OUTLINE/settings.tcl read after the standard settings. Its own
-# files join every stage's hash, and no standard stage reads them.
-OUTLINE ?= standard
+# Another outline builds in build/OUTLINE (scripts/outline.mk) from the same
+# synthesized netlist, with flow/OUTLINE/settings.tcl read after the standard
+# settings. Its own files join every stage's hash, and no standard stage
+# reads them.
+include scripts/outline.mk
 SYNTH_BUILD = build/flow
 ifeq ($(OUTLINE),standard)
-FLOW_BUILD ?= build/flow
 FLOW_OUTLINE_FILES =
 FLOW_OUTLINE_SETTINGS =
 else
-FLOW_BUILD ?= build/$(OUTLINE)
 FLOW_OUTLINE_FILES = $(sort $(wildcard flow/$(OUTLINE)/*.tcl flow/$(OUTLINE)/*.txt))
 FLOW_OUTLINE_SETTINGS = flow/$(OUTLINE)/settings.tcl
 ifeq ($(wildcard $(FLOW_OUTLINE_SETTINGS)),)

@@ -4,7 +4,7 @@ LAYPNR ?= laypnr
 STA ?= sta
 PYTHON ?= python3
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(OUTLINE_BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_JOBS ?= 3
 HANDOFF_THREADS ?= 1
