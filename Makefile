@@ -3,11 +3,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/ceiba_tnr.toml
+SIGNOFF_CONFIG = signoff/$(subst -,_,$(SIGNOFF_NAME)).toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci ci-function ci-checks ci-flow ci-equivalence unit signoff signoff-1g475 clean
+.PHONY: signoff-compact signoff-compact-1g475 bus-plan-outline
 
 all: flow-all
 
@@ -80,21 +81,48 @@ ci-checks:
 	bash tests/unit/handoff/run.sh
 	bash tests/unit/floorplan_check/run.sh
 	bash tests/unit/poor_lead/run.sh
+	bash tests/unit/outline_readers/run.sh
 	$(MAKE) --no-print-directory check-four-state check-fetch poor-lead-four-state
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums
 
 # whole sign-off from a clean build: layout to GDS, the sign-off command
 # with its record, then the own checks and the bus plan on the final layout.
-# Every step runs, so that one failure hides no other.
+# Every step runs, so that one failure hides no other. OUTLINE picks the
+# layout, its configuration and its readers' folders.
+#
+# The sub-makes are named through STEP_MAKE, because make runs a line that
+# names the MAKE variable itself even under -n, and here that line also
+# starts the sign-off command.
+STEP_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_BUS_PLAN = $(if $(filter standard,$(OUTLINE)),bus-plan,bus-plan-outline)
+
 signoff: flow-gds
 	$(SIGNOFF) lock
 	@failed=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off command FAILED"; failed=$$((failed + 1)); }; \
-	$(MAKE) --no-print-directory own-checks || { echo "signoff: own checks FAILED"; failed=$$((failed + 1)); }; \
-	$(MAKE) --no-print-directory bus-plan || { echo "signoff: bus plan FAILED"; failed=$$((failed + 1)); }; \
+	$(STEP_MAKE) own-checks || { echo "signoff: own checks FAILED"; failed=$$((failed + 1)); }; \
+	$(STEP_MAKE) $(SIGNOFF_BUS_PLAN) || { echo "signoff: bus plan FAILED"; failed=$$((failed + 1)); }; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# The compact outline's sign-off. Its figures are recorded in
+# runs/signoff.csv under ceiba_tnr-compact, beside the standard rows.
+signoff-compact:
+	$(MAKE) --no-print-directory signoff OUTLINE=compact
+
+# The bus plan script reads the standard layout unless it is given other
+# files, so another outline passes its routed DEF and parasitics and a
+# folder of its own.
+bus-plan-outline:
+	bash scripts/bus_plan/check.sh --def $(FLOW_FINAL)/$(FLOW_TOP).def --spef $(FLOW_FINAL)/$(FLOW_TOP).spef \
+	  --out $(OUTLINE_BUILD)/bus_plan
+
+ifneq ($(OUTLINE),standard)
+ifneq ($(filter bus-plan,$(MAKECMDGOALS)),)
+$(error bus plan: make bus-plan reads the standard layout, run make bus-plan-outline OUTLINE=$(OUTLINE))
+endif
+endif
 
 # The same layout at the 1.475 GHz grade: timing, power and the goals,
 # with the bench and placement for the goals' figures. The sdc check is
@@ -103,8 +131,8 @@ signoff: flow-gds
 # the core period. The sign-off command also gives the workload
 # design.json's period, so its log must show that the bench took the
 # grade's own. Every step runs, so that one failure hides no other.
-SIGNOFF_1G475_CONFIG = signoff/ceiba_tnr_1g475.toml
-SIGNOFF_1G475_OUT = build/signoff/ceiba_tnr-1g475
+SIGNOFF_1G475_CONFIG = signoff/$(subst -,_,$(SIGNOFF_NAME))_1g475.toml
+SIGNOFF_1G475_OUT = build/signoff/$(SIGNOFF_NAME)-1g475
 SIGNOFF_1G475_CHECKS = corners,parasitics,slack,clocks,electrical,constrained,exceptions,power,placement,bench,goals
 
 signoff-1g475: flow-gds
@@ -120,6 +148,9 @@ signoff-1g475: flow-gds
 	fi; \
 	echo "signoff-1g475: $$failed steps failed"; \
 	test $$failed -eq 0
+
+signoff-compact-1g475:
+	$(MAKE) --no-print-directory signoff-1g475 OUTLINE=compact
 
 # unit tests of the blocks
 unit:
