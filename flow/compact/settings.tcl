@@ -1,9 +1,7 @@
 # Compact outline settings
-#
-# Read after flow/settings.tcl by every stage of the compact outline
-# (OUTLINE=compact), which builds in build/compact from the standard
-# outline's synthesized netlist. Only what differs is set here. The sizes are
-# derived in doc/floorplan.rst.
+
+# Every stage of OUTLINE=compact reads this file after flow/settings.tcl.
+# The sizes and limits are derived in doc/floorplan.rst.
 
 # floorplan
 # Core of 6073 sites by 708 rows (327.942 x 191.16 um), 2.16 um inside the
@@ -20,6 +18,9 @@ set east_field_end 324.96
 # bands along the fields, y in um from the core's south edge
 set south_band 17.28
 
+# largest region use after placement, which the floorplan check keeps
+set region_use_limit 70
+
 # pins
 # Release 1.0's pins on the same edges and in the same order, moved for the
 # compact edges by scripts/compact_pins.py.
@@ -28,4 +29,7 @@ set pin_file compact/pins.txt
 # placement
 set place_density 0.72
 set place_first_with_pins 1
+
+# Repair may fill 75 % of the core, macros counted. The cells and macros of
+# release 1.5 already take 68 % of this core.
 set repair_utilization 75
