@@ -108,19 +108,22 @@ Region utilisation
 ------------------
 
 Utilisation counts standard cells and taps over the area of the rows in a
-region, which leaves out the macros and their halos. No region may exceed
-60 %, a bound that the floorplan check keeps. The figures after detailed
-placement of run r18, the release layout, are:
+region, which leaves out the macros and their halos. No region of the
+standard outline may exceed 60 %, a bound that the floorplan check keeps
+(``region_use_limit``). The figures after detailed placement of run r18,
+the release 1.0 layout, and of run r42, the release 1.5 layout at 625 ps,
+are:
 
-==========  ========  =========  =====
-Region      Rows um2  Cells um2  Use %
-==========  ========  =========  =====
-West band   11,375    4,905      43.1
-West field  6,112     2,906      47.5
-Spine       12,316    6,102      49.5
-East field  6,112     1,328      21.7
-East band   826       43         5.2
-==========  ========  =========  =====
+==========  ========  ==============  ==============
+Region      Rows um2  r18 cells um2   r42 cells um2
+                      (use %)         (use %)
+==========  ========  ==============  ==============
+West band   11,375    4,905 (43.1)    5,303 (46.6)
+West field  6,112     2,906 (47.5)    2,348 (38.4)
+Spine       12,316    6,102 (49.5)    6,359 (51.6)
+East field  6,112     1,328 (21.7)    1,523 (24.9)
+East band   826       43 (5.2)        65 (7.8)
+==========  ========  ==============  ==============
 
 Macros
 ------
