@@ -109,8 +109,9 @@ Region utilisation
 
 Utilisation counts standard cells and taps over the area of the rows in a
 region, which leaves out the macros and their halos. No region may exceed
-60 %, a bound that the floorplan check keeps. The figures after detailed
-placement of run r18, the release layout, are:
+``region_use_limit`` of the settings, or 60 % where the settings give none,
+as in the standard outline. The floorplan check keeps this bound. The
+figures after detailed placement of run r18, the release layout, are:
 
 ==========  ========  =========  =====
 Region      Rows um2  Cells um2  Use %
@@ -446,15 +447,33 @@ and the routed layout from their DEF files.
 
 You check the placed design against this page with
 
-    python3 scripts/check_floorplan.py --def build/flow/8_detail.def --settings flow/settings.tcl
+    python3 scripts/check_floorplan.py --def build/flow/8_detail.def --settings flow/settings.tcl \
+      --pin-order flow/pins_release_1.0.txt
 
-which fails on any of these:
+For another outline you give its own settings after the standard ones, as
+``make flow-check OUTLINE=compact`` does. A setting in a later file
+overrides the same setting in an earlier one:
 
-- a region above 60 %, a cell in a macro halo or out of reach of a tap,
+    python3 scripts/check_floorplan.py --def build/compact/8_detail.def --settings flow/settings.tcl \
+      --settings flow/compact/settings.tcl --pin-order flow/pins_release_1.0.txt
+
+The check fails on any of these:
+
+- a die other than the core of ``core_sites`` by ``core_rows`` with
+  ``core_margin`` on every side, which catches a layout checked with the
+  settings of another outline,
+- a region above ``region_use_limit`` (60 % by default), a cell in a macro
+  halo or out of reach of a tap,
 - a macro that is not R0 or MY, off the grid or with a macro in its pin
   channel,
-- a pin on the wrong edge or above M7, a clock pin away from the spine, or
-  routing layers outside M1 to M7,
+- a pin on the wrong edge or above M7, a clock pin more than 30 um from the
+  centre of the outline's spine, or routing layers outside M1 to M7,
+- with ``--pin-order``, a signal pin that the pin file lacks or a pin of the
+  file that the layout lacks, a pin on another edge than in the file, or
+  two pins that are neighbours along an edge in the file and stand in the
+  other order in the layout. Pins that share a place in the file must share
+  it in the layout, and no others may. The file gives no die, so the
+  bounding box of its pins stands for release 1.0's die,
 - scan chains that are not 16, leave a flip-flop out, mix clock domains, are
   unbalanced or end on a synchronizer's first stage, and any scan flip-flop
   or clock gate whose ``SE`` pin is not driven by ``scan_en``,

@@ -11,7 +11,7 @@ from collections import defaultdict
 from used_spares import read_used_spares, spare_kind
 
 # floorplan targets
-REGION_UTIL_MAX = 60.0
+REGION_USE_LIMIT = 60.0
 MACRO_HALO = 2.0
 CHANNEL_MIN = 10.0
 MACRO_ORIENTS = {"N", "FN"}
@@ -40,6 +40,7 @@ PIN_SIDES = [
     ("scan_", "south"),
     ("core_", "south"),
 ]
+EDGES = ("south", "north", "west", "east")
 ASYNC_INPUTS = {"core_rst_n", "apb_presetn"}
 PLATFORM_DIR = "/opt/orfs/flow/platforms/asap7"
 
@@ -54,8 +55,8 @@ class Failures:
         return ok
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    settings = dict(settings or {})
     with open(path) as handle:
         lines = handle.read().splitlines()
     index = 0
@@ -157,14 +158,17 @@ def read_def(path):
             design["components"][name] = entry
         elif section == "PINS":
             name = statement[1]
-            entry = {"place": None, "layer": None, "direction": None}
+            entry = {"place": None, "layer": None, "direction": None, "shape": None, "special": "SPECIAL" in statement}
             for index, word in enumerate(statement):
                 if word == "DIRECTION":
                     entry["direction"] = statement[index + 1]
                 if word in ("PLACED", "FIXED", "FIRM"):
                     entry["place"] = (float(statement[index + 2]) / units, float(statement[index + 3]) / units)
-                if word == "LAYER":
+                if word == "LAYER" and entry["layer"] is None:
                     entry["layer"] = statement[index + 1]
+                    corners = re.findall(r"\( (\S+) (\S+) \)", " ".join(statement[index + 2:index + 10]))
+                    if len(corners) == 2:
+                        entry["shape"] = [float(value) / units for corner in corners for value in corner]
             design["pins"][name] = entry
         elif section == "NETS":
             name = statement[1]
@@ -444,6 +448,91 @@ def check_used_spare(design, cells, name, net_of, open_inputs, unloaded):
         unloaded.append(unescape(name))
 
 
+def read_pin_file(path):
+    """Shape of each pin in a pin file of the pin stage, in um."""
+    shapes = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if re.match(r"\s*(#|$)", line):
+                continue
+            words = line.split()
+            if len(words) != 9 or not all(re.fullmatch(r"-?\d+", word) for word in words[2:8]):
+                raise SystemExit(f"check_floorplan: FAIL cannot read line {number} of {path}: {line.strip()}")
+            name = words[0]
+            if name in shapes:
+                raise SystemExit(f"check_floorplan: FAIL {path} names {name} twice")
+            low_x, low_y, high_x, high_y, x, y = (int(word) / 1000.0 for word in words[2:8])
+            shapes[name] = (x + low_x, y + low_y, x + high_x, y + high_y)
+    if not shapes:
+        raise SystemExit(f"check_floorplan: FAIL {path} holds no pin")
+    return shapes
+
+
+def pin_places(shapes, die):
+    """Edge of each pin and its place along that edge, from its shape's centre."""
+    places = {}
+    for name, shape in shapes.items():
+        x, y = centre_of(shape)
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        edge = min(distances, key=distances.get)
+        places[name] = (edge, round(x if edge in ("south", "north") else y, 4))
+    return places
+
+
+def check_pin_order(design, path, failures):
+    """Every pin on the edge of the pin file and in its order along the edge."""
+    reference_shapes = read_pin_file(path)
+
+    # The pin file gives no die, so its pins' bounding box stands for it.
+    bound = (min(s[0] for s in reference_shapes.values()), min(s[1] for s in reference_shapes.values()),
+             max(s[2] for s in reference_shapes.values()), max(s[3] for s in reference_shapes.values()))
+    reference = pin_places(reference_shapes, bound)
+
+    shapes = {}
+    unshaped = []
+    for name, entry in design["pins"].items():
+        if entry["special"] or name in ("VDD", "VSS"):
+            continue
+        if entry["place"] is None or entry["shape"] is None:
+            unshaped.append(unescape(name))
+            continue
+        x, y = entry["place"]
+        low_x, low_y, high_x, high_y = entry["shape"]
+        shapes[unescape(name)] = (x + low_x, y + low_y, x + high_x, y + high_y)
+    layout = pin_places(shapes, design["die"])
+    failures.check(not unshaped, f"{len(unshaped)} signal pins have no placed shape, such as {', '.join(sorted(unshaped)[:3])}")
+
+    missing = sorted(set(reference) - set(layout) - set(unshaped))
+    extra = sorted(set(layout) - set(reference))
+    failures.check(not missing, f"{len(missing)} pins of {path} are not in the layout, such as {', '.join(missing[:3])}")
+    failures.check(not extra, f"{len(extra)} signal pins are not in {path}, such as {', '.join(extra[:3])}")
+    common = set(reference) & set(layout)
+    moved = sorted(name for name in common if layout[name][0] != reference[name][0])
+    failures.check(not moved, f"{len(moved)} pins lie on another edge than in {path}, such as "
+                              + ", ".join(f"{name} ({layout[name][0]}, not {reference[name][0]})" for name in moved[:3]))
+
+    # Compare each pin with the next one in the file's order. Pins that share
+    # a place in the file come next to each other and must share it in the
+    # layout, and every other pair must keep its order.
+    for edge in EDGES:
+        names = sorted((name for name in common if layout[name][0] == edge == reference[name][0]),
+                       key=lambda name: (reference[name][1], layout[name][1], name))
+        if not names:
+            continue
+        astray = []
+        for first, second in zip(names, names[1:]):
+            planned = reference[second][1] > reference[first][1]
+            placed = layout[second][1] - layout[first][1]
+            if planned and placed <= 0:
+                astray.append(f"{second} {'before' if placed < 0 else 'on'} {first}")
+            elif not planned and placed != 0:
+                astray.append(f"{second} apart from {first}, with which it shares a place there")
+        pairs = "pair" if len(astray) == 1 else "pairs"
+        print(f"check_floorplan: {edge} edge, {len(names)} pins, {len(astray)} neighbouring {pairs} out of the order of {path}")
+        failures.check(not astray, f"pin order on the {edge} edge differs from {path} in {len(astray)} neighbouring {pairs}: "
+                                   + "; ".join(astray[:2]))
+
+
 def check_revision(design, settings, failures):
     components = design["components"]
     prefix = settings["revision_ties"].rstrip("*")
@@ -505,14 +594,18 @@ def check_spare_reach(components, cells, centres, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings, given again for an outline's own file, which overrides the ones before")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--used-spares", help="spares that a metal-only change uses, one 'instance function' a line")
+    parser.add_argument("--pin-order", help="pin file whose edges and order along each edge the pins must keep")
     args = parser.parse_args()
     failures = Failures()
 
-    print(f"check_floorplan: reading {args.settings} and {args.def_file}")
-    settings = read_settings(args.settings)
+    print(f"check_floorplan: reading {' then '.join(args.settings)} and {args.def_file}")
+    settings = {}
+    for path in args.settings:
+        settings = read_settings(path, settings)
     platform = PLATFORM_DIR
     cells = read_lef(sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
                      + [f"{platform}/lef/fakeram_256x64.lef", f"{platform}/lef/fakeram7_256x32.lef"])
@@ -522,6 +615,15 @@ def main():
     margin = float(settings["core_margin"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     print(f"check_floorplan: {len(components)} instances, {len(design['nets'])} nets, {len(design['rows'])} rows")
+
+    # die of the outline that the settings give
+    width = int(settings["core_sites"]) * float(settings["site_width"]) + 2 * margin
+    height = int(settings["core_rows"]) * float(settings["row_height"]) + 2 * margin
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, the settings give {width:.3f} x {height:.3f} um")
+    failures.check(abs(die_width - width) < 5e-4 and abs(die_height - height) < 5e-4,
+                   f"die {die_width:.3f} x {die_height:.3f} um, not the {width:.3f} x {height:.3f} um of the settings")
 
     # every instance placed
     unplaced = [name for name, entry in components.items() if entry["place"] is None]
@@ -628,6 +730,12 @@ def main():
               float(settings["spine_end"]), float(settings["east_field_end"]), core[2] - core[0]]
     names = ["west_band", "west_field", "spine", "east_field", "east_band"]
     row_height = float(settings["row_height"])
+    try:
+        use_limit = float(settings.get("region_use_limit", REGION_USE_LIMIT))
+    except ValueError:
+        raise SystemExit(f"check_floorplan: FAIL region_use_limit {settings['region_use_limit']} is no number")
+    source = "region_use_limit" if "region_use_limit" in settings else "default"
+    print(f"check_floorplan: region use limit {use_limit}% ({source})")
     print("check_floorplan: region        free_um2  cells_um2  util_%")
     for index, region in enumerate(names):
         rx0 = core[0] + bounds[index]
@@ -636,7 +744,7 @@ def main():
         used = sum(max(0.0, min(rx1, box[2]) - max(rx0, box[0])) * (box[3] - box[1]) for _, _, box, _ in standard)
         util = 100.0 * used / free if free else 100.0
         print(f"check_floorplan: {region:12s} {free:10.1f} {used:10.1f} {util:7.1f}")
-        failures.check(util <= REGION_UTIL_MAX, f"region {region} at {util:.1f}% over {REGION_UTIL_MAX}%")
+        failures.check(util <= use_limit, f"region {region} at {util:.1f}% over {use_limit}%")
 
     # taps within reach of every cell along its row
     taps_by_row = defaultdict(list)
@@ -675,7 +783,13 @@ def main():
     for clock in ("core_clk", "apb_pclk"):
         entry = design["pins"].get(clock)
         ok = entry and entry["place"] and side_of(entry["place"]) == "south" and abs(entry["place"][0] - spine_centre) <= CLOCK_CENTRE_REACH
-        failures.check(bool(ok), f"clock pin {clock} is not on the south edge near the spine centre")
+        failures.check(bool(ok), f"clock pin {clock} is not on the south edge within {CLOCK_CENTRE_REACH} um "
+                                 f"of the spine centre at x {spine_centre:.3f} um")
+
+    # pin edges and order of the pin file
+    if args.pin_order:
+        print(f"check_floorplan: reading the pin order of {args.pin_order}")
+        check_pin_order(design, args.pin_order, failures)
 
     # routing layers in the flow's settings
     for key in ("signal_layers", "clock_layers"):
