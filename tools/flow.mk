@@ -188,15 +188,18 @@ flow-classes: | $(FLOW_LOGS)
 	@cat $(FLOW_BUILD)/reports/path_classes_$(CLASS_STAGE).txt
 
 # Check the placed design. FLOW_USED_SPARES names the spares that a
-# metal-only change uses, which the check then takes as logic.
+# metal-only change uses, which the check then takes as logic. Every
+# outline keeps the edges and the order of release 1.0's pins.
 FLOW_USED_SPARES ?=
 FLOW_CHECK_SPARES = $(if $(FLOW_USED_SPARES),--used-spares $(FLOW_USED_SPARES))
+FLOW_PIN_ORDER ?= flow/pins_release_1.0.txt
+FLOW_CHECK_OPTIONS = $(FLOW_CHECK_SETTINGS) --flow flow $(FLOW_CHECK_SPARES) $(if $(FLOW_PIN_ORDER),--pin-order $(FLOW_PIN_ORDER))
 
 flow-check: $(FLOW_BUILD)/8_detail.def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_SETTINGS) --flow flow $(FLOW_CHECK_SPARES)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_OPTIONS)
 
 flow-check-final: $(FLOW_FINAL)/$(FLOW_TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_CHECK_SETTINGS) --flow flow $(FLOW_CHECK_SPARES)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_CHECK_OPTIONS)
 
 flow-early: $(FLOW_BUILD)/8_detail.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def
