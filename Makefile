@@ -62,7 +62,7 @@ ci-function:
 # metal-only change to its sums, and refuse changes that it cannot make
 ci-flow: flow-gds flow-report flow-check-final
 	$(PYTHON) scripts/check_flow_result.py --reports $(FLOW_BUILD)/reports --pending signoff/pending
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def --settings flow/settings.tcl --flow flow
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_OPTIONS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 	$(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=0
 	$(MAKE) --no-print-directory eco-sums-check ECO=trial ECO_BASE_BUILD=0
