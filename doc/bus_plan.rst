@@ -12,6 +12,27 @@ repeater spacing, and gives the figures that the routed layout reached.
 The same plan stands in ``scripts/bus_plan/buses.json``, which the check
 below reads. When you move a station, change both.
 
+Outlines
+--------
+
+The netlist is laid out in two outlines, and the plan serves both. The
+stations and latencies are those of the RTL, so they are the same in each
+outline and stay those of release 1.5. The plan gives the size of each
+outline, which the check holds the layout to:
+
+==========  =====================  =====================
+Outline      Die (um)               Core (um)
+==========  =====================  =====================
+standard     339.12 x 213.30        334.8 x 208.98
+compact      322.326 x 201.15       318.006 x 196.83
+==========  =====================  =====================
+
+The compact sizes are those of ``flow/compact/settings.tcl`` (5889 sites by
+729 rows, 2.16 um inside the die). There a bus is long beyond 106.0 um east
+to west or 65.6 um north to south. The figures on this page come from the
+standard outline. No routed layout of the compact outline has been measured
+yet.
+
 Buses
 -----
 
@@ -293,13 +314,20 @@ the layout uses, so the plan and the layout agree.
 Running the check
 -----------------
 
-The check reads the RTL in ``rtl/``, the routed layout in
-``build/flow/final/`` (``ceiba_tnr.def`` and ``ceiba_tnr.spef``) and the
-constraints in ``constraints/ceiba_tnr.sdc``, and writes to
-``build/bus_plan/``. From the project's root::
+The check reads the RTL in ``rtl/``, the routed layout of an outline
+(``ceiba_tnr.def`` and ``ceiba_tnr.spef``) and the constraints in
+``constraints/ceiba_tnr.sdc``. For the standard outline it reads
+``build/flow/final/`` and writes to ``build/bus_plan/``. For another
+outline it reads ``build/OUTLINE/final/`` and writes to
+``build/OUTLINE/bus_plan/``. From the project's root::
 
     make -f scripts/bus_plan/bus_plan.mk bus-plan
-    bash scripts/bus_plan/check.sh --def FILE --spef FILE --plan FILE --out DIR
+    make -f scripts/bus_plan/bus_plan.mk bus-plan OUTLINE=compact
+    bash scripts/bus_plan/check.sh --outline NAME --def FILE --spef FILE --plan FILE --out DIR
+
+``--outline`` is ``standard`` when you leave it out. ``--def``, ``--spef``
+and ``--out`` override the outline's own paths, and the layout is still
+held to the size of the outline given.
 
 It times the stages at the period of the first clock in ``design.json``
 (625.0 ps), which it gives the constraints as ``CORE_PERIOD``. You judge the
@@ -307,23 +335,28 @@ layout at the 1.475 GHz grade with ``--period 677.9``, and ``--sdc FILE``
 reads other constraints. The measurement fails when the constraints time
 ``core_clk`` at another period than the one asked for.
 
-It takes about three minutes on two threads, in three steps:
+It takes about three minutes on two threads. It first copies the layout,
+so that a flow run in the meantime cannot mix two layouts, and compares the
+die of the DEF (``DIEAREA``) and its core (the bounding box of the rows)
+with the plan's sizes for the outline. It stops on a difference of more
+than 0.5 nm or on an outline that the plan does not give. Then it runs
+three steps:
 
 1. The RTL is elaborated with the macros and clock gates as black boxes, and
    the register edges between each station and the one before it are
    counted along the shortest register path. Each station must exist, must
    be reached at its planned edge, and the bus must have its planned
    latency.
-2. The layout is copied, so that a flow run in the meantime cannot mix two
-   layouts, and every one-cycle stage is timed at SS. Stages inside a unit's
+2. Every one-cycle stage is timed at SS on the copy. Stages inside a unit's
    own pipeline (the lane's 12 edges) are left to that unit.
 3. Each bus is printed with its planned and measured figures, and the
-   result is kept in ``build/bus_plan/bus_plan.txt``. The budget of a stage
-   is its slack plus its delay, the time that the cycle leaves its data
-   after setup, uncertainty and clock skew, so it follows the period.
+   result is kept in ``bus_plan.txt`` of the output folder. The budget of
+   a stage is its slack plus its delay, the time that the cycle leaves its
+   data after setup, uncertainty and clock skew, so it follows the period.
 
-The check fails when a station is missing from the RTL or the layout, when
-a station's edge or a bus's latency in the RTL differs from the plan, when
+The check fails when the layout is not of the outline given, when a
+station is missing from the RTL or the layout, when a station's edge or a
+bus's latency in the RTL differs from the plan, when
 no one-cycle path joins two stations on the layout, when a net of a
 measured path has no routed wire, when a stage has negative slack at SS,
 and when it cannot run (a missing tool or file, an incomplete DEF, a
@@ -336,8 +369,12 @@ You see it reject bad inputs with::
 
 which runs it on a plan whose bank read data are one cycle short, on a
 copy of the DEF in which the data stations of the fetch unit carry another
-name, and with constraints that keep 625.0 ps where 677.9 ps is asked for.
-Every run must fail with the expected message.
+name, with constraints that keep 625.0 ps where 677.9 ps is asked for,
+with the compact outline on the standard layout, with the standard outline
+on a compact layout and with an outline that the plan lacks. Every run
+must fail with the expected message. The layouts of either outline for the
+outline cases hold only the die and rows that the flow's settings give,
+and the test first sees each of them pass against its own outline.
 
 The release 1.4 layout (run r37) was laid out for 677.9 ps. On commit
 6e8ae64 the check passes on it with ``--period 677.9`` and fails seven

@@ -6,15 +6,17 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/bus_plan
 plan=$here/buses.json
-out=$root/build/bus_plan
-def=$root/build/flow/final/ceiba_tnr.def
-spef=$root/build/flow/final/ceiba_tnr.spef
+outline=standard
+out=
+def=
+spef=
 sdc=$root/constraints/ceiba_tnr.sdc
 threads=2
 period=
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --outline) outline=$2; shift 2 ;;
     --plan) plan=$2; shift 2 ;;
     --period) period=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
@@ -25,6 +27,19 @@ while [ $# -gt 0 ]; do
     *) echo "bus_plan: unknown option $1" >&2; exit 2 ;;
   esac
 done
+
+# Take the layout of the outline from its build folder, as the flow names
+# it: build/flow for the standard outline and build/OUTLINE for another.
+if [ "$outline" = standard ]; then
+  layout=$root/build/flow/final
+  out=${out:-$root/build/bus_plan}
+else
+  layout=$root/build/$outline/final
+  out=${out:-$root/build/$outline/bus_plan}
+fi
+def=${def:-$layout/ceiba_tnr.def}
+spef=${spef:-$layout/ceiba_tnr.spef}
+echo "bus_plan: outline $outline, results in $out"
 
 # refuse to run on missing inputs
 status=0
@@ -56,6 +71,18 @@ mkdir -p "$out"
 rm -f "$out/rtl.json" "$out/rtl_stations.json" "$out/layout.tsv" "$out/bus_plan.txt"
 trap 'rm -f "$out/layout.def" "$out/layout.spef"' EXIT
 
+# copy the layout, so that a flow run in the meantime can't mix two
+echo "bus_plan: layout $def of $(date -u -r "$def" '+%Y-%m-%d %H:%M')"
+cp "$def" "$out/layout.def"
+cp "$spef" "$out/layout.spef"
+if [ "$(tail -c 200 "$out/layout.def" | grep -c 'END DESIGN')" -eq 0 ]; then
+  echo "bus_plan: FAIL, $def is incomplete"
+  exit 1
+fi
+
+# hold the layout's die and core to the plan's outline
+python3 "$here/outline.py" --plan "$plan" --outline "$outline" --def "$out/layout.def" || exit 1
+
 # elaborate the RTL with the macros and clock gates as black boxes, and the
 # metal revision's tie cells from their models
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
@@ -78,15 +105,6 @@ fi
 echo "bus_plan: tracing stations in the RTL"
 python3 "$here/rtl_stations.py" --plan "$plan" --rtl-json "$out/rtl.json" --out "$out/rtl_stations.json"
 
-# copy the layout, so that a flow run in the meantime can't mix two
-echo "bus_plan: layout $def of $(date -u -r "$def" '+%Y-%m-%d %H:%M')"
-cp "$def" "$out/layout.def"
-cp "$spef" "$out/layout.spef"
-if [ "$(tail -c 200 "$out/layout.def" | grep -c 'END DESIGN')" -eq 0 ]; then
-  echo "bus_plan: FAIL, $def is incomplete"
-  exit 1
-fi
-
 # time the stages on the routed layout
 echo "bus_plan: timing the stages"
 BUS_PLAN=$plan BUS_OUT=$out/layout.tsv BUS_DEF=$out/layout.def BUS_SPEF=$out/layout.spef BUS_SDC=$sdc \
@@ -105,4 +123,4 @@ if [ ! -s "$out/rtl_stations.json" ]; then
   exit 1
 fi
 python3 "$here/report.py" --plan "$plan" --rtl "$out/rtl_stations.json" --layout "$out/layout.tsv" --out "$out/bus_plan.txt" \
-  --period-ps "$period"
+  --period-ps "$period" --outline "$outline"

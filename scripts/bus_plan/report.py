@@ -52,13 +52,17 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--period-ps", type=float, required=True, help="core_clk period that the stages were timed at")
+    parser.add_argument("--outline", default="standard", help="outline of the plan whose core sets the long-bus rule")
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
     rtl = {bus["bus"]: bus for bus in json.load(open(args.rtl))["buses"]}
     rtl_failures = json.load(open(args.rtl))["failures"]
     stages = read_stages(args.layout)
-    width, height = plan["outline_um"]
+    if args.outline not in plan.get("outlines", {}):
+        print(f"bus_plan: FAIL, the plan has no outline {args.outline}")
+        return 1
+    width, height = plan["outlines"][args.outline]["core_um"]
     period = args.period_ps
     failures = []
     lines = []

@@ -62,8 +62,42 @@ sed -e 's/\[info exists ::CORE_PERIOD\]/0/' -e 's/\[info exists ::env(CORE_PERIO
 expect_failure fixed_period "the constraints time core_clk at [0-9.]* ps, not at 677.9 ps" \
   --sdc "$out/fixed_period.sdc" --period 677.9 --out "$out/fixed_period"
 
+# make a layout of each outline's die and rows from the flow's settings
+spef=$root/build/flow/final/ceiba_tnr.spef
+make_layout() {
+  local outline=$1
+  shift
+  python3 "$root/tests/unit/floorplan_check/outline_def.py" "$@" --rows 0 --spine-use 0 --out "$out/$outline.def" \
+    > "$out/$outline.gen.log" 2>&1 || { echo "bus_plan test: FAILED, no $outline layout"; cat "$out/$outline.gen.log"; exit 1; }
+}
+make_layout standard --settings "$root/flow/settings.tcl" --pins "$root/flow/pins_release_1.0.txt"
+make_layout compact --settings "$root/flow/settings.tcl" --settings "$root/flow/compact/settings.tcl" \
+  --pins "$root/flow/compact/pins.txt"
+
+# each outline's layout matches its own size in the plan
+for outline in standard compact; do
+  echo "bus_plan test: ${outline}_outline"
+  if python3 "$root/scripts/bus_plan/outline.py" --plan "$root/scripts/bus_plan/buses.json" --outline $outline \
+    --def "$out/$outline.def" > "$out/${outline}_outline.log" 2>&1; then
+    echo "bus_plan test: ${outline}_outline passed as expected:"
+    grep "^bus_plan: outline" "$out/${outline}_outline.log" | sed 's/^/  /'
+  else
+    echo "bus_plan test: ${outline}_outline FAILED, the $outline layout was refused"
+    cat "$out/${outline}_outline.log"
+    failed=1
+  fi
+done
+
+# run the plan of one outline on the layout of the other
+expect_failure compact_plan "the layout's die is 339.12 x 213.3 um, the plan's compact outline has 322.326 x 201.15 um" \
+  --outline compact --def "$def" --spef "$spef" --out "$out/compact_plan"
+expect_failure standard_plan "the layout's die is 322.326 x 201.15 um, the plan's standard outline has 339.12 x 213.3 um" \
+  --outline standard --def "$out/compact.def" --spef "$spef" --out "$out/standard_plan"
+expect_failure unknown_outline "the plan has no outline wide, only compact, standard" \
+  --outline wide --def "$def" --spef "$spef" --out "$out/unknown_outline"
+
 if [ $failed -ne 0 ]; then
   echo "bus_plan test: FAIL"
   exit 1
 fi
-echo "bus_plan test: PASS, the check rejected all three bad inputs"
+echo "bus_plan test: PASS, the check rejected all six bad inputs"

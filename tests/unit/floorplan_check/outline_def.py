@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--pins", required=True, help="pin file of the pin stage")
     parser.add_argument("--swap", nargs=2, metavar="PIN", help="exchange the places of two pins")
     parser.add_argument("--stack", nargs=2, metavar="PIN", help="move the second pin onto the first one's place")
-    parser.add_argument("--rows", type=int, default=10, help="rows from the core's south edge")
+    parser.add_argument("--rows", type=int, default=10, help="rows from the core's south edge, 0 for every row")
     parser.add_argument("--spine-use", type=float, default=30.0, help="cell area over row area in the spine, in %%")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -33,6 +33,7 @@ def main():
     margin = round(float(settings["core_margin"]) * UNITS)
     sites = int(settings["core_sites"])
     die = (sites * site + 2 * margin, int(settings["core_rows"]) * row + 2 * margin)
+    rows = args.rows or int(settings["core_rows"])
 
     # cells side by side from the spine's west edge, row after row
     cell_width = round(read_lef([f"{PLATFORM_DIR}/lef/asap7sc7p5t_28_R_1x_220121a.lef"])[CELL]["size"][0] * UNITS)
@@ -40,7 +41,7 @@ def main():
     spine_width = round(float(settings["spine_end"]) * UNITS) - round(float(settings["west_field_end"]) * UNITS)
     per_row = int(spine_width * args.spine_use / 100) // cell_width
     cells = []
-    for index in range(args.rows):
+    for index in range(rows):
         for slot in range(per_row):
             cells.append((f"u_warp_fetch.fill_{index}_{slot}", spine_x + slot * cell_width, margin + index * row))
 
@@ -61,7 +62,7 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN outline_case ;\n")
         handle.write(f"UNITS DISTANCE MICRONS {UNITS} ;\nDIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;\n")
-        for index in range(args.rows):
+        for index in range(rows):
             orient = "N" if index % 2 == 0 else "FS"
             handle.write(f"ROW ROW_{index} asap7sc7p5t {margin} {margin + index * row} {orient} "
                          f"DO {sites} BY 1 STEP {site} 0 ;\n")
@@ -75,7 +76,7 @@ def main():
                          f"        + LAYER {layer} ( {low_x} {low_y} ) ( {high_x} {high_y} )\n"
                          f"        + {status} ( {x} {y} ) N ;\n")
         handle.write("END PINS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
-    print(f"outline_def: die {die[0] / UNITS} x {die[1] / UNITS} um, {args.rows} rows, {len(cells)} spine cells, "
+    print(f"outline_def: die {die[0] / UNITS} x {die[1] / UNITS} um, {rows} rows, {len(cells)} spine cells, "
           f"{len(pins)} pins{' with ' + ' and '.join(args.swap) + ' exchanged' if args.swap else ''}"
           f"{' with ' + args.stack[1] + ' on ' + args.stack[0] if args.stack else ''}, in {args.out}")
 
