@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci ci-function ci-checks ci-flow ci-equivalence unit signoff signoff-1g475 clean
-.PHONY: signoff-compact signoff-compact-1g475 bus-plan-outline
+.PHONY: signoff-compact signoff-compact-1g475
 
 all: flow-all
 
@@ -95,14 +95,13 @@ ci-checks:
 # names the MAKE variable itself even under -n, and here that line also
 # starts the sign-off command.
 STEP_MAKE = $(MAKE) --no-print-directory
-SIGNOFF_BUS_PLAN = $(if $(filter standard,$(OUTLINE)),bus-plan,bus-plan-outline)
 
 signoff: flow-gds
 	$(SIGNOFF) lock
 	@failed=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off command FAILED"; failed=$$((failed + 1)); }; \
 	$(STEP_MAKE) own-checks || { echo "signoff: own checks FAILED"; failed=$$((failed + 1)); }; \
-	$(STEP_MAKE) $(SIGNOFF_BUS_PLAN) || { echo "signoff: bus plan FAILED"; failed=$$((failed + 1)); }; \
+	$(STEP_MAKE) bus-plan || { echo "signoff: bus plan FAILED"; failed=$$((failed + 1)); }; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
@@ -110,19 +109,6 @@ signoff: flow-gds
 # runs/signoff.csv under ceiba_tnr-compact, beside the standard rows.
 signoff-compact:
 	$(MAKE) --no-print-directory signoff OUTLINE=compact
-
-# The bus plan script reads the standard layout unless it is given other
-# files, so another outline passes its routed DEF and parasitics and a
-# folder of its own.
-bus-plan-outline:
-	bash scripts/bus_plan/check.sh --def $(FLOW_FINAL)/$(FLOW_TOP).def --spef $(FLOW_FINAL)/$(FLOW_TOP).spef \
-	  --out $(OUTLINE_BUILD)/bus_plan
-
-ifneq ($(OUTLINE),standard)
-ifneq ($(filter bus-plan,$(MAKECMDGOALS)),)
-$(error bus plan: make bus-plan reads the standard layout, run make bus-plan-outline OUTLINE=$(OUTLINE))
-endif
-endif
 
 # The same layout at the 1.475 GHz grade: timing, power and the goals,
 # with the bench and placement for the goals' figures. The sdc check is

@@ -24,12 +24,12 @@ outline, which the check holds the layout to:
 Outline      Die (um)               Core (um)
 ==========  =====================  =====================
 standard     339.12 x 213.30        334.8 x 208.98
-compact      322.326 x 201.15       318.006 x 196.83
+compact      332.262 x 195.48       327.942 x 191.16
 ==========  =====================  =====================
 
-The compact sizes are those of ``flow/compact/settings.tcl`` (5889 sites by
-729 rows, 2.16 um inside the die). There a bus is long beyond 106.0 um east
-to west or 65.6 um north to south. The figures on this page come from the
+The compact sizes are those of ``flow/compact/settings.tcl`` (6073 sites by
+708 rows, 2.16 um inside the die). There a bus is long beyond 109.3 um east
+to west or 63.7 um north to south. The figures on this page come from the
 standard outline. No routed layout of the compact outline has been measured
 yet.
 

@@ -1,14 +1,18 @@
 # Bus plan check
 
+include scripts/outline.mk
+
 .PHONY: bus-plan bus-plan-bad
 
-# Give the outline as the flow does (OUTLINE=compact), so that the check
-# reads build/OUTLINE/final and writes build/OUTLINE/bus_plan.
-BUS_PLAN_OUTLINE = $(or $(OUTLINE),standard)
+# The outline (OUTLINE=compact) picks the routed layout, the plan's size
+# that it is held to and the output folder.
+BUS_PLAN_LAYOUT ?= $(FLOW_BUILD)/final
+BUS_PLAN_OUT ?= $(OUTLINE_BUILD)/bus_plan
 
 # plan against the RTL and the outline's routed layout
 bus-plan:
-	bash scripts/bus_plan/check.sh --outline $(BUS_PLAN_OUTLINE)
+	bash scripts/bus_plan/check.sh --outline $(OUTLINE) --def $(BUS_PLAN_LAYOUT)/ceiba_tnr.def \
+	  --spef $(BUS_PLAN_LAYOUT)/ceiba_tnr.spef --out $(BUS_PLAN_OUT)
 
 # the check on its bad inputs, which it must reject
 bus-plan-bad:

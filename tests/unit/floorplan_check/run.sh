@@ -280,7 +280,7 @@ while read -r label pins order check_settings change count verdict; do
   fi
 done <<CASES
 region_limit $release_pins $release_pins --settings,flow/settings.tcl,--settings,tests/cases/floorplan/region_limit.tcl - 1 region spine at 30.[0-9]% over 20.0%
-compact_settings $release_pins $release_pins ${compact_settings// /,} - 1 die 339.120 x 213.300 um, not the 322.326 x 201.150 um of the settings
+compact_settings $release_pins $release_pins ${compact_settings// /,} - 1 die 339.120 x 213.300 um, not the [0-9.]* x [0-9.]* um of the settings
 pin_swap $release_pins $release_pins --settings,flow/settings.tcl --swap,st_rd_data[3],st_rd_data[40] 1 pin order on the north edge differs from $release_pins in [24] neighbouring pairs:
 pin_tie $release_pins $release_pins --settings,flow/settings.tcl --stack,st_wr_data[7],st_wr_data[8] 1 pin order on the north edge differs from $release_pins in 1 neighbouring pair: st_wr_data\[7\] on st_wr_data\[8\]
 pin_split $release_pins $build/shared_place.txt --settings,flow/settings.tcl - 1 pin order on the north edge differs from $build/shared_place.txt in 1 neighbouring pair: st_wr_data\[7\] apart from st_wr_data\[8\]

@@ -103,11 +103,11 @@ expect_failure own_def_standard "build/flow/final/ceiba_tnr.def" own-checks OWN_
 expect_failure handoff_dir_standard "build/handoff/ceiba_tnr.gds" handoff HANDOFF_DIR=build/handoff
 expect_failure power_signoff_standard "build/signoff/ceiba_tnr/report.json" power-breakdown POWER_SIGNOFF_DIR=build/signoff/ceiba_tnr
 expect_failure config_standard "signoff/ceiba_tnr.toml is not the compact outline's" signoff-compact SIGNOFF_CONFIG=signoff/ceiba_tnr.toml
-expect_failure bus_plan_standard "make bus-plan reads the standard layout" bus-plan
+expect_failure bus_plan_out_standard "build/bus_plan" bus-plan BUS_PLAN_OUT=build/bus_plan
 
 # the readers of the compact outline
 for target in signoff-compact signoff-compact-1g475 own-checks power-breakdown handoff handoff-compare \
-  flow-classes flow-picture flow-early bus-plan-outline equivalence; do
+  flow-classes flow-picture flow-early bus-plan equivalence; do
   expect_pass $target
 done
 
