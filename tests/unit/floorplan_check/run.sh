@@ -238,14 +238,14 @@ check_outline() {
 }
 
 # both outlines with their own pins pass the die, region and pin rules
-while read -r label layout_settings pins; do
+while read -r label layout_settings pins limit; do
   echo "floorplan_check: $label"
   settings=${layout_settings//,/ }
   if check_outline "$label" "$settings" "$pins" "$settings" "$release_pins" && ! grep -E "$outline_rules" "$build/$label.log" \
     && grep -q "die \([0-9.]*\) x \([0-9.]*\) um, the settings give \1 x \2 um" "$build/$label.log" \
-    && grep -q "region use limit 60.0% (default)" "$build/$label.log" \
+    && grep -qF "region use limit $limit" "$build/$label.log" \
     && [ "$(grep -c "edge, [0-9]* pins, 0 neighbouring pairs out of the order" "$build/$label.log")" -eq 4 ]; then
-    grep -E "die|spine  |edge, " "$build/$label.log" | sed 's/^/  /'
+    grep -E "die|limit|spine  |edge, " "$build/$label.log" | sed 's/^/  /'
     echo "floorplan_check: $label passes the die, region and pin rules"
     passed=$((passed + 1))
   else
@@ -253,8 +253,8 @@ while read -r label layout_settings pins; do
     failed=$((failed + 1))
   fi
 done <<CASES
-standard_outline --settings,flow/settings.tcl $release_pins
-compact_outline --settings,flow/settings.tcl,--settings,flow/compact/settings.tcl flow/compact/pins.txt
+standard_outline --settings,flow/settings.tcl $release_pins 60.0% (default)
+compact_outline --settings,flow/settings.tcl,--settings,flow/compact/settings.tcl flow/compact/pins.txt 70.0% (region_use_limit)
 CASES
 
 # pin files in which two neighbours share a place or a pin is lost
