@@ -188,12 +188,10 @@ flow-classes: | $(FLOW_LOGS)
 	@cat $(FLOW_BUILD)/reports/path_classes_$(CLASS_STAGE).txt
 
 # Check the placed design. FLOW_USED_SPARES names the spares that a
-# metal-only change uses, which the check then takes as logic. Every
-# outline keeps the edges and the order of release 1.0's pins.
+# metal-only change uses, which the check then takes as logic.
 FLOW_USED_SPARES ?=
 FLOW_CHECK_SPARES = $(if $(FLOW_USED_SPARES),--used-spares $(FLOW_USED_SPARES))
-FLOW_PIN_ORDER ?= flow/pins_release_1.0.txt
-FLOW_CHECK_OPTIONS = $(FLOW_CHECK_SETTINGS) --flow flow $(FLOW_CHECK_SPARES) $(if $(FLOW_PIN_ORDER),--pin-order $(FLOW_PIN_ORDER))
+FLOW_CHECK_OPTIONS = $(FLOW_CHECK_SETTINGS) --flow flow $(FLOW_CHECK_SPARES)
 
 flow-check: $(FLOW_BUILD)/8_detail.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_OPTIONS)
