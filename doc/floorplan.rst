@@ -450,15 +450,14 @@ and the routed layout from their DEF files.
 
 You check the placed design against this page with
 
-    python3 scripts/check_floorplan.py --def build/flow/8_detail.def --settings flow/settings.tcl \
-      --pin-order flow/pins_release_1.0.txt
+    python3 scripts/check_floorplan.py --def build/flow/8_detail.def --settings flow/settings.tcl
 
 For another outline you give its own settings after the standard ones, as
 ``make flow-check OUTLINE=compact`` does. A setting in a later file
 overrides the same setting in an earlier one:
 
     python3 scripts/check_floorplan.py --def build/compact/8_detail.def --settings flow/settings.tcl \
-      --settings flow/compact/settings.tcl --pin-order flow/pins_release_1.0.txt
+      --settings flow/compact/settings.tcl
 
 The check fails on any of these:
 
@@ -471,12 +470,6 @@ The check fails on any of these:
   channel,
 - a pin on the wrong edge or above M7, a clock pin more than 30 um from the
   centre of the outline's spine, or routing layers outside M1 to M7,
-- with ``--pin-order``, a signal pin that the pin file lacks or a pin of the
-  file that the layout lacks, a pin on another edge than in the file, or
-  two pins that are neighbours along an edge in the file and stand in the
-  other order in the layout. Pins that share a place in the file must share
-  it in the layout, and no others may. The file gives no die, so the
-  bounding box of its pins stands for release 1.0's die,
 - scan chains that are not 16, leave a flip-flop out, mix clock domains, are
   unbalanced or end on a synchronizer's first stage, and any scan flip-flop
   or clock gate whose ``SE`` pin is not driven by ``scan_en``,

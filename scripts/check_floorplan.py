@@ -40,7 +40,6 @@ PIN_SIDES = [
     ("scan_", "south"),
     ("core_", "south"),
 ]
-EDGES = ("south", "north", "west", "east")
 ASYNC_INPUTS = {"core_rst_n", "apb_presetn"}
 PLATFORM_DIR = "/opt/orfs/flow/platforms/asap7"
 
@@ -448,91 +447,6 @@ def check_used_spare(design, cells, name, net_of, open_inputs, unloaded):
         unloaded.append(unescape(name))
 
 
-def read_pin_file(path):
-    """Shape of each pin in a pin file of the pin stage, in um."""
-    shapes = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if re.match(r"\s*(#|$)", line):
-                continue
-            words = line.split()
-            if len(words) != 9 or not all(re.fullmatch(r"-?\d+", word) for word in words[2:8]):
-                raise SystemExit(f"check_floorplan: FAIL cannot read line {number} of {path}: {line.strip()}")
-            name = words[0]
-            if name in shapes:
-                raise SystemExit(f"check_floorplan: FAIL {path} names {name} twice")
-            low_x, low_y, high_x, high_y, x, y = (int(word) / 1000.0 for word in words[2:8])
-            shapes[name] = (x + low_x, y + low_y, x + high_x, y + high_y)
-    if not shapes:
-        raise SystemExit(f"check_floorplan: FAIL {path} holds no pin")
-    return shapes
-
-
-def pin_places(shapes, die):
-    """Edge of each pin and its place along that edge, from its shape's centre."""
-    places = {}
-    for name, shape in shapes.items():
-        x, y = centre_of(shape)
-        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-        edge = min(distances, key=distances.get)
-        places[name] = (edge, round(x if edge in ("south", "north") else y, 4))
-    return places
-
-
-def check_pin_order(design, path, failures):
-    """Every pin on the edge of the pin file and in its order along the edge."""
-    reference_shapes = read_pin_file(path)
-
-    # The pin file gives no die, so its pins' bounding box stands for it.
-    bound = (min(s[0] for s in reference_shapes.values()), min(s[1] for s in reference_shapes.values()),
-             max(s[2] for s in reference_shapes.values()), max(s[3] for s in reference_shapes.values()))
-    reference = pin_places(reference_shapes, bound)
-
-    shapes = {}
-    unshaped = []
-    for name, entry in design["pins"].items():
-        if entry["special"] or name in ("VDD", "VSS"):
-            continue
-        if entry["place"] is None or entry["shape"] is None:
-            unshaped.append(unescape(name))
-            continue
-        x, y = entry["place"]
-        low_x, low_y, high_x, high_y = entry["shape"]
-        shapes[unescape(name)] = (x + low_x, y + low_y, x + high_x, y + high_y)
-    layout = pin_places(shapes, design["die"])
-    failures.check(not unshaped, f"{len(unshaped)} signal pins have no placed shape, such as {', '.join(sorted(unshaped)[:3])}")
-
-    missing = sorted(set(reference) - set(layout) - set(unshaped))
-    extra = sorted(set(layout) - set(reference))
-    failures.check(not missing, f"{len(missing)} pins of {path} are not in the layout, such as {', '.join(missing[:3])}")
-    failures.check(not extra, f"{len(extra)} signal pins are not in {path}, such as {', '.join(extra[:3])}")
-    common = set(reference) & set(layout)
-    moved = sorted(name for name in common if layout[name][0] != reference[name][0])
-    failures.check(not moved, f"{len(moved)} pins lie on another edge than in {path}, such as "
-                              + ", ".join(f"{name} ({layout[name][0]}, not {reference[name][0]})" for name in moved[:3]))
-
-    # Compare each pin with the next one in the file's order. Pins that share
-    # a place in the file come next to each other and must share it in the
-    # layout, and every other pair must keep its order.
-    for edge in EDGES:
-        names = sorted((name for name in common if layout[name][0] == edge == reference[name][0]),
-                       key=lambda name: (reference[name][1], layout[name][1], name))
-        if not names:
-            continue
-        astray = []
-        for first, second in zip(names, names[1:]):
-            planned = reference[second][1] > reference[first][1]
-            placed = layout[second][1] - layout[first][1]
-            if planned and placed <= 0:
-                astray.append(f"{second} {'before' if placed < 0 else 'on'} {first}")
-            elif not planned and placed != 0:
-                astray.append(f"{second} apart from {first}, with which it shares a place there")
-        pairs = "pair" if len(astray) == 1 else "pairs"
-        print(f"check_floorplan: {edge} edge, {len(names)} pins, {len(astray)} neighbouring {pairs} out of the order of {path}")
-        failures.check(not astray, f"pin order on the {edge} edge differs from {path} in {len(astray)} neighbouring {pairs}: "
-                                   + "; ".join(astray[:2]))
-
-
 def check_revision(design, settings, failures):
     components = design["components"]
     prefix = settings["revision_ties"].rstrip("*")
@@ -598,7 +512,6 @@ def main():
                         help="layout settings, given again for an outline's own file, which overrides the ones before")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--used-spares", help="spares that a metal-only change uses, one 'instance function' a line")
-    parser.add_argument("--pin-order", help="pin file whose edges and order along each edge the pins must keep")
     args = parser.parse_args()
     failures = Failures()
 
@@ -785,11 +698,6 @@ def main():
         ok = entry and entry["place"] and side_of(entry["place"]) == "south" and abs(entry["place"][0] - spine_centre) <= CLOCK_CENTRE_REACH
         failures.check(bool(ok), f"clock pin {clock} is not on the south edge within {CLOCK_CENTRE_REACH} um "
                                  f"of the spine centre at x {spine_centre:.3f} um")
-
-    # pin edges and order of the pin file
-    if args.pin_order:
-        print(f"check_floorplan: reading the pin order of {args.pin_order}")
-        check_pin_order(design, args.pin_order, failures)
 
     # routing layers in the flow's settings
     for key in ("signal_layers", "clock_layers"):

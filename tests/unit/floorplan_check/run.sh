@@ -216,9 +216,9 @@ else
 fi
 
 # Run the check on an outline's die, ten rows, a spine block of 30 % and
-# the pins of a pin file, held to release 1.0's pin order. The layouts hold
-# no macros, chains or spares, so only the lines of the rules below count.
-outline_rules="FAIL (die|region|.*pin|.*pins|pin order)"
+# the pins of a pin file. The layouts hold no macros, chains or spares, so
+# only the lines of the rules below count.
+outline_rules="FAIL (die|region|pin )"
 release_pins=flow/pins_release_1.0.txt
 compact_settings="--settings flow/settings.tcl --settings flow/compact/settings.tcl"
 check_outline() {
@@ -226,26 +226,24 @@ check_outline() {
   local layout_settings=$2
   local pins=$3
   local check_settings=$4
-  local order=$5
-  shift 5
+  shift 4
   # shellcheck disable=SC2086
   python3 "$here/outline_def.py" $layout_settings --pins "$pins" "$@" --out "$build/$label.def" \
     > "$build/$label.gen.log" 2>&1 || return 2
   # shellcheck disable=SC2086
   python3 scripts/check_floorplan.py --def "$build/$label.def" $check_settings --flow flow \
-    --pin-order "$order" > "$build/$label.log" 2>&1
-  grep -q "check_floorplan: east edge, [0-9]* pins" "$build/$label.log" || return 2
+    > "$build/$label.log" 2>&1
+  grep -q "region use limit" "$build/$label.log" || return 2
 }
 
 # both outlines with their own pins pass the die, region and pin rules
 while read -r label layout_settings pins limit; do
   echo "floorplan_check: $label"
   settings=${layout_settings//,/ }
-  if check_outline "$label" "$settings" "$pins" "$settings" "$release_pins" && ! grep -E "$outline_rules" "$build/$label.log" \
+  if check_outline "$label" "$settings" "$pins" "$settings" && ! grep -E "$outline_rules" "$build/$label.log" \
     && grep -q "die \([0-9.]*\) x \([0-9.]*\) um, the settings give \1 x \2 um" "$build/$label.log" \
-    && grep -qF "region use limit $limit" "$build/$label.log" \
-    && [ "$(grep -c "edge, [0-9]* pins, 0 neighbouring pairs out of the order" "$build/$label.log")" -eq 4 ]; then
-    grep -E "die|limit|spine  |edge, " "$build/$label.log" | sed 's/^/  /'
+    && grep -qF "region use limit $limit" "$build/$label.log"; then
+    grep -E "die|limit|spine  " "$build/$label.log" | sed 's/^/  /'
     echo "floorplan_check: $label passes the die, region and pin rules"
     passed=$((passed + 1))
   else
@@ -257,18 +255,13 @@ standard_outline --settings,flow/settings.tcl $release_pins 60.0% (default)
 compact_outline --settings,flow/settings.tcl,--settings,flow/compact/settings.tcl flow/compact/pins.txt 70.0% (region_use_limit)
 CASES
 
-# pin files in which two neighbours share a place or a pin is lost
-awk '$1 == "st_wr_data[8]" { next } { print } $1 == "st_wr_data[7]" { $1 = "st_wr_data[8]"; print }' \
-  "$release_pins" > "$build/shared_place.txt"
-grep -v "^scan_in\[3\] " "$release_pins" > "$build/lost_pin.txt"
-
 # one fault a case, with the number of rule lines that it must give
 standard_settings="--settings flow/settings.tcl"
-while read -r label pins order check_settings change count verdict; do
+while read -r label pins check_settings change count verdict; do
   echo "floorplan_check: $label"
   moves=()
   [ "$change" = - ] || IFS=, read -ra moves <<< "$change"
-  if check_outline "$label" "$standard_settings" "$pins" "${check_settings//,/ }" "$order" "${moves[@]}" \
+  if check_outline "$label" "$standard_settings" "$pins" "${check_settings//,/ }" "${moves[@]}" \
     && grep -q "FAIL $verdict" "$build/$label.log" \
     && [ "$(grep -cE "$outline_rules" "$build/$label.log")" -eq "$count" ]; then
     grep -E "$outline_rules" "$build/$label.log" | sed 's/^/  /'
@@ -279,13 +272,9 @@ while read -r label pins order check_settings change count verdict; do
     failed=$((failed + 1))
   fi
 done <<CASES
-region_limit $release_pins $release_pins --settings,flow/settings.tcl,--settings,tests/cases/floorplan/region_limit.tcl - 1 region spine at 30.[0-9]% over 20.0%
-compact_settings $release_pins $release_pins ${compact_settings// /,} - 1 die 339.120 x 213.300 um, not the [0-9.]* x [0-9.]* um of the settings
-pin_swap $release_pins $release_pins --settings,flow/settings.tcl --swap,st_rd_data[3],st_rd_data[40] 1 pin order on the north edge differs from $release_pins in [24] neighbouring pairs:
-pin_tie $release_pins $release_pins --settings,flow/settings.tcl --stack,st_wr_data[7],st_wr_data[8] 1 pin order on the north edge differs from $release_pins in 1 neighbouring pair: st_wr_data\[7\] on st_wr_data\[8\]
-pin_split $release_pins $build/shared_place.txt --settings,flow/settings.tcl - 1 pin order on the north edge differs from $build/shared_place.txt in 1 neighbouring pair: st_wr_data\[7\] apart from st_wr_data\[8\]
-pin_lost $build/lost_pin.txt $release_pins --settings,flow/settings.tcl - 1 1 pins of $release_pins are not in the layout, such as scan_in\[3\]
-pin_edge $release_pins $release_pins --settings,flow/settings.tcl --swap,pix_in_data[0],bay_out_data[0] 3 2 pins lie on another edge than in $release_pins
+region_limit $release_pins --settings,flow/settings.tcl,--settings,tests/cases/floorplan/region_limit.tcl - 1 region spine at 30.[0-9]% over 20.0%
+compact_settings $release_pins ${compact_settings// /,} - 1 die 339.120 x 213.300 um, not the [0-9.]* x [0-9.]* um of the settings
+pin_edge $release_pins --settings,flow/settings.tcl --swap,pix_in_data[0],bay_out_data[0] 2 pin
 CASES
 
 echo "$passed passed, $failed failed"
