@@ -146,6 +146,8 @@ set sram_gate_property sram_clock_gate
 set sram_clock_levels 3
 set cts_setup_margin 5
 set hold_margin 5
+set port_hold_margin 0
+set port_hold_ports {}
 set hold_buffer_percent 8
 
 # routing

@@ -33,3 +33,12 @@ set place_first_with_pins 1
 # Repair may fill 75 % of the core, macros counted. The cells and macros of
 # release 1.5 already take 68 % of this core.
 set repair_utilization 75
+
+# clock tree
+# The sign-off command times the port budgets against a reference register
+# chosen at each corner alone, and the flow against one chosen for both
+# corners. On the compact layout the state streams' inputs then read about
+# 7.3 ps less hold at FF at sign-off than in the flow, so every hold repair
+# treats them as if their budget held the data 8 ps longer.
+set port_hold_margin 8
+set port_hold_ports {st_rd_valid st_rd_data[*] st_rd_sof st_rd_eol st_wr_ready}
