@@ -395,3 +395,47 @@ of release 1.4 and the kit's views. Row I8 came from the first layout at
      - serious
      - The skid buffer loads on its own state, with its data straight from the port; the inferred gates are LVT in step with the tree; the flow's hold margin is 5 ps. The path still limits the layout (+3.8 ps setup, +0.7 ps hold at sign-off).
      - Runs r41 and r42
+
+Release 1.6
+-----------
+
+The plan of release 1.6 (a compact outline of at most 65,000 um2 for the
+same netlist, constraints and pins, beside the standard outline of release
+1.5, with its own build folder, settings, sign-off configuration, base
+sums and trial change) was read against the requirements and the
+repository of release 1.5. Rows J1 to J5 came from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The own checks, the bus plan (which read the standard DEF and held the standard outline's size), the power breakdown and the 1.475 GHz run all read ``build/flow``, so ``make signoff-compact`` would have judged the standard layout, and both outlines would have written over each other's reports.
+     - serious
+     - ``scripts/outline.mk`` gives each reader the outline's layout folder and a folder of its own (``build/compact/own_checks``, ``bus_plan``, ``power_breakdown``, ``handoff``). The bus plan holds each outline's die and core and fails on a layout of the other size.
+     - ``make signoff-compact`` on a clean checkout, which builds no standard stage after synthesis, and its logs, which name the compact files (run r48); ``tests/unit/outline_readers`` (dry runs of every reader, five bad wirings caught) and ``tests/unit/bus_plan`` (each plan on the other outline's layout fails)
+   * - J2
+     - A trial change recorded on the compact base would have replaced the standard trial's folder, sums and build folder, and the refusal cases name spares and distances of the standard layout, so CI's check of the standard trial would have failed.
+     - serious
+     - The compact trial has its own case folder, spares from the compact base's clusters, build folder and sums, and a refusal case of its own.
+     - CI's standard trial and refusals unchanged, and the compact trial and its refusal beside them (run r52)
+   * - J3
+     - A change to a shared stage with new standard sums would contradict keeping the standard base, which metal-only changes start from, and compact settings in a file that every standard stage hashes would rerun the standard flow.
+     - serious
+     - The compact settings and pins are in ``flow/compact/``, which only the compact stages hash. The shared stage scripts took two switches whose standard values keep the old behaviour (the settings overlay and ``place_first_with_pins``).
+     - CI's rebuild of the standard base to ``eco/base.sha256``, which the standard flow also met after each shared change (run r47)
+   * - J4
+     - A 70 % starting utilization and a 65,000 um2 die gave two different outlines (62,200 against 65,000 um2), and release 1.5's cells and macros already fill 68 to 71 % of such a core, above the repair's ceiling of 70 %, so the repair would have stopped.
+     - serious
+     - The outline is derived from the 65,000 um2 die (``doc/floorplan.rst``), and the compact repair ceiling is 75 % of the core with its reason.
+     - The derivation and the first placed and routed runs (run r47: 68.2 % of the core at the end, 3.4 % growth)
+   * - J5
+     - Requiring no overflow at all before detailed routing would have refused release 1.5's own layout, which had edges over their adjusted capacity with free tracks left and routed clean.
+     - minor
+     - Detailed routing starts when every edge over its adjusted capacity still has free tracks and setup is within about 5 % of the period.
+     - The trial records of run r47 (10 such edges on the taken layout, none without free tracks, no router violation)

@@ -414,6 +414,121 @@ any of them, and above all in the prefetch, may therefore need the router's
 timing-driven repair of a new base, or a change of the registers around
 it. This margin is measured, not reserved by a setting.
 
+Compact outline
+---------------
+
+Release 1.6 also ships the block in a compact outline for an ISP floorplan
+with less room. It has the same netlist, constraints, pins and pin order.
+You build it with ``OUTLINE=compact`` (for example ``make flow-gds
+OUTLINE=compact``), which lays out the standard outline's synthesized
+netlist in ``build/compact``. Every stage reads ``flow/compact/settings.tcl``
+after ``flow/settings.tcl``, and no stage of the standard outline reads it.
+
+The die must be a rectangle of at most 65,000 um2 with its long side west
+to east, an aspect of 1.5 to 1.7 and the standard outline's margin of
+2.16 um. The bank fields (2 x 94.88 um) and the macros of the west band with
+their halos (43.08 um) are fixed at 232.84 um, and so is the bank column
+(169.44 um). The area therefore comes out of the matcher strip, the spine,
+the east band and the two bands along the fields, where the regions of the
+standard outline were 8 to 52 % used.
+
+The compact outline takes the highest aspect allowed. At 1.6 to 1 (a core
+of 318.0 x 196.8 um) the south band keeps 21.6 um and the matcher strip
+29.7 um. The matcher, which puts about a third of its 6,300 um2 in the
+south band under the west field in the standard outline, then filled its
+strip, and the reference builder and the write stream were pushed out of
+their places (run r47, trial 1). At 1.70 to 1 the height comes out of the
+south band, whose cells lie far from the spine, and the width goes to the
+matcher strip and the spine. The core is 6073 sites by 708 rows
+(327.942 x 191.16 um), and the die 332.262 x 195.48 um (64,951 um2).
+
+The height is the bank column, a south band of 17.28 um and a north strip
+of 4.44 um. A column's lowest macro stands on a row edge on which its first
+pin meets an M4 track, which happens every 2.16 um, so the south band is a
+multiple of it. The north strip holds the state ports' buffers (16 % of the
+standard outline's 4.98 um strip) and the prefetch write bus runs over the
+banks on M6, so 16 rows serve.
+
+=================  ==========  ==========
+Width (um)         Standard    Compact
+=================  ==========  ==========
+West band macros   43.08       43.08
+Matcher strip      38.92       36.62
+West field         94.88       94.88
+Spine              59.04       55.50
+East field         94.88       94.88
+East band          4.00        2.98
+Core               334.80      327.94
+=================  ==========  ==========
+
+The matcher strip and the spine lose 6 % each. The east band holds only the
+Bayer output's port buffers (65 um2 in run r42).
+
+=============  ===============  ============  ===========  ==========
+Region         Compact x (um)   Rows um2      Cells um2    Use %
+=============  ===============  ============  ===========  ==========
+West band      0 to 79.70       9,471         5,789        61.1
+West field     79.70 to 174.58  4,421         1,284        29.0
+Spine          174.58 to        10,593        6,910        65.2
+               230.08
+East field     230.08 to        4,421         1,510        34.2
+               324.96
+East band      324.96 to        559           56           10.0
+               327.94
+=============  ===============  ============  ===========  ==========
+
+These are the figures after detailed placement of the released compact
+layout (run r47, trial 4). The floorplan check holds every region of the
+compact outline to 70 % (``region_use_limit``). At 65 % the spine routed
+globally with 10 edges over their adjusted capacity, each with free tracks
+left, and detailed routing ended with no violation. The repair at 625 ps
+then added 3.4 % to the cell area, so a region placed at 70 % ends near
+72.5 %, the placement density, at which the placer starts to spread cells
+into the neighbouring regions.
+
+The placement density is 0.72. It leaves the regions at 61 to 65 % the
+same room above their use as 0.60 left the standard regions at 47 to 52 %.
+At 0.66 the placer spread every region to nearly its own use and the units
+lost their order (run r47, trial 2). The first placement, from which the
+scan chains are cut, runs with the pins (``place_first_with_pins``).
+Without them it settled the write stream at the south edge, next to the
+lanes, and the timing-driven placement kept it there, 160 um from its pins
+(trial 3).
+
+Repair may fill 75 % of the compact core, macros counted
+(``repair_utilization``). Release 1.5's final cells and macros (42,831 um2)
+fill 68.3 % of this core, so the standard outline's 70 % would have left
+the repair about 1,050 um2. 75 % leaves 4,250 um2, a quarter of the cell
+area. The growth was put at 5 % before the first routed run and came out
+at 3.4 %: 15,549 um2 after placement, 16,083 um2 at the end, 68.2 % of the
+core with the macros.
+
+The pins keep release 1.0's edges and order. ``scripts/compact_pins.py``
+writes ``flow/compact/pins.txt`` from ``flow/pins_release_1.0.txt``: the
+pins within a micrometre of each other form a group (one interface, or
+neighbouring interfaces), and each group keeps its spacing and moves to the
+same place relative to the compact regions. Groups that would come closer
+than the pin pitch are pushed apart in order. ``make frozen-1.0
+OUTLINE=compact`` has the sign-off command compare each pin's edge and
+order with the rebuilt release 1.0 layout.
+
+========================  =====  ===================  ===================
+Ports                     Edge   Standard (um)        Compact (um)
+========================  =====  ===================  ===================
+``pix_in_*``              West   y 32.89 to 35.48     y 16.48 to 19.07
+``bay_out_*``             East   y 128.80 to 163.93   y 110.65 to 145.79
+``st_rd_*``, ``st_wr_*``  North  x 155.20 to 242.08   x 152.89 to 236.22
+South pins                South  x 84.25 to 332.89    x 81.95 to 327.04
+``core_clk``              South  x 208.57             x 204.49
+``apb_pclk``              South  x 212.56             x 208.24
+========================  =====  ===================  ===================
+
+Pin coordinates here are the pin centres in die coordinates.
+
+The power grid has the standard outline's layers, widths and pitches, with
+the same offsets from the core's corner, so the M8 and M9 straps stand on
+the same 19.2 um pitch for the ISP's grid to land on.
+
 Running the flow
 ----------------
 
