@@ -90,7 +90,9 @@ reading edits    an edit names no instance, asks for a kind that no cluster
 after routing    a router violation is left
 after routing    a cell has another master, place or orientation, or a cell
                  was added or removed, against every cell of the base
-extraction       negative setup or hold slack at either corner
+extraction       an end below zero, setup or hold at either corner, that was
+                 at zero or above at the start, or an end that was already
+                 below zero and lost more than 0.1 ps
 ===============  ==============================================================
 
 The final views are written only when every check has passed, and the log
@@ -143,6 +145,17 @@ spare (a tapped net). ``build/eco_<change>/reports/metal_eco_taps.txt`` gives
 these before and after the change, the slack through the output of every
 spare taken, and the routed length of every touched net.
 
+It also notes every end whose setup or hold slack is below zero at the
+start. A signed-off base has none, so on it any end below zero stops the
+change. A base that does not yet meet timing takes a change that keeps
+its ends below zero as they were. The extraction after the change moves the
+slack of untouched ends by a few thousandths of a ps, so such an end stops
+the change only when it lost more than ``eco_slack_tolerance`` of
+``eco/settings.tcl`` (0.1 ps).
+``metal_eco.txt`` gives, for each corner and check, the ends below zero at
+the start, the ends added and the ends made worse, and the log names the
+first five of each.
+
 Trial change
 ------------
 
@@ -174,10 +187,11 @@ Refusals
 --------
 
 ``tests/unit/metal_eco/run.sh`` makes the trial change to its sums and
-then makes nine changes (``tests/cases/metal_eco/``) with the trial change
+then makes ten changes (``tests/cases/metal_eco/``) with the trial change
 as the parent, each of which must be refused with its own message. A case
-passes only when the change stops before routing, and the parent case only
-when the stage never starts, so a stage that could not run at all does not
+passes only when the change stops before routing, the parent case only
+when the stage never starts, and the slack case only when the routed
+change stops at its timing, so a stage that could not run at all does not
 count. The script fails when any case is made or stops for another reason.
 
 =============  =====================  ===================================================
@@ -203,6 +217,10 @@ wrong parent   ``wrong_parent``       ``build/flow/final/ceiba_tnr.odb is not th
 parent sums    ``parent_sums``        ``the trial layout in ... is not the one recorded
                                       in trial.sha256`` (a copy of the trial's folder
                                       with one cell of its DEF changed)
+slack          ``slack_below_zero``   ``negative slack: setup at slow, new ends below
+                                      zero: 1`` (a spare buffer on the net of
+                                      ``_107592_``, which takes ``u_prefetch.head[68]``
+                                      from +0.9 ps to -6.2 ps at the slow corner)
 =============  =====================  ===================================================
 
 The start and parent cases make ``revision_bit2.tcl``, a sound change that
@@ -210,8 +228,8 @@ raises bit 2, so that only the start can stop them. ``ECO_START`` and
 ``ECO_START_SUMS`` give the stage another start or other sums, and
 ``ECO_PARENT_BUILD`` another parent folder. Only these cases set them.
 The script also runs the floorplan check on the trial layout with
-``trial/spares.txt``, which must pass. The whole script takes about a
-minute once the trial change is made.
+``trial/spares.txt``, which must pass. The whole script takes about two
+minutes once the trial change is made.
 
 Sign-off
 --------

@@ -16,3 +16,8 @@ set eco_net_prefix eco_net_
 # Antennas are mended with metal alone, since the router's other cure puts
 # in cells, which a metal-only change must not.
 set eco_route_options {-bridge_antennas}
+
+# timing
+# An end that the start already has below zero may lose this much, in ps,
+# before the change is refused.
+set eco_slack_tolerance 0.1

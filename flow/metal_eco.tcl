@@ -473,10 +473,32 @@ proc tap_slacks {} {
   return $result
 }
 
-if {[llength $tapped] > 0} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $start_dir/ceiba_tnr.spef
+# Slack of every end below zero at one corner, by pin.
+proc violations {corner delay} {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$slack < 0 && (![dict exists $ends $pin] || $slack < [dict get $ends $pin])} {
+      dict set ends $pin $slack
+    }
   }
+  return $ends
+}
+
+# Time the start on its own parasitics. A base that is not yet closed has
+# ends below zero, which a change may keep but not make worse.
+foreach corner {slow fast} {
+  read_spef -corner $corner $start_dir/ceiba_tnr.spef
+}
+set start_ends [dict create]
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    dict set start_ends $corner $delay [violations $corner $delay]
+  }
+}
+if {[llength $tapped] > 0} {
   set slack_before [tap_slacks]
   puts "eco: slack of [llength $tapped] tapped nets taken on the start layout"
 }
@@ -599,11 +621,37 @@ foreach corner {slow fast} {
   puts $summary [format "%s_setup_ps %.1f" $corner $setup]
   puts $summary [format "%s_hold_ps %.1f" $corner $hold]
   puts [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $corner $setup $hold]
-  if {$setup < 0} {
-    lappend negative "setup at $corner"
-  }
-  if {$hold < 0} {
-    lappend negative "hold at $corner"
+
+  # Compare the ends below zero with the start's. Extraction after the
+  # change moves an untouched end by up to a few thousandths of a ps, so an
+  # end that was already below zero fails only when it lost more than
+  # eco_slack_tolerance.
+  foreach delay {max min} check {setup hold} {
+    set before [dict get $start_ends $corner $delay]
+    set added {}
+    set worse {}
+    dict for {pin slack} [violations $corner $delay] {
+      if {![dict exists $before $pin]} {
+        lappend added [format "%s %.1f ps" $pin $slack]
+      } elseif {$slack < [dict get $before $pin] - $eco_slack_tolerance} {
+        lappend worse [format "%s %.1f ps, was %.1f ps" $pin $slack [dict get $before $pin]]
+      }
+    }
+    puts $summary "${corner}_${check}_ends_below_zero_at_start [dict size $before]"
+    puts $summary "${corner}_${check}_ends_added [llength $added]"
+    puts $summary "${corner}_${check}_ends_worse [llength $worse]"
+    if {[dict size $before] > 0} {
+      puts [format "eco: %s corner, %d %s ends below zero at the start" $corner [dict size $before] $check]
+    }
+    foreach line [concat [lrange $added 0 4] [lrange $worse 0 4]] {
+      puts "eco: $corner $check: $line"
+    }
+    if {[llength $added] > 0} {
+      lappend negative "$check at $corner, new ends below zero: [llength $added]"
+    }
+    if {[llength $worse] > 0} {
+      lappend negative "$check at $corner, ends worse than at the start: [llength $worse]"
+    }
   }
 }
 close $summary

@@ -49,6 +49,37 @@ expect_stop() {
   fi
 }
 
+# Make one change on the trial change's layout that routes but leaves
+# slack below zero. It must fail with the given message after extraction
+# and write no final views.
+expect_slack_stop() {
+  local label=$1
+  local change=$2
+  local message=$3
+  local log=$build/$label/logs/metal_eco.log
+  local make_log=$build/$label.make.log
+  echo "metal_eco: $label"
+  make --no-print-directory eco-layout ECO=$label ECO_PARENT=trial ECO_BASE_BUILD=0 \
+    ECO_BUILD=$build/$label ECO_CHANGE=$change > "$make_log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    echo "metal_eco: $label passed, and it must fail"
+    failed=$((failed + 1))
+  elif ! grep -q -- "$message" "$make_log"; then
+    tail -n 5 "$make_log" | sed 's/^/  /'
+    echo "metal_eco: $label failed without its message, see $make_log"
+    failed=$((failed + 1))
+  elif ! grep -q '^eco: every cell keeps its master and place' "$log" || [ -e "$build/$label/final/ceiba_tnr.def" ]; then
+    echo "metal_eco: $label did not stop at the timing of the routed change, see $log"
+    failed=$((failed + 1))
+  else
+    grep -E '^eco: (slow|fast) (setup|hold):' "$log" | head -n 3 | sed 's/^/  /'
+    grep -m 1 '^eco: FAIL' "$make_log" | sed 's/^/  /'
+    echo "metal_eco: $label failed after extraction as it should"
+    passed=$((passed + 1))
+  fi
+}
+
 # Make the trial change, the parent of every case, and check it against
 # its sums.
 mkdir -p "$build"
@@ -90,6 +121,9 @@ expect_stop wrong_start $cases/revision_bit2.tcl "eco_trial/final/ceiba_tnr.odb 
 # The stage reads the base in place of the named parent, the trial change.
 expect_stop wrong_parent $cases/revision_bit2.tcl "flow/final/ceiba_tnr.odb is not the layout recorded in .*/trial.sha256" \
   ECO_START=build/flow/final
+
+# a path taken below zero, found only once the change is routed
+expect_slack_stop slack_below_zero $cases/slack_below_zero.tcl "negative slack: setup at slow, new ends below zero: 1"
 
 # The parent's layout differs from its sums: a copy of the trial change's
 # folder, with one cell of its DEF fixed in place of placed.
