@@ -3,6 +3,7 @@
 # A change lives in eco/<change>/, or in the folder that ECO_DIR_<change>
 # names, and the sums of its layout in that folder's name with .sha256.
 ECO_DIR_trial = tests/cases/metal_eco/trial
+ECO_DIR_compact_trial = tests/cases/metal_eco/compact_trial
 ECO_DIR ?= $(or $(ECO_DIR_$(ECO)),eco/$(ECO))
 ECO_BUILD ?= build/eco_$(ECO)
 ECO_CHANGE ?= $(ECO_DIR)/change.tcl
@@ -21,9 +22,38 @@ $(error eco: name the change, as in make eco ECO=<change>)
 endif
 endif
 
-# base layout, checked against the sums recorded at its release
-ECO_BASE_SUMS = eco/base.sha256
-ECO_BASE_FILES = final/$(FLOW_TOP).def final/$(FLOW_TOP).gds final/$(FLOW_TOP).v synth/$(FLOW_TOP).v
+# A change belongs to the base of one outline. ECO_OUTLINE_<change> names
+# it, and a change that names none takes the outline of the run.
+ECO_OUTLINE_trial = standard
+ECO_OUTLINE_compact_trial = compact
+eco_outline = $(or $(ECO_OUTLINE_$(1)),$(OUTLINE))
+ifneq ($(ECO),)
+ifneq ($(call eco_outline,$(ECO)),$(OUTLINE))
+$(error eco: $(ECO) is a change of the $(call eco_outline,$(ECO)) base, run it with OUTLINE=$(call eco_outline,$(ECO)))
+endif
+endif
+
+# Base layout, checked against the sums recorded at its release. The
+# standard base's sums name its files within build/flow. Those of another
+# outline name them from the checkout, since its synthesized netlist is the
+# standard one in build/flow/synth, and must give that netlist the sum
+# recorded for the standard base.
+ECO_STANDARD_SUMS = eco/base.sha256
+ECO_STANDARD_SYNTH = synth/$(FLOW_TOP).v
+ifeq ($(OUTLINE),standard)
+ECO_BASE_SUMS = $(ECO_STANDARD_SUMS)
+ECO_BASE_ROOT = $(FLOW_BUILD)
+ECO_BASE_FILES = final/$(FLOW_TOP).def final/$(FLOW_TOP).gds final/$(FLOW_TOP).v $(ECO_STANDARD_SYNTH)
+ECO_BASE_PATHS = $(addprefix $(FLOW_BUILD)/,$(ECO_BASE_FILES))
+ECO_BASE_SHARED =
+else
+ECO_BASE_SUMS = eco/base_$(OUTLINE).sha256
+ECO_BASE_ROOT = .
+ECO_BASE_FILES = $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_FINAL)/$(FLOW_TOP).v $(SYNTH_NETLIST)
+ECO_BASE_PATHS = $(ECO_BASE_FILES)
+ECO_BASE_SHARED = $(PYTHON) scripts/eco_base_sums.py --files $(ECO_BASE_FILES) --synth $(SYNTH_NETLIST) \
+  --standard $(ECO_STANDARD_SUMS) --standard-synth $(ECO_STANDARD_SYNTH) --sums
+endif
 ECO_BASE_BUILD ?= 1
 
 ECO_SRC = $(ECO_BUILD)/src
@@ -46,6 +76,9 @@ ECO_PARENT_DIR = $(or $(ECO_DIR_$(ECO_PARENT)),eco/$(ECO_PARENT))
 ECO_START_BUILD = $(or $(ECO_PARENT_BUILD),build/eco_$(ECO_PARENT))
 ECO_START_RECORD = $(ECO_PARENT_DIR).sha256
 ECO_START_CHECK = eco-start-check
+ifneq ($(call eco_outline,$(ECO_PARENT)),$(OUTLINE))
+$(error eco: the parent $(ECO_PARENT) is a change of the $(call eco_outline,$(ECO_PARENT)) base, not of the $(OUTLINE) one)
+endif
 endif
 ECO_RECORD_FILES = final/$(FLOW_TOP).def final/$(FLOW_TOP).gds final/$(FLOW_TOP).v
 
@@ -55,6 +88,7 @@ ECO_STAGE_START = $(or $(ECO_START),$(ECO_START_BUILD)/final)
 ECO_STAGE_SUMS = $(or $(ECO_START_SUMS),$(ECO_START_RECORD))
 
 ECO_ENV = FLOW_DIR=$(abspath $(ECO_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  $(if $(FLOW_OUTLINE_SETTINGS),FLOW_OUTLINE_SETTINGS=$(abspath $(FLOW_OUTLINE_SETTINGS))) \
   ECO_START=$(abspath $(ECO_STAGE_START)) ECO_START_SUMS=$(abspath $(ECO_STAGE_SUMS)) \
   ECO_BASE_SYNTH=$(abspath $(SYNTH_NETLIST)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
 
@@ -64,7 +98,7 @@ RELEASE_TREE = build/release_1.0
 RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
 FROZEN_CONFIG = signoff/ceiba_tnr_release_1.0.toml
 
-.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-start-check eco-record eco-sums-check eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
+.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-spares eco-start-check eco-record eco-sums-check eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
 
 eco: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_SYNTH)
 eco-layout: $(ECO_FINAL)/$(FLOW_TOP).def
@@ -88,17 +122,34 @@ ifeq ($(ECO_BASE_BUILD),1)
 eco-base: $(FLOW_FINAL)/$(FLOW_TOP).gds
 else
 eco-base:
-	@for file in $(ECO_BASE_FILES); do test -s $(FLOW_BUILD)/$$file || { echo "eco: FAIL: no $(FLOW_BUILD)/$$file"; exit 1; }; done
+	@for file in $(ECO_BASE_PATHS); do test -s $$file || { echo "eco: FAIL: no $$file"; exit 1; }; done
 endif
 
 eco-base-check: eco-base
 	@test -s $(ECO_BASE_SUMS) || { echo "eco: FAIL: no $(ECO_BASE_SUMS), run make eco-base-record on the released base"; exit 1; }
-	@cd $(FLOW_BUILD) && sha256sum --check --strict $(abspath $(ECO_BASE_SUMS)) | sed 's/^/eco: base /'; \
+	$(if $(ECO_BASE_SHARED),@$(ECO_BASE_SHARED) $(ECO_BASE_SUMS))
+	@cd $(ECO_BASE_ROOT) && sha256sum --check --strict $(abspath $(ECO_BASE_SUMS)) | sed 's/^/eco: base /'; \
 	  test $${PIPESTATUS[0]} -eq 0 || { echo "eco: FAIL: the base in $(FLOW_BUILD) is not the one recorded in $(ECO_BASE_SUMS)"; exit 1; }
 
+ifeq ($(ECO_BASE_SHARED),)
 eco-base-record: eco-base
 	cd $(FLOW_BUILD) && sha256sum $(ECO_BASE_FILES) > $(abspath $(ECO_BASE_SUMS))
 	@cat $(ECO_BASE_SUMS)
+else
+# The sums are kept only when the netlist is the standard base's.
+eco-base-record: eco-base
+	sha256sum $(ECO_BASE_FILES) > $(ECO_BASE_SUMS).new || { rm -f $(ECO_BASE_SUMS).new; exit 1; }
+	@$(ECO_BASE_SHARED) $(ECO_BASE_SUMS).new || { rm -f $(ECO_BASE_SUMS).new; exit 1; }
+	@mv $(ECO_BASE_SUMS).new $(ECO_BASE_SUMS)
+	@cat $(ECO_BASE_SUMS)
+endif
+
+# Spares of a kind near an instance of the base, nearest first, to choose a
+# change's spares from: make eco-spares ECO_NEAR=<instance> ECO_KIND=<kind>
+eco-spares:
+	@test -n '$(value ECO_NEAR)' -a -n '$(ECO_KIND)' || { echo "eco: FAIL: give ECO_NEAR=<instance> and ECO_KIND=<kind>"; exit 1; }
+	$(PYTHON) scripts/eco_spares.py --def $(FLOW_FINAL)/$(FLOW_TOP).def $(addprefix --lef ,$(wordlist 2,4,$(FLOW_LEFS))) \
+	  $(FLOW_CHECK_SETTINGS) --near '$(value ECO_NEAR)' --kind $(ECO_KIND)
 
 # the parent change's layout, made on the same base and checked against
 # the sums recorded at its release
@@ -109,7 +160,7 @@ eco-start-check: eco-base-check
 
 # a change's layout against the sums recorded for it
 eco-sums-check: $(ECO_FINAL)/$(FLOW_TOP).gds
-	@test -s $(ECO_SUMS) || { echo "eco: FAIL: no $(ECO_SUMS), record it with make eco-record ECO=$(ECO)"; exit 1; }
+	@test -s $(ECO_SUMS) || { echo "eco: FAIL: no $(ECO_SUMS), record it with make eco-record ECO=$(ECO)$(if $(FLOW_OUTLINE_SETTINGS), OUTLINE=$(OUTLINE))"; exit 1; }
 	@cd $(ECO_BUILD) && sha256sum --check --strict $(abspath $(ECO_SUMS)) | sed 's/^/eco: $(ECO) /'; \
 	  test $${PIPESTATUS[0]} -eq 0 || { echo "eco: FAIL: the $(ECO) layout in $(ECO_BUILD) is not the one recorded in $(ECO_SUMS)"; exit 1; }
 
@@ -180,7 +231,7 @@ eco-checks: eco
 	  OWN_RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")" \
 	  OWN_USED_SPARES=$(ECO_USED_SPARES) \
 	  || { echo "eco: own checks FAILED"; failed=$$((failed + 1)); }; \
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/$(FLOW_TOP).def --settings flow/settings.tcl --flow flow \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/$(FLOW_TOP).def $(FLOW_CHECK_SETTINGS) --flow flow \
 	  $(if $(ECO_USED_SPARES),--used-spares $(ECO_USED_SPARES)) \
 	  || { echo "eco: floorplan check FAILED"; failed=$$((failed + 1)); }; \
 	bash scripts/bus_plan/check.sh --def $(ECO_FINAL)/$(FLOW_TOP).def --spef $(ECO_FINAL)/$(FLOW_TOP).spef --out $(ECO_BUILD)/bus_plan \
