@@ -59,7 +59,9 @@ ci-function:
 
 # flow at full size to GDS, then the floorplan check and the early sign-off
 # run; the rebuilt base must match its recorded sums, take the trial
-# metal-only change to its sums, and refuse changes that it cannot make
+# metal-only change to its sums, and refuse changes that it cannot make.
+# The compact base is then built to GDS and held to its own sums, trial
+# and refusals.
 ci-flow: flow-gds flow-report flow-check-final
 	$(PYTHON) scripts/check_flow_result.py --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_OPTIONS)
@@ -67,6 +69,10 @@ ci-flow: flow-gds flow-report flow-check-final
 	$(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=0
 	$(MAKE) --no-print-directory eco-sums-check ECO=trial ECO_BASE_BUILD=0
 	bash tests/unit/metal_eco/run.sh
+	$(MAKE) --no-print-directory flow-gds OUTLINE=compact
+	$(MAKE) --no-print-directory eco-base-check OUTLINE=compact ECO_BASE_BUILD=0
+	$(MAKE) --no-print-directory eco-sums-check ECO=compact_trial OUTLINE=compact ECO_BASE_BUILD=0
+	bash tests/unit/metal_eco/compact.sh
 
 # the last netlist of the flow proved equal to the RTL
 ci-equivalence:

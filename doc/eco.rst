@@ -147,11 +147,11 @@ spare taken, and the routed length of every touched net.
 
 It also notes every end whose setup or hold slack is below zero at the
 start. A signed-off base has none, so on it any end below zero stops the
-change. A base that does not yet meet timing takes a change that keeps
-its ends below zero as they were. The extraction after the change moves the
-slack of untouched ends by a few thousandths of a ps, so such an end stops
-the change only when it lost more than ``eco_slack_tolerance`` of
-``eco/settings.tcl`` (0.1 ps).
+change. A base that does not yet meet timing, such as the compact base
+below, takes a change that keeps its ends below zero as they were. The
+extraction after the change moves the slack of untouched ends by a few
+thousandths of a ps, so such an end stops the change only when it lost
+more than ``eco_slack_tolerance`` of ``eco/settings.tcl`` (0.1 ps).
 ``metal_eco.txt`` gives, for each corner and check, the ends below zero at
 the start, the ends added and the ends made worse, and the log names the
 first five of each.
@@ -231,6 +231,102 @@ The script also runs the floorplan check on the trial layout with
 ``trial/spares.txt``, which must pass. The whole script takes about two
 minutes once the trial change is made.
 
+Compact base
+------------
+
+Release 1.6 also lays the same synthesized netlist out in the compact
+outline (``make flow-gds OUTLINE=compact``, into ``build/compact/``). The
+compact base takes metal-only changes of its own. Every rule above takes
+``OUTLINE=compact`` and then starts from ``build/compact/final/``, with
+these differences:
+
+- ``eco/base_compact.sha256`` holds the sums of the compact final DEF, GDS
+  and netlist and of the shared synthesized netlist
+  ``build/flow/synth/ceiba_tnr.v``, each named from the checkout.
+  ``make eco-base-check OUTLINE=compact`` fails unless the file names
+  exactly these four files, gives the synthesized netlist the sum that
+  ``eco/base.sha256`` records for it, and every file matches.
+  ``make eco-base-record OUTLINE=compact`` keeps new sums only under the
+  same rule, so you record the standard base first.
+- A change belongs to one base, named by ``ECO_OUTLINE_<change>`` in
+  ``tools/eco.mk`` (the run's outline where it names none). make refuses a
+  change, or a parent, run with another outline, so the standard trial
+  never starts from the compact base and the compact trial never from the
+  standard one.
+- The compact base does not yet meet setup at the slow corner, which the
+  stage allows as long as no end gets worse (see above).
+
+The compact trial change in ``tests/cases/metal_eco/compact_trial/`` makes
+the edits of the standard trial, with the spare inverter nearest to bit 1's
+low tie on the compact base. ``make eco ECO=compact_trial OUTLINE=compact``
+makes it into ``build/eco_compact_trial/``, and ``make eco-record
+ECO=compact_trial OUTLINE=compact`` records
+``tests/cases/metal_eco/compact_trial.sha256``.
+
+``tests/unit/metal_eco/compact.sh`` checks the compact base against its
+sums, makes the compact trial change to its sums, and then expects seven
+refusals. It fails at once when ``build/compact/`` holds no compact base.
+The figures are those of run r47.
+
+=============================  ============================================================
+Case                           Message
+=============================  ============================================================
+``compact_far_spare``          ``spare_c00_inv_1 lies 80.1 um from ..., beyond the reach
+                               of 60.0 um``, before routing
+``compact_worse_slack``        ``negative slack: setup at slow``, after extraction (a
+                               spare buffer on the net of ``_104613_`` takes
+                               ``u_state_writeback.out_entry[70]`` from -19.3 to
+                               -30.9 ps)
+``compact_trial_on_standard``  ``compact_trial is a change of the compact base``
+``trial_on_compact``           ``trial is a change of the standard base``
+``other_synth``                ``the standard base's netlist sums to 0000...`` (the check
+                               given standard sums with another netlist sum)
+``other_synth_record``         the same from ``eco-base-record``, which must leave no
+                               sums file
+``no_gds``                     ``no_gds.sha256 names ...`` (compact sums without the GDS)
+=============================  ============================================================
+
+New compact layout
+~~~~~~~~~~~~~~~~~~
+
+The compact outline is laid out again before it is final, and a new layout
+places and names its spare clusters anew. The trial, the far spare case and
+the slack case then name cells of the old layout, and ``compact.sh`` fails
+until you point them at the new one:
+
+#. Build the layout and record its sums::
+
+      make flow-gds OUTLINE=compact
+      make eco-base-record OUTLINE=compact
+
+#. List the spare inverters by their distance from bit 1's low tie, as the
+   stage measures it::
+
+      make eco-spares OUTLINE=compact ECO_NEAR='u_apb_regs.u_revision.g_bit[1].u_low' ECO_KIND=INVx2
+
+   Write the first spare listed into the ``take_spare`` line of
+   ``compact_trial/change.tcl`` and into ``compact_trial/spares.txt``. Write
+   the spare that the listing names as beyond reach by more than 20 um into
+   ``compact_far_spare.tcl``, with its distance in the comment.
+
+#. Make the trial, record its sums and run the test::
+
+      make eco ECO=compact_trial OUTLINE=compact
+      make eco-record ECO=compact_trial OUTLINE=compact
+      bash tests/unit/metal_eco/compact.sh
+
+   It must end with ``7 passed, 0 failed``. Where ``compact_worse_slack``
+   is made in place of refused, ``_104613_`` no longer lies on a slow path
+   of the new layout. Take the driver of a net on the first path of
+   ``build/compact/reports/setup_violations.rpt`` instead, or, once the
+   layout meets timing, of ``final_setup_slow.rpt``.
+
+#. Commit ``eco/base_compact.sha256``, ``compact_trial.sha256`` and the
+   case files together.
+
+``make eco-spares`` takes any instance and kind, and works on the standard
+base without ``OUTLINE``.
+
 Sign-off
 --------
 
@@ -264,4 +360,7 @@ runs the ``frozen`` check of ``signoff/ceiba_tnr_release_1.0.toml`` into
 ``make ci-flow`` checks the rebuilt base against ``eco/base.sha256``,
 makes the trial change on it and checks it against its sums, and runs the
 refusals, so that every landing shows that the recorded base still
-rebuilds and takes a change.
+rebuilds and takes a change. It then builds the compact base to GDS beside
+it, checks it against ``eco/base_compact.sha256``, makes the compact trial
+to its sums and runs ``compact.sh``. The compact part adds about 12
+minutes to the 8 minutes of its flow.
