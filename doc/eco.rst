@@ -187,10 +187,10 @@ Refusals
 --------
 
 ``tests/unit/metal_eco/run.sh`` makes the trial change to its sums and
-then makes ten changes (``tests/cases/metal_eco/``) with the trial change
+then makes eleven changes (``tests/cases/metal_eco/``) with the trial change
 as the parent, each of which must be refused with its own message. A case
 passes only when the change stops before routing, the parent case only
-when the stage never starts, and the slack case only when the routed
+when the stage never starts, and the slack cases only when the routed
 change stops at its timing, so a stage that could not run at all does not
 count. The script fails when any case is made or stops for another reason.
 
@@ -221,10 +221,15 @@ slack          ``slack_below_zero``   ``negative slack: setup at slow, new ends 
                                       zero: 1`` (a spare buffer on the net of
                                       ``_107592_``, which takes ``u_prefetch.head[68]``
                                       from +0.9 ps to -6.2 ps at the slow corner)
+slack          ``slack_worse``        ``negative slack: setup at slow, ends worse than
+                                      at the start: 1`` (the same tap on the layout that
+                                      ``slack_below_zero`` routed, -6.2 to -9.7 ps)
 =============  =====================  ===================================================
 
 The start and parent cases make ``revision_bit2.tcl``, a sound change that
-raises bit 2, so that only the start can stop them. ``ECO_START`` and
+raises bit 2, so that only the start can stop them. ``slack_worse`` starts
+from the database, parasitics and DEF sum of the layout that
+``slack_below_zero`` wrote before it stopped. ``ECO_START`` and
 ``ECO_START_SUMS`` give the stage another start or other sums, and
 ``ECO_PARENT_BUILD`` another parent folder. Only these cases set them.
 The script also runs the floorplan check on the trial layout with

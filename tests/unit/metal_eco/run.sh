@@ -56,11 +56,12 @@ expect_slack_stop() {
   local label=$1
   local change=$2
   local message=$3
+  shift 3
   local log=$build/$label/logs/metal_eco.log
   local make_log=$build/$label.make.log
   echo "metal_eco: $label"
   make --no-print-directory eco-layout ECO=$label ECO_PARENT=trial ECO_BASE_BUILD=0 \
-    ECO_BUILD=$build/$label ECO_CHANGE=$change > "$make_log" 2>&1
+    ECO_BUILD=$build/$label ECO_CHANGE=$change "$@" > "$make_log" 2>&1
   local status=$?
   if [ $status -eq 0 ]; then
     echo "metal_eco: $label passed, and it must fail"
@@ -124,6 +125,18 @@ expect_stop wrong_parent $cases/revision_bit2.tcl "flow/final/ceiba_tnr.odb is n
 
 # a path taken below zero, found only once the change is routed
 expect_slack_stop slack_below_zero $cases/slack_below_zero.tcl "negative slack: setup at slow, new ends below zero: 1"
+
+# A start with an end below zero: the layout that slack_below_zero routed
+# before it stopped, with its DEF's sum. The same tap once more, on the next
+# spare buffer, makes that end worse.
+start=$root/$build/slack_start
+mkdir -p "$start"
+ln -sf "$root/$build/slack_below_zero/metal_eco.odb" "$start/ceiba_tnr.odb"
+ln -sf "$root/$build/slack_below_zero/metal_eco.spef" "$start/ceiba_tnr.spef"
+sum=$(sha256sum "$build/slack_below_zero/metal_eco.def" | cut -d ' ' -f 1)
+echo "$sum  final/ceiba_tnr.def" > "$build/slack_start.sha256"
+expect_slack_stop slack_worse $cases/slack_below_zero.tcl "negative slack: setup at slow.*ends worse than at the start: " \
+  ECO_START=$start ECO_START_SUMS=$build/slack_start.sha256
 
 # The parent's layout differs from its sums: a copy of the trial change's
 # folder, with one cell of its DEF fixed in place of placed.
