@@ -147,8 +147,9 @@ spare taken, and the routed length of every touched net.
 
 It also notes every end whose setup or hold slack is below zero at the
 start. A signed-off base has none, so on it any end below zero stops the
-change. A base that does not yet meet timing, such as the compact base
-below, takes a change that keeps its ends below zero as they were. The
+change. A base that does not yet meet timing, as the first compact layout
+of run r48 did not, takes a change that keeps its ends below zero as they
+were. The
 extraction after the change moves the slack of untouched ends by a few
 thousandths of a ps, so such an end stops the change only when it lost
 more than ``eco_slack_tolerance`` of ``eco/settings.tcl`` (0.1 ps).
@@ -258,30 +259,28 @@ these differences:
   change, or a parent, run with another outline, so the standard trial
   never starts from the compact base and the compact trial never from the
   standard one.
-- The compact base does not yet meet setup at the slow corner, which the
-  stage allows as long as no end gets worse (see above).
 
 The compact trial change in ``tests/cases/metal_eco/compact_trial/`` makes
 the edits of the standard trial, with the spare inverter nearest to bit 1's
-low tie on the compact base. ``make eco ECO=compact_trial OUTLINE=compact``
-makes it into ``build/eco_compact_trial/``, and ``make eco-record
-ECO=compact_trial OUTLINE=compact`` records
-``tests/cases/metal_eco/compact_trial.sha256``.
+low tie on the compact base (``spare_c12_inv_0``, 17.0 um). Like the
+standard trial it is a test case and is never released. ``make eco
+ECO=compact_trial OUTLINE=compact`` makes it into
+``build/eco_compact_trial/``, and ``make eco-record ECO=compact_trial
+OUTLINE=compact`` records ``tests/cases/metal_eco/compact_trial.sha256``.
 
 ``tests/unit/metal_eco/compact.sh`` checks the compact base against its
 sums, makes the compact trial change to its sums, and then expects seven
 refusals. It fails at once when ``build/compact/`` holds no compact base.
-The figures are those of run r47.
+The figures are those of run r48.
 
 =============================  ============================================================
 Case                           Message
 =============================  ============================================================
-``compact_far_spare``          ``spare_c00_inv_1 lies 80.1 um from ..., beyond the reach
+``compact_far_spare``          ``spare_c26_inv_0 lies 86.8 um from ..., beyond the reach
                                of 60.0 um``, before routing
-``compact_worse_slack``        ``negative slack: setup at slow``, after extraction (a
-                               spare buffer on the net of ``_104613_`` takes
-                               ``u_state_writeback.out_entry[70]`` from -19.3 to
-                               -30.9 ps)
+``compact_slack``              ``negative slack: setup at slow``, after extraction (a
+                               spare buffer on the net of ``_102078_`` takes lane 0's
+                               ``error_4[15]`` from +14.6 to -7.0 ps)
 ``compact_trial_on_standard``  ``compact_trial is a change of the compact base``
 ``trial_on_compact``           ``trial is a change of the standard base``
 ``other_synth``                ``the standard base's netlist sums to 0000...`` (the check
@@ -320,11 +319,11 @@ until you point them at the new one:
       make eco-record ECO=compact_trial OUTLINE=compact
       bash tests/unit/metal_eco/compact.sh
 
-   It must end with ``7 passed, 0 failed``. Where ``compact_worse_slack``
-   is made in place of refused, ``_104613_`` no longer lies on a slow path
-   of the new layout. Take the driver of a net on the first path of
-   ``build/compact/reports/setup_violations.rpt`` instead, or, once the
-   layout meets timing, of ``final_setup_slow.rpt``.
+   It must end with ``7 passed, 0 failed``. Where ``compact_slack`` is
+   made in place of refused, ``_102078_`` no longer lies on a slow enough
+   path of the new layout. Write into ``compact_slack.tcl`` a cell with one
+   output and a light load from the path of least slack in
+   ``build/compact/reports/final_setup_slow.rpt`` instead.
 
 #. Commit ``eco/base_compact.sha256``, ``compact_trial.sha256`` and the
    case files together.
@@ -367,5 +366,6 @@ makes the trial change on it and checks it against its sums, and runs the
 refusals, so that every landing shows that the recorded base still
 rebuilds and takes a change. It then builds the compact base to GDS beside
 it, checks it against ``eco/base_compact.sha256``, makes the compact trial
-to its sums and runs ``compact.sh``. The compact part adds about 12
-minutes to the 8 minutes of its flow.
+to its sums and runs ``compact.sh``. Besides the compact flow (about 8
+minutes at 8 threads), the compact trial and ``compact.sh`` take about two
+minutes.

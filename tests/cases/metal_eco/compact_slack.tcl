@@ -1,4 +1,5 @@
-# Hangs a spare buffer on a net of a setup path that is below zero on the
-# compact base, from st_wr_ready into u_state_writeback.out_entry[70].
-use_spare tap BUFx4f _104613_
-connect tap A _104613_
+# Hangs a spare buffer on the net of _102078_, on the slowest setup path of
+# the compact base (lane 0's error_4[15] at +14.6 ps on the slow corner),
+# which takes that path below zero.
+use_spare tap BUFx4f _102078_
+connect tap A _102078_

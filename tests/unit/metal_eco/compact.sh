@@ -83,7 +83,7 @@ expect_stop() {
   fi
 }
 
-# A change on the compact base that routes but leaves slack worse. It must
+# A change on the compact base that routes but leaves slack below zero. It must
 # fail with the given message after extraction and write no final views.
 expect_slack_stop() {
   local label=$1
@@ -125,10 +125,10 @@ grep -E '^eco: (compact_trial|metal_eco done)' "$build/compact_trial.log" | sed 
 # a named spare beyond reach on the compact base
 expect_stop compact_far_spare $cases/compact_far_spare.tcl "beyond the reach of 60.0 um"
 
-# A path below zero on the compact base made worse. Once the base meets
-# timing, the same tap takes the path below zero, which the same message
-# names.
-expect_slack_stop compact_worse_slack $cases/compact_worse_slack.tcl "negative slack: setup at slow"
+# A tap on the slowest setup path of the compact base, found only once the
+# change is routed. On a base that does not meet timing the same tap makes a
+# path below zero worse, under the same message.
+expect_slack_stop compact_slack $cases/compact_slack.tcl "negative slack: setup at slow"
 
 # a change of one base run on the other
 expect_refusal compact_trial_on_standard "compact_trial is a change of the compact base" \
