@@ -269,8 +269,9 @@ ECO=compact_trial OUTLINE=compact`` makes it into
 OUTLINE=compact`` records ``tests/cases/metal_eco/compact_trial.sha256``.
 
 ``tests/unit/metal_eco/compact.sh`` checks the compact base against its
-sums, makes the compact trial change to its sums, and then expects seven
-refusals. It fails at once when ``build/compact/`` holds no compact base.
+sums, makes the compact trial change to its sums, runs the floorplan check
+on it with both outlines' settings and ``compact_trial/spares.txt``, and
+then expects seven refusals. It fails at once when ``build/compact/`` holds no compact base.
 The figures are those of run r48.
 
 =============================  ============================================================

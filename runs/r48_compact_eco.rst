@@ -72,7 +72,7 @@ Cells with a new master        \-              0
 Cells moved                    \-              0
 Setup, SS / FF (ps)            +14.6 / +104.8  +14.6 / +104.8
 Hold, SS / FF (ps)             +17.8 / +3.5    +17.8 / +3.5
-Stage and GDS merge            \-              101 s
+Stage and GDS merge            \-              99 s
 =============================  ==============  ==============================
 
 Results
@@ -82,8 +82,9 @@ Results
 
    eco: base build/compact/final/ceiba_tnr.def: OK
    eco: compact_trial final/ceiba_tnr.def: OK
-   tests/unit/metal_eco/compact.sh: 7 passed, 0 failed (23 s)
-   tests/unit/metal_eco/run.sh: 11 passed, 0 failed (97 s after the trial)
+   check_floorplan: all checks passed (the compact trial layout, with its used spares)
+   tests/unit/metal_eco/compact.sh: 7 passed, 0 failed (37 s)
+   tests/unit/metal_eco/run.sh: 11 passed, 0 failed (91 s after the trial)
    eco: trial final/ceiba_tnr.def: OK (the standard trial, trial.sha256 unchanged)
 
 The standard refusals gained ``slack_below_zero`` (``u_prefetch.head[68]``
@@ -92,7 +93,5 @@ The standard refusals gained ``slack_below_zero`` (``u_prefetch.head[68]``
 
 Not run here: ``make ci`` as a whole, and so neither a rebuild of the
 compact layout from a clean ``build/`` against ``eco/base_compact.sha256``
-nor the CI time of the compact part. The floorplan check, the own checks,
-the bus plan and the sign-off command were not run on the compact trial
-layout. The floorplan check takes one ``--settings``, so it cannot yet read
-the compact settings after the standard ones.
+nor the CI time of the compact part. The own checks, the bus plan and the
+sign-off command were not run on the compact trial layout.

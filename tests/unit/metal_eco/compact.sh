@@ -122,6 +122,12 @@ grep -E '^eco: (base|the synthesized)' "$build/compact_base.log" | sed 's/^/  /'
 must_pass compact_trial make --no-print-directory eco-sums-check ECO=compact_trial OUTLINE=compact ECO_BASE_BUILD=0
 grep -E '^eco: (compact_trial|metal_eco done)' "$build/compact_trial.log" | sed 's/^/  /'
 
+# Check the trial layout's spares with the trial's list of used spares.
+must_pass compact_trial_floorplan python3 scripts/check_floorplan.py --def build/eco_compact_trial/final/ceiba_tnr.def \
+  --settings flow/settings.tcl --settings flow/compact/settings.tcl --flow flow \
+  --used-spares $cases/compact_trial/spares.txt
+grep -E 'listed spares|all checks passed' "$build/compact_trial_floorplan.log" | sed 's/^/  /'
+
 # a named spare beyond reach on the compact base
 expect_stop compact_far_spare $cases/compact_far_spare.tcl "beyond the reach of 60.0 um"
 
