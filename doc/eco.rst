@@ -90,7 +90,9 @@ reading edits    an edit names no instance, asks for a kind that no cluster
 after routing    a router violation is left
 after routing    a cell has another master, place or orientation, or a cell
                  was added or removed, against every cell of the base
-extraction       negative setup or hold slack at either corner
+extraction       an end below zero, setup or hold at either corner, that was
+                 at zero or above at the start, or an end that was already
+                 below zero and lost more than 0.1 ps
 ===============  ==============================================================
 
 The final views are written only when every check has passed, and the log
@@ -143,6 +145,18 @@ spare (a tapped net). ``build/eco_<change>/reports/metal_eco_taps.txt`` gives
 these before and after the change, the slack through the output of every
 spare taken, and the routed length of every touched net.
 
+It also notes every end whose setup or hold slack is below zero at the
+start. A signed-off base has none, so on it any end below zero stops the
+change. A base that does not yet meet timing, as the first compact layout
+of run r48 did not, takes a change that keeps its ends below zero as they
+were. The
+extraction after the change moves the slack of untouched ends by a few
+thousandths of a ps, so such an end stops the change only when it lost
+more than ``eco_slack_tolerance`` of ``eco/settings.tcl`` (0.1 ps).
+``metal_eco.txt`` gives, for each corner and check, the ends below zero at
+the start, the ends added and the ends made worse, and the log names the
+first five of each.
+
 Trial change
 ------------
 
@@ -174,10 +188,11 @@ Refusals
 --------
 
 ``tests/unit/metal_eco/run.sh`` makes the trial change to its sums and
-then makes nine changes (``tests/cases/metal_eco/``) with the trial change
+then makes eleven changes (``tests/cases/metal_eco/``) with the trial change
 as the parent, each of which must be refused with its own message. A case
-passes only when the change stops before routing, and the parent case only
-when the stage never starts, so a stage that could not run at all does not
+passes only when the change stops before routing, the parent case only
+when the stage never starts, and the slack cases only when the routed
+change stops at its timing, so a stage that could not run at all does not
 count. The script fails when any case is made or stops for another reason.
 
 =============  =====================  ===================================================
@@ -203,15 +218,119 @@ wrong parent   ``wrong_parent``       ``build/flow/final/ceiba_tnr.odb is not th
 parent sums    ``parent_sums``        ``the trial layout in ... is not the one recorded
                                       in trial.sha256`` (a copy of the trial's folder
                                       with one cell of its DEF changed)
+slack          ``slack_below_zero``   ``negative slack: setup at slow, new ends below
+                                      zero: 1`` (a spare buffer on the net of
+                                      ``_107592_``, which takes ``u_prefetch.head[68]``
+                                      from +0.9 ps to -6.2 ps at the slow corner)
+slack          ``slack_worse``        ``negative slack: setup at slow, ends worse than
+                                      at the start: 1`` (the same tap on the layout that
+                                      ``slack_below_zero`` routed, -6.2 to -9.7 ps)
 =============  =====================  ===================================================
 
 The start and parent cases make ``revision_bit2.tcl``, a sound change that
-raises bit 2, so that only the start can stop them. ``ECO_START`` and
+raises bit 2, so that only the start can stop them. ``slack_worse`` starts
+from the database, parasitics and DEF sum of the layout that
+``slack_below_zero`` wrote before it stopped. ``ECO_START`` and
 ``ECO_START_SUMS`` give the stage another start or other sums, and
 ``ECO_PARENT_BUILD`` another parent folder. Only these cases set them.
 The script also runs the floorplan check on the trial layout with
-``trial/spares.txt``, which must pass. The whole script takes about a
-minute once the trial change is made.
+``trial/spares.txt``, which must pass. The whole script takes about two
+minutes once the trial change is made.
+
+Compact base
+------------
+
+Release 1.6 also lays the same synthesized netlist out in the compact
+outline (``make flow-gds OUTLINE=compact``, into ``build/compact/``). The
+compact base takes metal-only changes of its own. Every rule above takes
+``OUTLINE=compact`` and then starts from ``build/compact/final/``, with
+these differences:
+
+- ``eco/base_compact.sha256`` holds the sums of the compact final DEF, GDS
+  and netlist and of the shared synthesized netlist
+  ``build/flow/synth/ceiba_tnr.v``, each named from the checkout.
+  ``make eco-base-check OUTLINE=compact`` fails unless the file names
+  exactly these four files, gives the synthesized netlist the sum that
+  ``eco/base.sha256`` records for it, and every file matches.
+  ``make eco-base-record OUTLINE=compact`` keeps new sums only under the
+  same rule, so you record the standard base first.
+- A change belongs to one base, named by ``ECO_OUTLINE_<change>`` in
+  ``tools/eco.mk`` (the run's outline where it names none). make refuses a
+  change, or a parent, run with another outline, so the standard trial
+  never starts from the compact base and the compact trial never from the
+  standard one.
+
+The compact trial change in ``tests/cases/metal_eco/compact_trial/`` makes
+the edits of the standard trial, with the spare inverter nearest to bit 1's
+low tie on the compact base (``spare_c12_inv_0``, 17.0 um). Like the
+standard trial it is a test case and is never released. ``make eco
+ECO=compact_trial OUTLINE=compact`` makes it into
+``build/eco_compact_trial/``, and ``make eco-record ECO=compact_trial
+OUTLINE=compact`` records ``tests/cases/metal_eco/compact_trial.sha256``.
+
+``tests/unit/metal_eco/compact.sh`` checks the compact base against its
+sums, makes the compact trial change to its sums, runs the floorplan check
+on it with both outlines' settings and ``compact_trial/spares.txt``, and
+then expects seven refusals. It fails at once when ``build/compact/`` holds no compact base.
+The figures are those of run r48.
+
+=============================  ============================================================
+Case                           Message
+=============================  ============================================================
+``compact_far_spare``          ``spare_c26_inv_0 lies 86.8 um from ..., beyond the reach
+                               of 60.0 um``, before routing
+``compact_slack``              ``negative slack: setup at slow``, after extraction (a
+                               spare buffer on the net of ``_102078_`` takes lane 0's
+                               ``error_4[15]`` from +14.6 to -7.0 ps)
+``compact_trial_on_standard``  ``compact_trial is a change of the compact base``
+``trial_on_compact``           ``trial is a change of the standard base``
+``other_synth``                ``the standard base's netlist sums to 0000...`` (the check
+                               given standard sums with another netlist sum)
+``other_synth_record``         the same from ``eco-base-record``, which must leave no
+                               sums file
+``no_gds``                     ``no_gds.sha256 names ...`` (compact sums without the GDS)
+=============================  ============================================================
+
+New compact layout
+~~~~~~~~~~~~~~~~~~
+
+The compact outline is laid out again before it is final, and a new layout
+places and names its spare clusters anew. The trial, the far spare case and
+the slack case then name cells of the old layout, and ``compact.sh`` fails
+until you point them at the new one:
+
+#. Build the layout and record its sums::
+
+      make flow-gds OUTLINE=compact
+      make eco-base-record OUTLINE=compact
+
+#. List the spare inverters by their distance from bit 1's low tie, as the
+   stage measures it::
+
+      make eco-spares OUTLINE=compact ECO_NEAR='u_apb_regs.u_revision.g_bit[1].u_low' ECO_KIND=INVx2
+
+   Write the first spare listed into the ``take_spare`` line of
+   ``compact_trial/change.tcl`` and into ``compact_trial/spares.txt``. Write
+   the spare that the listing names as beyond reach by more than 20 um into
+   ``compact_far_spare.tcl``, with its distance in the comment.
+
+#. Make the trial, record its sums and run the test::
+
+      make eco ECO=compact_trial OUTLINE=compact
+      make eco-record ECO=compact_trial OUTLINE=compact
+      bash tests/unit/metal_eco/compact.sh
+
+   It must end with ``7 passed, 0 failed``. Where ``compact_slack`` is
+   made in place of refused, ``_102078_`` no longer lies on a slow enough
+   path of the new layout. Write into ``compact_slack.tcl`` a cell with one
+   output and a light load from the path of least slack in
+   ``build/compact/reports/final_setup_slow.rpt`` instead.
+
+#. Commit ``eco/base_compact.sha256``, ``compact_trial.sha256`` and the
+   case files together.
+
+``make eco-spares`` takes any instance and kind, and works on the standard
+base without ``OUTLINE``.
 
 Sign-off
 --------
@@ -246,4 +365,8 @@ runs the ``frozen`` check of ``signoff/ceiba_tnr_release_1.0.toml`` into
 ``make ci-flow`` checks the rebuilt base against ``eco/base.sha256``,
 makes the trial change on it and checks it against its sums, and runs the
 refusals, so that every landing shows that the recorded base still
-rebuilds and takes a change.
+rebuilds and takes a change. It then builds the compact base to GDS beside
+it, checks it against ``eco/base_compact.sha256``, makes the compact trial
+to its sums and runs ``compact.sh``. Besides the compact flow (about 8
+minutes at 8 threads), the compact trial and ``compact.sh`` take about two
+minutes.
