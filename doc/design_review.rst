@@ -170,7 +170,7 @@ against the layout scripts and checks of release 1.0 before they were made.
    * - E3
      - The stage after routing repairs and fills, so rerunning it for a change adds and resizes cells.
      - serious
-     - A separate metal-only stage, without repair, placement or fill, that stops on any change of a cell's master or place and on negative slack. The base keeps setup margin where fixes are likely.
+     - A separate metal-only stage, without repair, placement or fill, that stops on any change of a cell's master or place and on negative slack (from release 1.6, on an end that the change takes below zero or makes worse, which is the same rule on a signed-off base). The base keeps setup margin where fixes are likely.
      - ``tests/unit/metal_eco`` (a change that asks for a kind no cluster holds), the stage's own comparison of every cell
    * - E4
      - A setting added to a file that every stage hashes rebuilds the base, and a frozen comparison would then pass against another layout.
