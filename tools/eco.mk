@@ -96,7 +96,9 @@ ECO_ENV = FLOW_DIR=$(abspath $(ECO_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
 RELEASE_COMMIT = 17b3cd2
 RELEASE_TREE = build/release_1.0
 RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
-FROZEN_CONFIG = signoff/ceiba_tnr_release_1.0.toml
+# The standard outline keeps release 1.0's outline, pins and pin order;
+# another outline keeps each pin's edge and order.
+FROZEN_CONFIG = signoff/$(subst -,_,$(SIGNOFF_NAME))_release_1.0.toml
 
 .PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-spares eco-start-check eco-record eco-sums-check eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
 
@@ -263,4 +265,4 @@ $(RELEASE_DEF):
 
 # outline, pins and pin order of the base against release 1.0
 frozen-1.0: $(RELEASE_DEF) eco-base
-	$(SIGNOFF) run $(FROZEN_CONFIG) -D base=$(FLOW_BUILD) -D release=$(RELEASE_TREE)/build/flow --only frozen --out build/signoff_frozen
+	$(SIGNOFF) run $(FROZEN_CONFIG) -D base=$(FLOW_BUILD) -D release=$(RELEASE_TREE)/build/flow --only frozen --out $(OUTLINE_BUILD)/signoff_frozen
