@@ -40,17 +40,6 @@ proc read_constraints {} {
   set ::MODE func
   set ::sdc_scan_free 1
   read_sdc $::env(FLOW_SDC)
-
-  # An outline may ask the hold repair for more than the budget at some
-  # inputs. The sign-off command times the budgets against a reference
-  # register that it chooses at each corner alone, and the flow against one
-  # chosen for both corners, which can read a few ps more hold at FF.
-  if {$::port_hold_margin > 0} {
-    if {![info exists ::core_outside]} {
-      error "flow: the constraints give no core_outside reference for port_hold_margin"
-    }
-    set_input_delay {*}$::core_outside -min $::port_hold_margin [get_ports $::port_hold_ports]
-  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 

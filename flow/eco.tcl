@@ -81,6 +81,43 @@ foreach net $clock_nets {
   puts "flow: clock net $net buffered by [get_full_name $buffer]"
 }
 
+# The sign-off command times the port budgets against a reference register
+# that it chooses at each corner alone, and the flow against one chosen for
+# both corners. Where an outline's two differ by a steady amount at the
+# state streams' inputs, this repair times those inputs against a reference
+# eco_state_reference_shift ps earlier than the flow's, so that it pays
+# setup and hold where sign-off will find them.
+if {$eco_state_reference_shift != 0} {
+  set shift $eco_state_reference_shift
+  set_input_delay {*}$::core_outside -max [expr {$::state_budget - $shift}] $::state_inputs
+  set_input_delay {*}$::core_outside -min [expr {-$shift}] $::state_inputs
+  puts "flow: [llength $::state_inputs] state inputs timed against a reference $shift ps earlier"
+}
+
+# pad the capture pins that the outline's hold pad list names
+# Where the flow still reads more hold than sign-off at a few state inputs,
+# the list names their capture pins, taken from a sign-off run. The pads
+# and the cells that drive them are held through the repair, which would
+# otherwise buy back their delay for setup.
+set held {}
+if {$eco_hold_pads ne ""} {
+  set handle [open [file join [file dirname [info script]] $eco_hold_pads]]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      error "flow: hold pad list names [lindex $line 0], which the design lacks"
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    lappend held [insert_buffer -load_pins $pin -buffer_cell $eco_hold_pad_cell -buffer_name hold_pad -net_name hold_pad_net] $driver
+  }
+  close $handle
+  puts "flow: [expr {[llength $held] / 2}] hold pads of $eco_hold_pad_cell from $eco_hold_pads"
+  set_dont_touch $held
+}
+
 # repair on the extracted wires
 # The limits are repaired with a margin first, because sign-off extracts
 # afresh and the new wires of this stage are only estimated here. Hold is
@@ -90,6 +127,9 @@ repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization -max_buffer_percent $hold_buffer_percent
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+if {[llength $held]} {
+  unset_dont_touch $held
+}
 
 # Lock every cell that the repair left alone, so that legalization moves
 # only new and resized cells, and those that must leave a channel.

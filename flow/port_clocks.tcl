@@ -5,9 +5,7 @@ set ::clock_tree_built 1
 set stage_name [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "9_cts"}]
 set corner $::env(CLOCK_CORNER)
 
-# One corner a session, so that no arrival mixes the corners' delays. The
-# budgets are the constraints' own, without an outline's port hold margin.
-set port_hold_margin 0
+# One corner a session, so that no arrival mixes the corners' delays.
 read_views $corner
 if {$stage_name eq "final"} {
   read_db $flow_dir/final/ceiba_tnr.odb

@@ -146,8 +146,6 @@ set sram_gate_property sram_clock_gate
 set sram_clock_levels 3
 set cts_setup_margin 5
 set hold_margin 5
-set port_hold_margin 0
-set port_hold_ports {}
 set hold_buffer_percent 8
 
 # routing
@@ -160,10 +158,14 @@ set route_limit_margin 10
 set eco_limit_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 3
+set eco_state_reference_shift 0
+set eco_hold_pads {}
+set eco_hold_pad_cell BUFx2_ASAP7_75t_L
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
 
 # threshold recovery
 set vt_recovery_slack 40
+set vt_recovery_setup_floor -1000
 set vt_recovery_batch 512
 
 # fill and final views

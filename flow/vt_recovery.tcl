@@ -86,10 +86,16 @@ proc recover_thresholds {min_slack batch_size} {
     }
   }
   set candidates [lsort -real -decreasing -index 3 $candidates]
-  set setup_floor [sta::worst_slack -max]
+  set setup_floor [expr {max([sta::worst_slack -max], $::vt_recovery_setup_floor)}]
   set hold_floor [expr {min([sta::worst_slack -min], $::eco_hold_margin)}]
   puts [format "flow: %d clock network cells kept, %d SLVT cells may go to LVT, %d keep SLVT for slack; floors %.1f ps setup, %.1f ps hold" \
     [dict size $clock_cells] [llength $candidates] $kept $setup_floor $hold_floor]
+
+  # A design already under its setup floor keeps every threshold.
+  if {[sta::worst_slack -max] < $setup_floor} {
+    puts "flow: worst setup slack under the floor, no SLVT cell moved"
+    return
+  }
 
   set queue {}
   for {set start 0} {$start < [llength $candidates]} {incr start $batch_size} {

@@ -18,8 +18,9 @@ set east_field_end 324.96
 # bands along the fields, y in um from the core's south edge
 set south_band 17.28
 
-# largest region use after placement, which the floorplan check keeps
-set region_use_limit 70
+# largest region use, which the floorplan check keeps after placement and
+# after routing
+set region_use_limit 72
 
 # pins
 # Release 1.0's pins on the same edges and in the same order, moved for the
@@ -34,11 +35,22 @@ set place_first_with_pins 1
 # release 1.5 already take 68 % of this core.
 set repair_utilization 75
 
-# clock tree
+# routed design changes
 # The sign-off command times the port budgets against a reference register
 # chosen at each corner alone, and the flow against one chosen for both
-# corners. On the compact layout the state streams' inputs then read about
-# 7.3 ps less hold at FF at sign-off than in the flow, so every hold repair
-# treats them as if their budget held the data 8 ps longer.
-set port_hold_margin 8
-set port_hold_ports {st_rd_valid st_rd_data[*] st_rd_sof st_rd_eol st_wr_ready}
+# corners. On the compact layout the state streams' input paths read 3.8 to
+# 10.1 ps (median 6.1) less setup at SS and 3.4 to 8.8 ps (median 7.1) more
+# hold at FF in the flow than at sign-off, as if the flow's reference were
+# about 7 ps later at both corners. The last repair times those inputs
+# against a reference 7 ps earlier.
+set eco_state_reference_shift 7
+
+# A few capture pins still read more hold in the flow than at sign-off, so
+# the last stage pads them with an LVT buffer each (scripts/hold_pads.py).
+set eco_hold_pads compact/hold_pads.txt
+
+# threshold recovery
+# The flow reads 2 to 3 ps more setup than sign-off on the compact layout's
+# own paths, so the recovery stops 4 ps above zero, or where the repair left
+# the worst slack when that is higher.
+set vt_recovery_setup_floor 4
