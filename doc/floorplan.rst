@@ -110,7 +110,7 @@ Region utilisation
 Utilisation counts standard cells and taps over the area of the rows in a
 region, which leaves out the macros and their halos. No region may exceed
 ``region_use_limit`` of the settings, 60 % in the standard outline (the
-default where the settings give none) and 70 % in the compact one. The
+default where the settings give none) and 72 % in the compact one. The
 floorplan check keeps this bound. The figures after detailed placement of
 run r18, the release 1.0 layout, and of run r42, the release 1.5 layout at
 625 ps, are:
@@ -479,12 +479,13 @@ East band      324.96 to        559           56           10.0
 
 These are the figures after detailed placement of the released compact
 layout (run r47, trial 4). The floorplan check holds every region of the
-compact outline to 70 % (``region_use_limit``). At 65 % the spine routed
-globally with 10 edges over their adjusted capacity, each with free tracks
-left, and detailed routing ended with no violation. The repair at 625 ps
-then added 3.4 % to the cell area, so a region placed at 70 % ends near
-72.5 %, the placement density, at which the placer starts to spread cells
-into the neighbouring regions.
+compact outline to 72 % (``region_use_limit``), after placement and after
+routing. That is the placement density, above which the placer spreads a
+region's cells into its neighbours. The spine, the busiest region, is 65.2 %
+used after placement and 70.0 % after routing, since the repairs at 625 ps
+add about 7 % to its cells. At that use it routed globally with 10 edges
+over their adjusted capacity, each with free tracks left, and detailed
+routing ended with no violation.
 
 The placement density is 0.72. It leaves the regions at 61 to 65 % the
 same room above their use as 0.60 left the standard regions at 47 to 52 %.

@@ -102,6 +102,57 @@ Hold FF, end of flow       +4.5 ps             +3.5 ps
 SLVT share                 1.9 %               3.0 %
 =========================  ==================  ==================
 
+Hold at the state streams' inputs
+---------------------------------
+
+The sign-off command's slack check of trial 4 (``--only
+slack,clocks,electrical,power``) passed setup (+11.3 ps at SS, on a lane),
+clocks, electrical and power (138.52 mW), and failed hold at FF by 3.8 ps on
+23 paths from ``st_rd_data`` into the prefetch's skid buffer, which the flow
+read at +3.5 ps. The command chooses the budgets' reference register at each
+corner alone, the flow one register for both corners. Compared end by end,
+the flow read the state inputs' paths 3.8 to 10.1 ps (median 6.1) worse for
+setup at SS and 3.4 to 8.8 ps (median 7.1) better for hold at FF, as if its
+reference were about 7 ps later at both corners. The paths short of hold
+had 41 to 57 ps of setup at SS at sign-off. Each step below started from
+trial 4's settings and was judged by the sign-off slack check:
+
+=====  ================================================  ============  ============
+Step   Change                                            Setup SS      Hold FF
+=====  ================================================  ============  ============
+4      none                                              +11.3         -3.8 (23)
+6      last repair keeps 10 ps of hold everywhere        -2.0          -3.9 (5)
+7      every repair: inputs' minimum delay +8 ps         +18.2         -4.2 (23)
+       (the sign was wrong, which asks for less hold)
+9      every repair: inputs' minimum delay -8 ps         -16.9 (flow)  \-
+10     last repair: inputs' minimum delay -8 ps          -2.0          -1.8 (6)
+13     last stage: an LVT buffer at each of the 36       +0.8          -3.4 (3)
+       capture pins that step 4 found under 1 ps
+14     last repair: state inputs against a reference     -2.0          -2.9 (2)
+       7 ps earlier, at both corners
+15     14, the pads of 13 held with their drivers        see run r48
+       through the repair, recovery floor 4 ps
+=====  ================================================  ============  ============
+
+A margin for every end (step 6) or a tighter input budget in every repair
+(step 9) spends setup on paths that sign-off does not find short, and the
+threshold recovery that follows lowers the rest of the design to the worst
+of them. In step 13 the setup repair bought back the pads' delay on three
+paths by making their hold cells smaller. In step 14 the flow's timing of
+the state inputs came close to sign-off's, but the spread of the difference
+left two ends short, and the recovery took a lane's path to the flow's
+floor of 0.1 ps, which sign-off read 2.1 ps lower. The lane path
+``obs_0[10]`` to ``noise_1[0]`` came out at -2.0 ps in every step that
+let the recovery run to a floor near zero, so the flow reads 2 to 3 ps more
+setup than sign-off on the compact layout's own paths.
+
+Step 15 combines the calibrated budgets of step 14 with the pads of step
+13, whose buffers and driving cells the repair may not change, and stops
+the recovery 4 ps above zero. ``scripts/hold_pads.py`` wrote the pad list
+(``flow/compact/hold_pads.txt``) from step 4's timing tables. It names pins
+of the layout up to routing, which is trial 4's, so it must be written
+again from a new sign-off run whenever an earlier stage changes.
+
 Not done: each trial was judged by the flow's own timing; only trial 4 went
 through the sign-off command (runs r48 and r49). Trials 1, 2, 2b and 4b
 were not routed past global routing, or not signed off.

@@ -252,7 +252,7 @@ while read -r label layout_settings pins limit; do
   fi
 done <<CASES
 standard_outline --settings,flow/settings.tcl $release_pins 60.0% (default)
-compact_outline --settings,flow/settings.tcl,--settings,flow/compact/settings.tcl flow/compact/pins.txt 70.0% (region_use_limit)
+compact_outline --settings,flow/settings.tcl,--settings,flow/compact/settings.tcl flow/compact/pins.txt 72.0% (region_use_limit)
 CASES
 
 # one fault a case, with the number of rule lines that it must give
