@@ -1,4 +1,4 @@
-02ab8d258707965023822fb4991895a27d036c1831dae163749f77a1e685a4da  build/compact/final/ceiba_tnr.def
-00bb522ca88eef81726e3925878032dad0bbb5ab0f1aca59f6ede0f9a2af450c  build/compact/final/ceiba_tnr.gds
-44e9dfdfdeda8fa7709eeb9bfdeb15c0f6ef75990bc50a784360f1ad1349ca7d  build/compact/final/ceiba_tnr.v
+e8a6da2586a1c76f9a3d23f3e73ed6d64430f911f16a86ecefef802f34e468bb  build/compact/final/ceiba_tnr.def
+f5ea1782ffb5ae8209cf791c1c0f7194f6d6ab63268b5bc437bb79bb36c5c25c  build/compact/final/ceiba_tnr.gds
+8c35efb05f90a7e4a1e816c72ea5adb1bd353c48c19cd5fe776af6ad3b4e3a45  build/compact/final/ceiba_tnr.v
 34fe0ef831dc248235b0a3f3998f3c74985df7bda17b821f4b4d7b3b320cb78b  build/flow/synth/ceiba_tnr.v
