@@ -54,5 +54,5 @@ r43  release bars and views of 1.5        87,655   +3.8      0         +0.7     
 r44  base of 1.5 at 1.475 GHz             87,655   +56.7     0         +0.7       \-        \-   16,147      r44
 r45  power breakdown of release 1.5       87,655   \-        \-        \-         \-        \-   \-          r45
 r46  whole 8K frame at 625 ps             \-       \-        \-        \-         \-        \-   \-          r46
-r48  compact base, metal-only trial       87,157   +14.6     0         +3.5       \-        0    16,083      r48
+r52  compact base, metal-only trial       87,202   -0.7      -0.7      +2.9       \-        0    16,082      r52
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
