@@ -147,9 +147,13 @@ spare taken, and the routed length of every touched net.
 
 It also notes every end whose setup or hold slack is below zero at the
 start. A signed-off base has none, so on it any end below zero stops the
-change. A base that does not yet meet timing, as the first compact layout
-of run r48 did not, takes a change that keeps its ends below zero as they
-were. The
+change. A base that does not meet timing in the stage's own reading takes
+a change that keeps its ends below zero as they were. The compact base of
+run r52 is one: the stage reads the constraints as written, while the
+compact flow's last stage times the state streams' inputs against a
+reference 7 ps earlier, as the sign-off command does (``doc/floorplan.rst``),
+so the stage reads 77 ends at those inputs below zero (worst -7.7 ps) on a
+base that passes sign-off. The
 extraction after the change moves the slack of untouched ends by a few
 thousandths of a ps, so such an end stops the change only when it lost
 more than ``eco_slack_tolerance`` of ``eco/settings.tcl`` (0.1 ps).
@@ -272,7 +276,7 @@ OUTLINE=compact`` records ``tests/cases/metal_eco/compact_trial.sha256``.
 sums, makes the compact trial change to its sums, runs the floorplan check
 on it with both outlines' settings and ``compact_trial/spares.txt``, and
 then expects seven refusals. It fails at once when ``build/compact/`` holds no compact base.
-The figures are those of run r48.
+The figures are those of run r52.
 
 =============================  ============================================================
 Case                           Message
@@ -280,8 +284,8 @@ Case                           Message
 ``compact_far_spare``          ``spare_c26_inv_0 lies 86.8 um from ..., beyond the reach
                                of 60.0 um``, before routing
 ``compact_slack``              ``negative slack: setup at slow``, after extraction (a
-                               spare buffer on the net of ``_102078_`` takes lane 0's
-                               ``error_4[15]`` from +14.6 to -7.0 ps)
+                               spare buffer on the net of ``_086065_`` takes
+                               ``u_prefetch.head[61]`` from -7.7 to -33.8 ps)
 ``compact_trial_on_standard``  ``compact_trial is a change of the compact base``
 ``trial_on_compact``           ``trial is a change of the standard base``
 ``other_synth``                ``the standard base's netlist sums to 0000...`` (the check
@@ -321,7 +325,7 @@ until you point them at the new one:
       bash tests/unit/metal_eco/compact.sh
 
    It must end with ``7 passed, 0 failed``. Where ``compact_slack`` is
-   made in place of refused, ``_102078_`` no longer lies on a slow enough
+   made in place of refused, ``_086065_`` no longer lies on a slow enough
    path of the new layout. Write into ``compact_slack.tcl`` a cell with one
    output and a light load from the path of least slack in
    ``build/compact/reports/final_setup_slow.rpt`` instead.
