@@ -526,6 +526,44 @@ South pins                South  x 84.25 to 332.89    x 81.95 to 327.04
 
 Pin coordinates here are the pin centres in die coordinates.
 
+The clock pins keep release 1.0's places relative to the spine, so
+``core_clk`` enters under the middle of the compact spine, 204.49 um from
+the die's west edge. The compact core is 17.8 um lower, so the branch to
+the north strip, where the state streams' port registers stand, is
+shorter. ``make flow-port-clocks CLOCK_STAGE=<stage>`` reports, a corner a
+session, each port group's register clock arrival against the mean of the
+``core_clk`` registers (the port budgets' reference), the port paths'
+slack and the macro clock leads (``flow/port_clocks.tcl``). After the tree
+(``9_cts``, on global routes) and on the final layout, with its extracted
+parasitics:
+
+=========================  ==================  ==================  ==================  ==================
+Figure                     Standard, tree      Standard, final     Compact, tree       Compact, final
+=========================  ==================  ==================  ==================  ==================
+Read stream registers,     -0.2 to 15.1        -3.0 to 9.0         -18.0 to -1.1       -11.8 to 4.0
+SS (ps from the mean)
+Read stream registers, FF  0.4 to 9.7          -2.2 to 4.5         -9.3 to 2.0         -5.7 to 5.3
+Write stream registers,    0.5 to 7.8          2.3 to 9.9          -7.4 to 10.9        -3.8 to 13.1
+SS
+Write stream registers,    2.4 to 8.3          2.1 to 8.1          -2.5 to 9.6         -1.6 to 9.8
+FF
+Read ports, setup SS /     -6.6 / -5.7         +0.9 / +1.5         -13.0 / -4.8        +0.7 / -0.9
+hold FF (ps)
+Write ports, setup SS /    -7.2 / -0.7         +2.8 / +1.3         +12.0 / -4.5        +1.7 / -0.3
+hold FF (ps)
+Macro clock lead, SS (ps)  -23.0 to 61.3       -16.6 to 59.4       -8.5 to 65.2        -2.7 to 65.8
+                           (median 18.4)       (median 22.6)       (median 21.8)       (median 24.5)
+=========================  ==================  ==================  ==================  ==================
+
+The slacks in this table are the flow's own, timed a corner at a time
+against the reference register that the flow picks in that session; the
+tree's figures are before the repairs that follow it. The sign-off command
+picks its reference register at each corner too, and its figures are in
+the runs (r42 for the standard outline, r48 for the compact one). Its
+worst macro clock slew is 46.8 ps at SS and 25.1 ps at FF on the compact
+layout (standard: 46.4 and 24.8 ps), and the macro gates' enables have
+129.8 ps of setup and 90.5 ps of hold or more (standard: 155.6 and 79.4 ps).
+
 The power grid has the standard outline's layers, widths and pitches, with
 the same offsets from the core's corner, so the M8 and M9 straps stand on
 the same 19.2 um pitch for the ISP's grid to land on.

@@ -8,9 +8,9 @@ and constraints. The behaviour at the ports is specified in
 ``interface.rst``, and the clocks, resets and modes in ``plan.rst``.
 
 Figures that depend on the layout (size, pin positions, chain lengths,
-clock arrival) are collected in the last table, taken from the final
-layout of release 1.5, run r42. They change with the layout, and you read them again from
-its views: size, pins and straps from the abstract, the clock arrival from
+clock arrival) are collected in the last table for both outlines of
+release 1.6, the standard one of run r42 and the compact one of run r48.
+They change with the layout, and you read them again from its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
 
@@ -70,6 +70,14 @@ covers the ISP and the block together, so the ISP's own drop up to the
 block's M9 pins must stay under 1.53 % (9.6 mV). A
 sparser feed, such as bumps 50 um apart, adds drop along the block's thin
 M9 straps, which you must count into the ISP's share.
+
+The compact outline has the same straps over a lower core, 17 M9 and 10 M8
+straps a rail. In its whole sign-off run r48 the drop read 1.29 % on VDD
+and 1.54 % on VSS (9.7 mV at most) under the same conditions, an
+estimate, with the worst points at clock buffers in the first bank channel
+of the east field, at (260.3, 129.9) um for VDD and (260.2, 145.8) um for
+VSS. The ISP's own drop up to the compact block's M9 pins must therefore
+stay under 1.46 % (9.2 mV).
 
 Clocks and resets
 -----------------
@@ -201,30 +209,50 @@ File                             Content
 ``make handoff-compare`` times the SS model against the flat block at a few
 ports of each interface (``runs/r15_timing_model.rst``).
 
-Figures of this layout
-----------------------
+Figures of each outline
+-----------------------
 
-The figures come from the base layout of release 1.5 (signed off in run
-r42; views of run r43). The pins and straps are those of release 1.0. The
-clock arrivals are the sign-off command's mean arrivals of run r42.
+Release 1.6 ships the block in two outlines with the same netlist,
+constraints, pins and pin order along each edge. The standard outline is
+release 1.5's base layout (signed off in run r42; views of run r43), with
+release 1.0's pins and straps. The compact outline, for a floorplan with
+less room, is 7 um narrower and 18 um lower, and its pins stand in release
+1.0's order on the same edges, moved for the shorter edges
+(``doc/floorplan.rst``). Its figures come from run r48 (views of run
+r49). The clock arrivals are the sign-off command's mean arrivals of each
+run.
 
-==============================================  =========================================
-Figure                                          Value
-==============================================  =========================================
-Die                                             339.12 x 213.30 um (72,334 um2)
-West pins (``pix_in_*``, 28)                    y 32.9 to 35.5 um
-East pins (``bay_out_*``, 28)                   y 128.8 to 163.9 um
-North pins (``st_rd_*``, ``st_wr_*``, 264)      x 155.2 to 242.1 um
-South pins (118)                                x 84.2 to 332.9 um
-``core_clk``, ``apb_pclk``                      x 208.6 and 212.6 um, south edge
-``VSS`` straps, M9 and M8                       first at x 6.16 and y 6.16 um, pitch 19.2
-``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76 um, pitch 19.2
-M9 straps, extent                               y 2.15 to 211.15 um
-M8 straps, extent                               x 2.16 to 336.96 um
-``core_clk`` mean arrival, SS / TT / FF         318.1 / 242.4 / 201.0 ps
-``apb_pclk`` mean arrival, SS / TT / FF         110.4 / 80.7 / 64.5 ps
-Chains on ``core_clk``                          15, of 1,638 or 1,639 flip-flops
-Chains on ``apb_pclk``                          1 (``scan_in[4]``), of 429 flip-flops
-Chains that invert end to end                   0, 3 to 7, 9 to 11, 13 and 15
-Shift cycles for one load                       1,639 (the longest chain)
-==============================================  =========================================
+==============================================  ===========================  ===========================
+Figure                                          Standard                     Compact
+==============================================  ===========================  ===========================
+Die                                             339.12 x 213.30 um           332.262 x 195.48 um
+                                                (72,334 um2)                 (64,951 um2)
+West pins (``pix_in_*``, 28)                    y 32.9 to 35.5 um            y 16.5 to 19.1 um
+East pins (``bay_out_*``, 28)                   y 128.8 to 163.9 um          y 110.7 to 145.8 um
+North pins (``st_rd_*``, ``st_wr_*``, 264)      x 155.2 to 242.1 um          x 152.9 to 236.2 um
+South pins (118)                                x 84.2 to 332.9 um           x 81.9 to 327.0 um
+``core_clk``, ``apb_pclk``                      x 208.6 and 212.6 um, south  x 204.5 and 208.2 um, south
+``VSS`` straps, M9 and M8                       first at x 6.16 and y 6.16   first at x 6.16 and y 6.16
+                                                um, pitch 19.2               um, pitch 19.2
+``VDD`` straps, M9 and M8                       first at x 8.76 and y 8.76   first at x 8.76 and y 8.76
+                                                um, pitch 19.2               um, pitch 19.2
+M9 straps, extent                               y 2.15 to 211.15 um (18 a    y 2.15 to 193.33 um (17 a
+                                                rail)                        rail)
+M8 straps, extent                               x 2.16 to 336.96 um (11 a    x 2.16 to 330.10 um (10 a
+                                                rail)                        rail)
+``core_clk`` mean arrival, SS / TT / FF         318.1 / 242.4 / 201.0 ps     319.8 / 243.4 / 201.3 ps
+``apb_pclk`` mean arrival, SS / TT / FF         110.4 / 80.7 / 64.5 ps       114.1 / 84.0 / 67.6 ps
+Chains on ``core_clk``                          15, of 1,638 or 1,639        15, of 1,638 or 1,639
+                                                flip-flops                   flip-flops
+Chains on ``apb_pclk``                          1 (``scan_in[4]``), of 429   1 (``scan_in[4]``), of 429
+                                                flip-flops                   flip-flops
+Chains that invert end to end                   0, 3 to 7, 9 to 11, 13 and   0 to 4, 6, 8, 9, 11 to 13
+                                                15
+Shift cycles for one load                       1,639 (the longest chain)    1,639
+==============================================  ===========================  ===========================
+
+Because the straps keep their offsets from the die's south-west corner and
+their pitch, the ISP's M8 and M9 grid lands on the compact block's straps
+as it does on the standard block's. An ISP floorplan that moves from one
+outline to the other keeps every bus in its order and moves the pins along
+their edges only.

@@ -19,6 +19,26 @@ ceiba_tnr,setup_slack_ns,0.003769
 ceiba_tnr,synth_cells,75182
 ceiba_tnr,timed_endpoints,108726
 ceiba_tnr,wire_length_um,923446
+ceiba_tnr-compact,bench_cycles,31740
+ceiba_tnr-compact,bench_gpixel_per_s,2.4
+ceiba_tnr-compact,bench_idle_end_ns,10230.4
+ceiba_tnr-compact,bench_idle_start_ns,7726.4
+ceiba_tnr-compact,bench_preview_end_ns,13151.3
+ceiba_tnr-compact,bench_preview_start_ns,631.4
+ceiba_tnr-compact,cell_area_um2,16082
+ceiba_tnr-compact,core_area_um2,62689.4
+ceiba_tnr-compact,die_area_um2,64950.6
+ceiba_tnr-compact,excepted_endpoints,1720
+ceiba_tnr-compact,exceptions,11
+ceiba_tnr-compact,hold_slack_ns,0.002677
+ceiba_tnr-compact,max_delays_ns,5.9375
+ceiba_tnr-compact,period_ns,0.625
+ceiba_tnr-compact,pj_per_pixel,58.3534
+ceiba_tnr-compact,power_mw,140.048
+ceiba_tnr-compact,setup_slack_ns,0.00245
+ceiba_tnr-compact,synth_cells,75182
+ceiba_tnr-compact,timed_endpoints,108726
+ceiba_tnr-compact,wire_length_um,901106
 ceiba_tnr-rev1,bench_cycles,31668
 ceiba_tnr-rev1,bench_gpixel_per_s,2.2127
 ceiba_tnr-rev1,bench_idle_end_ns,11026
