@@ -30,8 +30,13 @@ compact      332.262 x 195.48       327.942 x 191.16
 The compact sizes are those of ``flow/compact/settings.tcl`` (6073 sites by
 708 rows, 2.16 um inside the die). There a bus is long beyond 109.3 um east
 to west or 63.7 um north to south. The figures on this page come from the
-standard outline. No routed layout of the compact outline has been measured
-yet.
+standard outline. The compact layout of run r48 passes the same plan with
+release 1.5's latencies (``bus_plan: PASS, 12 buses, 0 failures``), with
+``make signoff-compact``; its stage table is in
+``build/compact/bus_plan/bus_plan.txt`` of that run. Its tightest stage is
+the matcher's ``difference`` to ``sum_active`` at +33.3 ps on the router's
+wires, and three stages run wires longer than the plan's repeater spacing
+without failing it (six in the standard layout of run r42).
 
 Buses
 -----
