@@ -317,6 +317,41 @@ input below to fail with its own line.
  the timer without its parasitics                       ``SPEF_FILE names no file``
 =====================================================  ==============================================
 
+Compact outline
+---------------
+
+Before the first routed run of the compact outline, its power at 1.6 GHz
+was put at about 139.0 mW against release 1.5's 139.12 mW (run r45). The
+switching parts of the standard cells (6.65 mW in the clock tree, 1.94 mW
+in the registers and 6.47 mW in the logic) follow the wire capacitance.
+The compact floorplan's global routes were 1.4 % longer than the standard
+base's in trial 3 of run r47 (1,135,358 against 1,119,986 um), worth about
++0.1 mW, and its tree is 18 um lower, about -0.2 mW. The SRAM figures do
+not move with the outline.
+
+The compact layout signed off at 140.05 mW (run r48), 0.93 mW above the
+standard outline, and ``make power-breakdown OUTLINE=compact`` (run r51)
+splits it against run r45:
+
+==================  ===========  ===========  ==============================================
+Standard cells, mW  r45          r51          Reason
+==================  ===========  ===========  ==============================================
+Clock tree          12.73        12.21        fewer buffers and shorter wires in the lower
+                                              core
+Clock gates         1.57         1.58         \-
+Registers           18.83        19.12        SLVT flip-flops kept
+Logic               10.67        11.78        12,133 SLVT cells kept (1,651 in r45): +0.47
+                                              leakage, +0.73 internal, -0.10 switching
+All                 43.80        44.70        \-
+==================  ===========  ===========  ==============================================
+
+The shorter wires and tree saved what the prediction assumed, but the
+compact flow's threshold recovery stops 4 ps above zero and moved no cell
+on this layout, so the SLVT cells' leakage and internal power outweigh it.
+Blanking takes 7.09 % of full load (5.51 % in r45), still under the 15 %
+limit. At 1.475 GHz the compact layout gives 134.86 mW, 41.47 mW of it in
+the standard cells (run r50).
+
 Limits
 ------
 
