@@ -504,6 +504,24 @@ area. The growth was put at 5 % before the first routed run and came out
 at 3.4 %: 15,549 um2 after placement, 16,083 um2 at the end, 68.2 % of the
 core with the macros.
 
+Both outlines start from the same synthesized netlist (75,182 cells, run
+r48's ``synth_cells``). Standard cells at each stage, without taps and
+fill, and their area:
+
+=======================  ======================  ======================
+Stage                    Standard (r42 base)     Compact (r48)
+=======================  ======================  ======================
+Placement and repair     82,007 (15,104 um2)     81,397 (15,065 um2)
+Detailed placement,      83,087 (15,236 um2)     82,537 (15,204 um2)
+with the spares
+Clock tree and repair    86,499 (15,976 um2)     85,877 (15,915 um2)
+Global routing, repair   87,626 (16,146 um2)     87,151 (16,082 um2)
+Final                    87,655 (16,147 um2)     87,202 (16,082 um2)
+Core                     334.8 x 208.98 um       327.942 x 191.16 um
+Cells and macros         42,831 um2, 61.2 %      42,767 um2, 68.2 %
+of the core
+=======================  ======================  ======================
+
 The pins keep release 1.0's edges and order. ``scripts/compact_pins.py``
 writes ``flow/compact/pins.txt`` from ``flow/pins_release_1.0.txt``: the
 pins within a micrometre of each other form a group (one interface, or

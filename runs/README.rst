@@ -54,5 +54,10 @@ r43  release bars and views of 1.5        87,655   +3.8      0         +0.7     
 r44  base of 1.5 at 1.475 GHz             87,655   +56.7     0         +0.7       \-        \-   16,147      r44
 r45  power breakdown of release 1.5       87,655   \-        \-        \-         \-        \-   \-          r45
 r46  whole 8K frame at 625 ps             \-       \-        \-        \-         \-        \-   \-          r46
+r47  compact floorplans, trials 1 to 15   87,202   +2.5      0         +2.7       0         0    16,082      r47
+r48  compact outline, whole sign-off      87,202   +2.5      0         +2.7       0         0    16,082      r48
+r49  compact release bars and views       87,202   +2.5      0         +2.7       0         0    16,082      r49
+r50  compact layout at 1.475 GHz          87,202   +55.4     0         +2.7       \-        \-   16,082      r50
+r51  power breakdown, compact outline     87,202   \-        \-        \-         \-        \-   \-          r51
 r52  compact base, metal-only trial       87,202   -0.7      -0.7      +2.9       \-        0    16,082      r52
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
