@@ -51,67 +51,9 @@ expect_refusal() {
   fi
 }
 
-# A change on the compact base that the stage must refuse before routing,
-# so that a stage that could not run at all does not count.
-expect_stop() {
-  local label=$1
-  local change=$2
-  local message=$3
-  local log=$build/$label/logs/metal_eco.log
-  local make_log=$build/$label.make.log
-  echo "metal_eco: $label"
-  make --no-print-directory eco-layout ECO=$label OUTLINE=compact ECO_BASE_BUILD=0 \
-    ECO_BUILD=$build/$label ECO_CHANGE=$change > "$make_log" 2>&1
-  local status=$?
-  if [ $status -eq 0 ]; then
-    echo "metal_eco: $label passed, and it must fail"
-    failed=$((failed + 1))
-  elif ! grep -q -- "$message" "$make_log"; then
-    tail -n 5 "$make_log" | sed 's/^/  /'
-    echo "metal_eco: $label failed without its message, see $make_log"
-    failed=$((failed + 1))
-  elif [ ! -f "$log" ]; then
-    echo "metal_eco: $label stopped before the stage, see $make_log"
-    failed=$((failed + 1))
-  elif grep -q '^eco: routing' "$log" || [ -e "$build/$label/final/ceiba_tnr.def" ]; then
-    echo "metal_eco: $label stopped only after routing had started, see $log"
-    failed=$((failed + 1))
-  else
-    grep -m 1 '^eco: FAIL' "$make_log" | sed 's/^/  /'
-    echo "metal_eco: $label failed before routing as it should"
-    passed=$((passed + 1))
-  fi
-}
-
-# A change on the compact base that routes but leaves slack below zero. It must
-# fail with the given message after extraction and write no final views.
-expect_slack_stop() {
-  local label=$1
-  local change=$2
-  local message=$3
-  local log=$build/$label/logs/metal_eco.log
-  local make_log=$build/$label.make.log
-  echo "metal_eco: $label"
-  make --no-print-directory eco-layout ECO=$label OUTLINE=compact ECO_BASE_BUILD=0 \
-    ECO_BUILD=$build/$label ECO_CHANGE=$change > "$make_log" 2>&1
-  local status=$?
-  if [ $status -eq 0 ]; then
-    echo "metal_eco: $label passed, and it must fail"
-    failed=$((failed + 1))
-  elif ! grep -q -- "$message" "$make_log"; then
-    tail -n 5 "$make_log" | sed 's/^/  /'
-    echo "metal_eco: $label failed without its message, see $make_log"
-    failed=$((failed + 1))
-  elif ! grep -q '^eco: every cell keeps its master and place' "$log" || [ -e "$build/$label/final/ceiba_tnr.def" ]; then
-    echo "metal_eco: $label did not stop at the timing of the routed change, see $log"
-    failed=$((failed + 1))
-  else
-    grep -E '^eco: (slow|fast) (setup|hold):' "$log" | head -n 3 | sed 's/^/  /'
-    grep -m 1 '^eco: FAIL' "$make_log" | sed 's/^/  /'
-    echo "metal_eco: $label failed after extraction as it should"
-    passed=$((passed + 1))
-  fi
-}
+# the refusal cases, each on the compact base
+eco_start=(OUTLINE=compact)
+source "$here/expect.sh"
 
 # The compact base must stand in build/compact with its recorded sums. A
 # missing base fails here.
