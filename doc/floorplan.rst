@@ -584,7 +584,15 @@ layout (standard: 46.4 and 24.8 ps), and the macro gates' enables have
 
 The power grid has the standard outline's layers, widths and pitches, with
 the same offsets from the core's corner, so the M8 and M9 straps stand on
-the same 19.2 um pitch for the ISP's grid to land on.
+the same 19.2 um pitch for the ISP's grid to land on. The lower core has 17
+M9 and 10 M8 straps a rail (18 and 11 in the standard outline). With every
+M9 strap fed along its length and the macros at the specification's
+powers, the static drop of the compact layout is 1.29 % on VDD and 1.54 %
+on VSS (run r48, an estimate), against 1.30 and 1.22 % in the standard
+outline. The worst points moved from the spine to clock buffers in the
+first bank channel of the east field, at (260.3, 129.9) and (260.2, 145.8)
+um, where the denser layout puts more current on the same straps, and the
+3 % limit still leaves the ISP 1.46 %.
 
 Running the flow
 ----------------
