@@ -589,10 +589,10 @@ M9 and 10 M8 straps a rail (18 and 11 in the standard outline). With every
 M9 strap fed along its length and the macros at the specification's
 powers, the static drop of the compact layout is 1.29 % on VDD and 1.54 %
 on VSS (run r48, an estimate), against 1.30 and 1.22 % in the standard
-outline. The worst points moved from the spine to clock buffers in the
-first bank channel of the east field, at (260.3, 129.9) and (260.2, 145.8)
-um, where the denser layout puts more current on the same straps, and the
-3 % limit still leaves the ISP 1.46 %.
+outline. The worst points lie at clock buffers in the first bank channel
+of the east field, at (260.3, 129.9) um for VDD and (260.2, 145.8) um for
+VSS (standard: (266.2, 86.1) and (151.0, 95.6) um), and the 3 % limit
+still leaves the ISP 1.46 %.
 
 Running the flow
 ----------------
