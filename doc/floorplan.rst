@@ -481,11 +481,11 @@ These are the figures after detailed placement of the released compact
 layout (run r47, trial 4). The floorplan check holds every region of the
 compact outline to 72 % (``region_use_limit``), after placement and after
 routing. That is the placement density, above which the placer spreads a
-region's cells into its neighbours. The spine, the busiest region, is 65.2 %
-used after placement and 69.4 % after routing in the released layout,
-since the repairs at 625 ps add about 6 % to its cells. At that use it routed globally with 10 edges
-over their adjusted capacity, each with free tracks left, and detailed
-routing ended with no violation.
+region's cells into its neighbours. The spine, the busiest region, is
+65.2 % used after placement and 69.4 % after routing in the released
+layout, since the repairs at 625 ps add about 6 % to its cells. At that use
+it routed globally with 10 edges over their adjusted capacity, each with
+free tracks left, and detailed routing ended with no violation.
 
 The placement density is 0.72. It leaves the regions at 61 to 65 % the
 same room above their use as 0.60 left the standard regions at 47 to 52 %.
