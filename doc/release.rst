@@ -1,6 +1,122 @@
 Ceiba-TNR releases
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 ships ``ceiba_tnr`` in two outlines of the same netlist,
+constraints and register map as release 1.5 (``ID`` version 2, metal
+revision 0), both at the 1.6 GHz grade. The standard outline is release
+1.5's base, unchanged: it rebuilds to ``eco/base.sha256``, ``make
+signoff`` signs it off, and its pins and outline are release 1.0's. The
+compact outline is for an ISP floorplan with less room: a die of 332.262 x
+195.48 um (64,951 um2, 10.2 % under the standard 72,334 um2), with the pins
+of release 1.0 on the same edges and in the same order, moved for the
+shorter edges. You build it with ``OUTLINE=compact`` into
+``build/compact`` and sign it off with ``make signoff-compact``
+(``signoff/ceiba_tnr_compact.toml``).
+
+The compact outline is derived in ``doc/floorplan.rst``: 1.70 to 1, the
+height taken from the south band and the width from the matcher strip and
+the spine, the regions held to 72 %, a placement density of 0.72, the
+first placement with the pins, and a repair ceiling of 75 % of the core.
+Six floorplans were placed and globally routed first (run r47). At
+sign-off the state streams' inputs read about 7 ps less hold and more
+setup than in the flow, because the sign-off command picks the port
+budgets' reference register at each corner alone, so the compact flow's
+last stage times those inputs against a reference 7 ps earlier, pads 36
+capture pins that sign-off found short, and stops its threshold recovery
+4 ps above zero. The standard outline sets none of these.
+
+Compact outline, results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ==================================================
+Item                              Result
+================================  ==================================================
+Whole sign-off, clean checkout    ``SIGNOFF PASS ceiba_tnr-compact: 28 passed`` with
+(run r48, commit ``b2e9f08``)     the goals ``die_area_um2`` at most 65,000
+                                  (64,951), ``period_ns`` at most 0.625 (0.625) and
+                                  ``power_mw`` at most 145 mW (140.05 mW), own
+                                  checks and bus plan check on the compact layout
+                                  in the same ``make signoff-compact``: 0 steps
+                                  failed, 85 minutes; no standard stage built after
+                                  synthesis
+Release bars (run r49)            ``SIGNOFF PASS ceiba_tnr-compact: 29 passed``,
+                                  record 22 of 22 against run r48, nothing open,
+                                  65 minutes
+Hand-off views (run r49)          ``make handoff OUTLINE=compact`` into
+                                  ``build/compact/handoff``: ``handoff: PASS``; SS
+                                  model within 7.2 ps of flat timing but at
+                                  ``apb_presetn`` (98.2 ps)
+Same layout at 1.475 GHz          setup +55.4 ps, hold +2.7 ps, ``power_mw``
+(run r50)                         134.86 mW against 140 mW, workload at 0.6779 ns
+Power breakdown (run r51)         standard cells 44.70 mW against 43.80 mW in the
+                                  standard outline, blanking 7.09 %
+``make frozen-1.0                 each pin's edge and order equal to release 1.0's
+OUTLINE=compact``                 (``pin_order``, 1 of 1)
+Floorplan check, routed           every region within 72 % (spine 69.4 %), 57
+                                  spare clusters, reach 43.3 um at most
+Compact base and trial            rebuilds to ``eco/base_compact.sha256``; its own
+(run r52)                         trial change to its sums; seven refusals
+Standard base                     rebuilds to ``eco/base.sha256`` after every
+                                  shared change (run r47 and CI); its trial and
+                                  eleven refusals unchanged
+CI (``make ci``, empty ``HOME``)  4 of 4 in 43 minutes on ``79db678``: both bases
+                                  to their sums, both trials, every refusal, the
+                                  bench at both periods
+================================  ==================================================
+
+Run r48 compares every figure of the sign-off command with the standard
+outline's run r42 and gives each move its reason
+(``runs/r48_compact_signoff.rst``).
+
+The standard outline's results are release 1.5's below (runs r42 to
+r46), and its targets table is in the README.
+
+Known weaknesses of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.5 still hold for both outlines. In addition, for the
+compact outline:
+
+- The margins are thin: +2.5 ps of setup at SS and +2.7 ps of hold at FF
+  at sign-off, on the state streams' port paths into the prefetch's skid
+  buffer and the write stream's output stage. Flat timing of the hand-off
+  views with the project's constraints reads ``st_rd_data[61]`` at -0.4 ps
+  of setup (run r49). A metal-only fix near these registers has no room.
+- The flow reads the state inputs' paths about 7 ps later in the budget's
+  reference than the sign-off command does, so the compact flow's last
+  stage shifts those inputs' budgets by 7 ps and pads 36 capture pins from
+  a list that ``scripts/hold_pads.py`` wrote from a sign-off run of the
+  same layout up to routing. A change to any earlier stage needs a new
+  sign-off run and a new list before the pads fit again.
+- The threshold recovery stops 4 ps above zero, and the repair left the
+  worst slack under that, so no SLVT cell moved: 12,133 SLVT cells (13.9 %)
+  stay, which cost 0.6 mW of leakage and 1.1 mW of internal power over the
+  standard outline's cells, and raise the idle share to 6.87 %.
+- The spine ends 69.4 % used after routing, against the compact limit of
+  72 %, so a change that adds cells there has little room.
+- The static drop reads 1.54 % on VSS (1.30 % in the standard outline),
+  which leaves the ISP 1.46 % up to the block's M9 pins.
+- The metal-only stage reads the constraints as written, so on the compact
+  base it sees 77 ends at the state inputs below zero (worst -7.7 ps) that
+  sign-off passes, and accepts a change that keeps them as they are
+  (``doc/eco.rst``). Its slack refusal case depends on that reading.
+- The bus plan states the compact die by hand in its plan, and only its
+  unit test catches a plan that no longer matches the settings.
+
+Building release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Both outlines build from the same commit in a clean folder with ``build/``
+a link to an empty folder: ``make signoff`` for the standard outline (to
+the sums of ``eco/base.sha256``) and ``make signoff-compact`` for the
+compact one (to ``eco/base_compact.sha256``). Each writes its own folders,
+so you can run them one after the other in the same checkout. The standard
+outline's whole sign-off was not run again for release 1.6: its layout is
+release 1.5's, bit for bit.
+
 Release 1.5
 -----------
 
