@@ -20,7 +20,7 @@ specification's 63.2 mW SRAM allowance. Run r39 splits it:
 Part, full load (mW)       1.3 (r34)   1.4 (r39)   Change
 =========================  ==========  ==========  =========================================
 SRAM clock pins            167.7       24.0        each macro clocked only with ``ce`` high
-SRAM other pins            0.7         0.5         read data holds between accesses
+SRAM other pins            0.7         0.5         read     data holds between accesses
 SRAM leakage               5.7         5.7         \-
 SRAM allowance (spec.)     63.2        63.2        \-
 Clock tree                 15.8        11.8        LVT buffers, gated macro clock nets
@@ -53,13 +53,13 @@ of the new base.
 Part, full load (mW)       1.4 (r39)   Scaled      Budget       Reason
 =========================  ==========  ==========  ===========  ============================================
 SRAM clock pins            24.0        26.1        26.1         same access pattern
-SRAM other pins            0.5         0.5         0.5         \-
-SRAM leakage               5.7         5.7         5.7         \-
-SRAM allowance (spec.)     63.2        63.2        63.2        \-
-Clock tree                 11.8        12.8        13.0        LVT tree kept, inferred gates LVT
-Clock gates                1.1         1.2         1.2         \-
-Registers                  17.0        18.4        18.6        a few registers ungated at the ports
-Logic                      9.6         10.4        12.8        SLVT cells, larger cells, hold cells
+SRAM other pins            0.5         0.5         0.5          \-
+SRAM leakage               5.7         5.7         5.7          \-
+SRAM allowance (spec.)     63.2        63.2        63.2         \-
+Clock tree                 11.8        12.8        13.0         LVT tree kept, inferred gates LVT
+Clock gates                1.1         1.2         1.2          \-
+Registers                  17.0        18.4        18.6         a few registers ungated at the ports
+Logic                      9.6         10.4        12.8         SLVT cells, larger cells, hold cells
 Total                      133.0       138.3       141.1
 =========================  ==========  ==========  ===========  ============================================
 

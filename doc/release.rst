@@ -53,8 +53,8 @@ Same layout at 1.475 GHz          setup +55.4 ps, hold +2.7 ps, ``power_mw``
 (run r50)                         134.86 mW against 140 mW, workload at 0.6779 ns
 Power breakdown (run r51)         standard cells 44.70 mW against 43.80 mW in the
                                   standard outline, blanking 7.09 %
-``make frozen-1.0                 each pin's edge and order equal to release 1.0's
-OUTLINE=compact``                 (``pin_order``, 1 of 1)
+``make frozen-1.0``               each pin's edge and order equal to release 1.0's
+(``OUTLINE=compact``)             (``pin_order``, 1 of 1)
 Floorplan check, routed           every region within 72 % (spine 69.4 %), 57
                                   spare clusters, reach 43.3 um at most
 Compact base and trial            rebuilds to ``eco/base_compact.sha256``; its own

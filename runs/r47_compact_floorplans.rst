@@ -22,23 +22,23 @@ layout grew 3.4 % (15,549 to 16,083 um2).
 Trials
 ------
 
-=====  ===============================  =======  ======  =======  ========  ==========  =============================  ==========
-Trial  Outline and change               West     Spine   Global   Wire      Edges over  Worst class on global routes   End of
-                                        band %   %       route    length    capacity    after its repair               flow (ps)
-                                                         (ps)     (um)      (all free)
-=====  ===============================  =======  ======  =======  ========  ==========  =============================  ==========
-r42    standard, 339.12 x 213.30 um     46.6     51.6    \-       1,119,986 5           +4.0 ``st_rd_data``            +0.9
-1      1.60 to 1, 322.33 x 201.15 um,   61.4     61.8    -43.9    1,210,695 16          -45.7 ``st_wr_ready`` (27      \-
-       south band 21.6, density 0.66                                                    ends below -31.2)
-2      1.70 to 1, 332.26 x 195.48 um,   61.0     61.4    -69.6 *  1,174,392 19          stopped by the 60 ps limit     \-
+=====  ===============================  =======  ======  =======  =========  ==========  =============================  ==========
+Trial  Outline and change               West     Spine   Global   Wire       Edges over  Worst class on global routes   End of
+                                        band %   %       route    length     capacity    after its repair               flow (ps)
+                                                         (ps)     (um)       (all free)
+=====  ===============================  =======  ======  =======  =========  ==========  =============================  ==========
+r42    standard, 339.12 x 213.30 um     46.6     51.6    \-       1,119,986  5           +4.0 ``st_rd_data``            +0.9
+1      1.60 to 1, 322.33 x 201.15 um,   61.4     61.8    -43.9    1,210,695  16          -45.7 ``st_wr_ready`` (27      \-
+       south band 21.6, density 0.66                                                     ends below -31.2)
+2      1.70 to 1, 332.26 x 195.48 um,   61.0     61.4    -69.6 *  1,174,392  19          stopped by the 60 ps limit     \-
        south band 17.3, density 0.66
-2b     as 1, density 0.72               64.0     63.3    -55.1    1,156,251 19          -49.0 ``st_wr_ready`` (72)     \-
-3      as 2, density 0.72               62.6     65.1    -50.1    1,135,358 7           -50.2 ``st_rd_data`` (1)       -22.9
-4b     as 2b, first placement with      59.3     65.0    +3.2     1,122,375 19          +2.0 ``st_rd_data``            +5.1
+2b     as 1, density 0.72               64.0     63.3    -55.1    1,156,251  19          -49.0 ``st_wr_ready`` (72)     \-
+3      as 2, density 0.72               62.6     65.1    -50.1    1,135,358  7           -50.2 ``st_rd_data`` (1)       -22.9
+4b     as 2b, first placement with      59.3     65.0    +3.2     1,122,375  19          +2.0 ``st_rd_data``            +5.1
        the pins
-4      as 3, first placement with       61.1     65.2    -26.1    1,102,541 10          -6.9 ``st_wr_valid`` (0)       +14.6
+4      as 3, first placement with       61.1     65.2    -26.1    1,102,541  10          -6.9 ``st_wr_valid`` (0)       +14.6
        the pins
-=====  ===============================  =======  ======  =======  ========  ==========  =============================  ==========
+=====  ===============================  =======  ======  =======  =========  ==========  =============================  ==========
 
 The global route column is the worst slack before the stage's repair (a
 star: over the flow's 60 ps limit, so the stage stopped). The use of the
