@@ -62,9 +62,10 @@ Compact base and trial            rebuilds to ``eco/base_compact.sha256``; its o
 Standard base                     rebuilds to ``eco/base.sha256`` after every
                                   shared change (run r47 and CI); its trial and
                                   eleven refusals unchanged
-CI (``make ci``, empty ``HOME``)  4 of 4 in 43 minutes on ``79db678``: both bases
-                                  to their sums, both trials, every refusal, the
-                                  bench at both periods
+CI (``make ci``, empty ``HOME``)  4 of 4 in 44 minutes on ``50b390c`` (and in 43
+                                  on ``79db678``): both bases to their sums, both
+                                  trials, every refusal, the bench at both
+                                  periods
 ================================  ==================================================
 
 Run r48 compares every figure of the sign-off command with the standard
