@@ -165,6 +165,7 @@ module ceiba_tnr #(
   wire [255:0] cfg_noise;
 
   wire         pix_marker_error;
+  wire         pix_sof_taken;
   wire         st_marker_err;
   wire         frame_active;
   wire         frame_done;
@@ -232,6 +233,7 @@ module ceiba_tnr #(
     .apb_presetn         (apb_presetn),
     .cfg_load            (cfg_load),
     .pix_marker_error    (pix_marker_error),
+    .pix_sof_taken       (pix_sof_taken),
     .st_marker_error     (st_marker_error),
     .frame_active        (frame_active),
     .frame_done          (frame_done),
@@ -314,7 +316,8 @@ module ceiba_tnr #(
     .pair_beat0     (pair_beat0),
     .pair_beat1     (pair_beat1),
     .pair_take      (pair_take),
-    .marker_error   (pix_marker_error)
+    .marker_error   (pix_marker_error),
+    .sof_taken      (pix_sof_taken)
   );
 
   stripe_sequencer #(

@@ -17,6 +17,7 @@ module config_cdc (
   input  wire         apb_presetn,
   input  wire         cfg_load,
   input  wire         pix_marker_error,
+  input  wire         pix_sof_taken,
   input  wire         st_marker_error,
   input  wire         frame_active,
   input  wire         frame_done,
@@ -190,6 +191,30 @@ module config_cdc (
       active <= pending;
   end
 
+  // collect the errors of the frame being taken in
+  // The load comes some cycles after the frame's sof beat is taken, so the
+  // errors flagged from that beat on belong to the frame that runs on the
+  // loaded set. The load keeps them and clears only the earlier ones.
+  reg pix_frame_error;
+  reg st_frame_error;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      pix_frame_error <= 1'b0;
+      st_frame_error <= 1'b0;
+    end
+    else if (pix_sof_taken) begin
+      pix_frame_error <= pix_marker_error;
+      st_frame_error <= st_marker_error;
+    end
+    else begin
+      if (pix_marker_error)
+        pix_frame_error <= 1'b1;
+      if (st_marker_error)
+        st_frame_error <= 1'b1;
+    end
+  end
+
   // An error in the cycle of a load is kept rather than lost. Every status
   // bit leaves from a register, so that no logic glitch can cross.
   always @(posedge core_clk) begin
@@ -204,12 +229,12 @@ module config_cdc (
       if (pix_marker_error)
         pix_marker_sticky <= 1'b1;
       else if (load)
-        pix_marker_sticky <= 1'b0;
+        pix_marker_sticky <= pix_frame_error;
 
       if (st_marker_error)
         st_marker_sticky <= 1'b1;
       else if (load)
-        st_marker_sticky <= 1'b0;
+        st_marker_sticky <= st_frame_error;
     end
   end
 

@@ -24,7 +24,8 @@ module pix_intake #(
   output reg  [LANES*12-1:0]   pair_beat1,
   input  wire                  pair_take,
 
-  output reg                   marker_error
+  output reg                   marker_error,
+  output reg                   sof_taken
 );
 
   localparam BW = LANES * 12;
@@ -199,11 +200,17 @@ module pix_intake #(
   end
 
   // flag a marker at the wrong position
+  // sof_taken marks the cycle in which the flag of the frame's first beat
+  // comes out, so that the flags from there on belong to the new frame.
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       marker_error <= 1'b0;
-    else
+      sof_taken <= 1'b0;
+    end
+    else begin
       marker_error <= sof_wrong | eol_wrong;
+      sof_taken <= seek_hit;
+    end
   end
 
   // skid buffer

@@ -73,6 +73,7 @@ module regs_tb;
   // core side stimulus
   reg cfg_load = 1'b0;
   reg pix_marker_error = 1'b0;
+  reg pix_sof_taken = 1'b0;
   reg st_marker_error = 1'b0;
   reg frame_active = 1'b0;
 
@@ -162,6 +163,7 @@ module regs_tb;
     .apb_presetn         (apb_presetn),
     .cfg_load            (cfg_load),
     .pix_marker_error    (pix_marker_error),
+    .pix_sof_taken       (pix_sof_taken),
     .st_marker_error     (st_marker_error),
     .frame_active        (frame_active),
     .frame_done          (1'b0),
@@ -388,13 +390,28 @@ module regs_tb;
       fail("the configuration transfer never finished");
   endtask
 
-  task automatic core_load();
+  // take a frame's sof beat, then load at the frame's start, as the
+  // intake and the sequencer do, with errors given in the cycles between
+  task automatic frame_start(input logic pix_at_sof, input logic pix_between, input logic st_between);
     @(negedge core_clk);
+    pix_sof_taken = 1'b1;
+    pix_marker_error = pix_at_sof;
+    @(negedge core_clk);
+    pix_sof_taken = 1'b0;
+    pix_marker_error = pix_between;
+    st_marker_error = st_between;
+    @(negedge core_clk);
+    pix_marker_error = 1'b0;
+    st_marker_error = 1'b0;
     cfg_load = 1'b1;
     @(negedge core_clk);
     cfg_load = 1'b0;
     repeat (2)
       @(negedge core_clk);
+  endtask
+
+  task automatic core_load();
+    frame_start(1'b0, 1'b0, 1'b0);
   endtask
 
   task automatic check_active(input logic [377:0] expected, input string where);
@@ -678,6 +695,27 @@ module regs_tb;
     check_read(map[STATUS].address, 32'h1c, 1'b0);
     frame_active = 1'b0;
     apply_and_load("status clear");
+    repeat (4)
+      @(negedge apb_pclk);
+    check_read(map[STATUS].address, 32'h0, 1'b0);
+
+    // errors of the frame that takes the set survive its load
+    $display("regs: errors of the loading frame's first beats");
+    for (int which = 0; which < 3; which++) begin
+      @(negedge core_clk);
+      pix_marker_error = 1'b1;
+      st_marker_error = 1'b1;
+      @(negedge core_clk);
+      pix_marker_error = 1'b0;
+      st_marker_error = 1'b0;
+      apb_write(map[CTRL].address, 32'd1, 1'b0);
+      wait_idle();
+      frame_start(which == 0, which == 1, which == 2);
+      repeat (4)
+        @(negedge apb_pclk);
+      check_read(map[STATUS].address, which == 2 ? 32'h8 : 32'h4, 1'b0);
+    end
+    apply_and_load("status clear after the first beats");
     repeat (4)
       @(negedge apb_pclk);
     check_read(map[STATUS].address, 32'h0, 1'b0);
