@@ -60,19 +60,25 @@ ci-function:
 # flow at full size to GDS, then the floorplan check and the early sign-off
 # run; the rebuilt base must match its recorded sums, take the trial
 # metal-only change to its sums, and refuse changes that it cannot make.
-# The compact base is then built to GDS and held to its own sums, trial
-# and refusals.
-ci-flow: flow-gds flow-report flow-check-final
-	$(PYTHON) scripts/check_flow_result.py --reports $(FLOW_BUILD)/reports --pending signoff/pending
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_OPTIONS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+# The compact base is then built to GDS and judged in the same way, with
+# its own sums, trial and refusals.
+ci-flow:
+	$(MAKE) --no-print-directory ci-flow-outline
 	$(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=0
 	$(MAKE) --no-print-directory eco-sums-check ECO=trial ECO_BASE_BUILD=0
 	bash tests/unit/metal_eco/run.sh
-	$(MAKE) --no-print-directory flow-gds OUTLINE=compact
+	$(MAKE) --no-print-directory ci-flow-outline OUTLINE=compact
 	$(MAKE) --no-print-directory eco-base-check OUTLINE=compact ECO_BASE_BUILD=0
 	$(MAKE) --no-print-directory eco-sums-check ECO=compact_trial OUTLINE=compact ECO_BASE_BUILD=0
 	bash tests/unit/metal_eco/compact.sh
+
+# one outline's layout to GDS, its flow result, floorplan check and
+# early sign-off run
+.PHONY: ci-flow-outline
+ci-flow-outline: flow-gds flow-report flow-check-final
+	$(PYTHON) scripts/check_flow_result.py --reports $(FLOW_BUILD)/reports --name $(SIGNOFF_NAME) --pending signoff/pending
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/8_detail.def $(FLOW_CHECK_OPTIONS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-$(OUTLINE)
 
 # the last netlist of the flow proved equal to the RTL
 ci-equivalence:

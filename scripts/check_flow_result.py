@@ -45,11 +45,14 @@ def read_pending(path):
     return keys
 
 
-def listed(keys, check, item):
-    # A row covers the check as a whole, or an item by its glob pattern.
+def listed(keys, name, checks, item):
+    # A row names the design, or the base name that covers all its outlines,
+    # and covers the check as a whole or an item by its glob pattern.
     for key in keys:
         parts = key.split(":")
-        if parts[0] not in ("ceiba_tnr", "*") or len(parts) < 2 or parts[1] != check:
+        if len(parts) < 2 or parts[1] not in checks:
+            continue
+        if parts[0] not in ("*", name) and not name.startswith(parts[0] + "-"):
             continue
         if len(parts) == 2:
             return True
@@ -63,9 +66,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="the flow's reports folder")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--name", default="ceiba_tnr", help="the layout's sign-off name")
     args = parser.parse_args()
 
     reports = pathlib.Path(args.reports)
+    print(f"flow_result: {args.name} from {reports}")
     figures = read_summary(reports / "final_summary.txt")
     keys = read_pending(pathlib.Path(args.pending))
 
@@ -79,10 +84,12 @@ def main():
     for key, item in SLACK_KEYS.items():
         value = figures[key]
         print(f"flow_result: {key} {value:+.1f}")
-        if value < 0 and not listed(keys, "slack", item):
-            problems.append(f"{key} is {value:+.1f} ps and no pending row lists slack {item}")
+        # The sign-off command's slack rows count here, and so do the
+        # project's own flow_slack rows for a miss that only the flow reads.
+        if value < 0 and not listed(keys, args.name, ("slack", "flow_slack"), item):
+            problems.append(f"{key} is {value:+.1f} ps and no pending row of {args.name} lists slack {item}")
     print(f"flow_result: router markers {markers}")
-    if markers and not listed(keys, "routing", "rules/*"):
+    if markers and not listed(keys, args.name, ("routing",), "rules/*"):
         problems.append(f"{markers} router markers and no pending row lists routing")
 
     if problems:
