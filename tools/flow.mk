@@ -45,7 +45,8 @@ FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_HASH = $(FLOW_BUILD)/hash
 FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
-  $(if $(FLOW_OUTLINE_SETTINGS),FLOW_OUTLINE_SETTINGS=$(abspath $(FLOW_OUTLINE_SETTINGS)))
+  $(if $(FLOW_OUTLINE_SETTINGS),FLOW_OUTLINE_SETTINGS=$(abspath $(FLOW_OUTLINE_SETTINGS))) \
+  $(if $(FLOW_UNPADDED),FLOW_UNPADDED=1)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-eco flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
 
