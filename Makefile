@@ -19,6 +19,7 @@ include tb/bench.mk
 include tools/checks.mk
 include scripts/bus_plan/bus_plan.mk
 include scripts/power_breakdown.mk
+include scripts/hold_pads.mk
 include tools/equivalence.mk
 include tools/handoff.mk
 include tools/eco.mk

@@ -49,6 +49,14 @@ set eco_state_reference_shift 7
 # the last stage pads them with an LVT buffer each (scripts/hold_pads.py).
 set eco_hold_pads compact/hold_pads.txt
 
+# The hold pad list is written from a sign-off run of this layout with
+# neither the shift nor the pads (make hold-pads), built in a folder of its
+# own with FLOW_UNPADDED set.
+if {[info exists ::env(FLOW_UNPADDED)]} {
+  set eco_state_reference_shift 0
+  set eco_hold_pads {}
+}
+
 # threshold recovery
 # The flow reads 2 to 3 ps more setup than sign-off on the compact layout's
 # own paths, so the recovery stops 4 ps above zero, or where the repair left
