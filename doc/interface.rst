@@ -90,7 +90,9 @@ input, and a stall of either output stalls both inputs.
 Registers
 ---------
 
-The APB slave answers every access with one wait state. Addresses not listed
+The APB slave answers every access with one wait state, except an access
+whose setup phase is at the first ``apb_pclk`` edge after ``apb_presetn``
+rises, which takes two and completes at the fourth edge. Addresses not listed
 read 0 and answer with ``pslverr``. Writes to read-only registers, writes to a
 configuration register while ``STATUS.apply_busy`` is 1, and writes of a
 ``FRAME`` value out of range are refused with ``pslverr`` and change nothing.
@@ -132,10 +134,16 @@ Release  ``ID`` (LANES   Version  Metal revision  Register map
 
 ``STATUS.apply_busy`` is also 1, and configuration writes are refused, from
 the moment the core asks for its configuration after a core reset until the
-transfer has landed, including the whole time the core is held in reset.
+transfer has landed, including the whole time the core is held in reset,
+except just after an APB reset (below).
 
 ``STATUS`` bits 1 to 4 come from the core through synchronizers and lag it by
-up to three ``apb_pclk`` cycles.
+up to three ``apb_pclk`` cycles. These synchronizers, and those behind
+``apply_busy``, reset with the APB side. A read that completes by the fifth
+``apb_pclk`` edge after ``apb_presetn`` rises therefore shows bits 0 to 4 as
+0, even while the core asks for its configuration or is held in reset, and a
+configuration write in that window is accepted and goes out with the set that
+the core then receives.
 
 ``STATUS.poor_seen`` (bit 5) is 1 when the last finished frame held at
 least one pixel that a lane updated with the poor-match decision taken (best

@@ -58,8 +58,8 @@ position ``(x' / 2) mod 2``, ``(y' / 2) mod 2``:
  y'/2 odd    G               B
 ==========  ==============  ==============
 
-Every 2 x 2 quad that starts at an even frame column and line therefore holds
-two W pixels on one diagonal and two pixels of one colour on the other.
+Every 2 x 2 quad that starts at an even ``x'`` and ``y'`` therefore holds two
+W pixels on one diagonal and two pixels of one colour on the other.
 
 The output is a Bayer image. With ``u = (x + CFA.bayer_x) mod 2`` and
 ``v = (y + CFA.bayer_y) mod 2``, the output pixel at ``(x, y)`` is R for
@@ -226,9 +226,13 @@ The sequencer admits a pair on an even cycle when all of these hold:
 - for the first pair of an odd line ``y``, the block matcher reports that its
   window loads for line ``y`` are complete.
 
-The window loads for an odd line read binned reference rows up to the row of
-lines ``y + 13`` and ``y + 14``, so a read-stream stall holds the input at the
-next odd line until the state has arrived and the reference rows are written.
+The window loads for an odd line ``y`` read the binned reference rows where
+the predictors of its blocks place them, from 8 rows above to 7 rows below
+its own, so never beyond the row of lines ``y + 13`` and ``y + 14``. When the
+read stream stalls, the input stops at the first odd line whose window loads
+need a reference row that has not been written. At most 30 more input lines
+can begin after the read stream stops, when every predictor points 16 lines
+up.
 
 Prefetch
 --------

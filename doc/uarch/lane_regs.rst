@@ -114,7 +114,9 @@ APB registers
 -------------
 
 ``apb_regs`` holds the register map of the interface specification in
-``apb_pclk``. An access in the access phase takes one wait state. The first
+``apb_pclk``. An access in the access phase takes one wait state, except one
+set up just after an APB reset, whose first access cycle the synchronized
+reset still holds (the interface specification gives the edges). The first
 access cycle registers ``prdata``, ``pslverr`` and ``pready``, and ``pready``
 is high in the second. ``prdata`` is 0 outside a read's completing cycle.
 The synchronized reset also masks ``pready``. A transfer can therefore still
@@ -137,7 +139,9 @@ While ``apply_busy`` is 1 every write to a configuration register is refused,
 whatever started the transfer, because the set must be stable until the core
 acknowledges. ``apply_busy`` is therefore also 1 from the moment the core asks
 for the configuration (after each core reset) until the set has landed, and
-that includes the whole time the core is held in reset.
+that includes the whole time the core is held in reset. The first reads after
+an APB reset show it as 0, because its synchronizers reset with the APB side
+(the interface specification gives the window).
 
 Configuration crossing
 ----------------------
