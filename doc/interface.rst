@@ -83,9 +83,19 @@ columns ``96k + 80`` to ``96k + 95``. The fabric writes the first 96 words to
 the estimate and the last 16 to the side buffer.
 
 Beats of the Bayer and state write streams of a frame leave in order. The two
-output streams are independent: either may run ahead of the other by the
-depth of its skid buffer. A stall of the state read stream stalls the pixel
-input, and a stall of either output stalls both inputs.
+output streams are independent. While one is stalled, the other can send at
+most the beats below beyond the last pixel that the stalled one has sent, the
+write stream's eight side beats at the end of a line included.
+
+==========  ===========================  ===========================
+``LANES``   Bayer beats, write stalled   Write beats, Bayer stalled
+==========  ===========================  ===========================
+2           26                           34
+1           52                           21
+==========  ===========================  ===========================
+
+A stall of the state read stream stalls the pixel input, and a stall of
+either output stalls both inputs.
 
 Registers
 ---------
@@ -96,6 +106,8 @@ rises, which takes two and completes at the fourth edge. Addresses not listed
 read 0 and answer with ``pslverr``. Writes to read-only registers, writes to a
 configuration register while ``STATUS.apply_busy`` is 1, and writes of a
 ``FRAME`` value out of range are refused with ``pslverr`` and change nothing.
+Bits outside the fields below read 0 and are ignored on writes, so a ``FRAME``
+write is judged by its two fields alone.
 
 ========  ==============  ===  ==========  ====================================================================================================
 Address   Register        Acc  Reset       Fields
@@ -251,7 +263,7 @@ Two applies before a frame starts             the later set is active
 Prefetch write and warp read in one bank      never in one cycle (odd and even cycles)
 Prefetch write to a slot that the lanes read  held until the last lane read of that slot
 ``sof`` or ``eol`` at the wrong position      sticky error bit, beat used by its position
-Beat without ``sof`` when a frame is due      discarded
+Beat without ``sof`` when a frame is due      discarded on either input, no error bit
 Core reset in mid-frame                       frame lost, inputs discard until ``sof``,
                                               configuration sent again
 APB reset in mid-frame                        core finishes the frame on its active set

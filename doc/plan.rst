@@ -257,16 +257,20 @@ Frame start and end
 
 Between frames the engine is idle, and ``pix_in_ready`` is low while no beat
 is offered. An offered beat without ``pix_in_sof`` is discarded: ``ready``
-rises in the cycle after the intake sees it, and the beat is taken. A beat
-with ``pix_in_sof`` is taken and held in the intake. Once it is held, the
+rises in the cycle after the intake sees it, and the beat is taken. This
+holds from the first edge after the last output beat of the frame before, so
+a beat offered throughout is taken at the third edge after that beat. After a
+core reset it holds once the configuration has landed. A beat with
+``pix_in_sof`` is taken and held in the intake. Once it is held, the
 sequencer takes any applied
 configuration into its active copy, then primes: the prefetch takes state
 lines 0 to 15 of stripe 0 from the read stream (which must start with
 ``st_rd_sof``). Input is then admitted. After the frame's last input line the
 lanes drain 32 line times with input closed, so every output pixel and state
 word of a frame leaves the block before the next ``pix_in_sof`` is accepted.
-Priming and draining cost about 3,100 cycles (2.1 us) a frame, and a
-7680 x 4320 frame takes 15.0 ms.
+Priming and draining cost about 3,100 cycles (2.1 us) a frame at
+``LANES = 2`` and about 5,150 cycles (3.5 us) at ``LANES = 1``, where the
+drain of 32 lines of 128 cycles dominates. A 7680 x 4320 frame takes 15.0 ms.
 
 Memory schedules
 ----------------
@@ -398,16 +402,18 @@ Configuration
 Software writes the configuration registers and then sets ``CTRL.apply``. The
 APB side then transfers the whole set to the core by a four-phase handshake,
 with the data held stable until the core acknowledges. ``STATUS.apply_busy``
-is 1 from the write of ``CTRL.apply`` until the handshake is complete. A
-write to a configuration register while it is 1 is refused with ``pslverr``
-and changes nothing. The core keeps the transferred set as pending and makes
-it active in the gap before the next frame starts priming, so one frame always
-runs on one configuration. The core captures the data only while it sees the
+is 1 from the write of ``CTRL.apply`` until the handshake is complete, and
+while the core is out of reset it falls six ``apb_pclk`` cycles after the
+write completes, at either core clock period. A write to a configuration
+register while it is 1 is refused with ``pslverr`` and changes nothing. The
+core keeps the transferred set as pending and makes it active in the gap
+before the next frame starts priming, so one frame always runs on one
+configuration. The core captures the data only while it sees the
 APB side out of reset, through its own synchronizer of ``apb_presetn``, which
 acts before the APB side's registers can change. This needs three
 ``core_clk`` periods to be shorter than two ``apb_pclk`` periods, which holds
-in ``func`` with a wide margin (1.875 ns against 10 ns at 625 ps). A
-``cfg_load`` with no pending set changes nothing and clears no sticky bits.
+in ``func`` with a wide margin (1.875 ns against 10 ns at 625 ps). A frame
+that starts with no pending set runs on the active one.
 
 Metal revision
 --------------
@@ -467,8 +473,15 @@ Within a frame the position counters, set by the configuration, decide where
 lines and frames end. A beat whose ``sof`` or ``eol`` disagrees with its
 position sets a sticky error bit (``STATUS.pix_marker_err`` or
 ``STATUS.st_marker_err``) and is otherwise used by its position. When a frame
-is expected to start, beats without ``sof`` are discarded. The sticky bits
-clear when a configuration is applied.
+is expected to start, beats without ``sof`` are discarded on either input and
+set no error bit.
+
+The sticky bits clear when a frame takes a pending configuration, at the
+frame's start once its pixel ``sof`` beat is held. That frame's own errors,
+its ``sof`` beat's included, are kept, whether the set became pending by
+``CTRL.apply`` or by the transfer after a core reset. A frame that starts
+with no pending set clears nothing, and a transfer that lands during a frame
+clears nothing by itself.
 
 Clock gating and idle power
 ---------------------------
