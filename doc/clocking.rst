@@ -293,9 +293,17 @@ wires show, in this order:
 
 Every gap in the rows is then filled with ``FILLER`` and ``FILLERxp5`` cells
 of the flavour of the neighbouring cells, since each Vt flavour has its own
-implant layer. The database, DEF and netlist are written before extraction.
-The stage then extracts the wires again and writes setup, hold and the
-count of slew and capacitance violations at both corners to
+implant layer. The database is saved before extraction, which drops the
+router's patches, and the stage then extracts the wires again and writes
+its figures to ``build/flow/reports/eco_summary.txt``.
+
+The nets that these changes touched were timed with estimates, which can
+read a few picoseconds long. A closing stage therefore reads the stage's
+database with the extracted wires, and where setup or hold is under 1 ps it
+takes out the fillers, repairs setup to a 3 ps margin and hold to 2 ps,
+legalizes and routes the changed cells as above, and fills again. It writes
+the final database, DEF and netlist, extracts the wires, and writes setup,
+hold and the count of slew and capacitance violations at both corners to
 ``build/flow/reports/final_summary.txt``.
 
 The GDS is merged with KLayout from the final DEF and the kit's cell
@@ -317,8 +325,11 @@ Output             Script              Step
                                        repair
 11_route           ``route.tcl``       Detailed route
 12_eco             ``eco.tcl``         Repair on extracted wires, routing of
-                                       the changed nets, fill, final
-                                       database, DEF, netlist and parasitics
+                                       the changed nets, threshold recovery,
+                                       fill
+13_close           ``close.tcl``       Repair of what the extracted wires
+                                       still miss, final database, DEF,
+                                       netlist and parasitics
 final GDS          ``gds.py``          GDS merge in KLayout
 ================  ==================  ==========================================
 

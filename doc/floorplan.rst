@@ -620,8 +620,10 @@ Database     Script             Step
 10_groute    ``groute.tcl``     Global routing and repair
 11_route     ``route.tcl``      Detailed routing
 12_eco       ``eco.tcl``        Repair on extracted wires, routing of
-                                the changed nets, fill, final views,
-                                GDS (``gds.py``)
+                                the changed nets, fill
+13_close     ``close.tcl``      Repair of what the extracted wires
+                                still miss, final views, GDS
+                                (``gds.py``)
 ===========  =================  =====================================
 
 ``report.tcl`` writes the slack at the slow corner and the region

@@ -163,6 +163,14 @@ set eco_hold_pads {}
 set eco_hold_pad_cell BUFx2_ASAP7_75t_L
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
 
+# last repair on the extracted wires
+# It runs only where the extracted design is under a floor, and then repairs
+# to the margins.
+set close_setup_floor 1
+set close_hold_floor 1
+set close_setup_margin 3
+set close_hold_margin 2
+
 # threshold recovery
 set vt_recovery_slack 40
 set vt_recovery_setup_floor -1000
