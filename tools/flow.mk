@@ -48,7 +48,7 @@ FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLO
   $(if $(FLOW_OUTLINE_SETTINGS),FLOW_OUTLINE_SETTINGS=$(abspath $(FLOW_OUTLINE_SETTINGS))) \
   $(if $(FLOW_UNPADDED),FLOW_UNPADDED=1)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-eco flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-eco flow-close flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
 
 flow-all: flow-report flow-picture flow-check flow-gds flow-check-final
 flow-synth: $(SYNTH_NETLIST)
@@ -155,14 +155,20 @@ $(FLOW_BUILD)/reports/placed.png: $(FLOW_HASH)/picture.sha | $(FLOW_BUILD)/8_det
 	  --out $@ > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@echo "flow: picture in $@, $$(stat -c %s $@) bytes"
 
-# changes on the routed design, fill, final database, DEF, netlist and parasitics
-$(eval $(call stage_hash,eco,flow/eco.tcl flow/vt_recovery.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
-$(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).odb &: $(FLOW_HASH)/eco.sha | $(FLOW_BUILD)/11_route.odb
+# changes on the routed design and fill, with the extracted wires
+$(eval $(call stage_hash,eco,flow/eco.tcl flow/eco_steps.tcl flow/vt_recovery.tcl $(FLOW_COMMON),$(FLOW_HASH)/route.sha))
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_HASH)/eco.sha | $(FLOW_BUILD)/11_route.odb
 	$(call run_stage,12_eco,flow/eco.tcl)
-	@cat $(FLOW_BUILD)/reports/route_summary.txt $(FLOW_BUILD)/reports/final_summary.txt
+	@cat $(FLOW_BUILD)/reports/route_summary.txt $(FLOW_BUILD)/reports/eco_summary.txt
+
+# last repair on the extracted wires, final database, DEF, netlist and parasitics
+$(eval $(call stage_hash,close,flow/close.tcl flow/eco_steps.tcl $(FLOW_COMMON),$(FLOW_HASH)/eco.sha))
+$(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).odb &: $(FLOW_HASH)/close.sha | $(FLOW_BUILD)/12_eco.odb
+	$(call run_stage,13_close,flow/close.tcl)
+	@cat $(FLOW_BUILD)/reports/final_summary.txt
 
 # GDS merge of the routed DEF with the kit's cell layouts
-$(eval $(call stage_hash,gds,flow/gds.py,$(FLOW_HASH)/eco.sha))
+$(eval $(call stage_hash,gds,flow/gds.py,$(FLOW_HASH)/close.sha))
 $(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_HASH)/gds.sha | $(FLOW_FINAL)/$(FLOW_TOP).def
 	@echo "flow: GDS merge started"
 	$(KLAYOUT) -zz -r flow/gds.py \
@@ -172,7 +178,7 @@ $(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_HASH)/gds.sha | $(FLOW_FINAL)/$(FLOW_TOP).
 	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 	@grep '^gds:' $(FLOW_LOGS)/gds.log
 
-$(eval $(call stage_hash,routed_picture,flow/picture.tcl flow/settings.tcl $(FLOW_OUTLINE_FILES),$(FLOW_HASH)/eco.sha))
+$(eval $(call stage_hash,routed_picture,flow/picture.tcl flow/settings.tcl $(FLOW_OUTLINE_FILES),$(FLOW_HASH)/close.sha))
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_HASH)/routed_picture.sha | $(FLOW_FINAL)/$(FLOW_TOP).def
 	$(FLOW_ENV) PICTURE_DEF=$(abspath $(FLOW_FINAL)/$(FLOW_TOP).def) PICTURE_FILE=$(abspath $@).full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 	$(CONVERT) $@.full.png -colors 32 PNG8:$@
