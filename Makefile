@@ -19,7 +19,7 @@ include tb/bench.mk
 include tools/checks.mk
 include scripts/bus_plan/bus_plan.mk
 include scripts/power_breakdown.mk
-include scripts/hold_pads.mk
+include scripts/state_shift.mk
 include tools/equivalence.mk
 include tools/handoff.mk
 include tools/eco.mk
@@ -91,6 +91,7 @@ ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
 	$(MAKE) --no-print-directory power-breakdown-bad
 	bash tests/unit/flow_result/run.sh
+	bash tests/unit/state_shift/run.sh
 	bash tests/unit/handoff/run.sh
 	bash tests/unit/floorplan_check/run.sh
 	bash tests/unit/poor_lead/run.sh

@@ -23,18 +23,9 @@ puts [format "flow: extracted, setup %.1f ps, hold %.1f ps" $setup $hold]
 # repair what the extracted wires still miss
 # The changes before were timed with estimates for the nets that they
 # touched, which can read a few picoseconds long. The stage repairs only a
-# design under one of the floors, and the hold pads with their drivers keep
-# their delay, as in the stage before. Setup is repaired again after hold,
-# whose delay cells may take what the first repair left in hand.
+# design under one of the floors. Setup is repaired again after hold, whose
+# delay cells may take what the first repair left in hand.
 if {$setup < $close_setup_floor || $hold < $close_hold_floor} {
-  set held {}
-  foreach pad [get_cells -quiet hold_pad*] {
-    set input [get_pins -of_objects $pad -filter "direction == input"]
-    lappend held $pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
-  }
-  if {[llength $held]} {
-    set_dont_touch $held
-  }
   set before [note_cells $block]
   remove_fillers
   fence_channels $block
@@ -42,9 +33,6 @@ if {$setup < $close_setup_floor || $hold < $close_hold_floor} {
   repair_timing -setup -setup_margin $close_setup_margin -max_utilization $repair_utilization
   repair_timing -hold -hold_margin $close_hold_margin -max_utilization $repair_utilization -max_buffer_percent $hold_buffer_percent
   repair_timing -setup -setup_margin $close_setup_margin -max_utilization $repair_utilization
-  if {[llength $held]} {
-    unset_dont_touch $held
-  }
   legalize_changed $block $before
   route_changed $block $before 13_close close
   release_channel_fence $block

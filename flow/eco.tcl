@@ -53,30 +53,6 @@ foreach net $clock_nets {
 # time the state inputs where sign-off finds them
 time_state_inputs
 
-# pad the capture pins that the outline's hold pad list names
-# Where the flow still reads more hold than sign-off at a few state inputs,
-# the list names their capture pins, taken from a sign-off run. The pads
-# and the cells that drive them are held through the repair, which would
-# otherwise buy back their delay for setup.
-set held {}
-if {$eco_hold_pads ne ""} {
-  set handle [open [file join [file dirname [info script]] $eco_hold_pads]]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} {
-      error "flow: hold pad list names [lindex $line 0], which the design lacks"
-    }
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    lappend held [insert_buffer -load_pins $pin -buffer_cell $eco_hold_pad_cell -buffer_name hold_pad -net_name hold_pad_net] $driver
-  }
-  close $handle
-  puts "flow: [expr {[llength $held] / 2}] hold pads of $eco_hold_pad_cell from $eco_hold_pads"
-  set_dont_touch $held
-}
-
 # repair on the extracted wires
 # The limits are repaired with a margin first, because sign-off extracts
 # afresh and the new wires of this stage are only estimated here. Hold is
@@ -86,9 +62,6 @@ repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization -max_buffer_percent $hold_buffer_percent
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-if {[llength $held]} {
-  unset_dont_touch $held
-}
 
 # legalize and route the changed cells
 legalize_changed $block $before

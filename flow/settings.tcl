@@ -159,8 +159,6 @@ set eco_limit_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 3
 set eco_state_reference_shift 0
-set eco_hold_pads {}
-set eco_hold_pad_cell BUFx2_ASAP7_75t_L
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
 
 # last repair on the extracted wires

@@ -38,23 +38,18 @@ set repair_utilization 75
 # routed design changes
 # The sign-off command times the port budgets against a reference register
 # chosen at each corner alone, and the flow against one chosen for both
-# corners. On the compact layout the state streams' input paths read 3.8 to
-# 10.1 ps (median 6.1) less setup at SS and 3.4 to 8.8 ps (median 7.1) more
-# hold at FF in the flow than at sign-off, as if the flow's reference were
-# about 7 ps later at both corners. The last repair times those inputs
-# against a reference 7 ps earlier.
-set eco_state_reference_shift 7
+# corners. On the compact layout built without this shift, the state
+# streams' input paths read 8.5 to 15.0 ps (median 10.9) less setup at SS
+# and 3.4 to 10.7 ps (median 9.5) more hold at FF in the flow than at
+# sign-off, as if the flow's reference were about 10 ps later at both
+# corners (run r53). The last two repairs time those inputs against a
+# reference 10 ps earlier.
+set eco_state_reference_shift 10
 
-# A few capture pins still read more hold in the flow than at sign-off, so
-# the last stage pads them with an LVT buffer each (scripts/hold_pads.py).
-set eco_hold_pads compact/hold_pads.txt
-
-# The hold pad list is written from a sign-off run of this layout with
-# neither the shift nor the pads (make hold-pads), built in a folder of its
-# own with FLOW_UNPADDED set.
-if {[info exists ::env(FLOW_UNPADDED)]} {
+# make state-shift builds the layout without the shift in a folder of its
+# own (FLOW_UNSHIFTED) and checks the shift against a sign-off run of it.
+if {[info exists ::env(FLOW_UNSHIFTED)]} {
   set eco_state_reference_shift 0
-  set eco_hold_pads {}
 }
 
 # threshold recovery
