@@ -46,7 +46,7 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_HASH = $(FLOW_BUILD)/hash
 FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   $(if $(FLOW_OUTLINE_SETTINGS),FLOW_OUTLINE_SETTINGS=$(abspath $(FLOW_OUTLINE_SETTINGS))) \
-  $(if $(FLOW_UNPADDED),FLOW_UNPADDED=1)
+  $(if $(FLOW_UNSHIFTED),FLOW_UNSHIFTED=1)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-final flow-eco flow-close flow-gds flow-report flow-picture flow-check flow-check-final flow-early flow-all flow-clean FORCE
 
@@ -184,6 +184,12 @@ $(FLOW_BUILD)/reports/routed.png: $(FLOW_HASH)/routed_picture.sha | $(FLOW_FINAL
 	$(CONVERT) $@.full.png -colors 32 PNG8:$@
 	@rm -f $@.full.png
 	@echo "flow: picture in $@, $$(stat -c %s $@) bytes"
+
+# Hold at FF and setup at SS of each end of a state input path on the final
+# layout, as the flow's last stages read them.
+.PHONY: flow-state-slacks
+flow-state-slacks: | $(FLOW_LOGS)
+	$(FLOW_ENV) $(LAYPNR) -exit flow/state_slacks.tcl > $(FLOW_LOGS)/state_slacks.log 2>&1 || { tail -20 $(FLOW_LOGS)/state_slacks.log; exit 1; }
 
 # Setup ends by class (ports, SRAM paths, clock gate enables, between and
 # inside units) at one saved stage, each with its count under 0 and under 5 %
