@@ -107,7 +107,8 @@ proc inst_centre {inst} {
 # Group the scan flip-flops into units by clock domain. A unit is one
 # flip-flop, or the first stage of a synchronizer with its second stage.
 # A first stage takes a port without timing or a flip-flop of the other
-# domain. It is kept right ahead of its second stage, so that its output
+# domain, or is a synchronizer's sync_meta, whose data may come through its
+# reset gate. It is kept right ahead of its second stage, so that its output
 # feeds that flip-flop alone and never ends a chain.
 proc scan_units {block} {
   set domains [dict create]
@@ -135,7 +136,9 @@ proc scan_units {block} {
   foreach inst [dict keys $domain_of] {
     set source [data_source [[$inst findITerm D] getNet]]
     set foreign 0
-    if {[lindex $source 0] eq "port" && [lindex $source 1] in {core_rst_n apb_presetn}} {
+    if {[string match *.sync_meta* [$inst getName]]} {
+      set foreign 1
+    } elseif {[lindex $source 0] eq "port" && [lindex $source 1] in {core_rst_n apb_presetn}} {
       set foreign 1
     } elseif {[lindex $source 0] eq "flop" && [dict get $domain_of [lindex $source 1]] ne [dict get $domain_of $inst]} {
       set foreign 1

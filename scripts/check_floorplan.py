@@ -810,8 +810,11 @@ def main():
             failures.check(len(domains) == 1, f"chain {index} mixes clock domains {sorted(d or '?' for d in domains)}")
             last = chain[-1]
             source = trace_back(net_of.get((last, "D")), False)
-            foreign = source is not None and (source[0] == "port" and source[1] in ASYNC_INPUTS or
-                                              source[0] == "flop" and domain.get(source[1]) != domain.get(last))
+            # A synchronizer's first stage may take its data through its reset gate,
+            # so its name marks it too.
+            foreign = ".sync_meta" in last or source is not None and (
+                source[0] == "port" and source[1] in ASYNC_INPUTS or
+                source[0] == "flop" and domain.get(source[1]) != domain.get(last))
             failures.check(not foreign, f"chain {index} ends on the synchronizer stage {unescape(last)}")
             print(f"check_floorplan: chain {index}: {len(chain)} flip-flops in {domain.get(chain[0])}")
             for position, flop in enumerate(chain, 1):

@@ -50,6 +50,20 @@ else
   failed=$((failed + 1))
 fi
 
+# a chain that ends on a synchronizer's first stage, known by its name
+echo "floorplan_check: chain ending on a sync_meta flip-flop"
+python3 "$here/scan_def.py" --core 20,21,20,21,20,21,20,21,20,21,20,21,20,21,20 --apb 7 \
+  --last-name 'u_config_cdc.u_status_sync.sync_meta[3]$_DFF_P_' --out "$build/sync_end.def" > /dev/null
+python3 scripts/check_floorplan.py --def "$build/sync_end.def" --settings flow/settings.tcl --flow flow \
+  > "$build/sync_end.log" 2>&1
+if grep -q 'FAIL chain 15 ends on the synchronizer stage u_config_cdc.u_status_sync.sync_meta\[3\]' "$build/sync_end.log"; then
+  echo "floorplan_check: the chain ending on sync_meta failed as it should"
+  passed=$((passed + 1))
+else
+  echo "floorplan_check: the chain ending on sync_meta was not caught, see $build/sync_end.log"
+  failed=$((failed + 1))
+fi
+
 # Run the check on the small layout with banks, spares and revision ties.
 # The layout holds two macros and no rows or taps, so only the lines of the
 # rules below count.

@@ -10,8 +10,9 @@ PITCH = 540
 DIE = (360720, 220320)
 
 
-def chain_layout(core_lengths, apb_lengths):
-    """Flip-flops in one row a chain, ports along the south edge."""
+def chain_layout(core_lengths, apb_lengths, last_name=None):
+    """Flip-flops in one row a chain, ports along the south edge. The last
+    flip-flop of the last chain may take a name of its own."""
     chains = [("core_clk", length) for length in core_lengths] + [("apb_pclk", length) for length in apb_lengths]
     components = []
     nets = {"core_clk": [], "apb_pclk": [], "scan_en": []}
@@ -23,6 +24,8 @@ def chain_layout(core_lengths, apb_lengths):
         nets[previous_net] = [("PIN", previous_net)]
         for position in range(length):
             name = f"chain{index}_flop{position}"
+            if last_name and index == len(chains) - 1 and position == length - 1:
+                name = last_name
             components.append({"name": name, "master": FLOP, "x": 20000 + PITCH * 4 * position,
                                "y": 20000 + ROW * 2 * index, "status": "PLACED"})
             nets[clock].append((name, "CLK"))
@@ -68,11 +71,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--core", required=True, help="core_clk chain lengths, comma separated")
     parser.add_argument("--apb", required=True, help="apb_pclk chain lengths, comma separated")
+    parser.add_argument("--last-name", help="name of the last chain's last flip-flop")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     core = [int(n) for n in args.core.split(",")]
     apb = [int(n) for n in args.apb.split(",")]
-    components, pins, nets = chain_layout(core, apb)
+    components, pins, nets = chain_layout(core, apb, args.last_name)
     write_def(args.out, components, pins, nets)
     print(f"scan_def: {len(core) + len(apb)} chains, {len(components)} flip-flops in {args.out}")
 
