@@ -31,18 +31,20 @@ proc write_figures {path} {
 
 # The sign-off command times the port budgets against a reference register
 # that it chooses at each corner alone, and the flow against one chosen for
-# both corners. Where an outline's two differ by a steady amount at the
-# state streams' inputs, the repairs time those inputs against a reference
-# eco_state_reference_shift ps earlier than the flow's, so that they pay
-# setup and hold where sign-off will find them.
+# both corners. Where an outline's two readings of the state streams'
+# inputs differ, the repairs time those inputs with their setup budget
+# eco_state_setup_shift ps looser and their hold budget eco_state_hold_shift
+# ps tighter than the constraints, so that they pay setup and hold where
+# sign-off will find them. make state-shift checks both against sign-off.
 proc time_state_inputs {} {
-  if {$::eco_state_reference_shift == 0} {
+  set setup_shift $::eco_state_setup_shift
+  set hold_shift $::eco_state_hold_shift
+  if {$setup_shift == 0 && $hold_shift == 0} {
     return
   }
-  set shift $::eco_state_reference_shift
-  set_input_delay {*}$::core_outside -max [expr {$::state_budget - $shift}] $::state_inputs
-  set_input_delay {*}$::core_outside -min [expr {-$shift}] $::state_inputs
-  puts "flow: [llength $::state_inputs] state inputs timed against a reference $shift ps earlier"
+  set_input_delay {*}$::core_outside -max [expr {$::state_budget - $setup_shift}] $::state_inputs
+  set_input_delay {*}$::core_outside -min [expr {-$hold_shift}] $::state_inputs
+  puts "flow: [llength $::state_inputs] state inputs timed with setup $setup_shift ps and hold $hold_shift ps shifted"
 }
 
 # Note each cell's master and place before a change.

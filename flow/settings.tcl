@@ -150,7 +150,12 @@ set hold_buffer_percent 8
 
 # routing
 set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
-set route_setup_limit 60
+# Global routing stops before its repair on a miss over route_setup_limit.
+# The sequencer's token registers stand in the core tree, and the warp
+# fetch's address registers behind the fetch gate's tree, which reaches them
+# about 60 ps earlier at SS, so their paths can read up to about 70 ps short
+# on the routes. The repairs that follow close them (run r53).
+set route_setup_limit 80
 set route_setup_margin 5
 set route_limit_margin 10
 
@@ -158,7 +163,8 @@ set route_limit_margin 10
 set eco_limit_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 3
-set eco_state_reference_shift 0
+set eco_state_setup_shift 0
+set eco_state_hold_shift 0
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
 
 # last repair on the extracted wires

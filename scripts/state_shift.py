@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Check an outline's state input reference shift against sign-off.
+"""Check an outline's state input shifts against sign-off.
 
 Compares the flow's hold at FF and setup at SS of each end of a state input
-path with the sign-off command's, on a layout built without the shift, and
-gives the shifts for which the flow's repairs pay both where sign-off finds
-them: at least the largest hold difference less the hold margin, at most
-the smallest setup difference plus the setup margin.
+path with the sign-off command's, on a layout built without the shifts.
+The repairs pay hold and setup where sign-off finds them when the hold
+shift is at least the largest hold difference less the hold margin, and the
+setup shift at most the setup margin less the largest setup difference.
 
 Usage: state_shift.py --flow-hold RPT --flow-setup RPT --timing build/signoff/NAME/timing/func
-         --shift PS --hold-margin PS --setup-margin PS
+         --setup-shift PS --hold-shift PS --hold-margin PS --setup-margin PS
 """
 
 import argparse
@@ -79,7 +79,8 @@ def main():
     parser.add_argument("--flow-hold", required=True)
     parser.add_argument("--flow-setup", required=True)
     parser.add_argument("--timing", required=True, help="a sign-off run's timing/func folder")
-    parser.add_argument("--shift", type=float, required=True, help="the outline's shift in ps")
+    parser.add_argument("--setup-shift", type=float, required=True, help="the outline's setup shift in ps")
+    parser.add_argument("--hold-shift", type=float, required=True, help="the outline's hold shift in ps")
     parser.add_argument("--hold-margin", type=float, required=True)
     parser.add_argument("--setup-margin", type=float, required=True)
     args = parser.parse_args()
@@ -88,13 +89,17 @@ def main():
                        "hold at FF")
     setup = differences(read_flow(args.flow_setup), read_signoff(os.path.join(args.timing, "SS", "sta.tsv"), "max"),
                         "setup at SS")
-    lowest = max(hold) - args.hold_margin
-    highest = args.setup_margin - max(setup)
-    print(f"state_shift: a shift from {lowest:.1f} to {highest:.1f} ps pays both; the outline's is {args.shift:.1f} ps")
-    if lowest > highest:
-        fail("no shift pays both")
-    if not lowest <= args.shift <= highest:
-        fail(f"the outline's shift of {args.shift:.1f} ps lies outside")
+    lowest_hold = max(hold) - args.hold_margin
+    highest_setup = args.setup_margin - max(setup)
+    print(f"state_shift: a hold shift of {lowest_hold:.1f} ps or more pays hold; the outline's is {args.hold_shift:.1f} ps")
+    print(f"state_shift: a setup shift of {highest_setup:.1f} ps or less pays setup; the outline's is {args.setup_shift:.1f} ps")
+    problems = []
+    if args.hold_shift < lowest_hold:
+        problems.append(f"the hold shift of {args.hold_shift:.1f} ps is under {lowest_hold:.1f} ps")
+    if args.setup_shift > highest_setup:
+        problems.append(f"the setup shift of {args.setup_shift:.1f} ps is over {highest_setup:.1f} ps")
+    if problems:
+        fail("; ".join(problems))
     print("state_shift: PASS")
 
 

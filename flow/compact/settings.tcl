@@ -38,18 +38,19 @@ set repair_utilization 75
 # routed design changes
 # The sign-off command times the port budgets against a reference register
 # chosen at each corner alone, and the flow against one chosen for both
-# corners. On the compact layout built without this shift, the state
-# streams' input paths read 8.5 to 15.0 ps (median 10.9) less setup at SS
-# and 3.4 to 10.7 ps (median 9.5) more hold at FF in the flow than at
-# sign-off, as if the flow's reference were about 10 ps later at both
-# corners (run r53). The last two repairs time those inputs against a
-# reference 10 ps earlier.
-set eco_state_reference_shift 10
+# corners. On the compact layout built without shifts, the state streams'
+# input paths read 1.5 to 10.8 ps (median 9.0) more setup at SS and -6.7 to
+# +3.1 ps (median +0.5) more hold at FF in the flow than at sign-off
+# (make state-shift, run r53). The last two repairs therefore time those
+# inputs with 9 ps less setup and 2 ps less hold than the constraints give.
+set eco_state_setup_shift -9
+set eco_state_hold_shift 2
 
-# make state-shift builds the layout without the shift in a folder of its
-# own (FLOW_UNSHIFTED) and checks the shift against a sign-off run of it.
+# make state-shift builds the layout without the shifts in a folder of its
+# own (FLOW_UNSHIFTED) and checks them against a sign-off run of it.
 if {[info exists ::env(FLOW_UNSHIFTED)]} {
-  set eco_state_reference_shift 0
+  set eco_state_setup_shift 0
+  set eco_state_hold_shift 0
 }
 
 # threshold recovery
