@@ -42,9 +42,11 @@ set repair_utilization 75
 # input paths read 1.5 to 10.8 ps (median 9.0) more setup at SS and -6.7 to
 # +3.1 ps (median +0.5) more hold at FF in the flow than at sign-off
 # (make state-shift, run r53). The last two repairs therefore time those
-# inputs with 9 ps less setup and 2 ps less hold than the constraints give.
-set eco_state_setup_shift -9
-set eco_state_hold_shift 2
+# inputs with 8 ps less setup and 1.5 ps less hold than the constraints
+# give, just inside the bounds of -7.8 and 1.1 ps that the check gives at
+# the closing stage's margins.
+set eco_state_setup_shift -8
+set eco_state_hold_shift 1.5
 
 # make state-shift builds the layout without the shifts in a folder of its
 # own (FLOW_UNSHIFTED) and checks them against a sign-off run of it.
