@@ -148,15 +148,14 @@ spare taken, and the routed length of every touched net.
 It also notes every end whose setup or hold slack is below zero at the
 start. A signed-off base has none, so on it any end below zero stops the
 change. A base that does not meet timing in the stage's own reading takes
-a change that keeps its ends below zero as they were. The compact base of
-run r52 is one: the stage reads the constraints as written, while the
+a change that keeps its ends below zero as they were. The compact base can
+be one, because the stage reads the constraints as written, while the
 compact flow's last stage times the state streams' inputs against a
-reference 7 ps earlier, as the sign-off command does (``doc/floorplan.rst``),
-so the stage reads 77 ends at those inputs below zero (worst -7.7 ps) on a
-base that passes sign-off. The
-extraction after the change moves the slack of untouched ends by a few
-thousandths of a ps, so such an end stops the change only when it lost
-more than ``eco_slack_tolerance`` of ``eco/settings.tcl`` (0.1 ps).
+shifted reference (``doc/floorplan.rst``). On the compact base of run r53
+the stage reads no end below zero (worst setup +7.8 ps at the slow
+corner). The extraction after the change moves the slack of untouched ends
+by a few thousandths of a ps, so such an end stops the change only when it
+lost more than ``eco_slack_tolerance`` of ``eco/settings.tcl`` (0.1 ps).
 ``metal_eco.txt`` gives, for each corner and check, the ends below zero at
 the start, the ends added and the ends made worse, and the log names the
 first five of each.
@@ -178,8 +177,9 @@ It raises the metal revision from 0 to 3 with three edits:
 Edit                                          Result
 ============================================  ==========================================
 ``move_loads`` of bit 0, low tie to high tie  ``ID`` bit 12 reads 1
-``take_spare bit_1 INVx2 spare_c13_inv_1``    a named spare inverter, 10.0 um from the
-                                              low tie of bit 1 on the base of release 1.5
+``take_spare bit_1 INVx2 spare_c01_inv_1``    the spare inverter nearest to the low tie
+                                              of bit 1, 28.3 um from it on the base of
+                                              run r53
 ``move_loads`` of bit 1 onto ``bit_1``, and   ``ID`` bit 13 reads 1, the complement of
 ``connect bit_1 A`` to bit 1's low tie        the low tie
 ============================================  ==========================================
@@ -203,16 +203,16 @@ count. The script fails when any case is made or stops for another reason.
 Rule           Case                   Message
 =============  =====================  ===================================================
 kind           ``missing_kind``       ``no spare cluster holds MAJx2``
-kind           ``wrong_kind``         ``spare_c13_inv_0 is a spare INVx2, not the SDFHx1
+kind           ``wrong_kind``         ``spare_c01_inv_0 is a spare INVx2, not the SDFHx1
                                       that the edit asks for``
-reach          ``beyond_reach``       ``the nearest unused spare ICGx1, spare_c38_icg_0,
-                                      lies 69.0 um from ..., beyond the reach of 60.0
+reach          ``beyond_reach``       ``the nearest unused spare ICGx1, spare_c20_icg_0,
+                                      lies 67.0 um from ..., beyond the reach of 60.0
                                       um`` (the fifth clock gate taken near the west
                                       edge)
-reach          ``far_spare``          ``spare_c26_sdfh_0 lies 100.4 um from ..., beyond
+reach          ``far_spare``          ``spare_c00_sdfh_0 lies 82.3 um from ..., beyond
                                       the reach of 60.0 um``
 taken twice    ``taken_twice``        ``spare_c01_sdfh_0 is already taken by this change``
-used earlier   ``used_earlier``       ``spare_c13_inv_1 is already used by an earlier
+used earlier   ``used_earlier``       ``spare_c01_inv_1 is already used by an earlier
                                       change``
 start sums     ``wrong_start``        ``... is not the layout recorded in
                                       wrong_start.sha256``
@@ -224,11 +224,11 @@ parent sums    ``parent_sums``        ``the trial layout in ... is not the one r
                                       with one cell of its DEF changed)
 slack          ``slack_below_zero``   ``negative slack: setup at slow, new ends below
                                       zero: 1`` (a spare buffer on the net of
-                                      ``_107592_``, which takes ``u_prefetch.head[68]``
-                                      from +0.9 ps to -6.2 ps at the slow corner)
+                                      ``hold17756``, which takes ``u_prefetch.spare[4]``
+                                      from +8.0 ps to -49.2 ps at the slow corner)
 slack          ``slack_worse``        ``negative slack: setup at slow, ends worse than
                                       at the start: 1`` (the same tap on the layout that
-                                      ``slack_below_zero`` routed, -6.2 to -9.7 ps)
+                                      ``slack_below_zero`` routed, -49.2 to -66.5 ps)
 =============  =====================  ===================================================
 
 The start and parent cases make ``revision_bit2.tcl``, a sound change that
@@ -266,7 +266,7 @@ these differences:
 
 The compact trial change in ``tests/cases/metal_eco/compact_trial/`` makes
 the edits of the standard trial, with the spare inverter nearest to bit 1's
-low tie on the compact base (``spare_c12_inv_0``, 17.0 um). Like the
+low tie on the compact base (``spare_c02_inv_0``, 22.2 um). Like the
 standard trial it is a test case and is never released. ``make eco
 ECO=compact_trial OUTLINE=compact`` makes it into
 ``build/eco_compact_trial/``, and ``make eco-record ECO=compact_trial
@@ -276,16 +276,16 @@ OUTLINE=compact`` records ``tests/cases/metal_eco/compact_trial.sha256``.
 sums, makes the compact trial change to its sums, runs the floorplan check
 on it with both outlines' settings and ``compact_trial/spares.txt``, and
 then expects seven refusals. It fails at once when ``build/compact/`` holds no compact base.
-The figures are those of run r52.
+The figures are those of run r53.
 
 =============================  ============================================================
 Case                           Message
 =============================  ============================================================
-``compact_far_spare``          ``spare_c26_inv_0 lies 86.8 um from ..., beyond the reach
+``compact_far_spare``          ``spare_c41_inv_0 lies 82.4 um from ..., beyond the reach
                                of 60.0 um``, before routing
 ``compact_slack``              ``negative slack: setup at slow``, after extraction (a
-                               spare buffer on the net of ``_086065_`` takes
-                               ``u_prefetch.head[61]`` from -7.7 to -33.8 ps)
+                               spare buffer on the net of ``_130371_`` takes
+                               ``u_ref_builder.green[21]`` from +7.8 to -7.5 ps)
 ``compact_trial_on_standard``  ``compact_trial is a change of the compact base``
 ``trial_on_compact``           ``trial is a change of the standard base``
 ``other_synth``                ``the standard base's netlist sums to 0000...`` (the check
@@ -325,7 +325,7 @@ until you point them at the new one:
       bash tests/unit/metal_eco/compact.sh
 
    It must end with ``7 passed, 0 failed``. Where ``compact_slack`` is
-   made in place of refused, ``_086065_`` no longer lies on a slow enough
+   made in place of refused, ``_130371_`` no longer lies on a slow enough
    path of the new layout. Write into ``compact_slack.tcl`` a cell with one
    output and a light load from the path of least slack in
    ``build/compact/reports/final_setup_slow.rpt`` instead.

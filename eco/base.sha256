@@ -1,4 +1,4 @@
-62887891ecd9736b227ca50c48a5524483ff8340b49aee4a568284617ce8aa69  final/ceiba_tnr.def
-c5704816467ae8c3ab87707d50a17c9e2c9c806b9f797822a2f624eacea41644  final/ceiba_tnr.gds
-f5190f402e42caf5d084786baaa56f875a55a6a837c505ccee5efdd38a35b71b  final/ceiba_tnr.v
-34fe0ef831dc248235b0a3f3998f3c74985df7bda17b821f4b4d7b3b320cb78b  synth/ceiba_tnr.v
+36c09cdfb9eba71c523f51f978074cc4c7168cbf2d39b19b349b30981a1b1b4f  final/ceiba_tnr.def
+eb1c37cfb2b3c0bc41224473034cfc251654c25f0e6fd5a6c2910b56c423e89c  final/ceiba_tnr.gds
+f4cc74cc8dc572295b3ab015a344e83bbd96b19a5b6faf7268a9e3903301cca5  final/ceiba_tnr.v
+739d726df66be7a4b64d59be8675ba88e9cbb895a6239eb37a5211ce3bb0aa03  synth/ceiba_tnr.v

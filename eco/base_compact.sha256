@@ -1,4 +1,4 @@
-e8a6da2586a1c76f9a3d23f3e73ed6d64430f911f16a86ecefef802f34e468bb  build/compact/final/ceiba_tnr.def
-f5ea1782ffb5ae8209cf791c1c0f7194f6d6ab63268b5bc437bb79bb36c5c25c  build/compact/final/ceiba_tnr.gds
-8c35efb05f90a7e4a1e816c72ea5adb1bd353c48c19cd5fe776af6ad3b4e3a45  build/compact/final/ceiba_tnr.v
-34fe0ef831dc248235b0a3f3998f3c74985df7bda17b821f4b4d7b3b320cb78b  build/flow/synth/ceiba_tnr.v
+1332b90ad35ccd1e6a70ced8058e3b30ca6688fe69212d2d723cb28731181ecd  build/compact/final/ceiba_tnr.def
+d65ac88421d356cf798cdc4fae78b9c5a419294f59c5fd90c652147d96fc293b  build/compact/final/ceiba_tnr.gds
+ba53890aeac16a9ab99e67f87e1058100a9c5c4d19e9f03758355507dd4e38ea  build/compact/final/ceiba_tnr.v
+739d726df66be7a4b64d59be8675ba88e9cbb895a6239eb37a5211ce3bb0aa03  build/flow/synth/ceiba_tnr.v

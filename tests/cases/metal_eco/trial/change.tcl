@@ -5,6 +5,6 @@ move_loads {u_apb_regs.u_revision.g_bit[0].u_low} {u_apb_regs.u_revision.g_bit[0
 
 # Drive bit 1 from a named spare inverter on its low tie. The spare is
 # what the used-spare refusal names on this layout.
-take_spare bit_1 INVx2 spare_c13_inv_1 {u_apb_regs.u_revision.g_bit[1].u_low}
+take_spare bit_1 INVx2 spare_c01_inv_1 {u_apb_regs.u_revision.g_bit[1].u_low}
 move_loads {u_apb_regs.u_revision.g_bit[1].u_low} bit_1
 connect bit_1 A {u_apb_regs.u_revision.g_bit[1].u_low}
