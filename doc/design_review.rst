@@ -439,3 +439,55 @@ repository of release 1.5. Rows J1 to J5 came from that reading.
      - minor
      - Detailed routing starts when every edge over its adjusted capacity still has free tracks and setup is within about 5 % of the period.
      - The trial records of run r47 (10 such edges on the taken layout, none without free tracks, no router violation)
+
+Release 1.7
+-----------
+
+Release 1.7 mends the marker error of a frame's first beat and lays both
+outlines out again. Rows K1 to K7 are the faults found in release 1.6 and
+in the first layouts of the new netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The load of a pending set at a frame's start cleared both sticky marker bits after the error of the frame's ``sof`` beat was flagged, so an ``eol`` on that beat of the first frame on a new set (after ``CTRL.apply`` or after the resend that follows a core reset) left ``STATUS.pix_marker_err`` at 0.
+     - serious
+     - The intake marks the cycle in which the ``sof`` beat's flag comes out, the crossing collects the errors of both streams from there on, and the load sets each sticky bit to those in place of 0. The specification states when the bits clear.
+     - The locked testbench's ``markers`` run (fails on release 1.6's RTL with ``STATUS stayed 00000020``, passes now), every bench run at both periods, and the register unit bench (an error at the ``sof`` beat, a pixel and a state error before the load; 3 errors with a load that clears to 0)
+   * - K2
+     - CI built the compact layout to GDS but held it only to its sums, trial and refusals: the flow result check and the early sign-off run read the standard build alone.
+     - serious
+     - ``make ci`` runs the flow result check, the floorplan check and the early sign-off run on each outline (``ci-flow-outline``). The flow result check takes the layout's sign-off name.
+     - ``tests/unit/flow_result`` (five rows that must not cover a miss, two that must) and CI (run r59)
+   * - K3
+     - The compact flow closed in the sign-off command's reading only: its last stage shifted the state inputs' reference by a hand-set 7 ps and padded 36 pins from a list written from a sign-off run, and its own final reports read -0.7 ps.
+     - serious
+     - ``make state-shift`` measures the difference between the flow's and the sign-off command's reading of the state input paths on the layout built without the shifts, and checks the outline's setup and hold shifts against it (compact: -8 and 1.5 ps, against bounds of -7.8 and 1.1 ps). The pads are gone, and the closing stage repairs on extracted wires.
+     - ``tests/unit/state_shift`` (one pass, six bad inputs), run r53 (the check passes), and both readings of the compact layout at or above zero (runs r53 and r55)
+   * - K4
+     - The README's compact targets table listed every row as met but had no row for the aspect and the starting utilization, which depart from the specification's 1.6 to 1 and 60 %.
+     - minor
+     - Both rows are in the table, marked missed, and the known weaknesses say so.
+     - ``README.rst``
+   * - K5
+     - The last stage timed the nets that its own changes touched with estimates, and the threshold recovery took the standard layout to the floor that they gave, so the final reports read -1.5 ps.
+     - serious
+     - A closing stage (``flow/close.tcl``) repairs on the extracted wires what is still under 1 ps.
+     - Run r53 (the standard layout at +1.9 ps in the flow before the scan change below) and the final reports of both outlines
+   * - K6
+     - Scan stitching grouped a synchronizer's first stage with its second only where the first stage's data came straight from another clock's flip-flop; the status synchronizer's first stages take theirs through the APB reset gate, and one chain of the new netlist ended on one of them (sign-off ``crossings``).
+     - serious
+     - Every ``sync_meta`` flip-flop is a first stage and stays right ahead of its second (13 pairs, against 7).
+     - The sign-off command's ``crossings`` check (runs r54 and r55), and the floorplan check's unit test (a chain that ends on a ``sync_meta`` flip-flop fails)
+   * - K7
+     - A read-stream stall of a few thousand cycles while the last 14 state lines of a frame are outstanding lets the drain pass stale side words and leaves the prefetch unable to prime the next frame, so the block stops until a core reset.
+     - serious
+     - Not mended in this release. The drain or the flush would have to wait for the prefetch to finish the frame.
+     - Found by a probe on ``edges96`` (reads held after state line 241 of 256 for 4,000 cycles at ``LANES`` = 2 and 7,000 at ``LANES`` = 1); no test in the bench

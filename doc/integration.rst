@@ -170,6 +170,20 @@ up to 43 ps of slack at SS (``runs/r15_timing_model.rst``).
 Paths into and out of the SRAMs rest on their typical view at every
 corner, so the models and flat timing there are estimates.
 
+Read stream stalls at a frame's end
+-----------------------------------
+
+A long stall of the state read stream near the end of a frame is a known
+fault of this release. The pixel input can finish up to 14 state lines
+before the prefetch has written them, and the drain does not wait for
+them. If the read stream stalls then, the drain passes stale side words for
+those lines and the prefetch can no longer prime the next frame, so the
+block stops until a core reset. On one test frame (``edges96``, read stream
+held after state line 241 of 256) a stall of 4,000 ``core_clk`` cycles
+stopped the block at ``LANES`` = 2, and 7,000 at ``LANES`` = 1, while
+3,000 and 5,000 cycles did not. No safe bound has been derived, so keep the
+read stream flowing through the last lines of each frame.
+
 Scan
 ----
 

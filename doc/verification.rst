@@ -360,7 +360,10 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              mid-frame on the pixels, a missing ``eol`` and a ``sof`` in mid-frame
                              on the read stream: outputs unchanged, both sticky bits set. Then beats
                              without ``sof`` on both inputs, which must be discarded, an apply, and
-                             a clean frame 1, after which both bits are clear.
+                             a clean frame 1, after which both bits are clear. Last, a frame whose
+                             ``sof`` beat carries an ``eol`` runs once on a set just applied and
+                             once on the set sent again after a core reset, and
+                             ``STATUS.pix_marker_err`` must read 1 after each.
 ``pan``         pan288       Three frames of motion across two stripe edges, checked against a model
                              whose west margin holds previous-frame values. The pixel ``sof`` of
                              frames 0 and 1 is held back for 600 cycles while the read stream is
@@ -512,8 +515,10 @@ beat is offered                                pixel beat without ``sof`` offere
                                                (discarded) within 5,000 cycles.
 Marker bits after discarded beats              Not checked. Bits are checked only after a frame
                                                with errors and after an apply.
-When an apply clears the sticky bits           At the apply or when the applied set becomes
-                                               active. The bits are judged after the next frame.
+When an apply clears the sticky bits           When the frame that takes the applied set
+                                               starts, keeping that frame's own errors, its
+                                               ``sof`` beat's included (``doc/plan.rst``). The
+                                               bits are judged after the frame.
 When the read stream discards beats            At any time before the frame's ``sof`` on that
 without ``sof``                                stream, so the pixel frame may start first.
 ``apply_busy`` while the core is in reset      Stays 1, because no handshake can complete.
