@@ -467,25 +467,26 @@ Bayer output's port buffers (65 um2 in run r42).
 =============  ===============  ============  ===========  ==========
 Region         Compact x (um)   Rows um2      Cells um2    Use %
 =============  ===============  ============  ===========  ==========
-West band      0 to 79.70       9,471         5,789        61.1
-West field     79.70 to 174.58  4,421         1,284        29.0
-Spine          174.58 to        10,593        6,910        65.2
+West band      0 to 79.70       9,471         5,880        62.1
+West field     79.70 to 174.58  4,421         1,657        37.5
+Spine          174.58 to        10,593        6,651        62.8
                230.08
-East field     230.08 to        4,421         1,510        34.2
+East field     230.08 to        4,421         1,405        31.8
                324.96
-East band      324.96 to        559           56           10.0
+East band      324.96 to        559           58           10.4
                327.94
 =============  ===============  ============  ===========  ==========
 
-These are the figures after detailed placement of the released compact
-layout (run r47, trial 4). The floorplan check holds every region of the
+These are the figures after detailed placement of the compact layout of
+release 1.7 (run r53). The floorplan check holds every region of the
 compact outline to 72 % (``region_use_limit``), after placement and after
 routing. That is the placement density, above which the placer spreads a
 region's cells into its neighbours. The spine, the busiest region, is
-65.2 % used after placement and 69.4 % after routing in the released
-layout, since the repairs at 625 ps add about 6 % to its cells. At that use
-it routed globally with 10 edges over their adjusted capacity, each with
-free tracks left, and detailed routing ended with no violation.
+62.8 % used after placement and 66.6 % after routing, since the repairs
+at 625 ps add about 6 % to its cells (release 1.6's layout: 65.2 and
+69.4 %). At that use it routed globally with 29 edges over their adjusted
+capacity, each with free tracks left, and detailed routing ended with no
+violation.
 
 The placement density is 0.72. It leaves the regions at 61 to 65 % the
 same room above their use as 0.60 left the standard regions at 47 to 52 %.
@@ -504,9 +505,12 @@ area. The growth was put at 5 % before the first routed run and came out
 at 3.4 %: 15,549 um2 after placement, 16,083 um2 at the end, 68.2 % of the
 core with the macros.
 
-Both outlines start from the same synthesized netlist (75,182 cells, run
-r48's ``synth_cells``). Standard cells at each stage, without taps and
-fill, and their area:
+Both outlines start from the same synthesized netlist. The table gives
+the standard cells at each stage, without taps and fill, and their area,
+for release 1.6's netlist (75,182 cells, run r48's ``synth_cells``).
+Release 1.7's netlist has 76,437 cells, and its final layouts hold 88,093
+standard cells in the standard outline and 88,990 in the compact one (run
+r53).
 
 =======================  ======================  ======================
 Stage                    Standard (r42 base)     Compact (r48)
@@ -558,29 +562,31 @@ parasitics:
 =========================  ==================  ==================  ==================  ==================
 Figure                     Standard, tree      Standard, final     Compact, tree       Compact, final
 =========================  ==================  ==================  ==================  ==================
-Read stream registers,     -0.2 to 15.1        -3.0 to 9.0         -18.0 to -1.1       -11.8 to 4.0
+Read stream registers,     -1.6 to 28.6        -7.7 to 19.1        -12.8 to 9.0        -5.8 to 13.7
 SS (ps from the mean)
-Read stream registers, FF  0.4 to 9.7          -2.2 to 4.5         -9.3 to 2.0         -5.7 to 5.3
-Write stream registers,    0.5 to 7.8          2.3 to 9.9          -7.4 to 10.9        -3.8 to 13.1
+Read stream registers, FF  -3.1 to 15.8        -9.4 to 5.9         -11.6 to 5.0        -5.8 to 8.6
+Write stream registers,    -9.1 to 19.2        -8.3 to 19.6        -9.0 to 12.7        -4.4 to 17.7
 SS
-Write stream registers,    2.4 to 8.3          2.1 to 8.1          -2.5 to 9.6         -1.6 to 9.8
+Write stream registers,    -2.7 to 12.7        -1.6 to 13.3        -5.5 to 8.2         -1.5 to 12.6
 FF
-Read ports, setup SS /     -6.6 / -5.7         +0.9 / +1.5         -13.0 / -4.8        +0.7 / -0.9
+Read ports, setup SS /     +16.2 / -6.8        -8.1 / +13.2        -0.3 / -3.7         +5.4 / +13.5
 hold FF (ps)
-Write ports, setup SS /    -7.2 / -0.7         +2.8 / +1.3         +12.0 / -4.5        +1.7 / -0.3
+Write ports, setup SS /    +15.6 / +0.7        +5.8 / +8.3         +1.3 / +9.1         +14.9 / +12.0
 hold FF (ps)
-Macro clock lead, SS (ps)  -23.0 to 61.3       -16.6 to 59.4       -8.5 to 65.2        -2.7 to 65.8
-                           (median 18.4)       (median 22.6)       (median 21.8)       (median 24.5)
+Macro clock lead, SS (ps)  -36.3 to 55.1       -21.0 to 59.5       -24.8 to 53.4       -21.2 to 50.3
+                           (median 11.2)       (median 13.0)       (median 15.9)       (median 15.8)
 =========================  ==================  ==================  ==================  ==================
 
-The slacks in this table are the flow's own, timed a corner at a time
-against the reference register that the flow picks in that session; the
-tree's figures are before the repairs that follow it. The sign-off command
-picks its reference register at each corner too, and its figures are in
-the runs (r42 for the standard outline, r48 for the compact one). Its
-worst macro clock slew is 46.8 ps at SS and 25.1 ps at FF on the compact
-layout (standard: 46.4 and 24.8 ps), and the macro gates' enables have
-129.8 ps of setup and 90.5 ps of hold or more (standard: 155.6 and 79.4 ps).
+These are the layouts of release 1.7 (run r53). The slacks in this table
+are the flow's own, timed a corner at a time against the reference
+register that the flow picks in that session, and they differ from both
+the flow's two-corner reading and the sign-off command's (the standard
+layout's read ports read -8.1 ps here and pass at sign-off). The tree's
+figures are before the repairs that follow it. The sign-off command's
+figures are in runs r54 and r55. The worst macro clock slew is 46.9 ps at
+SS and 25.6 ps at FF on the compact layout (standard: 46.8 and 25.0 ps),
+and the macro gates' enables have 118.1 ps of setup and 70.5 ps of hold or
+more (standard: 135.7 and 65.8 ps).
 
 The power grid has the standard outline's layers, widths and pitches, with
 the same offsets from the core's corner, so the M8 and M9 straps stand on

@@ -60,4 +60,6 @@ r49  compact release bars and views       87,202   +2.5      0         +2.7     
 r50  compact layout at 1.475 GHz          87,202   +55.4     0         +2.7       \-        \-   16,082      r50
 r51  power breakdown, compact outline     87,202   \-        \-        \-         \-        \-   \-          r51
 r52  compact base, metal-only trial       87,202   -0.7      -0.7      +2.9       \-        0    16,082      r52
+r53  layouts of release 1.7, trials       88,093   +8.0      0         +4.3       0         0    16,335      r53
+r54  standard release bars, 1.7           88,648   +6.8      0         +4.0       0         0    16,375      r54
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
