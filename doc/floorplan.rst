@@ -593,12 +593,11 @@ the same offsets from the core's corner, so the M8 and M9 straps stand on
 the same 19.2 um pitch for the ISP's grid to land on. The lower core has 17
 M9 and 10 M8 straps a rail (18 and 11 in the standard outline). With every
 M9 strap fed along its length and the macros at the specification's
-powers, the static drop of the compact layout is 1.29 % on VDD and 1.54 %
-on VSS (run r48, an estimate), against 1.30 and 1.22 % in the standard
-outline. The worst points lie at clock buffers in the first bank channel
-of the east field, at (260.3, 129.9) um for VDD and (260.2, 145.8) um for
-VSS (standard: (266.2, 86.1) and (151.0, 95.6) um), and the 3 % limit
-still leaves the ISP 1.46 %.
+powers, the static drop of the compact layout is 1.58 % on VDD and 1.31 %
+on VSS (run r55, an estimate), against 1.32 and 1.39 % in the standard
+outline (run r54). The worst points lie at clock buffers, at (109.9, 78.6)
+um for VDD and (260.3, 63.2) um for VSS (standard: (264.5, 107.7) and
+(266.2, 159.3) um), and the 3 % limit still leaves the ISP 1.42 %.
 
 Running the flow
 ----------------

@@ -9,7 +9,7 @@ and constraints. The behaviour at the ports is specified in
 
 Figures that depend on the layout (size, pin positions, chain lengths,
 clock arrival) are collected in the last table for both outlines of
-release 1.6, the standard one of run r42 and the compact one of run r48.
+release 1.7, the standard one of run r54 and the compact one of run r55.
 They change with the layout, and you read them again from its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
@@ -60,24 +60,23 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r42 of release 1.5 it read 1.30 % on VDD and 1.22 % on VSS (8.2 mV of
+run r54 of release 1.7 it read 1.32 % on VDD and 1.39 % on VSS (8.8 mV of
 0.63 V at most) at full load at 1.6 GHz, with 1.6 mW per 256x64 and 1.0 mW
-per 256x32 macro (release 1.4, run r37: 1.38 % and 1.47 %). The figure is an
-estimate, because the SRAM power is only what their views state. The worst
-points lie at clock buffers in the middle of the core, at (266.2, 86.1) um
-for VDD and (151.0, 95.6) um for VSS. The specification's limit of 3 %
-covers the ISP and the block together, so the ISP's own drop up to the
-block's M9 pins must stay under 1.53 % (9.6 mV). A
+per 256x32 macro. The figure is an estimate, because the SRAM power is
+only what their views state. The worst points lie at clock buffers in the
+east field's bank channel, at (264.5, 107.7) um for VDD and (266.2, 159.3)
+um for VSS. The specification's limit of 3 % covers the ISP and the block
+together, so the ISP's own drop up to the block's M9 pins must stay under
+1.61 % (10.1 mV). A
 sparser feed, such as bumps 50 um apart, adds drop along the block's thin
 M9 straps, which you must count into the ISP's share.
 
 The compact outline has the same straps over a lower core, 17 M9 and 10 M8
-straps a rail. In its whole sign-off run r48 the drop read 1.29 % on VDD
-and 1.54 % on VSS (9.7 mV at most) under the same conditions, an
-estimate, with the worst points at clock buffers in the first bank channel
-of the east field, at (260.3, 129.9) um for VDD and (260.2, 145.8) um for
-VSS. The ISP's own drop up to the compact block's M9 pins must therefore
-stay under 1.46 % (9.2 mV).
+straps a rail. In its sign-off run r55 the drop read 1.58 % on VDD and
+1.31 % on VSS (9.9 mV at most) under the same conditions, an estimate,
+with the worst points at clock buffers, at (109.9, 78.6) um for VDD and
+(260.3, 63.2) um for VSS. The ISP's own drop up to the compact block's M9
+pins must therefore stay under 1.42 % (8.9 mV).
 
 Clocks and resets
 -----------------
@@ -152,9 +151,10 @@ ports your own drivers and loads. Use them for the ISP's timing at each
 corner. Two limits apply to them:
 
 - The reset pins' bound ignores clock latency, which the model cannot
-  express. Its arc from ``apb_presetn`` reads 95.6 ps more slack than flat
-  timing at SS on release 1.5 (run r43), so time the reset wires with the
-  netlist. Every other compared figure is within 8.0 ps of flat timing.
+  express. Its arc from ``apb_presetn`` reads 100.7 ps more slack than
+  flat timing at SS on the standard layout of release 1.7 (93.9 ps on the
+  compact one, run r58), so time the reset wires with the netlist. Every
+  other compared figure is within 6.5 ps of flat timing.
 - Exceptions that end at a port are left out of the model, so it times
   ``scan_out`` in ``func`` although nothing reads it there.
 
@@ -226,15 +226,14 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of each outline
 -----------------------
 
-Release 1.6 ships the block in two outlines with the same netlist,
-constraints, pins and pin order along each edge. The standard outline is
-release 1.5's base layout (signed off in run r42; views of run r43), with
+Release 1.7 ships the block in two outlines with the same netlist,
+constraints, pins and pin order along each edge. The standard outline has
 release 1.0's pins and straps. The compact outline, for a floorplan with
 less room, is 7 um narrower and 18 um lower, and its pins stand in release
 1.0's order on the same edges, moved for the shorter edges
-(``doc/floorplan.rst``). Its figures come from run r48 (views of run
-r49). The clock arrivals are the sign-off command's mean arrivals of each
-run.
+(``doc/floorplan.rst``). The figures come from runs r54 and r55, and the
+clock arrivals are the mean arrivals that ``make handoff`` wrote into the
+standalone constraints of each layout (run r58).
 
 ==============================================  ===========================  ===========================
 Figure                                          Standard                     Compact
@@ -254,14 +253,13 @@ M9 straps, extent                               y 2.15 to 211.15 um (18 a    y 2
                                                 rail)                        rail)
 M8 straps, extent                               x 2.16 to 336.96 um (11 a    x 2.16 to 330.10 um (10 a
                                                 rail)                        rail)
-``core_clk`` mean arrival, SS / TT / FF         318.1 / 242.4 / 201.0 ps     319.8 / 243.4 / 201.3 ps
-``apb_pclk`` mean arrival, SS / TT / FF         110.4 / 80.7 / 64.5 ps       114.1 / 84.0 / 67.6 ps
+``core_clk`` mean arrival, SS / TT / FF         318.1 / 239.3 / 196.4 ps     311.3 / 235.7 / 194.1 ps
+``apb_pclk`` mean arrival, SS / TT / FF         118.3 / 86.6 / 69.4 ps       108.9 / 79.8 / 63.9 ps
 Chains on ``core_clk``                          15, of 1,638 or 1,639        15, of 1,638 or 1,639
                                                 flip-flops                   flip-flops
 Chains on ``apb_pclk``                          1 (``scan_in[4]``), of 429   1 (``scan_in[4]``), of 429
                                                 flip-flops                   flip-flops
-Chains that invert end to end                   0, 3 to 7, 9 to 11, 13 and   0 to 4, 6, 8, 9, 11 to 13
-                                                15
+Chains that invert end to end                   0 to 10, 12, 14 and 15       0 to 9, 11 to 13 and 15
 Shift cycles for one load                       1,639 (the longest chain)    1,639
 ==============================================  ===========================  ===========================
 

@@ -38,7 +38,7 @@ ceiba_tnr-compact,power_mw,140.048
 ceiba_tnr-compact,setup_slack_ns,0.00245
 ceiba_tnr-compact,synth_cells,75182
 ceiba_tnr-compact,timed_endpoints,108726
-ceiba_tnr-compact,wire_length_um,901106
+ceiba_tnr-compact,wire_length_um,925892
 ceiba_tnr-rev1,bench_cycles,31668
 ceiba_tnr-rev1,bench_gpixel_per_s,2.2127
 ceiba_tnr-rev1,bench_idle_end_ns,11026
