@@ -1,6 +1,141 @@
 Ceiba-TNR releases
 ==================
 
+Release 1.7
+-----------
+
+Release 1.7 mends a fault of the marker errors and ships both outlines of
+release 1.6, laid out again on the new netlist, at the 1.6 GHz grade. The
+register map and ``ID`` are unchanged (version 2, metal revision 0), and
+so are the pins, outlines, constraints and port budgets.
+
+The load of a pending set at a frame's start cleared both sticky marker
+bits after the error of the frame's ``sof`` beat had been flagged, so an
+``eol`` on that beat of the first frame on a new set (after ``CTRL.apply``
+or after the resend that follows a core reset) left
+``STATUS.pix_marker_err`` at 0. The intake now marks the cycle in which the
+``sof`` beat's flag comes out, the configuration crossing collects the
+errors of both streams from there on, and the load sets each sticky bit to
+those in place of 0 (``doc/plan.rst``, Marker errors). The testbench is the
+locked one, whose ``markers`` run ends with that case after an apply and
+after a core reset; it fails on release 1.6's RTL and passes now.
+
+The layouts changed in three ways (run r53):
+
+- A closing stage (``flow/close.tcl``) reads the last stage's database
+  with its extracted wires and repairs what is still under 1 ps. The last
+  stage had timed the nets that its own changes touched with estimates.
+- Every synchronizer's first stage stays right ahead of its second in the
+  scan chains (13 pairs, against 7). One chain of the new netlist had
+  ended on a status synchronizer's first stage, whose data comes through
+  the APB reset gate, and the sign-off ``crossings`` check failed it.
+- The compact flow times the state inputs with 8 ps less setup and 1.5 ps
+  less hold than the constraints give, in place of release 1.6's 7 ps
+  shift and 36 hold pads. The flow reads those paths against another
+  reference register than the sign-off command does, and ``make
+  state-shift OUTLINE=compact`` measures the difference on the layout built
+  without the shifts and checks both against it.
+
+CI now also runs the flow result check, the floorplan check and the early
+sign-off run on the compact layout. Both layouts close in the flow's own
+timing and in the sign-off command's timing. The standard outline passes
+the release bars. The compact outline passed every check of its release
+run but the record, whose wire length moved 2.75 % from release 1.6's, so
+it is not signed off in this release.
+
+Results
+~~~~~~~
+
+================================  ==================================================
+Item                              Result
+================================  ==================================================
+Standard outline, release bars    ``SIGNOFF PASS ceiba_tnr: 29 passed``, nothing
+(run r54, commit ``53f720b``)     open, record 22 of 22 against run r42; goals
+                                  ``period_ns`` 0.625 and ``power_mw`` 140.39 mW
+                                  (at most 145); setup +6.8 ps at SS, hold +4.0 ps
+                                  at FF; own checks and bus plan check passed
+Compact outline, release bars     ``SIGNOFF FAIL ceiba_tnr-compact``: 28 passed,
+(run r55, commit ``aa61a69``)     ``record`` failed on ``wire_length_um`` (925,892
+                                  um against 901,110, +2.75 %); goals
+                                  ``die_area_um2`` 64,951, ``period_ns`` 0.625 and
+                                  ``power_mw`` 140.93 mW met; setup +1.4 ps at SS,
+                                  hold +4.3 ps at FF; the wire length recorded
+                                  anew afterwards
+Both outlines at 1.475 GHz        standard: setup +47.5 ps, hold +4.0 ps,
+                                  ``power_mw`` 135.13 mW (at most 140); compact:
+                                  setup +54.3 ps, hold +4.3 ps, 135.68 mW; the
+                                  workload at 0.6779 ns in both
+(runs r56 and r57)
+Hand-off views (run r58)          ``handoff: PASS`` for both; SS models within 6.5
+                                  ps of flat timing but at ``apb_presetn`` (100.7
+                                  and 93.9 ps); flat timing of the compact views
+                                  with the project's constraints reads
+                                  ``st_rd_data[42]`` at -0.0 ps of setup
+``make frozen-1.0``               standard: outline, pins and pin order of release
+                                  1.0 (3 of 3); compact: each pin's edge and order
+                                  (1 of 1)
+Flow's own timing (run r53)       standard +8.0 ps setup, +4.3 ps hold; compact
+                                  +0.2 ps and +4.5 ps
+State input shifts (run r53)      ``make state-shift OUTLINE=compact``: setup shift
+                                  -8 ps under the bound of -7.8 ps, hold shift 1.5
+                                  ps over the bound of 1.1 ps
+Bases and trial changes           both bases rebuild to ``eco/base.sha256`` and
+                                  ``eco/base_compact.sha256``; both trials to their
+                                  sums; 11 and 7 refusals seen
+Whole 8K frame (run r60)          13.826 ms at 625 ps (22,121,505 cycles), as
+                                  before
+CI (``make ci``, empty ``HOME``)  4 of 4 in 63 minutes on ``92b3d37`` (run r59):
+                                  both layouts' flow results, floorplan checks and
+                                  early sign-off runs, both bases to their sums,
+                                  both trials, every refusal, the bench at both
+                                  periods, the equivalence proof
+================================  ==================================================
+
+Known weaknesses of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.6 still hold for both outlines, except where this list
+replaces them. In addition:
+
+- The compact outline departs from the specification's floorplan: it is
+  1.70 to 1 where the specification asks for near 1.6 to 1, and the frozen
+  cells and macros fill 67.0 % of its core at the start where the
+  specification asks for 60 %, with a region limit of 72 % in place of
+  60 % (``doc/floorplan.rst``). The README's compact table marks both rows
+  as missed.
+- A long stall of the state read stream while the last 14 state lines of a
+  frame are outstanding stops the block until a core reset
+  (``doc/integration.rst``, review row K7). It was found by a probe and is
+  not mended; the bench has no test of it.
+- The compact state input shifts rest on one measurement of the layout up
+  to routing. A change to any earlier stage needs ``make state-shift``
+  again, and the shifts lie within 0.2 and 0.4 ps of their bounds.
+- The flow's own timing and the sign-off command still read the port
+  budgets against different reference registers. Taking the sign-off
+  command's register into the flow at each corner would remove the shifts
+  and was not tried.
+- The standard flow's global routing stops on a miss over 80 ps, up from
+  60 ps, because the sequencer's token registers and the warp fetch's
+  address registers sit on trees about 60 ps apart at SS.
+- The compact outline is not signed off: its release run failed only the
+  record, on a wire length 2.75 % longer than release 1.6's recorded one.
+  The figure was recorded anew with ``--only routing --record``, and the
+  release bars were not run again.
+- The compact margins are thin: +1.4 ps of setup at SS on
+  ``st_rd_data[42]`` into the prefetch's spare register, and +4.3 ps of
+  hold at FF. The standard outline has +6.8 and +4.0 ps.
+- ``runs/signoff.csv`` keeps run r42's figures for the standard outline,
+  because the sign-off command refuses ``--record`` beside ``--release``
+  and run r54 met them within 2 %.
+
+Building release 1.7
+~~~~~~~~~~~~~~~~~~~~
+
+Both outlines build from the same commit in a clean folder with ``build/``
+a link to an empty folder: ``make signoff`` for the standard outline (to
+the sums of ``eco/base.sha256``) and ``make signoff-compact`` for the
+compact one (to ``eco/base_compact.sha256``).
+
 Release 1.6
 -----------
 
@@ -110,13 +245,10 @@ compact outline:
 Building release 1.6
 ~~~~~~~~~~~~~~~~~~~~
 
-Both outlines build from the same commit in a clean folder with ``build/``
-a link to an empty folder: ``make signoff`` for the standard outline (to
-the sums of ``eco/base.sha256``) and ``make signoff-compact`` for the
-compact one (to ``eco/base_compact.sha256``). Each writes its own folders,
-so you can run them one after the other in the same checkout. The standard
-outline's whole sign-off was not run again for release 1.6: its layout is
-release 1.5's, bit for bit.
+Release 1.6 is built from its commit ``5bbad1a`` in a clean folder with
+``build/`` a link to an empty folder: ``make signoff`` for the standard
+outline and ``make signoff-compact`` for the compact one. Its standard
+layout is release 1.5's, bit for bit.
 
 Release 1.5
 -----------
@@ -238,8 +370,8 @@ addition:
 Building release 1.5 and 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is built from its commit as release 1.4 is below, and ``make
-signoff-1g475`` judges the same layout at 1.475 GHz. Release 1.4 is built
+Release 1.5 is built from its commit ``71c9d59`` as release 1.4 is below,
+and ``make signoff-1g475`` judges the same layout at 1.475 GHz. Release 1.4 is built
 from its commit ``4d70025`` (run r37) in a clean folder in the same way:
 ``git worktree add --detach ../ceiba_tnr_1.4 4d70025``, ``build/`` a link
 to an empty folder, then ``make signoff``. That rebuild was not run for

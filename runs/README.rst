@@ -62,4 +62,10 @@ r51  power breakdown, compact outline     87,202   \-        \-        \-       
 r52  compact base, metal-only trial       87,202   -0.7      -0.7      +2.9       \-        0    16,082      r52
 r53  layouts of release 1.7, trials       88,093   +8.0      0         +4.3       0         0    16,335      r53
 r54  standard release bars, 1.7           88,648   +6.8      0         +4.0       0         0    16,375      r54
+r55  compact release bars, 1.7            88,990   +1.4      0         +4.3       0         0    16,297      r55
+r56  standard layout at 1.475 GHz, 1.7    88,648   +47.5     0         +4.0       \-        \-   16,375      r56
+r57  compact layout at 1.475 GHz, 1.7     88,990   +54.3     0         +4.3       \-        \-   16,297      r57
+r58  hand-off views of release 1.7        \-       \-        \-        \-         \-        \-   \-          r58
+r59  CI trial of release 1.7              \-       \-        \-        \-         \-        \-   \-          r59
+r60  whole 8K frame, RTL of release 1.7   \-       \-        \-        \-         \-        \-   \-          r60
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======
