@@ -26,6 +26,8 @@ endif
 # it, and a change that names none takes the outline of the run.
 ECO_OUTLINE_trial = standard
 ECO_OUTLINE_compact_trial = compact
+ECO_OUTLINE_drain_wait = standard
+ECO_OUTLINE_compact_drain_wait = compact
 eco_outline = $(or $(ECO_OUTLINE_$(1)),$(OUTLINE))
 ifneq ($(ECO),)
 ifneq ($(call eco_outline,$(ECO)),$(OUTLINE))
