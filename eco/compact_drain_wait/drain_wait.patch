@@ -1,0 +1,1 @@
+../drain_wait/drain_wait.patch

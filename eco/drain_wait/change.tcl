@@ -1,0 +1,9 @@
+# Drain waits for the prefetch
+
+# Gate the drain flag's next state with the prefetch's frame flag. The
+# flip-flop's QN is the complement of frame_run, and the spare AND-OR keeps
+# its second pair on the cluster's low tie, so it is a two-input AND.
+use_spare drain_gate AO22x1 {u_stripe_sequencer.drain_state$_DFF_P_}
+connect drain_gate A1 _108249_
+connect drain_gate A2 {u_prefetch.frame_run$_DFFE_PP_}
+connect {u_stripe_sequencer.drain_state$_DFF_P_} D drain_gate
