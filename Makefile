@@ -62,7 +62,8 @@ ci-function:
 # run; the rebuilt base must match its recorded sums, take the trial
 # metal-only change to its sums, and refuse changes that it cannot make.
 # The compact base is then built to GDS and judged in the same way, with
-# its own sums, trial and refusals.
+# its own sums, trial and refusals. Last, the released change of each base
+# is made again and checked against its sums.
 ci-flow:
 	$(MAKE) --no-print-directory ci-flow-outline
 	$(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=0
@@ -72,6 +73,8 @@ ci-flow:
 	$(MAKE) --no-print-directory eco-base-check OUTLINE=compact ECO_BASE_BUILD=0
 	$(MAKE) --no-print-directory eco-sums-check ECO=compact_trial OUTLINE=compact ECO_BASE_BUILD=0
 	bash tests/unit/metal_eco/compact.sh
+	$(MAKE) --no-print-directory eco-sums-check ECO=drain_wait ECO_BASE_BUILD=0
+	$(MAKE) --no-print-directory eco-sums-check ECO=compact_drain_wait OUTLINE=compact ECO_BASE_BUILD=0
 
 # one outline's layout to GDS, its flow result, floorplan check and
 # early sign-off run
@@ -96,6 +99,7 @@ ci-checks:
 	bash tests/unit/floorplan_check/run.sh
 	bash tests/unit/poor_lead/run.sh
 	bash tests/unit/outline_readers/run.sh
+	$(MAKE) --no-print-directory read-stall
 	$(MAKE) --no-print-directory check-four-state check-fetch poor-lead-four-state
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums
@@ -160,6 +164,20 @@ unit:
 	bash tests/unit/poor_lead/run.sh
 	$(MAKE) -C tests/unit/lane
 	$(MAKE) -C tests/unit/regs
+
+# The state read stream held near a frame's end, on the RTL of the
+# released change drain_wait, where every run must pass, and on the base
+# RTL, whose drain does not wait for the prefetch and must fail.
+.PHONY: read-stall
+read-stall:
+	$(MAKE) --no-print-directory eco-src ECO=drain_wait
+	RTL_DIR=build/eco_drain_wait/src/rtl BUILD_DIR=build/read_stall/drain_wait bash tests/unit/read_stall/run.sh
+	@echo "read-stall: the base RTL, which must fail"
+	@if RTL_DIR=rtl BUILD_DIR=build/read_stall/base bash tests/unit/read_stall/run.sh; then \
+	  echo "read-stall: FAIL: the base RTL passed every hold"; exit 1; \
+	else \
+	  echo "read-stall: the base RTL failed, as it must"; \
+	fi
 
 # every check of a landing, with a count of the steps at the end
 ci:
