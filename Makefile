@@ -137,11 +137,12 @@ signoff-compact:
 # grade's own. Every step runs, so that one failure hides no other.
 SIGNOFF_1G475_CONFIG = signoff/$(subst -,_,$(SIGNOFF_NAME))_1g475.toml
 SIGNOFF_1G475_OUT = build/signoff/$(SIGNOFF_NAME)-1g475
+SIGNOFF_1G475_VARS =
 SIGNOFF_1G475_CHECKS = corners,parasitics,slack,clocks,electrical,constrained,exceptions,power,placement,bench,goals
 
 signoff-1g475: flow-gds
 	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_1G475_CONFIG) --only $(SIGNOFF_1G475_CHECKS) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run $(SIGNOFF_1G475_CONFIG) $(SIGNOFF_1G475_VARS) --only $(SIGNOFF_1G475_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_1G475_OUT) $(SIGNOFF_FLAGS) || { echo "signoff-1g475: the sign-off command FAILED"; failed=$$((failed + 1)); }; \
 	log=$(SIGNOFF_1G475_OUT)/activity/run.log; \
 	period=$$(sed -n 's/^bench: core_clk period \([0-9.]*\) ns$$/\1/p' $$log 2>/dev/null | head -1); \
@@ -155,6 +156,13 @@ signoff-1g475: flow-gds
 
 signoff-compact-1g475:
 	$(MAKE) --no-print-directory signoff-1g475 OUTLINE=compact
+
+# A metal-only change at the 1.475 GHz grade, with the patched copy's
+# design description and the change's layout (make eco-1g475 ECO=<change>).
+.PHONY: eco-1g475
+eco-1g475: eco
+	$(STEP_MAKE) signoff-1g475 SIGNOFF_1G475_VARS="-D source=$(ECO_SRC) -D synthesis=$(ECO_BUILD) -D layout=$(ECO_BUILD)" \
+	  SIGNOFF_1G475_OUT=build/signoff/$(ECO_SIGNOFF_NAME)-1g475
 
 # unit tests of the blocks
 unit:

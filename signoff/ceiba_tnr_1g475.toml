@@ -1,18 +1,22 @@
 # Ceiba-TNR at the 1.475 GHz grade
 include = "signoff/ceiba_tnr.limits.toml"
 name = "ceiba_tnr-1g475"
-design = "design.json"
+design = "$source/design.json"
 patience = 3
 
 # The layout of signoff/ceiba_tnr.toml, timed and powered at 677.9 ps.
 # make signoff-1g475 runs the checks that depend on the core period. The
 # others, and the sdc check, which holds the period to design.json's
 # 1.6 GHz target, are judged by signoff/ceiba_tnr.toml alone.
+# make eco-1g475 sets all three to a metal-only change's patched copy,
+# synthesis and layout.
 [vars]
+source = "."
+synthesis = "build/flow"
 layout = "build/flow"
 
 [files]
-synth = "$layout/synth/ceiba_tnr.v"
+synth = "$synthesis/synth/ceiba_tnr.v"
 def = "$layout/final/ceiba_tnr.def"
 gds = "$layout/final/ceiba_tnr.gds"
 

@@ -1,7 +1,7 @@
 # Ceiba-TNR compact outline at the 1.475 GHz grade
 include = "signoff/ceiba_tnr.limits.toml"
 name = "ceiba_tnr-compact-1g475"
-design = "design.json"
+design = "$source/design.json"
 patience = 3
 
 # The layout of signoff/ceiba_tnr_compact.toml, timed and powered at
@@ -9,11 +9,15 @@ patience = 3
 # core period. The others, and the sdc check, which holds the period to
 # design.json's 1.6 GHz target, are judged by signoff/ceiba_tnr_compact.toml
 # alone.
+# make eco-1g475 sets all three to a metal-only change's patched copy,
+# synthesis and layout.
 [vars]
+source = "."
+synthesis = "build/flow"
 layout = "build/compact"
 
 [files]
-synth = "build/flow/synth/ceiba_tnr.v"
+synth = "$synthesis/synth/ceiba_tnr.v"
 def = "$layout/final/ceiba_tnr.def"
 gds = "$layout/final/ceiba_tnr.gds"
 
