@@ -238,7 +238,7 @@ eco-checks: eco
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/$(FLOW_TOP).def $(FLOW_CHECK_SETTINGS) --flow flow \
 	  $(if $(ECO_USED_SPARES),--used-spares $(ECO_USED_SPARES)) \
 	  || { echo "eco: floorplan check FAILED"; failed=$$((failed + 1)); }; \
-	bash scripts/bus_plan/check.sh --def $(ECO_FINAL)/$(FLOW_TOP).def --spef $(ECO_FINAL)/$(FLOW_TOP).spef --out $(ECO_BUILD)/bus_plan \
+	bash scripts/bus_plan/check.sh --outline $(OUTLINE) --def $(ECO_FINAL)/$(FLOW_TOP).def --spef $(ECO_FINAL)/$(FLOW_TOP).spef --out $(ECO_BUILD)/bus_plan \
 	  || { echo "eco: bus plan FAILED"; failed=$$((failed + 1)); }; \
 	echo "eco: $$failed steps failed"; \
 	test $$failed -eq 0
