@@ -77,43 +77,10 @@ module tb_read_stall;
   logic apb_pslverr;
   logic [15:0] scan_out;
 
-  ceiba_tnr #(.LANES(LANES)) dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .pix_in_valid (pix_in_valid),
-    .pix_in_ready (pix_in_ready),
-    .pix_in_data  (pix_in_data),
-    .pix_in_sof   (pix_in_sof),
-    .pix_in_eol   (pix_in_eol),
-    .bay_out_valid(bay_out_valid),
-    .bay_out_ready(bay_out_ready),
-    .bay_out_data (bay_out_data),
-    .bay_out_sof  (bay_out_sof),
-    .bay_out_eol  (bay_out_eol),
-    .st_rd_valid  (st_rd_valid),
-    .st_rd_ready  (st_rd_ready),
-    .st_rd_data   (st_rd_data),
-    .st_rd_sof    (st_rd_sof),
-    .st_rd_eol    (st_rd_eol),
-    .st_wr_valid  (st_wr_valid),
-    .st_wr_ready  (st_wr_ready),
-    .st_wr_data   (st_wr_data),
-    .st_wr_sof    (st_wr_sof),
-    .st_wr_eol    (st_wr_eol),
-    .apb_pclk     (apb_pclk),
-    .apb_presetn  (apb_presetn),
-    .apb_paddr    (apb_paddr),
-    .apb_psel     (apb_psel),
-    .apb_penable  (apb_penable),
-    .apb_pwrite   (apb_pwrite),
-    .apb_pwdata   (apb_pwdata),
-    .apb_prdata   (apb_prdata),
-    .apb_pready   (apb_pready),
-    .apb_pslverr  (apb_pslverr),
-    .scan_en      (1'b0),
-    .scan_in      (16'd0),
-    .scan_out     (scan_out)
-  );
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+
+  ceiba_tnr #(.LANES(LANES)) dut (.*);
 
   // Errors and verdict
   int errors = 0;
