@@ -489,5 +489,5 @@ in the first layouts of the new netlist.
    * - K7
      - A read-stream stall of a few thousand cycles while the last 14 state lines of a frame are outstanding lets the drain pass stale side words and leaves the prefetch unable to prime the next frame, so the block stops until a core reset.
      - serious
-     - Not mended in this release. The drain or the flush would have to wait for the prefetch to finish the frame.
-     - Found by a probe on ``edges96`` (reads held after state line 241 of 256 for 4,000 cycles at ``LANES`` = 2 and 7,000 at ``LANES`` = 1); no test in the bench
+     - Metal-only change ``drain_wait`` (``compact_drain_wait`` on the compact base): the drain flag stays low while the prefetch's ``frame_run`` is set, so the drain admits nothing before the frame's last state line is written.
+     - ``make read-stall`` (``tests/unit/read_stall``, ``edges96``, reads held after state line 241 of 256 for up to 20,000 cycles at both lane counts) passes on the change's RTL and fails on the base RTL (112 stale side words and a hang from a hold of 4,000 cycles at ``LANES`` = 2), in CI

@@ -25,7 +25,8 @@ layout of an earlier change, its parent, so the changes of one base follow
 each other. The changes of a base belong to that base alone. Changes rev1
 and rev2 of releases 1.1 and 1.2 were made on the base of release 1.1, and
 they are built from their release commits (``doc/release.rst``). The
-current base carries no released change yet.
+release 1.7 bases carry one released change each, ``drain_wait`` on the
+standard base and ``compact_drain_wait`` on the compact one (below).
 
 ========================  ====================================================
 File                      Content
@@ -188,6 +189,52 @@ The inverter is the spare that the used-spare refusal names on the trial
 layout, and ``trial/spares.txt`` lists it for the scan and floorplan
 checks.
 
+Released change drain_wait
+--------------------------
+
+``drain_wait`` mends a hang of the base. The input can finish a frame up to
+14 state lines ahead of a stalled read stream, and the base's drain does not
+wait for those lines, so a stall of a few thousand cycles there sends stale
+side words for them, and the prefetch, still in the old frame, can no
+longer prime the next one. The patch (``drain_wait.patch``) gives the
+sequencer the prefetch's ``frame_run`` and holds its drain flag low while
+it is set, so the drain admits nothing before the frame's last state line
+is written. When the read stream keeps up, the prefetch ends the frame
+before the input does and the drain starts as before.
+
+In metal the change takes one spare AND-OR gate and leaves its second input
+pair on the cluster's low tie, so it works as a two-input AND. Its inputs
+are the drain flag's old next state and the QN of ``u_prefetch.frame_run``,
+and its output drives the flag's D pin. Both flip-flops lie within 40 um of
+each other on either base.
+
+==============================  =====================  ==================  ============  ============
+Change                          Spare                  Distance from flag  Setup, slow   Hold, fast
+==============================  =====================  ==================  ============  ============
+``drain_wait`` (standard)       ``spare_c26_ao22_0``   5.6 um              +8.0 ps       +4.3 ps
+``compact_drain_wait``          ``spare_c19_ao22_0``   15.8 um             +7.8 ps       +6.0 ps
+==============================  =====================  ==================  ============  ============
+
+The slacks are the stage's own, with the constraints as written, and equal
+those at the start on both bases (run r62). The compact change shares the
+standard change's patch through a link. ``make read-stall`` runs the read
+stream stall test on the patched copy and on the base RTL
+(``doc/verification.rst``). Each change's sign-off configuration has the
+name of its outline's sign-off (``ceiba_tnr`` and ``ceiba_tnr-compact``), so
+that ``record`` compares the changed layout with that outline's recorded
+figures. ``make eco-1g475 ECO=<change>`` times and powers the changed layout
+at the 1.475 GHz grade.
+
+You make and check a released change with::
+
+   make eco ECO=drain_wait
+   make eco-checks ECO=drain_wait
+   make eco-release ECO=drain_wait
+
+and the compact one with ``ECO=compact_drain_wait OUTLINE=compact``.
+``make ci-flow`` makes both again on the rebuilt bases and checks them
+against ``eco/drain_wait.sha256`` and ``eco/compact_drain_wait.sha256``.
+
 Refusals
 --------
 
@@ -340,7 +387,7 @@ Sign-off
 --------
 
 ``make eco-signoff`` runs the whole sign-off command on the changed layout
-with ``eco/<change>/ceiba_tnr.toml``, whose name is ``ceiba_tnr-<change>``. Its
+with ``eco/<change>/ceiba_tnr.toml``, into ``build/signoff/ceiba_tnr-<change>/``. Its
 variables ``base`` and ``layout`` name the base and change build folders,
 and make sets them from ``FLOW_BUILD`` and ``ECO_BUILD``. The
 configuration includes the locked limits, reads the patched copy's

@@ -170,19 +170,19 @@ up to 43 ps of slack at SS (``runs/r15_timing_model.rst``).
 Paths into and out of the SRAMs rest on their typical view at every
 corner, so the models and flat timing there are estimates.
 
-Read stream stalls at a frame's end
------------------------------------
+Released layouts
+----------------
 
-A long stall of the state read stream near the end of a frame is a known
-fault of this release. The pixel input can finish up to 14 state lines
-before the prefetch has written them, and the drain does not wait for
-them. If the read stream stalls then, the drain passes stale side words for
-those lines and the prefetch can no longer prime the next frame, so the
-block stops until a core reset. On one test frame (``edges96``, read stream
-held after state line 241 of 256) a stall of 4,000 ``core_clk`` cycles
-stopped the block at ``LANES`` = 2, and 7,000 at ``LANES`` = 1, while
-3,000 and 5,000 cycles did not. No safe bound has been derived, so keep the
-read stream flowing through the last lines of each frame.
+Each outline ships as its release 1.7 base with the metal-only change
+``drain_wait`` (``compact_drain_wait`` on the compact base), which changes
+one spare gate and four nets on metal and vias and nothing else
+(``doc/eco.rst``). Its RTL is ``rtl/`` with ``eco/drain_wait/drain_wait.patch``
+applied. With the change, the drain of a frame waits until the prefetch has
+written the frame's last state line, so a stall of the state read stream at
+a frame's end, of any length, only delays the frame's last output beats.
+The base alone, without the change, sends stale side words and stops until
+a core reset when the read stream stalls for a few thousand cycles while
+the last 14 state lines of a frame are still to come.
 
 Scan
 ----
@@ -197,13 +197,19 @@ changed only with both clocks stopped, and ``scan_in`` must be static.
 Building the views
 ------------------
 
-You build the views from the final layout with
+You build the views of the released standard layout with
 
-    make flow-gds
-    make handoff
+    make eco ECO=drain_wait
+    make handoff HANDOFF_SOURCE=build/eco_drain_wait/final/ceiba_tnr HANDOFF_DIR=build/eco_drain_wait/handoff
 
-``make handoff`` does not rerun the layout. It writes every view afresh into
-``build/handoff/`` and fails if one is missing or empty, if the abstract
+and those of the compact one with ``ECO=compact_drain_wait OUTLINE=compact``
+and its folders. ``make eco-release`` builds them too, after the sign-off
+run. Without the two options ``make handoff`` writes the views of the base
+into ``build/handoff/`` (``build/compact/handoff/`` for the compact
+outline).
+
+``make handoff`` does not rerun the layout. It writes every view afresh
+and fails if one is missing or empty, if the abstract
 lacks a port, the die size, the M8 and M9 supply pins or the obstructions on
 M1 to M7, or if a constraints file still needs this repository or names an
 object that the netlist lacks when the timer reads it.

@@ -95,7 +95,8 @@ write stream's eight side beats at the end of a line included.
 ==========  ===========================  ===========================
 
 A stall of the state read stream stalls the pixel input, and a stall of
-either output stalls both inputs.
+either output stalls both inputs. The last 32 lines of a frame's outputs
+leave only after the frame's last state line has been read.
 
 Registers
 ---------

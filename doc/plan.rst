@@ -207,7 +207,10 @@ pair of the next input pair. The lane position runs 32 lines behind it in
 running line number. An admitted pair carries the input pair at line ``n``
 and, when ``n >= 32`` within the frame, the lane pair of line ``n - 32`` at
 the same pair index. After the frame's last input line the sequencer issues
-32 more lane lines with input closed (drain).
+32 more lane lines with input closed (drain). The drain begins once the
+prefetch has written the frame's last state line, which the input can
+outrun by up to 14 lines while the read stream stalls (change
+``drain_wait``, ``doc/eco.rst``).
 
 Lane pairs 0 to 3 and 28 to 31 of a line (LANES = 2; pairs 0 to 7 and 56 to
 63 at LANES = 1) hold no own pixels. The trailing ones read the 16 side words

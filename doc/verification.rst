@@ -779,6 +779,44 @@ are drawn from the RTL without its assertions, so the draw is unchanged,
 and the assertion can only catch more of them. Netlist simulation and the
 layout were not run for this change.
 
+Read stream stall at a frame's end
+----------------------------------
+
+``tests/unit/read_stall/run.sh`` builds its own bench around the whole
+block at ``LANES`` = 2 and 1, configures it over APB from ``edges96`` (the
+one-lane case is generated into the build folder by the model's case
+generator) and runs the frame twice. In the first frame the state read
+stream is held for a given number of ``core_clk`` cycles after the last beat
+of state line 241 of 256 has been taken. The second frame has the same
+inputs and no hold, and starts its read stream once the first frame's write
+stream has ended, as a fabric that updates the estimate in place must. Every
+Bayer and state write beat of both frames is compared with the case, and
+each frame must end within twice its pixel beats (plus the hold in the
+first), or the run reports a hang. A run also fails on any assertion of the
+RTL.
+
+=========  ==============================  ==============================================
+``LANES``  Holds (cycles)                  Checks
+=========  ==============================  ==============================================
+2          0, 3,000, 4,000, 20,000         53,248 beats a run
+1          0, 5,000, 7,000, 20,000         77,824 beats a run
+2          0, one Bayer beat spoiled       must find exactly that beat in each frame
+2          0, one write beat spoiled       must find exactly that beat in each frame
+=========  ==============================  ==============================================
+
+``make read-stall`` runs it on the patched copy of change ``drain_wait``,
+where all ten runs pass, and then on the base RTL, where it must fail. On
+the base the holds of 4,000 and 20,000 cycles at ``LANES`` = 2 send 112
+stale side words from write beat 13,600 (stripe line 242) and the second
+frame hangs, 7,000 at ``LANES`` = 1 sends 104 stale side words, and 20,000
+there does both. It runs in CI (``ci-checks``) in about 90 s. Run r62 holds
+the stream after each of lines 200 to 254 for 1,000 to 30,000 cycles, 220
+runs on the change's RTL, and every one passes.
+
+The locked bench passes every run on the change's RTL at both periods
+(``make bench`` on a patched checkout, 11 of 11 twice), and the sign-off
+runs of each change run it again (``doc/release.rst``).
+
 Mutants
 -------
 

@@ -42,7 +42,9 @@ Admission
 ---------
 
 A pair is admitted in an odd cycle when every condition below holds. Drain
-pairs carry no input and need only the credits.
+pairs carry no input and need only the credits, and in the released layouts
+(change ``drain_wait``) the drain also waits until the prefetch has written
+the frame's last state line (its ``frame_run`` low).
 
 - The sequencer is running: configuration loaded, priming done, input not
   yet closed.
