@@ -9,7 +9,8 @@ and constraints. The behaviour at the ports is specified in
 
 Figures that depend on the layout (size, pin positions, chain lengths,
 clock arrival) are collected in the last table for both outlines of
-release 1.7, the standard one of run r54 and the compact one of run r55.
+release 1.8, whose metal-only change leaves all of them as on the bases
+of runs r54 and r61.
 They change with the layout, and you read them again from its views: size, pins and straps from the abstract, the clock arrival from
 the constraints logs of ``make handoff``, and the chains from the scan
 check.
@@ -60,7 +61,7 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r54 of release 1.7 it read 1.32 % on VDD and 1.39 % on VSS (8.8 mV of
+run r63 of release 1.8 it read 1.32 % on VDD and 1.39 % on VSS (8.8 mV of
 0.63 V at most) at full load at 1.6 GHz, with 1.6 mW per 256x64 and 1.0 mW
 per 256x32 macro. The figure is an estimate, because the SRAM power is
 only what their views state. The worst points lie at clock buffers in the
@@ -232,14 +233,15 @@ ports of each interface (``runs/r15_timing_model.rst``).
 Figures of each outline
 -----------------------
 
-Release 1.7 ships the block in two outlines with the same netlist,
+Release 1.8 ships the block in two outlines with the same netlist,
 constraints, pins and pin order along each edge. The standard outline has
 release 1.0's pins and straps. The compact outline, for a floorplan with
 less room, is 7 um narrower and 18 um lower, and its pins stand in release
 1.0's order on the same edges, moved for the shorter edges
-(``doc/floorplan.rst``). The figures come from runs r54 and r55, and the
-clock arrivals are the mean arrivals that ``make handoff`` wrote into the
-standalone constraints of each layout (run r58).
+(``doc/floorplan.rst``). The figures come from the bases of runs r54 and
+r61, and the clock arrivals are the mean arrivals that ``make handoff``
+wrote into the standalone constraints of each base (run r58), which the
+views of the changed layouts repeat (runs r63 and r64).
 
 ==============================================  ===========================  ===========================
 Figure                                          Standard                     Compact
