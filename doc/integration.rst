@@ -73,7 +73,7 @@ sparser feed, such as bumps 50 um apart, adds drop along the block's thin
 M9 straps, which you must count into the ISP's share.
 
 The compact outline has the same straps over a lower core, 17 M9 and 10 M8
-straps a rail. In its sign-off run r55 the drop read 1.58 % on VDD and
+straps a rail. In its sign-off run r64 the drop read 1.58 % on VDD and
 1.31 % on VSS (9.9 mV at most) under the same conditions, an estimate,
 with the worst points at clock buffers, at (109.9, 78.6) um for VDD and
 (260.3, 63.2) um for VSS. The ISP's own drop up to the compact block's M9

@@ -68,4 +68,12 @@ r57  compact layout at 1.475 GHz, 1.7     88,990   +54.3     0         +4.3     
 r58  hand-off views of release 1.7        \-       \-        \-        \-         \-        \-   \-          r58
 r59  CI trial of release 1.7              \-       \-        \-        \-         \-        \-   \-          r59
 r60  whole 8K frame, RTL of release 1.7   \-       \-        \-        \-         \-        \-   \-          r60
+r61  compact release bars again, 1.7      88,990   +1.4      0         +4.3       0         0    16,297      r61
+r62  change drain_wait, both bases        88,648   +8.0      0         +4.3       \-        0    16,375      r62
+r63  standard change, release bars, 1.8   88,648   +6.8      0         +4.0       0         0    16,375      r63
+r64  compact change, release bars, 1.8    88,990   +1.4      0         +4.5       0         0    16,297      r64
+r65  both changes at 1.475 GHz            88,648   +47.5     0         +4.0       \-        \-   16,375      r65
+r66  whole 8K frame, RTL of release 1.8   \-       \-        \-        \-         \-        \-   \-          r66
+r67  power breakdown, release 1.8         88,648   \-        \-        \-         \-        \-   \-          r67
+r68  CI trial of release 1.8              \-       \-        \-        \-         \-        \-   \-          r68
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======

@@ -25,13 +25,13 @@ and mutant checks ran the locked bench on the patched RTL and its netlists;
 the mutant draw caught 27 of 30 (19 of 20 in control logic). The record
 compares with the standard outline's figures of run r42, as run r54 did.
 
-======  ====================================================  ===============================================
-Corner  Setup                                                 Hold
-======  ====================================================  ===============================================
+======  =====================================================  ==============================================
+Corner  Setup                                                  Hold
+======  =====================================================  ==============================================
 SS      +6.8 ps, ``tok_j[2]`` to ``u_warp_fetch.rd_word[13]``  +19.0 ps, ``st_wr_ready`` to ``out_entry[93]``
-TT      +77.0 ps, ``st_rd_data[87]`` to ``head[87]``          +9.6 ps, ``st_wr_ready`` to ``out_entry[94]``
-FF      +110.5 ps, ``st_wr_ready`` to ``out_entry[128]``      +4.0 ps, ``st_wr_ready`` to ``out_entry[100]``
-======  ====================================================  ===============================================
+TT      +77.0 ps, ``st_rd_data[87]`` to ``head[87]``           +9.6 ps, ``st_wr_ready`` to ``out_entry[94]``
+FF      +110.5 ps, ``st_wr_ready`` to ``out_entry[128]``       +4.0 ps, ``st_wr_ready`` to ``out_entry[100]``
+======  =====================================================  ==============================================
 
 The slacks and power equal run r54's on the base to the shown digits
 (setup +6.8 ps, hold +4.0 ps, 140.39 mW), the wire length is 932,366 um
