@@ -9,6 +9,30 @@ logic, with leakage by threshold class. It does the same for the two idle
 states of the idle power check, blanking and preview, so that you can see
 what stays on when no pixels flow.
 
+Power of release 1.8
+--------------------
+
+Release 1.8's layouts are release 1.7's with one spare gate rewired, so
+their power is the bases'. Run r67 splits it at 1.6 GHz:
+
+=========================  ==========  ==========  ==========
+Part, full load (mW)       1.5 (r45)   Standard    Compact
+=========================  ==========  ==========  ==========
+SRAM groups                32.13       32.12       32.14
+SRAM allowance (spec.)     63.20       63.20       63.20
+Clock tree                 12.73       12.79       12.18
+Clock gates                1.57        1.56        1.58
+Registers                  18.83       19.67       19.47
+Logic                      10.67       11.05       12.36
+Total                      139.12      140.39      140.93
+=========================  ==========  ==========  ==========
+
+In blanking the standard cells of the standard layout draw 2.59 mW, 5.76 %
+of full load, and 2.48 mW in preview. The compact layout's standard cells
+draw 3.40 mW in blanking, 7.45 % of full load, and 3.10 mW in preview. The
+leakage of its 13,441 SLVT cells alone takes 1.34 mW in blanking, against
+0.16 mW for the standard layout's 1,425.
+
 Power of release 1.4
 --------------------
 
@@ -124,9 +148,12 @@ From the project's root, after ``make signoff``::
 For a release whose layout came from a metal-only change, point the
 variables at that change's folders, for example::
 
-    make power-breakdown POWER_LAYOUT=build/eco_rev2/final/ceiba_tnr.def \
-      POWER_SIGNOFF_DIR=build/signoff/ceiba_tnr-rev2 \
-      POWER_IDLE_DIR=build/eco_rev2/own_checks/power
+    make power-breakdown POWER_LAYOUT=build/eco_drain_wait/final/ceiba_tnr.def \
+      POWER_SIGNOFF_DIR=build/signoff/ceiba_tnr-drain_wait-release \
+      POWER_IDLE_DIR=build/eco_drain_wait/own_checks/power \
+      POWER_BUILD=build/eco_drain_wait/power_breakdown
+
+after ``make eco-release`` and ``make eco-checks`` of the change
 
 The tables go to the screen and to ``build/power_breakdown/breakdown.txt``,
 and the figures to ``breakdown.json`` in the same folder. The timer needs

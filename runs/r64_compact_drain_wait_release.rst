@@ -39,3 +39,9 @@ The hand-off views were then built from the changed layout into
 ``build/eco_compact_drain_wait/handoff/``: ``handoff: PASS``, with the
 ``core_clk`` mean arrival at 311.3, 235.7 and 194.1 ps (SS, TT, FF), the
 base's figures of run r58.
+
+``make handoff-compare OUTLINE=compact`` on those views finds the SS model
+within 5.3 ps of flat timing (hold of ``st_wr_ready``) but at
+``apb_presetn`` (93.9 ps), and no compared port below zero in flat timing
+with the project's constraints: ``st_rd_data[42]`` reads +0.5 ps of setup
+there, where the base's views read -0.0 ps (run r58).
