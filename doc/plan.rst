@@ -234,8 +234,8 @@ the predictors of its blocks place them, from 8 rows above to 7 rows below
 its own, so never beyond the row of lines ``y + 13`` and ``y + 14``. When the
 read stream stalls, the input stops at the first odd line whose window loads
 need a reference row that has not been written. At most 30 more input lines
-can begin after the read stream stops, when every predictor points 16 lines
-up.
+are admitted after the read stream stops, when every predictor points 16
+lines up, and the pixel port takes up to 7 beats of the next line.
 
 Prefetch
 --------
