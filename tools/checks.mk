@@ -28,6 +28,7 @@ OWN_SLVT_NETLIST ?= $(OWN_NETLIST)
 OWN_SCAN_NETLIST ?= $(OWN_NETLIST)
 OWN_POWER_NETLIST ?= $(OWN_NETLIST)
 OWN_FETCH_WRAP ?=
+OWN_BENCH_FILES ?= tb/files.f
 
 # Spares that a metal-only change uses (eco/<change>/spares.txt); the scan
 # check takes them into the chains. Left empty, every spare must be tied.
@@ -84,7 +85,7 @@ check-four-state:
 # Warp fetch latency, measured in the workload run
 check-fetch:
 	@$(PYTHON) scripts/fetch_latency.py --build $(OWN_BUILD)/fetch$(if $(OWN_FETCH_WRAP),_wrapped) \
-	  --jobs $(OWN_THREADS) --period-ns $(CORE_PERIOD_NS) $(if $(OWN_FETCH_WRAP),--wrap $(OWN_FETCH_WRAP))
+	  --jobs $(OWN_THREADS) --period-ns $(CORE_PERIOD_NS) --files $(OWN_BENCH_FILES) $(if $(OWN_FETCH_WRAP),--wrap $(OWN_FETCH_WRAP))
 
 # Shift through every scan chain of the layout's netlist
 check-scan: $(if $(filter $(OWN_NETLIST),$(OWN_SCAN_NETLIST)),own-netlist)

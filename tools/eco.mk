@@ -14,7 +14,7 @@ ECO_SIGNOFF_NAME = $(FLOW_TOP)-$(ECO)
 ECO_SIGNOFF_VARS = -D base=$(FLOW_BUILD) -D layout=$(ECO_BUILD)
 
 # every rule of a change needs its name
-ECO_GOALS = eco eco-layout eco-src eco-synth eco-start-check eco-record eco-sums-check eco-signoff eco-release \
+ECO_GOALS = eco eco-layout eco-src eco-bench-files eco-synth eco-start-check eco-record eco-sums-check eco-signoff eco-release \
   eco-checks eco-picture eco-frozen-parent eco-clean
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
@@ -29,6 +29,15 @@ ECO_OUTLINE_compact_trial = compact
 ECO_OUTLINE_drain_wait = standard
 ECO_OUTLINE_compact_drain_wait = compact
 eco_outline = $(or $(ECO_OUTLINE_$(1)),$(OUTLINE))
+
+# A change's metal revision: the number of metal-only changes made on its
+# base up to and with it, which ID bits 15:12 read on its layout. The bench
+# of its patched copy expects it (BENCH_METAL_REVISION).
+ECO_REVISION_trial = 3
+ECO_REVISION_compact_trial = 3
+ECO_REVISION_drain_wait = 1
+ECO_REVISION_compact_drain_wait = 1
+ECO_REVISION = $(ECO_REVISION_$(ECO))
 ifneq ($(ECO),)
 ifneq ($(call eco_outline,$(ECO)),$(OUTLINE))
 $(error eco: $(ECO) is a change of the $(call eco_outline,$(ECO)) base, run it with OUTLINE=$(call eco_outline,$(ECO)))
@@ -102,7 +111,7 @@ RELEASE_DEF = $(RELEASE_TREE)/build/flow/final/$(FLOW_TOP).def
 # another outline keeps each pin's edge and order.
 FROZEN_CONFIG = signoff/$(subst -,_,$(SIGNOFF_NAME))_release_1.0.toml
 
-.PHONY: eco eco-layout eco-src eco-synth eco-base eco-base-check eco-base-record eco-spares eco-start-check eco-record eco-sums-check eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
+.PHONY: eco eco-layout eco-src eco-bench-files eco-synth eco-base eco-base-check eco-base-record eco-spares eco-start-check eco-record eco-sums-check eco-signoff eco-release eco-checks eco-picture eco-frozen-parent eco-clean frozen-1.0
 
 eco: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_SYNTH)
 eco-layout: $(ECO_FINAL)/$(FLOW_TOP).def
@@ -173,8 +182,9 @@ eco-record: $(ECO_FINAL)/$(FLOW_TOP).gds
 	@cat $(ECO_SUMS)
 
 # patched copy of the RTL and bench, with a design description of its own
-$(eval $(call eco_hash,src,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES),))
+$(eval $(call eco_hash,src,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES) tools/eco.mk,))
 $(ECO_SRC)/design.json: $(ECO_HASH)/src.sha
+	@test -n "$(ECO_REVISION)" || { echo "eco: FAIL: $(ECO) has no metal revision, set ECO_REVISION_$(ECO) in tools/eco.mk"; exit 1; }
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
@@ -182,7 +192,21 @@ $(ECO_SRC)/design.json: $(ECO_HASH)/src.sha
 	  echo "eco: applying $$patch"; \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: FAIL: $$patch does not apply"; exit 1; }; \
 	done
-	$(PYTHON) scripts/eco_design.py $(ECO_SRC)
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC) --metal-revision $(ECO_REVISION)
+
+# The bench's list of files on the patched copy, led by a header that
+# defines the change's metal revision for the bench. The list is also the
+# bench build's list of inputs, so it holds no options.
+ECO_BENCH_FILES = $(ECO_BUILD)/bench_files/files.f
+
+eco-bench-files: $(ECO_SRC)/design.json
+	@mkdir -p $(dir $(ECO_BENCH_FILES))
+	@echo '`define BENCH_METAL_REVISION $(ECO_REVISION)' > $(dir $(ECO_BENCH_FILES))revision.vh.new
+	@cmp -s $(dir $(ECO_BENCH_FILES))revision.vh.new $(dir $(ECO_BENCH_FILES))revision.vh \
+	  && rm $(dir $(ECO_BENCH_FILES))revision.vh.new || mv $(dir $(ECO_BENCH_FILES))revision.vh.new $(dir $(ECO_BENCH_FILES))revision.vh
+	@{ echo $(dir $(ECO_BENCH_FILES))revision.vh; sed -E 's#^(rtl|tb)/#$(ECO_SRC)/\1/#' tb/files.f; } > $(ECO_BENCH_FILES).new
+	@cmp -s $(ECO_BENCH_FILES).new $(ECO_BENCH_FILES) && rm $(ECO_BENCH_FILES).new || mv $(ECO_BENCH_FILES).new $(ECO_BENCH_FILES)
+	@echo "eco: $(ECO_BENCH_FILES) lists the patched copy for the bench, metal revision $(ECO_REVISION)"
 
 # synthesis of the patched copy, which the sign-off's equivalence reads
 $(eval $(call eco_hash,synth,tools/synth.tcl $(FLOW_SDC),$(ECO_HASH)/src.sha))
@@ -226,13 +250,15 @@ eco-release: eco
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_FINAL)/$(FLOW_TOP) HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 # Run the own checks, the floorplan check and the bus plan on the changed
-# layout, with the patched RTL and the change's list of used spares.
+# layout, with the patched RTL, the bench on it and the change's list of
+# used spares.
 ECO_USED_SPARES ?= $(wildcard $(ECO_DIR)/spares.txt)
 
-eco-checks: eco
+eco-checks: eco eco-bench-files
 	@failed=0; \
 	$(MAKE) --no-print-directory own-checks OWN_DEF=$(ECO_FINAL)/$(FLOW_TOP).def OWN_BUILD=$(ECO_BUILD)/own_checks \
 	  OWN_RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")" \
+	  OWN_BENCH_FILES=$(ECO_BENCH_FILES) \
 	  OWN_USED_SPARES=$(ECO_USED_SPARES) \
 	  || { echo "eco: own checks FAILED"; failed=$$((failed + 1)); }; \
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/$(FLOW_TOP).def $(FLOW_CHECK_SETTINGS) --flow flow \
