@@ -89,7 +89,8 @@ ci-equivalence:
 	$(MAKE) --no-print-directory equivalence
 
 # own checks that stand beside the sign-off command, each on its bad input
-# too, and every bench test at the periods of both grades
+# too, and every bench test at the periods of both grades, on the base RTL
+# and on the patched copy of each released change
 ci-checks:
 	$(MAKE) --no-print-directory own-checks-bad
 	$(MAKE) --no-print-directory power-breakdown-bad
@@ -100,6 +101,9 @@ ci-checks:
 	bash tests/unit/poor_lead/run.sh
 	bash tests/unit/outline_readers/run.sh
 	$(MAKE) --no-print-directory read-stall
+	$(MAKE) --no-print-directory bench-change ECO=drain_wait
+	$(MAKE) --no-print-directory bench-change ECO=compact_drain_wait OUTLINE=compact
+	$(MAKE) --no-print-directory bench-change-bad ECO=drain_wait
 	$(MAKE) --no-print-directory check-four-state check-fetch poor-lead-four-state
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-lanes1 bench-bad-sums
@@ -185,6 +189,38 @@ read-stall:
 	  echo "read-stall: FAIL: the base RTL passed every hold"; exit 1; \
 	else \
 	  echo "read-stall: the base RTL failed, as it must"; \
+	fi
+
+# The locked bench on the patched copy of a metal-only change, built with
+# the change's metal revision, which its check of ID expects (make
+# bench-change ECO=<change>). Every test runs at both grades' periods, as
+# make bench runs them on the base RTL.
+.PHONY: bench-change bench-change-bad
+BENCH_CHANGE_BUILD = build/bench_change/$(ECO)
+BENCH_CHANGE_JOBS ?= 6
+
+bench-change: eco-bench-files
+	@echo "bench-change: the bench on $(ECO_SRC), expecting metal revision $(ECO_REVISION)"
+	$(STEP_MAKE) bench BENCH_BUILD=$(BENCH_CHANGE_BUILD) BENCH_FILES=$(ECO_BENCH_FILES) BENCH_JOBS=$(BENCH_CHANGE_JOBS)
+
+# The same build on the base RTL, whose ID reads revision 0, must fail the
+# register test's check of ID.
+BENCH_CHANGE_BAD = build/bench_change/base_as_$(ECO)
+
+bench-change-bad:
+	@test -n "$(ECO_REVISION)" || { echo "bench-change: FAIL: $(ECO) has no metal revision"; exit 1; }
+	@rm -rf $(BENCH_CHANGE_BAD)
+	@mkdir -p $(BENCH_CHANGE_BAD)
+	@echo '`define BENCH_METAL_REVISION $(ECO_REVISION)' > $(BENCH_CHANGE_BAD)/revision.vh
+	@{ echo $(BENCH_CHANGE_BAD)/revision.vh; cat tb/files.f; } > $(BENCH_CHANGE_BAD)/files.f
+	@echo "bench-change: the base RTL with the bench expecting metal revision $(ECO_REVISION), which must fail"
+	@if $(STEP_MAKE) bench BENCH_BUILD=$(BENCH_CHANGE_BAD) BENCH_FILES=$(BENCH_CHANGE_BAD)/files.f BENCH_TESTS=apb BENCH_JOBS=$(BENCH_CHANGE_JOBS) \
+	  BENCH_1G475_PERIOD_NS= > $(BENCH_CHANGE_BAD)/bench.log 2>&1; then \
+	  echo "bench-change: FAIL: the base RTL passed the check of ID"; exit 1; \
+	elif grep -q '^ERROR.*ID metal revision (bits 15:12) reads 0, expected $(ECO_REVISION)' $(BENCH_CHANGE_BAD)/logs/apb.log; then \
+	  echo "bench-change: the base RTL failed the check of ID, as it must"; \
+	else \
+	  tail -20 $(BENCH_CHANGE_BAD)/bench.log; echo "bench-change: FAIL: the base RTL failed, but not the check of ID"; exit 1; \
 	fi
 
 # every check of a landing, with a count of the steps at the end

@@ -24,8 +24,8 @@ def run(command, log_path, cwd):
     return result.returncode
 
 
-def source_files(build, wrap):
-    with open(os.path.join(ROOT, "tb", "files.f")) as handle:
+def source_files(build, wrap, listing):
+    with open(os.path.join(ROOT, listing)) as handle:
         files = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
     if not wrap:
         return files
@@ -56,12 +56,16 @@ def main():
     parser.add_argument("--limit", type=int, default=LIMIT_CYCLES)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--period-ns", type=float, required=True, help="core_clk period of the run")
+    parser.add_argument("--files", default=os.path.join("tb", "files.f"),
+                        help="the bench's list of files, relative to the repository's root")
     args = parser.parse_args()
 
     if shutil.which("verilator") is None:
         fail("verilator not found")
     os.makedirs(args.build, exist_ok=True)
-    files = source_files(args.build, args.wrap)
+    if not os.path.isfile(os.path.join(ROOT, args.files)):
+        fail(f"no list of files {args.files}")
+    files = source_files(args.build, args.wrap, args.files)
 
     # build the bench with the probe around it
     print(f"fetch_latency: building the bench and probe in {args.build}")
