@@ -1,3 +1,3 @@
-4364d0c627157882ade35e611175846e570bb831c5eb45a2dca3eeed95c6df79  final/ceiba_tnr.def
-a544ac7cb2a75757e1e06902db7b597fbf54e15e064562f34d77039cafa355d2  final/ceiba_tnr.gds
-6cabba84c23b9563c029f3b5790a69cf4869e6c20d8838d71ee9ec4d9396c604  final/ceiba_tnr.v
+0925d0aafd3ffadb9351ff93615aa19584464a0a5d1c2b616627fb89b7815563  final/ceiba_tnr.def
+7627f0929f2012d3379ef54f18061a6190855676b05bf7952d8f5b13e19fb89c  final/ceiba_tnr.gds
+22a89e311a382ea762a68de02dbc1d6770fb06959a0bad156e73e5827a1a2e3a  final/ceiba_tnr.v

@@ -7,3 +7,6 @@ use_spare drain_gate AO22x1 {u_stripe_sequencer.drain_state$_DFF_P_}
 connect drain_gate A1 _108249_
 connect drain_gate A2 {u_prefetch.frame_run$_DFFE_PP_}
 connect {u_stripe_sequencer.drain_state$_DFF_P_} D drain_gate
+
+# Metal revision 1: revision bit 0 moves from its low tie onto its high one.
+move_loads {u_apb_regs.u_revision.g_bit[0].u_low} {u_apb_regs.u_revision.g_bit[0].u_high}

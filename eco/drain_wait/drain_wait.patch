@@ -1,3 +1,16 @@
+diff --git a/rtl/apb_regs.v b/rtl/apb_regs.v
+index f5b36d2..a024e37 100644
+--- a/rtl/apb_regs.v
++++ b/rtl/apb_regs.v
+@@ -2,7 +2,7 @@
+ 
+ module apb_regs #(
+   parameter LANES = 2,
+-  parameter METAL_REVISION = 0
++  parameter METAL_REVISION = 1
+ ) (
+   input  wire         clk,
+   input  wire         rst,
 diff --git a/rtl/ceiba_tnr.v b/rtl/ceiba_tnr.v
 index d2b2e03..7380a30 100644
 --- a/rtl/ceiba_tnr.v
