@@ -290,7 +290,7 @@ found and where the fix is covered.
      - A rule that raised the version field with every base would change ``ID`` at the next base, which changes no register, and the bench that is locked before that job would then refuse it.
      - serious
      - The version field gives the register map (version 2 has ``STATUS.poor_seen``) and the metal revision counts metal-only changes on one base from 0, so a later base that changes no register keeps ``ID``.
-     - ``apb`` (``ID`` read against version 2 and metal revision 0)
+     - ``apb`` (``ID`` read against version 2 and the metal revision that the bench build gives: 0 on a base's RTL, the change's on a changed layout's RTL)
 
 Review of the release 1.4 plan
 ------------------------------
@@ -444,8 +444,9 @@ Release 1.7
 -----------
 
 Release 1.7 mends the marker error of a frame's first beat and lays both
-outlines out again. Rows K1 to K7 are the faults found in release 1.6 and
-in the first layouts of the new netlist.
+outlines out again. Rows K1 to K6 are the faults found in release 1.6 and
+in the first layouts of the new netlist. Row K7 is a fault of release 1.7,
+which release 1.8 mends, and row K8 one of that mend.
 
 .. list-table::
    :header-rows: 1
@@ -491,3 +492,8 @@ in the first layouts of the new netlist.
      - serious
      - Metal-only change ``drain_wait`` (``compact_drain_wait`` on the compact base): the drain flag stays low while the prefetch's ``frame_run`` is set, so the drain admits nothing before the frame's last state line is written.
      - ``make read-stall`` (``tests/unit/read_stall``, ``edges96``, reads held after state line 241 of 256 for up to 20,000 cycles at both lane counts) passes on the change's RTL and fails on the base RTL (112 stale side words and a hang from a hold of 4,000 cycles at ``LANES`` = 2), in CI
+   * - K8
+     - The metal-only change ``drain_wait`` (and ``compact_drain_wait``) left the metal revision at 0, so ``ID`` read 0xCE1B0202 on the changed layouts as on release 1.7, and software could not tell the release that mends K7 from the base that has it.
+     - serious
+     - The change's patch sets ``METAL_REVISION`` of ``apb_regs`` to 1 and each change script moves revision bit 0 onto its high tie, so both changed layouts read 0xCE1B1202. Each change's revision is given in ``tools/eco.mk``, and every bench run of a changed layout's RTL is built with it (``BENCH_METAL_REVISION``).
+     - The locked testbench's check of ``ID`` on the change's RTL built with ``BENCH_METAL_REVISION=1`` (``resets`` and ``apb`` fail before the change's revision edit with ``ID metal revision (bits 15:12) reads 0, expected 1``, pass after), ``make bench-change`` for both changes and ``make bench-change-bad`` (the base RTL must fail the check) in CI, the sign-off ``bench`` and ``equiv`` of both changed layouts, and the floorplan check's reading of the ties

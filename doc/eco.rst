@@ -208,6 +208,17 @@ are the drain flag's old next state and the QN of ``u_prefetch.frame_run``,
 and its output drives the flag's D pin. Both flip-flops lie within 40 um of
 each other on either base.
 
+The change raises the metal revision from 0 to 1. The patch sets
+``METAL_REVISION`` of ``apb_regs`` to 1, and the change script's last edit
+moves the one load of revision bit 0 (pin B1 of the ``ID`` read
+multiplexer's gate ``_114939_``) from the bit's low tie onto its high tie,
+which stands beside it, so ``ID`` reads 0xCE1B1202 on both changed
+layouts. The stage routes six nets on either base: the four of the gate and
+the two of the ties. ``tools/eco.mk`` gives each change's revision
+(``ECO_REVISION_<change>``), which the bench of the patched copy expects as
+``BENCH_METAL_REVISION`` in the sign-off runs, in ``make bench-change`` and
+in the fetch latency check of ``make eco-checks``.
+
 ==============================  =====================  ==================  ============  ============
 Change                          Spare                  Distance from flag  Setup, slow   Hold, fast
 ==============================  =====================  ==================  ============  ============
@@ -216,7 +227,7 @@ Change                          Spare                  Distance from flag  Setup
 ==============================  =====================  ==================  ============  ============
 
 The slacks are the stage's own, with the constraints as written, and equal
-those at the start on both bases (run r62). The compact change shares the
+those at the start on both bases (run r69). The compact change shares the
 standard change's patch through a link. ``make read-stall`` runs the read
 stream stall test on the patched copy and on the base RTL
 (``doc/verification.rst``). Each change's sign-off configuration has the

@@ -61,7 +61,7 @@ length. Nothing else of the block lies on M8 or M9.
 The static drop of the block was computed with every M9 pin fed along its
 whole length, which stands for an ISP grid whose M9 straps or bumps join
 each of the block's M9 straps at its 19.2 um pitch. In the whole sign-off
-run r63 of release 1.8 it read 1.32 % on VDD and 1.39 % on VSS (8.8 mV of
+run r70 of release 1.8 it read 1.32 % on VDD and 1.39 % on VSS (8.8 mV of
 0.63 V at most) at full load at 1.6 GHz, with 1.6 mW per 256x64 and 1.0 mW
 per 256x32 macro. The figure is an estimate, because the SRAM power is
 only what their views state. The worst points lie at clock buffers in the
@@ -73,7 +73,7 @@ sparser feed, such as bumps 50 um apart, adds drop along the block's thin
 M9 straps, which you must count into the ISP's share.
 
 The compact outline has the same straps over a lower core, 17 M9 and 10 M8
-straps a rail. In its sign-off run r64 the drop read 1.58 % on VDD and
+straps a rail. In its sign-off run r71 the drop read 1.58 % on VDD and
 1.31 % on VSS (9.9 mV at most) under the same conditions, an estimate,
 with the worst points at clock buffers, at (109.9, 78.6) um for VDD and
 (260.3, 63.2) um for VSS. The ISP's own drop up to the compact block's M9
@@ -176,8 +176,11 @@ Released layouts
 
 Each outline ships as its release 1.7 base with the metal-only change
 ``drain_wait`` (``compact_drain_wait`` on the compact base), which changes
-one spare gate and four nets on metal and vias and nothing else
-(``doc/eco.rst``). Its RTL is ``rtl/`` with ``eco/drain_wait/drain_wait.patch``
+one spare gate and four nets and moves metal revision bit 0 onto its high
+tie, on metal and vias and nothing else (``doc/eco.rst``). ``ID`` reads
+0xCE1B1202 (metal revision 1) on both outlines, and 0xCE1B0202 on the
+release 1.7 bases, so software can tell a layout with the mend from one
+without it. Its RTL is ``rtl/`` with ``eco/drain_wait/drain_wait.patch``
 applied. With the change, the drain of a frame waits until the prefetch has
 written the frame's last state line, so a stall of the state read stream at
 a frame's end, of any length, only delays the frame's last output beats.
@@ -241,7 +244,7 @@ less room, is 7 um narrower and 18 um lower, and its pins stand in release
 (``doc/floorplan.rst``). The figures come from the bases of runs r54 and
 r61, and the clock arrivals are the mean arrivals that ``make handoff``
 wrote into the standalone constraints of each base (run r58), which the
-views of the changed layouts repeat (runs r63 and r64).
+views of the changed layouts repeat (runs r70 and r71).
 
 ==============================================  ===========================  ===========================
 Figure                                          Standard                     Compact

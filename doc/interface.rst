@@ -132,8 +132,10 @@ starting from 0. Version 2 is the map with ``STATUS.poor_seen``. A later base
 that changes no register keeps version 2 and starts again at metal revision
 0. Release 1.2 added ``STATUS.poor_seen`` by a metal-only change without
 changing the version field, so software tells its map by version 1 with
-metal revision 2. Software that checks ``ID`` should compare bits 31:16,
-11:8 and 7:0 only.
+metal revision 2. Release 1.8 is the base of release 1.7 with one
+metal-only change on either outline, so it reads metal revision 1 on both.
+Software that checks ``ID`` should compare bits 31:16, 11:8 and 7:0 only,
+and may read bits 15:12 to tell the revisions of one base apart.
 
 =======  ==============  =======  ==============  ============================================
 Release  ``ID`` (LANES   Version  Metal revision  Register map
@@ -142,7 +144,8 @@ Release  ``ID`` (LANES   Version  Metal revision  Register map
 1.0      0xCE1B0102      1        0               without ``STATUS.poor_seen`` (bit 5 reads 0)
 1.1      0xCE1B1102      1        1               as 1.0
 1.2      0xCE1B2102      1        2               with ``STATUS.poor_seen``
-1.3      0xCE1B0202      2        0               with ``STATUS.poor_seen``
+1.3-1.7  0xCE1B0202      2        0               with ``STATUS.poor_seen``
+1.8      0xCE1B1202      2        1               with ``STATUS.poor_seen``
 =======  ==============  =======  ==============  ============================================
 
 ``STATUS.apply_busy`` is also 1, and configuration writes are refused, from

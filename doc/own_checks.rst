@@ -98,7 +98,9 @@ Warp fetch latency
 
 ``scripts/fetch_latency.py`` builds the top-level testbench in Verilator
 with the probe ``tests/unit/own_checks/fetch_probe.sv`` around it, and runs
-the ``workload`` test. The probe watches the fetch address register of
+the ``workload`` test. It reads the bench's list of files from
+``OWN_BENCH_FILES`` (``tb/files.f``); ``make eco-checks`` gives it the list
+of a change's patched copy, led by the change's metal revision define. The probe watches the fetch address register of
 ``warp_fetch`` (edge 0) and the input registers of the update lanes. For
 every fetch it records the edge at which the address was registered and the
 words that the addressed macros hold when they are read. Lane beats come

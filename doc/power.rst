@@ -12,8 +12,9 @@ what stays on when no pixels flow.
 Power of release 1.8
 --------------------
 
-Release 1.8's layouts are release 1.7's with one spare gate rewired, so
-their power is the bases'. Run r67 splits it at 1.6 GHz:
+Release 1.8's layouts are release 1.7's with one spare gate rewired and
+one load moved between two tie cells, so their power is the bases'. Run
+r73 splits it at 1.6 GHz:
 
 =========================  ==========  ==========  ==========
 Part, full load (mW)       1.5 (r45)   Standard    Compact

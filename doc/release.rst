@@ -12,16 +12,18 @@ frame, could not prime the next one, so the block stopped until a core
 reset (review row K7). The drain now waits until the prefetch has written
 the frame's last state line. Each base takes the change on its metal and
 vias alone: ``drain_wait`` on the standard base and ``compact_drain_wait``
-on the compact one, each with one spare AND-OR gate and four nets
-(``doc/eco.rst``, run r62). The base layers, pins, pin order, outlines,
-register map, constraints and port budgets are those of release 1.7, and
-so is ``ID`` (version 2, metal revision 0), because the locked testbench
-checks for metal revision 0.
+on the compact one, each with one spare AND-OR gate and four nets for the
+mend and one load moved from the low tie of metal revision bit 0 to its
+high tie (``doc/eco.rst``, run r69). ``ID`` reads 0xCE1B1202 on both
+outlines: version 2, metal revision 1. The base layers, pins, pin order,
+outlines, register map, constraints and port budgets are those of release
+1.7.
 
 The RTL of release 1.8 is ``rtl/`` with ``eco/drain_wait/drain_wait.patch``
 applied, which the change's rules copy into ``build/eco_<change>/src``. The
 read stream stall test (``make read-stall``) passes on it and fails on the
-base RTL, and the locked testbench passes every run on it at both periods.
+base RTL, and the locked testbench, built with the change's metal revision
+(``make bench-change``), passes every run on it at both periods.
 
 Results
 ~~~~~~~
@@ -30,41 +32,50 @@ Results
 Item                              Result
 ================================  ==================================================
 Standard outline, release bars    ``SIGNOFF PASS ceiba_tnr: 30 passed``, nothing
-(run r63, change drain_wait)      open, record 22 of 22 against run r42, ``frozen``
+(run r70, change drain_wait)      open, record 22 of 22 against run r42, ``frozen``
                                   4 of 4 against the base, no cell added, removed,
                                   resized or moved; goals ``period_ns`` 0.625 and
                                   ``power_mw`` 140.39 mW (at most 145); setup +6.8
                                   ps at SS, hold +4.0 ps at FF; ``handoff: PASS``
 Compact outline, release bars     ``SIGNOFF PASS ceiba_tnr-compact: 30 passed``,
-(run r64, change                  nothing open, record 22 of 22, ``frozen`` 4 of 4
+(run r71, change                  nothing open, record 22 of 22, ``frozen`` 4 of 4
 compact_drain_wait)               against the base, no cell added, removed, resized
                                   or moved; goals ``die_area_um2`` 64,951,
                                   ``period_ns`` 0.625 and ``power_mw`` 140.93 mW
                                   met; setup +1.4 ps at SS, hold +4.5 ps at FF;
                                   ``handoff: PASS``
 Both outlines at 1.475 GHz        standard: setup +47.5 ps, hold +4.0 ps,
-(run r65, ``make eco-1g475``)     ``power_mw`` 135.13 mW (at most 140); compact:
+(run r72, ``make eco-1g475``)     ``power_mw`` 135.13 mW (at most 140); compact:
                                   setup +54.3 ps, hold +4.5 ps, 135.68 mW; the
                                   workload at 0.6779 ns in both
+``ID`` (run r69)                  0xCE1B1202 on both changed layouts: the floorplan
+                                  check reads metal revision 0x1 from the ties, the
+                                  equivalence proof of runs r70 and r71 holds the
+                                  layouts to the RTL with ``METAL_REVISION`` 1, and
+                                  the locked bench expects revision 1 in every run
 Own checks, floorplan and bus     ``make eco-checks`` on both: SLVT 1.6 % and
-plan (run r62)                    15.1 %, four-state, fetch latency 6 cycles, 16
+plan (run r69)                    15.1 %, four-state, fetch latency 6 cycles, 16
                                   chains, idle 5.57 % and 7.22 %, floorplan check
                                   and bus plan (12 buses) passed
-Read stream stall (run r62)       ``make read-stall``: 10 of 10 on the change's RTL,
-                                  4 of 10 fail on the base RTL as they must; 220
-                                  holds after lines 200 to 254 of 1,000 to 30,000
-                                  cycles pass on the change's RTL
+Read stream stall (run r74)       ``make read-stall``: 10 of 10 on the change's RTL,
+                                  4 of 10 fail on the base RTL as they must; run
+                                  r62's 220 holds after lines 200 to 254 of 1,000
+                                  to 30,000 cycles passed on the change's RTL
+                                  without the revision edit, which touches only
+                                  ``ID``
 Compact base, release bars        ``SIGNOFF PASS ceiba_tnr-compact: 29 passed``,
 (run r61)                         record 22 of 22, on release 1.7's compact layout
-Power breakdown (run r67)         standard cells 45.07 mW (standard) and 45.59 mW
+Power breakdown (run r73)         standard cells 45.07 mW (standard) and 45.59 mW
                                   (compact) at full load; blanking 5.76 % and
                                   7.45 %
-Whole 8K frame (run r66)          13.826 ms at 625 ps (22,121,505 cycles) on the
-                                  release's RTL, as before
-CI (``make ci``, empty ``HOME``)  4 of 4 in 74 minutes on ``5092ddf`` (run r68):
+Whole 8K frame (run r69)          13.826 ms at 625 ps (22,121,505 cycles) on the
+                                  release's RTL
+CI (``make ci``, empty ``HOME``)  4 of 4 in 102 minutes on ``b9b733e`` (run r74):
                                   both bases and both released changes to their
                                   sums, both trials and every refusal, the read
-                                  stream stall test, the bench at both periods,
+                                  stream stall test, the bench at both periods on
+                                  the base RTL and on both changes' RTL, the bench
+                                  expecting revision 1 failing on the base RTL,
                                   the equivalence proof
 ================================  ==================================================
 
@@ -73,23 +84,22 @@ Known weaknesses of release 1.8
 
 Those of release 1.7 still hold for both outlines, except the read stream
 stall (mended) and the compact outline's sign-off (run r61 passes the
-release bars on its base, and run r64 on the changed layout). In addition:
+release bars on its base, and run r71 on the changed layout). In addition:
 
-- ``ID`` does not tell release 1.8 from release 1.7, because the locked
-  testbench's ID check expects metal revision 0. Raising the revision takes
-  one more edit of the revision ties (``doc/eco.rst``) and a bench that
-  expects it.
 - ``rtl/`` is the base's RTL, so that ``make flow-gds`` rebuilds the
-  recorded bases; the mend lives in the change's patch. A new layout must
-  take the patch into ``rtl/`` first.
+  recorded bases; the mend and the metal revision live in the change's
+  patch. A new layout must take the patch into ``rtl/`` first, and set
+  ``METAL_REVISION`` back to 0 for its own base.
 - The read stream stall test holds the stream once, in one frame of one
   case (``edges96``): after state line 241 in CI, and after each of lines
   200 to 254 in run r62's sweep. Stalls at a frame's start and two stalls
   in one frame were not tried with it, and the sign-off runs do not run
   it.
 - The change's own synthesis, which the equivalence proof and the record
-  read, has 75,545 cells against the base's 76,393. The layout keeps every
+  read, has 75,594 cells against the base's 76,393. The layout keeps every
   cell of the base, so only ``synth_cells`` of the record moves.
+- The bus plan check traces its stations in ``rtl/``, the base RTL, on the
+  changed layouts too; the change touches no bus.
 
 Building release 1.8
 ~~~~~~~~~~~~~~~~~~~~

@@ -39,6 +39,11 @@ You run the bench from the repository root.
                                               ``frame8k``, about 6 minutes with two jobs
 ``make bench-bad-sums``                       runs ``geometry`` on a copy of its cases with one wrong
                                               line sum, which must fail
+``make bench-change ECO=<change>``            builds the bench on a metal-only change's patched copy,
+                                              expecting its metal revision, and runs every test at
+                                              both periods
+``make bench-change-bad ECO=<change>``        builds the base RTL with the bench expecting the
+                                              change's revision, where ``apb`` must fail on ``ID``
 ===========================================  =======================================================
 
 A run is selected with ``+test=NAME`` and seeded with ``+seed=N`` (default 1).
@@ -351,7 +356,9 @@ they have acted, so it also serves netlists from a random or all-ones start.
                              Two applies during frame 0, the later being the
                              case's second configuration: frame 0 must run on the first and frame 1
                              on the second. ``ID`` is read field by field, with the metal revision
-                             expected from ``METAL_REVISION`` at the top of the bench. In frame 0
+                             expected from ``BENCH_METAL_REVISION``: 0 when it is not defined,
+                             which is right for a base's RTL, and the change's revision on a
+                             changed layout's RTL. In frame 0
                              the pixel input pauses for 2,048 cycles after its ``sof`` beat, before
                              the beat's partner, and all 1,024 read beats of state lines 0 to 15
                              must be taken during the pause. In frame 1 the read stream pauses for
@@ -813,9 +820,13 @@ there does both. It runs in CI (``ci-checks``) in about 90 s. Run r62 holds
 the stream after each of lines 200 to 254 for 1,000 to 30,000 cycles, 220
 runs on the change's RTL, and every one passes.
 
-The locked bench passes every run on the change's RTL at both periods
-(``make bench`` on a patched checkout, 11 of 11 twice), and the sign-off
-runs of each change run it again (``doc/release.rst``).
+``make bench-change`` builds the locked bench on each released change's
+patched copy with the change's metal revision, and every run passes at both
+periods (11 of 11 twice for each change); ``make bench-change-bad`` builds
+the base RTL with the bench expecting revision 1, and ``apb`` fails on the
+check of ``ID``, as it must. All three run in CI, and the sign-off runs of
+each change run the bench again with the same revision
+(``doc/release.rst``).
 
 Mutants
 -------

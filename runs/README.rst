@@ -76,4 +76,10 @@ r65  both changes at 1.475 GHz            88,648   +47.5     0         +4.0     
 r66  whole 8K frame, RTL of release 1.8   \-       \-        \-        \-         \-        \-   \-          r66
 r67  power breakdown, release 1.8         88,648   \-        \-        \-         \-        \-   \-          r67
 r68  CI trial of release 1.8              \-       \-        \-        \-         \-        \-   \-          r68
+r69  drain_wait with metal revision 1     88,648   +8.0      0         +4.3       \-        0    16,375      r69
+r70  standard change, release bars, 1.8   88,648   +6.8      0         +4.0       0         0    16,375      r70
+r71  compact change, release bars, 1.8    88,990   +1.4      0         +4.5       0         0    16,297      r71
+r72  both changes at 1.475 GHz            88,648   +47.5     0         +4.0       \-        \-   16,375      r72
+r73  power breakdown, release 1.8         88,648   \-        \-        \-         \-        \-   \-          r73
+r74  CI trial of release 1.8, revision 1  \-       \-        \-        \-         \-        \-   \-          r74
 ===  ===================================  =======  ========  ========  =========  ========  ===  ==========  ======

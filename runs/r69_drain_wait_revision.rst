@@ -1,5 +1,5 @@
 r69: change drain_wait with metal revision 1, on both bases of release 1.7
-=========================================================================
+==========================================================================
 
 A clone of commit ``e339cac`` with the standard base of release 1.7 in
 ``build/flow`` (checked against ``eco/base.sha256``) and the compact base in

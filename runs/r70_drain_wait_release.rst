@@ -1,5 +1,5 @@
 r70: change drain_wait with metal revision 1, release bars and views
-===================================================================
+====================================================================
 
 ``make eco-release ECO=drain_wait ECO_BASE_BUILD=0`` ran on the clone of
 run r69 (commit ``b9b733e``), on the changed layout that r69 made and

@@ -1,5 +1,5 @@
 r71: change compact_drain_wait with metal revision 1, release bars and views
-===========================================================================
+============================================================================
 
 ``make eco-release ECO=compact_drain_wait OUTLINE=compact ECO_BASE_BUILD=0``
 ran on the clone of run r69 (commit ``b9b733e``), on the changed compact

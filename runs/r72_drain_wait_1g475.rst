@@ -1,5 +1,5 @@
 r72: both changes with metal revision 1 at 1.475 GHz
-===================================================
+====================================================
 
 ``make eco-1g475 ECO=drain_wait ECO_BASE_BUILD=0 SIGNOFF_JOBS=2`` and
 ``make eco-1g475 ECO=compact_drain_wait OUTLINE=compact ECO_BASE_BUILD=0
