@@ -1,12 +1,13 @@
 r69: change drain_wait with metal revision 1, on both bases of release 1.7
 ==========================================================================
 
-A clone of commit ``e339cac`` with the standard base of release 1.7 in
+A clone of commit ``e339cac``, with the edits that commits ``f0ac257`` to
+``b9b733e`` then took in (the patch sets ``METAL_REVISION`` of ``apb_regs``
+to 1, the change scripts move revision bit 0 onto its high tie, the rules
+give each change its revision), the standard base of release 1.7 in
 ``build/flow`` (checked against ``eco/base.sha256``) and the compact base in
-``build/compact`` (checked against ``eco/base_compact.sha256``) made both
-changes again, with the edits of commit ``b9b733e`` (patch sets
-``METAL_REVISION`` of ``apb_regs`` to 1, change scripts move revision bit 0
-onto its high tie), and recorded their sums::
+``build/compact`` (checked against ``eco/base_compact.sha256``), made both
+changes again and recorded their sums::
 
    make eco ECO=drain_wait ECO_BASE_BUILD=0
    make eco ECO=compact_drain_wait OUTLINE=compact ECO_BASE_BUILD=0
